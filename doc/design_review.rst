@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements alone. Each row below is a fault shown with a
+failing case, the fix that the plan and the specification took, and the bench run, model or flow run that
+covers it. Bench runs are named by their ``+test`` argument. A row whose cover has not run yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A READ's line arrives before the snoop responses that the L3 started. The line leaves with stale
+       tags, the entry is reused, and a late response merges into another READ.
+     - serious
+     - ``l3_rd_snoops`` gives the number owed. The entry counts responses before and after the line and
+       releases the line only when line, tags and count are in. A response for an entry that owes none is
+       dropped and counted.
+     - bench ``snoop``, messages model
+   * - R2
+     - A CHECK that misses while every entry is busy, or a CHECK hit without a ``mesh_rsp_out`` credit,
+       has nowhere to go in a fixed-latency pipeline.
+     - serious
+     - Every request takes a tracker entry at ingress and a CHECK also a response credit. ``mesh_req_in``
+       credits are announced only while both are set aside.
+     - bench ``limits``
+   * - R3
+     - The sustained READ rate depends on the L3 latency, and an L3 faster than the lookup sends every
+       hit line through the single-port staging pair.
+     - serious
+     - L3 latency specified as 8 to 16 cycles, 32 tracker entries (floor 29 at 16 cycles), hit lines pass
+       staging.
+     - bench ``workload`` at 16 and 8 cycles
+   * - R4
+     - ``rst_n`` alone in mid-traffic doubles or loses credits, and a reused entry number receives an old
+       line or fetch response.
+     - serious
+     - ``mesh_link_up`` low during reset with credit counts restarted, and an epoch in every entry number
+       sent out.
+     - bench ``reset_clk`` and ``reset_ctl``
+   * - R5
+     - Masked tag writes use up ``mesh_req_out`` credits, a fill then waits for a dirty victim's write,
+       and the memory stops returning credits.
+     - serious
+     - A write-back slot is set aside when a fetch is sent, so a fill never waits for ``mesh_req_out``.
+     - messages model (deadlock), bench ``misses``
+   * - R6
+     - The state SRAM has no reset, so after power-up a miss picks a way that reads valid and dirty and
+       writes random tags over another block.
+     - serious
+     - Each slice clears its 256 state words after ``rst_n`` before ``mesh_link_up`` rises.
+     - bench ``reset_clk`` (random SRAM contents, miss in the first cycle after reset), gate-level runs
+   * - R7
+     - Two SRAM columns side by side leave the outer column's pins facing the inner column's blockage.
+     - serious
+     - One column on each side edge of the slice, pins facing a central logic strip.
+     - slice placement and global route with its congestion map
+   * - R8
+     - ``hn_xfer``'s north edge was sized for the line alone but also carries the tracker ports.
+     - serious
+     - Tracker ports on M4 at the north ends of the east and west edges, every pin counted against its edge.
+     - the pin count of the floorplan check, seen to fail once
+   * - R9
+     - Dirty victims and masked tag writes had no path out of a slice except the fixed-slot result bus.
+     - moderate
+     - A separate slice-to-``hn_xfer`` message bus with credits.
+     - bench ``misses`` with a hit stream, hit latency still 9
+   * - R10
+     - A station at edge 8 on the slice result bus made the hit 10 cycles.
+     - moderate
+     - The result bus ends at the arbitration register at edge 7. Edge 8 is between arbitration and egress.
+     - bench figure ``hit_latency_cycles``, bus plan latencies
+   * - R11
+     - The ``cells`` ceilings are twice the estimates and would pass a slice at 95% utilisation.
+     - moderate
+     - None to the limit, which guards against runaway synthesis. Utilisation is held by the floorplan check.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Slice and set were taken from PA[9:8] and PA[17:10], which a 32-node interleave on PA[12:8] fixes
+       within one node. All traffic enters one slice and 32 sets, and with a 64-byte interleave four nodes
+       share one tag block and overwrite each other's tags.
+     - serious
+     - The home function is specified (PA[12:8] xor PA[17:13]), a tag block has one home, and slice, set
+       and tag come from bits that vary within a node. Bench addresses are generated through it.
+     - every bench run (address generator), bench ``workload``
+   * - S2
+     - Tags from snoop responses were merged into the tracker entry only, and were lost when the cores
+       dropped their copies.
+     - serious
+     - A READ whose snoop responses supplied granules merges them into its slice before its entry is
+       freed, or writes them to memory if the block is absent.
+     - bench ``snoop``
+   * - S3
+     - ``l3_cmd`` and ``l3_wr`` stall independently, so a READ could pair old data with new tags or new data
+       with old tags.
+     - serious
+     - The L3 port holds a command or write behind an older one of the other kind for the same line, and
+       the L3 applies both channels in acceptance order.
+     - bench ``ordering``
+   * - S4
+     - Victims shared the message bus credits with masked writes, so masked writes could block a fill's
+       victim and deadlock the memory channels.
+     - serious
+     - FILL_DONE and its victim need no credit, because the slot was set aside with the fetch. Only MISS,
+       MASKED_WRITE and BLOCK_WRITE use the bus credits.
+     - messages model (deadlock), bench ``misses``
+   * - S5
+     - The tracker size left out the credit round trip, so 24 entries gave 0.89 requests a cycle at an L3
+       latency of 16.
+     - serious
+     - The entry's busy time counts from the credit, about L + 13 cycles, so 29 entries are needed at 16
+       cycles and 32 are built. The router's turnaround is specified.
+     - bench ``workload`` at 16 cycles

@@ -1,0 +1,139 @@
+libby-hn plan
+=============
+
+libby-hn is the home-node tag agent of the memory-tagging server processor. The chip carries 32 of them,
+one per mesh stop beside an L3 slice. Each caches the memory tags of the blocks homed at its node in four
+address-interleaved tag slices, checks tags for requests that ask for it, attaches tags to lines read from
+the L3, merges the tags of lines written back, and fetches missing tags from the memory's tag store. It is
+built in ASAP7 at 850 MHz as a top level with five hardened partitions. What is seen at its ports and
+registers is specified in the interface specification, and the partition ports in the partition interface
+document.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Units
+     - Memories
+   * - ``hn_tag_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - request queues, per-cycle SRAM arbiter, lookup pipeline, merge write-back with set bypass, fill and
+       victim path, message queue, state clear and flush walk
+     - ``fakeram_256x128`` (address tags), four ``fakeram_256x64`` (memory tags, one per way),
+       ``fakeram7_256x32`` (valid, dirty and replacement bits)
+   * - ``hn_xfer``
+     - ``u_xfer``
+     - tracker, snoop merge, tag fetch and write-back, staging buffer control, tag attach and line output
+     - two ``fakeram7_64x256`` (staging, one half of the data bits each)
+   * - ``libby_hn``
+     - top
+     - mesh port with credits, slice steering, stations, response arbitration, L3 port, control registers,
+       reset synchronisers and epoch
+     - none
+
+That makes 26 SRAMs. Every SRAM, clock gate and synchroniser is reached through a wrapper module.
+
+Tag-check pipeline
+------------------
+
+A CHECK that hits is answered 9 cycles after its ingress flop captured it. The edges are fixed by the
+architecture, so a long path is repaired by placement or logic, never by another station.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+     - Place
+   * - 0
+     - ingress
+     - top
+     - at the ``mesh_req_in`` pins
+   * - 1
+     - decode and slice steering
+     - top
+     - north band, centre
+   * - 2
+     - station
+     - top
+     - north band, above the target slice
+   * - 3
+     - input port register
+     - slice
+     - slice north edge
+   * - 4
+     - SRAM address capture
+     - slice
+     - SRAM pins
+   * - 5
+     - address-tag compare and way select
+     - slice
+     - beside the SRAMs
+   * - 6
+     - key compare, output port register
+     - slice
+     - slice north edge
+   * - 7
+     - response arbitration
+     - top
+     - north band, centre
+   * - 8
+     - station and format
+     - top
+     - north band, near the pins
+   * - 9
+     - egress
+     - top
+     - at the ``mesh_rsp_out`` pins
+
+Main sizes
+----------
+
+The period is 1/850 MHz = 1.176 ns. The sustained rate is one 64-byte line per cycle each way,
+64 B x 850 MHz = 54.4 GB/s, and one request per cycle.
+
+A tracker entry is set aside when the ``mesh_req_in`` credit is announced. The credit leaves its egress
+flop, the router captures it one edge later and sends the request the next cycle, and the ingress flop
+captures it at the third edge, so 4 cycles pass from the decision to ingress. A READ then sends ``l3_cmd``
+about 3 cycles after ingress, the L3 answers L cycles later, and the line reaches the tracker 2 cycles
+after that and frees the entry. Handing the entry back to the top takes 2 more cycles. The entry is busy
+about L + 13 cycles, which is 29 at the slowest L3 (16 cycles). One READ per cycle therefore needs 29
+entries, and ``TRACKER_ENTRIES`` is set to 32, its ceiling, which leaves three for snooped READs and
+misses. A CHECK's response credit is held from the credit decision to the router's return of it, about
+4 + 9 + 3 = 16 cycles, so the router grants at least 16 credits on ``mesh_rsp_out`` for one CHECK a cycle.
+
+The staging buffer holds 64 lines and the tracker 32 entries, so a line always finds a slot, and
+``hn_xfer`` takes a line from ``l3_rd`` every cycle. Lines whose tags and snoop responses are complete and
+that hold a ``mesh_dat_out`` credit pass staging without a write and a read, which leaves the single SRAM
+port for lines that wait.
+
+The macro area is 4,565 um2 for a slice and 3,112 um2 for ``hn_xfer``, from the kit's abstracts. The
+outlines follow from the synthesised cell area at the specification's utilisations of 52% for the slice
+and 50% for ``hn_xfer``, as derived in the floorplan document.
+
+Clocks and modes
+----------------
+
+``clk`` enters at the south-west corner and ``aclk`` beside it on the west edge. ``aclk`` is ``clk``
+divided by two outside the block, with rising edges aligned, so paths between the two are timed as
+synchronous. The partitions run on ``clk`` only. Insertion delay is at most 595 ps from the corner pin to
+every register and SRAM clock pin at the slow corner, and skew at most 100 ps across both levels. The SRAM
+clock pins join the register tree.
+
+The modes are ``func`` (``scan_en`` low, 850 MHz and 425 MHz) and ``shift`` (``scan_en`` high, every clock at
+100 MHz). Every flop is a scan flop behind an integrated clock gate whose test enable is ``scan_en``, except
+the two stages of each reset synchroniser. Chains run per domain and level: the top's ``clk`` and ``aclk``
+domains (chains 0 and 1), one per slice (2 to 5) and one for ``hn_xfer`` (6).
+
+Power
+-----
+
+M8 and M9 carry the top's power mesh, fed at modelled bump points. The partitions' grids use M1 to M5 with
+their pins on M5, and the top reaches them through M6 and M7. The static IR-drop limit of 3% is shared out
+as 2.0% for the top and 1.0% for each partition, because the drops of the two levels add. Each SRAM is
+taken to draw 3 mW.
