@@ -1,0 +1,162 @@
+LEVEL ?= hn_tag_slice
+BUILD ?= build
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+PROJECT := $(CURDIR)
+LEVEL_BUILD := $(abspath $(BUILD)/$(LEVEL))
+RESULTS := $(LEVEL_BUILD)/results
+STAMPS := $(LEVEL_BUILD)/stamps
+
+RTL_FILES ?= $(addprefix $(PROJECT)/,$(shell jq -r '.files[]' designs/$(LEVEL).json 2>/dev/null))
+SDC_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
+
+# The platform overwrites DONT_USE_CELLS from a design's config.mk, so it is set here.
+# DFFHQx4 has no scan twin and the scan swap works on DFFHQN only.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk \
+	PROJECT=$(PROJECT) \
+	FLOW_LIB=$(PROJECT)/flow/lib \
+	LEVEL_DIR=$(PROJECT)/flow/$(LEVEL) \
+	VERILOG_FILES="$(RTL_FILES)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(LEVEL_BUILD) \
+	RESULTS_DIR=$(RESULTS) \
+	LOG_DIR=$(LEVEL_BUILD)/logs \
+	REPORTS_DIR=$(LEVEL_BUILD)/reports \
+	OBJECTS_DIR=$(LEVEL_BUILD)/objects
+
+# stage keys
+# Each stage is keyed by a hash of its inputs' content and of the stage before it, so a fresh checkout
+# with new file dates rebuilds nothing that is unchanged.
+content = $(firstword $(shell cat $(sort $(1)) /dev/null | sha1sum))
+chain = $(firstword $(shell echo '$(1) $(call content,$(2))' | sha1sum))
+
+PARTITION_VIEWS := $(if $(filter libby_hn,$(LEVEL)),$(wildcard $(BUILD)/hn_tag_slice/views/* $(BUILD)/hn_xfer/views/*))
+
+SYNTH_KEY := $(call chain,synth $(DONT_USE_CELLS) $(notdir $(RTL_FILES)),$(RTL_FILES) $(SDC_FILES) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS))
+FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),$(wildcard flow/$(LEVEL)/*.tcl flow/lib/*.tcl))
+GPLACE_KEY := $(call chain,$(FLOORPLAN_KEY),)
+PLACE_KEY := $(call chain,$(GPLACE_KEY),)
+CTS_KEY := $(call chain,$(PLACE_KEY),)
+VIEWS_KEY := $(call chain,$(PLACE_KEY),)
+
+.PHONY: synth floorplan gplace place cts views picture check-flow check-floorplan ci-flow check-floorplan-fails check-flow-fails clean-level
+
+synth: $(STAMPS)/synth.$(SYNTH_KEY)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+gplace: $(STAMPS)/gplace.$(GPLACE_KEY)
+place: $(STAMPS)/place.$(PLACE_KEY)
+cts: $(STAMPS)/cts.$(CTS_KEY)
+views: $(STAMPS)/views.$(VIEWS_KEY)
+
+synth-%:
+	$(MAKE) synth LEVEL=$*
+
+floorplan-%:
+	$(MAKE) floorplan LEVEL=$*
+
+place-%:
+	$(MAKE) place LEVEL=$*
+
+$(STAMPS)/synth.$(SYNTH_KEY):
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files for $(LEVEL) in designs/$(LEVEL).json"; exit 1; }
+	rm -rf $(RESULTS) $(STAMPS)
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(LEVEL_BUILD)/synth.v
+	cp $(RESULTS)/1_synth.odb $(LEVEL_BUILD)/synth.odb
+	mkdir -p $(STAMPS) && touch $@
+
+$(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/gplace.* $(STAMPS)/place.* $(STAMPS)/cts.*
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $(LEVEL_BUILD)/floorplan.odb
+	touch $@
+
+$(STAMPS)/gplace.$(GPLACE_KEY): | $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	rm -f $(STAMPS)/gplace.* $(STAMPS)/place.* $(STAMPS)/cts.*
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $(LEVEL_BUILD)/gplace.odb
+	touch $@
+
+$(STAMPS)/place.$(PLACE_KEY): | $(STAMPS)/gplace.$(GPLACE_KEY)
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.*
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(LEVEL_BUILD)/place.odb
+	touch $@
+
+# The tree starts from the placement after timing repair, which the platform's flow does not read.
+$(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(STAMPS)/cts.*
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $(LEVEL_BUILD)/cts.odb
+	touch $@
+
+# partition views for the top
+# Each corner's timing model is written in a session of its own: with both loaded, the fast model takes
+# the slow clock-to-output. The views come from the placed database until the partitions are routed.
+$(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(STAMPS)/views.*
+	for corner in slow fast; do \
+		$(ORFS) ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	mkdir -p $(LEVEL_BUILD)/views
+	cp $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL).lef $(LEVEL_BUILD)/views/
+	touch $@
+
+picture: $(STAMPS)/place.$(PLACE_KEY)
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/layout_picture.tcl PICTURE_DB=$(LEVEL_BUILD)/place.odb \
+		PICTURE=$(PROJECT)/runs/$(LEVEL)_place.png RUN_LOG_NAME_STEM=picture run
+
+clean-level:
+	rm -rf $(LEVEL_BUILD)
+
+# checks
+# CHECKED names the stage whose database the checks read. CI reads the legal global placement.
+CHECKED ?= place
+CHECK_DB = $(LEVEL_BUILD)/$(CHECKED).odb
+TESTS := $(abspath $(BUILD))/tests
+
+check-flow: $(CHECKED)
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/flow_checks.tcl CHECK_ODB=$(CHECK_DB) CHECK_ENDPOINTS=1 \
+		CHECK_SDC=$(PROJECT)/constraints/$(LEVEL)/func.sdc RUN_LOG_NAME_STEM=flow_checks_func run
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/flow_checks.tcl CHECK_ODB=$(CHECK_DB) CHECK_ENDPOINTS=0 \
+		CHECK_SDC=$(PROJECT)/constraints/$(LEVEL)/shift.sdc RUN_LOG_NAME_STEM=flow_checks_shift run
+
+check-floorplan: $(CHECKED)
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl CHECK_DB=$(CHECK_DB) LEVEL=$(LEVEL) \
+		RUN_LOG_NAME_STEM=check_floorplan run
+
+ci-flow:
+	$(MAKE) check-flow check-floorplan LEVEL=hn_tag_slice CHECKED=gplace
+
+# Each check is shown to fail on a bad input of tests/cases: the target passes only when the check fails
+# with every expected complaint.
+check-floorplan-fails:
+	mkdir -p $(TESTS)
+	$(PYTHON_EXE) tests/cases/check_floorplan/bad_slice.py > $(TESTS)/bad_slice.def
+	! $(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl CHECK_DB=$(TESTS)/bad_slice.def LEVEL=hn_tag_slice \
+		MAX_ROUTING_LAYER=M7 RUN_LOG_NAME_STEM=check_floorplan_bad run > $(TESTS)/check_floorplan_bad.log 2>&1
+	for complaint in 'utilization' 'away from the middle' 'keep-out' 'port clk is on the north edge' 'above M5' \
+		'supply pin VDD is on M4' 'pins in [0-9]* slots' 'routes up to M7' 'straps on M6' 'chain scan_in breaks' \
+		'scan flops are on a chain'; do \
+		grep -q "FAIL.*$$complaint" $(TESTS)/check_floorplan_bad.log || { echo "missed: $$complaint"; exit 1; }; \
+	done
+	@echo "the floorplan check fails on every rule that the bad slice breaks"
+
+check-flow-fails: gplace
+	mkdir -p $(TESTS)
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/tests/cases/flow_checks/damage.tcl DAMAGE_IN=$(LEVEL_BUILD)/gplace.odb \
+		DAMAGE_OUT=$(TESTS)/damaged.odb RUN_LOG_NAME_STEM=damage run > /dev/null
+	! $(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/flow_checks.tcl CHECK_ODB=$(TESTS)/damaged.odb CHECK_ENDPOINTS=1 \
+		CHECK_SDC=$(PROJECT)/tests/cases/flow_checks/bad.sdc RUN_LOG_NAME_STEM=flow_checks_bad run \
+		> $(TESTS)/flow_checks_bad.log 2>&1
+	for complaint in 'sdc: .*not found' 'check_setup: .*unconstrained' 'overlaps' 'not on a GROUND net'; do \
+		grep -q "FAIL.*$$complaint" $(TESTS)/flow_checks_bad.log || { echo "missed: $$complaint"; exit 1; }; \
+	done
+	@echo "the flow checks fail on every fault of the damaged placement"

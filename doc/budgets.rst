@@ -1,0 +1,73 @@
+Port budgets
+============
+
+The partitions run on ``clk`` at 1,176 ps. The setup uncertainty of 35 ps leaves 1,141 ps for every path
+from one register to the next. Every partition port is registered on the partition side, inputs by the
+first flip-flop that they reach and outputs by the last. A path that crosses a partition edge therefore
+starts or ends at a partition register at the edge and at a register of the top or of another partition
+on the other side. The budget of a port is the part of the period that lies outside the partition, and it
+counts from the mean clock arrival at the partition's registers.
+
+Split of the period
+-------------------
+
+Each partition keeps 30% of the period (353 ps) on its own side of a port. At an input this covers the
+port buffer, the wire to the first register and its setup time, which is up to 90 ps at a clock gate. At an output it covers the clock-to-output delay of the last register, about 100 ps at the slow
+corner, and the drive to the pin. The other 70% (823 ps) is the port's budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Inside the source
+     - Top
+     - Inside the destination
+   * - partition to partition (``msg_``, ``trk_``, ``res_`` to ``hn_xfer``)
+     - 318 ps
+     - 505 ps
+     - 318 ps
+   * - top station to partition (``lkp_``, ``wrm_``, ``nrq_``)
+     - 505 ps and more
+     - the rest of 823 ps
+     - 318 ps
+   * - partition to top register (``res_`` to the arbiter, ``cmp_``)
+     - 318 ps
+     - the rest of 823 ps
+     - 505 ps and more
+
+The 318 ps figures are 1,141 ps less the 823 ps budget. Between two partitions the top keeps 505 ps for its
+wires and repeaters. Up to 100 ps of it go to the clock skew between the two partitions, which is the
+specification's limit across both levels. The remaining 405 ps cover the longest such route, from
+``u_slice0`` to the west edge of ``u_xfer`` through the north band, which is about 200 um of repeated M6.
+
+Tag-check pipeline
+------------------
+
+The slice's part of the 9-cycle hit is fixed by the architecture: edge 3 at its input register, edge 6 at
+its output register. Edges 2 and 7 are top registers in the north band, the station above the target slice
+and the response arbiter at the centre. The paths from edge 2 to edge 3 and from edge 6 to edge 7 are
+partition ports with the budgets above. The arbiter is farthest from ``u_slice0`` and ``u_slice3``, about
+170 um, which is within the top's share. No extra station is needed, and none can be added.
+
+Minimum delays
+--------------
+
+Every input and output has a minimum delay of 0. A register outside launches at the same mean clock arrival
+and never earlier than its clock-to-output delay, so 0 is the safe bound. Each partition repairs its own
+input hold against it, and the top sees no hold path across a partition edge that depends on the other
+side's wiring.
+
+Scan ports
+----------
+
+``scan_en``, ``scan_in`` and ``scan_out`` carry no data in functional mode. They take 40% of the period
+(470 ps), as the top's other ports do. In scan shift every port takes 40% of the 10 ns period (4,000 ps).
+The functional mode holds ``scan_en`` low, and scan shift holds it high. The flow leaves it free so that
+the shift paths from each register's QN to the next SI get hold repair.
+
+Constraint files
+----------------
+
+The budgets stand in ``constraints/hn_tag_slice/func.sdc`` and ``constraints/hn_xfer/func.sdc``, with the
+scan shift mode in the ``shift.sdc`` beside each. Port delays name the clock through ``at_mean_arrival``, so
+that once the tree is built they count from the register nearest the mean clock arrival.

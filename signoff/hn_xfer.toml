@@ -1,0 +1,50 @@
+include = "signoff/hn_xfer.limits.toml"
+design = "designs/hn_xfer.json"
+
+[files]
+synth = "build/hn_xfer/synth.v"
+odb = "build/hn_xfer/final.odb"
+gds = "build/hn_xfer/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hn_xfer/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hn_xfer/shift.sdc"]
+
+# port budgets
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.823]
+output_ns = [0.0, 0.823]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chain after global placement"
