@@ -1,0 +1,707 @@
+package hn_reference_pkg;
+
+  typedef bit [41:0] line_t;
+  typedef bit [39:0] block_t;
+
+  localparam int SLICES = 4;
+  localparam int SETS = 256;
+  localparam int WAYS = 4;
+  localparam int HIT_LATENCY = 9;
+
+  localparam bit [1:0] OP_FETCH = 2'd0;
+  localparam bit [1:0] OP_WRITE_BLOCK = 2'd1;
+  localparam bit [1:0] OP_WRITE_MASKED = 2'd2;
+
+  typedef struct packed {
+    bit [1:0]  op;
+    bit [63:0] tags;
+    bit [15:0] mask;
+  } message_t;
+
+  typedef struct packed {
+    bit [15:0] tags;
+    bit [3:0]  mask;
+  } merge_t;
+
+  typedef struct packed {
+    bit [3:0]       valid;
+    bit [3:0]       dirty;
+    bit [1:0]       pointer;
+    bit [3:0][39:0] block;
+    bit [3:0][63:0] tags;
+  } set_t;
+
+  typedef struct {
+    bit         check;
+    bit [11:0]  id;
+    line_t      line;
+    bit [3:0]   key;
+    bit [3:0]   mask;
+    bit [15:0]  tags;
+    bit [511:0] data;
+    longint     ingress;
+    bit         timed;
+    bit         hit_known;
+    bit         hit;
+    bit [3:0]   supplied;
+  } request_t;
+
+  typedef struct {
+    bit         write;
+    bit         accepted;
+    bit [527:0] flit;
+  } l3_access_t;
+
+  function automatic bit [63:0] mix64(bit [63:0] value);
+    bit [63:0] z;
+    z = value + 64'h9E37_79B9_7F4A_7C15;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  // memory tags and L3 data that no write has reached yet
+  function automatic bit [63:0] initial_tags(block_t block);
+    return mix64({24'h7A_61E5, block});
+  endfunction
+
+  function automatic bit [511:0] initial_data(line_t line);
+    bit [511:0] data;
+    for (int k = 0; k < 8; k++) begin
+      data[64*k +: 64] = mix64({19'h5EED, line, k[2:0]});
+    end
+    return data;
+  endfunction
+
+  // address fields
+  function automatic int slice_of(line_t line);
+    return int'(line[8:7]);
+  endfunction
+
+  function automatic int set_of(line_t line);
+    return int'(line[16:9]);
+  endfunction
+
+  function automatic int index_of(line_t line);
+    return int'(line[1:0]);
+  endfunction
+
+  function automatic block_t block_of(line_t line);
+    return line[41:2];
+  endfunction
+
+  function automatic int block_slice(block_t block);
+    return int'(block[6:5]);
+  endfunction
+
+  function automatic int block_set(block_t block);
+    return int'(block[14:7]);
+  endfunction
+
+  // a line address that the home function maps to node
+  function automatic line_t make_line(int node, int slice, int set, bit [24:0] upper, int index);
+    bit [47:0] address;
+    address = '0;
+    address[47:23] = upper;
+    address[22:15] = set[7:0];
+    address[14:13] = slice[1:0];
+    address[12:8] = node[4:0] ^ address[17:13];
+    address[7:6] = index[1:0];
+    return address[47:6];
+  endfunction
+
+  function automatic bit check_passes(bit [15:0] tags, bit [3:0] key, bit [3:0] mask);
+    for (int g = 0; g < 4; g++) begin
+      if (mask[g] && tags[4*g +: 4] != key) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit [63:0] granule_bits(bit [15:0] mask);
+    bit [63:0] bits;
+    for (int g = 0; g < 16; g++) begin
+      bits[4*g +: 4] = {4{mask[g]}};
+    end
+    return bits;
+  endfunction
+
+  class hn_reference;
+
+    int         errors;
+    longint     cycle;
+    bit         flushing;
+
+    // architectural view: what the next request would see
+    bit [63:0]  arch_tags [block_t];
+    bit [511:0] arch_data [line_t];
+    bit         versions [bit [63:0]];
+
+    // slice contents, exact while a set is known
+    set_t       sets [SLICES][SETS];
+    bit         known [SLICES][SETS];
+    bit         unsettled [SLICES][SETS];
+    block_t     fill_block [SLICES][SETS];
+    bit         victim_valid [SLICES][SETS];
+    block_t     victim_block [SLICES][SETS];
+    bit         fill_waiting [block_t];
+
+    // expected traffic
+    message_t   expected [block_t][$];
+    merge_t     merges [line_t][$];
+    l3_access_t l3_accesses [line_t][$];
+    request_t   requests [bit [11:0]];
+    int         outstanding [block_t];
+    bit         fetch_open [block_t];
+    bit         masked_since_fetch [block_t];
+
+    function new();
+      errors = 0;
+      cycle = 0;
+      flushing = 0;
+      clear_slices();
+    endfunction
+
+    function void error(string text);
+      errors++;
+      $display("ERROR cycle %0d: %s", cycle, text);
+    endfunction
+
+    function void clear_slices();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int x = 0; x < SETS; x++) begin
+          sets[s][x] = '0;
+          known[s][x] = 1'b1;
+          unsettled[s][x] = 1'b0;
+          fill_block[s][x] = '0;
+          victim_valid[s][x] = 1'b0;
+          victim_block[s][x] = '0;
+        end
+      end
+      fill_waiting.delete();
+      expected.delete();
+      merges.delete();
+    endfunction
+
+    function void reset_clk();
+      clear_slices();
+      requests.delete();
+      outstanding.delete();
+      l3_accesses.delete();
+      fetch_open.delete();
+      masked_since_fetch.delete();
+      flushing = 0;
+    endfunction
+
+    function bit [63:0] tags_of(block_t block);
+      if (!arch_tags.exists(block)) begin
+        arch_tags[block] = initial_tags(block);
+        note_version(block, arch_tags[block]);
+      end
+      return arch_tags[block];
+    endfunction
+
+    function bit [511:0] data_of(line_t line);
+      if (!arch_data.exists(line)) begin
+        arch_data[line] = initial_data(line);
+      end
+      return arch_data[line];
+    endfunction
+
+    function void note_version(block_t block, bit [63:0] tags);
+      versions[mix64({24'h0, block}) ^ tags] = 1'b1;
+    endfunction
+
+    function bit seen_version(block_t block, bit [63:0] tags);
+      return versions.exists(mix64({24'h0, block}) ^ tags);
+    endfunction
+
+    function int find_way(int slice, int set, block_t block);
+      for (int w = 0; w < WAYS; w++) begin
+        if (sets[slice][set].valid[w] && sets[slice][set].block[w] == block) begin
+          return w;
+        end
+      end
+      return -1;
+    endfunction
+
+    function int victim_way(int slice, int set);
+      for (int w = 0; w < WAYS; w++) begin
+        if (!sets[slice][set].valid[w]) begin
+          return w;
+        end
+      end
+      return int'(sets[slice][set].pointer);
+    endfunction
+
+    function bit near_fill(int slice, int set, block_t block);
+      return unsettled[slice][set] &&
+             (block == fill_block[slice][set] || (victim_valid[slice][set] && block == victim_block[slice][set]));
+    endfunction
+
+    // the set's order against a fill is free, so its traffic is no longer predicted
+    function void forget_set(int slice, int set);
+      block_t blocks [$];
+      known[slice][set] = 1'b0;
+      foreach (expected[block]) begin
+        if (block_slice(block) == slice && block_set(block) == set) begin
+          blocks.push_back(block);
+        end
+      end
+      foreach (fill_waiting[block]) begin
+        if (block_slice(block) == slice && block_set(block) == set) begin
+          blocks.push_back(block);
+        end
+      end
+      foreach (blocks[i]) begin
+        expected.delete(blocks[i]);
+        fill_waiting.delete(blocks[i]);
+      end
+    endfunction
+
+    // a lookup may pass a write merge of another line, so a FETCH may pass its masked write
+    function bit masked_pending(block_t block);
+      if (expected.exists(block)) begin
+        foreach (expected[block][i]) begin
+          if (expected[block][i].op == OP_WRITE_MASKED) begin
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void count_block(block_t block, int step);
+      if (!outstanding.exists(block)) begin
+        outstanding[block] = 0;
+      end
+      outstanding[block] += step;
+      if (outstanding[block] == 0) begin
+        outstanding.delete(block);
+      end
+    endfunction
+
+    // ingress
+    function void ingress_request(bit check, bit [11:0] id, line_t line, bit [3:0] key, bit [3:0] mask,
+                                  bit timed, longint edge_number);
+      request_t request;
+      block_t block;
+      int slice;
+      int set;
+      int way;
+      block = block_of(line);
+      slice = slice_of(line);
+      set = set_of(line);
+      if (requests.exists(id)) begin
+        error($sformatf("bench reused identifier %03x", id));
+      end
+      request.check = check;
+      request.id = id;
+      request.line = line;
+      request.key = key;
+      request.mask = mask;
+      request.tags = tags_of(block)[16*index_of(line) +: 16];
+      request.data = check ? '0 : data_of(line);
+      request.ingress = edge_number;
+      request.timed = timed;
+      request.hit_known = 1'b0;
+      request.hit = 1'b0;
+      request.supplied = '0;
+
+      if (known[slice][set]) begin
+        way = find_way(slice, set, block);
+        if (unsettled[slice][set] && victim_valid[slice][set] && victim_block[slice][set] == block) begin
+          forget_set(slice, set);
+        end else if (way >= 0) begin
+          request.hit_known = 1'b1;
+          request.hit = 1'b1;
+        end else if (fill_waiting.exists(block)) begin
+          request.hit_known = 1'b1;
+        end else if (unsettled[slice][set] || masked_pending(block)) begin
+          forget_set(slice, set);
+        end else begin
+          request.hit_known = 1'b1;
+          expected[block].push_back('{OP_FETCH, 64'h0, 16'h0});
+          fill_waiting[block] = 1'b1;
+          unsettled[slice][set] = 1'b1;
+          fill_block[slice][set] = block;
+          way = victim_way(slice, set);
+          victim_valid[slice][set] = sets[slice][set].valid[way];
+          victim_block[slice][set] = sets[slice][set].block[way];
+        end
+      end
+
+      requests[id] = request;
+      count_block(block, 1);
+      if (!check) begin
+        l3_accesses[line].push_back('{1'b0, 1'b0, '0});
+      end
+    endfunction
+
+    function void ingress_write(line_t line, bit [527:0] flit);
+      arch_data[line] = flit[511:0];
+      merge_tags(line, flit[527:512], 4'hF);
+      l3_accesses[line].push_back('{1'b1, 1'b0, flit});
+    endfunction
+
+    // a WRITE's tags, or the granules that snoop responses supplied
+    function void merge_tags(line_t line, bit [15:0] tags, bit [3:0] mask);
+      block_t block;
+      bit [63:0] current;
+      bit [63:0] placed;
+      int index;
+      int slice;
+      int set;
+      int way;
+      block = block_of(line);
+      index = index_of(line);
+      slice = slice_of(line);
+      set = set_of(line);
+      current = tags_of(block);
+      placed = '0;
+      for (int g = 0; g < 4; g++) begin
+        if (mask[g]) begin
+          current[16*index + 4*g +: 4] = tags[4*g +: 4];
+          placed[16*index + 4*g +: 4] = tags[4*g +: 4];
+        end
+      end
+      arch_tags[block] = current;
+      note_version(block, current);
+      merges[line].push_back('{tags, mask});
+
+      if (!known[slice][set]) begin
+        return;
+      end
+      if (near_fill(slice, set, block)) begin
+        forget_set(slice, set);
+        return;
+      end
+      way = find_way(slice, set, block);
+      if (way >= 0) begin
+        if (flushing) begin
+          forget_set(slice, set);
+          return;
+        end
+        for (int g = 0; g < 4; g++) begin
+          if (mask[g]) begin
+            sets[slice][set].tags[way][16*index + 4*g +: 4] = tags[4*g +: 4];
+          end
+        end
+        sets[slice][set].dirty[way] = 1'b1;
+      end else begin
+        expected[block].push_back('{OP_WRITE_MASKED, placed, 16'(mask) << (4*index)});
+      end
+    endfunction
+
+    // snoop responses
+    function void snoop_merge(bit [11:0] id, bit [15:0] tags, bit [3:0] mask);
+      if (!requests.exists(id) || requests[id].check) begin
+        error($sformatf("snoop response planned for %03x, which is no READ in flight", id));
+        return;
+      end
+      for (int g = 0; g < 4; g++) begin
+        if (mask[g]) begin
+          requests[id].tags[4*g +: 4] = tags[4*g +: 4];
+        end
+      end
+      requests[id].supplied |= mask;
+    endfunction
+
+    // answers and lines
+    function int answer(bit [11:0] id, bit pass, bit [15:0] tags, longint edge_number);
+      request_t request;
+      bit expected_pass;
+      int latency;
+      if (!requests.exists(id) || !requests[id].check) begin
+        error($sformatf("answer for identifier %03x, which is no CHECK in flight", id));
+        return -1;
+      end
+      request = requests[id];
+      requests.delete(id);
+      count_block(block_of(request.line), -1);
+      expected_pass = check_passes(request.tags, request.key, request.mask);
+      latency = int'(edge_number - request.ingress);
+      if (tags != request.tags || pass != expected_pass) begin
+        error($sformatf("CHECK %03x line %011x: answer pass %0d tags %04x, expected pass %0d tags %04x",
+                        id, request.line, pass, tags, expected_pass, request.tags));
+      end
+      if (request.timed && request.hit_known && request.hit && latency != HIT_LATENCY) begin
+        error($sformatf("CHECK %03x hit answered after %0d cycles, expected %0d", id, latency, HIT_LATENCY));
+      end
+      return latency;
+    endfunction
+
+    function int line_out(bit [11:0] id, bit [527:0] flit, longint edge_number);
+      request_t request;
+      if (!requests.exists(id) || requests[id].check) begin
+        error($sformatf("line for identifier %03x, which is no READ in flight", id));
+        return -1;
+      end
+      request = requests[id];
+      requests.delete(id);
+      count_block(block_of(request.line), -1);
+      if (flit[527:512] != request.tags) begin
+        error($sformatf("READ %03x line %011x: tags %04x, expected %04x", id, request.line, flit[527:512], request.tags));
+      end
+      if (flit[511:0] != request.data) begin
+        error($sformatf("READ %03x line %011x: data differs from the L3 line as ordered", id, request.line));
+      end
+      if (request.supplied != 0) begin
+        merge_tags(request.line, request.tags, request.supplied);
+      end
+      return int'(edge_number - request.ingress);
+    endfunction
+
+    // L3 port order
+    function void l3_command(line_t line);
+      int found;
+      found = -1;
+      if (l3_accesses.exists(line)) begin
+        foreach (l3_accesses[line][i]) begin
+          if (found < 0 && !l3_accesses[line][i].write && !l3_accesses[line][i].accepted) begin
+            found = i;
+          end
+        end
+      end
+      if (found < 0) begin
+        error($sformatf("l3_cmd for line %011x, which no READ waits for", line));
+        return;
+      end
+      for (int i = 0; i < found; i++) begin
+        if (l3_accesses[line][i].write && !l3_accesses[line][i].accepted) begin
+          error($sformatf("l3_cmd for line %011x accepted ahead of an older WRITE", line));
+        end
+      end
+      l3_accesses[line][found].accepted = 1'b1;
+      trim_accesses(line);
+    endfunction
+
+    function void l3_write(line_t line, bit [527:0] flit);
+      int found;
+      found = -1;
+      if (l3_accesses.exists(line)) begin
+        foreach (l3_accesses[line][i]) begin
+          if (found < 0 && l3_accesses[line][i].write && !l3_accesses[line][i].accepted) begin
+            found = i;
+          end
+        end
+      end
+      if (found < 0) begin
+        error($sformatf("l3_wr for line %011x, which no WRITE waits for", line));
+        return;
+      end
+      if (l3_accesses[line][found].flit != flit) begin
+        error($sformatf("l3_wr for line %011x carries another flit than its WRITE", line));
+      end
+      for (int i = 0; i < found; i++) begin
+        if (!l3_accesses[line][i].write && !l3_accesses[line][i].accepted) begin
+          error($sformatf("l3_wr for line %011x accepted ahead of an older READ's command", line));
+        end
+      end
+      l3_accesses[line][found].accepted = 1'b1;
+      trim_accesses(line);
+    endfunction
+
+    function void trim_accesses(line_t line);
+      while (l3_accesses[line].size() > 0 && l3_accesses[line][0].accepted) begin
+        void'(l3_accesses[line].pop_front());
+      end
+      if (l3_accesses[line].size() == 0) begin
+        l3_accesses.delete(line);
+      end
+    endfunction
+
+    // memory tag requests, as the tag store receives them
+    function void memory_message(bit [1:0] op, block_t block, bit [63:0] tags, bit [15:0] mask);
+      int slice;
+      int set;
+      int found;
+      int nibble;
+      line_t line;
+      bit [63:0] bits;
+      slice = block_slice(block);
+      set = block_set(block);
+      case (op)
+        OP_FETCH: begin
+          if (mask != 0) begin
+            error($sformatf("FETCH of block %010x with mask %04x", block, mask));
+          end
+          if (fetch_open.exists(block)) begin
+            error($sformatf("second FETCH of block %010x before the first was answered", block));
+          end
+          if (!outstanding.exists(block) && !masked_since_fetch.exists(block)) begin
+            error($sformatf("FETCH of block %010x, which no request waits for", block));
+          end
+          fetch_open[block] = 1'b1;
+          masked_since_fetch.delete(block);
+          if (known[slice][set]) begin
+            if (expected.exists(block) && expected[block].size() > 0 && expected[block][0].op == OP_FETCH) begin
+              void'(expected[block].pop_front());
+            end else begin
+              error($sformatf("FETCH of block %010x, which the slice holds or fetches already", block));
+            end
+          end
+        end
+        OP_WRITE_BLOCK: begin
+          if (mask != 16'hFFFF) begin
+            error($sformatf("WRITE_BLOCK of block %010x with mask %04x", block, mask));
+          end
+          if (known[slice][set]) begin
+            if (expected.exists(block) && expected[block].size() > 0 && expected[block][0].op == OP_WRITE_BLOCK) begin
+              if (expected[block][0].tags != tags) begin
+                error($sformatf("WRITE_BLOCK of block %010x: tags %016x, expected %016x", block, tags,
+                                expected[block][0].tags));
+              end
+              void'(expected[block].pop_front());
+            end else begin
+              error($sformatf("WRITE_BLOCK of block %010x, which is neither a dirty victim nor flushed", block));
+            end
+          end else if (!seen_version(block, tags)) begin
+            error($sformatf("WRITE_BLOCK of block %010x with tags %016x that the block never held", block, tags));
+          end
+        end
+        OP_WRITE_MASKED: begin
+          nibble = -1;
+          for (int j = 0; j < 4; j++) begin
+            if (mask[4*j +: 4] != 0 && mask == (16'(mask[4*j +: 4]) << (4*j))) begin
+              nibble = j;
+            end
+          end
+          if (nibble < 0) begin
+            error($sformatf("WRITE_MASKED of block %010x with mask %04x, which is not within one line", block, mask));
+            return;
+          end
+          bits = granule_bits(mask);
+          if (known[slice][set]) begin
+            found = -1;
+            if (expected.exists(block)) begin
+              foreach (expected[block][i]) begin
+                if (found < 0 && expected[block][i].op == OP_WRITE_MASKED && expected[block][i].mask == mask &&
+                    ((expected[block][i].tags ^ tags) & bits) == 0) begin
+                  found = i;
+                end
+              end
+            end
+            if (found < 0) begin
+              error($sformatf("WRITE_MASKED of block %010x mask %04x tags %016x was not expected", block, mask, tags));
+            end else begin
+              expected[block].delete(found);
+            end
+          end
+          line = {block, nibble[1:0]};
+          found = -1;
+          if (merges.exists(line)) begin
+            foreach (merges[line][i]) begin
+              if (found < 0 && merges[line][i].mask == mask[4*nibble +: 4] &&
+                  ((merges[line][i].tags ^ tags[16*nibble +: 16]) & bits[16*nibble +: 16]) == 0) begin
+                found = i;
+              end
+            end
+          end
+          if (found < 0) begin
+            error($sformatf("WRITE_MASKED of block %010x mask %04x matches no WRITE or snoop merge", block, mask));
+          end else begin
+            for (int i = 0; i <= found; i++) begin
+              void'(merges[line].pop_front());
+            end
+          end
+          masked_since_fetch[block] = 1'b1;
+        end
+        default: begin
+          error($sformatf("mesh_req_out op 3 for block %010x", block));
+        end
+      endcase
+    endfunction
+
+    // a fetch response of the current epoch, as the tag store sends it
+    function void fetch_response(block_t block, bit [63:0] tags);
+      int slice;
+      int set;
+      int way;
+      fetch_open.delete(block);
+      if (!fill_waiting.exists(block)) begin
+        return;
+      end
+      fill_waiting.delete(block);
+      slice = block_slice(block);
+      set = block_set(block);
+      if (!known[slice][set]) begin
+        return;
+      end
+      way = victim_way(slice, set);
+      victim_valid[slice][set] = sets[slice][set].valid[way];
+      victim_block[slice][set] = sets[slice][set].block[way];
+      if (sets[slice][set].valid[way] && sets[slice][set].dirty[way]) begin
+        expected[sets[slice][set].block[way]].push_back('{OP_WRITE_BLOCK, sets[slice][set].tags[way], 16'hFFFF});
+      end
+      sets[slice][set].valid[way] = 1'b1;
+      sets[slice][set].dirty[way] = 1'b0;
+      sets[slice][set].block[way] = block;
+      sets[slice][set].tags[way] = tags;
+      sets[slice][set].pointer = 2'(way + 1);
+    endfunction
+
+    // flush
+    function void flush_start();
+      flushing = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int x = 0; x < SETS; x++) begin
+          if (known[s][x]) begin
+            for (int w = 0; w < WAYS; w++) begin
+              if (sets[s][x].valid[w] && sets[s][x].dirty[w]) begin
+                expected[sets[s][x].block[w]].push_back('{OP_WRITE_BLOCK, sets[s][x].tags[w], 16'hFFFF});
+                sets[s][x].dirty[w] = 1'b0;
+              end
+            end
+          end
+        end
+      end
+    endfunction
+
+    function void flush_end();
+      flushing = 1'b0;
+    endfunction
+
+    // quiet: every answer, line and memory request that was due has been seen
+    function void settle();
+      foreach (expected[block]) begin
+        foreach (expected[block][i]) begin
+          error($sformatf("expected memory request op %0d for block %010x never came", expected[block][i].op, block));
+        end
+      end
+      foreach (l3_accesses[line]) begin
+        error($sformatf("line %011x still has %0d L3 accesses waiting", line, l3_accesses[line].size()));
+      end
+      foreach (requests[id]) begin
+        error($sformatf("request %03x for line %011x never answered", id, requests[id].line));
+      end
+      expected.delete();
+      fill_waiting.delete();
+      merges.delete();
+      l3_accesses.delete();
+      requests.delete();
+      outstanding.delete();
+      masked_since_fetch.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int x = 0; x < SETS; x++) begin
+          unsettled[s][x] = 1'b0;
+          victim_valid[s][x] = 1'b0;
+        end
+      end
+    endfunction
+
+    function int known_sets();
+      int count;
+      count = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        for (int x = 0; x < SETS; x++) begin
+          count += int'(known[s][x]);
+        end
+      end
+      return count;
+    endfunction
+
+  endclass
+
+endpackage

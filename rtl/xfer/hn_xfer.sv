@@ -1,0 +1,576 @@
+module hn_xfer #(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         scan_in,
+  output logic         scan_out,
+
+  input  logic [1:0]   epoch,
+
+  output logic         tok_valid,
+  output logic [4:0]   tok_entry,
+
+  input  logic         nrq_valid,
+  input  logic         nrq_check,
+  input  logic [4:0]   nrq_entry,
+  input  logic [11:0]  nrq_id,
+  input  logic [41:0]  nrq_addr,
+  input  logic [3:0]   nrq_key,
+  input  logic [3:0]   nrq_mask,
+
+  input  logic [3:0]   res_valid,
+  input  logic [3:0]   res_check,
+  input  logic [19:0]  res_entry,
+  // the top answers hits, so the pass bit is not needed here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]   res_pass,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [63:0]  res_tags,
+
+  input  logic [3:0]   msg_valid,
+  input  logic [7:0]   msg_kind,
+  input  logic [19:0]  msg_entry,
+  input  logic [3:0]   msg_victim,
+  input  logic [31:0]  msg_set,
+  input  logic [119:0] msg_tag,
+  input  logic [255:0] msg_tags,
+  input  logic [63:0]  msg_mask,
+  output logic [3:0]   msg_credit,
+
+  output logic [3:0]   trk_valid,
+  output logic [1:0]   trk_op,
+  output logic [4:0]   trk_entry,
+  output logic [11:0]  trk_id,
+  output logic         trk_check,
+  output logic [7:0]   trk_set,
+  output logic [29:0]  trk_tag,
+  output logic [1:0]   trk_line,
+  output logic [3:0]   trk_key,
+  output logic [3:0]   trk_mask,
+  output logic [63:0]  trk_tags,
+  input  logic [3:0]   trk_credit,
+
+  input  logic         snp_valid,
+  input  logic [6:0]   snp_entry,
+  input  logic [15:0]  snp_tags,
+  input  logic [3:0]   snp_mask,
+  output logic         snp_credit,
+
+  input  logic         frs_valid,
+  input  logic [6:0]   frs_entry,
+  input  logic [63:0]  frs_tags,
+  output logic         frs_credit,
+
+  input  logic         rd_valid,
+  input  logic [6:0]   rd_entry,
+  input  logic [2:0]   rd_snoops,
+  // the tag field of a line from the L3 is replaced, so its bits are not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [527:0] rd_flit,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic         lo_valid,
+  output logic [11:0]  lo_id,
+  output logic [527:0] lo_flit,
+  input  logic         lo_credit,
+
+  output logic         mrq_valid,
+  output logic [1:0]   mrq_op,
+  output logic [6:0]   mrq_entry,
+  output logic [39:0]  mrq_addr,
+  output logic [63:0]  mrq_tags,
+  output logic [15:0]  mrq_mask,
+  input  logic         mrq_credit,
+
+  output logic         cmp_valid,
+  output logic [11:0]  cmp_id,
+  output logic         cmp_pass,
+  output logic [15:0]  cmp_tags,
+
+  output logic         writes_pending,
+  output logic         ev_fetch,
+  output logic         ev_writeback,
+  output logic         ev_masked,
+  output logic         ev_stray,
+  output logic         ev_stale_line,
+  output logic         ev_stale_fetch
+);
+
+  localparam int N = TRACKER_ENTRIES;
+
+  // the chain is stitched after synthesis
+  assign scan_out = scan_in;
+
+  // reset and epoch registers
+  logic       reset_q;
+  logic [1:0] epoch_q;
+  logic       gated_clk_reset;
+  logic       gated_clk_epoch;
+
+  hn_clock_gate u_gate_reset (
+    .clk(clk),
+    .enable(reset | reset_q),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_reset)
+  );
+
+  always_ff @(posedge gated_clk_reset) begin
+    reset_q <= reset;
+  end
+
+  hn_clock_gate u_gate_epoch (
+    .clk(clk),
+    .enable(reset_q | (epoch != epoch_q)),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_epoch)
+  );
+
+  always_ff @(posedge gated_clk_epoch) begin
+    epoch_q <= epoch;
+  end
+
+  // tracker state
+  logic [N-1:0]    entry_check;
+  logic [N*40-1:0] entry_block;
+  logic [N*2-1:0]  entry_line;
+  logic [N*42-1:0] entry_addr;
+  logic [N*12-1:0] entry_id;
+  logic [N*4-1:0]  entry_key;
+  logic [N*4-1:0]  entry_mask;
+  logic [N*16-1:0] entry_tags;
+  logic [N*4-1:0]  entry_snoop_mask;
+  logic [N*64-1:0] entry_fill_tags;
+  logic [N-1:0]    entry_fetching;
+  logic [N-1:0]    entry_fill_done;
+  logic [N-1:0]    entry_refetch;
+  logic [N-1:0]    entry_tags_in;
+  logic [N-1:0]    fill_request;
+  logic [N-1:0]    fetch_merge_request;
+  logic [N*2-1:0]  fetch_merge_line;
+  logic [N-1:0]    snoop_merge_request;
+  logic [N-1:0]    lookup_request;
+  logic [N-1:0]    read_ready;
+  logic [N-1:0]    snoop_accept;
+  logic [N-1:0]    line_accept;
+  logic [N-1:0]    line_complete;
+  logic [3:0]      line_extra;
+  logic [N-1:0]    resp_accept;
+
+  for (genvar e = 0; e < N; e++) begin : g_entry_address
+    assign entry_block[40*e +: 40] = entry_addr[42*e+2 +: 40];
+    assign entry_line[2*e +: 2] = entry_addr[42*e +: 2];
+  end
+
+  // events into the tracker
+  logic            snoop_valid;
+  logic [4:0]      snoop_entry;
+  logic [15:0]     snoop_tags;
+  logic [3:0]      snoop_granules;
+  logic            line_valid;
+  logic [4:0]      line_entry;
+  logic [2:0]      line_snoops;
+  logic [N-1:0]    staged_take;
+  logic [N-1:0]    read_take;
+  logic [N-1:0]    sent_take;
+  logic            resp_valid;
+  logic [4:0]      resp_entry;
+  logic [63:0]     resp_tags;
+  logic [15:0]     resp_line_tags;
+  logic            patch_valid;
+  logic [4:0]      patch_entry;
+  logic            fetch_depart_valid;
+  logic [4:0]      fetch_depart_entry;
+  logic [N-1:0]    miss_take;
+  logic            miss_join;
+  logic [4:0]      miss_wait_on;
+  logic [N-1:0]    related_take;
+  logic [N-1:0]    fill_done_take;
+  logic [N-1:0]    pick_fill;
+  logic [N-1:0]    pick_fetch_merge;
+  logic [N-1:0]    pick_snoop_merge;
+  logic [N-1:0]    pick_lookup;
+  logic [1:0]      pick_merge_line;
+
+  hn_xfer_tracker #(
+    .ENTRIES(N)
+  ) u_tracker (
+    .clk(clk),
+    .reset(reset_q),
+    .scan_en(scan_en),
+    .nrq_valid(nrq_valid),
+    .nrq_check(nrq_check),
+    .nrq_entry(nrq_entry),
+    .nrq_id(nrq_id),
+    .nrq_addr(nrq_addr),
+    .nrq_key(nrq_key),
+    .nrq_mask(nrq_mask),
+    .res_valid(res_valid),
+    .res_check(res_check),
+    .res_entry(res_entry),
+    .res_tags(res_tags),
+    .snoop_valid(snoop_valid),
+    .snoop_entry(snoop_entry),
+    .snoop_tags(snoop_tags),
+    .snoop_granules(snoop_granules),
+    .line_valid(line_valid),
+    .line_entry(line_entry),
+    .line_snoops(line_snoops),
+    .staged_take(staged_take),
+    .read_take(read_take),
+    .sent_take(sent_take),
+    .resp_valid(resp_valid),
+    .resp_entry(resp_entry),
+    .resp_tags(resp_tags),
+    .resp_line_tags(resp_line_tags),
+    .patch_valid(patch_valid),
+    .patch_entry(patch_entry),
+    .patch_tags(mrq_tags),
+    .patch_granules(mrq_mask),
+    .fetch_depart_valid(fetch_depart_valid),
+    .fetch_depart_entry(fetch_depart_entry),
+    .miss_take(miss_take),
+    .miss_join(miss_join),
+    .miss_wait_on(miss_wait_on),
+    .related_take(related_take),
+    .fill_done_take(fill_done_take),
+    .pick_fill(pick_fill),
+    .pick_fetch_merge(pick_fetch_merge),
+    .pick_snoop_merge(pick_snoop_merge),
+    .pick_lookup(pick_lookup),
+    .pick_merge_line(pick_merge_line),
+    .tok_valid(tok_valid),
+    .tok_entry(tok_entry),
+    .check(entry_check),
+    .addr(entry_addr),
+    .id(entry_id),
+    .key(entry_key),
+    .mask(entry_mask),
+    .tags(entry_tags),
+    .snoop_mask(entry_snoop_mask),
+    .fill_tags(entry_fill_tags),
+    .fetching(entry_fetching),
+    .fill_done(entry_fill_done),
+    .refetch(entry_refetch),
+    .tags_in(entry_tags_in),
+    .fill_request(fill_request),
+    .fetch_merge_request(fetch_merge_request),
+    .fetch_merge_line(fetch_merge_line),
+    .snoop_merge_request(snoop_merge_request),
+    .lookup_request(lookup_request),
+    .read_ready(read_ready),
+    .snoop_accept(snoop_accept),
+    .line_accept(line_accept),
+    .line_complete(line_complete),
+    .line_extra(line_extra),
+    .resp_accept(resp_accept)
+  );
+
+  // snoop merge
+  hn_xfer_snoop #(
+    .ENTRIES(N)
+  ) u_snoop (
+    .clk(clk),
+    .reset(reset_q),
+    .scan_en(scan_en),
+    .epoch(epoch_q),
+    .snp_valid(snp_valid),
+    .snp_entry(snp_entry),
+    .snp_tags(snp_tags),
+    .snp_mask(snp_mask),
+    .snp_credit(snp_credit),
+    .snoop_valid(snoop_valid),
+    .snoop_entry(snoop_entry),
+    .snoop_tags(snoop_tags),
+    .snoop_granules(snoop_granules),
+    .snoop_accept(snoop_accept),
+    .line_valid(line_valid),
+    .line_extra(line_extra),
+    .ev_stray(ev_stray)
+  );
+
+  // fetch responses and check answers
+  logic       response_arriving;
+  logic       done_valid;
+  logic [4:0] done_entry;
+  logic       done_refetch;
+
+  hn_xfer_response #(
+    .ENTRIES(N)
+  ) u_response (
+    .clk(clk),
+    .reset(reset_q),
+    .scan_en(scan_en),
+    .epoch(epoch_q),
+    .frs_valid(frs_valid),
+    .frs_entry(frs_entry),
+    .frs_tags(frs_tags),
+    .frs_credit(frs_credit),
+    .arrival_valid(response_arriving),
+    .entry_line(entry_line),
+    .entry_id(entry_id),
+    .entry_key(entry_key),
+    .entry_mask(entry_mask),
+    .entry_check(entry_check),
+    .resp_valid(resp_valid),
+    .resp_entry(resp_entry),
+    .resp_tags(resp_tags),
+    .resp_line_tags(resp_line_tags),
+    .resp_accept(resp_accept),
+    .entry_tags_in(entry_tags_in),
+    .entry_refetch(entry_refetch),
+    .done_valid(done_valid),
+    .done_entry(done_entry),
+    .done_refetch(done_refetch),
+    .cmp_valid(cmp_valid),
+    .cmp_id(cmp_id),
+    .cmp_pass(cmp_pass),
+    .cmp_tags(cmp_tags),
+    .ev_stale_fetch(ev_stale_fetch)
+  );
+
+  // slice messages
+  logic [3:0]   arrive_valid;
+  logic [7:0]   arrive_kind;
+  logic [19:0]  arrive_entry;
+  logic [3:0]   arrive_victim;
+  logic [31:0]  arrive_set;
+  logic [119:0] arrive_tag;
+  logic [255:0] arrive_tags;
+  logic [63:0]  arrive_mask;
+  logic [7:0]   arrive_slot;
+  logic [7:0]   arrive_victim_slot;
+  logic [1:0]   read_slice;
+  logic         read_victim_slot;
+  logic [1:0]   read_index;
+  logic [1:0]   read_kind;
+  logic [4:0]   read_entry;
+  logic         read_victim;
+  logic [7:0]   read_set;
+  logic [29:0]  read_tag;
+  logic         address_write_valid;
+  logic [1:0]   address_write_slice;
+  logic [1:0]   address_write_index;
+  logic [7:0]   address_write_set;
+  logic [29:0]  address_write_tag;
+  logic         query_valid;
+  logic [39:0]  query_block;
+  logic [N-1:0] cam_match;
+  logic         command_valid;
+  logic [1:0]   command_slice;
+  logic         command_victim_slot;
+  logic [1:0]   command_index;
+  logic [2:0]   command_action;
+  logic         command_related;
+  logic [4:0]   command_related_entry;
+
+  hn_xfer_message #(
+    .ENTRIES(N)
+  ) u_message (
+    .clk(clk),
+    .reset(reset_q),
+    .scan_en(scan_en),
+    .msg_valid(msg_valid),
+    .msg_kind(msg_kind),
+    .msg_entry(msg_entry),
+    .msg_victim(msg_victim),
+    .msg_set(msg_set),
+    .msg_tag(msg_tag),
+    .msg_tags(msg_tags),
+    .msg_mask(msg_mask),
+    .arrive_valid(arrive_valid),
+    .arrive_kind(arrive_kind),
+    .arrive_entry(arrive_entry),
+    .arrive_victim(arrive_victim),
+    .arrive_set(arrive_set),
+    .arrive_tag(arrive_tag),
+    .arrive_tags(arrive_tags),
+    .arrive_mask(arrive_mask),
+    .arrive_slot(arrive_slot),
+    .arrive_victim_slot(arrive_victim_slot),
+    .read_slice(read_slice),
+    .read_victim_slot(read_victim_slot),
+    .read_index(read_index),
+    .read_kind(read_kind),
+    .read_entry(read_entry),
+    .read_victim(read_victim),
+    .read_set(read_set),
+    .read_tag(read_tag),
+    .address_write_valid(address_write_valid),
+    .address_write_slice(address_write_slice),
+    .address_write_index(address_write_index),
+    .address_write_set(address_write_set),
+    .address_write_tag(address_write_tag),
+    .query_valid(query_valid),
+    .query_block(query_block),
+    .entry_block(entry_block),
+    .cam_match(cam_match),
+    .fetching(entry_fetching),
+    .fill_done(entry_fill_done),
+    .command_valid(command_valid),
+    .command_slice(command_slice),
+    .command_victim_slot(command_victim_slot),
+    .command_index(command_index),
+    .command_action(command_action),
+    .command_related(command_related),
+    .command_related_entry(command_related_entry),
+    .miss_take(miss_take),
+    .miss_join(miss_join),
+    .miss_wait_on(miss_wait_on),
+    .related_take(related_take),
+    .fill_done_take(fill_done_take)
+  );
+
+  hn_xfer_block_cam #(
+    .ENTRIES(N)
+  ) u_block_cam (
+    .clk(clk),
+    .scan_en(scan_en),
+    .query_valid(query_valid),
+    .query_block(query_block),
+    .entry_block(entry_block),
+    .match(cam_match)
+  );
+
+  // tag fetch and write-back requests
+  logic [3:0] victim_free;
+  logic       fill_pick_valid;
+  logic [1:0] fill_pick_slice;
+  logic [4:0] fill_pick_entry;
+
+  hn_xfer_request u_request (
+    .clk(clk),
+    .reset(reset_q),
+    .scan_en(scan_en),
+    .epoch(epoch_q),
+    .arrive_valid(arrive_valid),
+    .arrive_kind(arrive_kind),
+    .arrive_entry(arrive_entry),
+    .arrive_victim(arrive_victim),
+    .arrive_set(arrive_set),
+    .arrive_tag(arrive_tag),
+    .arrive_tags(arrive_tags),
+    .arrive_mask(arrive_mask),
+    .arrive_slot(arrive_slot),
+    .arrive_victim_slot(arrive_victim_slot),
+    .read_slice(read_slice),
+    .read_victim_slot(read_victim_slot),
+    .read_index(read_index),
+    .read_kind(read_kind),
+    .read_entry(read_entry),
+    .read_victim(read_victim),
+    .read_set(read_set),
+    .read_tag(read_tag),
+    .address_write_valid(address_write_valid),
+    .address_write_slice(address_write_slice),
+    .address_write_index(address_write_index),
+    .address_write_set(address_write_set),
+    .address_write_tag(address_write_tag),
+    .command_valid_in(command_valid),
+    .command_slice_in(command_slice),
+    .command_victim_slot_in(command_victim_slot),
+    .command_index_in(command_index),
+    .command_action_in(command_action),
+    .command_related_in(command_related),
+    .command_related_entry_in(command_related_entry),
+    .done_valid(done_valid),
+    .done_entry(done_entry),
+    .done_refetch(done_refetch),
+    .response_arriving(response_arriving),
+    .fill_pick_valid(fill_pick_valid),
+    .fill_pick_slice(fill_pick_slice),
+    .fill_pick_entry(fill_pick_entry),
+    .victim_free(victim_free),
+    .mrq_valid(mrq_valid),
+    .mrq_op(mrq_op),
+    .mrq_entry(mrq_entry),
+    .mrq_addr(mrq_addr),
+    .mrq_tags(mrq_tags),
+    .mrq_mask(mrq_mask),
+    .mrq_credit(mrq_credit),
+    .patch_valid(patch_valid),
+    .patch_entry(patch_entry),
+    .fetch_depart_valid(fetch_depart_valid),
+    .fetch_depart_entry(fetch_depart_entry),
+    .msg_credit(msg_credit),
+    .writes_pending(writes_pending),
+    .ev_fetch(ev_fetch),
+    .ev_writeback(ev_writeback),
+    .ev_masked(ev_masked)
+  );
+
+  // tracker operations to the slices
+  hn_xfer_sender #(
+    .ENTRIES(N)
+  ) u_sender (
+    .clk(clk),
+    .reset(reset_q),
+    .scan_en(scan_en),
+    .fill_request(fill_request),
+    .fetch_merge_request(fetch_merge_request),
+    .fetch_merge_line(fetch_merge_line),
+    .snoop_merge_request(snoop_merge_request),
+    .lookup_request(lookup_request),
+    .entry_addr(entry_addr),
+    .entry_id(entry_id),
+    .entry_check(entry_check),
+    .entry_key(entry_key),
+    .entry_mask(entry_mask),
+    .entry_tags(entry_tags),
+    .entry_snoop_mask(entry_snoop_mask),
+    .entry_fill_tags(entry_fill_tags),
+    .victim_free(victim_free),
+    .pick_fill(pick_fill),
+    .pick_fetch_merge(pick_fetch_merge),
+    .pick_snoop_merge(pick_snoop_merge),
+    .pick_lookup(pick_lookup),
+    .pick_merge_line(pick_merge_line),
+    .fill_pick_valid(fill_pick_valid),
+    .fill_pick_slice(fill_pick_slice),
+    .fill_pick_entry(fill_pick_entry),
+    .trk_valid(trk_valid),
+    .trk_op(trk_op),
+    .trk_entry(trk_entry),
+    .trk_id(trk_id),
+    .trk_check(trk_check),
+    .trk_set(trk_set),
+    .trk_tag(trk_tag),
+    .trk_line(trk_line),
+    .trk_key(trk_key),
+    .trk_mask(trk_mask),
+    .trk_tags(trk_tags),
+    .trk_credit(trk_credit)
+  );
+
+  // staging buffer and line output, the flit's own tag field is replaced
+  hn_xfer_staging #(
+    .ENTRIES(N)
+  ) u_staging (
+    .clk(clk),
+    .reset(reset_q),
+    .scan_en(scan_en),
+    .epoch(epoch_q),
+    .rd_valid(rd_valid),
+    .rd_entry(rd_entry),
+    .rd_snoops(rd_snoops),
+    .rd_data(rd_flit[511:0]),
+    .lo_valid(lo_valid),
+    .lo_id(lo_id),
+    .lo_flit(lo_flit),
+    .lo_credit(lo_credit),
+    .line_valid(line_valid),
+    .line_entry(line_entry),
+    .line_snoops(line_snoops),
+    .line_accept(line_accept),
+    .line_complete(line_complete),
+    .read_ready(read_ready),
+    .entry_tags(entry_tags),
+    .entry_id(entry_id),
+    .staged_take(staged_take),
+    .read_take(read_take),
+    .sent_take(sent_take),
+    .ev_stale_line(ev_stale_line)
+  );
+
+endmodule

@@ -1,0 +1,172 @@
+module hn_tag_store (
+  input  logic        clk,
+  input  logic        link_up,
+  input  logic        req_vld,
+  input  logic [1:0]  req_op,
+  input  logic [6:0]  req_entry,
+  input  logic [39:0] req_addr,
+  input  logic [63:0] req_tags,
+  input  logic [15:0] req_mask,
+  output logic        req_crd,
+  output logic        rsp_vld,
+  output logic [6:0]  rsp_entry,
+  output logic [63:0] rsp_tags,
+  input  logic        rsp_crd
+);
+
+  import hn_reference_pkg::*;
+  import hn_tb_pkg::*;
+
+  localparam int RESPONSE_SLOTS = 8;
+
+  memory_request_t  waiting [$];
+  memory_response_t responses [$];
+  int owed;
+  bit was_up;
+
+  initial begin
+    req_crd = 1'b0;
+    rsp_vld = 1'b0;
+    rsp_entry = '0;
+    rsp_tags = '0;
+    owed = 0;
+    was_up = 1'b0;
+  end
+
+  function automatic void apply(memory_request_t request);
+    memory_response_t response;
+    bit [63:0] bits;
+    case (request.op)
+      OP_FETCH: begin
+        response.entry = request.entry;
+        response.block = request.block;
+        response.tags = memory_read(request.block);
+        response.due = cycle + memory_latency;
+        response.generation = request.generation;
+        response.fake = 1'b0;
+        responses.push_back(response);
+      end
+      OP_WRITE_BLOCK: begin
+        memory_tags[request.block] = request.tags;
+      end
+      OP_WRITE_MASKED: begin
+        bits = granule_bits(request.mask);
+        memory_tags[request.block] = (memory_read(request.block) & ~bits) | (request.tags & bits);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    memory_request_t request;
+    memory_response_t response;
+    bit sent;
+    req_crd <= 1'b0;
+    rsp_vld <= 1'b0;
+
+    if (!link_up) begin
+      if (judged && req_vld) begin
+        model.error("mesh_req_out valid while the link is down");
+      end
+      while (waiting.size() > 0) begin
+        apply(waiting.pop_front());
+      end
+      was_up = 1'b0;
+      owed = 0;
+      req_out_agent_credits = 0;
+      response_credits = 0;
+      if (credit_noise && judged) begin
+        req_crd <= 1'(random32());
+      end
+    end else begin
+      if (!was_up) begin
+        owed = req_out_slots;
+        was_up = 1'b1;
+      end
+
+      // receive
+      if (req_vld) begin
+        if (req_out_agent_credits <= 0) begin
+          model.error($sformatf("mesh_req_out op %0d for block %010x sent without a credit", req_op, req_addr));
+        end
+        req_out_agent_credits--;
+        if (trace) begin
+          $display("%0d mesh_req_out op %0d entry %02x block %010x tags %016x mask %04x", cycle, req_op, req_entry,
+                   req_addr, req_tags, req_mask);
+        end
+        model.memory_message(req_op, req_addr, req_tags, req_mask);
+        case (req_op)
+          OP_FETCH: begin
+            count_fetches++;
+            note_epoch(req_entry, "FETCH");
+          end
+          OP_WRITE_BLOCK: begin
+            count_writebacks++;
+          end
+          OP_WRITE_MASKED: begin
+            count_masked++;
+          end
+          default: begin
+          end
+        endcase
+        request.op = req_op;
+        request.entry = req_entry;
+        request.block = req_addr;
+        request.tags = req_tags;
+        request.mask = req_mask;
+        request.arrival = cycle;
+        request.generation = generation;
+        waiting.push_back(request);
+      end
+
+      // a FETCH is taken only when its response has room, so credits stop while responses cannot leave
+      if (!memory_hold && waiting.size() > 0 && waiting[0].arrival < cycle &&
+          (waiting[0].op != OP_FETCH || responses.size() < memory_response_limit)) begin
+        apply(waiting.pop_front());
+        owed++;
+      end
+      if (owed > 0) begin
+        owed--;
+        req_out_agent_credits++;
+        req_crd <= 1'b1;
+      end
+
+      // respond
+      sent = 1'b0;
+      if (response_credits > 0 && memory_extra_responses.size() > 0 && memory_extra_responses[0].due <= cycle) begin
+        response = memory_extra_responses.pop_front();
+        sent = 1'b1;
+      end else if (response_credits > 0 && responses.size() > 0 && responses[0].due <= cycle) begin
+        response = responses.pop_front();
+        sent = 1'b1;
+      end
+      if (sent) begin
+        response_credits--;
+        rsp_vld <= 1'b1;
+        rsp_entry <= response.entry;
+        rsp_tags <= response.tags;
+        if (trace) begin
+          $display("%0d mesh_rsp_in entry %02x block %010x tags %016x", cycle + 1, response.entry, response.block,
+                   response.tags);
+        end
+        if (response.fake || response.generation != generation) begin
+          count_stale++;
+        end else begin
+          response_sent[response.block] = cycle;
+          model.fetch_response(response.block, response.tags);
+        end
+      end
+      if (rsp_crd) begin
+        response_credits++;
+      end
+      if (response_credits > RESPONSE_SLOTS) begin
+        model.error($sformatf("router holds %0d mesh_rsp_in credits, more than the %0d slots", response_credits,
+                              RESPONSE_SLOTS));
+      end
+    end
+    memory_requests_waiting = waiting.size();
+    memory_responses_waiting = responses.size() + memory_extra_responses.size();
+  end
+
+endmodule

@@ -1,0 +1,1829 @@
+module libby_hn_tb;
+
+  import hn_reference_pkg::*;
+  import hn_tb_pkg::*;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CONFIG = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_COMMAND = 12'h00C;
+  localparam bit [11:0] REG_SCRATCH = 12'h010;
+  localparam bit [11:0] REG_REQUESTS = 12'h020;
+  localparam bit [11:0] REG_WRITES = 12'h024;
+  localparam bit [11:0] REG_FETCHES = 12'h028;
+  localparam bit [11:0] REG_CHECK_FAILS = 12'h02C;
+  localparam bit [11:0] REG_STRAY_SNOOPS = 12'h030;
+  localparam bit [11:0] REG_STALE_DROPS = 12'h034;
+  localparam bit [11:0] REG_WRITEBACKS = 12'h038;
+  localparam bit [11:0] REG_MASKED_WRITES = 12'h03C;
+  localparam bit [1:0] OKAY = 2'd0;
+  localparam bit [1:0] SLVERR = 2'd2;
+  localparam bit [1:0] ABANDONED = 2'd3;
+  localparam int STATE_CLEAR_CYCLES = 256;
+  localparam int ERROR_LIMIT = 30;
+
+  // ports
+  logic         clk;
+  logic         aclk;
+  logic         rst_n;
+  logic         aresetn;
+  logic         scan_en;
+  logic [6:0]   scan_in;
+  logic [6:0]   scan_out;
+  logic         mesh_link_up;
+
+  logic         mesh_req_in_vld;
+  logic         mesh_req_in_op;
+  logic [11:0]  mesh_req_in_id;
+  logic [41:0]  mesh_req_in_addr;
+  logic [3:0]   mesh_req_in_key;
+  logic [3:0]   mesh_req_in_mask;
+  logic         mesh_req_in_crd;
+  logic         mesh_snp_in_vld;
+  logic [6:0]   mesh_snp_in_entry;
+  logic [15:0]  mesh_snp_in_tags;
+  logic [3:0]   mesh_snp_in_mask;
+  logic         mesh_snp_in_crd;
+  logic         mesh_rsp_in_vld;
+  logic [6:0]   mesh_rsp_in_entry;
+  logic [63:0]  mesh_rsp_in_tags;
+  logic         mesh_rsp_in_crd;
+  logic         mesh_dat_in_vld;
+  logic [41:0]  mesh_dat_in_addr;
+  logic [527:0] mesh_dat_in_flit;
+  logic         mesh_dat_in_crd;
+
+  logic         mesh_req_out_vld;
+  logic [1:0]   mesh_req_out_op;
+  logic [6:0]   mesh_req_out_entry;
+  logic [39:0]  mesh_req_out_addr;
+  logic [63:0]  mesh_req_out_tags;
+  logic [15:0]  mesh_req_out_mask;
+  logic         mesh_req_out_crd;
+  logic         mesh_rsp_out_vld;
+  logic [11:0]  mesh_rsp_out_id;
+  logic         mesh_rsp_out_pass;
+  logic [15:0]  mesh_rsp_out_tags;
+  logic         mesh_rsp_out_crd;
+  logic         mesh_dat_out_vld;
+  logic [11:0]  mesh_dat_out_id;
+  logic [527:0] mesh_dat_out_flit;
+  logic         mesh_dat_out_crd;
+
+  logic         l3_cmd_valid;
+  logic         l3_cmd_ready;
+  logic [41:0]  l3_cmd_addr;
+  logic [6:0]   l3_cmd_entry;
+  logic         l3_wr_valid;
+  logic         l3_wr_ready;
+  logic [41:0]  l3_wr_addr;
+  logic [527:0] l3_wr_flit;
+  logic         l3_rd_valid;
+  logic         l3_rd_ready;
+  logic [6:0]   l3_rd_entry;
+  logic [2:0]   l3_rd_snoops;
+  logic [527:0] l3_rd_flit;
+
+  logic         ctl_awvalid;
+  logic         ctl_awready;
+  logic [11:0]  ctl_awaddr;
+  logic [2:0]   ctl_awprot;
+  logic         ctl_wvalid;
+  logic         ctl_wready;
+  logic [31:0]  ctl_wdata;
+  logic [3:0]   ctl_wstrb;
+  logic         ctl_bvalid;
+  logic         ctl_bready;
+  logic [1:0]   ctl_bresp;
+  logic         ctl_arvalid;
+  logic         ctl_arready;
+  logic [11:0]  ctl_araddr;
+  logic [2:0]   ctl_arprot;
+  logic         ctl_rvalid;
+  logic         ctl_rready;
+  logic [31:0]  ctl_rdata;
+  logic [1:0]   ctl_rresp;
+
+  libby_hn dut (
+    .clk(clk),
+    .aclk(aclk),
+    .rst_n(rst_n),
+    .aresetn(aresetn),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mesh_link_up(mesh_link_up),
+    .mesh_req_in_vld(mesh_req_in_vld),
+    .mesh_req_in_op(mesh_req_in_op),
+    .mesh_req_in_id(mesh_req_in_id),
+    .mesh_req_in_addr(mesh_req_in_addr),
+    .mesh_req_in_key(mesh_req_in_key),
+    .mesh_req_in_mask(mesh_req_in_mask),
+    .mesh_req_in_crd(mesh_req_in_crd),
+    .mesh_snp_in_vld(mesh_snp_in_vld),
+    .mesh_snp_in_entry(mesh_snp_in_entry),
+    .mesh_snp_in_tags(mesh_snp_in_tags),
+    .mesh_snp_in_mask(mesh_snp_in_mask),
+    .mesh_snp_in_crd(mesh_snp_in_crd),
+    .mesh_rsp_in_vld(mesh_rsp_in_vld),
+    .mesh_rsp_in_entry(mesh_rsp_in_entry),
+    .mesh_rsp_in_tags(mesh_rsp_in_tags),
+    .mesh_rsp_in_crd(mesh_rsp_in_crd),
+    .mesh_dat_in_vld(mesh_dat_in_vld),
+    .mesh_dat_in_addr(mesh_dat_in_addr),
+    .mesh_dat_in_flit(mesh_dat_in_flit),
+    .mesh_dat_in_crd(mesh_dat_in_crd),
+    .mesh_req_out_vld(mesh_req_out_vld),
+    .mesh_req_out_op(mesh_req_out_op),
+    .mesh_req_out_entry(mesh_req_out_entry),
+    .mesh_req_out_addr(mesh_req_out_addr),
+    .mesh_req_out_tags(mesh_req_out_tags),
+    .mesh_req_out_mask(mesh_req_out_mask),
+    .mesh_req_out_crd(mesh_req_out_crd),
+    .mesh_rsp_out_vld(mesh_rsp_out_vld),
+    .mesh_rsp_out_id(mesh_rsp_out_id),
+    .mesh_rsp_out_pass(mesh_rsp_out_pass),
+    .mesh_rsp_out_tags(mesh_rsp_out_tags),
+    .mesh_rsp_out_crd(mesh_rsp_out_crd),
+    .mesh_dat_out_vld(mesh_dat_out_vld),
+    .mesh_dat_out_id(mesh_dat_out_id),
+    .mesh_dat_out_flit(mesh_dat_out_flit),
+    .mesh_dat_out_crd(mesh_dat_out_crd),
+    .l3_cmd_valid(l3_cmd_valid),
+    .l3_cmd_ready(l3_cmd_ready),
+    .l3_cmd_addr(l3_cmd_addr),
+    .l3_cmd_entry(l3_cmd_entry),
+    .l3_wr_valid(l3_wr_valid),
+    .l3_wr_ready(l3_wr_ready),
+    .l3_wr_addr(l3_wr_addr),
+    .l3_wr_flit(l3_wr_flit),
+    .l3_rd_valid(l3_rd_valid),
+    .l3_rd_ready(l3_rd_ready),
+    .l3_rd_entry(l3_rd_entry),
+    .l3_rd_snoops(l3_rd_snoops),
+    .l3_rd_flit(l3_rd_flit),
+    .ctl_awvalid(ctl_awvalid),
+    .ctl_awready(ctl_awready),
+    .ctl_awaddr(ctl_awaddr),
+    .ctl_awprot(ctl_awprot),
+    .ctl_wvalid(ctl_wvalid),
+    .ctl_wready(ctl_wready),
+    .ctl_wdata(ctl_wdata),
+    .ctl_wstrb(ctl_wstrb),
+    .ctl_bvalid(ctl_bvalid),
+    .ctl_bready(ctl_bready),
+    .ctl_bresp(ctl_bresp),
+    .ctl_arvalid(ctl_arvalid),
+    .ctl_arready(ctl_arready),
+    .ctl_araddr(ctl_araddr),
+    .ctl_arprot(ctl_arprot),
+    .ctl_rvalid(ctl_rvalid),
+    .ctl_rready(ctl_rready),
+    .ctl_rdata(ctl_rdata),
+    .ctl_rresp(ctl_rresp)
+  );
+
+  // router, memory tag store, snoopers and L3
+  hn_mesh_source u_source (
+    .clk(clk),
+    .link_up(mesh_link_up),
+    .req_vld(mesh_req_in_vld),
+    .req_op(mesh_req_in_op),
+    .req_id(mesh_req_in_id),
+    .req_addr(mesh_req_in_addr),
+    .req_key(mesh_req_in_key),
+    .req_mask(mesh_req_in_mask),
+    .req_crd(mesh_req_in_crd),
+    .dat_vld(mesh_dat_in_vld),
+    .dat_addr(mesh_dat_in_addr),
+    .dat_flit(mesh_dat_in_flit),
+    .dat_crd(mesh_dat_in_crd)
+  );
+
+  hn_mesh_sink u_sink (
+    .clk(clk),
+    .link_up(mesh_link_up),
+    .rsp_vld(mesh_rsp_out_vld),
+    .rsp_id(mesh_rsp_out_id),
+    .rsp_pass(mesh_rsp_out_pass),
+    .rsp_tags(mesh_rsp_out_tags),
+    .rsp_crd(mesh_rsp_out_crd),
+    .dat_vld(mesh_dat_out_vld),
+    .dat_id(mesh_dat_out_id),
+    .dat_flit(mesh_dat_out_flit),
+    .dat_crd(mesh_dat_out_crd)
+  );
+
+  hn_tag_store u_tag_store (
+    .clk(clk),
+    .link_up(mesh_link_up),
+    .req_vld(mesh_req_out_vld),
+    .req_op(mesh_req_out_op),
+    .req_entry(mesh_req_out_entry),
+    .req_addr(mesh_req_out_addr),
+    .req_tags(mesh_req_out_tags),
+    .req_mask(mesh_req_out_mask),
+    .req_crd(mesh_req_out_crd),
+    .rsp_vld(mesh_rsp_in_vld),
+    .rsp_entry(mesh_rsp_in_entry),
+    .rsp_tags(mesh_rsp_in_tags),
+    .rsp_crd(mesh_rsp_in_crd)
+  );
+
+  hn_snooper u_snooper (
+    .clk(clk),
+    .link_up(mesh_link_up),
+    .snp_vld(mesh_snp_in_vld),
+    .snp_entry(mesh_snp_in_entry),
+    .snp_tags(mesh_snp_in_tags),
+    .snp_mask(mesh_snp_in_mask),
+    .snp_crd(mesh_snp_in_crd)
+  );
+
+  hn_l3 u_l3 (
+    .clk(clk),
+    .cmd_valid(l3_cmd_valid),
+    .cmd_ready(l3_cmd_ready),
+    .cmd_addr(l3_cmd_addr),
+    .cmd_entry(l3_cmd_entry),
+    .wr_valid(l3_wr_valid),
+    .wr_ready(l3_wr_ready),
+    .wr_addr(l3_wr_addr),
+    .wr_flit(l3_wr_flit),
+    .rd_valid(l3_rd_valid),
+    .rd_ready(l3_rd_ready),
+    .rd_entry(l3_rd_entry),
+    .rd_snoops(l3_rd_snoops),
+    .rd_flit(l3_rd_flit)
+  );
+
+  string  test;
+  int     seed;
+  longint watchdog_cycles;
+  longint reset_start;
+  longint reset_stop;
+  longint acycle;
+  longint areset_start;
+  longint areset_stop;
+  bit     a_in_reset;
+  bit     write_in_flight;
+  bit     read_in_flight;
+  bit     was_link_up;
+  bit     clk_reset_alone;
+  int     idle_request_credits;
+  bit [1:0] epoch_before;
+
+  // clocks: aclk rises with every other rising edge of clk
+  initial begin
+    clk = 1'b0;
+    aclk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = !aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // reset windows, counted from the edges that the synchronisers act on
+  always @(posedge clk) begin
+    cycle++;
+    model.cycle = cycle;
+    if (cycle == reset_start) begin
+      in_reset = 1'b1;
+      judged = 1'b1;
+      generation++;
+      reset_taken();
+    end
+    if (cycle == reset_stop) begin
+      in_reset = 1'b0;
+      reset_released();
+    end
+    if (cycle > watchdog_cycles) begin
+      model.error($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      finish_run_now();
+    end
+    if (model.errors > ERROR_LIMIT) begin
+      finish_run_now();
+    end
+  end
+
+  always @(posedge aclk) begin
+    acycle++;
+    if (acycle == areset_start) begin
+      a_in_reset = 1'b1;
+      write_in_flight = 1'b0;
+      read_in_flight = 1'b0;
+    end
+    if (acycle == areset_stop) begin
+      a_in_reset = 1'b0;
+    end
+  end
+
+  function automatic void reset_taken();
+    line_t lost [$];
+    model.reset_clk();
+    foreach (snoop_plans[line]) begin
+      if (snoop_plans[line].sent) begin
+        lost.push_back(line);
+      end
+    end
+    foreach (lost[i]) begin
+      snoop_plans.delete(lost[i]);
+    end
+    for (int i = snoop_queue.size() - 1; i >= 0; i--) begin
+      if (snoop_queue[i].after_line) begin
+        snoop_queue.delete(i);
+      end
+    end
+    line_activity.delete();
+    foreach (request_queue[i]) begin
+      activity(request_queue[i].line, 1);
+    end
+    foreach (write_queue[i]) begin
+      activity(write_queue[i].line, 1);
+    end
+  endfunction
+
+  // dirty tags and writes still inside the agent are lost: the tag store and the L3 hold the truth
+  function automatic void reset_released();
+    model.arch_tags.delete();
+    foreach (memory_tags[block]) begin
+      model.arch_tags[block] = memory_tags[block];
+      model.note_version(block, memory_tags[block]);
+    end
+    model.arch_data.delete();
+    foreach (l3_data[line]) begin
+      model.arch_data[line] = l3_data[line];
+    end
+    reset_end_cycle = cycle;
+    idle_request_credits = 0;
+    clear_counts();
+    epoch_before = epoch_seen;
+    epoch_valid = 1'b0;
+  endfunction
+
+  // ports held quiet by a reset of the clk domain
+  always @(negedge clk) begin
+    if (judged && in_reset) begin
+      if (mesh_link_up || mesh_req_in_crd || mesh_snp_in_crd || mesh_rsp_in_crd || mesh_dat_in_crd) begin
+        model.error("mesh_link_up or a mesh credit output high while rst_n is in effect");
+      end
+      if (mesh_req_out_vld || mesh_rsp_out_vld || mesh_dat_out_vld || l3_cmd_valid || l3_wr_valid) begin
+        model.error("a mesh or L3 valid output high while rst_n is in effect");
+      end
+    end
+    if (judged && !mesh_link_up && (mesh_req_in_crd || mesh_snp_in_crd || mesh_rsp_in_crd || mesh_dat_in_crd)) begin
+      model.error("a mesh credit output high while the link is down");
+    end
+    if (judged && !in_reset && mesh_link_up && !was_link_up) begin
+      link_up_cycle = cycle;
+      if (cycle < reset_end_cycle + STATE_CLEAR_CYCLES) begin
+        model.error($sformatf("mesh_link_up rose %0d cycles after the reset, before the state clear could end",
+                              cycle - reset_end_cycle));
+      end
+    end
+    if (judged && !in_reset && !mesh_link_up && was_link_up) begin
+      model.error("mesh_link_up fell outside a reset");
+    end
+    if (judged && epoch_valid && clk_reset_alone) begin
+      if (epoch_seen != 2'(epoch_before + 1)) begin
+        model.error($sformatf("epoch %0d after a reset of rst_n alone, expected %0d", epoch_seen, 2'(epoch_before + 1)));
+      end
+      clk_reset_alone = 1'b0;
+    end
+    was_link_up = judged && mesh_link_up;
+  end
+
+  // control port held quiet by a reset of the aclk domain
+  always @(negedge clk) begin
+    if (!aclk && judged) begin
+      if (a_in_reset && (ctl_awready || ctl_wready || ctl_arready || ctl_bvalid || ctl_rvalid)) begin
+        model.error("a control port ready or response valid high while aresetn is in effect");
+      end
+      if (acycle == areset_stop && !(ctl_awready && ctl_wready && ctl_arready)) begin
+        model.error("ctl_awready, ctl_wready and ctl_arready not all high in the first cycle after aresetn");
+      end
+      if (!a_in_reset && aresetn && ctl_bvalid && !write_in_flight) begin
+        model.error("ctl_bvalid with no write in flight");
+      end
+      if (!a_in_reset && aresetn && ctl_rvalid && !read_in_flight) begin
+        model.error("ctl_rvalid with no read in flight");
+      end
+    end
+  end
+
+  // pin changes, made between clock edges
+  task automatic assert_clk_reset(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_start = cycle + 2;
+    reset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    reset_stop = cycle + 2;
+    clk_reset_alone = aresetn;
+  endtask
+
+  // AXI signals change at a falling edge of clk while aclk is low, half a clk cycle before aclk rises
+  task automatic axi_tick();
+    do begin
+      @(negedge clk);
+    end while (aclk);
+  endtask
+
+  task automatic assert_ctl_reset(int cycles);
+    axi_tick();
+    aresetn = 1'b0;
+    ctl_awvalid = 1'b0;
+    ctl_wvalid = 1'b0;
+    ctl_arvalid = 1'b0;
+    ctl_bready = 1'b0;
+    ctl_rready = 1'b0;
+    areset_start = acycle + 2;
+    areset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    repeat (cycles) axi_tick();
+    aresetn = 1'b1;
+    areset_stop = acycle + 2;
+  endtask
+
+  // AXI4-Lite master; an access cut off by aresetn returns ABANDONED
+  function automatic void abandon();
+    ctl_awvalid = 1'b0;
+    ctl_wvalid = 1'b0;
+    ctl_arvalid = 1'b0;
+    ctl_bready = 1'b0;
+    ctl_rready = 1'b0;
+    write_in_flight = 1'b0;
+    read_in_flight = 1'b0;
+  endfunction
+
+  task automatic axi_write_transfer(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                                    input int order, input int ready_delay, output bit [1:0] response);
+    bit address_done;
+    bit data_done;
+    bit address_fire;
+    bit data_fire;
+    bit response_fire;
+    int waited;
+    response = ABANDONED;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    if (!aresetn) begin
+      return;
+    end
+    write_in_flight = 1'b1;
+    if (order != 2) begin
+      ctl_awvalid = 1'b1;
+      ctl_awaddr = address;
+      ctl_awprot = 3'(random32());
+    end
+    if (order == 0 || order == 2) begin
+      ctl_wvalid = 1'b1;
+      ctl_wdata = data;
+      ctl_wstrb = strobe;
+    end
+    waited = 0;
+    while (!(address_done && data_done)) begin
+      address_fire = ctl_awvalid && ctl_awready;
+      data_fire = ctl_wvalid && ctl_wready;
+      axi_tick();
+      if (!aresetn) begin
+        abandon();
+        return;
+      end
+      if (address_fire) begin
+        ctl_awvalid = 1'b0;
+        address_done = 1'b1;
+        write_taken = acycle - 1;
+      end
+      if (data_fire) begin
+        ctl_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      waited++;
+      if (order == 1 && address_done && !data_done && !ctl_wvalid && waited > 2) begin
+        ctl_wvalid = 1'b1;
+        ctl_wdata = data;
+        ctl_wstrb = strobe;
+      end
+      if (order == 2 && data_done && !address_done && !ctl_awvalid && waited > 2) begin
+        ctl_awvalid = 1'b1;
+        ctl_awaddr = address;
+        ctl_awprot = 3'(random32());
+      end
+      if (order == 3 && !data_done && !ctl_wvalid && waited > 3) begin
+        ctl_wvalid = 1'b1;
+        ctl_wdata = data;
+        ctl_wstrb = strobe;
+      end
+      if (waited > 200) begin
+        model.error($sformatf("AXI write to %03x not taken", address));
+        abandon();
+        return;
+      end
+    end
+    waited = 0;
+    forever begin
+      ctl_bready = waited >= ready_delay;
+      response_fire = ctl_bvalid && ctl_bready;
+      if (response_fire) begin
+        response = ctl_bresp;
+      end
+      axi_tick();
+      if (!aresetn) begin
+        abandon();
+        return;
+      end
+      if (response_fire) begin
+        ctl_bready = 1'b0;
+        write_in_flight = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > 200 + ready_delay) begin
+        model.error($sformatf("AXI write to %03x got no response", address));
+        abandon();
+        return;
+      end
+    end
+  endtask
+
+  task automatic axi_read_transfer(input bit [11:0] address, input int ready_delay, output bit [31:0] data,
+                                   output bit [1:0] response);
+    bit address_fire;
+    bit data_fire;
+    int waited;
+    response = ABANDONED;
+    data = '0;
+    if (!aresetn) begin
+      return;
+    end
+    read_in_flight = 1'b1;
+    ctl_arvalid = 1'b1;
+    ctl_araddr = address;
+    ctl_arprot = 3'(random32());
+    waited = 0;
+    forever begin
+      address_fire = ctl_arvalid && ctl_arready;
+      axi_tick();
+      if (!aresetn) begin
+        abandon();
+        return;
+      end
+      if (address_fire) begin
+        ctl_arvalid = 1'b0;
+        read_taken = acycle - 1;
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        model.error($sformatf("AXI read of %03x not taken", address));
+        abandon();
+        return;
+      end
+    end
+    waited = 0;
+    forever begin
+      ctl_rready = waited >= ready_delay;
+      data_fire = ctl_rvalid && ctl_rready;
+      if (data_fire) begin
+        data = ctl_rdata;
+        response = ctl_rresp;
+      end
+      axi_tick();
+      if (!aresetn) begin
+        abandon();
+        return;
+      end
+      if (data_fire) begin
+        ctl_rready = 1'b0;
+        read_in_flight = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > 200 + ready_delay) begin
+        model.error($sformatf("AXI read of %03x got no data", address));
+        abandon();
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit mapped(bit [11:0] address);
+    return address inside {REG_ID, REG_CONFIG, REG_STATUS, REG_COMMAND, REG_SCRATCH, REG_REQUESTS, REG_WRITES,
+                           REG_FETCHES, REG_CHECK_FAILS, REG_STRAY_SNOOPS, REG_STALE_DROPS, REG_WRITEBACKS,
+                           REG_MASKED_WRITES};
+  endfunction
+
+  // one write master and one read master; the tests hand them their accesses, so their code is built once
+  longint    axi_start;
+  longint    write_taken;
+  longint    read_taken;
+  bit        write_claimed;
+  bit        write_go;
+  bit        write_done;
+  bit [11:0] write_address;
+  bit [31:0] write_data;
+  bit [3:0]  write_strobe;
+  int        write_order;
+  int        write_delay;
+  bit [1:0]  write_response;
+  bit        read_claimed;
+  bit        read_go;
+  bit        read_done;
+  bit [11:0] read_address;
+  int        read_delay;
+  bit [31:0] read_data;
+  bit [1:0]  read_response;
+  bit        read_expecting;
+  bit [31:0] read_expected;
+  string     read_name;
+
+  initial begin
+    axi_start = 0;
+    write_claimed = 1'b0;
+    write_go = 1'b0;
+    write_done = 1'b0;
+    forever begin
+      axi_tick();
+      if (write_go && acycle >= axi_start) begin
+        write_go = 1'b0;
+        if (write_delay < 0) begin
+          axi_write_transfer(write_address, write_data, write_strobe, int'(random32() % 4), int'(random32() % 3),
+                             write_response);
+          if (write_response != (mapped(write_address) ? OKAY : SLVERR)) begin
+            model.error($sformatf("write to %03x answered %0d", write_address, write_response));
+          end
+        end else begin
+          axi_write_transfer(write_address, write_data, write_strobe, write_order, write_delay, write_response);
+        end
+        write_done = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    read_claimed = 1'b0;
+    read_go = 1'b0;
+    read_done = 1'b0;
+    forever begin
+      axi_tick();
+      if (read_go && acycle >= axi_start) begin
+        read_go = 1'b0;
+        if (read_delay < 0) begin
+          axi_read_transfer(read_address, int'(random32() % 3), read_data, read_response);
+          if (read_response != (mapped(read_address) ? OKAY : SLVERR)) begin
+            model.error($sformatf("read of %03x answered %0d", read_address, read_response));
+          end
+          if (!mapped(read_address) && read_data != 0) begin
+            model.error($sformatf("read of unmapped %03x returned %08x", read_address, read_data));
+          end
+          if (read_expecting && read_data != read_expected) begin
+            model.error($sformatf("%s reads %08x, expected %08x", read_name, read_data, read_expected));
+          end
+        end else begin
+          axi_read_transfer(read_address, read_delay, read_data, read_response);
+        end
+        read_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe, input int order,
+                           input int ready_delay, output bit [1:0] response);
+    while (write_claimed) begin
+      @(negedge clk);
+    end
+    write_claimed = 1'b1;
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_order = order;
+    write_delay = ready_delay;
+    write_done = 1'b0;
+    write_go = 1'b1;
+    while (!write_done) begin
+      @(negedge clk);
+    end
+    response = write_response;
+    write_claimed = 1'b0;
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, input int ready_delay, output bit [31:0] data,
+                          output bit [1:0] response);
+    while (read_claimed) begin
+      @(negedge clk);
+    end
+    read_claimed = 1'b1;
+    read_address = address;
+    read_delay = ready_delay;
+    read_done = 1'b0;
+    read_go = 1'b1;
+    while (!read_done) begin
+      @(negedge clk);
+    end
+    data = read_data;
+    response = read_response;
+    read_claimed = 1'b0;
+  endtask
+
+
+  // a negative delay asks the master for a checked register access with a random ready delay
+  task automatic read_register(input bit [11:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    read_expecting = 1'b0;
+    axi_read(address, -1, data, response);
+  endtask
+
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] expected_value, input string name);
+    bit [31:0] data;
+    bit [1:0] response;
+    read_expecting = 1'b1;
+    read_expected = expected_value;
+    read_name = name;
+    axi_read(address, -1, data, response);
+  endtask
+
+  task automatic write_register(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe);
+    bit [1:0] response;
+    axi_write(address, data, strobe, -1, -1, response);
+  endtask
+
+  task automatic wait_response(block_t block);
+    while (!response_sent.exists(block)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic bit quiet();
+    return request_queue.size() == 0 && write_queue.size() == 0 && model.requests.num() == 0 &&
+           snoop_queue.size() == 0 && memory_requests_waiting == 0 && memory_responses_waiting == 0 &&
+           l3_lines_waiting == 0 && !l3_cmd_valid && !l3_wr_valid && !mesh_req_out_vld && !mesh_rsp_out_vld &&
+           !mesh_dat_out_vld;
+  endfunction
+
+  task automatic wait_idle_body(int limit);
+    int calm;
+    longint start;
+    calm = 0;
+    start = cycle;
+    while (calm < 32) begin
+      @(negedge clk);
+      calm = quiet() ? calm + 1 : 0;
+      if (cycle - start > limit) begin
+        model.error($sformatf("no quiet state within %0d cycles: %0d requests, %0d writes queued, %0d in flight, %0d snoops, %0d memory requests, %0d responses, %0d L3 lines",
+                              limit, request_queue.size(), write_queue.size(), model.requests.num(),
+                              snoop_queue.size(), memory_requests_waiting, memory_responses_waiting, l3_lines_waiting));
+        foreach (model.requests[id]) begin
+          $display("  waiting: %s %03x line %011x since %0d", model.requests[id].check ? "CHECK" : "READ", id,
+                   model.requests[id].line, model.requests[id].ingress);
+        end
+        finish_run_now();
+      end
+    end
+  endtask
+
+  // quiet, with every credit back where it started
+  task automatic settle_body();
+    int most;
+    wait_idle_body(20000);
+    most = rsp_out_slots < 32 ? rsp_out_slots : 32;
+    if (idle_request_credits == 0) begin
+      idle_request_credits = request_credits;
+    end
+    if (request_credits == 0 || request_credits > most || request_credits != idle_request_credits) begin
+      model.error($sformatf("idle agent announced %0d request credits, %0d when idle before, at most %0d", request_credits,
+                            idle_request_credits, most));
+    end
+    if (snoop_credits != 8 || response_credits != 8 || write_credits != 8) begin
+      model.error($sformatf("idle agent announced %0d snoop, %0d response and %0d write credits, expected 8 each",
+                            snoop_credits, response_credits, write_credits));
+    end
+    if (rsp_out_agent_credits != rsp_out_slots || dat_out_agent_credits != dat_out_slots ||
+        req_out_agent_credits != req_out_slots) begin
+      model.error($sformatf("idle agent holds %0d/%0d/%0d output credits, the router granted %0d/%0d/%0d",
+                            rsp_out_agent_credits, dat_out_agent_credits, req_out_agent_credits, rsp_out_slots,
+                            dat_out_slots, req_out_slots));
+    end
+    model.settle();
+  endtask
+
+  // one process waits for the quiet state, for the same reason as the AXI masters
+  bit idle_go;
+  bit idle_done;
+  bit idle_settles;
+  int idle_limit;
+
+  initial begin
+    idle_go = 1'b0;
+    idle_done = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (idle_go) begin
+        idle_go = 1'b0;
+        if (idle_settles) begin
+          settle_body();
+        end else begin
+          wait_idle_body(idle_limit);
+        end
+        idle_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic wait_idle(int limit = 20000);
+    idle_settles = 1'b0;
+    idle_limit = limit;
+    idle_done = 1'b0;
+    idle_go = 1'b1;
+    while (!idle_done) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic settle();
+    idle_settles = 1'b1;
+    idle_done = 1'b0;
+    idle_go = 1'b1;
+    while (!idle_done) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic check_counters();
+    expect_register(REG_REQUESTS, count_requests, "REQUESTS");
+    expect_register(REG_WRITES, count_writes, "WRITES");
+    expect_register(REG_FETCHES, count_fetches, "FETCHES");
+    expect_register(REG_CHECK_FAILS, count_check_fails, "CHECK_FAILS");
+    expect_register(REG_STRAY_SNOOPS, count_stray, "STRAY_SNOOPS");
+    expect_register(REG_STALE_DROPS, count_stale, "STALE_DROPS");
+    expect_register(REG_WRITEBACKS, count_writebacks, "WRITEBACKS");
+    expect_register(REG_MASKED_WRITES, count_masked, "MASKED_WRITES");
+  endtask
+
+  // start a flush and wait for it; returns its length in clk cycles
+  task automatic flush(output longint length);
+    longint start;
+    model.flush_start();
+    start = cycle;
+    write_register(REG_COMMAND, 32'h1, 4'b0001);
+    wait_flush();
+    length = cycle - start;
+    model.flush_end();
+  endtask
+
+  // a flush walks 256 sets, so polling sees STATUS bit 2 high before it ends
+  task automatic wait_flush();
+    bit [31:0] status;
+    bit seen;
+    int polls;
+    seen = 1'b0;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      seen |= status[2];
+      polls++;
+      if (polls > 3000) begin
+        model.error("flush never ended");
+        finish_run_now();
+      end
+    end while (!seen || status[2] || status[3]);
+  endtask
+
+  // after a flush the tag store must equal the architectural tags
+  task automatic flush_and_compare();
+    longint length;
+    int differences;
+    flush(length);
+    settle();
+    differences = 0;
+    foreach (model.arch_tags[block]) begin
+      if (memory_read(block) != model.arch_tags[block]) begin
+        differences++;
+        if (differences <= 5) begin
+          model.error($sformatf("block %010x: tag store %016x, architectural %016x", block, memory_read(block),
+                                model.arch_tags[block]));
+        end
+      end
+    end
+    foreach (memory_tags[block]) begin
+      if (memory_tags[block] != model.tags_of(block)) begin
+        differences++;
+        if (differences <= 5) begin
+          model.error($sformatf("block %010x: tag store %016x, architectural %016x", block, memory_tags[block],
+                                model.tags_of(block)));
+        end
+      end
+    end
+    if (differences > 0) begin
+      model.error($sformatf("%0d blocks differ between the tag store and the architectural tags", differences));
+    end
+    $display("flush of %0d cycles, %0d blocks compared", length, model.arch_tags.num());
+  endtask
+
+  function automatic void finish_run_now();
+    $display("%0d errors in test %s", model.errors, test);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    settle();
+    check_counters();
+    flush_and_compare();
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+    $display("test %s: %0d cycles, %0d requests, %0d writes, %0d fetches, %0d write-backs, %0d masked writes, %0d errors",
+             test, cycle, count_requests, count_writes, count_fetches, count_writebacks, count_masked, model.errors);
+    if (model.errors != 0) begin
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // warm a list of blocks by reading one line of each
+  task automatic warm(line_t lines [$]);
+    foreach (lines[i]) begin
+      stimulus::read(lines[i]);
+    end
+    settle();
+  endtask
+
+  // random mixed traffic over a pool of blocks
+  task automatic random_traffic(int operations, int slice_mask, int sets_per_slice, int blocks_per_set,
+                                int snoop_percent, int gap_percent);
+    line_t line;
+    int slice;
+    int kind;
+    for (int n = 0; n < operations; n++) begin
+      while (request_queue.size() > 6 || write_queue.size() > 6) begin
+        @(negedge clk);
+      end
+      if (chance(gap_percent)) begin
+        wait_cycles(random_range(1, 12));
+      end
+      do begin
+        slice = random_range(0, 3);
+      end while (!slice_mask[slice]);
+      line = stimulus::line_at(slice, 40 + 3 * random_range(0, sets_per_slice - 1), 1 + random_range(0, blocks_per_set - 1),
+                     random_range(0, 3));
+      if (snoop_plans.exists(line)) begin
+        continue;
+      end
+      kind = random_range(0, 99);
+      if (kind < 40) begin
+        if (chance(snoop_percent) && line_idle(line)) begin
+          stimulus::snooped_read(line, random_range(0, 7), random_range(0, 4), chance(30) ? random_range(1, 2) : 0,
+                             0, random_range(0, 3));
+        end else begin
+          stimulus::read(line);
+        end
+      end else if (kind < 65) begin
+        stimulus::likely_check(line, 1'b0);
+      end else begin
+        stimulus::write(line, 16'(random32()));
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // tests
+  task automatic test_workload();
+    line_t reads [$];
+    line_t writes [$];
+    line_t warm_lines [$];
+    real window;
+    for (int k = 0; k < 64; k++) begin
+      reads.push_back(stimulus::line_at(k % 4, 16 + k / 4, 100 + k, 0));
+      writes.push_back(stimulus::line_at(k % 4, 96 + k / 4, 200 + k, 0));
+    end
+    warm_lines = reads;
+    foreach (writes[k]) begin
+      warm_lines.push_back(writes[k]);
+    end
+    warm(warm_lines);
+
+    // one READ and one WRITE a cycle, then one CHECK a cycle, all hits
+    measure_lines = 1'b1;
+    for (int i = 0; i < 1024; i++) begin
+      stimulus::read({block_of(reads[i % 64]), 2'((i / 64) % 4)});
+      stimulus::write({block_of(writes[i % 64]), 2'((i / 64) % 4)}, 16'(random32()));
+    end
+    for (int i = 0; i < 512; i++) begin
+      stimulus::likely_check({block_of(reads[i % 64]), 2'(random32())}, 1'b1);
+    end
+    measure_checks = 1'b1;
+    wait_idle();
+    measure_lines = 1'b0;
+    measure_checks = 1'b0;
+
+    $display("FIGURE hit_latency_cycles %0d", max_check_latency);
+    $display("FIGURE request_per_cycle %0.4f", real'(requests_measured) / real'(last_request - first_request + 1));
+    window = real'(last_l3_write - first_l3_write + 1) * period_ns;
+    $display("FIGURE mesh_to_l3_gbps %0.3f", 64.0 * real'(l3_writes_measured) / window);
+    window = real'(last_line_out - first_line_out + 1) * period_ns;
+    $display("FIGURE l3_to_mesh_gbps %0.3f", 64.0 * real'(lines_measured) / window);
+    $display("workload: %0d requests in %0d cycles, %0d L3 writes in %0d, %0d lines in %0d, %0d CHECKs, peak %0d in flight",
+             requests_measured, last_request - first_request + 1, l3_writes_measured,
+             last_l3_write - first_l3_write + 1, lines_measured, last_line_out - first_line_out + 1,
+             checks_measured, outstanding_peak);
+    if (checks_measured != 512 || lines_measured != 1024 || l3_writes_measured != 1024) begin
+      model.error("workload streams incomplete");
+    end
+    finish_run();
+  endtask
+
+  task automatic test_snoop();
+    line_t blocks [$];
+    line_t line;
+    line_t snooped [$];
+    bit [31:0] before_count;
+    for (int k = 0; k < 16; k++) begin
+      blocks.push_back(stimulus::line_at(k % 4, 50 + k, 300 + k, 0));
+    end
+    warm(blocks);
+
+    // back-to-back responses, seven into each entry
+    measure_snoops = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      line = {block_of(blocks[k]), 2'd1};
+      snooped.push_back(line);
+      stimulus::snooped_read(line, 7, 3, 0, 0, 0);
+    end
+    wait_idle();
+    measure_snoops = 1'b0;
+    $display("FIGURE snoop_merge_per_cycle %0.4f", real'(snoops_measured) / real'(last_snoop - first_snoop + 1));
+    $display("snoop stream: %0d responses in %0d cycles", snoops_measured, last_snoop - first_snoop + 1);
+    if (snoops_measured != 56) begin
+      model.error($sformatf("snoop stream sent %0d responses, planned 56", snoops_measured));
+    end
+
+    // before, between and after the line, two entries interleaved
+    line = {block_of(blocks[8]), 2'd2};
+    snooped.push_back(line);
+    stimulus::snooped_read(line, 5, 2, 0, 0, 3);
+    line = {block_of(blocks[9]), 2'd2};
+    snooped.push_back(line);
+    stimulus::snooped_read(line, 4, 2, 0, 0, 2);
+    wait_idle();
+
+    // more before the line than owed, none owed, and strays after the line
+    line = {block_of(blocks[10]), 2'd3};
+    snooped.push_back(line);
+    stimulus::snooped_read(line, 2, 2, 2, 0, 1);
+    wait_idle();
+    line = {block_of(blocks[11]), 2'd3};
+    snooped.push_back(line);
+    stimulus::snooped_read(line, 0, 0, 2, 0, 1);
+    wait_idle();
+    line = {block_of(blocks[12]), 2'd3};
+    snooped.push_back(line);
+    stimulus::snooped_read(line, 1, 0, 0, 2, 1);
+    wait_idle();
+
+    // a response for an entry that owes none
+    snoop_queue.push_back('{{epoch_seen, 5'(random32())}, 16'hFFFF, 4'hF, 12'h0, 1'b0, 1'b1, 1'b0, cycle, 0, generation});
+    wait_idle();
+
+    // snooped READs that miss, and one whose block is evicted before its merge
+    line = stimulus::line_at(1, 70, 400, 1);
+    snooped.push_back(line);
+    stimulus::snooped_read(line, 3, 1, 0, 0, 2);
+    line = stimulus::line_at(2, 71, 401, 0);
+    snooped.push_back(line);
+    stimulus::snooped_read(line, 2, 0, 0, 0, 40);
+    wait_cycles(3);
+    for (int k = 0; k < 5; k++) begin
+      stimulus::read(stimulus::line_at(2, 71, 410 + k, 3));
+    end
+    wait_idle();
+
+    // the merged tags are seen by later READs and CHECKs
+    settle();
+    foreach (snooped[i]) begin
+      stimulus::read(snooped[i]);
+      stimulus::check(snooped[i], 4'(random32()), 4'hF, 1'b1);
+    end
+    settle();
+    finish_run();
+  endtask
+
+  task automatic test_misses();
+    line_t line;
+    line_t set_lines [$];
+    int start_fetches;
+    // one set: fills, dirty victims in round-robin order
+    for (int k = 0; k < 8; k++) begin
+      set_lines.push_back(stimulus::line_at(1, 5, 500 + k, 0));
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        stimulus::read({block_of(set_lines[k]), 2'(random32())});
+        settle();
+        if (chance(60)) begin
+          stimulus::write({block_of(set_lines[k]), 2'(random32())}, 16'(random32()));
+          settle();
+        end
+        stimulus::check({block_of(set_lines[k]), 2'(random32())}, 4'(random32()), 4'(random32()), 1'b1);
+        settle();
+      end
+    end
+
+    // a write to an absent block, then a miss on it
+    line = stimulus::line_at(0, 9, 600, 2);
+    stimulus::write(line, 16'hA5C3);
+    settle();
+    stimulus::read(line);
+    settle();
+
+    // two misses on one block
+    line = stimulus::line_at(3, 12, 601, 0);
+    start_fetches = count_fetches;
+    stimulus::read(line);
+    stimulus::check({block_of(line), 2'd1}, 4'h3, 4'hF);
+    stimulus::read({block_of(line), 2'd2});
+    settle();
+    if (count_fetches - start_fetches != 1) begin
+      model.error($sformatf("three misses on one block took %0d FETCHes", count_fetches - start_fetches));
+    end
+
+    // refetch: a masked write leaves between the FETCH and its response
+    memory_latency = 40;
+    line = stimulus::line_at(2, 13, 602, 0);
+    start_fetches = count_fetches;
+    stimulus::read(line);
+    wait_cycles(4);
+    stimulus::write({block_of(line), 2'd1}, 16'h1234);
+    settle();
+    if (count_fetches - start_fetches != 2) begin
+      model.error($sformatf("refetch race took %0d FETCHes, expected 2", count_fetches - start_fetches));
+    end
+    stimulus::read({block_of(line), 2'd1});
+    stimulus::check({block_of(line), 2'd0}, 4'h0, 4'h0);
+    settle();
+    memory_latency = 10;
+
+    // dirty sets, then misses that evict them while the tag store withholds credits
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        stimulus::read(stimulus::line_at(s % 4, 20 + s, 700 + k, 0));
+      end
+    end
+    settle();
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        stimulus::write(stimulus::line_at(s % 4, 20 + s, 700 + k, 1), 16'(random32()));
+      end
+    end
+    settle();
+    memory_response_limit = 1;
+    memory_hold = 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      stimulus::read(stimulus::line_at(s % 4, 20 + s, 710, 0));
+      stimulus::write(stimulus::line_at(s % 4, 120 + s, 720, 0), 16'(random32()));
+    end
+    wait_cycles(60);
+    memory_hold = 1'b0;
+    settle();
+    memory_response_limit = 16;
+
+    // CHECK hits keep their 9 cycles while the same slices send victims and masked writes
+    for (int k = 0; k < 16; k++) begin
+      stimulus::read(stimulus::line_at(k % 4, 200 + k / 4, 760 + k, 0));
+    end
+    for (int k = 0; k < 16; k++) begin
+      stimulus::read(stimulus::line_at(k % 4, 220 + k % 4, 770 + k / 4, 0));
+    end
+    settle();
+    for (int k = 0; k < 16; k++) begin
+      stimulus::write(stimulus::line_at(k % 4, 220 + k % 4, 770 + k / 4, 3), 16'(random32()));
+    end
+    settle();
+    measure_checks = 1'b1;
+    max_check_latency = 0;
+    checks_measured = 0;
+    for (int n = 0; n < 64; n++) begin
+      stimulus::check(stimulus::line_at(n % 4, 200 + (n / 4) % 4, 760 + (n % 4) + 4 * ((n / 4) % 4), n / 16), 4'(random32()),
+                  4'(random32()), 1'b1);
+      stimulus::write(stimulus::line_at(n % 4, 240 + n % 8, 790 + n, 2), 16'(random32()));
+    end
+    settle();
+    $display("misses: %0d CHECK hits beside masked writes, longest %0d cycles", checks_measured, max_check_latency);
+    max_check_latency = 0;
+    checks_measured = 0;
+    for (int n = 0; n < 80; n++) begin
+      if (n % 5 == 4) begin
+        stimulus::read(stimulus::line_at(n % 4, 220 + n % 4, 780 + n, 1));
+      end else begin
+        stimulus::check(stimulus::line_at(n % 4, 200 + (n / 4) % 4, 760 + (n % 4) + 4 * ((n / 4) % 4), n / 20), 4'(random32()),
+                    4'(random32()));
+      end
+    end
+    settle();
+    measure_checks = 1'b0;
+    $display("misses: %0d CHECK hits beside fills with dirty victims, longest %0d cycles", checks_measured,
+             max_check_latency);
+
+    // a stream of misses to distinct sets, each evicting a dirty block
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 3; k++) begin
+        stimulus::read(stimulus::line_at(s % 4, 20 + s, 730 + k, 2));
+      end
+    end
+    for (int s = 0; s < 32; s++) begin
+      stimulus::write(stimulus::line_at(s % 4, 160 + s, 740, 3), 16'(random32()));
+    end
+    settle();
+    finish_run();
+  endtask
+
+  task automatic test_limits();
+    line_t blocks [$];
+    int answered;
+    for (int k = 0; k < 48; k++) begin
+      blocks.push_back(stimulus::line_at(k % 4, 30 + k / 4, 800 + k, 0));
+    end
+    warm(blocks);
+
+    // tracker full: READs hold their entries while their lines wait for mesh_dat_out credits
+    dat_out_hold = 1'b1;
+    outstanding_peak = 0;
+    for (int k = 0; k < 48; k++) begin
+      stimulus::read({block_of(blocks[k]), 2'd1});
+    end
+    wait_cycles(150);
+    if (model.requests.num() != 32 || request_credits != 0) begin
+      model.error($sformatf("tracker full: %0d READs waiting, %0d request credits, expected 32 and 0",
+                            model.requests.num(), request_credits));
+    end
+    dat_out_hold = 1'b0;
+    settle();
+
+    // commands held by the L3
+    l3_cmd_hold = 1'b1;
+    for (int k = 0; k < 40; k++) begin
+      stimulus::read({block_of(blocks[k]), 2'd0});
+    end
+    wait_cycles(120);
+    l3_cmd_hold = 1'b0;
+    settle();
+
+    // mesh_rsp_out credits withheld while CHECKs hit and miss
+    answered = count_requests;
+    rsp_out_hold = 1'b1;
+    for (int k = 0; k < 40; k++) begin
+      stimulus::check(k % 3 == 0 ? stimulus::line_at(k % 4, 140 + k, 850 + k, 1) : {block_of(blocks[k]), 2'd2}, 4'(random32()),
+                  4'(random32()));
+    end
+    wait_cycles(150);
+    answered = count_requests - model.requests.num() - answered;
+    if (answered != rsp_out_slots) begin
+      model.error($sformatf("%0d CHECKs answered while %0d response credits were granted", answered, rsp_out_slots));
+    end
+    rsp_out_hold = 1'b0;
+    settle();
+
+    // lines held in staging while mesh_dat_out credits are withheld
+    dat_out_hold = 1'b1;
+    for (int k = 0; k < 40; k++) begin
+      stimulus::read(k % 4 == 0 ? stimulus::line_at(k % 4, 190 + k, 870 + k, 0) : {block_of(blocks[k]), 2'd3});
+    end
+    wait_cycles(150);
+    dat_out_hold = 1'b0;
+    settle();
+
+    // everything at once with stalling L3 ready signals
+    l3_cmd_stall = 50;
+    l3_wr_stall = 50;
+    random_traffic(300, 4'hF, 4, 6, 10, 0);
+    l3_cmd_stall = 0;
+    l3_wr_stall = 0;
+    finish_run();
+  endtask
+
+  task automatic test_one_slice();
+    l3_latency_low = 8;
+    l3_latency_high = 16;
+    random_traffic(700, 4'b0100, 3, 7, 10, 5);
+    finish_run();
+  endtask
+
+  task automatic test_reset_clk();
+    line_t dirty;
+    bit [31:0] status;
+    dirty = stimulus::line_at(2, 33, 900, 0);
+    stimulus::read(dirty);
+    settle();
+    stimulus::write(dirty, 16'hBEEF);
+    settle();
+
+    // traffic with misses and snoops outstanding when the reset comes
+    memory_latency = 30;
+    random_traffic(150, 4'hF, 4, 6, 20, 0);
+    l3_latency_low = 16;
+    l3_latency_high = 16;
+    for (int k = 0; k < 6; k++) begin
+      stimulus::read(stimulus::line_at(k % 4, 60 + k, 910 + k, 1));
+    end
+    wait_cycles(12);
+    credit_noise = 1'b1;
+    fork
+      assert_clk_reset(60);
+      begin
+        wait_cycles(10);
+        expect_register(REG_STATUS, 0, "STATUS during rst_n");
+        expect_register(REG_REQUESTS, 0, "REQUESTS during rst_n");
+        write_register(REG_COMMAND, 32'h1, 4'hF);
+      end
+    join
+    request_queue.delete();
+    write_queue.delete();
+    line_activity.delete();
+    foreach (snoop_plans[line]) begin
+      if (!snoop_plans[line].sent) begin
+        snoop_plans.delete(line);
+      end
+    end
+
+    // the first request after the reset misses, because the state clear dropped the dirty block
+    stimulus::read(dirty);
+    wait_cycles(16);
+    read_register(REG_STATUS, status);
+    if (status != 32'h2) begin
+      model.error($sformatf("STATUS %08x while the slices clear their state, expected 00000002", status));
+    end
+    credit_noise = 1'b0;
+    settle();
+    $display("reset: %0d stale lines, %0d stale drops and %0d stray snoops counted, link up %0d cycles after the reset",
+             l3_lines_dropped, count_stale, count_stray, link_up_cycle - reset_end_cycle);
+    if (l3_lines_dropped == 0 || !line_in_first_cycle) begin
+      model.error("no stale line was taken on l3_rd in the first cycle after the reset");
+    end
+
+    // a fetch response and a line for entries that wait for nothing
+    memory_extra_responses.push_back('{{epoch_seen, 5'(random32())}, 40'h0, 64'(random32()), cycle, generation, 1'b1});
+    wait_idle();
+    l3_extra_lines.push_back('{{epoch_seen, 5'(random32())}, 3'd0, stimulus::random_flit(16'h0), cycle, generation, 1'b1});
+    wait_idle();
+    memory_latency = 10;
+    l3_latency_low = 8;
+    random_traffic(200, 4'hF, 4, 6, 10, 5);
+    finish_run();
+  endtask
+
+  task automatic test_reset_ctl();
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [31:0] first_data;
+    bit [1:0] first_response;
+    bit [1:0] write_response;
+    write_register(REG_SCRATCH, 32'hCAFE_F00D, 4'hF);
+    expect_register(REG_SCRATCH, 32'hCAFE_F00D, "SCRATCH");
+    fork
+      random_traffic(500, 4'hF, 4, 6, 10, 5);
+      begin
+        longint length;
+        wait_cycles(300);
+        flush(length);
+      end
+      begin
+        wait_cycles(40);
+        fork
+          axi_read(REG_ID, 400, data, response);
+          axi_write(REG_SCRATCH, 32'h1111_2222, 4'hF, 0, 400, write_response);
+        join_none
+        wait_cycles(30);
+        assert_ctl_reset(8);
+        wait fork;
+        if (response != ABANDONED || write_response != ABANDONED) begin
+          model.error("an AXI access cut off by aresetn completed");
+        end
+
+        // an access in the first cycle after the reset is taken
+        axi_start = areset_stop;
+        fork
+          axi_read(REG_SCRATCH, 0, first_data, first_response);
+          axi_write(12'h014, 32'h0, 4'hF, 0, 0, write_response);
+        join
+        axi_start = 0;
+        if (read_taken != areset_stop || write_taken != areset_stop) begin
+          model.error($sformatf("accesses presented in the first cycle after aresetn taken in cycles %0d and %0d, not %0d",
+                                read_taken, write_taken, areset_stop));
+        end
+        if (first_response != OKAY || first_data != 0) begin
+          model.error($sformatf("SCRATCH after aresetn reads %08x (%0d), expected 0", first_data, first_response));
+        end
+        if (write_response != SLVERR) begin
+          model.error("write to an unmapped address right after aresetn not answered SLVERR");
+        end
+        write_register(REG_SCRATCH, 32'h0BAD_CAFE, 4'hF);
+        expect_register(REG_SCRATCH, 32'h0BAD_CAFE, "SCRATCH");
+      end
+    join
+    finish_run();
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] scratch;
+    bit [31:0] value;
+    bit [3:0] strobe;
+    line_t lines [$];
+    longint single;
+    longint doubled;
+    longint start;
+    int writebacks;
+    bit [11:0] unmapped [13] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC, 12'h001,
+                                 12'h002, 12'h013, 12'h022, 12'h03F};
+    expect_register(REG_ID, 32'h484E_0001, "ID");
+    expect_register(REG_CONFIG, 32'h0040_0420, "CONFIG");
+    expect_register(REG_STATUS, 32'h1, "STATUS");
+    expect_register(REG_COMMAND, 32'h0, "COMMAND");
+    expect_register(REG_SCRATCH, 32'h0, "SCRATCH");
+    check_counters();
+
+    // read-only registers ignore writes
+    write_register(REG_ID, 32'hFFFF_FFFF, 4'hF);
+    write_register(REG_CONFIG, 32'h0, 4'hF);
+    write_register(REG_STATUS, 32'hFFFF_FFFF, 4'hF);
+    expect_register(REG_ID, 32'h484E_0001, "ID after a write");
+    expect_register(REG_CONFIG, 32'h0040_0420, "CONFIG after a write");
+    expect_register(REG_STATUS, 32'h1, "STATUS after a write");
+
+    // byte strobes
+    scratch = 0;
+    for (int n = 0; n < 12; n++) begin
+      value = random32();
+      strobe = 4'(random32());
+      write_register(REG_SCRATCH, value, strobe);
+      for (int b = 0; b < 4; b++) begin
+        if (strobe[b]) begin
+          scratch[8*b +: 8] = value[8*b +: 8];
+        end
+      end
+      expect_register(REG_SCRATCH, scratch, "SCRATCH");
+    end
+
+    // unmapped and unaligned addresses
+    foreach (unmapped[i]) begin
+      read_register(unmapped[i], data);
+    end
+    write_register(12'h011, 32'hFFFF_FFFF, 4'hF);
+    write_register(12'h040, 32'hFFFF_FFFF, 4'hF);
+    write_register(12'h00D, 32'h1, 4'hF);
+    expect_register(REG_SCRATCH, scratch, "SCRATCH after unmapped writes");
+    expect_register(REG_STATUS, 32'h1, "STATUS after unmapped writes");
+
+    // counters over traffic with hits, misses, failed CHECKs and write-backs
+    for (int k = 0; k < 24; k++) begin
+      lines.push_back(stimulus::line_at(k % 4, 8, 1000 + k, 0));
+    end
+    foreach (lines[k]) begin
+      stimulus::read(lines[k]);
+      stimulus::write({block_of(lines[k]), 2'd1}, 16'(random32()));
+      stimulus::check({block_of(lines[k]), 2'd1}, 4'(random32()), 4'hF);
+    end
+    settle();
+    check_counters();
+    write_register(REG_FETCHES, 32'h0, 4'hF);
+    count_fetches = 0;
+    write_register(REG_REQUESTS, 32'hFFFF_FFFF, 4'b0001);
+    count_requests = 0;
+    check_counters();
+
+    // COMMAND without its low byte starts nothing
+    write_register(REG_COMMAND, 32'h1, 4'b1110);
+    wait_cycles(8);
+    expect_register(REG_STATUS, 32'h1, "STATUS after COMMAND without strobe 0");
+    settle();
+
+    // flush: dirty blocks written back once and left valid
+    foreach (lines[k]) begin
+      stimulus::write({block_of(lines[k]), 2'd2}, 16'(random32()));
+    end
+    settle();
+    writebacks = count_writebacks;
+    flush(single);
+    settle();
+    if (count_writebacks - writebacks != 16) begin
+      model.error($sformatf("flush wrote back %0d blocks, expected the 16 dirty ones", count_writebacks - writebacks));
+    end
+    foreach (lines[k]) begin
+      stimulus::check({block_of(lines[k]), 2'd2}, 4'(random32()), 4'hF, 1'b1);
+    end
+    settle();
+
+    // a flush started while one runs is ignored
+    foreach (lines[k]) begin
+      stimulus::write({block_of(lines[k]), 2'd3}, 16'(random32()));
+    end
+    settle();
+    start = cycle;
+    model.flush_start();
+    write_register(REG_COMMAND, 32'h1, 4'h1);
+    wait_cycles(100);
+    write_register(REG_COMMAND, 32'h1, 4'h1);
+    wait_flush();
+    doubled = cycle - start;
+    model.flush_end();
+    settle();
+    if (doubled > single + 64) begin
+      model.error($sformatf("a flush took %0d cycles, a lone one %0d", doubled, single));
+    end
+
+    // memory writes held in the agent while the tag store takes none
+    foreach (lines[k]) begin
+      stimulus::write({block_of(lines[k]), 2'd0}, 16'(random32()));
+    end
+    settle();
+    memory_hold = 1'b1;
+    model.flush_start();
+    write_register(REG_COMMAND, 32'h1, 4'h1);
+    wait_cycles(600);
+    read_register(REG_STATUS, data);
+    if (!data[3]) begin
+      model.error($sformatf("STATUS %08x while write-backs wait for credits, expected bit 3 high", data));
+    end
+    memory_hold = 1'b0;
+    wait_flush();
+    model.flush_end();
+    settle();
+    finish_run();
+  endtask
+
+  task automatic test_ordering();
+    line_t blocks [$];
+    line_t line;
+    for (int k = 0; k < 16; k++) begin
+      blocks.push_back(stimulus::line_at(k % 4, 80 + k, 1100 + k, 0));
+    end
+    warm(blocks);
+
+    // WRITE then READ of one line while the L3 takes no write
+    l3_wr_hold = 1'b1;
+    line = {block_of(blocks[0]), 2'd1};
+    stimulus::write(line, 16'h1111);
+    stimulus::read(line);
+    stimulus::write({block_of(blocks[1]), 2'd1}, 16'h2222);
+    wait_cycles(8);
+    stimulus::read({block_of(blocks[1]), 2'd1});
+    wait_cycles(40);
+    l3_wr_hold = 1'b0;
+    settle();
+
+    // READ then WRITE of one line while the L3 takes no command
+    l3_cmd_hold = 1'b1;
+    line = {block_of(blocks[2]), 2'd1};
+    stimulus::read(line);
+    wait_cycles(1);
+    stimulus::write(line, 16'h3333);
+    stimulus::read({block_of(blocks[3]), 2'd1});
+    wait_cycles(8);
+    stimulus::write({block_of(blocks[3]), 2'd1}, 16'h4444);
+    wait_cycles(40);
+    l3_cmd_hold = 1'b0;
+    settle();
+
+    // both held, then released one after the other
+    l3_cmd_hold = 1'b1;
+    l3_wr_hold = 1'b1;
+    for (int k = 4; k < 8; k++) begin
+      line = {block_of(blocks[k]), 2'd2};
+      stimulus::write(line, 16'(random32()));
+      stimulus::read(line);
+      stimulus::write(line, 16'(random32()));
+      stimulus::read(line);
+    end
+    wait_cycles(30);
+    l3_cmd_hold = 1'b0;
+    wait_cycles(20);
+    l3_wr_hold = 1'b0;
+    settle();
+
+    // two WRITEs of one line, then a CHECK in the cycle of a WRITE
+    line = {block_of(blocks[8]), 2'd3};
+    stimulus::write(line, 16'h5555);
+    stimulus::write(line, 16'h6666);
+    stimulus::check(line, 4'h6, 4'hF);
+    stimulus::write(line, 16'h7777);
+    settle();
+    stimulus::check(line, 4'h7, 4'hF, 1'b1);
+    stimulus::read(line);
+    settle();
+
+    // CHECK, then WRITE of the line in the next cycle
+    line = {block_of(blocks[9]), 2'd0};
+    stimulus::check(line, 4'h0, 4'hF);
+    wait_cycles(1);
+    stimulus::write(line, 16'h8888);
+    settle();
+
+    // a READ that misses, then a WRITE of its line
+    memory_latency = 30;
+    line = stimulus::line_at(1, 150, 1200, 0);
+    stimulus::read(line);
+    wait_cycles(3);
+    stimulus::write(line, 16'h9999);
+    settle();
+    stimulus::read(line);
+    settle();
+    memory_latency = 10;
+
+    // WRITEs of a line whose block is being filled, swept over the cycles after the fetch response
+    for (int delay = 0; delay < 8; delay++) begin
+      line = stimulus::line_at(delay % 4, 160 + delay, 1400 + delay, 0);
+      stimulus::read(line);
+      wait_cycles(2);
+      stimulus::check({block_of(line), 2'd1}, 4'(random32()), 4'hF);
+      wait_response(block_of(line));
+      wait_cycles(delay);
+      stimulus::write({block_of(line), 2'd1}, 16'(random32()));
+      settle();
+
+      line = stimulus::line_at(delay % 4, 170 + delay, 1410 + delay, 0);
+      stimulus::read(line);
+      wait_response(block_of(line));
+      wait_cycles(delay);
+      stimulus::write({block_of(line), 2'd1}, 16'(random32()));
+      wait_cycles(2);
+      stimulus::read({block_of(line), 2'd1});
+      stimulus::check({block_of(line), 2'd1}, 4'(random32()), 4'hF);
+      settle();
+
+      line = stimulus::line_at(delay % 4, 180 + delay, 1420 + delay, 0);
+      stimulus::read(line);
+      wait_response(block_of(line));
+      wait_cycles(delay);
+      stimulus::write({block_of(line), 2'd2}, 16'(random32()));
+      wait_cycles(3);
+      stimulus::write({block_of(line), 2'd2}, 16'(random32()));
+      settle();
+      stimulus::read({block_of(line), 2'd2});
+      settle();
+    end
+
+    // a fill and a lookup of one set
+    stimulus::read(stimulus::line_at(2, 81, 1300, 0));
+    stimulus::read({block_of(blocks[1]), 2'd3});
+    stimulus::check({block_of(blocks[1]), 2'd2}, 4'h2, 4'hF);
+    settle();
+
+    // a snoop merge, then READs of the line
+    line = {block_of(blocks[10]), 2'd0};
+    stimulus::snooped_read(line, 3, 1, 0, 0, 1);
+    wait_idle();
+    stimulus::read(line);
+    stimulus::check(line, 4'h1, 4'hF);
+    settle();
+
+    // different lines with both ready signals stalling
+    l3_cmd_stall = 60;
+    l3_wr_stall = 60;
+    for (int n = 0; n < 120; n++) begin
+      line = {block_of(blocks[random_range(0, 15)]), 2'(random32())};
+      if (chance(50)) begin
+        stimulus::write(line, 16'(random32()));
+      end else begin
+        stimulus::read(line);
+      end
+    end
+    settle();
+    l3_cmd_stall = 0;
+    l3_wr_stall = 0;
+    finish_run();
+  endtask
+
+  task automatic test_random();
+    int operations;
+    l3_latency_low = 8;
+    l3_latency_high = 16;
+    l3_cmd_stall = random_range(0, 30);
+    l3_wr_stall = random_range(0, 30);
+    memory_latency = random_range(4, 30);
+    operations = 1200;
+    $display("random: seed %0d, L3 stalls %0d/%0d%%, tag store latency %0d, response limit %0d", seed, l3_cmd_stall,
+             l3_wr_stall, memory_latency, memory_response_limit);
+    fork
+      random_traffic(operations, 4'hF, 6, 7, 15, 10);
+      begin
+        wait_cycles(random_range(300, 900));
+        rsp_out_hold = 1'b1;
+        wait_cycles(random_range(20, 80));
+        rsp_out_hold = 1'b0;
+        wait_cycles(random_range(100, 300));
+        dat_out_hold = 1'b1;
+        wait_cycles(random_range(20, 80));
+        dat_out_hold = 1'b0;
+        wait_cycles(random_range(100, 300));
+        memory_hold = 1'b1;
+        wait_cycles(random_range(20, 80));
+        memory_hold = 1'b0;
+      end
+      begin
+        longint length;
+        wait_cycles(random_range(500, 1500));
+        flush(length);
+      end
+    join
+    finish_run();
+  endtask
+
+  initial begin
+    hn_tb_pkg::setup();
+    model = new();
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = mix64(64'(seed) ^ 64'h5EED_0000);
+    if ($value$plusargs("l3_latency=%d", l3_latency_low)) begin
+      l3_latency_high = l3_latency_low;
+    end
+    node = 9;
+    trace = $test$plusargs("trace");
+    watchdog_cycles = 60000;
+    acycle = 0;
+    a_in_reset = 1'b1;
+    areset_start = 2;
+    areset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    reset_start = 2;
+    reset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    write_in_flight = 1'b0;
+    read_in_flight = 1'b0;
+    was_link_up = 1'b0;
+    clk_reset_alone = 1'b0;
+    idle_request_credits = 0;
+    epoch_before = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    ctl_awvalid = 1'b0;
+    ctl_awaddr = '0;
+    ctl_awprot = '0;
+    ctl_wvalid = 1'b0;
+    ctl_wdata = '0;
+    ctl_wstrb = '0;
+    ctl_bready = 1'b0;
+    ctl_arvalid = 1'b0;
+    ctl_araddr = '0;
+    ctl_arprot = '0;
+    ctl_rready = 1'b0;
+    if (test == "limits") begin
+      req_out_slots = 2;
+    end
+    if (test == "misses") begin
+      req_out_slots = 4;
+    end
+    if (test == "random") begin
+      rsp_out_slots = random_range(16, 24);
+      dat_out_slots = random_range(16, 24);
+      req_out_slots = random_range(3, 8);
+      memory_response_limit = random_range(1, 4);
+    end
+
+    // both resets together, as at power-up
+    repeat (8) axi_tick();
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    reset_stop = cycle + 2;
+    areset_stop = acycle + 2;
+    while (!mesh_link_up || !judged) begin
+      @(negedge clk);
+      if (cycle > 2000) begin
+        model.error("mesh_link_up never rose after power-up");
+        finish_run_now();
+      end
+    end
+    settle();
+
+    case (test)
+      "workload": test_workload();
+      "snoop": test_snoop();
+      "misses": test_misses();
+      "limits": test_limits();
+      "one_slice": test_one_slice();
+      "reset_clk": test_reset_clk();
+      "reset_ctl": test_reset_ctl();
+      "registers": test_registers();
+      "ordering": test_ordering();
+      "random": test_random();
+      default: begin
+        model.error($sformatf("unknown test %s", test));
+        finish_run_now();
+      end
+    endcase
+  end
+
+endmodule
