@@ -399,7 +399,7 @@ Registers
      - FETCHES
      - RC
      - 0
-     - FETCH requests sent on ``mesh_req_out``, refetches included
+     - FETCH requests sent on ``mesh_req_out``
    * - 0x02C
      - CHECK_FAILS
      - RC
@@ -447,8 +447,9 @@ takes the line's tags from the response. The line arrives on ``l3_rd`` with the 
 owed. Snoop responses merge their tags into the entry (`Snoop responses`_). The line leaves on
 ``mesh_dat_out`` with the entry's tags once the line, the tags and every owed snoop response are in, and
 a ``mesh_dat_out`` credit is held. If any snoop response supplied a granule, the entry's line tags are
-merged into the slice as a tag merge with the union of the supplied granules before the entry is freed,
-exactly as a WRITE merges its tags but only for those granules.
+also merged into the slice, with the union of the supplied granules, exactly as a WRITE merges its tags
+but only for those granules. That merge is sent to the slice before the line leaves, so every request
+that reaches the agent after the line has left sees the snooped tags.
 
 CHECK
 ~~~~~
@@ -471,27 +472,27 @@ Misses
 ~~~~~~
 
 A READ or CHECK that misses takes a FETCH on ``mesh_req_out`` with its own entry number, unless a fetch
-for the same block is already outstanding. In that case it waits for that fetch's fill and then looks
-the block up again, which normally hits. When the response arrives, the request takes its line's tags
-from it and the block is filled into the slice.
+for the same block is already outstanding. In that case it shares that fetch: it takes its line's tags
+from the same response, and no second FETCH is sent. A block's fetch is outstanding from the miss that
+sent it until its fill has taken effect in the slice.
+
+While a block's fetch is outstanding, no memory tag write for that block leaves the agent. A WRITE whose
+block is absent and has a fetch outstanding waits in its slice until the fill, and then merges into the
+filled block, which becomes dirty. A snoop tag merge for such a block waits in ``hn_xfer`` likewise. The
+response to a FETCH therefore holds every memory tag write that the agent ordered before the miss and
+none that it ordered after it, so it gives each request that shares the fetch its tags as of its own
+place in the order.
 
 A fill chooses a victim way in the set: the lowest-numbered invalid way, else the way named by the set's
 round-robin pointer. The pointer becomes the victim way plus one (modulo 4) at every fill and changes on
 nothing else. A valid dirty victim is written back with WRITE_BLOCK. The filled block is valid and clean.
-A fill never waits for ``mesh_req_out``, because the agent sets aside the write-back's slot when it sends
-the FETCH.
-
-Memory tag writes that race with a fetch of the same block are handled as follows.
-
-- WRITE_MASKED for the block leaves after the FETCH and before its response arrives: the response still
-  supplies the waiting request's tags, but it is not filled. The agent sends a second FETCH with the same
-  entry number and fills from that response.
-- WRITE_MASKED for the block leaves after the response arrived but before the fill took effect: the same
-  granules are also merged into the filled block, which becomes dirty.
+Fetch responses are always accepted, whatever ``mesh_req_out`` is doing: a response waits in its tracker
+entry until a write-back slot is free for its fill, and the fill then never waits for ``mesh_req_out``.
 
 Memory tag requests for one block leave on ``mesh_req_out`` in the order in which the slice handled the
-operations that caused them. The memory must apply the requests for one block in the order received and
-answer a FETCH with the block as of that point.
+operations that caused them, and a dirty victim's WRITE_BLOCK leaves before any later FETCH of that block.
+The memory must apply the requests for one block in the order received and answer a FETCH with the block
+as of that point.
 
 Snoop responses
 ~~~~~~~~~~~~~~~
@@ -527,22 +528,22 @@ Where operations meet on one line, block, entry, set or channel, the outcome is 
      - The request returns the WRITE's tags. On the L3 port the WRITE is accepted before the READ's command.
    * - READ or CHECK, then WRITE of the same line
      - The request returns the tags from before the WRITE, and the READ's command is accepted before the
-       WRITE. A READ that misses takes the first fetch response's tags even when that response is not
-       filled.
+       WRITE.
    * - Two WRITEs of the same line
      - The later WRITE's tags win, and the L3 accepts them in order.
    * - WRITE and request of different lines
      - The order is free on the L3 port and in the slice.
    * - Two requests that miss on one block
-     - One FETCH. The second request waits for the fill and looks the block up again.
-   * - WRITE_MASKED against a FETCH of the same block
-     - As in `Misses`_.
+     - One FETCH. Both take their tags from its response.
+   * - WRITE of a block whose fetch is outstanding
+     - The WRITE goes to the L3 at once and its tag merge waits in the slice until the fill, as in
+       `Misses`_. A request of the same line that came after the WRITE waits behind it.
    * - A fill and a lookup of the same set
-     - The lookup sees the set either before or after the fill. A lookup that misses before the fill waits
-       for it as a second miss does.
-   * - Snoop tag merge after a READ, then a READ of the same line
-     - The merge reaches the slice before the entry is freed, so a READ whose lookup comes after the first
-       READ's line has left sees the snooped tags. A READ whose lookup came earlier takes its tags from its
+     - The lookup sees the set either before or after the fill. A lookup that misses before the fill
+       shares the outstanding fetch.
+   * - Snoop tag merge after a READ, then a READ or CHECK of the same line
+     - The merge is sent to the slice before the first READ's line leaves, so a request that arrives after
+       that line has left sees the snooped tags. A READ whose lookup came earlier takes its tags from its
        own snoop responses: the home's controller must snoop the core that holds the newer tags for it.
    * - Snoop responses into one entry in consecutive cycles
      - Each merges in turn, the later winning per granule.

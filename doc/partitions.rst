@@ -138,23 +138,19 @@ announces its credits. A flush walks the sets at the lowest priority with ``flus
    * - ``trk_op``
      - in
      - 2
-     - 0 FILL, 1 MERGE, 2 LOOKUP
+     - 0 FILL, 1 MERGE (2 and 3 are never sent)
    * - ``trk_entry``
      - in
      - 5
-     - FILL and LOOKUP: the entry
-   * - ``trk_id``, ``trk_check``, ``trk_key``
-     - in
-     - 12, 1, 4
-     - LOOKUP: as for ``lkp_``
+     - FILL: the entry whose fetch it answers
    * - ``trk_set``, ``trk_tag``, ``trk_line``
      - in
      - 8, 30, 2
-     - the block, and the line for MERGE and LOOKUP
+     - the block, and the line for MERGE
    * - ``trk_mask``
      - in
      - 4
-     - LOOKUP: granules checked. MERGE: granules merged
+     - MERGE: granules merged
    * - ``trk_tags``
      - in
      - 64
@@ -232,7 +228,14 @@ of a later fill.
 ``hn_xfer`` sends at most four FILLs to one slice that have not been answered by FILL_DONE. A FILL writes
 the victim's way, address tag and state word, and the slice sends FILL_DONE once the fill is visible to
 later operations. A MERGE and a write merge behave alike (as a WRITE in the interface specification), with
-the granules of the mask. A LOOKUP behaves as a lookup from the top.
+the granules of the mask.
+
+The slice keeps a table of the blocks whose MISS it has sent and whose FILL it has not yet taken, eight
+blocks deep. A block enters at its first MISS and leaves when its FILL takes effect, and a later miss on
+a block in the table sends its MISS without a second entry. A write merge that finds its block absent and
+in the table is not performed, sends no MASKED_WRITE, and stays at the head of its queue until the FILL.
+While the table is full, no lookup is issued. ``hn_xfer`` never sends a MERGE for a block whose fetch is
+outstanding.
 
 Transfer partition
 ------------------
@@ -296,13 +299,13 @@ Per-slice buses are flattened with slice ``s`` in bits ``w*s+w-1`` to ``w*s`` of
      - out
      - 4
      - tracker operation for slice ``s``, one slice a cycle
-   * - ``trk_op``, ``trk_entry``, ``trk_id``, ``trk_check``
+   * - ``trk_op``, ``trk_entry``
      - out
-     - 2, 5, 12, 1
+     - 2, 5
      - shared by the four slices
-   * - ``trk_set``, ``trk_tag``, ``trk_line``, ``trk_key``, ``trk_mask``, ``trk_tags``
+   * - ``trk_set``, ``trk_tag``, ``trk_line``, ``trk_mask``, ``trk_tags``
      - out
-     - 8, 30, 2, 4, 4, 64
+     - 8, 30, 2, 4, 64
      - shared by the four slices
    * - ``trk_credit``
      - in
@@ -358,8 +361,14 @@ Per-slice buses are flattened with slice ``s`` in bits ``w*s+w-1`` to ``w*s`` of
      - counter events, one-cycle pulses
 
 A hit of a CHECK on ``res_`` frees its entry. A READ's line leaves once its conditions in the interface
-specification are met. An entry that took a FETCH stays busy until the fill's FILL_DONE, even after its
-answer or line has left, so that later messages about its block find it.
+specification are met, and after its snoop tag merge, if it has one, has been sent to the slice. An entry
+that took a FETCH stays busy until the fill's FILL_DONE, even after its answer or line has left, so that
+later messages about its block find it. A MISS for a block whose fetch is outstanding joins it, and the
+joining request takes its line's tags from that fetch's response. A fetch response is always accepted in
+the cycle it arrives and kept in its entry. Its FILL is sent once a write-back slot of the slice (four per
+slice) is set aside for it, and the slot is freed when the FILL_DONE arrives without a victim, or when the
+victim's WRITE_BLOCK has left. A snoop tag merge waits in its entry while its block's fetch is
+outstanding.
 
 The top
 -------
