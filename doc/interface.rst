@@ -505,6 +505,11 @@ entry's line has arrived and it owes no more responses. If more responses arrive
 line then says are owed, the line is held only for the count it states, and the extra responses are
 counted as stray once the line arrives but their tags stay merged.
 
+The home's controller must not let a line be written back (a WRITE on ``mesh_dat_in``) between the snoops
+that it sent for a READ of that line and the delivery of that READ's line on ``mesh_dat_out``. A WRITE that
+arrives in that window anyway may lose the granules that the READ's snoop responses supplied, because the
+READ's merge into the slice follows it.
+
 Flush
 ~~~~~
 

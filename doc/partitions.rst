@@ -65,6 +65,13 @@ pending write to its set that cannot be forwarded, has its SRAM address captured
 tags compared at edge 5 and its result in the output register at edge 6. Pending writes take cycles that no
 lookup needs. When the write buffer is full, a write takes the next cycle and a lookup waits.
 
+The set bypass serves every read, whatever its queue: a read of a set whose new words wait in the write
+buffer takes them from there at edge 5. An operation issued in the cycle right after a write or a
+read-modify-write of the same set was captured cannot be served by the bypass, so it is dropped and issued
+again in the next cycle. Age is compared across the three queues, so a lookup never passes an older write
+merge or tracker MERGE of the same line. The write buffer holds three sets, one entry a set, which is as
+many read-modify-writes as can be in flight while it is empty.
+
 After ``reset`` ends the slice clears its 256 state words, one a cycle, with ``init_busy`` high, and then
 announces its credits. A flush walks the sets at the lowest priority with ``flush_busy`` high.
 
