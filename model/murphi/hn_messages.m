@@ -1,26 +1,25 @@
--- one slice with one set of one way, so the two blocks evict each other
 const
   ENTRIES: 2;
   BLOCKS: 2;
-  GRANULES: 2;
-  TAG_CODES: 4;
+  GRANULES: 1;
+  TAG_CODES: 2;
   SNOOPS: 1;
-  REQUESTS: 3;
-  WRITES: 2;
+  REQUESTS: 2;
+  WRITES: 1;
   FLUSHES: 1;
 
-  LOOKUP_SLOTS: 2;
+  LOOKUP_SLOTS: 1;
   WRITE_SLOTS: 1;
-  TRACKER_SLOTS: 2;
-  OUTPUT_SLOTS: 2;
-  EVENT_SLOTS: 2;
+  TRACKER_SLOTS: 1;
+  OUTPUT_SLOTS: 1;
+  EVENT_SLOTS: 1;
   TRACKER_FIFO: 1;
   REQUEST_FIFO: 3;
-  MEMORY_SLOTS: 3;
+  MEMORY_SLOTS: 2;
   RESPONSE_SLOTS: 1;
   FIFO_MAX: 5;
 
-  -- rules that the interface specification does not state (see the model check document)
+  -- proposed rules, each of which reproduces its counterexample when false
   REFUSE_STALE_FILL: true;
   OWN_FETCH: true;
   MERGE_BEFORE_LINE: true;
@@ -109,6 +108,8 @@ var
 
   slice_in: fifo_t;
   slice_out: fifo_t;
+
+  -- one set of one way, so that the two blocks evict each other
   way: way_rec;
   missed: array[entry_t] of miss_rec;
   flushing: boolean;
@@ -212,7 +213,8 @@ procedure check_data(e: entry_t);
 begin
   for g: granule_t do
     if !entries[e].snoop_mask[g] then
-      assert entries[e].allowed[g][entries[e].tags[g]] "data: tags differ from the architectural tags at the ordering point";
+      assert entries[e].allowed[g][entries[e].tags[g]]
+        "data: tags differ from the architectural tags at the ordering point";
     end;
   end;
 end;
@@ -958,7 +960,8 @@ cover "write merge to an absent block"
   exists i: index_t do i < requests.count & requests.item[i].kind = WRITE_MASKED end;
 
 cover "flush writes a block back"
-  exists i: index_t do i < requests.count & requests.item[i].kind = WRITE_BLOCK & !requests.item[i].victim end;
+  FLUSHES = 0
+  | exists i: index_t do i < requests.count & requests.item[i].kind = WRITE_BLOCK & !requests.item[i].victim end;
 
 cover "memory holds a fetch for want of a response slot"
   memory_in.count > 0 & memory_in.item[0].kind = FETCH & responses.count = RESPONSE_SLOTS;

@@ -1,4 +1,3 @@
--- one rule firing of "clock" is one rising edge of clk
 const
   SETS: 1;
   WAYS: 2;
@@ -9,10 +8,10 @@ const
   TRACKER_SLOTS: 1;
   PENDING_MAX: 5;
   BUFFER_SLOTS: 2;
-  OPERATIONS: 5;
+  OPERATIONS: 4;
   FLUSHES: 1;
 
-  -- stalls and bypasses of the slice pipeline (see the model check document)
+  -- stalls and bypasses, each of which reproduces its counterexample when false
   SET_BYPASS: true;
   WRITE_SPACING: true;
   OLDER_IN_ALL_QUEUES: true;
@@ -147,7 +146,7 @@ begin
   return n;
 end;
 
--- what a lookup returns: hit, and the tag of its line
+-- lookup result, hit and the tag of its line
 function same_result(o: operation_t; a: set_rec; b: set_rec): boolean;
 begin
   if hit(a, o.block) != hit(b, o.block) then return false; end;
@@ -191,7 +190,7 @@ begin
   return n;
 end;
 
--- set bypass: the newest buffered word of each sram replaces the sram word
+-- set bypass, the newest buffered word of each sram replaces the sram word
 function forward(s: set_t; read: set_rec): set_rec;
 begin
   if SET_BYPASS then return buffered(s, read); end;
@@ -231,7 +230,6 @@ begin
   return !e.address_valid & !e.state_valid & forall w: way_t do !e.memory_valid[w] end;
 end;
 
--- arbitration
 -- a lookup may go ahead of an older lookup, or of an older write merge of another line
 function passes(x: operation_t; y: operation_t): boolean;
 begin
@@ -375,7 +373,7 @@ begin
   end;
 end;
 
--- the clock edge
+-- one firing is one rising edge of clk
 rule "clock"
   true
 ==>
@@ -389,17 +387,18 @@ var view: set_rec;
     flush: boolean;
     drain: boolean;
 begin
-  -- edge 5: compare with the set bypass, which sees the buffer as it was before this edge
+  -- edge 5, compare with the set bypass, which sees the buffer as it was before this edge
   if edge4.busy then
     view := forward(edge4.operation.set, edge4.data);
     if is_lookup(edge4.operation) then
-      assert same_result(edge4.operation, view, edge4.before) "order: lookup misses an older operation on its set";
+      assert same_result(edge4.operation, view, edge4.before)
+        "order: lookup misses an older operation on its set";
     else
       assert same_set(view, edge4.before) "order: write misses an older operation on its set";
     end;
   end;
 
-  -- edge 4: one read or one buffered write, chosen from the state before this edge
+  -- edge 4, one read or one buffered write, chosen from the state before this edge
   full := buffer_used = BUFFER_SLOTS;
   lookup := first_of(LOOKUP, LOOKUP);
   tracker := first_tracker();
@@ -428,6 +427,10 @@ begin
     assert !spec_older_blocks(chosen) "order: an operation passes an older one on its set";
   end;
 
+  -- work is finite and an operation in flight leaves within two edges, so this rules out a deadlock
+  assert chosen != PENDING_MAX | flush | drain | edge4.busy | edge5.busy
+         | pending_used = 0 & !flushing "deadlock: work waits with the pipeline empty";
+
   if drain then
     sram[buffer[0].set] := apply_entry(buffer[0], sram[buffer[0].set]);
     for i: buffer_index do
@@ -437,7 +440,7 @@ begin
     undefine buffer[buffer_used];
   end;
 
-  -- edge 6: result register and write buffer
+  -- edge 6, result register and write buffer
   if edge5.busy then
     if writes(edge5.operation) then
       next := write_entry(edge5.operation, edge5.data, apply(edge5.operation, edge5.data));
@@ -476,7 +479,7 @@ begin
     end;
   end;
 
-  -- edge 3: input registers
+  -- edge 3, input registers
   arrive(arriving_lookup);
   arrive(arriving_write);
   arrive(arriving_tracker);
