@@ -160,3 +160,4 @@ check-flow-fails: gplace
 		grep -q "FAIL.*$$complaint" $(TESTS)/flow_checks_bad.log || { echo "missed: $$complaint"; exit 1; }; \
 	done
 	@echo "the flow checks fail on every fault of the damaged placement"
+include ci.mk

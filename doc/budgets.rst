@@ -11,40 +11,42 @@ counts from the mean clock arrival at the partition's registers.
 Split of the period
 -------------------
 
-Each partition keeps 30% of the period (353 ps) on its own side of a port. At an input this covers the
-port buffer, the wire to the first register and its setup time, which is up to 90 ps at a clock gate. At an output it covers the clock-to-output delay of the last register, about 100 ps at the slow
-corner, and the drive to the pin. The other 70% (823 ps) is the port's budget:
+Each partition keeps 30% of the period (353 ps) on its own side of a port, which leaves 318 ps of path once
+the setup uncertainty is taken. At an input this covers the port buffer, the wire to the first register and
+its setup time, which is up to 90 ps at a clock gate. At an output it covers the clock-to-output delay of
+the last register, about 100 ps at the slow corner, and the drive to the pin. The other 70% (823 ps) is the
+port's budget, and it is shared out on the other side as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Inside the source
-     - Top
-     - Inside the destination
+     - Source side
+     - Top wiring
+     - Destination side
    * - partition to partition (``msg_``, ``trk_``, ``res_`` to ``hn_xfer``)
      - 318 ps
      - 505 ps
      - 318 ps
-   * - top station to partition (``lkp_``, ``wrm_``, ``nrq_``)
-     - 505 ps and more
+   * - top register to partition (``lkp_``, ``wrm_``, ``nrq_``)
+     - clock-to-output of the top register
      - the rest of 823 ps
      - 318 ps
    * - partition to top register (``res_`` to the arbiter, ``cmp_``)
      - 318 ps
      - the rest of 823 ps
-     - 505 ps and more
+     - setup of the top register
 
-The 318 ps figures are 1,141 ps less the 823 ps budget. Between two partitions the top keeps 505 ps for its
-wires and repeaters. Up to 100 ps of it go to the clock skew between the two partitions, which is the
-specification's limit across both levels. The remaining 405 ps cover the longest such route, from
-``u_slice0`` to the west edge of ``u_xfer`` through the north band, which is about 200 um of repeated M6.
+Between two partitions the top keeps 505 ps for its wires and repeaters. Up to 100 ps of it go to the clock
+skew between the two partitions, which is the specification's limit across both levels. The remaining
+405 ps cover the longest such route with room to spare, about 200 um of repeated M6 through the north band
+from ``u_slice0`` to ``u_xfer``.
 
 Tag-check pipeline
 ------------------
 
-The slice's part of the 9-cycle hit is fixed by the architecture: edge 3 at its input register, edge 6 at
-its output register. Edges 2 and 7 are top registers in the north band, the station above the target slice
+The architecture fixes the slice's part of the 9-cycle hit, edge 3 at its input register and edge 6 at its
+output register. Edges 2 and 7 are top registers in the north band, the station above the target slice
 and the response arbiter at the centre. The paths from edge 2 to edge 3 and from edge 6 to edge 7 are
 partition ports with the budgets above. The arbiter is farthest from ``u_slice0`` and ``u_slice3``, about
 170 um, which is within the top's share. No extra station is needed, and none can be added.
@@ -54,8 +56,8 @@ Minimum delays
 
 Every input and output has a minimum delay of 0. A register outside launches at the same mean clock arrival
 and never earlier than its clock-to-output delay, so 0 is the safe bound. Each partition repairs its own
-input hold against it, and the top sees no hold path across a partition edge that depends on the other
-side's wiring.
+input hold against it, so the top's wiring only adds to the hold margin, and the clock skew between the two
+ends is all that the top has to hold.
 
 Scan ports
 ----------

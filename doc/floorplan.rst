@@ -55,8 +55,7 @@ The columns are 168 um and 126 um tall, and the free band above them holds the p
 north pins. The macros are found by their master names, and the ways are taken in the order of their
 instance names.
 
-Rows stop 3 um short of a macro's pin edge and 1 um short of its other edges, which keeps the pin access
-free.
+Rows stop 3 um short of a macro's side edges and 1 um short of its top, which keeps the pin access free.
 
 Pins
 ~~~~
@@ -68,8 +67,8 @@ the east end ``trk_`` and ``msg_`` to and from ``hn_xfer`` and ``scan_out``. The
 are mirrored at the top, so that their ``trk_`` and ``msg_`` pins face it too. ``clk`` is on the south edge
 under the logic strip, where the top's clock trunk runs.
 
-The north edge holds 431 pins. Its 731 two-track slots on M5, less those under the supply straps that reach
-the edge, leave room for the scan ports and for later changes.
+The north edge holds 431 pins. Of its 731 two-track slots on M5, 713 are clear of the supply straps that
+reach the edge, which leaves room for later changes.
 
 Power grid
 ~~~~~~~~~~
@@ -120,7 +119,7 @@ Memories
 The two staging SRAMs are 33.25 x 46.8 um each and carry 523 pins on M4 along one 46.8 um edge. They stand
 in one column against the west edge, mirrored so that their pins face east, halfway up the partition
 between the line input on the south edge and the line output on the north edge. The logic region east of
-the column is 78 um wide, enough for the 1,056 vertical line wires on M3 and M5 beside the tracker logic.
+the column is 77 um wide and carries the 1,056 vertical line wires on M3 and M5 beside the tracker logic.
 
 Pins
 ~~~~

@@ -2,4 +2,6 @@ run,level,stage,outline_um,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilizati
 slice_place_1,hn_tag_slice,place,71.28x210.6,-0.410,-0.410,0.0000,7.2% tiles (placer),,7841,54.4,slice_first_placement.rst
 slice_place_2,hn_tag_slice,place,76.68x210.6,0.103,0.000,-0.0001,5.5% tiles (placer),,7581,48.8,slice_supply_connect.rst
 slice_place_3,hn_tag_slice,place,76.68x210.6,0.089,0.000,-0.0002,5.6% tiles (placer),,7603,48.9,slice_supply_connect.rst
-slice_place_4,hn_tag_slice,place,70.20x224.91,0.096,0.000,0.0001,5.7% tiles (placer),,7605,50.2,slice_outline.rst
+slice_place_4,hn_tag_slice,place,70.20x224.91,0.096,0.000,0.0001,0 (trial global route),,7605,50.2,slice_outline.rst
+xfer_place_1,hn_xfer,place,115.56x224.91,0.047,0.000,-0.0001,15.4% tiles (placer),,12200,48.3,xfer_first_placement.rst
+xfer_place_2,hn_xfer,place,115.56x224.91,0.007,0.000,-0.0003,142 (trial global route),,12344,48.9,xfer_first_placement.rst

@@ -52,6 +52,18 @@ and the checks::
      - 431 in 777
      - 431 in 713
 
-The flow from RTL through legal global placement and the CI checks took about 12 minutes on 4 threads.
-The slice has not been routed, so the congestion that the second review asked to see in a global route is
-still open. Hold is judged only after the clock tree.
+A trial global route of this placement, before the clock tree and with the platform's layer adjustments,
+left no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              278481         54274           19.49%             0 /  0 /  0
+   M3              384981        136827           35.54%             0 /  0 /  0
+   M4              292620         18306            6.26%             0 /  0 /  0
+   M5              283467         35026           12.36%             0 /  0 /  0
+   Total          1239549        244433           19.72%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 177037 um
+
+so the placer's 5.7% overflow estimate does not hold up, and the SRAM columns with their pins on the
+logic strip leave M4 and M5 mostly free. The trial is not a flow stage and its congestion map is not
+kept. The flow from RTL through legal global placement and the CI checks took about 12 minutes on 4
+threads. Hold is judged only after the clock tree.

@@ -36,23 +36,55 @@ Diagnosis and fixes
 - The chain trace took the first buffer on a QN net, which is not always the one towards the next SI. It
   now searches the buffer tree behind each QN for the SI.
 
+The second run, on a newer RTL of 51,818 cells, placed every port where the floorplan puts it and passed
+the flow checks and the floorplan check::
+
+   north edge: 541 pins in 1200 slots
+   south edge: 540 pins in 1196 slots
+   east edge: 580 pins in 2342 slots
+   west edge: 520 pins in 2342 slots
+   chain scan_in to scan_out: 12800 flops
+   floorplan check of hn_xfer: 0 failed
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - This run
-   * - outline (um)
-     - 115.56 x 224.91
+     - First run
+     - Second run
+   * - cells after synthesis
+     - 51,100
+     - 51,818
    * - setup WNS / TNS at SS (ps)
      - +46.7 / 0
+     - +7.3 / 0
    * - hold WNS, ideal clocks (ps)
      - -0.1
+     - -0.3
    * - utilization at placement
      - 48.3%
+     - 48.9%
    * - standard cell area (um2)
      - 9,087
+     - 9,232
    * - placer's routing overflow estimate
      - 15.4% of tiles
+     - 15.9% of tiles
+   * - floorplan check
+     - 541 pins on the wrong edge
+     - passed
 
-The placer's overflow estimate is three times the slice's. The two 528-bit lines that cross the partition
-from south to north and the dense tracker logic are the likely cause. A global route will tell.
+A trial global route of the second placement, before the clock tree, ended with a little overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              545924        280911           51.46%             1 /  0 /  6
+   M3              790680        575842           72.83%             0 /  2 / 27
+   M4              602436        291327           48.36%             3 /  1 / 40
+   M5              583068        296497           50.85%             0 /  3 / 69
+   Total          2522108       1444577           57.28%             4 /  6 / 142
+   [INFO GRT-0018] Total wirelength: 1002450 um
+
+The overflowed cells carry one or two wires too many each, spread over the tracker logic in the middle and
+at the top corner of the SRAM column, where the staging read data turns north. Usage is three times the
+slice's, and the setup slack of 7 ps leaves little for the tree. Both are open: the partition is 2.4 times
+its planned size, and a smaller tracker or a wider outline would relieve it.

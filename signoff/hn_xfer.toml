@@ -43,6 +43,19 @@ load_ff = 5.0
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# in the rest of the design, for the bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -19,6 +19,9 @@ proc place_edge_pins {edge layer from to patterns} {
   set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
   set width [ord::dbu_to_microns [$tech_layer getWidth]]
   set depth [expr {4 * $pitch}]
+  set grid [$block findTrackGrid $tech_layer]
+  set tracks [expr {$edge in {north south} ? [$grid getGridX] : [$grid getGridY]}]
+  set origin [ord::dbu_to_microns [lindex $tracks 0]]
   set names [matching_ports $patterns]
   if {![llength $names]} { return }
 
@@ -35,7 +38,7 @@ proc place_edge_pins {edge layer from to patterns} {
     west  { set fixed [ord::dbu_to_microns [$die xMin]]; set size [list $depth $width] }
   }
   foreach name $names {
-    set along [expr {$pitch * round($offset / $pitch) + $pitch / 4}]
+    set along [expr {$origin + $pitch * round(($offset - $origin) / $pitch)}]
     if {$edge in {north south}} {
       set location [list $along $fixed]
     } else {
