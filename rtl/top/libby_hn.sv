@@ -135,12 +135,9 @@ module libby_hn (
   logic [3:0] trk_valid;
   logic [1:0] trk_op;
   logic [4:0] trk_entry;
-  logic [11:0] trk_id;
-  logic trk_check;
   logic [7:0] trk_set;
   logic [29:0] trk_tag;
   logic [1:0] trk_line;
-  logic [3:0] trk_key;
   logic [3:0] trk_mask;
   logic [63:0] trk_tags;
   logic [3:0] trk_credit;
@@ -407,9 +404,6 @@ module libby_hn (
     .trk_valid(trk_valid[0]),
     .trk_op(trk_op),
     .trk_entry(trk_entry),
-    .trk_id(trk_id),
-    .trk_check(trk_check),
-    .trk_key(trk_key),
     .trk_set(trk_set),
     .trk_tag(trk_tag),
     .trk_line(trk_line),
@@ -461,9 +455,6 @@ module libby_hn (
     .trk_valid(trk_valid[1]),
     .trk_op(trk_op),
     .trk_entry(trk_entry),
-    .trk_id(trk_id),
-    .trk_check(trk_check),
-    .trk_key(trk_key),
     .trk_set(trk_set),
     .trk_tag(trk_tag),
     .trk_line(trk_line),
@@ -515,9 +506,6 @@ module libby_hn (
     .trk_valid(trk_valid[2]),
     .trk_op(trk_op),
     .trk_entry(trk_entry),
-    .trk_id(trk_id),
-    .trk_check(trk_check),
-    .trk_key(trk_key),
     .trk_set(trk_set),
     .trk_tag(trk_tag),
     .trk_line(trk_line),
@@ -569,9 +557,6 @@ module libby_hn (
     .trk_valid(trk_valid[3]),
     .trk_op(trk_op),
     .trk_entry(trk_entry),
-    .trk_id(trk_id),
-    .trk_check(trk_check),
-    .trk_key(trk_key),
     .trk_set(trk_set),
     .trk_tag(trk_tag),
     .trk_line(trk_line),
@@ -670,12 +655,9 @@ module libby_hn (
     .trk_valid(trk_valid),
     .trk_op(trk_op),
     .trk_entry(trk_entry),
-    .trk_id(trk_id),
-    .trk_check(trk_check),
     .trk_set(trk_set),
     .trk_tag(trk_tag),
     .trk_line(trk_line),
-    .trk_key(trk_key),
     .trk_mask(trk_mask),
     .trk_tags(trk_tags),
     .trk_credit(trk_credit),

@@ -42,12 +42,9 @@ module hn_xfer #(
   output logic [3:0]   trk_valid,
   output logic [1:0]   trk_op,
   output logic [4:0]   trk_entry,
-  output logic [11:0]  trk_id,
-  output logic         trk_check,
   output logic [7:0]   trk_set,
   output logic [29:0]  trk_tag,
   output logic [1:0]   trk_line,
-  output logic [3:0]   trk_key,
   output logic [3:0]   trk_mask,
   output logic [63:0]  trk_tags,
   input  logic [3:0]   trk_credit,
@@ -133,9 +130,9 @@ module hn_xfer #(
 
   // tracker state
   logic [N-1:0]    entry_check;
+  logic [N*42-1:0] entry_addr;
   logic [N*40-1:0] entry_block;
   logic [N*2-1:0]  entry_line;
-  logic [N*42-1:0] entry_addr;
   logic [N*12-1:0] entry_id;
   logic [N*4-1:0]  entry_key;
   logic [N*4-1:0]  entry_mask;
@@ -143,55 +140,53 @@ module hn_xfer #(
   logic [N*4-1:0]  entry_snoop_mask;
   logic [N*64-1:0] entry_fill_tags;
   logic [N-1:0]    entry_fetching;
-  logic [N-1:0]    entry_fill_done;
-  logic [N-1:0]    entry_refetch;
-  logic [N-1:0]    entry_tags_in;
-  logic [N-1:0]    fill_request;
-  logic [N-1:0]    fetch_merge_request;
-  logic [N*2-1:0]  fetch_merge_line;
-  logic [N-1:0]    snoop_merge_request;
-  logic [N-1:0]    lookup_request;
+  logic [N-1:0]    fetch_accept;
+  logic [N-1:0]    serve_want;
+  logic [N-1:0]    fill_want;
+  logic [N-1:0]    serve_candidate;
+  logic [N-1:0]    merge_ready;
   logic [N-1:0]    read_ready;
   logic [N-1:0]    snoop_accept;
   logic [N-1:0]    line_accept;
   logic [N-1:0]    line_complete;
   logic [3:0]      line_extra;
-  logic [N-1:0]    resp_accept;
 
-  for (genvar e = 0; e < N; e++) begin : g_entry_address
+  for (genvar e = 0; e < N; e++) begin : g_entry_block
     assign entry_block[40*e +: 40] = entry_addr[42*e+2 +: 40];
     assign entry_line[2*e +: 2] = entry_addr[42*e +: 2];
   end
 
   // events into the tracker
-  logic            snoop_valid;
-  logic [4:0]      snoop_entry;
-  logic [15:0]     snoop_tags;
-  logic [3:0]      snoop_granules;
-  logic            line_valid;
-  logic [4:0]      line_entry;
-  logic [2:0]      line_snoops;
-  logic [N-1:0]    staged_take;
-  logic [N-1:0]    read_take;
-  logic [N-1:0]    sent_take;
-  logic            resp_valid;
-  logic [4:0]      resp_entry;
-  logic [63:0]     resp_tags;
-  logic [15:0]     resp_line_tags;
-  logic            patch_valid;
-  logic [4:0]      patch_entry;
-  logic            fetch_depart_valid;
-  logic [4:0]      fetch_depart_entry;
-  logic [N-1:0]    miss_take;
-  logic            miss_join;
-  logic [4:0]      miss_wait_on;
-  logic [N-1:0]    related_take;
-  logic [N-1:0]    fill_done_take;
-  logic [N-1:0]    pick_fill;
-  logic [N-1:0]    pick_fetch_merge;
-  logic [N-1:0]    pick_snoop_merge;
-  logic [N-1:0]    pick_lookup;
-  logic [1:0]      pick_merge_line;
+  logic         snoop_valid;
+  logic [4:0]   snoop_entry;
+  logic [15:0]  snoop_tags;
+  logic [3:0]   snoop_granules;
+  logic         line_valid;
+  logic [4:0]   line_entry;
+  logic [2:0]   line_snoops;
+  logic [N-1:0] staged_take;
+  logic [N-1:0] read_take;
+  logic [N-1:0] sent_take;
+  logic         fetch_valid;
+  logic [4:0]   fetch_entry;
+  logic [63:0]  fetch_tags;
+  logic         deliver_valid;
+  logic [4:0]   deliver_entry;
+  logic [15:0]  deliver_tags;
+  logic [N-1:0] miss_take;
+  logic         miss_join;
+  logic [4:0]   miss_owner;
+  logic [N-1:0] join_take;
+  logic [N-1:0] fill_done_take;
+  logic [N-1:0] commit_take;
+  logic [N-1:0] fill_take;
+  logic         serve_empty;
+  logic [4:0]   serve_entry;
+  logic [N-1:0] serve_claim;
+  logic         serve_valid;
+  logic [N-1:0] merge_pick;
+  logic [N-1:0] merge_done_take;
+  logic [N-1:0] merge_sent_take;
 
   hn_xfer_tracker #(
     .ENTRIES(N)
@@ -220,26 +215,25 @@ module hn_xfer #(
     .staged_take(staged_take),
     .read_take(read_take),
     .sent_take(sent_take),
-    .resp_valid(resp_valid),
-    .resp_entry(resp_entry),
-    .resp_tags(resp_tags),
-    .resp_line_tags(resp_line_tags),
-    .patch_valid(patch_valid),
-    .patch_entry(patch_entry),
-    .patch_tags(mrq_tags),
-    .patch_granules(mrq_mask),
-    .fetch_depart_valid(fetch_depart_valid),
-    .fetch_depart_entry(fetch_depart_entry),
+    .fetch_valid(fetch_valid),
+    .fetch_entry(fetch_entry),
+    .fetch_tags(fetch_tags),
+    .deliver_valid(deliver_valid),
+    .deliver_entry(deliver_entry),
+    .deliver_tags(deliver_tags),
     .miss_take(miss_take),
     .miss_join(miss_join),
-    .miss_wait_on(miss_wait_on),
-    .related_take(related_take),
+    .miss_owner(miss_owner),
+    .join_take(join_take),
     .fill_done_take(fill_done_take),
-    .pick_fill(pick_fill),
-    .pick_fetch_merge(pick_fetch_merge),
-    .pick_snoop_merge(pick_snoop_merge),
-    .pick_lookup(pick_lookup),
-    .pick_merge_line(pick_merge_line),
+    .commit_take(commit_take),
+    .fill_take(fill_take),
+    .serve_empty(serve_empty),
+    .serve_entry(serve_entry),
+    .serve_claim(serve_claim),
+    .merge_pick(merge_pick),
+    .merge_done_take(merge_done_take),
+    .merge_sent_take(merge_sent_take),
     .tok_valid(tok_valid),
     .tok_entry(tok_entry),
     .check(entry_check),
@@ -251,20 +245,16 @@ module hn_xfer #(
     .snoop_mask(entry_snoop_mask),
     .fill_tags(entry_fill_tags),
     .fetching(entry_fetching),
-    .fill_done(entry_fill_done),
-    .refetch(entry_refetch),
-    .tags_in(entry_tags_in),
-    .fill_request(fill_request),
-    .fetch_merge_request(fetch_merge_request),
-    .fetch_merge_line(fetch_merge_line),
-    .snoop_merge_request(snoop_merge_request),
-    .lookup_request(lookup_request),
+    .fetch_accept(fetch_accept),
+    .serve_want(serve_want),
+    .fill_want(fill_want),
+    .serve_candidate(serve_candidate),
+    .merge_ready(merge_ready),
     .read_ready(read_ready),
     .snoop_accept(snoop_accept),
     .line_accept(line_accept),
     .line_complete(line_complete),
-    .line_extra(line_extra),
-    .resp_accept(resp_accept)
+    .line_extra(line_extra)
   );
 
   // snoop merge
@@ -290,12 +280,7 @@ module hn_xfer #(
     .ev_stray(ev_stray)
   );
 
-  // fetch responses and check answers
-  logic       response_arriving;
-  logic       done_valid;
-  logic [4:0] done_entry;
-  logic       done_refetch;
-
+  // fetch responses, tags of shared fetches and check answers
   hn_xfer_response #(
     .ENTRIES(N)
   ) u_response (
@@ -307,22 +292,21 @@ module hn_xfer #(
     .frs_entry(frs_entry),
     .frs_tags(frs_tags),
     .frs_credit(frs_credit),
-    .arrival_valid(response_arriving),
+    .fetch_valid(fetch_valid),
+    .fetch_entry(fetch_entry),
+    .fetch_tags(fetch_tags),
+    .fetch_accept(fetch_accept),
+    .serve_valid(serve_valid),
+    .serve_target(serve_claim),
+    .serve_block(trk_tags),
     .entry_line(entry_line),
     .entry_id(entry_id),
     .entry_key(entry_key),
     .entry_mask(entry_mask),
     .entry_check(entry_check),
-    .resp_valid(resp_valid),
-    .resp_entry(resp_entry),
-    .resp_tags(resp_tags),
-    .resp_line_tags(resp_line_tags),
-    .resp_accept(resp_accept),
-    .entry_tags_in(entry_tags_in),
-    .entry_refetch(entry_refetch),
-    .done_valid(done_valid),
-    .done_entry(done_entry),
-    .done_refetch(done_refetch),
+    .deliver_valid(deliver_valid),
+    .deliver_entry(deliver_entry),
+    .deliver_tags(deliver_tags),
     .cmp_valid(cmp_valid),
     .cmp_id(cmp_id),
     .cmp_pass(cmp_pass),
@@ -330,7 +314,7 @@ module hn_xfer #(
     .ev_stale_fetch(ev_stale_fetch)
   );
 
-  // slice messages
+  // slice messages and snoop merge checks
   logic [3:0]   arrive_valid;
   logic [7:0]   arrive_kind;
   logic [19:0]  arrive_entry;
@@ -347,8 +331,6 @@ module hn_xfer #(
   logic [1:0]   read_kind;
   logic [4:0]   read_entry;
   logic         read_victim;
-  logic [7:0]   read_set;
-  logic [29:0]  read_tag;
   logic         address_write_valid;
   logic [1:0]   address_write_slice;
   logic [1:0]   address_write_index;
@@ -357,13 +339,18 @@ module hn_xfer #(
   logic         query_valid;
   logic [39:0]  query_block;
   logic [N-1:0] cam_match;
+  logic [3:0]   credit_ok;
   logic         command_valid;
   logic [1:0]   command_slice;
   logic         command_victim_slot;
   logic [1:0]   command_index;
   logic [2:0]   command_action;
-  logic         command_related;
-  logic [4:0]   command_related_entry;
+  logic         merge_send;
+  logic [4:0]   merge_entry;
+  logic [39:0]  merge_block;
+  logic [1:0]   merge_line;
+  logic [15:0]  merge_tags;
+  logic [3:0]   merge_mask;
 
   hn_xfer_message #(
     .ENTRIES(N)
@@ -395,8 +382,6 @@ module hn_xfer #(
     .read_kind(read_kind),
     .read_entry(read_entry),
     .read_victim(read_victim),
-    .read_set(read_set),
-    .read_tag(read_tag),
     .address_write_valid(address_write_valid),
     .address_write_slice(address_write_slice),
     .address_write_index(address_write_index),
@@ -404,22 +389,32 @@ module hn_xfer #(
     .address_write_tag(address_write_tag),
     .query_valid(query_valid),
     .query_block(query_block),
-    .entry_block(entry_block),
     .cam_match(cam_match),
+    .entry_addr(entry_addr),
+    .entry_tags(entry_tags),
+    .entry_snoop_mask(entry_snoop_mask),
     .fetching(entry_fetching),
-    .fill_done(entry_fill_done),
+    .merge_ready(merge_ready),
+    .credit_ok(credit_ok),
     .command_valid(command_valid),
     .command_slice(command_slice),
     .command_victim_slot(command_victim_slot),
     .command_index(command_index),
     .command_action(command_action),
-    .command_related(command_related),
-    .command_related_entry(command_related_entry),
     .miss_take(miss_take),
     .miss_join(miss_join),
-    .miss_wait_on(miss_wait_on),
-    .related_take(related_take),
-    .fill_done_take(fill_done_take)
+    .miss_owner(miss_owner),
+    .join_take(join_take),
+    .fill_done_take(fill_done_take),
+    .merge_pick(merge_pick),
+    .merge_done_take(merge_done_take),
+    .merge_sent_take(merge_sent_take),
+    .merge_send(merge_send),
+    .merge_entry(merge_entry),
+    .merge_block(merge_block),
+    .merge_line(merge_line),
+    .merge_tags(merge_tags),
+    .merge_mask(merge_mask)
   );
 
   hn_xfer_block_cam #(
@@ -460,8 +455,6 @@ module hn_xfer #(
     .read_kind(read_kind),
     .read_entry(read_entry),
     .read_victim(read_victim),
-    .read_set(read_set),
-    .read_tag(read_tag),
     .address_write_valid(address_write_valid),
     .address_write_slice(address_write_slice),
     .address_write_index(address_write_index),
@@ -472,12 +465,6 @@ module hn_xfer #(
     .command_victim_slot_in(command_victim_slot),
     .command_index_in(command_index),
     .command_action_in(command_action),
-    .command_related_in(command_related),
-    .command_related_entry_in(command_related_entry),
-    .done_valid(done_valid),
-    .done_entry(done_entry),
-    .done_refetch(done_refetch),
-    .response_arriving(response_arriving),
     .fill_pick_valid(fill_pick_valid),
     .fill_pick_slice(fill_pick_slice),
     .fill_pick_entry(fill_pick_entry),
@@ -489,10 +476,6 @@ module hn_xfer #(
     .mrq_tags(mrq_tags),
     .mrq_mask(mrq_mask),
     .mrq_credit(mrq_credit),
-    .patch_valid(patch_valid),
-    .patch_entry(patch_entry),
-    .fetch_depart_valid(fetch_depart_valid),
-    .fetch_depart_entry(fetch_depart_entry),
     .msg_credit(msg_credit),
     .writes_pending(writes_pending),
     .ev_fetch(ev_fetch),
@@ -500,44 +483,41 @@ module hn_xfer #(
     .ev_masked(ev_masked)
   );
 
-  // tracker operations to the slices
+  // fills, merges and the tags of fetched blocks
   hn_xfer_sender #(
     .ENTRIES(N)
   ) u_sender (
     .clk(clk),
     .reset(reset_q),
     .scan_en(scan_en),
-    .fill_request(fill_request),
-    .fetch_merge_request(fetch_merge_request),
-    .fetch_merge_line(fetch_merge_line),
-    .snoop_merge_request(snoop_merge_request),
-    .lookup_request(lookup_request),
-    .entry_addr(entry_addr),
-    .entry_id(entry_id),
-    .entry_check(entry_check),
-    .entry_key(entry_key),
-    .entry_mask(entry_mask),
-    .entry_tags(entry_tags),
-    .entry_snoop_mask(entry_snoop_mask),
+    .serve_want(serve_want),
+    .fill_want(fill_want),
+    .serve_candidate(serve_candidate),
+    .entry_block(entry_block),
     .entry_fill_tags(entry_fill_tags),
     .victim_free(victim_free),
-    .pick_fill(pick_fill),
-    .pick_fetch_merge(pick_fetch_merge),
-    .pick_snoop_merge(pick_snoop_merge),
-    .pick_lookup(pick_lookup),
-    .pick_merge_line(pick_merge_line),
+    .merge_send(merge_send),
+    .merge_entry(merge_entry),
+    .merge_block(merge_block),
+    .merge_line(merge_line),
+    .merge_tags(merge_tags),
+    .merge_mask(merge_mask),
+    .credit_ok(credit_ok),
+    .commit_take(commit_take),
+    .fill_take(fill_take),
+    .serve_empty(serve_empty),
+    .serve_entry(serve_entry),
+    .serve_claim(serve_claim),
+    .serve_valid(serve_valid),
     .fill_pick_valid(fill_pick_valid),
     .fill_pick_slice(fill_pick_slice),
     .fill_pick_entry(fill_pick_entry),
     .trk_valid(trk_valid),
     .trk_op(trk_op),
     .trk_entry(trk_entry),
-    .trk_id(trk_id),
-    .trk_check(trk_check),
     .trk_set(trk_set),
     .trk_tag(trk_tag),
     .trk_line(trk_line),
-    .trk_key(trk_key),
     .trk_mask(trk_mask),
     .trk_tags(trk_tags),
     .trk_credit(trk_credit)

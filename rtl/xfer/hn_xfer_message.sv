@@ -31,8 +31,6 @@ module hn_xfer_message #(
   input  logic [1:0]            read_kind,
   input  logic [4:0]            read_entry,
   input  logic                  read_victim,
-  input  logic [7:0]            read_set,
-  input  logic [29:0]           read_tag,
 
   output logic                  address_write_valid,
   output logic [1:0]            address_write_slice,
@@ -42,29 +40,39 @@ module hn_xfer_message #(
 
   output logic                  query_valid,
   output logic [39:0]           query_block,
-
-  input  logic [ENTRIES*40-1:0] entry_block,
   input  logic [ENTRIES-1:0]    cam_match,
+
+  input  logic [ENTRIES*42-1:0] entry_addr,
+  input  logic [ENTRIES*16-1:0] entry_tags,
+  input  logic [ENTRIES*4-1:0]  entry_snoop_mask,
   input  logic [ENTRIES-1:0]    fetching,
-  input  logic [ENTRIES-1:0]    fill_done,
+  input  logic [ENTRIES-1:0]    merge_ready,
+  input  logic [3:0]            credit_ok,
 
   output logic                  command_valid,
   output logic [1:0]            command_slice,
   output logic                  command_victim_slot,
   output logic [1:0]            command_index,
   output logic [2:0]            command_action,
-  output logic                  command_related,
-  output logic [4:0]            command_related_entry,
 
   output logic [ENTRIES-1:0]    miss_take,
   output logic                  miss_join,
-  output logic [4:0]            miss_wait_on,
-  output logic [ENTRIES-1:0]    related_take,
-  output logic [ENTRIES-1:0]    fill_done_take
+  output logic [4:0]            miss_owner,
+  output logic [ENTRIES-1:0]    join_take,
+  output logic [ENTRIES-1:0]    fill_done_take,
+
+  output logic [ENTRIES-1:0]    merge_pick,
+  output logic [ENTRIES-1:0]    merge_done_take,
+  output logic [ENTRIES-1:0]    merge_sent_take,
+  output logic                  merge_send,
+  output logic [4:0]            merge_entry,
+  output logic [39:0]           merge_block,
+  output logic [1:0]            merge_line,
+  output logic [15:0]           merge_tags,
+  output logic [3:0]            merge_mask
 );
 
   localparam logic [1:0] KIND_MISS = 2'd0;
-  localparam logic [1:0] KIND_MASKED_WRITE = 2'd1;
   localparam logic [1:0] KIND_FILL_DONE = 2'd3;
 
   localparam logic [2:0] COMMAND_FREE = 3'd0;
@@ -74,8 +82,8 @@ module hn_xfer_message #(
   localparam logic [2:0] COMMAND_RELEASE = 3'd4;
 
   // port registers and the order of arrival in each slice
-  logic [3:0] fifo_ready;
-  logic [3:0] fifo_pop;
+  logic [3:0]  fifo_ready;
+  logic [3:0]  fifo_pop;
   logic [11:0] fifo_head;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
@@ -137,17 +145,14 @@ module hn_xfer_message #(
     logic [2:0]  read_pointer;
     logic [3:0]  count;
     logic [2:0]  element;
-    logic        push;
     logic        gated_clk_fifo;
     logic        gated_clk_elements;
 
-    assign push = arrive_valid[s];
-    assign element = (arrive_kind[2*s +: 2] == KIND_FILL_DONE) ? {1'b1, arrive_victim_slot[2*s +: 2]}
-                                                              : {1'b0, arrive_slot[2*s +: 2]};
+    assign element = (kind_q == KIND_FILL_DONE) ? {1'b1, arrive_victim_slot[2*s +: 2]} : {1'b0, arrive_slot[2*s +: 2]};
 
     hn_clock_gate u_gate_fifo (
       .clk(clk),
-      .enable(reset | push | fifo_pop[s]),
+      .enable(reset | valid_q | fifo_pop[s]),
       .scan_en(scan_en),
       .gated_clk(gated_clk_fifo)
     );
@@ -158,15 +163,15 @@ module hn_xfer_message #(
         read_pointer <= 3'd0;
         count <= 4'd0;
       end else begin
-        write_pointer <= write_pointer + 3'(push);
+        write_pointer <= write_pointer + 3'(valid_q);
         read_pointer <= read_pointer + 3'(fifo_pop[s]);
-        count <= count + 4'(push) - 4'(fifo_pop[s]);
+        count <= count + 4'(valid_q) - 4'(fifo_pop[s]);
       end
     end
 
     hn_clock_gate u_gate_elements (
       .clk(clk),
-      .enable(push),
+      .enable(valid_q),
       .scan_en(scan_en),
       .gated_clk(gated_clk_elements)
     );
@@ -179,11 +184,10 @@ module hn_xfer_message #(
     assign fifo_head[3*s +: 3] = elements[3*read_pointer +: 3];
   end
 
-  // one message a cycle, slices in turn
+  // slices in turn
   logic [1:0] turn;
   logic [1:0] pick_slice;
-  logic       pick_valid;
-  logic       gated_clk_turn;
+  logic       message_any;
 
   always_comb begin
     pick_slice = 2'd0;
@@ -194,12 +198,81 @@ module hn_xfer_message #(
     end
   end
 
-  assign pick_valid = fifo_ready != 4'd0;
-  assign fifo_pop = pick_valid ? (4'd1 << pick_slice) : 4'd0;
+  assign message_any = fifo_ready != 4'd0;
+
+  // snoop merges to be checked against outstanding fetches of their block
+  logic [ENTRIES-1:0] merge_grant;
+  logic [4:0]         merge_grant_index;
+  logic               merge_any;
+  logic               merge_turn;
+  logic               take_merge;
+  logic               take_message;
+
+  assign merge_any = merge_ready != '0;
+  assign take_merge = merge_any & (~message_any | merge_turn);
+  assign take_message = message_any & ~take_merge;
+  assign fifo_pop = take_message ? (4'd1 << pick_slice) : 4'd0;
+  assign merge_pick = merge_grant & {ENTRIES{take_merge}};
+
+  // entries above the last one checked go first, so that a merge waiting for a fill does not hold
+  // back the others
+  logic [4:0]         merge_last;
+  logic [ENTRIES-1:0] merge_above;
+  logic [ENTRIES-1:0] merge_upper_grant;
+  logic [ENTRIES-1:0] merge_lower_grant;
+  logic               gated_clk_last;
+
+  assign merge_above[0] = 1'b0;
+
+  for (genvar e = 1; e < ENTRIES; e++) begin : g_above
+    assign merge_above[e] = 5'(e) > merge_last;
+  end
+
+  hn_xfer_pick_first #(
+    .WIDTH(ENTRIES)
+  ) u_pick_merge_upper (
+    .request(merge_ready & merge_above),
+    .grant(merge_upper_grant)
+  );
+
+  hn_xfer_pick_first #(
+    .WIDTH(ENTRIES)
+  ) u_pick_merge_lower (
+    .request(merge_ready),
+    .grant(merge_lower_grant)
+  );
+
+  assign merge_grant = ((merge_ready & merge_above) != '0) ? merge_upper_grant : merge_lower_grant;
+
+  hn_clock_gate u_gate_last (
+    .clk(clk),
+    .enable(reset | take_merge),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_last)
+  );
+
+  always_ff @(posedge gated_clk_last) begin
+    if (reset) begin
+      merge_last <= 5'd0;
+    end else begin
+      merge_last <= merge_grant_index;
+    end
+  end
+
+  hn_xfer_encode #(
+    .WIDTH(ENTRIES),
+    .BITS(5)
+  ) u_encode_merge (
+    .onehot(merge_grant),
+    .index(merge_grant_index)
+  );
+
+  // messages and merges take turns when both wait
+  logic gated_clk_turn;
 
   hn_clock_gate u_gate_turn (
     .clk(clk),
-    .enable(reset | pick_valid),
+    .enable(reset | take_message | take_merge),
     .scan_en(scan_en),
     .gated_clk(gated_clk_turn)
   );
@@ -207,19 +280,25 @@ module hn_xfer_message #(
   always_ff @(posedge gated_clk_turn) begin
     if (reset) begin
       turn <= 2'd0;
+      merge_turn <= 1'b0;
     end else begin
-      turn <= pick_slice + 2'd1;
+      if (take_message) begin
+        turn <= pick_slice + 2'd1;
+      end
+      merge_turn <= message_any & merge_any & ~merge_turn;
     end
   end
 
   // first stage: read the holder
-  logic first_valid;
-  logic gated_clk_first_valid;
-  logic gated_clk_first;
+  logic       first_valid;
+  logic       first_merge;
+  logic [4:0] first_entry;
+  logic       gated_clk_first_valid;
+  logic       gated_clk_first;
 
   hn_clock_gate u_gate_first_valid (
     .clk(clk),
-    .enable(reset | pick_valid | first_valid),
+    .enable(reset | take_message | take_merge | first_valid),
     .scan_en(scan_en),
     .gated_clk(gated_clk_first_valid)
   );
@@ -228,32 +307,33 @@ module hn_xfer_message #(
     if (reset) begin
       first_valid <= 1'b0;
     end else begin
-      first_valid <= pick_valid;
+      first_valid <= take_message | take_merge;
     end
   end
 
   hn_clock_gate u_gate_first (
     .clk(clk),
-    .enable(pick_valid),
+    .enable(take_message | take_merge),
     .scan_en(scan_en),
     .gated_clk(gated_clk_first)
   );
 
   always_ff @(posedge gated_clk_first) begin
+    first_merge <= take_merge;
+    first_entry <= merge_grant_index;
     read_slice <= pick_slice;
     {read_victim_slot, read_index} <= fifo_head[3*pick_slice +: 3];
   end
 
-  // second stage: block address, from the entry for a miss
+  // second stage: block address of the entry
   logic        second_valid;
+  logic        second_merge;
   logic [1:0]  second_slice;
   logic        second_victim_slot;
   logic [1:0]  second_index;
   logic [1:0]  second_kind;
   logic [4:0]  second_entry;
   logic        second_victim;
-  logic [7:0]  second_set;
-  logic [29:0] second_tag;
   logic        gated_clk_second_valid;
   logic        gated_clk_second;
 
@@ -280,23 +360,22 @@ module hn_xfer_message #(
   );
 
   always_ff @(posedge gated_clk_second) begin
+    second_merge <= first_merge;
     second_slice <= read_slice;
     second_victim_slot <= read_victim_slot;
     second_index <= read_index;
     second_kind <= read_kind;
-    second_entry <= read_entry;
+    second_entry <= first_merge ? first_entry : read_entry;
     second_victim <= read_victim;
-    second_set <= read_set;
-    second_tag <= read_tag;
   end
 
   logic [ENTRIES-1:0]    second_select;
-  logic [39:0]           miss_block;
-  logic                  second_miss;
+  logic [ENTRIES*40-1:0] entry_block;
   logic [39:0]           block;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_block
     assign second_select[e] = second_entry == 5'(e);
+    assign entry_block[40*e +: 40] = entry_addr[42*e+2 +: 40];
   end
 
   hn_xfer_select #(
@@ -305,22 +384,19 @@ module hn_xfer_message #(
   ) u_select_block (
     .select(second_select),
     .data(entry_block),
-    .result(miss_block)
+    .result(block)
   );
-
-  assign second_miss = ~second_victim_slot & (second_kind == KIND_MISS);
-  assign block = second_miss ? miss_block
-                             : {second_tag[29:5], second_set, second_slice, second_tag[4:0]};
-
 
   // third stage: compare with the entries
   logic        third_valid;
+  logic        third_merge;
   logic [1:0]  third_slice;
   logic        third_victim_slot;
   logic [1:0]  third_index;
   logic [1:0]  third_kind;
   logic [4:0]  third_entry;
   logic        third_victim;
+  logic        third_miss;
   logic        gated_clk_third_valid;
   logic        gated_clk_third;
 
@@ -347,6 +423,7 @@ module hn_xfer_message #(
   );
 
   always_ff @(posedge gated_clk_third) begin
+    third_merge <= second_merge;
     third_slice <= second_slice;
     third_victim_slot <= second_victim_slot;
     third_index <= second_index;
@@ -356,17 +433,38 @@ module hn_xfer_message #(
     query_block <= block;
   end
 
-  assign query_valid = third_valid;
+  assign third_miss = ~third_merge & ~third_victim_slot & (third_kind == KIND_MISS);
+  assign query_valid = third_valid & (third_miss | third_merge);
 
   // a miss's slot takes the block address of its entry, before the fetch is queued
-  assign address_write_valid = third_valid & ~third_victim_slot & (third_kind == KIND_MISS);
+  assign address_write_valid = third_valid & third_miss;
   assign address_write_slice = third_slice;
   assign address_write_index = third_index;
   assign address_write_set = query_block[14:7];
   assign address_write_tag = {query_block[39:15], query_block[4:0]};
 
+  // a merge's line, tags and granules
+  logic [ENTRIES-1:0]    third_select;
+  logic [ENTRIES*22-1:0] entry_merge;
+  logic [21:0]           merge_fields;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_merge
+    assign third_select[e] = third_entry == 5'(e);
+    assign entry_merge[22*e +: 22] = {entry_addr[42*e +: 2], entry_tags[16*e +: 16], entry_snoop_mask[4*e +: 4]};
+  end
+
+  hn_xfer_select #(
+    .WIDTH(22),
+    .COUNT(ENTRIES)
+  ) u_select_merge (
+    .select(third_select),
+    .data(entry_merge),
+    .result(merge_fields)
+  );
+
   // fourth stage: apply, with the state of the entries as it is now
   logic        fourth_valid;
+  logic        fourth_merge;
   logic [1:0]  fourth_slice;
   logic        fourth_victim_slot;
   logic [1:0]  fourth_index;
@@ -399,61 +497,62 @@ module hn_xfer_message #(
   );
 
   always_ff @(posedge gated_clk_fourth) begin
+    fourth_merge <= third_merge;
     fourth_slice <= third_slice;
     fourth_victim_slot <= third_victim_slot;
     fourth_index <= third_index;
     fourth_kind <= third_kind;
     fourth_entry <= third_entry;
     fourth_victim <= third_victim;
+    merge_block <= query_block;
+    {merge_line, merge_tags, merge_mask} <= merge_fields;
   end
 
   logic [ENTRIES-1:0] fourth_select;
   logic [ENTRIES-1:0] join_match;
-  logic [ENTRIES-1:0] related_match;
-  logic [4:0]         join_entry;
-  logic [4:0]         related_entry;
+  logic               message;
   logic               miss;
-  logic               masked;
+  logic               fill_done;
+  logic               merge;
+  logic               merge_blocked;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_select
     assign fourth_select[e] = fourth_entry == 5'(e);
   end
 
+  assign message = fourth_valid & ~fourth_merge;
+  assign miss = message & ~fourth_victim_slot & (fourth_kind == KIND_MISS);
+  assign fill_done = message & fourth_victim_slot;
+  assign merge = fourth_valid & fourth_merge;
+
   // at most one entry fetches a block
   assign join_match = cam_match & fetching & ~fourth_select;
-  assign related_match = cam_match & fetching & ~fill_done;
 
   hn_xfer_encode #(
     .WIDTH(ENTRIES),
     .BITS(5)
   ) u_encode_join (
     .onehot(join_match),
-    .index(join_entry)
+    .index(miss_owner)
   );
-
-  hn_xfer_encode #(
-    .WIDTH(ENTRIES),
-    .BITS(5)
-  ) u_encode_related (
-    .onehot(related_match),
-    .index(related_entry)
-  );
-
-  assign miss = fourth_valid & ~fourth_victim_slot & (fourth_kind == KIND_MISS);
-  assign masked = fourth_valid & ~fourth_victim_slot & (fourth_kind == KIND_MASKED_WRITE);
 
   assign miss_take = fourth_select & {ENTRIES{miss}};
   assign miss_join = join_match != '0;
-  assign miss_wait_on = join_entry;
-  assign related_take = related_match & {ENTRIES{masked}};
-  assign fill_done_take = fourth_select & {ENTRIES{fourth_valid & fourth_victim_slot}};
+  assign join_take = join_match & {ENTRIES{miss}};
+  assign fill_done_take = fourth_select & {ENTRIES{fill_done}};
 
-  assign command_valid = fourth_valid;
+  // a merge waits while its block's fetch is outstanding, its own included
+  assign merge_blocked = (cam_match & fetching) != '0;
+  assign merge_send = merge & ~merge_blocked & credit_ok[merge_block[6:5]];
+  assign merge_entry = fourth_entry;
+  assign merge_done_take = fourth_select & {ENTRIES{merge}};
+  assign merge_sent_take = fourth_select & {ENTRIES{merge_send}};
+
+  // commands to the request queues
+  assign command_valid = message;
   assign command_slice = fourth_slice;
   assign command_victim_slot = fourth_victim_slot;
   assign command_index = fourth_index;
-  assign command_related = masked & (related_match != '0);
-  assign command_related_entry = related_entry;
 
   always_comb begin
     if (fourth_victim_slot) begin

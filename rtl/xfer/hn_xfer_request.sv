@@ -21,8 +21,6 @@ module hn_xfer_request (
   output logic [1:0]   read_kind,
   output logic [4:0]   read_entry,
   output logic         read_victim,
-  output logic [7:0]   read_set,
-  output logic [29:0]  read_tag,
 
   input  logic         address_write_valid,
   input  logic [1:0]   address_write_slice,
@@ -35,13 +33,6 @@ module hn_xfer_request (
   input  logic         command_victim_slot_in,
   input  logic [1:0]   command_index_in,
   input  logic [2:0]   command_action_in,
-  input  logic         command_related_in,
-  input  logic [4:0]   command_related_entry_in,
-
-  input  logic         done_valid,
-  input  logic [4:0]   done_entry,
-  input  logic         done_refetch,
-  input  logic         response_arriving,
 
   input  logic         fill_pick_valid,
   input  logic [1:0]   fill_pick_slice,
@@ -56,11 +47,6 @@ module hn_xfer_request (
   output logic [15:0]  mrq_mask,
   input  logic         mrq_credit,
 
-  output logic         patch_valid,
-  output logic [4:0]   patch_entry,
-  output logic         fetch_depart_valid,
-  output logic [4:0]   fetch_depart_entry,
-
   output logic [3:0]   msg_credit,
   output logic         writes_pending,
   output logic         ev_fetch,
@@ -74,8 +60,6 @@ module hn_xfer_request (
   logic       command_victim_slot;
   logic [1:0] command_index;
   logic [2:0] command_action;
-  logic       command_related;
-  logic [4:0] command_related_entry;
   logic       gated_clk_command_valid;
   logic       gated_clk_command;
 
@@ -106,16 +90,11 @@ module hn_xfer_request (
     command_victim_slot <= command_victim_slot_in;
     command_index <= command_index_in;
     command_action <= command_action_in;
-    command_related <= command_related_in;
-    command_related_entry <= command_related_entry_in;
   end
 
-
-  localparam logic [2:0] MSG_FREE = 3'd0;
-  localparam logic [2:0] MSG_ARRIVED = 3'd1;
-  localparam logic [2:0] MSG_FETCH_QUEUED = 3'd2;
-  localparam logic [2:0] MSG_FETCH_OUT = 3'd3;
-  localparam logic [2:0] MSG_WRITE_QUEUED = 3'd4;
+  localparam logic [1:0] MSG_FREE = 2'd0;
+  localparam logic [1:0] MSG_ARRIVED = 2'd1;
+  localparam logic [1:0] MSG_QUEUED = 2'd2;
 
   localparam logic [1:0] VICTIM_FREE = 2'd0;
   localparam logic [1:0] VICTIM_FILL_SENT = 2'd1;
@@ -125,12 +104,12 @@ module hn_xfer_request (
   localparam logic [2:0] COMMAND_FETCH = 3'd1;
   localparam logic [2:0] COMMAND_WRITE = 3'd2;
   localparam logic [2:0] COMMAND_VICTIM = 3'd3;
-  localparam logic [2:0] COMMAND_RELEASE = 3'd4;
 
   localparam logic [1:0] OP_FETCH = 2'd0;
   localparam logic [1:0] OP_WRITE_BLOCK = 2'd1;
   localparam logic [1:0] OP_WRITE_MASKED = 2'd2;
 
+  localparam logic [1:0] KIND_MISS = 2'd0;
   localparam logic [1:0] KIND_MASKED_WRITE = 2'd1;
   localparam logic [1:0] KIND_FILL_DONE = 2'd3;
 
@@ -144,36 +123,29 @@ module hn_xfer_request (
   logic [32*30-1:0] holder_tag;
   logic [32*64-1:0] holder_tags;
   logic [32*16-1:0] holder_mask;
-  logic [31:0]      holder_related;
-  logic [32*5-1:0]  holder_related_entry;
-  logic [15:0]      msg_arrived_write;
+  logic [15:0]      msg_write_held;
   logic [15:0]      victim_queued;
   logic [3:0]       head_ready;
   logic [3:0]       head_victim;
   logic [11:0]      head;
   logic             credit_ok;
-
-  logic command_msg;
-  logic command_victim;
-  logic command_queues;
+  logic             command_msg;
+  logic             command_victim;
+  logic             command_queues;
 
   assign command_msg = command_valid & ~command_victim_slot;
   assign command_victim = command_valid & command_victim_slot;
   assign command_queues = command_valid & ((command_action == COMMAND_FETCH) | (command_action == COMMAND_WRITE)
                                            | (command_action == COMMAND_VICTIM));
 
-  // slices
   for (genvar s = 0; s < 4; s++) begin : g_slice
     logic [3:0] msg_free;
     logic [3:0] msg_free_grant;
     logic [3:0] victim_slot_free;
     logic [3:0] victim_reserve_grant;
     logic [3:0] victim_done_match;
-    logic [3:0] refetch_match;
-    logic [1:0] refetch_index;
-    logic [1:0] freed_count;
     logic [3:0] msg_freed;
-    logic [7:0] related_now;
+    logic [1:0] freed_count;
 
     hn_xfer_pick_first #(
       .WIDTH(4)
@@ -205,74 +177,50 @@ module hn_xfer_request (
       .index(arrive_victim_slot[2*s +: 2])
     );
 
-    hn_xfer_encode #(
-      .WIDTH(4),
-      .BITS(2)
-    ) u_encode_refetch (
-      .onehot(refetch_match),
-      .index(refetch_index)
-    );
-
     assign victim_free[s] = victim_slot_free != 4'd0;
 
     // message slots
     for (genvar m = 0; m < 4; m++) begin : g_msg
-      logic [2:0]  state;
-      logic [2:0]  state_next;
+      logic [1:0]  state;
+      logic [1:0]  state_next;
       logic [1:0]  kind;
       logic [4:0]  entry;
       logic [7:0]  set;
       logic [29:0] tag;
       logic [63:0] tags;
       logic [15:0] mask;
-      logic        related;
-      logic [4:0]  related_entry;
       logic        arrive;
       logic        address_write;
       logic        command;
       logic        depart;
-      logic        answered;
       logic        gated_clk_state;
       logic        gated_clk_payload;
       logic        gated_clk_address;
-      logic        gated_clk_related;
       localparam int H = 8 * s + m;
 
       assign arrive = arrive_valid[s] & (arrive_kind[2*s +: 2] != KIND_FILL_DONE) & msg_free_grant[m];
       assign address_write = address_write_valid & (address_write_slice == 2'(s)) & (address_write_index == 2'(m));
       assign command = command_msg & (command_slice == 2'(s)) & (command_index == 2'(m));
       assign depart = grant[H];
-      assign answered = done_valid & (state == MSG_FETCH_OUT) & (entry == done_entry);
-      assign refetch_match[m] = answered & done_refetch;
       assign msg_free[m] = state == MSG_FREE;
-      assign msg_freed[m] = (command & (command_action == COMMAND_FREE)) | (depart & (state == MSG_WRITE_QUEUED))
-                          | (answered & ~done_refetch);
+      assign msg_freed[m] = (command & (command_action == COMMAND_FREE)) | depart;
 
       always_comb begin
         state_next = state;
         if (arrive) begin
           state_next = MSG_ARRIVED;
         end
-        if (command & (command_action == COMMAND_FREE)) begin
-          state_next = MSG_FREE;
-        end
-        if (command & (command_action == COMMAND_FETCH)) begin
-          state_next = MSG_FETCH_QUEUED;
-        end
-        if (command & (command_action == COMMAND_WRITE)) begin
-          state_next = MSG_WRITE_QUEUED;
+        if (command) begin
+          state_next = (command_action == COMMAND_FREE) ? MSG_FREE : MSG_QUEUED;
         end
         if (depart) begin
-          state_next = (state == MSG_FETCH_QUEUED) ? MSG_FETCH_OUT : MSG_FREE;
-        end
-        if (answered) begin
-          state_next = done_refetch ? MSG_FETCH_QUEUED : MSG_FREE;
+          state_next = MSG_FREE;
         end
       end
 
       hn_clock_gate u_gate_state (
         .clk(clk),
-        .enable(reset | arrive | command | depart | answered),
+        .enable(reset | arrive | command | depart),
         .scan_en(scan_en),
         .gated_clk(gated_clk_state)
       );
@@ -312,19 +260,7 @@ module hn_xfer_request (
         tag <= address_write ? address_write_tag : arrive_tag[30*s +: 30];
       end
 
-      hn_clock_gate u_gate_related (
-        .clk(clk),
-        .enable(command & (command_action == COMMAND_WRITE)),
-        .scan_en(scan_en),
-        .gated_clk(gated_clk_related)
-      );
-
-      always_ff @(posedge gated_clk_related) begin
-        related <= command_related;
-        related_entry <= command_related_entry;
-      end
-
-      assign holder_op[2*H +: 2] = (state == MSG_FETCH_QUEUED) ? OP_FETCH
+      assign holder_op[2*H +: 2] = (kind == KIND_MISS) ? OP_FETCH
                                  : ((kind == KIND_MASKED_WRITE) ? OP_WRITE_MASKED : OP_WRITE_BLOCK);
       assign holder_kind[2*H +: 2] = kind;
       assign holder_victim[H] = 1'b0;
@@ -333,10 +269,7 @@ module hn_xfer_request (
       assign holder_tag[30*H +: 30] = tag;
       assign holder_tags[64*H +: 64] = tags;
       assign holder_mask[16*H +: 16] = mask;
-      assign holder_related[H] = related;
-      assign holder_related_entry[5*H +: 5] = related_entry;
-      assign related_now[m] = related & (state == MSG_WRITE_QUEUED);
-      assign msg_arrived_write[4*s+m] = ((state == MSG_ARRIVED) & (kind != 2'd0)) | (state == MSG_WRITE_QUEUED);
+      assign msg_write_held[4*s+m] = (state != MSG_FREE) & (kind != KIND_MISS);
     end
 
     // write-back slots, one set aside for each fill sent to the slice
@@ -369,11 +302,8 @@ module hn_xfer_request (
         if (reserve) begin
           state_next = VICTIM_FILL_SENT;
         end
-        if (command & (command_action == COMMAND_VICTIM)) begin
-          state_next = VICTIM_QUEUED;
-        end
-        if (command & (command_action == COMMAND_RELEASE)) begin
-          state_next = VICTIM_FREE;
+        if (command) begin
+          state_next = (command_action == COMMAND_VICTIM) ? VICTIM_QUEUED : VICTIM_FREE;
         end
         if (depart) begin
           state_next = VICTIM_FREE;
@@ -430,9 +360,6 @@ module hn_xfer_request (
       assign holder_tag[30*H +: 30] = tag;
       assign holder_tags[64*H +: 64] = tags;
       assign holder_mask[16*H +: 16] = 16'hffff;
-      assign holder_related[H] = 1'b0;
-      assign holder_related_entry[5*H +: 5] = 5'd0;
-      assign related_now[4+v] = 1'b0;
       assign victim_queued[4*s+v] = state == VICTIM_QUEUED;
     end
 
@@ -442,21 +369,17 @@ module hn_xfer_request (
     logic [2:0]  write_pointer;
     logic [2:0]  read_pointer;
     logic [3:0]  count;
-    logic        push_command;
-    logic        push_refetch;
-    logic [2:0]  command_holder;
+    logic        push;
     logic        pop;
     logic        gated_clk_fifo;
     logic        gated_clk_order;
 
-    assign push_command = command_queues & (command_slice == 2'(s));
-    assign push_refetch = refetch_match != 4'd0;
-    assign command_holder = {command_victim_slot, command_index};
+    assign push = command_queues & (command_slice == 2'(s));
     assign pop = grant[8*s +: 8] != 8'd0;
 
     hn_clock_gate u_gate_fifo (
       .clk(clk),
-      .enable(reset | push_command | push_refetch | pop),
+      .enable(reset | push | pop),
       .scan_en(scan_en),
       .gated_clk(gated_clk_fifo)
     );
@@ -467,32 +390,26 @@ module hn_xfer_request (
         read_pointer <= 3'd0;
         count <= 4'd0;
       end else begin
-        write_pointer <= write_pointer + 3'(push_command) + 3'(push_refetch);
+        write_pointer <= write_pointer + 3'(push);
         read_pointer <= read_pointer + 3'(pop);
-        count <= count + 4'(push_command) + 4'(push_refetch) - 4'(pop);
+        count <= count + 4'(push) - 4'(pop);
       end
     end
 
     hn_clock_gate u_gate_order (
       .clk(clk),
-      .enable(push_command | push_refetch),
+      .enable(push),
       .scan_en(scan_en),
       .gated_clk(gated_clk_order)
     );
 
     always_ff @(posedge gated_clk_order) begin
-      if (push_command) begin
-        order[3*write_pointer +: 3] <= command_holder;
-      end
-      if (push_refetch) begin
-        order[3*(write_pointer + 3'(push_command)) +: 3] <= {1'b0, refetch_index};
-      end
+      order[3*write_pointer +: 3] <= {command_victim_slot, command_index};
     end
 
-    // a related write is kept back while a fetch response is on its way to the tracker
     assign head[3*s +: 3] = order[3*read_pointer +: 3];
     assign head_victim[s] = head[3*s+2];
-    assign head_ready[s] = (count != 4'd0) & credit_ok & ~(related_now[head[3*s +: 3]] & response_arriving);
+    assign head_ready[s] = (count != 4'd0) & credit_ok;
 
     // message slots freed this cycle go back to the slice as credits
     always_comb begin
@@ -516,26 +433,28 @@ module hn_xfer_request (
   end
 
   // read port for the message pipeline
-  logic [4:0] read_holder;
+  logic [4:0]  read_holder;
+  logic [31:0] read_select;
+  logic [7:0]  read_fields;
+  logic [32*8-1:0] holder_read;
 
   assign read_holder = {read_slice, read_victim_slot, read_index};
 
-  always_comb begin
-    read_kind = 2'd0;
-    read_entry = 5'd0;
-    read_victim = 1'b0;
-    read_set = 8'd0;
-    read_tag = 30'd0;
-    for (int h = 0; h < 32; h++) begin
-      if (read_holder == 5'(h)) begin
-        read_kind = holder_kind[2*h +: 2];
-        read_victim = holder_victim[h];
-        read_entry = holder_entry[5*h +: 5];
-        read_set = holder_set[8*h +: 8];
-        read_tag = holder_tag[30*h +: 30];
-      end
-    end
+  for (genvar h = 0; h < 32; h++) begin : g_read
+    assign read_select[h] = read_holder == 5'(h);
+    assign holder_read[8*h +: 8] = {holder_kind[2*h +: 2], holder_entry[5*h +: 5], holder_victim[h]};
   end
+
+  hn_xfer_select #(
+    .WIDTH(8),
+    .COUNT(32)
+  ) u_select_read (
+    .select(read_select),
+    .data(holder_read),
+    .result(read_fields)
+  );
+
+  assign {read_kind, read_entry, read_victim} = read_fields;
 
   // memory request credits
   logic       credit_q;
@@ -616,9 +535,9 @@ module hn_xfer_request (
   logic [31:0] send_select;
   logic [1:0]  send_slice;
   logic [1:0]  send_op;
+  logic [1:0]  grant_op;
   logic        gated_clk_send_valid;
   logic        gated_clk_send;
-  logic [1:0]  grant_op;
 
   hn_xfer_select #(
     .WIDTH(2),
@@ -657,7 +576,7 @@ module hn_xfer_request (
     send_op <= grant_op;
   end
 
-  localparam int FIELDS = 5 + 8 + 30 + 64 + 16 + 1 + 5;
+  localparam int FIELDS = 5 + 8 + 30 + 64 + 16;
 
   logic [32*FIELDS-1:0] holder_fields;
   logic [FIELDS-1:0]    fields;
@@ -666,13 +585,10 @@ module hn_xfer_request (
   logic [29:0]          tag;
   logic [63:0]          tags;
   logic [15:0]          mask;
-  logic                 related;
-  logic [4:0]           related_entry;
 
   for (genvar h = 0; h < 32; h++) begin : g_fields
     assign holder_fields[FIELDS*h +: FIELDS] = {holder_entry[5*h +: 5], holder_set[8*h +: 8], holder_tag[30*h +: 30],
-                                                holder_tags[64*h +: 64], holder_mask[16*h +: 16], holder_related[h],
-                                                holder_related_entry[5*h +: 5]};
+                                                holder_tags[64*h +: 64], holder_mask[16*h +: 16]};
   end
 
   hn_xfer_select #(
@@ -684,13 +600,13 @@ module hn_xfer_request (
     .result(fields)
   );
 
-  assign {entry, set, tag, tags, mask, related, related_entry} = fields;
+  assign {entry, set, tag, tags, mask} = fields;
 
   logic        fetch;
   logic        masked;
   logic        block;
   logic [63:0] granule_mask;
-  logic        related_out;
+  logic        gated_clk_out_valid;
   logic        gated_clk_out;
 
   assign fetch = send_valid & (send_op == OP_FETCH);
@@ -701,50 +617,56 @@ module hn_xfer_request (
     assign granule_mask[4*g +: 4] = {4{mask[g]}};
   end
 
-  hn_clock_gate u_gate_out (
+  hn_clock_gate u_gate_out_valid (
     .clk(clk),
     .enable(reset | send_valid | mrq_valid),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_out_valid)
+  );
+
+  always_ff @(posedge gated_clk_out_valid) begin
+    if (reset) begin
+      mrq_valid <= 1'b0;
+      ev_fetch <= 1'b0;
+      ev_writeback <= 1'b0;
+      ev_masked <= 1'b0;
+    end else begin
+      mrq_valid <= send_valid;
+      ev_fetch <= fetch;
+      ev_writeback <= block;
+      ev_masked <= masked;
+    end
+  end
+
+  // the request fields hold their last value while idle
+  hn_clock_gate u_gate_out (
+    .clk(clk),
+    .enable(reset | send_valid),
     .scan_en(scan_en),
     .gated_clk(gated_clk_out)
   );
 
   always_ff @(posedge gated_clk_out) begin
     if (reset) begin
-      mrq_valid <= 1'b0;
       mrq_op <= 2'd0;
       mrq_entry <= 7'd0;
       mrq_addr <= 40'd0;
       mrq_tags <= 64'd0;
       mrq_mask <= 16'd0;
-      ev_fetch <= 1'b0;
-      ev_writeback <= 1'b0;
-      ev_masked <= 1'b0;
-      related_out <= 1'b0;
-      patch_entry <= 5'd0;
     end else begin
-      mrq_valid <= send_valid;
-      mrq_op <= send_op & {2{send_valid}};
+      mrq_op <= send_op;
       mrq_entry <= {epoch, entry} & {7{fetch}};
-      mrq_addr <= {tag[29:5], set, send_slice, tag[4:0]} & {40{send_valid}};
+      mrq_addr <= {tag[29:5], set, send_slice, tag[4:0]};
       mrq_tags <= tags & ((masked ? granule_mask : 64'd0) | {64{block}});
       mrq_mask <= (mask & {16{masked}}) | {16{block}};
-      ev_fetch <= fetch;
-      ev_writeback <= block;
-      ev_masked <= masked;
-      related_out <= masked & related;
-      patch_entry <= related_entry & {5{masked & related}};
     end
   end
-
-  assign patch_valid = related_out;
-  assign fetch_depart_valid = ev_fetch;
-  assign fetch_depart_entry = mrq_entry[4:0];
 
   // memory writes still held here
   logic writes_held;
   logic gated_clk_pending;
 
-  assign writes_held = (msg_arrived_write != 16'd0) | (victim_queued != 16'd0);
+  assign writes_held = (msg_write_held != 16'd0) | (victim_queued != 16'd0);
 
   hn_clock_gate u_gate_pending (
     .clk(clk),

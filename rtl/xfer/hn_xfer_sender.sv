@@ -5,26 +5,28 @@ module hn_xfer_sender #(
   input  logic                  reset,
   input  logic                  scan_en,
 
-  input  logic [ENTRIES-1:0]    fill_request,
-  input  logic [ENTRIES-1:0]    fetch_merge_request,
-  input  logic [ENTRIES*2-1:0]  fetch_merge_line,
-  input  logic [ENTRIES-1:0]    snoop_merge_request,
-  input  logic [ENTRIES-1:0]    lookup_request,
-  input  logic [ENTRIES*42-1:0] entry_addr,
-  input  logic [ENTRIES*12-1:0] entry_id,
-  input  logic [ENTRIES-1:0]    entry_check,
-  input  logic [ENTRIES*4-1:0]  entry_key,
-  input  logic [ENTRIES*4-1:0]  entry_mask,
-  input  logic [ENTRIES*16-1:0] entry_tags,
-  input  logic [ENTRIES*4-1:0]  entry_snoop_mask,
+  input  logic [ENTRIES-1:0]    serve_want,
+  input  logic [ENTRIES-1:0]    fill_want,
+  input  logic [ENTRIES-1:0]    serve_candidate,
+  input  logic [ENTRIES*40-1:0] entry_block,
   input  logic [ENTRIES*64-1:0] entry_fill_tags,
   input  logic [3:0]            victim_free,
 
-  output logic [ENTRIES-1:0]    pick_fill,
-  output logic [ENTRIES-1:0]    pick_fetch_merge,
-  output logic [ENTRIES-1:0]    pick_snoop_merge,
-  output logic [ENTRIES-1:0]    pick_lookup,
-  output logic [1:0]            pick_merge_line,
+  input  logic                  merge_send,
+  input  logic [4:0]            merge_entry,
+  input  logic [39:0]           merge_block,
+  input  logic [1:0]            merge_line,
+  input  logic [15:0]           merge_tags,
+  input  logic [3:0]            merge_mask,
+  output logic [3:0]            credit_ok,
+
+  output logic [ENTRIES-1:0]    commit_take,
+  output logic [ENTRIES-1:0]    fill_take,
+  output logic                  serve_empty,
+  output logic [4:0]            serve_entry,
+  output logic [ENTRIES-1:0]    serve_claim,
+  output logic                  serve_valid,
+
   output logic                  fill_pick_valid,
   output logic [1:0]            fill_pick_slice,
   output logic [4:0]            fill_pick_entry,
@@ -32,31 +34,31 @@ module hn_xfer_sender #(
   output logic [3:0]            trk_valid,
   output logic [1:0]            trk_op,
   output logic [4:0]            trk_entry,
-  output logic [11:0]           trk_id,
-  output logic                  trk_check,
   output logic [7:0]            trk_set,
   output logic [29:0]           trk_tag,
   output logic [1:0]            trk_line,
-  output logic [3:0]            trk_key,
   output logic [3:0]            trk_mask,
   output logic [63:0]           trk_tags,
   input  logic [3:0]            trk_credit
 );
 
-  // slice queue credits, four slots each
+  localparam logic [1:0] OP_FILL = 2'd0;
+  localparam logic [1:0] OP_MERGE = 2'd1;
+
+  // slice queue credits, four slots each, with the last cycle's operation taken off late
   logic [3:0]  credit_q;
   logic [11:0] credits;
-  logic [3:0]  credit_ok;
-  logic [3:0]  picked_slice;
+  logic [3:0]  sent_slice;
+  logic [3:0]  sent_slice_q;
   logic        gated_clk_credit;
 
   for (genvar s = 0; s < 4; s++) begin : g_credit_ok
-    assign credit_ok[s] = credits[3*s +: 3] != 3'd0;
+    assign credit_ok[s] = credits[3*s +: 3] > 3'(sent_slice_q[s]);
   end
 
   hn_clock_gate u_gate_credit (
     .clk(clk),
-    .enable(reset | (trk_credit != 4'd0) | (credit_q != 4'd0) | (picked_slice != 4'd0)),
+    .enable(reset | (trk_credit != 4'd0) | (credit_q != 4'd0) | (sent_slice != 4'd0) | (sent_slice_q != 4'd0)),
     .scan_en(scan_en),
     .gated_clk(gated_clk_credit)
   );
@@ -64,91 +66,77 @@ module hn_xfer_sender #(
   always_ff @(posedge gated_clk_credit) begin
     if (reset) begin
       credit_q <= 4'd0;
+      sent_slice_q <= 4'd0;
       credits <= 12'd0;
     end else begin
       credit_q <= trk_credit;
+      sent_slice_q <= sent_slice;
       for (int s = 0; s < 4; s++) begin
-        credits[3*s +: 3] <= credits[3*s +: 3] + 3'(credit_q[s]) - 3'(picked_slice[s]);
+        credits[3*s +: 3] <= credits[3*s +: 3] + 3'(credit_q[s]) - 3'(sent_slice_q[s]);
       end
     end
   end
 
-  // operations each entry can send now, fills and merges ahead of lookups so that a
-  // woken lookup sees every merge
-  logic [ENTRIES-1:0]   entry_fill;
-  logic [ENTRIES-1:0]   entry_fetch_merge;
-  logic [ENTRIES-1:0]   entry_snoop_merge;
-  logic [ENTRIES-1:0]   entry_lookup;
-  logic [ENTRIES*2-1:0] entry_slice;
+  // entries that can use the fetched block now: a fill, or tags for a request that shares the fetch
+  logic [ENTRIES-1:0] fill_ok;
+  logic [ENTRIES-1:0] request;
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_class
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_request
     logic [1:0] slice;
-    logic       ok;
 
-    assign slice = entry_addr[42*e+7 +: 2];
-    assign entry_slice[2*e +: 2] = slice;
-    assign ok = credit_ok[slice];
-    assign entry_fill[e] = ok & fill_request[e] & victim_free[slice];
-    assign entry_fetch_merge[e] = ok & ~entry_fill[e] & fetch_merge_request[e];
-    assign entry_snoop_merge[e] = ok & ~entry_fill[e] & ~fetch_merge_request[e] & snoop_merge_request[e];
-    assign entry_lookup[e] = ok & lookup_request[e];
+    assign slice = entry_block[40*e+5 +: 2];
+    assign fill_ok[e] = fill_want[e] & victim_free[slice] & credit_ok[slice];
+    assign request[e] = serve_want[e] | fill_ok[e];
   end
 
-  // the pick works on requests one cycle old, so the two entries picked in the last two
-  // cycles are left out, and the next cycle checks the pick against the state then
-  logic [ENTRIES-1:0] first_class;
-  logic [ENTRIES-1:0] second_class;
-  logic [ENTRIES-1:0] first_grant;
-  logic [ENTRIES-1:0] second_grant;
-  logic [ENTRIES-1:0] grant;
+  // the pick works on requests one cycle old, so the entries picked in the last two cycles
+  // are left out, and the commit checks the pick against the state then
+  logic [ENTRIES-1:0] request_q;
   logic [ENTRIES-1:0] blocked;
-  logic [ENTRIES-1:0] previous_select;
+  logic [ENTRIES-1:0] grant;
+  logic [4:0]         grant_index;
+  logic               any_request;
   logic               send_valid;
   logic               previous_valid;
   logic [ENTRIES-1:0] send_select;
-  logic               gated_clk_class;
+  logic [4:0]         send_entry;
+  logic [ENTRIES-1:0] previous_select;
+  logic               gated_clk_request;
+  logic               gated_clk_send_valid;
+  logic               gated_clk_send;
 
-  hn_clock_gate u_gate_class (
+  hn_clock_gate u_gate_request (
     .clk(clk),
-    .enable(reset | (first_class != '0) | (second_class != '0)
-            | ((entry_fill | entry_fetch_merge | entry_snoop_merge | entry_lookup) != '0)),
+    .enable(reset | (request != '0) | (request_q != '0)),
     .scan_en(scan_en),
-    .gated_clk(gated_clk_class)
+    .gated_clk(gated_clk_request)
   );
 
-  always_ff @(posedge gated_clk_class) begin
+  always_ff @(posedge gated_clk_request) begin
     if (reset) begin
-      first_class <= '0;
-      second_class <= '0;
+      request_q <= '0;
     end else begin
-      first_class <= entry_fill | entry_fetch_merge | entry_snoop_merge;
-      second_class <= entry_lookup;
+      request_q <= request;
     end
   end
 
   assign blocked = (send_select & {ENTRIES{send_valid}}) | (previous_select & {ENTRIES{previous_valid}});
+  assign any_request = (request_q & ~blocked) != '0;
 
   hn_xfer_pick_first #(
     .WIDTH(ENTRIES)
-  ) u_pick_first_class (
-    .request(first_class & ~blocked),
-    .grant(first_grant)
+  ) u_pick (
+    .request(request_q & ~blocked),
+    .grant(grant)
   );
 
-  hn_xfer_pick_first #(
-    .WIDTH(ENTRIES)
-  ) u_pick_second_class (
-    .request(second_class & ~blocked),
-    .grant(second_grant)
+  hn_xfer_encode #(
+    .WIDTH(ENTRIES),
+    .BITS(5)
+  ) u_encode_grant (
+    .onehot(grant),
+    .index(grant_index)
   );
-
-  assign grant = ((first_class & ~blocked) != '0) ? first_grant : second_grant;
-
-  logic gated_clk_send_valid;
-  logic gated_clk_send;
-  logic any_request;
-
-  assign any_request = ((first_class | second_class) & ~blocked) != '0;
 
   hn_clock_gate u_gate_send_valid (
     .clk(clk),
@@ -177,81 +165,22 @@ module hn_xfer_sender #(
 
   always_ff @(posedge gated_clk_send) begin
     send_select <= grant;
+    send_entry <= grant_index;
   end
 
-  logic [ENTRIES-1:0] committing;
+  assign serve_entry = send_entry;
 
-  assign committing = send_select & {ENTRIES{send_valid}};
-  assign pick_fill = committing & entry_fill;
-  assign pick_fetch_merge = committing & entry_fetch_merge;
-  assign pick_snoop_merge = committing & entry_snoop_merge;
-  assign pick_lookup = committing & ~entry_fill & ~entry_fetch_merge & ~entry_snoop_merge & entry_lookup;
-
-  logic       send_fill;
-  logic       send_fetch_merge;
-  logic       send_snoop_merge;
-  logic       send_lookup;
-  logic       sent;
-  logic [1:0] send_slice;
-  logic [1:0] send_line;
-  logic [4:0] send_entry;
-
-  assign send_fill = pick_fill != '0;
-  assign send_fetch_merge = pick_fetch_merge != '0;
-  assign send_snoop_merge = pick_snoop_merge != '0;
-  assign send_lookup = pick_lookup != '0;
-  assign sent = send_fill | send_fetch_merge | send_snoop_merge | send_lookup;
-
-  hn_xfer_select #(
-    .WIDTH(2),
-    .COUNT(ENTRIES)
-  ) u_select_slice (
-    .select(send_select),
-    .data(entry_slice),
-    .result(send_slice)
-  );
-
-  hn_xfer_select #(
-    .WIDTH(2),
-    .COUNT(ENTRIES)
-  ) u_select_line (
-    .select(send_select),
-    .data(fetch_merge_line),
-    .result(send_line)
-  );
-
-  hn_xfer_encode #(
-    .WIDTH(ENTRIES),
-    .BITS(5)
-  ) u_encode_send (
-    .onehot(send_select),
-    .index(send_entry)
-  );
-
-  assign pick_merge_line = send_line;
-  assign picked_slice = sent ? (4'd1 << send_slice) : 4'd0;
-  assign fill_pick_valid = send_fill;
-  assign fill_pick_slice = send_slice;
-  assign fill_pick_entry = send_entry;
-
-  // operation fields of the picked entry
-  localparam int FIELDS = 40 + 12 + 1 + 4 + 4 + 16 + 4 + 64;
+  // fields of the picked entry
+  localparam int FIELDS = 40 + 64;
 
   logic [ENTRIES*FIELDS-1:0] entry_fields;
   logic [FIELDS-1:0]         fields;
-  logic [39:0]               addr;
-  logic [11:0]               id;
-  logic                      check;
-  logic [3:0]                key;
-  logic [3:0]                mask;
-  logic [15:0]               tags;
-  logic [3:0]                snoop_mask;
-  logic [63:0]               fill_tags;
+  logic [39:0]               block;
+  logic [63:0]               block_tags;
+  logic [1:0]                send_slice;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_fields
-    assign entry_fields[FIELDS*e +: FIELDS] = {entry_addr[42*e+9 +: 33], entry_addr[42*e +: 7], entry_id[12*e +: 12], entry_check[e],
-                                               entry_key[4*e +: 4], entry_mask[4*e +: 4], entry_tags[16*e +: 16],
-                                               entry_snoop_mask[4*e +: 4], entry_fill_tags[64*e +: 64]};
+    assign entry_fields[FIELDS*e +: FIELDS] = {entry_block[40*e +: 40], entry_fill_tags[64*e +: 64]};
   end
 
   hn_xfer_select #(
@@ -263,74 +192,103 @@ module hn_xfer_sender #(
     .result(fields)
   );
 
-  assign {addr, id, check, key, mask, tags, snoop_mask, fill_tags} = fields;
+  assign {block, block_tags} = fields;
+  assign send_slice = block[6:5];
 
-  logic        fill_now;
-  logic        fetch_merge_now;
-  logic        snoop_merge_now;
-  logic [1:0]  op;
-  logic [1:0]  line;
-  logic [3:0]  op_mask;
-  logic [63:0] op_tags;
-  logic        gated_clk_out;
+  // commit, which a snoop merge sent in the same cycle defers
+  logic committing;
+  logic fill_now;
+  logic sent;
 
-  assign fill_now = send_fill;
-  assign fetch_merge_now = send_fetch_merge;
-  assign snoop_merge_now = send_snoop_merge;
-  assign op = send_lookup ? 2'd2 : {1'b0, fetch_merge_now | snoop_merge_now};
-  assign line = send_fetch_merge ? send_line : addr[1:0];
+  assign committing = send_valid & ~merge_send & ((send_select & (serve_want | fill_want)) != '0);
+  assign fill_now = committing & ((send_select & fill_ok) != '0);
+  assign sent = fill_now | merge_send;
 
-  always_comb begin
-    op_mask = 4'd0;
-    op_tags = 64'd0;
-    if (fill_now) begin
-      op_tags = fill_tags;
-    end
-    if (fetch_merge_now) begin
-      op_mask = 4'hf;
-      op_tags = {48'd0, fill_tags[16*send_line +: 16]};
-    end
-    if (snoop_merge_now) begin
-      op_mask = snoop_mask;
-      op_tags = {48'd0, tags};
-    end
-    if (send_lookup) begin
-      op_mask = mask;
-    end
-  end
+  assign commit_take = send_select & {ENTRIES{committing}};
+  assign fill_take = send_select & {ENTRIES{fill_now}};
+  assign fill_pick_valid = fill_now;
+  assign fill_pick_slice = send_slice;
+  assign fill_pick_entry = send_entry;
 
-  hn_clock_gate u_gate_out (
+  // one request that shares the block gets its tags
+  logic [ENTRIES-1:0] serve_grant;
+
+  hn_xfer_pick_first #(
+    .WIDTH(ENTRIES)
+  ) u_pick_serve (
+    .request(serve_candidate),
+    .grant(serve_grant)
+  );
+
+  assign serve_empty = serve_candidate == '0;
+  assign serve_claim = serve_grant & {ENTRIES{committing}};
+  assign serve_valid = committing & ~serve_empty;
+
+  // tracker operation
+  logic [1:0]  slice;
+  logic [39:0] op_block;
+
+  assign op_block = merge_send ? merge_block : block;
+  assign slice = op_block[6:5];
+  assign sent_slice = sent ? (4'd1 << slice) : 4'd0;
+
+  logic gated_clk_valid;
+  logic gated_clk_op;
+  logic gated_clk_tags;
+
+  hn_clock_gate u_gate_valid (
     .clk(clk),
     .enable(reset | sent | (trk_valid != 4'd0)),
     .scan_en(scan_en),
-    .gated_clk(gated_clk_out)
+    .gated_clk(gated_clk_valid)
   );
 
-  always_ff @(posedge gated_clk_out) begin
+  always_ff @(posedge gated_clk_valid) begin
     if (reset) begin
       trk_valid <= 4'd0;
+    end else begin
+      trk_valid <= sent_slice;
+    end
+  end
+
+  hn_clock_gate u_gate_op (
+    .clk(clk),
+    .enable(reset | sent),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_op)
+  );
+
+  always_ff @(posedge gated_clk_op) begin
+    if (reset) begin
       trk_op <= 2'd0;
       trk_entry <= 5'd0;
-      trk_id <= 12'd0;
-      trk_check <= 1'b0;
       trk_set <= 8'd0;
       trk_tag <= 30'd0;
       trk_line <= 2'd0;
-      trk_key <= 4'd0;
       trk_mask <= 4'd0;
+    end else begin
+      trk_op <= merge_send ? OP_MERGE : OP_FILL;
+      trk_entry <= merge_send ? merge_entry : send_entry;
+      trk_set <= op_block[14:7];
+      trk_tag <= {op_block[39:15], op_block[4:0]};
+      trk_line <= merge_line & {2{merge_send}};
+      trk_mask <= merge_mask & {4{merge_send}};
+    end
+  end
+
+  // the tags register also holds the block for the delivery in the next cycle
+  hn_clock_gate u_gate_tags (
+    .clk(clk),
+    .enable(reset | committing | merge_send),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_tags)
+  );
+
+  always_ff @(posedge gated_clk_tags) begin
+    if (reset) begin
       trk_tags <= 64'd0;
     end else begin
-      trk_valid <= (4'd1 << send_slice) & {4{sent}};
-      trk_op <= op & {2{sent}};
-      trk_entry <= send_entry & {5{sent}};
-      trk_id <= id & {12{send_lookup}};
-      trk_check <= check & send_lookup;
-      trk_set <= addr[14:7] & {8{sent}};
-      trk_tag <= {addr[39:15], addr[6:2]} & {30{sent}};
-      trk_line <= line & {2{sent}};
-      trk_key <= key & {4{send_lookup}};
-      trk_mask <= op_mask;
-      trk_tags <= op_tags;
+      trk_tags <= merge_send ? {48'd0, merge_tags} : block_tags;
     end
   end
 

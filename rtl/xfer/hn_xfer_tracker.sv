@@ -30,29 +30,28 @@ module hn_xfer_tracker #(
   input  logic [ENTRIES-1:0]     read_take,
   input  logic [ENTRIES-1:0]     sent_take,
 
-  input  logic                   resp_valid,
-  input  logic [4:0]             resp_entry,
-  input  logic [63:0]            resp_tags,
-  input  logic [15:0]            resp_line_tags,
-
-  input  logic                   patch_valid,
-  input  logic [4:0]             patch_entry,
-  input  logic [63:0]            patch_tags,
-  input  logic [15:0]            patch_granules,
-  input  logic                   fetch_depart_valid,
-  input  logic [4:0]             fetch_depart_entry,
+  input  logic                   fetch_valid,
+  input  logic [4:0]             fetch_entry,
+  input  logic [63:0]            fetch_tags,
+  input  logic                   deliver_valid,
+  input  logic [4:0]             deliver_entry,
+  input  logic [15:0]            deliver_tags,
 
   input  logic [ENTRIES-1:0]     miss_take,
   input  logic                   miss_join,
-  input  logic [4:0]             miss_wait_on,
-  input  logic [ENTRIES-1:0]     related_take,
+  input  logic [4:0]             miss_owner,
+  input  logic [ENTRIES-1:0]     join_take,
   input  logic [ENTRIES-1:0]     fill_done_take,
 
-  input  logic [ENTRIES-1:0]     pick_fill,
-  input  logic [ENTRIES-1:0]     pick_fetch_merge,
-  input  logic [ENTRIES-1:0]     pick_snoop_merge,
-  input  logic [ENTRIES-1:0]     pick_lookup,
-  input  logic [1:0]             pick_merge_line,
+  input  logic [ENTRIES-1:0]     commit_take,
+  input  logic [ENTRIES-1:0]     fill_take,
+  input  logic                   serve_empty,
+  input  logic [4:0]             serve_entry,
+  input  logic [ENTRIES-1:0]     serve_claim,
+
+  input  logic [ENTRIES-1:0]     merge_pick,
+  input  logic [ENTRIES-1:0]     merge_done_take,
+  input  logic [ENTRIES-1:0]     merge_sent_take,
 
   output logic                   tok_valid,
   output logic [4:0]             tok_entry,
@@ -66,24 +65,20 @@ module hn_xfer_tracker #(
   output logic [ENTRIES*4-1:0]   snoop_mask,
   output logic [ENTRIES*64-1:0]  fill_tags,
   output logic [ENTRIES-1:0]     fetching,
-  output logic [ENTRIES-1:0]     fill_done,
-  output logic [ENTRIES-1:0]     refetch,
-  output logic [ENTRIES-1:0]     tags_in,
-  output logic [ENTRIES-1:0]     fill_request,
-  output logic [ENTRIES-1:0]     fetch_merge_request,
-  output logic [ENTRIES*2-1:0]   fetch_merge_line,
-  output logic [ENTRIES-1:0]     snoop_merge_request,
-  output logic [ENTRIES-1:0]     lookup_request,
+  output logic [ENTRIES-1:0]     fetch_accept,
+  output logic [ENTRIES-1:0]     serve_want,
+  output logic [ENTRIES-1:0]     fill_want,
+  output logic [ENTRIES-1:0]     serve_candidate,
+  output logic [ENTRIES-1:0]     merge_ready,
   output logic [ENTRIES-1:0]     read_ready,
   output logic [ENTRIES-1:0]     snoop_accept,
   output logic [ENTRIES-1:0]     line_accept,
   output logic [ENTRIES-1:0]     line_complete,
-  output logic [3:0]             line_extra,
-  output logic [ENTRIES-1:0]     resp_accept
+  output logic [3:0]             line_extra
 );
 
   // new requests
-  logic        nrq_valid_q;
+  logic        alloc_valid;
   logic        nrq_check_q;
   logic [4:0]  nrq_entry_q;
   logic [11:0] nrq_id_q;
@@ -95,16 +90,16 @@ module hn_xfer_tracker #(
 
   hn_clock_gate u_gate_nrq_valid (
     .clk(clk),
-    .enable(reset | nrq_valid | nrq_valid_q),
+    .enable(reset | nrq_valid | alloc_valid),
     .scan_en(scan_en),
     .gated_clk(gated_clk_nrq_valid)
   );
 
   always_ff @(posedge gated_clk_nrq_valid) begin
     if (reset) begin
-      nrq_valid_q <= 1'b0;
+      alloc_valid <= 1'b0;
     end else begin
-      nrq_valid_q <= nrq_valid;
+      alloc_valid <= nrq_valid;
     end
   end
 
@@ -160,50 +155,6 @@ module hn_xfer_tracker #(
     res_tags_q <= res_tags;
   end
 
-  // the fetched block and the patches of masked writes never arrive in one cycle
-  logic [63:0] fill_bus;
-
-  assign fill_bus = resp_valid ? resp_tags : patch_tags;
-
-  // wake the entries that wait for a completed fetch, one a cycle
-  logic [ENTRIES-1:0] wake_pending;
-  logic [ENTRIES-1:0] wake_grant;
-  logic [4:0]         wake_grant_index;
-  logic               wake_valid_q;
-  logic [4:0]         wake_entry_q;
-  logic               gated_clk_wake;
-
-  hn_xfer_pick_first #(
-    .WIDTH(ENTRIES)
-  ) u_pick_wake (
-    .request(wake_pending),
-    .grant(wake_grant)
-  );
-
-  hn_xfer_encode #(
-    .WIDTH(ENTRIES),
-    .BITS(5)
-  ) u_encode_wake (
-    .onehot(wake_grant),
-    .index(wake_grant_index)
-  );
-
-  hn_clock_gate u_gate_wake (
-    .clk(clk),
-    .enable(reset | (wake_pending != '0) | wake_valid_q),
-    .scan_en(scan_en),
-    .gated_clk(gated_clk_wake)
-  );
-
-  always_ff @(posedge gated_clk_wake) begin
-    if (reset) begin
-      wake_valid_q <= 1'b0;
-    end else begin
-      wake_valid_q <= wake_pending != '0;
-    end
-    wake_entry_q <= wake_grant_index;
-  end
-
   // free entries handed to the top, one a cycle
   logic [ENTRIES-1:0] token_pending;
   logic [ENTRIES-1:0] token_grant;
@@ -246,25 +197,35 @@ module hn_xfer_tracker #(
   logic [ENTRIES*4-1:0] line_extra_each;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic [3:0] res_select;
+    logic [3:0]  res_select;
+    logic [15:0] res_line_tags;
 
     for (genvar s = 0; s < 4; s++) begin : g_res
       assign res_select[s] = res_valid_q[s] & (res_entry_q[5*s +: 5] == 5'(e));
     end
 
-    hn_xfer_entry u_entry (
+    always_comb begin
+      res_line_tags = '0;
+      for (int s = 0; s < 4; s++) begin
+        res_line_tags = res_line_tags | (res_tags_q[16*s +: 16] & {16{res_select[s]}});
+      end
+    end
+
+    hn_xfer_entry #(
+      .INDEX(e)
+    ) u_entry (
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
-      .alloc_take(nrq_valid_q & (nrq_entry_q == 5'(e))),
+      .alloc_take(alloc_valid & (nrq_entry_q == 5'(e))),
       .alloc_check(nrq_check_q),
       .alloc_id(nrq_id_q),
       .alloc_addr(nrq_addr_q),
       .alloc_key(nrq_key_q),
       .alloc_mask(nrq_mask_q),
-      .res_select(res_select),
-      .res_check(res_check_q),
-      .res_tags(res_tags_q),
+      .res_take(res_select != 4'd0),
+      .res_check((res_select & res_check_q) != 4'd0),
+      .res_tags(res_line_tags),
       .snoop_take(snoop_valid & (snoop_entry == 5'(e))),
       .snoop_tags(snoop_tags),
       .snoop_granules(snoop_granules),
@@ -273,25 +234,23 @@ module hn_xfer_tracker #(
       .staged_take(staged_take[e]),
       .read_take(read_take[e]),
       .sent_take(sent_take[e]),
-      .resp_take(resp_valid & (resp_entry == 5'(e))),
-      .resp_line_tags(resp_line_tags),
-      .patch_take(patch_valid & (patch_entry == 5'(e))),
-      .patch_granules(patch_granules),
-      .fill_bus(fill_bus),
-      .fetch_depart_take(fetch_depart_valid & (fetch_depart_entry == 5'(e))),
+      .fetch_take(fetch_valid & (fetch_entry == 5'(e))),
+      .fetch_tags(fetch_tags),
+      .deliver_take(deliver_valid & (deliver_entry == 5'(e))),
+      .deliver_tags(deliver_tags),
       .miss_take(miss_take[e]),
       .miss_join(miss_join),
-      .miss_wait_on(miss_wait_on),
-      .related_take(related_take[e]),
+      .miss_owner(miss_owner),
+      .join_take(join_take[e]),
       .fill_done_take(fill_done_take[e]),
-      .pick_fill(pick_fill[e]),
-      .pick_fetch_merge(pick_fetch_merge[e]),
-      .pick_snoop_merge(pick_snoop_merge[e]),
-      .pick_lookup(pick_lookup[e]),
-      .pick_merge_line(pick_merge_line),
-      .wake_valid(wake_valid_q),
-      .wake_entry(wake_entry_q),
-      .wake_take(wake_grant[e]),
+      .commit_take(commit_take[e]),
+      .fill_take(fill_take[e]),
+      .serve_empty(serve_empty),
+      .serve_entry(serve_entry),
+      .serve_claim(serve_claim[e]),
+      .merge_pick(merge_pick[e]),
+      .merge_done_take(merge_done_take[e]),
+      .merge_sent_take(merge_sent_take[e]),
       .token_take(token_grant[e]),
       .check(check[e]),
       .addr(addr[42*e +: 42]),
@@ -302,22 +261,17 @@ module hn_xfer_tracker #(
       .snoop_mask(snoop_mask[4*e +: 4]),
       .fill_tags(fill_tags[64*e +: 64]),
       .token_pending(token_pending[e]),
-      .wake_pending(wake_pending[e]),
       .fetching(fetching[e]),
-      .fill_done(fill_done[e]),
-      .refetch(refetch[e]),
-      .tags_in(tags_in[e]),
-      .fill_request(fill_request[e]),
-      .fetch_merge_request(fetch_merge_request[e]),
-      .fetch_merge_line(fetch_merge_line[2*e +: 2]),
-      .snoop_merge_request(snoop_merge_request[e]),
-      .lookup_request(lookup_request[e]),
+      .fetch_accept(fetch_accept[e]),
+      .serve_want(serve_want[e]),
+      .fill_want(fill_want[e]),
+      .serve_candidate(serve_candidate[e]),
+      .merge_ready(merge_ready[e]),
       .read_ready(read_ready[e]),
       .snoop_accept(snoop_accept[e]),
       .line_accept(line_accept[e]),
       .line_complete(line_complete[e]),
-      .line_extra(line_extra_each[4*e +: 4]),
-      .resp_accept(resp_accept[e])
+      .line_extra(line_extra_each[4*e +: 4])
     );
   end
 
