@@ -10,6 +10,7 @@
     "rtl/xfer/hn_xfer_entry.sv",
     "rtl/xfer/hn_xfer_message.sv",
     "rtl/xfer/hn_xfer_pick_first.sv",
+    "rtl/xfer/hn_xfer_pick_rotate.sv",
     "rtl/xfer/hn_xfer_request.sv",
     "rtl/xfer/hn_xfer_response.sv",
     "rtl/xfer/hn_xfer_select.sv",
@@ -31,7 +32,68 @@
     "active": "high",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "libby_hn_tb",
+    "files": [
+      "rtl/slice/hn_slice_pkg.sv",
+      "rtl/common/hn_reset_sync.sv",
+      "rtl/slice/hn_slice_arbiter.sv",
+      "rtl/slice/hn_slice_control.sv",
+      "rtl/slice/hn_slice_lookup_order.sv",
+      "rtl/slice/hn_slice_message_queue.sv",
+      "rtl/slice/hn_slice_miss_table.sv",
+      "rtl/slice/hn_slice_queue.sv",
+      "rtl/slice/hn_slice_result.sv",
+      "rtl/slice/hn_slice_tag_compare.sv",
+      "rtl/slice/hn_slice_tracker_queue.sv",
+      "rtl/slice/hn_slice_write_buffer.sv",
+      "rtl/slice/hn_sram_256x128.sv",
+      "rtl/slice/hn_sram_256x32.sv",
+      "rtl/slice/hn_sram_256x64.sv",
+      "rtl/slice/hn_tag_slice.sv",
+      "rtl/top/hn_credit_relay.sv",
+      "rtl/top/hn_ctl_axi.sv",
+      "rtl/top/hn_ctl_status.sv",
+      "rtl/top/hn_epoch.sv",
+      "rtl/top/hn_event_counter.sv",
+      "rtl/top/hn_ingress_reg.sv",
+      "rtl/top/hn_l3_queue.sv",
+      "rtl/top/hn_link_state.sv",
+      "rtl/top/hn_pulse_reg.sv",
+      "rtl/top/hn_request_credit.sv",
+      "rtl/top/hn_rsp_arbiter.sv",
+      "rtl/top/hn_rsp_egress.sv",
+      "rtl/top/hn_steer.sv",
+      "rtl/top/hn_token_fifo.sv",
+      "rtl/top/hn_write_credit.sv",
+      "rtl/top/libby_hn.sv",
+      "sim/ICGx1_ASAP7_75t_R.sv",
+      "model/hn_reference.sv",
+      "tb/hn_tb_pkg.sv",
+      "tb/hn_mesh_source.sv",
+      "tb/hn_mesh_sink.sv",
+      "tb/hn_tag_store.sv",
+      "tb/hn_snooper.sv",
+      "tb/hn_l3.sv",
+      "tb/libby_hn_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_xfer",
+    "plusargs": [
+      "+test=workload +l3_latency=16",
+      "+test=workload +l3_latency=8",
+      "+test=snoop",
+      "+test=misses",
+      "+test=limits",
+      "+test=one_slice",
+      "+test=reset_clk",
+      "+test=reset_ctl",
+      "+test=registers",
+      "+test=ordering",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/partitions.rst",
   "model": null,
   "macros": [

@@ -27,7 +27,8 @@ module hn_slice_lookup_order
   input  logic [TRACKER_DEPTH*$bits(tracker_request_t)-1:0] tracker_slot_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                                          lookup_waiting,
-  output logic                                          lookup_conflict
+  output logic                                          lookup_conflict,
+  output logic                                          write_merge_ahead
 );
 
   localparam int WRITE_MERGE_WIDTH = $bits(write_merge_request_t);
@@ -39,7 +40,8 @@ module hn_slice_lookup_order
   logic tracker_match;
   logic [WRITE_MERGE_COUNT_BITS-1:0] write_merge_older;
   logic [TRACKER_COUNT_BITS-1:0] tracker_older;
-  logic [WRITE_MERGE_COUNT_BITS-1:0] write_merge_wait [LOOKUP_DEPTH];
+  logic [WRITE_MERGE_COUNT_BITS-1:0] write_merge_count [LOOKUP_DEPTH];
+  logic [LOOKUP_DEPTH-1:0] write_merge_same;
   logic [TRACKER_COUNT_BITS-1:0] tracker_wait [LOOKUP_DEPTH];
   logic write_merge_popped;
   logic tracker_popped;
@@ -73,9 +75,15 @@ module hn_slice_lookup_order
     end
   end
 
-  // a queued lookup waits until every merge that was queued before it has issued
-  assign lookup_waiting = ~lookup_empty & ((write_merge_wait[lookup_head] != '0) | (tracker_wait[lookup_head] != '0));
+  // a queued lookup waits until every merge of its line that was queued before it has issued
+  assign lookup_waiting = ~lookup_empty & ((write_merge_same[lookup_head] & (write_merge_count[lookup_head] != '0))
+                                           | (tracker_wait[lookup_head] != '0));
   assign lookup_conflict = lookup_empty & (write_merge_match | tracker_match);
+
+  // a write merge issues only ahead of every waiting lookup, so that it never passes a lookup of
+  // its line, and the count of the oldest lookup is one too high in the cycle after a pop
+  assign write_merge_ahead = lookup_empty ? (~lookup_held_valid | (write_merge_older != '0))
+                                          : (write_merge_count[lookup_head] > WRITE_MERGE_COUNT_BITS'(write_merge_popped));
 
   // a merge's issue is counted one cycle late, which costs nothing because a lookup of its
   // line could not issue in that cycle anyway, right behind the merge's write
@@ -97,7 +105,7 @@ module hn_slice_lookup_order
   end
 
   // the slot at the tail is always free while a lookup is held, so it takes the held lookup's
-  // wait counts whether or not the lookup is queued
+  // counts whether or not the lookup is queued
   hn_clock_gate u_wait_gate (
     .clk(clk),
     .enable(lookup_held_valid | write_merge_popped | tracker_popped),
@@ -108,11 +116,12 @@ module hn_slice_lookup_order
   always_ff @(posedge wait_clk) begin
     for (int slot = 0; slot < LOOKUP_DEPTH; slot++) begin
       if (lookup_held_valid && lookup_tail == $clog2(LOOKUP_DEPTH)'(slot)) begin
-        write_merge_wait[slot] <= write_merge_match ? write_merge_older : '0;
+        write_merge_count[slot] <= write_merge_older;
+        write_merge_same[slot] <= write_merge_match;
         tracker_wait[slot] <= tracker_match ? tracker_older : '0;
       end else begin
-        if (write_merge_popped && write_merge_wait[slot] != '0) begin
-          write_merge_wait[slot] <= write_merge_wait[slot] - 1'b1;
+        if (write_merge_popped && write_merge_count[slot] != '0) begin
+          write_merge_count[slot] <= write_merge_count[slot] - 1'b1;
         end
         if (tracker_popped && tracker_wait[slot] != '0) begin
           tracker_wait[slot] <= tracker_wait[slot] - 1'b1;

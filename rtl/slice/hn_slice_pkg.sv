@@ -39,10 +39,7 @@ package hn_slice_pkg;
   typedef struct packed {
     logic [1:0] op;
     line_address_t address;
-    logic check;
     logic [4:0] entry;
-    logic [11:0] id;
-    logic [3:0] key;
     logic [3:0] mask;
     logic [63:0] tags;
   } tracker_request_t;

@@ -23,6 +23,7 @@ module hn_slice_queue #(
 );
 
   logic pop_slot;
+  logic [DEPTH-1:0] head_select;
   logic [DEPTH-1:0] push_select;
   logic [DEPTH-1:0] pop_select;
   logic control_clk;
@@ -33,13 +34,20 @@ module hn_slice_queue #(
   assign push = held_valid & ~(empty & pop);
   assign pop_slot = pop & ~empty;
   assign candidate_valid = held_valid | ~empty;
-  assign candidate_data = empty ? held_data : slot_data[head*WIDTH +: WIDTH];
+
+  // the head is also kept one-hot, which spares the decode on the way to the sram address
+  always_comb begin
+    candidate_data = empty ? held_data : '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      candidate_data = candidate_data | (slot_data[slot*WIDTH +: WIDTH] & {WIDTH{~empty & head_select[slot]}});
+    end
+  end
+
+  assign pop_select = head_select & {DEPTH{pop_slot}};
 
   always_comb begin
     push_select = '0;
-    pop_select = '0;
     push_select[tail] = push;
-    pop_select[head] = pop_slot;
   end
 
   // pointers, valid bits and credit
@@ -54,6 +62,7 @@ module hn_slice_queue #(
     if (reset) begin
       held_valid <= 1'b0;
       head <= '0;
+      head_select <= DEPTH'(1);
       tail <= '0;
       slot_valid <= '0;
       credit <= 1'b0;
@@ -66,6 +75,7 @@ module hn_slice_queue #(
       end
       if (pop_slot) begin
         head <= head + 1'b1;
+        head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
       end
     end
   end

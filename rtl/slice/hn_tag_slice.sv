@@ -25,9 +25,6 @@ module hn_tag_slice
   input  logic         trk_valid,
   input  logic [1:0]   trk_op,
   input  logic [4:0]   trk_entry,
-  input  logic [11:0]  trk_id,
-  input  logic         trk_check,
-  input  logic [3:0]   trk_key,
   input  logic [7:0]   trk_set,
   input  logic [29:0]  trk_tag,
   input  logic [1:0]   trk_line,
@@ -60,9 +57,9 @@ module hn_tag_slice
   localparam int BUFFER_DEPTH = 3;
   localparam int MESSAGE_DEPTH = 8;
   localparam int MESSAGE_CREDITS = 4;
+  localparam int MISS_DEPTH = 8;
   localparam int LOOKUP_WIDTH = $bits(lookup_request_t);
   localparam int WRITE_MERGE_WIDTH = $bits(write_merge_request_t);
-  localparam int TRACKER_WIDTH = $bits(tracker_request_t);
 
   // scan chains are stitched after synthesis
   assign scan_out = scan_in;
@@ -124,6 +121,7 @@ module hn_tag_slice
   logic [LOOKUP_WIDTH-1:0] lookup_candidate;
   logic lookup_waiting;
   logic lookup_conflict;
+  logic write_merge_ahead;
 
   assign lookup_port.address.set = lkp_set;
   assign lookup_port.address.tag = lkp_tag;
@@ -208,31 +206,24 @@ module hn_tag_slice
   tracker_request_t tracker_port;
   logic tracker_pop;
   logic tracker_held_valid;
-  logic [TRACKER_WIDTH-1:0] tracker_held;
+  tracker_request_t tracker_held;
   logic [TRACKER_DEPTH-1:0] tracker_slot_valid;
-  logic [TRACKER_DEPTH*TRACKER_WIDTH-1:0] tracker_slot_data;
+  logic [TRACKER_DEPTH*$bits(tracker_request_t)-1:0] tracker_slot_data;
   logic tracker_candidate_valid;
-  logic [TRACKER_WIDTH-1:0] tracker_candidate;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic tracker_push;
-  logic tracker_empty;
-  logic [1:0] tracker_head;
-  logic [1:0] tracker_tail;
-  /* verilator lint_on UNUSEDSIGNAL */
+  tracker_request_t tracker_candidate;
+  logic tracker_skip;
+  logic tracker_passed;
+  logic table_remove;
 
   assign tracker_port.op = trk_op;
   assign tracker_port.address.set = trk_set;
   assign tracker_port.address.tag = trk_tag;
   assign tracker_port.address.line = trk_line;
-  assign tracker_port.check = trk_check;
   assign tracker_port.entry = trk_entry;
-  assign tracker_port.id = trk_id;
-  assign tracker_port.key = trk_key;
   assign tracker_port.mask = trk_mask;
   assign tracker_port.tags = trk_tags;
 
-  hn_slice_queue #(
-    .WIDTH(TRACKER_WIDTH),
+  hn_slice_tracker_queue #(
     .DEPTH(TRACKER_DEPTH)
   ) u_tracker_queue (
     .clk(clk),
@@ -242,17 +233,16 @@ module hn_tag_slice
     .in_data(tracker_port),
     .pop(tracker_pop),
     .announce(announce_tracker),
+    .candidate_listed(tracker_skip),
+    .table_remove(table_remove),
     .credit(trk_credit),
     .held_valid(tracker_held_valid),
     .held_data(tracker_held),
-    .push(tracker_push),
-    .empty(tracker_empty),
-    .head(tracker_head),
-    .tail(tracker_tail),
     .slot_valid(tracker_slot_valid),
     .slot_data(tracker_slot_data),
     .candidate_valid(tracker_candidate_valid),
-    .candidate_data(tracker_candidate)
+    .candidate_data(tracker_candidate),
+    .passed(tracker_passed)
   );
 
   // lookups never pass an older merge of their line
@@ -280,7 +270,44 @@ module hn_tag_slice
     .tracker_slot_data(tracker_slot_data),
     .tracker_pop(tracker_pop),
     .lookup_waiting(lookup_waiting),
-    .lookup_conflict(lookup_conflict)
+    .lookup_conflict(lookup_conflict),
+    .write_merge_ahead(write_merge_ahead)
+  );
+
+  // blocks whose fetch is outstanding
+  logic stage1_valid;
+  slice_operation_t stage1_operation;
+  logic stage2_valid;
+  slice_operation_t stage2_operation;
+  logic stage2_hit;
+  logic listed;
+  logic lookup_room;
+  // only the block of the operation is looked up in the table
+  /* verilator lint_off UNUSEDSIGNAL */
+  write_merge_request_t write_merge_oldest;
+  line_address_t check_address;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign write_merge_oldest = write_merge_candidate;
+  assign check_address = tracker_candidate_valid ? tracker_candidate.address : write_merge_oldest.address;
+
+  hn_slice_miss_table #(
+    .DEPTH(MISS_DEPTH)
+  ) u_miss_table (
+    .clk(clk),
+    .reset(reset_registered),
+    .scan_en(scan_en),
+    .stage1_lookup(stage1_valid & (stage1_operation.kind == KIND_LOOKUP)),
+    .stage2_valid(stage2_valid),
+    .stage2_kind(stage2_operation.kind),
+    .stage2_hit(stage2_hit),
+    .stage2_set(stage2_operation.address.set),
+    .stage2_tag(stage2_operation.address.tag),
+    .check_set(check_address.set),
+    .check_tag(check_address.tag),
+    .listed(listed),
+    .remove(table_remove),
+    .room(lookup_room)
   );
 
   // sram arbiter and edge 4 register
@@ -303,10 +330,6 @@ module hn_tag_slice
   logic [127:0] tags_write_data;
   logic [3:0] memory_enable;
   logic [255:0] memory_write_data;
-  logic stage1_valid;
-  slice_operation_t stage1_operation;
-  logic stage2_valid;
-  slice_operation_t stage2_operation;
 
   hn_slice_arbiter #(
     .BUFFER_DEPTH(BUFFER_DEPTH),
@@ -321,10 +344,14 @@ module hn_tag_slice
     .lookup_request(lookup_candidate),
     .lookup_waiting(lookup_waiting),
     .lookup_conflict(lookup_conflict),
+    .lookup_room(lookup_room),
+    .write_merge_ahead(write_merge_ahead),
     .tracker_valid(tracker_candidate_valid),
     .tracker_request(tracker_candidate),
+    .tracker_passed(tracker_passed),
     .write_merge_valid(write_merge_candidate_valid),
     .write_merge_request(write_merge_candidate),
+    .listed(listed),
     .flush_request(flush_request),
     .flush_set(flush_set),
     .buffer_valid(buffer_valid),
@@ -335,8 +362,12 @@ module hn_tag_slice
     .drain_tags(drain_tags),
     .drain_memory(drain_memory),
     .message_count(message_count),
+    .stage2_valid(stage2_valid),
+    .stage2_kind(stage2_operation.kind),
+    .stage2_set(stage2_operation.address.set),
     .lookup_pop(lookup_pop),
     .tracker_pop(tracker_pop),
+    .tracker_skip(tracker_skip),
     .write_merge_pop(write_merge_pop),
     .flush_issue(flush_issue),
     .drain(drain),
@@ -439,7 +470,6 @@ module hn_tag_slice
   );
 
   // edge 5 address-tag compare and way select
-  logic stage2_hit;
   logic [1:0] stage2_way;
   set_state_t stage2_state;
   logic [119:0] stage2_tags;
