@@ -44,6 +44,7 @@ package hn_reference_pkg;
     bit         hit_known;
     bit         hit;
     bit [3:0]   supplied;
+    bit         merge_sent;
   } request_t;
 
   typedef struct {
@@ -133,7 +134,7 @@ package hn_reference_pkg;
     longint     cycle;
     bit         flushing;
 
-    // architectural view: what the next request would see
+    // architectural view, what the next request would see
     bit [63:0]  arch_tags [block_t];
     bit [511:0] arch_data [line_t];
     bit         versions [bit [63:0]];
@@ -147,6 +148,9 @@ package hn_reference_pkg;
     block_t     victim_block [SLICES][SETS];
     bit         fill_waiting [block_t];
 
+    // tag merges that wait in the agent for their block's fill
+    message_t   held [block_t][$];
+
     // expected traffic
     message_t   expected [block_t][$];
     merge_t     merges [line_t][$];
@@ -154,7 +158,6 @@ package hn_reference_pkg;
     request_t   requests [bit [11:0]];
     int         outstanding [block_t];
     bit         fetch_open [block_t];
-    bit         masked_since_fetch [block_t];
 
     function new();
       errors = 0;
@@ -180,6 +183,7 @@ package hn_reference_pkg;
         end
       end
       fill_waiting.delete();
+      held.delete();
       expected.delete();
       merges.delete();
     endfunction
@@ -190,7 +194,6 @@ package hn_reference_pkg;
       outstanding.delete();
       l3_accesses.delete();
       fetch_open.delete();
-      masked_since_fetch.delete();
       flushing = 0;
     endfunction
 
@@ -235,9 +238,9 @@ package hn_reference_pkg;
       return int'(sets[slice][set].pointer);
     endfunction
 
-    function bit near_fill(int slice, int set, block_t block);
-      return unsettled[slice][set] &&
-             (block == fill_block[slice][set] || (victim_valid[slice][set] && block == victim_block[slice][set]));
+    // whether an access to the block meets a fill of its set in either order
+    function bit racing_victim(int slice, int set, block_t block);
+      return unsettled[slice][set] && victim_valid[slice][set] && block == victim_block[slice][set];
     endfunction
 
     // the set's order against a fill is free, so its traffic is no longer predicted
@@ -254,22 +257,49 @@ package hn_reference_pkg;
           blocks.push_back(block);
         end
       end
+      foreach (held[block]) begin
+        if (block_slice(block) == slice && block_set(block) == set) begin
+          blocks.push_back(block);
+        end
+      end
       foreach (blocks[i]) begin
         expected.delete(blocks[i]);
         fill_waiting.delete(blocks[i]);
+        held.delete(blocks[i]);
       end
     endfunction
 
-    // a lookup may pass a write merge of another line, so a FETCH may pass its masked write
-    function bit masked_pending(block_t block);
-      if (expected.exists(block)) begin
-        foreach (expected[block][i]) begin
-          if (expected[block][i].op == OP_WRITE_MASKED) begin
-            return 1'b1;
-          end
+    // a snooped READ's merge may reach the slice at any time before its line leaves
+    function bit merge_pending(block_t block);
+      foreach (requests[id]) begin
+        if (!requests[id].check && requests[id].supplied != 0 && !requests[id].merge_sent &&
+            block_of(requests[id].line) == block) begin
+          return 1'b1;
         end
       end
       return 1'b0;
+    endfunction
+
+    function bit merge_pending_in_set(int slice, int set);
+      foreach (requests[id]) begin
+        if (!requests[id].check && requests[id].supplied != 0 && !requests[id].merge_sent &&
+            slice_of(requests[id].line) == slice && set_of(requests[id].line) == set) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function int early_merge(line_t line, bit [3:0] mask, bit [15:0] tags);
+      bit [15:0] bits;
+      bits = granule_bits(16'(mask))[15:0];
+      foreach (requests[id]) begin
+        if (!requests[id].check && requests[id].line == line && !requests[id].merge_sent &&
+            requests[id].supplied == mask && ((requests[id].tags ^ tags) & bits) == 0) begin
+          return int'(id);
+        end
+      end
+      return -1;
     endfunction
 
     function void count_block(block_t block, int step);
@@ -308,17 +338,19 @@ package hn_reference_pkg;
       request.hit_known = 1'b0;
       request.hit = 1'b0;
       request.supplied = '0;
+      request.merge_sent = 1'b0;
 
+      // a miss while the block's fetch is outstanding shares that fetch
       if (known[slice][set]) begin
         way = find_way(slice, set, block);
-        if (unsettled[slice][set] && victim_valid[slice][set] && victim_block[slice][set] == block) begin
+        if (racing_victim(slice, set, block)) begin
           forget_set(slice, set);
         end else if (way >= 0) begin
           request.hit_known = 1'b1;
           request.hit = 1'b1;
         end else if (fill_waiting.exists(block)) begin
           request.hit_known = 1'b1;
-        end else if (unsettled[slice][set] || masked_pending(block)) begin
+        end else if (unsettled[slice][set]) begin
           forget_set(slice, set);
         end else begin
           request.hit_known = 1'b1;
@@ -346,7 +378,7 @@ package hn_reference_pkg;
     endfunction
 
     // a WRITE's tags, or the granules that snoop responses supplied
-    function void merge_tags(line_t line, bit [15:0] tags, bit [3:0] mask);
+    function void merge_tags(line_t line, bit [15:0] tags, bit [3:0] mask, bit slice_done = 1'b0);
       block_t block;
       bit [63:0] current;
       bit [63:0] placed;
@@ -368,12 +400,15 @@ package hn_reference_pkg;
       end
       arch_tags[block] = current;
       note_version(block, current);
+      if (slice_done) begin
+        return;
+      end
       merges[line].push_back('{tags, mask});
 
       if (!known[slice][set]) begin
         return;
       end
-      if (near_fill(slice, set, block)) begin
+      if (racing_victim(slice, set, block)) begin
         forget_set(slice, set);
         return;
       end
@@ -389,7 +424,10 @@ package hn_reference_pkg;
           end
         end
         sets[slice][set].dirty[way] = 1'b1;
+      end else if (fill_waiting.exists(block) && fetch_open.exists(block)) begin
+        held[block].push_back('{OP_WRITE_MASKED, placed, 16'(mask) << (4*index)});
       end else begin
+        // leaves as WRITE_MASKED unless a miss of another line goes ahead of it and its FETCH leaves first
         expected[block].push_back('{OP_WRITE_MASKED, placed, 16'(mask) << (4*index)});
       end
     endfunction
@@ -432,6 +470,7 @@ package hn_reference_pkg;
       return latency;
     endfunction
 
+    // a snoop merge that has not left as WRITE_MASKED takes its place as the line leaves
     function int line_out(bit [11:0] id, bit [527:0] flit, longint edge_number);
       request_t request;
       if (!requests.exists(id) || requests[id].check) begin
@@ -448,7 +487,7 @@ package hn_reference_pkg;
         error($sformatf("READ %03x line %011x: data differs from the L3 line as ordered", id, request.line));
       end
       if (request.supplied != 0) begin
-        merge_tags(request.line, request.tags, request.supplied);
+        merge_tags(request.line, request.tags, request.supplied, request.merge_sent);
       end
       return int'(edge_number - request.ingress);
     endfunction
@@ -522,6 +561,9 @@ package hn_reference_pkg;
       bit [63:0] bits;
       slice = block_slice(block);
       set = block_set(block);
+      if (op != OP_FETCH && fetch_open.exists(block)) begin
+        error($sformatf("mesh_req_out op %0d for block %010x while its FETCH is outstanding", op, block));
+      end
       case (op)
         OP_FETCH: begin
           if (mask != 0) begin
@@ -530,16 +572,24 @@ package hn_reference_pkg;
           if (fetch_open.exists(block)) begin
             error($sformatf("second FETCH of block %010x before the first was answered", block));
           end
-          if (!outstanding.exists(block) && !masked_since_fetch.exists(block)) begin
+          if (!outstanding.exists(block)) begin
             error($sformatf("FETCH of block %010x, which no request waits for", block));
           end
           fetch_open[block] = 1'b1;
-          masked_since_fetch.delete(block);
           if (known[slice][set]) begin
-            if (expected.exists(block) && expected[block].size() > 0 && expected[block][0].op == OP_FETCH) begin
-              void'(expected[block].pop_front());
+            found = -1;
+            if (expected.exists(block)) begin
+              foreach (expected[block][i]) begin
+                if (found < 0 && expected[block][i].op != OP_WRITE_MASKED) begin
+                  found = i;
+                end
+              end
+            end
+            if (found < 0 || expected[block][found].op != OP_FETCH) begin
+              error($sformatf("FETCH of block %010x, which the slice holds, fetches or writes back", block));
             end else begin
-              error($sformatf("FETCH of block %010x, which the slice holds or fetches already", block));
+              expected[block].delete(found);
+              absorb(block);
             end
           end
         end
@@ -548,12 +598,20 @@ package hn_reference_pkg;
             error($sformatf("WRITE_BLOCK of block %010x with mask %04x", block, mask));
           end
           if (known[slice][set]) begin
-            if (expected.exists(block) && expected[block].size() > 0 && expected[block][0].op == OP_WRITE_BLOCK) begin
-              if (expected[block][0].tags != tags) begin
-                error($sformatf("WRITE_BLOCK of block %010x: tags %016x, expected %016x", block, tags,
-                                expected[block][0].tags));
+            found = -1;
+            if (expected.exists(block)) begin
+              foreach (expected[block][i]) begin
+                if (found < 0 && expected[block][i].op != OP_WRITE_MASKED) begin
+                  found = i;
+                end
               end
-              void'(expected[block].pop_front());
+            end
+            if (found >= 0 && expected[block][found].op == OP_WRITE_BLOCK) begin
+              if (expected[block][found].tags != tags) begin
+                error($sformatf("WRITE_BLOCK of block %010x: tags %016x, expected %016x", block, tags,
+                                expected[block][found].tags));
+              end
+              expected[block].delete(found);
             end else begin
               error($sformatf("WRITE_BLOCK of block %010x, which is neither a dirty victim nor flushed", block));
             end
@@ -573,8 +631,9 @@ package hn_reference_pkg;
             return;
           end
           bits = granule_bits(mask);
+          line = {block, nibble[1:0]};
+          found = -1;
           if (known[slice][set]) begin
-            found = -1;
             if (expected.exists(block)) begin
               foreach (expected[block][i]) begin
                 if (found < 0 && expected[block][i].op == OP_WRITE_MASKED && expected[block][i].mask == mask &&
@@ -583,13 +642,20 @@ package hn_reference_pkg;
                 end
               end
             end
-            if (found < 0) begin
-              error($sformatf("WRITE_MASKED of block %010x mask %04x tags %016x was not expected", block, mask, tags));
-            end else begin
+            if (found >= 0) begin
               expected[block].delete(found);
             end
           end
-          line = {block, nibble[1:0]};
+          if (found < 0) begin
+            found = early_merge(line, mask[4*nibble +: 4], tags[16*nibble +: 16]);
+            if (found >= 0) begin
+              requests[found[11:0]].merge_sent = 1'b1;
+              return;
+            end
+            if (known[slice][set]) begin
+              error($sformatf("WRITE_MASKED of block %010x mask %04x tags %016x was not expected", block, mask, tags));
+            end
+          end
           found = -1;
           if (merges.exists(line)) begin
             foreach (merges[line][i]) begin
@@ -606,7 +672,6 @@ package hn_reference_pkg;
               void'(merges[line].pop_front());
             end
           end
-          masked_since_fetch[block] = 1'b1;
         end
         default: begin
           error($sformatf("mesh_req_out op 3 for block %010x", block));
@@ -614,24 +679,49 @@ package hn_reference_pkg;
       endcase
     endfunction
 
+    // masked writes that had not left when the block's FETCH did now wait for its fill
+    function void absorb(block_t block);
+      if (!expected.exists(block)) begin
+        return;
+      end
+      for (int i = 0; i < expected[block].size(); i++) begin
+        if (expected[block][i].op == OP_WRITE_MASKED) begin
+          held[block].push_back(expected[block][i]);
+          expected[block].delete(i);
+          i--;
+        end
+      end
+      if (expected[block].size() == 0) begin
+        expected.delete(block);
+      end
+    endfunction
+
     // a fetch response of the current epoch, as the tag store sends it
     function void fetch_response(block_t block, bit [63:0] tags);
       int slice;
       int set;
       int way;
+      bit [63:0] bits;
       fetch_open.delete(block);
       if (!fill_waiting.exists(block)) begin
+        held.delete(block);
         return;
       end
       fill_waiting.delete(block);
       slice = block_slice(block);
       set = block_set(block);
       if (!known[slice][set]) begin
+        held.delete(block);
         return;
       end
       way = victim_way(slice, set);
       victim_valid[slice][set] = sets[slice][set].valid[way];
       victim_block[slice][set] = sets[slice][set].block[way];
+      if (sets[slice][set].valid[way] && merge_pending(sets[slice][set].block[way])) begin
+        forget_set(slice, set);
+        held.delete(block);
+        return;
+      end
       if (sets[slice][set].valid[way] && sets[slice][set].dirty[way]) begin
         expected[sets[slice][set].block[way]].push_back('{OP_WRITE_BLOCK, sets[slice][set].tags[way], 16'hFFFF});
       end
@@ -640,6 +730,19 @@ package hn_reference_pkg;
       sets[slice][set].block[way] = block;
       sets[slice][set].tags[way] = tags;
       sets[slice][set].pointer = 2'(way + 1);
+
+      // merges held for the fill make the filled block dirty
+      if (held.exists(block)) begin
+        foreach (held[block][i]) begin
+          bits = granule_bits(held[block][i].mask);
+          sets[slice][set].tags[way] = (sets[slice][set].tags[way] & ~bits) | (held[block][i].tags & bits);
+        end
+        sets[slice][set].dirty[way] = held[block].size() > 0;
+        held.delete(block);
+        if (flushing && sets[slice][set].dirty[way]) begin
+          forget_set(slice, set);
+        end
+      end
     endfunction
 
     // flush
@@ -647,6 +750,9 @@ package hn_reference_pkg;
       flushing = 1'b1;
       for (int s = 0; s < SLICES; s++) begin
         for (int x = 0; x < SETS; x++) begin
+          if (known[s][x] && merge_pending_in_set(s, x)) begin
+            forget_set(s, x);
+          end
           if (known[s][x]) begin
             for (int w = 0; w < WAYS; w++) begin
               if (sets[s][x].valid[w] && sets[s][x].dirty[w]) begin
@@ -663,12 +769,18 @@ package hn_reference_pkg;
       flushing = 1'b0;
     endfunction
 
-    // quiet: every answer, line and memory request that was due has been seen
+    // quiet, with every answer, line and memory request that was due seen
     function void settle();
       foreach (expected[block]) begin
         foreach (expected[block][i]) begin
           error($sformatf("expected memory request op %0d for block %010x never came", expected[block][i].op, block));
         end
+      end
+      foreach (fill_waiting[block]) begin
+        error($sformatf("block %010x still waits for its fill", block));
+      end
+      foreach (fetch_open[block]) begin
+        error($sformatf("FETCH of block %010x never answered", block));
       end
       foreach (l3_accesses[line]) begin
         error($sformatf("line %011x still has %0d L3 accesses waiting", line, l3_accesses[line].size()));
@@ -678,28 +790,18 @@ package hn_reference_pkg;
       end
       expected.delete();
       fill_waiting.delete();
+      held.delete();
+      fetch_open.delete();
       merges.delete();
       l3_accesses.delete();
       requests.delete();
       outstanding.delete();
-      masked_since_fetch.delete();
       for (int s = 0; s < SLICES; s++) begin
         for (int x = 0; x < SETS; x++) begin
           unsettled[s][x] = 1'b0;
           victim_valid[s][x] = 1'b0;
         end
       end
-    endfunction
-
-    function int known_sets();
-      int count;
-      count = 0;
-      for (int s = 0; s < SLICES; s++) begin
-        for (int x = 0; x < SETS; x++) begin
-          count += int'(known[s][x]);
-        end
-      end
-      return count;
     endfunction
 
   endclass

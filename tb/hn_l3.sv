@@ -59,7 +59,7 @@ module hn_l3 (
     extra = early == owed ? plan.extra : 0;
     for (int i = 0; i < early + extra; i++) begin
       snoop.tags = 16'(random32());
-      snoop.mask = 4'(random32());
+      snoop.mask = plan.mask != 0 ? plan.mask : 4'(random32());
       snoop.merges = 1'b1;
       snoop.stray = i >= early;
       snoop.not_before = cycle + 1;
@@ -68,7 +68,7 @@ module hn_l3 (
     end
     for (int i = early; i < owed; i++) begin
       snoop.tags = 16'(random32());
-      snoop.mask = 4'(random32());
+      snoop.mask = plan.mask != 0 ? plan.mask : 4'(random32());
       snoop.merges = 1'b1;
       snoop.stray = 1'b0;
       snoop.not_before = due + plan.after_gap * (i - early);
@@ -77,7 +77,7 @@ module hn_l3 (
     end
     for (int i = 0; i < plan.late_strays; i++) begin
       snoop.tags = 16'(random32());
-      snoop.mask = 4'(random32());
+      snoop.mask = plan.mask != 0 ? plan.mask : 4'(random32());
       snoop.merges = 1'b0;
       snoop.stray = 1'b1;
       snoop.after_line = 1'b1;
@@ -157,7 +157,7 @@ module hn_l3 (
       lines.push_back(line);
     end
 
-    // read lines: presented from the cycle that is due, taken at the next edge if ready is up now
+    // read lines, presented from their due cycle
     if (judged && in_reset && rd_ready) begin
       model.error("l3_rd_ready high while rst_n is in effect");
     end
@@ -177,7 +177,6 @@ module hn_l3 (
           $display("%0d l3_rd entry %02x snoops %0d", cycle + 1, lines[0].entry, lines[0].snoops);
         end
         line = lines.pop_front();
-        l3_lines_sent++;
         if (cycle == reset_end_cycle) begin
           line_in_first_cycle = 1'b1;
         end

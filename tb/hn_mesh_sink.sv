@@ -48,7 +48,7 @@ module hn_mesh_sink (
     rsp_crd <= 1'b0;
     dat_crd <= 1'b0;
 
-    if (!link_up) begin
+    if (!link_up || !judged) begin
       if (judged && (rsp_vld || dat_vld)) begin
         model.error("mesh_rsp_out or mesh_dat_out valid while the link is down");
       end

@@ -48,12 +48,12 @@ module hn_mesh_source (
     req_vld <= 1'b0;
     dat_vld <= 1'b0;
 
-    if (!link_up) begin
+    if (!link_up || !judged) begin
       request_credits = 0;
       write_credits = 0;
     end else begin
-      // a WRITE and a request captured at one edge: the WRITE is older
-      if (write_credits > 0 && !source_hold && write_queue.size() > 0 && write_queue[0].not_before <= cycle) begin
+      // a WRITE captured with a request is the older of the two
+      if (write_credits > 0 && write_queue.size() > 0 && write_queue[0].not_before <= cycle) begin
         item = write_queue.pop_front();
         write_credits--;
         dat_vld <= 1'b1;
@@ -67,7 +67,7 @@ module hn_mesh_source (
         count_writes++;
       end
 
-      if (request_credits > 0 && !source_hold && request_queue.size() > 0 && request_queue[0].not_before <= cycle) begin
+      if (request_credits > 0 && request_queue.size() > 0 && request_queue[0].not_before <= cycle) begin
         item = request_queue.pop_front();
         request_credits--;
         req_vld <= 1'b1;

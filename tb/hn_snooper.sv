@@ -44,7 +44,7 @@ module hn_snooper (
     int chosen;
     snp_vld <= 1'b0;
 
-    if (!link_up) begin
+    if (!link_up || !judged) begin
       snoop_credits = 0;
     end else begin
       // an extra response that can no longer come ahead of its line is not sent

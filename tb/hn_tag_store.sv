@@ -18,9 +18,11 @@ module hn_tag_store (
   import hn_tb_pkg::*;
 
   localparam int RESPONSE_SLOTS = 8;
+  localparam int RESPONSE_RETURN_CYCLES = 32;
 
   memory_request_t  waiting [$];
   memory_response_t responses [$];
+  longint unreturned [$];
   int owed;
   bit was_up;
 
@@ -65,7 +67,7 @@ module hn_tag_store (
     req_crd <= 1'b0;
     rsp_vld <= 1'b0;
 
-    if (!link_up) begin
+    if (!link_up || !judged) begin
       if (judged && req_vld) begin
         model.error("mesh_req_out valid while the link is down");
       end
@@ -74,6 +76,7 @@ module hn_tag_store (
       end
       was_up = 1'b0;
       owed = 0;
+      unreturned.delete();
       req_out_agent_credits = 0;
       response_credits = 0;
       if (credit_noise && judged) begin
@@ -142,6 +145,7 @@ module hn_tag_store (
         sent = 1'b1;
       end
       if (sent) begin
+        unreturned.push_back(cycle);
         response_credits--;
         rsp_vld <= 1'b1;
         rsp_entry <= response.entry;
@@ -157,8 +161,17 @@ module hn_tag_store (
           model.fetch_response(response.block, response.tags);
         end
       end
+      // a fetch response is taken into its entry as it arrives, whatever mesh_req_out is doing
       if (rsp_crd) begin
         response_credits++;
+        if (unreturned.size() > 0) begin
+          void'(unreturned.pop_front());
+        end
+      end
+      if (unreturned.size() > 0 && cycle - unreturned[0] > RESPONSE_RETURN_CYCLES) begin
+        model.error($sformatf("mesh_rsp_in credit of the response sent in cycle %0d not returned after %0d cycles",
+                              unreturned[0], RESPONSE_RETURN_CYCLES));
+        void'(unreturned.pop_front());
       end
       if (response_credits > RESPONSE_SLOTS) begin
         model.error($sformatf("router holds %0d mesh_rsp_in credits, more than the %0d slots", response_credits,

@@ -37,6 +37,7 @@ package hn_tb_pkg;
     int        extra;
     int        late_strays;
     int        after_gap;
+    bit [3:0]  mask;
   } snoop_plan_t;
 
   typedef struct {
@@ -117,7 +118,6 @@ package hn_tb_pkg;
   int memory_response_limit;
   bit memory_hold;
   bit credit_noise;
-  bit source_hold;
 
   // environment state that the tests read
   int request_credits;
@@ -130,7 +130,6 @@ package hn_tb_pkg;
   int memory_requests_waiting;
   int memory_responses_waiting;
   int l3_lines_waiting;
-  int l3_lines_sent;
   int l3_lines_dropped;
   bit line_in_first_cycle;
   longint link_up_cycle;
@@ -209,7 +208,6 @@ package hn_tb_pkg;
     memory_response_limit = 16;
     memory_hold = 1'b0;
     credit_noise = 1'b0;
-    source_hold = 1'b0;
     request_credits = 0;
     snoop_credits = 0;
     response_credits = 0;
@@ -220,7 +218,6 @@ package hn_tb_pkg;
     memory_requests_waiting = 0;
     memory_responses_waiting = 0;
     l3_lines_waiting = 0;
-    l3_lines_sent = 0;
     l3_lines_dropped = 0;
     line_in_first_cycle = 1'b0;
     link_up_cycle = 0;
@@ -286,9 +283,6 @@ package hn_tb_pkg;
     return !line_activity.exists(line) && !snoop_plans.exists(line);
   endfunction
 
-  // stimulus
-
-
   // stimulus, kept in a class so that its calls are not copied into every test
   class stimulus;
 
@@ -320,7 +314,7 @@ package hn_tb_pkg;
       activity(line, 1);
     endfunction
 
-    static function void check(line_t line, bit [3:0] key, bit [3:0] mask, bit timed = 1'b0);
+    static function void check(line_t line, bit [3:0] key, bit [3:0] mask, bit timed = 1'b0, longint not_before = 0);
       item_t item;
       item.write = 1'b0;
       item.check = 1'b1;
@@ -330,12 +324,24 @@ package hn_tb_pkg;
       item.flit = '0;
       item.timed = timed;
       item.snooped = 1'b0;
-      item.not_before = 0;
+      item.not_before = not_before;
       request_queue.push_back(item);
       activity(line, 1);
     endfunction
 
-    // half of these pass: the key is a tag that the line holds now
+    // a CHECK whose key and mask pass on the line's tags as they are now
+    static function void passing_check(line_t line, bit timed = 1'b0);
+      bit [15:0] tags;
+      bit [3:0] mask;
+      tags = model.tags_of(block_of(line))[16*index_of(line) +: 16];
+      mask = '0;
+      for (int g = 0; g < 4; g++) begin
+        mask[g] = tags[4*g +: 4] == tags[3:0];
+      end
+      check(line, tags[3:0], mask, timed);
+    endfunction
+
+    // half of these take a key that the line holds now, so most of those pass
     static function void likely_check(line_t line, bit timed);
       bit [15:0] tags;
       bit [3:0] key;
@@ -353,7 +359,7 @@ package hn_tb_pkg;
       check(line, key, mask, timed);
     endfunction
 
-    static function void write(line_t line, bit [15:0] tags);
+    static function void write(line_t line, bit [15:0] tags, longint not_before = 0);
       item_t item;
       item.write = 1'b1;
       item.check = 1'b0;
@@ -363,15 +369,16 @@ package hn_tb_pkg;
       item.flit = random_flit(tags);
       item.timed = 1'b0;
       item.snooped = 1'b0;
-      item.not_before = 0;
+      item.not_before = not_before;
       write_queue.push_back(item);
       activity(line, 1);
     endfunction
 
-    // a READ whose L3 line names snoop responses; nothing else may touch the line until it leaves
-    static function void snooped_read(line_t line, int owed, int early, int extra, int late_strays, int gap);
+    // a READ whose L3 line names snoop responses, with no other access to the line until it leaves
+    static function void snooped_read(line_t line, int owed, int early, int extra, int late_strays, int gap,
+                                      bit [3:0] mask = 4'h0);
       item_t item;
-      snoop_plans[line] = '{12'h0, 1'b0, owed, early, extra, late_strays, gap};
+      snoop_plans[line] = '{12'h0, 1'b0, owed, early, extra, late_strays, gap, mask};
       item.write = 1'b0;
       item.check = 1'b0;
       item.line = line;

@@ -23,8 +23,8 @@ module libby_hn_tb;
   localparam int ERROR_LIMIT = 30;
 
   // ports
-  logic         clk;
-  logic         aclk;
+  logic         clk = 1'b0;
+  logic         aclk = 1'b0;
   logic         rst_n;
   logic         aresetn;
   logic         scan_en;
@@ -183,7 +183,7 @@ module libby_hn_tb;
     .ctl_rresp(ctl_rresp)
   );
 
-  // router, memory tag store, snoopers and L3
+  // environment
   hn_mesh_source u_source (
     .clk(clk),
     .link_up(mesh_link_up),
@@ -273,7 +273,7 @@ module libby_hn_tb;
   int     idle_request_credits;
   bit [1:0] epoch_before;
 
-  // clocks: aclk rises with every other rising edge of clk
+  // aclk rises with every other rising edge of clk
   initial begin
     clk = 1'b0;
     aclk = 1'b0;
@@ -349,7 +349,7 @@ module libby_hn_tb;
     end
   endfunction
 
-  // dirty tags and writes still inside the agent are lost: the tag store and the L3 hold the truth
+  // dirty tags and writes still inside the agent are lost, so the tag store and the L3 hold the current state
   function automatic void reset_released();
     model.arch_tags.delete();
     foreach (memory_tags[block]) begin
@@ -620,7 +620,7 @@ module libby_hn_tb;
                            REG_MASKED_WRITES};
   endfunction
 
-  // one write master and one read master; the tests hand them their accesses, so their code is built once
+  // one write master and one read master take the tests' accesses, so that their code is built once
   longint    axi_start;
   longint    write_taken;
   longint    read_taken;
@@ -716,12 +716,21 @@ module libby_hn_tb;
 
   task automatic axi_read(input bit [11:0] address, input int ready_delay, output bit [31:0] data,
                           output bit [1:0] response);
+    read_access(address, ready_delay, 1'b0, '0, "", data, response);
+  endtask
+
+  task automatic read_access(input bit [11:0] address, input int ready_delay, input bit expecting,
+                             input bit [31:0] expected_value, input string name, output bit [31:0] data,
+                             output bit [1:0] response);
     while (read_claimed) begin
       @(negedge clk);
     end
     read_claimed = 1'b1;
     read_address = address;
     read_delay = ready_delay;
+    read_expecting = expecting;
+    read_expected = expected_value;
+    read_name = name;
     read_done = 1'b0;
     read_go = 1'b1;
     while (!read_done) begin
@@ -736,17 +745,13 @@ module libby_hn_tb;
   // a negative delay asks the master for a checked register access with a random ready delay
   task automatic read_register(input bit [11:0] address, output bit [31:0] data);
     bit [1:0] response;
-    read_expecting = 1'b0;
-    axi_read(address, -1, data, response);
+    read_access(address, -1, 1'b0, '0, "", data, response);
   endtask
 
   task automatic expect_register(input bit [11:0] address, input bit [31:0] expected_value, input string name);
     bit [31:0] data;
     bit [1:0] response;
-    read_expecting = 1'b1;
-    read_expected = expected_value;
-    read_name = name;
-    axi_read(address, -1, data, response);
+    read_access(address, -1, 1'b1, expected_value, name, data, response);
   endtask
 
   task automatic write_register(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe);
@@ -757,6 +762,37 @@ module libby_hn_tb;
   task automatic wait_response(block_t block);
     while (!response_sent.exists(block)) begin
       @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_fetches(int count);
+    while (count_fetches < count || memory_requests_waiting > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // a set of four dirty blocks
+  task automatic dirty_set(int slice, int set, int upper);
+    for (int w = 0; w < 4; w++) begin
+      stimulus::read(stimulus::line_at(slice, set, upper + w, 0));
+    end
+    settle();
+    for (int w = 0; w < 4; w++) begin
+      stimulus::write(stimulus::line_at(slice, set, upper + w, 2), 16'(random32()));
+    end
+    settle();
+  endtask
+
+  // until a snooped READ's line has left
+  task automatic wait_line(line_t line);
+    longint start;
+    start = cycle;
+    while (snoop_plans.exists(line)) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        model.error($sformatf("snooped READ of line %011x never left", line));
+        finish_run_now();
+      end
     end
   endtask
 
@@ -870,7 +906,7 @@ module libby_hn_tb;
     expect_register(REG_MASKED_WRITES, count_masked, "MASKED_WRITES");
   endtask
 
-  // start a flush and wait for it; returns its length in clk cycles
+  // a flush, timed in clk cycles
   task automatic flush(output longint length);
     longint start;
     model.flush_start();
@@ -1014,7 +1050,7 @@ module libby_hn_tb;
     end
     warm(warm_lines);
 
-    // one READ and one WRITE a cycle, then one CHECK a cycle, all hits
+    // READ and WRITE streams, then a CHECK stream
     measure_lines = 1'b1;
     for (int i = 0; i < 1024; i++) begin
       stimulus::read({block_of(reads[i % 64]), 2'((i / 64) % 4)});
@@ -1046,6 +1082,7 @@ module libby_hn_tb;
 
   task automatic test_snoop();
     line_t blocks [$];
+    line_t targets [$];
     line_t line;
     line_t snooped [$];
     bit [31:0] before_count;
@@ -1078,7 +1115,7 @@ module libby_hn_tb;
     stimulus::snooped_read(line, 4, 2, 0, 0, 2);
     wait_idle();
 
-    // more before the line than owed, none owed, and strays after the line
+    // extra, unowed and late responses
     line = {block_of(blocks[10]), 2'd3};
     snooped.push_back(line);
     stimulus::snooped_read(line, 2, 2, 2, 0, 1);
@@ -1096,7 +1133,7 @@ module libby_hn_tb;
     snoop_queue.push_back('{{epoch_seen, 5'(random32())}, 16'hFFFF, 4'hF, 12'h0, 1'b0, 1'b1, 1'b0, cycle, 0, generation});
     wait_idle();
 
-    // snooped READs that miss, and one whose block is evicted before its merge
+    // snooped misses and an evicted block
     line = stimulus::line_at(1, 70, 400, 1);
     snooped.push_back(line);
     stimulus::snooped_read(line, 3, 1, 0, 0, 2);
@@ -1109,7 +1146,51 @@ module libby_hn_tb;
     end
     wait_idle();
 
-    // the merged tags are seen by later READs and CHECKs
+    // a READ that misses, with its snoop merge behind fills of the slice, then an access as its line leaves,
+    // the last time with the fetch answered after the line and the snoop response
+    for (int variant = 0; variant < 3; variant++) begin
+      memory_latency = variant == 2 ? 100 : 10;
+      line = stimulus::line_at(3, 110 + variant, 680 + variant, 2);
+      for (int k = 0; k < 4; k++) begin
+        stimulus::read(stimulus::line_at(3, 120 + 8 * variant + k, 690 + k, 0));
+      end
+      stimulus::snooped_read(line, 1, 1, 0, 0, 0, 4'b1001);
+      for (int k = 4; k < 8; k++) begin
+        stimulus::read(stimulus::line_at(3, 120 + 8 * variant + k, 690 + k, 0));
+      end
+      wait_line(line);
+      if (variant == 1) begin
+        stimulus::write(line, 16'(random32()));
+      end else begin
+        stimulus::passing_check(line);
+      end
+      settle();
+      stimulus::read(line);
+      stimulus::check(line, 4'(random32()), 4'hF);
+      settle();
+    end
+    memory_latency = 10;
+
+    // snoop merges queued in one slice behind a stream of lookups
+    targets.delete();
+    for (int k = 0; k < 6; k++) begin
+      targets.push_back(stimulus::line_at(1, 150 + k, 1900 + k, 0));
+    end
+    for (int k = 0; k < 8; k++) begin
+      targets.push_back(stimulus::line_at(1, 160 + k, 1910 + k, 0));
+    end
+    warm(targets);
+    for (int k = 0; k < 6; k++) begin
+      line = {block_of(targets[k]), 2'd1};
+      snooped.push_back(line);
+      stimulus::snooped_read(line, 1, 1, 0, 0, 0, 4'hF);
+    end
+    for (int n = 0; n < 48; n++) begin
+      stimulus::check({block_of(targets[6 + n % 8]), 2'(n / 8 % 4)}, 4'(random32()), 4'hF);
+    end
+    wait_idle();
+
+    // merged tags seen later
     settle();
     foreach (snooped[i]) begin
       stimulus::read(snooped[i]);
@@ -1121,26 +1202,54 @@ module libby_hn_tb;
 
   task automatic test_misses();
     line_t line;
-    line_t set_lines [$];
     int start_fetches;
-    // one set: fills, dirty victims in round-robin order
-    for (int k = 0; k < 8; k++) begin
-      set_lines.push_back(stimulus::line_at(1, 5, 500 + k, 0));
-    end
+    int start_masked;
+    int second_check_delays [4] = '{1, 160, 1, 1};
+    int second_miss_delays [4] = '{10, 10, 160, 170};
+    longint base;
+
+    // fills and victims of one set in each slice
     for (int round = 0; round < 4; round++) begin
       for (int k = 0; k < 8; k++) begin
-        stimulus::read({block_of(set_lines[k]), 2'(random32())});
-        settle();
-        if (chance(60)) begin
-          stimulus::write({block_of(set_lines[k]), 2'(random32())}, 16'(random32()));
-          settle();
+        for (int s = 0; s < 4; s++) begin
+          stimulus::read(stimulus::line_at(s, 5, 500 + k, random_range(0, 3)));
         end
-        stimulus::check({block_of(set_lines[k]), 2'(random32())}, 4'(random32()), 4'(random32()), 1'b1);
+        settle();
+        for (int s = 0; s < 4; s++) begin
+          if (chance(60)) begin
+            stimulus::write(stimulus::line_at(s, 5, 500 + k, random_range(0, 3)), 16'(random32()));
+          end
+        end
+        settle();
+        for (int s = 0; s < 4; s++) begin
+          stimulus::check(stimulus::line_at(s, 5, 500 + k, random_range(0, 3)), 4'(random32()), 4'(random32()), 1'b1);
+        end
         settle();
       end
     end
 
-    // a write to an absent block, then a miss on it
+    // a WRITE of an absent block leaves while blocks of other sets with the same address tag are fetched,
+    // eight to a slice so that every row of the pending-miss table holds one
+    memory_latency = 400;
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 8; j++) begin
+        stimulus::check(stimulus::line_at(s, 136 + 8 * j, 1800 + s, 0), 4'(random32()), 4'hF);
+      end
+    end
+    wait_cycles(80);
+    start_masked = count_masked;
+    for (int s = 0; s < 4; s++) begin
+      stimulus::write(stimulus::line_at(s, 200, 1800 + s, 1), 16'(random32()));
+    end
+    wait_cycles(150);
+    if (count_masked - start_masked != 4) begin
+      model.error($sformatf("%0d of 4 WRITEs of absent blocks left as WRITE_MASKED while other blocks were fetched",
+                            count_masked - start_masked));
+    end
+    settle();
+    memory_latency = 10;
+
+    // masked write, then a miss
     line = stimulus::line_at(0, 9, 600, 2);
     stimulus::write(line, 16'hA5C3);
     settle();
@@ -1158,23 +1267,61 @@ module libby_hn_tb;
       model.error($sformatf("three misses on one block took %0d FETCHes", count_fetches - start_fetches));
     end
 
-    // refetch: a masked write leaves between the FETCH and its response
+    // a second miss and a younger WRITE of the line while the fetch is outstanding, and near its fill
+    memory_latency = 150;
+    foreach (second_miss_delays[k]) begin
+      line = stimulus::line_at(k % 4, 60 + k, 620 + k, 1);
+      start_fetches = count_fetches;
+      base = cycle + 2;
+      stimulus::read(line);
+      stimulus::check(line, 4'(random32()), 4'hF, 1'b0, base + second_check_delays[k]);
+      stimulus::write(line, 16'(random32()), base + second_miss_delays[k]);
+      settle();
+      if (count_fetches - start_fetches != 1) begin
+        model.error($sformatf("a READ and a CHECK that miss on one line took %0d FETCHes", count_fetches - start_fetches));
+      end
+      stimulus::passing_check(line);
+      stimulus::read(line);
+      settle();
+    end
+    memory_latency = 10;
+
+    // a WRITE one to three cycles behind a CHECK of its line that misses
+    memory_latency = 100;
+    for (int gap = 1; gap <= 3; gap++) begin
+      line = stimulus::line_at(gap, 70 + gap, 660 + gap, 3);
+      start_masked = count_masked;
+      base = cycle + 2;
+      stimulus::check(line, 4'(random32()), 4'hF, 1'b0, base);
+      stimulus::write(line, 16'(random32()), base + gap);
+      settle();
+      if (count_masked != start_masked) begin
+        model.error($sformatf("a WRITE %0d cycles behind a miss of its line left as WRITE_MASKED", gap));
+      end
+      stimulus::passing_check(line);
+      settle();
+    end
+    memory_latency = 10;
+
+    // a WRITE of another line while the fetch is outstanding waits for the fill
     memory_latency = 40;
     line = stimulus::line_at(2, 13, 602, 0);
     start_fetches = count_fetches;
+    start_masked = count_masked;
     stimulus::read(line);
-    wait_cycles(4);
+    wait_cycles(10);
     stimulus::write({block_of(line), 2'd1}, 16'h1234);
     settle();
-    if (count_fetches - start_fetches != 2) begin
-      model.error($sformatf("refetch race took %0d FETCHes, expected 2", count_fetches - start_fetches));
+    if (count_fetches - start_fetches != 1 || count_masked != start_masked) begin
+      model.error($sformatf("a WRITE during a fetch took %0d FETCHes and %0d masked writes, expected 1 and 0",
+                            count_fetches - start_fetches, count_masked - start_masked));
     end
     stimulus::read({block_of(line), 2'd1});
     stimulus::check({block_of(line), 2'd0}, 4'h0, 4'h0);
     settle();
     memory_latency = 10;
 
-    // dirty sets, then misses that evict them while the tag store withholds credits
+    // dirty victims while credits are withheld
     for (int s = 0; s < 8; s++) begin
       for (int k = 0; k < 4; k++) begin
         stimulus::read(stimulus::line_at(s % 4, 20 + s, 700 + k, 0));
@@ -1198,6 +1345,37 @@ module libby_hn_tb;
     settle();
     memory_response_limit = 16;
 
+    // fetch responses are taken while victims wait for mesh_req_out
+    for (int s = 0; s < 10; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        stimulus::read(stimulus::line_at(2, 40 + s, 740 + k, 0));
+      end
+    end
+    settle();
+    for (int s = 0; s < 10; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        stimulus::write(stimulus::line_at(2, 40 + s, 740 + k, 3), 16'(random32()));
+      end
+    end
+    settle();
+    memory_latency = 20;
+    start_fetches = count_fetches;
+    for (int s = 0; s < 10; s++) begin
+      stimulus::read(stimulus::line_at(2, 40 + s, 750, 1));
+    end
+    while (count_fetches - start_fetches < 10 || memory_requests_waiting > 0) begin
+      @(negedge clk);
+    end
+    memory_hold = 1'b1;
+    wait_cycles(100);
+    if (response_credits != 8) begin
+      model.error($sformatf("%0d of 8 mesh_rsp_in credits returned while mesh_req_out credits were withheld",
+                            response_credits));
+    end
+    memory_hold = 1'b0;
+    settle();
+    memory_latency = 10;
+
     // CHECK hits keep their 9 cycles while the same slices send victims and masked writes
     for (int k = 0; k < 16; k++) begin
       stimulus::read(stimulus::line_at(k % 4, 200 + k / 4, 760 + k, 0));
@@ -1219,7 +1397,14 @@ module libby_hn_tb;
       stimulus::write(stimulus::line_at(n % 4, 240 + n % 8, 790 + n, 2), 16'(random32()));
     end
     settle();
-    $display("misses: %0d CHECK hits beside masked writes, longest %0d cycles", checks_measured, max_check_latency);
+    base = cycle + 4;
+    for (int n = 0; n < 32; n++) begin
+      stimulus::write(stimulus::line_at(n % 4, 220 + n % 4, 770 + (n / 4) % 4, 3), 16'(random32()), base + 2 * n);
+      stimulus::check(stimulus::line_at(n % 4, 200 + (n / 4) % 4, 760 + (n % 4) + 4 * ((n / 4) % 4), 1), 4'(random32()),
+                      4'(random32()), 1'b1, base + 2 * n + 1);
+    end
+    settle();
+    $display("misses: %0d CHECK hits beside and behind writes, longest %0d cycles", checks_measured, max_check_latency);
     max_check_latency = 0;
     checks_measured = 0;
     for (int n = 0; n < 80; n++) begin
@@ -1235,7 +1420,7 @@ module libby_hn_tb;
     $display("misses: %0d CHECK hits beside fills with dirty victims, longest %0d cycles", checks_measured,
              max_check_latency);
 
-    // a stream of misses to distinct sets, each evicting a dirty block
+    // miss stream with dirty victims
     for (int s = 0; s < 8; s++) begin
       for (int k = 0; k < 3; k++) begin
         stimulus::read(stimulus::line_at(s % 4, 20 + s, 730 + k, 2));
@@ -1250,7 +1435,17 @@ module libby_hn_tb;
 
   task automatic test_limits();
     line_t blocks [$];
+    line_t targets [$];
+    line_t line;
+    line_t other;
+    line_t third;
+    bit [15:0] tags;
+    bit [3:0] mask;
+    longint base;
     int answered;
+    int start_fetches;
+    int start_masked;
+    int wait_latencies [3] = '{1, 50, 300};
     for (int k = 0; k < 48; k++) begin
       blocks.push_back(stimulus::line_at(k % 4, 30 + k / 4, 800 + k, 0));
     end
@@ -1303,7 +1498,164 @@ module libby_hn_tb;
     dat_out_hold = 1'b0;
     settle();
 
-    // everything at once with stalling L3 ready signals
+    // a WRITE of a block being fetched and a CHECK of its line, the last time with mesh_req_out credits withheld
+    memory_latency = 100;
+    for (int k = 0; k < 3; k++) begin
+      line = stimulus::line_at(k, 60 + k, 640 + k, 0);
+      tags = 16'(random32());
+      start_fetches = count_fetches;
+      start_masked = count_masked;
+      stimulus::read(line);
+      wait_cycles(1);
+      stimulus::write(line, tags);
+      if (k == 0) begin
+        wait_cycles(5);
+      end else begin
+        wait_fetches(start_fetches + 1);
+      end
+      if (k == 1) begin
+        wait_response(block_of(line));
+        wait_cycles(20);
+      end
+      memory_hold = k == 2;
+      for (int g = 0; g < 4; g++) begin
+        mask[g] = tags[4*g +: 4] == tags[3:0];
+      end
+      stimulus::check(line, tags[3:0], mask);
+      wait_cycles(k == 2 ? 200 : 0);
+      memory_hold = 1'b0;
+      settle();
+      if (count_fetches - start_fetches != 1 || count_masked != start_masked) begin
+        model.error($sformatf("a WRITE during a fetch took %0d FETCHes and %0d masked writes, expected 1 and 0",
+                              count_fetches - start_fetches, count_masked - start_masked));
+      end
+    end
+    memory_latency = 10;
+
+    // fetch responses taken while the tag store holds each FETCH until a response slot is free
+    memory_response_limit = 1;
+    foreach (wait_latencies[k]) begin
+      dirty_set(1, 70 + k, 660 + 8 * k);
+      memory_latency = wait_latencies[k];
+      line = stimulus::line_at(1, 70 + k, 664 + 8 * k, 0);
+      other = stimulus::line_at(1, 80 + k, 665 + 8 * k, 0);
+      third = stimulus::line_at(1, 84 + k, 666 + 8 * k, 1);
+      base = cycle + 2;
+      stimulus::check(line, 4'(random32()), 4'hF, 1'b0, base);
+      stimulus::write(third, 16'(random32()), base + 1);
+      stimulus::check(other, 4'(random32()), 4'hF, 1'b0, base + 2);
+      wait_idle(2000);
+      memory_latency = 10;
+      settle();
+      stimulus::passing_check(third);
+      settle();
+    end
+    memory_response_limit = 16;
+
+    // write-back slots set aside at the fill, then five fills with dirty victims in a row
+    dirty_set(3, 100, 680);
+    dirty_set(3, 101, 684);
+    memory_latency = 100;
+    line = stimulus::line_at(3, 100, 690, 0);
+    other = stimulus::line_at(3, 101, 690, 0);
+    third = stimulus::line_at(3, 102, 690, 1);
+    base = cycle + 2;
+    stimulus::check(line, 4'(random32()), 4'hF, 1'b0, base);
+    stimulus::write(third, 16'(random32()), base + 1);
+    stimulus::check(other, 4'(random32()), 4'hF, 1'b0, base + 2);
+    stimulus::write(third, 16'(random32()), base + 3);
+    wait_idle(2000);
+    memory_latency = 10;
+    settle();
+    stimulus::passing_check(third);
+    settle();
+    for (int n = 0; n < 5; n++) begin
+      dirty_set(3, 104 + n, 700 + 4 * n);
+    end
+    memory_latency = 100;
+    base = cycle + 2;
+    for (int n = 0; n < 5; n++) begin
+      stimulus::check(stimulus::line_at(3, 104 + n, 720, 0), 4'(random32()), 4'hF, 1'b0, base + n);
+    end
+    wait_idle(2000);
+    memory_latency = 10;
+    settle();
+
+    // a fill that a held write merge of its block waits for, the second time with the pending-miss table full
+    memory_latency = 50;
+    for (int round = 0; round < 2; round++) begin
+      other = stimulus::line_at(2, 110 + round, 730, 0);
+      stimulus::read(other);
+      settle();
+      line = stimulus::line_at(2, 110 + round, 731, 0);
+      if (round == 1) begin
+        for (int n = 0; n < 8; n++) begin
+          stimulus::check(stimulus::line_at(2, 112 + n, 740 + n, 0), 4'(random32()), 4'hF);
+        end
+      end
+      base = cycle + 2 + 8 * round;
+      tags = 16'(random32());
+      stimulus::check(line, 4'(random32()), 4'hF, 1'b0, base);
+      stimulus::write(line, tags, base + 1);
+      stimulus::check(line, tags[3:0], 4'h1, 1'b0, base + 2);
+      stimulus::write({block_of(other), 2'd1}, 16'(random32()), base + 3);
+      wait_idle(500);
+      settle();
+    end
+    memory_latency = 10;
+
+    // nine misses in one slice against the eight rows of the pending-miss table
+    memory_latency = 200;
+    targets.delete();
+    for (int n = 0; n < 9; n++) begin
+      targets.push_back(stimulus::line_at(1, 90 + n, 760 + n, 0));
+    end
+    start_fetches = count_fetches;
+    for (int n = 0; n < 7; n++) begin
+      stimulus::check(targets[n], 4'(random32()), 4'hF);
+    end
+    base = cycle + 14;
+    stimulus::check(targets[7], 4'(random32()), 4'hF, 1'b0, base);
+    stimulus::check(targets[8], 4'(random32()), 4'hF, 1'b0, base + 1);
+    wait_idle(2000);
+    memory_latency = 10;
+    settle();
+    if (count_fetches - start_fetches != 9) begin
+      model.error($sformatf("nine misses on nine blocks took %0d FETCHes", count_fetches - start_fetches));
+    end
+    foreach (targets[n]) begin
+      stimulus::check(targets[n], 4'(random32()), 4'hF, 1'b1);
+    end
+    settle();
+
+    // a snoop merge that reaches the slice while its block's MISS waits behind masked writes
+    memory_latency = 20;
+    for (int w = 0; w < 4; w++) begin
+      stimulus::read(stimulus::line_at(0, 130, 780 + w, 0));
+      settle();
+    end
+    line = stimulus::line_at(0, 130, 780, 1);
+    stimulus::snooped_read(line, 2, 0, 0, 0, 150, 4'b0100);
+    wait_cycles(20);
+    other = stimulus::line_at(0, 130, 784, 0);
+    stimulus::check(other, 4'(random32()), 4'hF);
+    wait_response(block_of(other));
+    wait_cycles(10);
+    memory_hold = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      stimulus::write(stimulus::line_at(0, 131 + n, 790 + n, 1), 16'(random32()));
+    end
+    wait_cycles(30);
+    stimulus::check({block_of(line), 2'd0}, 4'(random32()), 4'hF);
+    wait_line(line);
+    wait_cycles(20);
+    memory_hold = 1'b0;
+    settle();
+    stimulus::passing_check(line);
+    settle();
+    memory_latency = 10;
+
+    // mixed traffic with L3 stalls
     l3_cmd_stall = 50;
     l3_wr_stall = 50;
     random_traffic(300, 4'hF, 4, 6, 10, 0);
@@ -1328,7 +1680,7 @@ module libby_hn_tb;
     stimulus::write(dirty, 16'hBEEF);
     settle();
 
-    // traffic with misses and snoops outstanding when the reset comes
+    // misses and snoops outstanding at the reset
     memory_latency = 30;
     random_traffic(150, 4'hF, 4, 6, 20, 0);
     l3_latency_low = 16;
@@ -1371,7 +1723,7 @@ module libby_hn_tb;
       model.error("no stale line was taken on l3_rd in the first cycle after the reset");
     end
 
-    // a fetch response and a line for entries that wait for nothing
+    // responses nobody waits for
     memory_extra_responses.push_back('{{epoch_seen, 5'(random32())}, 40'h0, 64'(random32()), cycle, generation, 1'b1});
     wait_idle();
     l3_extra_lines.push_back('{{epoch_seen, 5'(random32())}, 3'd0, stimulus::random_flit(16'h0), cycle, generation, 1'b1});
@@ -1485,7 +1837,7 @@ module libby_hn_tb;
     expect_register(REG_SCRATCH, scratch, "SCRATCH after unmapped writes");
     expect_register(REG_STATUS, 32'h1, "STATUS after unmapped writes");
 
-    // counters over traffic with hits, misses, failed CHECKs and write-backs
+    // counters
     for (int k = 0; k < 24; k++) begin
       lines.push_back(stimulus::line_at(k % 4, 8, 1000 + k, 0));
     end
@@ -1508,7 +1860,7 @@ module libby_hn_tb;
     expect_register(REG_STATUS, 32'h1, "STATUS after COMMAND without strobe 0");
     settle();
 
-    // flush: dirty blocks written back once and left valid
+    // flush of dirty blocks
     foreach (lines[k]) begin
       stimulus::write({block_of(lines[k]), 2'd2}, 16'(random32()));
     end
@@ -1542,7 +1894,7 @@ module libby_hn_tb;
       model.error($sformatf("a flush took %0d cycles, a lone one %0d", doubled, single));
     end
 
-    // memory writes held in the agent while the tag store takes none
+    // write-backs held in the agent
     foreach (lines[k]) begin
       stimulus::write({block_of(lines[k]), 2'd0}, 16'(random32()));
     end
@@ -1564,11 +1916,17 @@ module libby_hn_tb;
 
   task automatic test_ordering();
     line_t blocks [$];
+    line_t pair [$];
     line_t line;
+    bit [15:0] tags;
+    longint base;
     for (int k = 0; k < 16; k++) begin
       blocks.push_back(stimulus::line_at(k % 4, 80 + k, 1100 + k, 0));
     end
+    pair.push_back(stimulus::line_at(1, 200, 1500, 0));
+    pair.push_back(stimulus::line_at(1, 200, 1501, 0));
     warm(blocks);
+    warm(pair);
 
     // WRITE then READ of one line while the L3 takes no write
     l3_wr_hold = 1'b1;
@@ -1640,7 +1998,7 @@ module libby_hn_tb;
     settle();
     memory_latency = 10;
 
-    // WRITEs of a line whose block is being filled, swept over the cycles after the fetch response
+    // WRITEs racing a fill, swept over the cycles after the fetch response
     for (int delay = 0; delay < 8; delay++) begin
       line = stimulus::line_at(delay % 4, 160 + delay, 1400 + delay, 0);
       stimulus::read(line);
@@ -1687,7 +2045,63 @@ module libby_hn_tb;
     stimulus::check(line, 4'h1, 4'hF);
     settle();
 
-    // different lines with both ready signals stalling
+    // a WRITE and a CHECK of one line in one cycle and in consecutive cycles, behind merges of other lines
+    for (int offset = 0; offset < 2; offset++) begin
+      line = {block_of(blocks[12 + offset]), 2'd0};
+      base = cycle + 6;
+      for (int n = 1; n < 4; n++) begin
+        stimulus::write({block_of(line), 2'(n)}, 16'(random32()), base - 4 + n);
+      end
+      tags = 16'(random32());
+      stimulus::write(line, tags, base);
+      stimulus::check(line, tags[3:0], 4'hF, 1'b0, base + offset);
+      stimulus::check({block_of(line), 2'd2}, tags[3:0], 4'hF, 1'b0, base + offset + 1);
+      settle();
+    end
+
+    // WRITEs to one set in consecutive cycles, with timed CHECK hits to another slice between them
+    base = cycle + 4;
+    stimulus::write({block_of(blocks[14]), 2'd0}, 16'(random32()), base);
+    stimulus::write({block_of(blocks[14]), 2'd1}, 16'(random32()), base + 1);
+    stimulus::write(pair[0], 16'(random32()), base + 2);
+    stimulus::write(pair[1], 16'(random32()), base + 3);
+    stimulus::check({block_of(blocks[15]), 2'd0}, 4'(random32()), 4'hF, 1'b1, base + 1);
+    stimulus::check({block_of(blocks[11]), 2'd1}, 4'(random32()), 4'hF, 1'b1, base + 3);
+    settle();
+    stimulus::passing_check({block_of(blocks[14]), 2'd0});
+    stimulus::passing_check({block_of(blocks[14]), 2'd1});
+    stimulus::passing_check(pair[0]);
+    stimulus::passing_check(pair[1]);
+    settle();
+
+    // a flush walk that meets WRITEs, a CHECK and a miss on a set of dirty blocks
+    for (int offset = 0; offset < 7; offset++) begin
+      for (int w = 0; w < 4; w++) begin
+        stimulus::read(stimulus::line_at(offset % 4, offset, 1600 + w, 0));
+      end
+      settle();
+      for (int w = 0; w < 4; w++) begin
+        stimulus::write(stimulus::line_at(offset % 4, offset, 1600 + w, 1), 16'(random32()));
+      end
+      settle();
+      fork
+        begin
+          longint length;
+          flush(length);
+        end
+        begin
+          wait_cycles(8 + 3 * offset);
+          for (int w = 0; w < 4; w++) begin
+            stimulus::write(stimulus::line_at(offset % 4, offset, 1600 + w, 2), 16'(random32()));
+          end
+          stimulus::check(stimulus::line_at(offset % 4, offset, 1601, 1), 4'(random32()), 4'hF);
+          stimulus::read(stimulus::line_at(offset % 4, offset, 1610, 0));
+        end
+      join
+      settle();
+    end
+
+    // different lines with L3 stalls
     l3_cmd_stall = 60;
     l3_wr_stall = 60;
     for (int n = 0; n < 120; n++) begin
@@ -1711,7 +2125,7 @@ module libby_hn_tb;
     l3_cmd_stall = random_range(0, 30);
     l3_wr_stall = random_range(0, 30);
     memory_latency = random_range(4, 30);
-    operations = 1200;
+    operations = 2000;
     $display("random: seed %0d, L3 stalls %0d/%0d%%, tag store latency %0d, response limit %0d", seed, l3_cmd_stall,
              l3_wr_stall, memory_latency, memory_response_limit);
     fork
@@ -1754,7 +2168,7 @@ module libby_hn_tb;
     trace = $test$plusargs("trace");
     watchdog_cycles = 60000;
     acycle = 0;
-    a_in_reset = 1'b1;
+    a_in_reset = 1'b0;
     areset_start = 2;
     areset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
     reset_start = 2;
@@ -1807,6 +2221,9 @@ module libby_hn_tb;
       end
     end
     settle();
+
+    // the stimulus does not depend on how long the power-up took
+    random_state = mix64(64'(seed) ^ 64'h5EED_0001);
 
     case (test)
       "workload": test_workload();
