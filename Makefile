@@ -98,15 +98,22 @@ $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 	touch $@
 
 # partition views for the top
-# Each corner's timing model is written in a session of its own: with both loaded, the fast model takes
-# the slow clock-to-output. The views come from the placed database until the partitions are routed.
+# Each corner's timing model is written in a session of its own: with several loaded, the fast model
+# takes the slow clock-to-output. The typical model serves the top's power. The views come from the
+# placed database until the partitions are routed. The timing model would count the input driver into
+# every arc, so its constraints leave the driver out. The abstract declares no symmetry, and the top
+# mirrors the slices east of hn_xfer.
 $(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 	rm -f $(STAMPS)/views.*
-	for corner in slow fast; do \
-		$(ORFS) ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=$$corner do-generate_abstract || exit 1; \
+	grep -v set_driving_cell constraints/$(LEVEL)/func.sdc > $(RESULTS)/3_6_place_repair_timing.sdc
+	for corner in slow fast typical; do \
+		$(ORFS) ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=$$corner \
+			'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract || exit 1; \
 	done
 	mkdir -p $(LEVEL_BUILD)/views
-	cp $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL).lef $(LEVEL_BUILD)/views/
+	cp $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL)_typical.lib $(RESULTS)/$(LEVEL).lef \
+		$(LEVEL_BUILD)/views/
+	sed -i 's/^  CLASS BLOCK ;$$/&\n  SYMMETRY X Y ;/' $(LEVEL_BUILD)/views/$(LEVEL).lef
 	touch $@
 
 picture: $(STAMPS)/place.$(PLACE_KEY)

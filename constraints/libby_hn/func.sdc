@@ -1,0 +1,61 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+# aclk is divided from clk outside the agent with rising edges aligned, so paths between the two clocks
+# are timed as synchronous, against one clk period.
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name aclk -period 2352 [get_ports aclk]
+set_clock_uncertainty -setup 35 [get_clocks {clk aclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk aclk}]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan
+# Functional mode holds the scan enable low. The flow leaves it free so that shift paths are repaired too.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# clk: mesh port
+set outside [at_mean_arrival clk]
+set inputs [get_ports -filter "direction == input" mesh_*]
+set_input_delay {*}$outside -max 470 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports -filter "direction == output" mesh_*]
+set_output_delay {*}$outside -max 470 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# clk: L3 port
+set inputs [get_ports -filter "direction == input" l3_*]
+set_input_delay {*}$outside -max 530 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports -filter "direction == output" l3_*]
+set_output_delay {*}$outside -max 530 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# clk: reset and scan ports
+# The scan ports of the aclk chain are counted against clk, the faster of the two clocks.
+set inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 470.4 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 470.4 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# aclk: control port and its reset
+set outside [at_mean_arrival aclk]
+set inputs [get_ports -filter "direction == input" ctl_*]
+set_input_delay {*}$outside -max 1180 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports -filter "direction == output" ctl_*]
+set_output_delay {*}$outside -max 1180 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set_input_delay {*}$outside -max 940.8 [get_ports aresetn]
+set_input_delay {*}$outside -min 0 [get_ports aresetn]

@@ -1,0 +1,54 @@
+export PLATFORM = asap7
+export DESIGN_NAME = libby_hn
+
+# libraries
+# The partitions come in as the views of their own placed builds beside this one.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export PARTITIONS = hn_tag_slice hn_xfer
+export ADDITIONAL_LEFS = $(foreach level,$(PARTITIONS),$(WORK_HOME)/../$(level)/views/$(level).lef)
+export ADDITIONAL_LIBS = $(foreach level,$(PARTITIONS),$(WORK_HOME)/../$(level)/views/$(level)_slow.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach level,$(PARTITIONS),$(WORK_HOME)/../$(level)/views/$(level)_fast.lib)
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
+
+# synthesis
+# The partitions are hardened, so only the top's own RTL is read and the views stand for the rest. Read as
+# RTL, a blackboxed hn_xfer keeps its parameters, which its view does not have.
+override export VERILOG_FILES := $(filter $(PROJECT)/rtl/top/% $(PROJECT)/rtl/common/%,$(VERILOG_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SDC_FILE = $(PROJECT)/constraints/libby_hn/func.sdc
+export SCAN_ENABLE_FREE = 1
+
+# floorplan
+# The die holds one row of partitions between a south band of 16 um and a north band of 25 um.
+export DIE_AREA = 0 0 444.096 268.38
+export CORE_AREA = 1.08 1.08 443.016 267.30
+export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
+export SCAN_EXCLUDE = *reset_sync*
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(LEVEL_DIR)/grid.tcl
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export SCAN_CHAINS = clk scan_in[0] scan_out[0] aclk scan_in[1] scan_out[1]
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/placed.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/placed.tcl
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_LIB)/memory_clocks.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export POST_CTS_TCL = $(FLOW_LIB)/clock_attach.tcl
+export HN_SDC_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,66 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+# partition row
+# West to east u_slice0, u_slice1, u_xfer, u_slice2, u_slice3 on one south edge, 16.2 um above the core.
+# The slices east of u_xfer are mirrored so that their tracker and message pins face it. Each x is rounded
+# up to 0.432 um, a multiple of the site and of the M5 pitch, so that every copy's pins stay on the
+# top's tracks. The channels beside u_xfer take its side pins on M4, those between slices only supply.
+proc instances_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+  }
+  lsort -dictionary $names
+}
+set slices [instances_of hn_tag_slice]
+set xfer [instances_of hn_xfer]
+set row [list {*}[lrange $slices 0 1] $xfer {*}[lrange $slices 2 3]]
+set orientations [list R0 R0 R0 MY MY]
+set channels [list 4.32 11.2 11.2 4.32]
+
+set grid 0.432
+set x 12.096
+set y [expr {$core_bottom + 16.2}]
+foreach name $row orientation $orientations channel [list {*}$channels 0] {
+  set width [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  dict set spans $name [list $x [expr {$x + $width}]]
+  set x [expr {$grid * ceil(($x + $width + $channel) / $grid - 1e-6)}]
+}
+
+# pins
+# The mesh port takes the north edge above u_slice1 to u_slice2 in the router's order, channel by channel
+# as the interface specification lists them, inputs first. mesh_link_up leads, at the west end, because
+# it follows the reset synchroniser beside the west pins. The line read from the L3 enters under u_xfer,
+# beside its rd_ pins, and the L3 command and write leave under u_slice1. Control, scan, resets and both
+# clocks are on the west edge, clk at its south end.
+source $::env(FLOW_LIB)/pins.tcl
+set mesh_order {
+  mesh_link_up
+  mesh_req_in_vld mesh_req_in_op mesh_req_in_id mesh_req_in_addr mesh_req_in_key mesh_req_in_mask mesh_req_in_crd
+  mesh_snp_in_vld mesh_snp_in_entry mesh_snp_in_tags mesh_snp_in_mask mesh_snp_in_crd
+  mesh_rsp_in_vld mesh_rsp_in_entry mesh_rsp_in_tags mesh_rsp_in_crd
+  mesh_dat_in_vld mesh_dat_in_addr mesh_dat_in_flit mesh_dat_in_crd
+  mesh_req_out_vld mesh_req_out_op mesh_req_out_entry mesh_req_out_addr mesh_req_out_tags mesh_req_out_mask
+  mesh_req_out_crd
+  mesh_rsp_out_vld mesh_rsp_out_id mesh_rsp_out_pass mesh_rsp_out_tags mesh_rsp_out_crd
+  mesh_dat_out_vld mesh_dat_out_id mesh_dat_out_flit mesh_dat_out_crd
+}
+lassign [dict get $spans [lindex $row 1]] mesh_from
+lassign [dict get $spans [lindex $row 3]] -> mesh_to
+place_edge_pins north M5 $mesh_from $mesh_to $mesh_order
+
+lassign [dict get $spans $xfer] xfer_from xfer_to
+place_edge_pins south M5 $xfer_from $xfer_to {l3_rd_valid l3_rd_ready l3_rd_entry l3_rd_snoops l3_rd_flit}
+lassign [dict get $spans [lindex $row 1]] slice_from
+place_edge_pins south M5 $slice_from $xfer_from {l3_cmd_valid l3_cmd_ready l3_cmd_addr l3_cmd_entry l3_wr_*}
+
+place_edge_pins west M4 $core_bottom [expr {$core_bottom + 2}] clk
+place_edge_pins west M4 [expr {$core_bottom + 2}] [expr {$core_bottom + 40}] {
+  aclk rst_n aresetn scan_en scan_in scan_out
+  ctl_aw* ctl_w* ctl_b* ctl_ar* ctl_r*
+}
+
+require_placed_pins
