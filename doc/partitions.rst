@@ -241,8 +241,12 @@ The slice keeps a table of the blocks whose MISS it has sent and whose FILL it h
 blocks deep. A block enters at its first MISS and leaves when its FILL takes effect, and a later miss on
 a block in the table sends its MISS without a second entry. A write merge that finds its block absent and
 in the table is not performed, sends no MASKED_WRITE, and stays at the head of its queue until the FILL.
-While the table is full, no lookup is issued. ``hn_xfer`` never sends a MERGE for a block whose fetch is
-outstanding.
+A tracker MERGE that finds its block absent and in the table is held in the same way, and the operations
+behind it in the tracker queue, the FILL among them, may pass it. A FILL is never held back by an older
+lookup or write merge. No write merge is issued while a lookup of its set is between edges 4 and 5, and the
+room in the table counts the lookups there, so that a miss always finds its row. While the table is full,
+no lookup is issued. ``hn_xfer`` sends no MERGE for a block whose MISS it has handled and whose FILL_DONE
+it has not yet received, and the slice's hold covers the MERGEs that cross a MISS on the bus.
 
 Transfer partition
 ------------------

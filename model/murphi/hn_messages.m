@@ -7,6 +7,7 @@ const
   REQUESTS: 2;
   WRITES: 1;
   FLUSHES: 1;
+  PRESENT_AT_START: false;
 
   LOOKUP_SLOTS: 1;
   WRITE_SLOTS: 1;
@@ -14,17 +15,33 @@ const
   OUTPUT_SLOTS: 1;
   EVENT_SLOTS: 1;
   TRACKER_FIFO: 1;
-  REQUEST_FIFO: 3;
+  REQUEST_FIFO: 2;
+  WRITEBACK_SLOTS: 1;
   MEMORY_SLOTS: 2;
   RESPONSE_SLOTS: 1;
   FIFO_MAX: 5;
 
-  -- proposed rules, each of which reproduces its counterexample when false
-  REFUSE_STALE_FILL: true;
-  OWN_FETCH: true;
-  MERGE_BEFORE_LINE: true;
+  -- adopted rules, each of which reproduces a counterexample when false
+  SHARE_FETCH: true;
+  HOLD_WRITE_MERGE: true;
   RESPONSE_INTO_ENTRY: true;
-  RESERVE_AT_FILL: true;
+  MERGE_BEFORE_LINE: true;
+  HOLD_SNOOP_MERGE: true;
+
+  -- proposed rules, each of which reproduces a counterexample when false
+  PASS_HELD_MERGE: true;
+  LISTED_MERGE_INTO_FILL: true;
+  KEPT_ON_MISS: true;
+
+  -- where a fill's write-back room is set aside: a slot of hn_xfer at the fill (adopted), a mesh_req_out
+  -- credit at the FETCH (first specification) or a mesh_req_out credit at the fill
+  SLOT_IN_XFER: 0;
+  CREDIT_AT_FETCH: 1;
+  CREDIT_AT_FILL: 2;
+  SLOT_RULE: SLOT_IN_XFER;
+
+  -- the first specification's race rules for a masked write against a fetch, used only without the hold
+  RACE_REFETCH: false;
 
 type
   entry_t: scalarset(ENTRIES);
@@ -52,7 +69,6 @@ type
     mask: mask_t;
     snoop: boolean;
     victim: boolean;
-    refused: boolean;
     first: boolean;
   end;
 
@@ -61,7 +77,7 @@ type
     item: array[index_t] of message_t;
   end;
 
-  phase_t: enum { LOOKING, WAITING, REPLAY_READY, FETCHING, TAGGED };
+  phase_t: enum { LOOKING, SHARING, WAITING, REPLAY_READY, FETCHING, TAGGED };
   fetch_t: enum { NO_FETCH, FETCH_QUEUED, FETCH_SENT, REFETCH_READY, FILL_READY, FILLING };
   merge_t: enum { NO_MERGE, MERGE_READY, MERGE_QUEUED, MERGE_SENT };
 
@@ -81,15 +97,11 @@ type
     received: 0..SNOOPS;
     snoop_tags: tags_t;
     snoop_mask: mask_t;
+    kept_tags: tags_t;
+    kept_mask: mask_t;
     done: boolean;
     merge: merge_t;
     allowed: array[granule_t] of array[tag_t] of boolean;
-  end;
-
-  miss_rec: record
-    valid: boolean;
-    block: block_t;
-    marked: boolean;
   end;
 
   way_rec: record
@@ -111,13 +123,16 @@ var
 
   -- one set of one way, so that the two blocks evict each other
   way: way_rec;
-  missed: array[entry_t] of miss_rec;
+  listed: array[block_t] of boolean;
+  listed_mask: array[block_t] of mask_t;
+  listed_tags: array[block_t] of tags_t;
   flushing: boolean;
 
   entries: array[entry_t] of entry_rec;
   events: fifo_t;
   tracker_out: fifo_t;
   requests: fifo_t;
+  slots: 0..WRITEBACK_SLOTS;
   credits: 0..MEMORY_SLOTS;
   reserved: 0..MEMORY_SLOTS;
 
@@ -229,10 +244,6 @@ begin
       window[e][f] := false;
       window[f][e] := false;
     end;
-
-    -- the slice overwrites this row at the entry's next MISS, before any FILL can read it
-    undefine missed[e];
-    missed[e].valid := false;
   end;
 end;
 
@@ -249,17 +260,53 @@ begin
     & requests.count = 0 & memory_in.count = 0 & responses.count = 0 & !flushing;
 end;
 
--- slice operations in the order of arrival, but a lookup may go ahead of a replayed lookup
--- or of a write merge of another line
+function present(b: block_t): boolean;
+begin
+  return way.valid & way.block = b;
+end;
+
+-- a write merge of an absent block whose fetch is outstanding stays at the head of its queue
+function held(m: message_t): boolean;
+begin
+  return HOLD_WRITE_MERGE & m.kind = WRITE_MERGE & !present(m.block) & listed[m.block];
+end;
+
+-- write merges stay in order, so all of them wait behind a held one
+function write_queue_held(y: message_t): boolean;
+begin
+  if y.kind != WRITE_MERGE then return false; end;
+  for i: index_t do
+    if i < slice_in.count then
+      if slice_in.item[i].kind = WRITE_MERGE then return held(slice_in.item[i]); end;
+    end;
+  end;
+  return false;
+end;
+
+-- slice operations in the order of arrival, with three exceptions: a lookup may go ahead of a replayed
+-- lookup or of a write merge of another line, a tracker operation may go ahead of a lookup of another
+-- line (a fill of any), and a held write merge lets through all but write merges and its own line
+function passes(x: message_t; y: message_t): boolean;
+begin
+  if write_queue_held(y) & PASS_HELD_MERGE & x.kind != WRITE_MERGE & (x.kind = FILL | x.block != y.block) then
+    return true;
+  end;
+  if x.kind = FILL | x.kind = MERGE then
+    return (y.kind = LOOKUP | y.kind = REPLAY) & (x.kind = FILL | y.block != x.block);
+  end;
+  if x.kind = LOOKUP | x.kind = REPLAY then
+    return y.kind = REPLAY | y.kind = WRITE_MERGE & y.block != x.block;
+  end;
+  return false;
+end;
+
 function pickable(i: index_t): boolean;
 begin
   if i >= slice_in.count then return false; end;
-  if i = 0 then return true; end;
-  if slice_in.item[i].kind != LOOKUP then return false; end;
+  if held(slice_in.item[i]) then return false; end;
   for j: index_t do
     if j < i then
-      if slice_in.item[j].kind = WRITE_MERGE & slice_in.item[j].block = slice_in.item[i].block
-         | slice_in.item[j].kind != WRITE_MERGE & slice_in.item[j].kind != REPLAY then
+      if !passes(slice_in.item[i], slice_in.item[j]) then
         return false;
       end;
     end;
@@ -267,16 +314,19 @@ begin
   return true;
 end;
 
-function present(b: block_t): boolean;
+-- a snoop merge sent while the block's MISS is still on its way to hn_xfer is kept with the listed block
+function into_fill(m: message_t): boolean;
 begin
-  return way.valid & way.block = b;
+  return LISTED_MERGE_INTO_FILL & m.kind = MERGE & !present(m.block) & listed[m.block];
 end;
 
 function sends_message(m: message_t): boolean;
 begin
   switch m.kind
-  case LOOKUP, REPLAY, WRITE_MERGE, MERGE:
+  case LOOKUP, REPLAY, WRITE_MERGE:
     return !present(m.block);
+  case MERGE:
+    return !present(m.block) & !into_fill(m);
   else
     return true;
   end;
@@ -295,15 +345,18 @@ begin
         x.phase := TAGGED;
       end;
     else
+      if !listed[m.block] then
+        listed[m.block] := true;
+        for g: granule_t do listed_mask[m.block][g] := false; end;
+      end;
       out.kind := MISS;
       out.entry := m.entry;
       out.block := m.block;
-      push(slice_out, out);
-      if REFUSE_STALE_FILL then
-        missed[m.entry].valid := true;
-        missed[m.entry].block := m.block;
-        missed[m.entry].marked := false;
+      out.mask := listed_mask[m.block];
+      for g: granule_t do
+        if out.mask[g] then out.tags[g] := listed_tags[m.block][g]; end;
       end;
+      push(slice_out, out);
     end;
 
   case WRITE_MERGE, MERGE:
@@ -312,6 +365,13 @@ begin
         if m.mask[g] then way.tags[g] := m.tags[g]; end;
       end;
       way.dirty := true;
+    elsif into_fill(m) then
+      for g: granule_t do
+        if m.mask[g] then
+          listed_mask[m.block][g] := true;
+          listed_tags[m.block][g] := m.tags[g];
+        end;
+      end;
     else
       out.kind := MASKED_WRITE;
       out.block := m.block;
@@ -320,35 +380,29 @@ begin
         if m.mask[g] then out.tags[g] := m.tags[g]; end;
       end;
       push(slice_out, out);
-      for e: entry_t do
-        if missed[e].valid then
-          if missed[e].block = m.block then missed[e].marked := true; end;
-        end;
-      end;
     end;
 
   case FILL:
     assert !present(m.block) "ownership: block filled into a second way";
-    assert entries[m.entry].busy & entries[m.entry].fetch = FILLING "unexpected fill";
+    assert listed[m.block] & entries[m.entry].busy & entries[m.entry].fetch = FILLING "unexpected fill";
     out.kind := FILL_DONE;
     out.entry := m.entry;
-    out.refused := missed[m.entry].valid & missed[m.entry].marked;
-    out.victim := !out.refused & way.valid & way.dirty;
+    out.victim := way.valid & way.dirty;
     if out.victim then
       out.block := way.block;
       out.tags := way.tags;
     end;
     push(slice_out, out);
-    if out.refused then
-      missed[m.entry].marked := false;
-    else
-      undefine missed[m.entry];
-      missed[m.entry].valid := false;
-      way.valid := true;
-      way.dirty := false;
-      way.block := m.block;
-      way.tags := m.tags;
+    way.valid := true;
+    way.dirty := any_granule(listed_mask[m.block]);
+    way.block := m.block;
+    way.tags := m.tags;
+    for g: granule_t do
+      if listed_mask[m.block][g] then way.tags[g] := listed_tags[m.block][g]; end;
     end;
+    listed[m.block] := false;
+    undefine listed_mask[m.block];
+    undefine listed_tags[m.block];
 
   else
     error "unexpected slice operation";
@@ -400,9 +454,17 @@ ruleset e: entry_t; check: boolean; b: block_t; n: 0..SNOOPS do
   end;
 end;
 
+-- the home's controller sends no WRITE of a line between a READ's snoops and that READ's line
+function snooped_read(b: block_t): boolean;
+begin
+  return exists e: entry_t do
+    entries[e].busy & !entries[e].check & entries[e].block = b & entries[e].snoops > 0 & !entries[e].done
+  end;
+end;
+
 ruleset b: block_t; code: tag_code_t do
   rule "write at ingress"
-    writes_left > 0 & count_kind(slice_in, WRITE_MERGE) < WRITE_SLOTS
+    writes_left > 0 & count_kind(slice_in, WRITE_MERGE) < WRITE_SLOTS & !snooped_read(b)
     & exists g: granule_t do tag_of(code, g) != architecture[b][g] end
   ==>
   var m: message_t;
@@ -499,26 +561,42 @@ begin
   return events.count - count_kind(events, FILL_DONE);
 end;
 
-function request_room(k: count_t): boolean;
-var owners: count_t;
+function victims(): count_t;
+var n: count_t;
 begin
-  owners := 0;
-  for e: entry_t do
-    if entries[e].busy & entries[e].fill_owner & entries[e].fetch != NO_FETCH then owners := owners + 1; end;
+  n := 0;
+  for i: index_t do
+    if i < requests.count then
+      if requests.item[i].kind = WRITE_BLOCK & requests.item[i].victim then n := n + 1; end;
+    end;
   end;
-  return requests.count + owners + k <= REQUEST_FIFO;
+  return n;
+end;
+
+function filling(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for e: entry_t do
+    if entries[e].busy & entries[e].fetch = FILLING then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- victim write-backs have room of their own, set aside with their slot
+function request_room(k: count_t): boolean;
+begin
+  return requests.count - victims() + k <= REQUEST_FIFO;
 end;
 
 function event_ready(m: message_t): boolean;
 begin
   switch m.kind
   case MISS:
-    if owned(m.block) then
-      return !OWN_FETCH | request_room(1);
-    end;
-    return request_room(2);
+    if owned(m.block) then return true; end;
+    return request_room(1);
   case MASKED_WRITE:
-    if !REFUSE_STALE_FILL then
+    if RACE_REFETCH then
       for o: entry_t do
         if fill_owner(o, m.block) then
           if entries[o].fetch = FILLING & !tracker_room() then return false; end;
@@ -533,6 +611,18 @@ begin
   end;
 end;
 
+-- a shared miss takes the fetched tags with the granules of MERGEs kept for its block laid over them
+procedure take_tags(e: entry_t; tags: tags_t);
+begin
+  entries[e].tags := tags;
+  for g: granule_t do
+    if KEPT_ON_MISS & entries[e].kept_mask[g] then entries[e].tags[g] := entries[e].kept_tags[g]; end;
+  end;
+  undefine entries[e].kept_tags;
+  undefine entries[e].kept_mask;
+  entries[e].phase := TAGGED;
+end;
+
 procedure tracker_event(m: message_t);
 var r: message_t;
     first: boolean;
@@ -543,20 +633,34 @@ begin
     alias x: entries[m.entry] do
       assert x.busy & x.phase = LOOKING & x.block = m.block "unexpected MISS";
       first := !owned(m.block);
-      if !first & !OWN_FETCH then
-        x.phase := WAITING;
-        for o: entry_t do
-          if fill_owner(o, m.block) then x.owner := o; end;
-        end;
-      else
+      x.kept_mask := m.mask;
+      for g: granule_t do
+        if m.mask[g] then x.kept_tags[g] := m.tags[g]; end;
+      end;
+      if first then
         x.phase := FETCHING;
         x.fetch := FETCH_QUEUED;
-        x.fill_owner := first;
+        x.fill_owner := true;
         r.kind := FETCH;
         r.entry := m.entry;
         r.block := m.block;
-        r.first := first;
+        r.first := true;
         push(requests, r);
+      else
+        for o: entry_t do
+          if fill_owner(o, m.block) then x.owner := o; end;
+        end;
+        if SHARE_FETCH then
+          x.phase := SHARING;
+          switch entries[x.owner].fetch
+          case FILL_READY, FILLING:
+            take_tags(m.entry, entries[x.owner].held);
+            undefine x.owner;
+          else
+          end;
+        else
+          x.phase := WAITING;
+        end;
       end;
     end;
 
@@ -568,7 +672,7 @@ begin
     r.victim := false;
     push(requests, r);
     for o: entry_t do
-      if fill_owner(o, m.block) & !REFUSE_STALE_FILL then
+      if fill_owner(o, m.block) & RACE_REFETCH then
         alias x: entries[o] do
           switch x.fetch
           case FETCH_QUEUED, FETCH_SENT:
@@ -601,27 +705,25 @@ begin
   case FILL_DONE:
     alias x: entries[m.entry] do
       assert x.busy & x.fill_owner & x.fetch = FILLING "unexpected FILL_DONE";
-      if m.refused then
-        x.fetch := REFETCH_READY;
-        if RESERVE_AT_FILL then reserved := reserved - 1; end;
+      if m.victim then
+        r.kind := WRITE_BLOCK;
+        r.block := m.block;
+        r.tags := m.tags;
+        r.victim := true;
+        push(requests, r);
+      elsif SLOT_RULE = SLOT_IN_XFER then
+        slots := slots + 1;
       else
-        if m.victim then
-          r.kind := WRITE_BLOCK;
-          r.block := m.block;
-          r.tags := m.tags;
-          r.victim := true;
-          push(requests, r);
-        else
-          reserved := reserved - 1;
-        end;
-        x.fetch := NO_FETCH;
-        x.fill_owner := false;
-        for w: entry_t do
-          if entries[w].busy & entries[w].phase = WAITING then
-            if entries[w].owner = m.entry then
-              entries[w].phase := REPLAY_READY;
-              undefine entries[w].owner;
-            end;
+        reserved := reserved - 1;
+      end;
+      x.fetch := NO_FETCH;
+      x.fill_owner := false;
+      undefine x.held;
+      for w: entry_t do
+        if entries[w].busy & entries[w].phase = WAITING then
+          if entries[w].owner = m.entry then
+            entries[w].phase := REPLAY_READY;
+            undefine entries[w].owner;
           end;
         end;
       end;
@@ -653,9 +755,16 @@ begin
 end;
 
 -- fetch responses from memory
-function fill_credit(): boolean;
+function fill_slot(): boolean;
 begin
-  return !RESERVE_AT_FILL | credits >= reserved + 2;
+  switch SLOT_RULE
+  case SLOT_IN_XFER:
+    return slots > 0;
+  case CREDIT_AT_FILL:
+    return credits >= reserved + 2;
+  else
+    return true;
+  end;
 end;
 
 function response_ready(m: message_t): boolean;
@@ -663,20 +772,24 @@ begin
   if RESPONSE_INTO_ENTRY | !entries[m.entry].busy then return true; end;
   if !entries[m.entry].fill_owner then return true; end;
   if entries[m.entry].refetch then return request_room(1); end;
-  return tracker_room() & fill_credit();
+  return tracker_room() & fill_slot();
 end;
 
-procedure send_fill(e: entry_t; tags: tags_t);
+procedure send_fill(e: entry_t);
 var r: message_t;
 begin
   undefine r;
   r.kind := FILL;
   r.entry := e;
   r.block := entries[e].block;
-  r.tags := tags;
+  r.tags := entries[e].held;
   push(tracker_out, r);
   entries[e].fetch := FILLING;
-  if RESERVE_AT_FILL then reserved := reserved + 1; end;
+  if SLOT_RULE = SLOT_IN_XFER then
+    slots := slots - 1;
+  elsif SLOT_RULE = CREDIT_AT_FILL then
+    reserved := reserved + 1;
+  end;
 end;
 
 procedure send_fetch(e: entry_t);
@@ -701,26 +814,32 @@ begin
   alias x: entries[m.entry] do
     assert x.busy & x.fetch = FETCH_SENT "unexpected fetch response";
     if x.phase = FETCHING then
-      x.tags := m.tags;
-      x.phase := TAGGED;
+      take_tags(m.entry, m.tags);
     end;
-    if !x.fill_owner then
-      x.fetch := NO_FETCH;
-    elsif x.refetch then
+    for w: entry_t do
+      if entries[w].busy & entries[w].phase = SHARING then
+        if entries[w].owner = m.entry then
+          take_tags(w, m.tags);
+          undefine entries[w].owner;
+        end;
+      end;
+    end;
+    if x.refetch then
       x.refetch := false;
       if RESPONSE_INTO_ENTRY then
         x.fetch := REFETCH_READY;
       else
         send_fetch(m.entry);
       end;
-    elsif RESPONSE_INTO_ENTRY then
-      x.held := m.tags;
-      x.fetch := FILL_READY;
     else
-      send_fill(m.entry, m.tags);
+      x.held := m.tags;
+      if RESPONSE_INTO_ENTRY then
+        x.fetch := FILL_READY;
+      else
+        send_fill(m.entry);
+      end;
     end;
   end;
-  release(m.entry);
 end;
 
 -- tracker entries
@@ -733,11 +852,10 @@ ruleset e: entry_t do
   end;
 
   rule "fill"
-    entries[e].busy & entries[e].fetch = FILL_READY & tracker_room() & fill_credit()
+    entries[e].busy & entries[e].fetch = FILL_READY & tracker_room() & fill_slot()
   ==>
   begin
-    send_fill(e, entries[e].held);
-    undefine entries[e].held;
+    send_fill(e);
   end;
 
   rule "replay lookup"
@@ -754,7 +872,7 @@ ruleset e: entry_t do
   end;
 
   rule "snoop merge"
-    entries[e].busy & tracker_room()
+    entries[e].busy & tracker_room() & (HOLD_SNOOP_MERGE -> !owned(entries[e].block))
     & (entries[e].merge = MERGE_READY
        | MERGE_BEFORE_LINE & entries[e].merge = NO_MERGE & entries[e].line & entries[e].phase = TAGGED
          & entries[e].received = entries[e].snoops & any_granule(entries[e].snoop_mask))
@@ -819,11 +937,11 @@ begin
   end;
 end;
 
--- mesh_req_out with its credits and the set-aside write-back slot
+-- mesh_req_out with its credits, in the order of the queue
 function request_credit(m: message_t): boolean;
 begin
-  if m.kind = WRITE_BLOCK & m.victim then return true; end;
-  if m.kind = FETCH & m.first & !RESERVE_AT_FILL then return credits >= reserved + 2; end;
+  if m.kind = WRITE_BLOCK & m.victim & SLOT_RULE != SLOT_IN_XFER then return true; end;
+  if m.kind = FETCH & m.first & SLOT_RULE = CREDIT_AT_FETCH then return credits >= reserved + 2; end;
   return credits >= reserved + 1;
 end;
 
@@ -835,9 +953,13 @@ begin
   m := requests.item[0];
   remove(requests, 0);
   if m.kind = WRITE_BLOCK & m.victim then
-    assert reserved > 0 "write-back without a set-aside slot";
-    reserved := reserved - 1;
-  elsif m.kind = FETCH & m.first & !RESERVE_AT_FILL then
+    if SLOT_RULE = SLOT_IN_XFER then
+      slots := slots + 1;
+    else
+      assert reserved > 0 "write-back without a set-aside credit";
+      reserved := reserved - 1;
+    end;
+  elsif m.kind = FETCH & m.first & SLOT_RULE = CREDIT_AT_FETCH then
     reserved := reserved + 1;
   end;
   if m.kind = FETCH then
@@ -883,46 +1005,55 @@ rule "drained"
 begin
 end;
 
-startstate "reset"
-begin
-  for b: block_t do
-    for g: granule_t do
-      architecture[b][g] := 0;
-      memory[b][g] := 0;
+ruleset b: block_t do
+  startstate "reset"
+  begin
+    for c: block_t do
+      for g: granule_t do
+        architecture[c][g] := 0;
+        memory[c][g] := 0;
+      end;
+      listed[c] := false;
+      undefine listed_mask[c];
+      undefine listed_tags[c];
     end;
+    for e: entry_t do
+      undefine entries[e];
+      entries[e].busy := false;
+      for f: entry_t do window[e][f] := false; end;
+    end;
+    undefine slice_in;
+    undefine slice_out;
+    undefine events;
+    undefine tracker_out;
+    undefine requests;
+    undefine memory_in;
+    undefine responses;
+    slice_in.count := 0;
+    slice_out.count := 0;
+    events.count := 0;
+    tracker_out.count := 0;
+    requests.count := 0;
+    memory_in.count := 0;
+    responses.count := 0;
+
+    -- a run may start with one clean block present, which saves the requests that would fill it
+    undefine way;
+    way.valid := PRESENT_AT_START;
+    way.dirty := false;
+    if PRESENT_AT_START then
+      way.block := b;
+      way.tags := memory[b];
+    end;
+
+    flushing := false;
+    slots := WRITEBACK_SLOTS;
+    credits := MEMORY_SLOTS;
+    reserved := 0;
+    requests_left := REQUESTS;
+    writes_left := WRITES;
+    flushes_left := FLUSHES;
   end;
-  for e: entry_t do
-    undefine entries[e];
-    entries[e].busy := false;
-    for f: entry_t do window[e][f] := false; end;
-  end;
-  undefine slice_in;
-  undefine slice_out;
-  undefine events;
-  undefine tracker_out;
-  undefine requests;
-  undefine memory_in;
-  undefine responses;
-  slice_in.count := 0;
-  slice_out.count := 0;
-  events.count := 0;
-  tracker_out.count := 0;
-  requests.count := 0;
-  memory_in.count := 0;
-  responses.count := 0;
-  undefine way;
-  for e: entry_t do
-    undefine missed[e];
-    missed[e].valid := false;
-  end;
-  way.valid := false;
-  way.dirty := false;
-  flushing := false;
-  credits := MEMORY_SLOTS;
-  reserved := 0;
-  requests_left := REQUESTS;
-  writes_left := WRITES;
-  flushes_left := FLUSHES;
 end;
 
 -- ownership
@@ -937,18 +1068,28 @@ invariant "ownership: one fill owner per block"
     end
   end;
 
+invariant "ownership: a listed block is absent and has its fetch"
+  forall b: block_t do listed[b] -> !present(b) end;
+
 invariant "credits: every memory slot is accounted for"
   credits + memory_in.count = MEMORY_SLOTS & reserved <= credits;
+
+invariant "slots: every write-back slot is accounted for"
+  SLOT_RULE != SLOT_IN_XFER | slots + filling() + victims() = WRITEBACK_SLOTS;
 
 -- data and order when everything has drained
 invariant "order: home tags equal the architectural tags"
   quiescent() -> forall b: block_t do forall g: granule_t do home_tag(b, g) = architecture[b][g] end end;
 
-cover "second miss on a block"
-  exists e: entry_t do entries[e].busy & entries[e].fetch != NO_FETCH & !entries[e].fill_owner end;
+cover "second miss shares a fetch"
+  exists e: entry_t do entries[e].busy & entries[e].phase = SHARING end;
 
-cover "fill refused"
-  exists i: index_t do i < events.count & events.item[i].kind = FILL_DONE & events.item[i].refused end;
+cover "write merge held for a fill"
+  exists i: index_t do i < slice_in.count & held(slice_in.item[i]) end;
+
+-- a run that starts with a block present has no two fills at once and no memory that waits
+cover "fill waits for a write-back slot"
+  PRESENT_AT_START | SLOT_RULE != SLOT_IN_XFER | slots = 0 & exists e: entry_t do entries[e].busy & entries[e].fetch = FILL_READY end;
 
 cover "dirty victim written back"
   exists i: index_t do i < requests.count & requests.item[i].kind = WRITE_BLOCK & requests.item[i].victim end;
@@ -963,5 +1104,8 @@ cover "flush writes a block back"
   FLUSHES = 0
   | exists i: index_t do i < requests.count & requests.item[i].kind = WRITE_BLOCK & !requests.item[i].victim end;
 
+cover "snoop merge kept for a block whose MISS is on its way"
+  !PRESENT_AT_START | exists b: block_t do listed[b] & any_granule(listed_mask[b]) end;
+
 cover "memory holds a fetch for want of a response slot"
-  memory_in.count > 0 & memory_in.item[0].kind = FETCH & responses.count = RESPONSE_SLOTS;
+  PRESENT_AT_START | memory_in.count > 0 & memory_in.item[0].kind = FETCH & responses.count = RESPONSE_SLOTS;

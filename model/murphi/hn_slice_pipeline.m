@@ -7,14 +7,18 @@ const
   WRITE_SLOTS: 2;
   TRACKER_SLOTS: 1;
   PENDING_MAX: 5;
-  BUFFER_SLOTS: 2;
+  BUFFER_SLOTS: 3;
+  TABLE_SLOTS: 1;
   OPERATIONS: 4;
   FLUSHES: 1;
 
-  -- stalls and bypasses, each of which reproduces its counterexample when false
+  -- stated and proposed stalls and bypasses, each of which reproduces its counterexample when false
   SET_BYPASS: true;
   WRITE_SPACING: true;
   OLDER_IN_ALL_QUEUES: true;
+  PASS_HELD_MERGE: true;
+  LOOKUP_SPACING: true;
+  TABLE_ROOM_IN_FLIGHT: true;
 
 type
   set_t: 0..SETS - 1;
@@ -28,7 +32,8 @@ type
   buffer_index: 0..BUFFER_SLOTS - 1;
   buffer_count: 0..BUFFER_SLOTS;
 
-  kind_t: enum { LOOKUP, TRACKER_LOOKUP, WRITE_MERGE, MERGE, FILL, FLUSH };
+  kind_t: enum { LOOKUP, WRITE_MERGE, MERGE, FILL, FLUSH };
+  table_t: array[block_t] of boolean;
 
   operation_t: record
     kind: kind_t;
@@ -66,12 +71,17 @@ type
     operation: operation_t;
     data: set_rec;
     before: set_rec;
+    listed: boolean;
     passed: boolean;
   end;
 
 var
   sram: array[set_t] of set_rec;
   reference: array[set_t] of set_rec;
+  table: table_t;
+  reference_table: table_t;
+  placed: array[block_t] of boolean;
+  home: array[block_t] of set_t;
   pending: array[pending_index] of operation_t;
   pending_used: pending_count;
   edge4: stage_rec;
@@ -115,7 +125,28 @@ end;
 
 function is_lookup(o: operation_t): boolean;
 begin
-  return o.kind = LOOKUP | o.kind = TRACKER_LOOKUP;
+  return o.kind = LOOKUP;
+end;
+
+function is_tracker(o: operation_t): boolean;
+begin
+  return o.kind = MERGE | o.kind = FILL;
+end;
+
+function table_used(): 0..BLOCKS;
+var n: 0..BLOCKS;
+begin
+  n := 0;
+  for b: block_t do
+    if table[b] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- a write merge of a block in the pending-miss table stays at the head of its queue until the fill
+function held(o: operation_t): boolean;
+begin
+  return o.kind = WRITE_MERGE & table[o.block];
 end;
 
 function apply(o: operation_t; s: set_rec): set_rec;
@@ -230,18 +261,45 @@ begin
   return !e.address_valid & !e.state_valid & forall w: way_t do !e.memory_valid[w] end;
 end;
 
--- a lookup may go ahead of an older lookup, or of an older write merge of another line
+-- the oldest write merge is held, so every write merge waits behind it
+function write_queue_held(y: operation_t): boolean;
+begin
+  if y.kind != WRITE_MERGE then return false; end;
+  for i: pending_index do
+    if i < pending_used then
+      if pending[i].kind = WRITE_MERGE then return held(pending[i]); end;
+    end;
+  end;
+  return false;
+end;
+
+-- a lookup may go ahead of an older lookup or of an older write merge of another line. A fill may go
+-- ahead of every lookup and write merge, because they may be waiting for it, and a tracker MERGE ahead
+-- of those of another line and of write merges held behind a block that waits for its fill
+function other_line(x: operation_t; y: operation_t): boolean;
+begin
+  return y.block != x.block | y.line != x.line;
+end;
+
 function passes(x: operation_t; y: operation_t): boolean;
 begin
-  return is_lookup(x) & (is_lookup(y) | y.kind = WRITE_MERGE & (y.block != x.block | y.line != x.line));
+  if is_lookup(x) then
+    return is_lookup(y) | y.kind = WRITE_MERGE & other_line(x, y);
+  end;
+  if is_tracker(x) then
+    if is_lookup(y) then return x.kind = FILL | other_line(x, y); end;
+    if y.kind != WRITE_MERGE then return false; end;
+    if PASS_HELD_MERGE & (x.kind = FILL | write_queue_held(y)) then return true; end;
+    return x.kind = MERGE & other_line(x, y);
+  end;
+  return false;
 end;
 
 function same_queue(x: operation_t; y: operation_t): boolean;
 begin
   return x.kind = LOOKUP & y.kind = LOOKUP
     | x.kind = WRITE_MERGE & y.kind = WRITE_MERGE
-    | (x.kind = TRACKER_LOOKUP | x.kind = MERGE | x.kind = FILL)
-      & (y.kind = TRACKER_LOOKUP | y.kind = MERGE | y.kind = FILL);
+    | is_tracker(x) & is_tracker(y);
 end;
 
 function spec_older_blocks(i: pending_index): boolean;
@@ -267,26 +325,45 @@ begin
   return false;
 end;
 
--- a write captured at the last edge reaches the buffer one edge too late for a read captured now
-function in_flight_blocks(x: operation_t): boolean;
+-- a write captured at the last edge reaches the buffer one edge too late for a read captured now, so
+-- that read is dropped and issued again
+function behind_write(x: operation_t): boolean;
 begin
   if !edge4.busy | !WRITE_SPACING then return false; end;
-  if !writes(edge4.operation) | edge4.operation.set != x.set then return false; end;
-  return !(is_lookup(x) & edge4.operation.kind = WRITE_MERGE
-           & (edge4.operation.block != x.block | edge4.operation.line != x.line));
+  return writes(edge4.operation) & edge4.operation.set = x.set;
 end;
 
-function buffer_room(): boolean;
-var n: 0..BUFFER_SLOTS + 3;
+-- a lookup in flight may still add its block to the table, so a write merge of its set waits for it
+function behind_lookup(x: operation_t): boolean;
 begin
-  n := buffer_used + 1;
+  if x.kind != WRITE_MERGE | !LOOKUP_SPACING then return false; end;
+  return edge4.busy & is_lookup(edge4.operation) & edge4.operation.set = x.set
+    | edge5.busy & is_lookup(edge5.operation) & edge5.operation.set = x.set;
+end;
+
+function lookups_in_flight(): 0..2;
+var n: 0..2;
+begin
+  n := 0;
   if edge4.busy then
-    if writes(edge4.operation) then n := n + 1; end;
+    if is_lookup(edge4.operation) then n := n + 1; end;
   end;
   if edge5.busy then
-    if writes(edge5.operation) then n := n + 1; end;
+    if is_lookup(edge5.operation) then n := n + 1; end;
   end;
-  return n <= BUFFER_SLOTS;
+  return n;
+end;
+
+function table_room(): boolean;
+begin
+  if TABLE_ROOM_IN_FLIGHT then return table_used() + lookups_in_flight() < TABLE_SLOTS; end;
+  return table_used() < TABLE_SLOTS;
+end;
+
+-- merges, fills and flush steps issue only while the write buffer is empty
+function buffer_room(): boolean;
+begin
+  return buffer_used = 0;
 end;
 
 function first_of(k1: kind_t; k2: kind_t): pending_count;
@@ -303,7 +380,7 @@ function first_tracker(): pending_count;
 begin
   for i: pending_index do
     if i < pending_used then
-      if pending[i].kind = TRACKER_LOOKUP | pending[i].kind = MERGE | pending[i].kind = FILL then return i; end;
+      if is_tracker(pending[i]) then return i; end;
     end;
   end;
   return PENDING_MAX;
@@ -312,7 +389,8 @@ end;
 function eligible(i: pending_count): boolean;
 begin
   if i = PENDING_MAX then return false; end;
-  if older_blocks(i) | in_flight_blocks(pending[i]) then return false; end;
+  if older_blocks(i) | held(pending[i]) | behind_lookup(pending[i]) then return false; end;
+  if is_lookup(pending[i]) then return table_room(); end;
   return !writes(pending[i]) | buffer_room();
 end;
 
@@ -334,7 +412,7 @@ begin
   for i: pending_index do
     if i < pending_used then
       if pending[i].kind = LOOKUP & lookups
-         | (pending[i].kind = TRACKER_LOOKUP | pending[i].kind = MERGE | pending[i].kind = FILL) & tracker
+         | is_tracker(pending[i]) & tracker
          | pending[i].kind = WRITE_MERGE & !lookups & !tracker then
         n := n + 1;
       end;
@@ -359,6 +437,12 @@ begin
   edge4.operation := o;
   edge4.data := sram[o.set];
   edge4.before := reference[o.set];
+  edge4.listed := o.kind != FLUSH & reference_table[o.block];
+  if is_lookup(o) & !hit(reference[o.set], o.block) then
+    reference_table[o.block] := true;
+  elsif o.kind = FILL then
+    reference_table[o.block] := false;
+  end;
   reference[o.set] := apply(o, reference[o.set]);
 end;
 
@@ -373,6 +457,27 @@ begin
   end;
 end;
 
+function fill_pending(s: set_t; b: block_t): boolean;
+begin
+  for i: pending_index do
+    if i < pending_used then
+      if pending[i].kind = FILL & pending[i].set = s & pending[i].block = b then return true; end;
+    end;
+  end;
+  if edge4.busy then
+    if edge4.operation.kind = FILL & edge4.operation.set = s & edge4.operation.block = b then return true; end;
+  end;
+  if edge5.busy then
+    if edge5.operation.kind = FILL & edge5.operation.set = s & edge5.operation.block = b then return true; end;
+  end;
+  return false;
+end;
+
+function fill_owed(): boolean;
+begin
+  return !isundefined(arriving_tracker.kind) | exists b: block_t do table[b] & !fill_pending(home[b], b) end;
+end;
+
 -- one firing is one rising edge of clk
 rule "clock"
   true
@@ -385,6 +490,7 @@ var view: set_rec;
     write: pending_count;
     full: boolean;
     flush: boolean;
+    drop: boolean;
     drain: boolean;
 begin
   -- edge 5, compare with the set bypass, which sees the buffer as it was before this edge
@@ -395,6 +501,9 @@ begin
         "order: lookup misses an older operation on its set";
     else
       assert same_set(view, edge4.before) "order: write misses an older operation on its set";
+    end;
+    if edge4.operation.kind = WRITE_MERGE then
+      assert !edge4.listed "order: write merge performed while its block waits for its fill";
     end;
   end;
 
@@ -413,14 +522,19 @@ begin
       chosen := write;
     end;
   end;
-  flush := !full & chosen = PENDING_MAX & flushing & pending_used = 0
-    & !in_flight_blocks(flush_operation()) & buffer_room();
+  flush := !full & chosen = PENDING_MAX & flushing & pending_used = 0 & buffer_room();
   drain := chosen = PENDING_MAX & !flush & buffer_used > 0;
+  drop := false;
+  if chosen != PENDING_MAX then
+    drop := behind_write(pending[chosen]);
+  elsif flush then
+    drop := behind_write(flush_operation());
+  end;
 
   if lookup != PENDING_MAX then
-    if pending[lookup].fresh & pending[lookup].alone & !full
-       & !spec_older_blocks(lookup) & !in_flight_blocks(pending[lookup]) then
-      assert chosen = lookup "timing: a lookup without conflict is not captured at edge 4";
+    if pending[lookup].fresh & pending[lookup].alone & !full & table_room()
+       & !spec_older_blocks(lookup) & !behind_write(pending[lookup]) then
+      assert chosen = lookup & !drop "timing: a lookup without conflict is not captured at edge 4";
     end;
   end;
   if chosen != PENDING_MAX then
@@ -428,7 +542,7 @@ begin
   end;
 
   -- work is finite and an operation in flight leaves within two edges, so this rules out a deadlock
-  assert chosen != PENDING_MAX | flush | drain | edge4.busy | edge5.busy
+  assert chosen != PENDING_MAX | flush | drain | edge4.busy | edge5.busy | fill_owed()
          | pending_used = 0 & !flushing "deadlock: work waits with the pipeline empty";
 
   if drain then
@@ -440,8 +554,17 @@ begin
     undefine buffer[buffer_used];
   end;
 
-  -- edge 6, result register and write buffer
+  -- edge 6, result register, pending-miss table and write buffer
   if edge5.busy then
+    if is_lookup(edge5.operation) & !hit(edge5.data, edge5.operation.block) then
+      if !table[edge5.operation.block] then
+        assert table_used() < TABLE_SLOTS "pending-miss table overflow";
+        table[edge5.operation.block] := true;
+      end;
+    end;
+    if edge5.operation.kind = FILL then
+      table[edge5.operation.block] := false;
+    end;
     if writes(edge5.operation) then
       next := write_entry(edge5.operation, edge5.data, apply(edge5.operation, edge5.data));
       if !empty_entry(next) then
@@ -465,7 +588,8 @@ begin
   for i: pending_index do
     if i < pending_used then pending[i].fresh := false; end;
   end;
-  if chosen != PENDING_MAX then
+  if drop then
+  elsif chosen != PENDING_MAX then
     capture(pending[chosen], exists i: pending_index do
       i < chosen & pending[i].kind = WRITE_MERGE & pending[i].set = pending[chosen].set end);
     take(chosen);
@@ -480,35 +604,50 @@ begin
   end;
 
   -- edge 3, input registers
-  arrive(arriving_lookup);
   arrive(arriving_write);
+  arrive(arriving_lookup);
   arrive(arriving_tracker);
 end;
 
+-- a block lives in one set, which is chosen when the block is first named
+function at_home(s: set_t; b: block_t): boolean;
+begin
+  return !placed[b] | home[b] = s;
+end;
+
+procedure place(s: set_t; b: block_t);
+begin
+  placed[b] := true;
+  home[b] := s;
+end;
+
 -- operations arriving at the input registers before the next edge
-ruleset s: set_t; b: block_t; l: line_t; tracker: boolean do
+ruleset s: set_t; b: block_t; l: line_t do
   rule "lookup arrives"
-    operations_left > 0
-    & (tracker -> isundefined(arriving_tracker.kind) & count_queue(false, true) < TRACKER_SLOTS)
-    & (!tracker -> isundefined(arriving_lookup.kind) & count_queue(true, false) < LOOKUP_SLOTS)
+    operations_left > 0 & isundefined(arriving_lookup.kind) & count_queue(true, false) < LOOKUP_SLOTS
+    & at_home(s, b)
   ==>
   var o: operation_t;
   begin
     undefine o;
-    if tracker then o.kind := TRACKER_LOOKUP; else o.kind := LOOKUP; end;
+    o.kind := LOOKUP;
     o.set := s;
     o.block := b;
     o.line := l;
-    if tracker then arriving_tracker := o; else arriving_lookup := o; end;
+    arriving_lookup := o;
+    place(s, b);
     operations_left := operations_left - 1;
   end;
 end;
 
+-- hn_xfer sends no MERGE for a block whose fetch is outstanding
 ruleset s: set_t; b: block_t; l: line_t; t: tag_t; tracker: boolean do
   rule "merge arrives"
     operations_left > 0
-    & (tracker -> isundefined(arriving_tracker.kind) & count_queue(false, true) < TRACKER_SLOTS)
+    & (tracker -> isundefined(arriving_tracker.kind) & count_queue(false, true) < TRACKER_SLOTS
+                  & !reference_table[b])
     & (!tracker -> isundefined(arriving_write.kind) & count_queue(false, false) < WRITE_SLOTS)
+    & at_home(s, b)
   ==>
   var o: operation_t;
   begin
@@ -519,31 +658,16 @@ ruleset s: set_t; b: block_t; l: line_t; t: tag_t; tracker: boolean do
     o.line := l;
     o.tag := t;
     if tracker then arriving_tracker := o; else arriving_write := o; end;
+    place(s, b);
     operations_left := operations_left - 1;
   end;
 end;
 
--- the tracker fills only a block that is absent and not already being filled
-function fill_pending(s: set_t; b: block_t): boolean;
-begin
-  for i: pending_index do
-    if i < pending_used then
-      if pending[i].kind = FILL & pending[i].set = s & pending[i].block = b then return true; end;
-    end;
-  end;
-  if edge4.busy then
-    if edge4.operation.kind = FILL & edge4.operation.set = s & edge4.operation.block = b then return true; end;
-  end;
-  if edge5.busy then
-    if edge5.operation.kind = FILL & edge5.operation.set = s & edge5.operation.block = b then return true; end;
-  end;
-  return false;
-end;
-
+-- every miss is answered by one fill, outside the budget of operations
 ruleset s: set_t; b: block_t; t: tag_t do
   rule "fill arrives"
-    operations_left > 0 & isundefined(arriving_tracker.kind) & count_queue(false, true) < TRACKER_SLOTS
-    & !hit(reference[s], b) & !fill_pending(s, b)
+    isundefined(arriving_tracker.kind) & count_queue(false, true) < TRACKER_SLOTS
+    & table[b] & home[b] = s & !fill_pending(s, b)
   ==>
   var o: operation_t;
   begin
@@ -553,7 +677,6 @@ ruleset s: set_t; b: block_t; t: tag_t do
     o.block := b;
     for l: line_t do o.fill[l] := t; end;
     arriving_tracker := o;
-    operations_left := operations_left - 1;
   end;
 end;
 
@@ -577,6 +700,12 @@ begin
     sram[s].pointer := 0;
   end;
   reference := sram;
+  for b: block_t do
+    table[b] := false;
+    placed[b] := false;
+    undefine home[b];
+  end;
+  reference_table := table;
   undefine pending;
   pending_used := 0;
   undefine edge4;
@@ -607,12 +736,23 @@ end;
 invariant "order: the sram and its buffer hold the reference state when idle"
   pending_used = 0 & !edge4.busy & !edge5.busy -> bypassed_state_ok();
 
+invariant "order: the pending-miss table holds the reference blocks when idle"
+  pending_used = 0 & !edge4.busy & !edge5.busy -> forall b: block_t do table[b] = reference_table[b] end;
+
 invariant "order: the sram holds the reference state when drained"
   pending_used = 0 & !edge4.busy & !edge5.busy & buffer_used = 0
   -> forall s: set_t do same_set(sram[s], reference[s]) end;
 
+-- with one set at most two writes are in flight, so only the run with two sets fills the buffer
 cover "write buffer full"
-  buffer_used = BUFFER_SLOTS;
+  SETS = 1 | buffer_used = BUFFER_SLOTS;
+
+cover "write merge held for a fill"
+  exists i: pending_index do i < pending_used & held(pending[i]) end;
+
+cover "fill goes ahead of a held write merge"
+  edge4.busy & edge4.operation.kind = FILL
+  & exists i: pending_index do i < pending_used & held(pending[i]) & pending[i].block = edge4.operation.block end;
 
 cover "lookup passes an older write merge on its set"
   edge4.busy & edge4.passed;
