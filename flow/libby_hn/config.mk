@@ -7,16 +7,26 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export PARTITIONS = hn_tag_slice hn_xfer
+PARTITION_VIEWS_BUILT := $(wildcard $(foreach level,$(PARTITIONS),$(WORK_HOME)/../$(level)/views/$(level).lef))
+ifneq ($(words $(PARTITION_VIEWS_BUILT)),$(words $(PARTITIONS)))
+# Without the partitions' placed views, as in a clean checkout, the partitions are read as RTL and kept as
+# black boxes. That netlist serves the early constraint check, not the floorplan.
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+export ADDITIONAL_LIBS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+else
 export ADDITIONAL_LEFS = $(foreach level,$(PARTITIONS),$(WORK_HOME)/../$(level)/views/$(level).lef)
 export ADDITIONAL_LIBS = $(foreach level,$(PARTITIONS),$(WORK_HOME)/../$(level)/views/$(level)_slow.lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach level,$(PARTITIONS),$(WORK_HOME)/../$(level)/views/$(level)_fast.lib)
+endif
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/setup.tcl
 
 # synthesis
 # The partitions are hardened, so only the top's own RTL is read and the views stand for the rest. Read as
 # RTL, a blackboxed hn_xfer keeps its parameters, which its view does not have.
+ifndef SYNTH_BLACKBOXES
 override export VERILOG_FILES := $(filter $(PROJECT)/rtl/top/% $(PROJECT)/rtl/common/%,$(VERILOG_FILES))
+endif
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
 export SDC_FILE = $(PROJECT)/constraints/libby_hn/func.sdc
