@@ -45,7 +45,7 @@ PLACE_KEY := $(call chain,$(GPLACE_KEY),)
 CTS_KEY := $(call chain,$(PLACE_KEY),)
 VIEWS_KEY := $(call chain,$(PLACE_KEY),)
 
-.PHONY: synth floorplan gplace place cts views picture check-flow check-floorplan ci-flow check-floorplan-fails check-flow-fails clean-level
+.PHONY: synth netlist floorplan gplace place cts views picture check-flow check-floorplan ci-flow check-floorplan-fails check-flow-fails clean-level
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -69,6 +69,17 @@ $(STAMPS)/synth.$(SYNTH_KEY):
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(RESULTS)/1_2_yosys.v $(LEVEL_BUILD)/synth.v
 	cp $(RESULTS)/1_synth.odb $(LEVEL_BUILD)/synth.odb
+	mkdir -p $(STAMPS) && touch $@
+
+# netlist alone, for a level whose database cannot be built yet (the top without partition views)
+netlist: $(STAMPS)/netlist.$(SYNTH_KEY)
+
+$(STAMPS)/netlist.$(SYNTH_KEY):
+	rm -rf $(RESULTS) $(STAMPS)
+	$(ORFS) do-yosys-canonicalize do-yosys
+	cp $(RESULTS)/1_2_yosys.v $(LEVEL_BUILD)/synth.v
+	# black-boxed partitions keep their RTL's parameters, which their views and the timer do not take
+	perl -0pi -e 's/^(\s+(?:hn_tag_slice|hn_xfer)) #\((?:\n\s+\.\w+\([^()]*\),?)*\n\s+\)/$$1/mg' $(LEVEL_BUILD)/synth.v
 	mkdir -p $(STAMPS) && touch $@
 
 $(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)

@@ -12,7 +12,7 @@ ci-function:
 
 ci-early: ci-flow
 	$(MAKE) synth LEVEL=hn_xfer
-	$(MAKE) synth LEVEL=libby_hn
+	$(MAKE) netlist LEVEL=libby_hn
 	signoff run signoff/hn_tag_slice.toml --early build/hn_tag_slice/gplace.odb --out build/ci/early_hn_tag_slice
 	signoff run signoff/hn_xfer.toml --early build/hn_xfer/synth.v --out build/ci/early_hn_xfer
 	signoff run signoff/libby_hn.toml --early build/libby_hn/synth.v --out build/ci/early_libby_hn

@@ -765,6 +765,15 @@ module libby_hn_tb;
     end
   endtask
 
+  function automatic bit line_in_flight(line_t line);
+    foreach (model.requests[id]) begin
+      if (model.requests[id].line == line) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic wait_fetches(int count);
     while (count_fetches < count || memory_requests_waiting > 0) begin
       @(negedge clk);
@@ -1146,8 +1155,7 @@ module libby_hn_tb;
     end
     wait_idle();
 
-    // a READ that misses, with its snoop merge behind fills of the slice, then an access as its line leaves,
-    // the last time with the fetch answered after the line and the snoop response
+    // merge sent before the line leaves
     for (int variant = 0; variant < 3; variant++) begin
       memory_latency = variant == 2 ? 100 : 10;
       line = stimulus::line_at(3, 110 + variant, 680 + variant, 2);
@@ -1171,7 +1179,7 @@ module libby_hn_tb;
     end
     memory_latency = 10;
 
-    // snoop merges queued in one slice behind a stream of lookups
+    // merges queued behind lookups
     targets.delete();
     for (int k = 0; k < 6; k++) begin
       targets.push_back(stimulus::line_at(1, 150 + k, 1900 + k, 0));
@@ -1202,13 +1210,14 @@ module libby_hn_tb;
 
   task automatic test_misses();
     line_t line;
+    line_t other;
     int start_fetches;
     int start_masked;
     int second_check_delays [4] = '{1, 160, 1, 1};
     int second_miss_delays [4] = '{10, 10, 160, 170};
     longint base;
 
-    // fills and victims of one set in each slice
+    // fills and victims in every slice
     for (int round = 0; round < 4; round++) begin
       for (int k = 0; k < 8; k++) begin
         for (int s = 0; s < 4; s++) begin
@@ -1228,8 +1237,7 @@ module libby_hn_tb;
       end
     end
 
-    // a WRITE of an absent block leaves while blocks of other sets with the same address tag are fetched,
-    // eight to a slice so that every row of the pending-miss table holds one
+    // masked writes beside fetches of the same address tag
     memory_latency = 400;
     for (int s = 0; s < 4; s++) begin
       for (int j = 0; j < 8; j++) begin
@@ -1267,7 +1275,7 @@ module libby_hn_tb;
       model.error($sformatf("three misses on one block took %0d FETCHes", count_fetches - start_fetches));
     end
 
-    // a second miss and a younger WRITE of the line while the fetch is outstanding, and near its fill
+    // second miss and a younger WRITE
     memory_latency = 150;
     foreach (second_miss_delays[k]) begin
       line = stimulus::line_at(k % 4, 60 + k, 620 + k, 1);
@@ -1286,7 +1294,7 @@ module libby_hn_tb;
     end
     memory_latency = 10;
 
-    // a WRITE one to three cycles behind a CHECK of its line that misses
+    // WRITE right behind a miss
     memory_latency = 100;
     for (int gap = 1; gap <= 3; gap++) begin
       line = stimulus::line_at(gap, 70 + gap, 660 + gap, 3);
@@ -1303,7 +1311,27 @@ module libby_hn_tb;
     end
     memory_latency = 10;
 
-    // a WRITE of another line while the fetch is outstanding waits for the fill
+    // write merges behind a held one
+    memory_latency = 150;
+    line = stimulus::line_at(0, 74, 1950, 2);
+    other = stimulus::line_at(0, 75, 1951, 0);
+    stimulus::read(other);
+    settle();
+    base = cycle + 2;
+    stimulus::check(line, 4'(random32()), 4'hF, 1'b0, base);
+    stimulus::write(line, 16'(random32()), base + 1);
+    stimulus::write(other, 16'(random32()), base + 2);
+    stimulus::check(line, 4'(random32()), 4'hF, 1'b0, base + 3);
+    stimulus::check(other, 4'(random32()), 4'hF, 1'b0, base + 4);
+    stimulus::check({block_of(line), 2'd3}, 4'(random32()), 4'hF, 1'b0, base + 5);
+    wait_response(block_of(line));
+    if (!line_in_flight(other)) begin
+      model.error("a CHECK behind a WRITE that follows a held write merge was answered before the fill");
+    end
+    settle();
+    memory_latency = 10;
+
+    // WRITE of another line during a fetch
     memory_latency = 40;
     line = stimulus::line_at(2, 13, 602, 0);
     start_fetches = count_fetches;
@@ -1345,7 +1373,7 @@ module libby_hn_tb;
     settle();
     memory_response_limit = 16;
 
-    // fetch responses are taken while victims wait for mesh_req_out
+    // responses taken while victims wait
     for (int s = 0; s < 10; s++) begin
       for (int k = 0; k < 4; k++) begin
         stimulus::read(stimulus::line_at(2, 40 + s, 740 + k, 0));
@@ -1498,7 +1526,7 @@ module libby_hn_tb;
     dat_out_hold = 1'b0;
     settle();
 
-    // a WRITE of a block being fetched and a CHECK of its line, the last time with mesh_req_out credits withheld
+    // WRITE during a fetch, then a CHECK
     memory_latency = 100;
     for (int k = 0; k < 3; k++) begin
       line = stimulus::line_at(k, 60 + k, 640 + k, 0);
@@ -1532,7 +1560,7 @@ module libby_hn_tb;
     end
     memory_latency = 10;
 
-    // fetch responses taken while the tag store holds each FETCH until a response slot is free
+    // FETCHes held for response slots
     memory_response_limit = 1;
     foreach (wait_latencies[k]) begin
       dirty_set(1, 70 + k, 660 + 8 * k);
@@ -1552,7 +1580,7 @@ module libby_hn_tb;
     end
     memory_response_limit = 16;
 
-    // write-back slots set aside at the fill, then five fills with dirty victims in a row
+    // write-back slots set aside at fills
     dirty_set(3, 100, 680);
     dirty_set(3, 101, 684);
     memory_latency = 100;
@@ -1581,7 +1609,7 @@ module libby_hn_tb;
     memory_latency = 10;
     settle();
 
-    // a fill that a held write merge of its block waits for, the second time with the pending-miss table full
+    // fill behind a held write merge
     memory_latency = 50;
     for (int round = 0; round < 2; round++) begin
       other = stimulus::line_at(2, 110 + round, 730, 0);
@@ -1604,7 +1632,7 @@ module libby_hn_tb;
     end
     memory_latency = 10;
 
-    // nine misses in one slice against the eight rows of the pending-miss table
+    // nine misses, eight table rows
     memory_latency = 200;
     targets.delete();
     for (int n = 0; n < 9; n++) begin
@@ -1628,7 +1656,7 @@ module libby_hn_tb;
     end
     settle();
 
-    // a snoop merge that reaches the slice while its block's MISS waits behind masked writes
+    // snoop merge while its MISS waits
     memory_latency = 20;
     for (int w = 0; w < 4; w++) begin
       stimulus::read(stimulus::line_at(0, 130, 780 + w, 0));
@@ -2045,7 +2073,7 @@ module libby_hn_tb;
     stimulus::check(line, 4'h1, 4'hF);
     settle();
 
-    // a WRITE and a CHECK of one line in one cycle and in consecutive cycles, behind merges of other lines
+    // WRITE and CHECK behind other merges
     for (int offset = 0; offset < 2; offset++) begin
       line = {block_of(blocks[12 + offset]), 2'd0};
       base = cycle + 6;
@@ -2059,7 +2087,7 @@ module libby_hn_tb;
       settle();
     end
 
-    // WRITEs to one set in consecutive cycles, with timed CHECK hits to another slice between them
+    // back-to-back WRITEs to one set
     base = cycle + 4;
     stimulus::write({block_of(blocks[14]), 2'd0}, 16'(random32()), base);
     stimulus::write({block_of(blocks[14]), 2'd1}, 16'(random32()), base + 1);
@@ -2074,7 +2102,7 @@ module libby_hn_tb;
     stimulus::passing_check(pair[1]);
     settle();
 
-    // a flush walk that meets WRITEs, a CHECK and a miss on a set of dirty blocks
+    // flush walk meeting WRITEs and a miss
     for (int offset = 0; offset < 7; offset++) begin
       for (int w = 0; w < 4; w++) begin
         stimulus::read(stimulus::line_at(offset % 4, offset, 1600 + w, 0));

@@ -140,7 +140,7 @@ module hn_xfer_message #(
     assign arrive_mask[16*s +: 16] = mask_q;
 
     // holder of each message, in order of arrival
-    logic [23:0] elements;
+    logic [2:0]  elements [0:7];
     logic [2:0]  write_pointer;
     logic [2:0]  read_pointer;
     logic [3:0]  count;
@@ -177,11 +177,11 @@ module hn_xfer_message #(
     );
 
     always_ff @(posedge gated_clk_elements) begin
-      elements[3*write_pointer +: 3] <= element;
+      elements[write_pointer] <= element;
     end
 
     assign fifo_ready[s] = count != 4'd0;
-    assign fifo_head[3*s +: 3] = elements[3*read_pointer +: 3];
+    assign fifo_head[3*s +: 3] = elements[read_pointer];
   end
 
   // slices in turn

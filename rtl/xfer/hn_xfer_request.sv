@@ -365,7 +365,7 @@ module hn_xfer_request (
 
     // memory requests of one slice leave in the order in which the slice's messages were
     // handled, which keeps the order of every block
-    logic [23:0] order;
+    logic [2:0] order [0:7];
     logic [2:0]  write_pointer;
     logic [2:0]  read_pointer;
     logic [3:0]  count;
@@ -404,10 +404,10 @@ module hn_xfer_request (
     );
 
     always_ff @(posedge gated_clk_order) begin
-      order[3*write_pointer +: 3] <= {command_victim_slot, command_index};
+      order[write_pointer] <= {command_victim_slot, command_index};
     end
 
-    assign head[3*s +: 3] = order[3*read_pointer +: 3];
+    assign head[3*s +: 3] = order[read_pointer];
     assign head_victim[s] = head[3*s+2];
     assign head_ready[s] = (count != 4'd0) & credit_ok;
 
