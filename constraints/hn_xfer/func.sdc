@@ -43,7 +43,7 @@ set inputs [get_ports {res_* msg_valid msg_kind msg_entry msg_victim msg_set msg
 set_input_delay {*}$outside -max 823 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
-set outputs [get_ports {msg_credit trk_valid trk_op trk_entry trk_id trk_check trk_set trk_tag trk_line trk_key trk_mask trk_tags}]
+set outputs [get_ports {msg_credit trk_valid trk_op trk_entry trk_set trk_tag trk_line trk_mask trk_tags}]
 set_output_delay {*}$outside -max 823 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

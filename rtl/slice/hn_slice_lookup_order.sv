@@ -82,8 +82,9 @@ module hn_slice_lookup_order
 
   // a write merge issues only ahead of every waiting lookup, so that it never passes a lookup of
   // its line, and the count of the oldest lookup is one too high in the cycle after a pop
-  assign write_merge_ahead = lookup_empty ? (~lookup_held_valid | (write_merge_older != '0))
-                                          : (write_merge_count[lookup_head] > WRITE_MERGE_COUNT_BITS'(write_merge_popped));
+  assign write_merge_ahead = lookup_empty
+                           ? (~lookup_held_valid | write_merge_held_valid | (write_merge_slot_valid != '0))
+                           : (write_merge_count[lookup_head] > WRITE_MERGE_COUNT_BITS'(write_merge_popped));
 
   // a merge's issue is counted one cycle late, which costs nothing because a lookup of its
   // line could not issue in that cycle anyway, right behind the merge's write
