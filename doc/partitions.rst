@@ -57,8 +57,9 @@ The slice takes operations from three queues: lookups from the top, write merges
 operations from ``hn_xfer``. Every operation on a set sees the effect of every older operation on that set.
 Lookups and write merges keep their order only where they name the same line: a lookup may be served ahead
 of an older write merge of another line, but never of the same line. A write merge and a lookup that arrive
-in one cycle count the write merge as older. Write merges stay in order among themselves, and tracker
-operations stay in order among themselves.
+in one cycle count the write merge as older. A write merge is issued only ahead of every lookup that is
+older than it. Write merges stay in order among themselves, and so do tracker operations, except that a
+held MERGE is passed by the operations behind it.
 
 A lookup that reaches the slice's input register at edge 3 with nothing ahead of it in its queue and no
 pending write to its set that cannot be forwarded, has its SRAM address captured at edge 4, its address
