@@ -103,8 +103,11 @@ captures it at the third edge, so 4 cycles pass from the decision to ingress. A 
 about 3 cycles after ingress, the L3 answers L cycles later, and the line reaches the tracker 2 cycles
 after that and frees the entry. Handing the entry back to the top takes 2 more cycles. The entry is busy
 about L + 13 cycles, which is 29 at the slowest L3 (16 cycles). One READ per cycle therefore needs 29
-entries, and ``TRACKER_ENTRIES`` is set to 32, its ceiling, which leaves three for snooped READs and
-misses. A CHECK's response credit is held from the credit decision to the router's return of it, about
+entries. A snooped READ holds its entry until its last response, and a miss until its fill, so three
+more entries are kept for them, and the floor is 32, which is also the ceiling. ``TRACKER_ENTRIES`` is
+set to 32. The first synthesis at that setting gave 17,708 cells a slice, 45,257 for ``hn_xfer`` and
+28,654 for the top's own logic, 144,743 in all against the estimate of about 113,000, so no setting
+within the accepted range would come nearer to the estimate than the floor. A CHECK's response credit is held from the credit decision to the router's return of it, about
 4 + 9 + 3 = 16 cycles, so the router grants at least 16 credits on ``mesh_rsp_out`` for one CHECK a cycle.
 
 The staging buffer holds 64 lines and the tracker 32 entries, so a line always finds a slot, and
