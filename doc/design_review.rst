@@ -62,7 +62,8 @@ First review
      - Two SRAM columns side by side leave the outer column's pins facing the inner column's blockage.
      - serious
      - One column on each side edge of the slice, pins facing a central logic strip.
-     - slice placement and global route with its congestion map
+     - slice placement and trial global route, no overflow (run record "Tag slice, outline for the top's aspect ratio"); the
+       congestion map picture is not committed yet
    * - R8
      - ``hn_xfer``'s north edge was sized for the line alone but also carries the tracker ports.
      - serious
