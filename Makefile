@@ -79,7 +79,7 @@ $(STAMPS)/netlist.$(SYNTH_KEY):
 	$(ORFS) do-yosys-canonicalize do-yosys
 	cp $(RESULTS)/1_2_yosys.v $(LEVEL_BUILD)/synth.v
 	# black-boxed partitions keep their RTL's parameters, which their views and the timer do not take
-	perl -0pi -e 's/^(\s+(?:hn_tag_slice|hn_xfer)) #\((?:\n\s+\.\w+\([^()]*\),?)*\n\s+\)/$$1/mg' $(LEVEL_BUILD)/synth.v
+	perl -i -ne 'if (/^(\s+(?:hn_tag_slice|hn_xfer)) #\($$/) { $$cell = $$1; next } if (defined $$cell) { if (/^\s+\) (.*)$$/) { print "$$cell $$1\n"; undef $$cell } next } print' $(LEVEL_BUILD)/synth.v
 	mkdir -p $(STAMPS) && touch $@
 
 $(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)
