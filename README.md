@@ -71,5 +71,9 @@ only whose SIGNOFF PASS counts as signed off), OpenROAD and OpenROAD-flow-script
 | `make synth LEVEL=...`, `make place LEVEL=...` | synthesis and placement of one level (`hn_tag_slice`, `hn_xfer`, `libby_hn`) in `build/LEVEL/` |
 | `make model` | the Murphi models (outside CI) |
 
+`make ci` takes about 32 minutes on 8 threads (function checks 10, the slice through global placement 12,
+synthesis and early sign-off of the other levels 10), over the 20 minutes aimed at, mostly because the
+mutant runs rebuild the whole design.
+
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed.
