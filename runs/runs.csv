@@ -7,4 +7,5 @@ xfer_place_1,hn_xfer,place,115.56x224.91,0.047,0.000,-0.0001,15.4% tiles (placer
 xfer_place_2,hn_xfer,place,115.56x224.91,0.007,0.000,-0.0003,142 (trial global route),,12344,48.9,xfer_first_placement.rst
 top_place_1,libby_hn,place,444.096x268.38,-0.198,-4.003,0.0000,3.9% tiles (placer),,95376,81.1,top_first_placement.rst
 top_place_2,libby_hn,place,444.096x268.38,-0.219,-208.903,0.0000,4.1% tiles (placer),,95374,81.1,top_first_placement.rst
-xfer_place_3,hn_xfer,place,115.56x224.91,0.0055,0.000,-0.0001,,,11426,45.2,xfer_final_rtl_placement.rst
+xfer_place_3,hn_xfer,place,115.56x224.91,0.0055,0.000,-0.0001,,,11426,45.2,partitions_current_rtl.rst
+slice_place_5,hn_tag_slice,place,70.20x224.91,0.073,0.000,,,,7828,51.7,partitions_current_rtl.rst

@@ -1,5 +1,5 @@
-Transfer partition, placement on the current RTL
-================================================
+Partitions, placement on the current RTL
+========================================
 
 ``hn_xfer`` was placed again after the miss-rule change and the constant-index FIFO stores (RTL of commit
 bc90967, pin and constraint lists of d450fad), on the outline of the first placement, 115.56 x 224.91 um,
@@ -42,3 +42,20 @@ shortens the row of partitions at the top. Hold was not judged, because the cloc
    * - utilization
      - 48.9%
      - 45.2%
+
+The slice on the same RTL
+-------------------------
+
+``hn_tag_slice`` was placed on the same RTL with 3 threads (run slice_place_5). Its synthesis grew from
+17,162 to 17,717 cells with the pending-miss table, and the placement gave::
+
+   Design area 7828 um^2 52% utilization.
+   worst slack max 73.0
+
+   utilization 51.7% against 52%
+   chain scan_in to scan_out: 4993 flops
+   floorplan check of hn_tag_slice: 0 failed
+
+The worst path is now the ``init_busy`` output port, and the worst path between registers is the tracker
+queue's shift at +147 ps. The outline leaves 0.3% of utilization for the clock tree and hold repair, which
+will not be enough, so the slice's outline is to be sized again with hn_xfer's.

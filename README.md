@@ -17,9 +17,9 @@ are the next work. The bench, coverage and mutant checks pass. Every open item i
 `signoff/pending`, and `doc/design_review.rst` says which run covers each review case.
 
 The figures below come from the runs named beside them. The bench, coverage and mutant figures are from
-commit bc90967. hn_xfer's placement (xfer_place_3) is on the current RTL. The slice and top placements were
-made on the RTL before the miss-rule change (the slice at commit 47081d8, the top at f80dfcf, with views of
-the placed partitions of that time), and are redone on the current RTL by `make place`.
+commit bc90967. The partitions' placements (slice_place_5, xfer_place_3) are on the current RTL. The top's placement was
+made at commit f80dfcf with views of the partitions as placed before the miss-rule change, and is redone on
+the current RTL by `make place`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -27,9 +27,9 @@ the placed partitions of that time), and are redone on the current RTL by `make 
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | +96 ps slice, +5.5 ps hn_xfer, -30.7 ps top (func, scan_en low) | slice_place_4, xfer_place_3, top_place_2 (placement, ideal clocks) | open |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | +73 ps slice, +5.5 ps hn_xfer, -30.7 ps top (func, scan_en low) | slice_place_5, xfer_place_3, top_place_2 (placement, ideal clocks) | open |
 | hold at FF | 0 | not timed | | open |
-| utilisation | 52% slice, 50% hn_xfer | 50.2%, 45.2% | slice_place_4, xfer_place_3 | open: hn_xfer's outline is to be sized again |
+| utilisation | 52% slice, 50% hn_xfer | 51.7%, 45.2% | slice_place_5, xfer_place_3 | open: both outlines are to be sized again |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_place_2 | met at placement |
 | die shape | about 1.5 wide for tall | 444.1 x 268.4 um, 1.65 | top_place_2 | open |
 | clock skew, insertion delay | 100 ps, 595 ps | no tree yet | | open |
