@@ -16,28 +16,30 @@ gates, 5% derates and the specification's uncertainty; clock trees, routing, GDS
 are the next work. The bench, coverage and mutant checks pass. Every open item is listed with its figure in
 `signoff/pending`, and `doc/design_review.rst` says which run covers each review case.
 
-The figures below come from the runs named beside them. The bench, coverage and mutant figures are from
-commit bc90967. The partitions' placements (slice_place_5, xfer_place_3) are on the current RTL. The top's placement was
-made at commit f80dfcf with views of the partitions as placed before the miss-rule change, and is redone on
-the current RTL by `make place`.
+Each figure below names its run (records in `runs/`) and the commit whose files made it. The partitions'
+placements are on the RTL of d450fad, which is still the current RTL. The top's placement was made at
+f80dfcf with views of the partitions as placed before the miss-rule change, and is redone on the current
+RTL by `make place`. Closed: the function targets (latency, rates, snoop merge, coverage, mutants) and the
+channel widths. Open: everything from the clock tree on, utilisation, die shape, SLVT share, IR drop and the
+cell estimate.
 
-| Target | Specification | Measured | Run | Status |
-|---|---|---|---|---|
-| tag-check hit latency | at most 9 cycles | 9 | bench `test=workload,l3_latency=16` and `=8` | met |
-| requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | met |
-| mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | met |
-| snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | +73 ps slice, +5.5 ps hn_xfer, -30.7 ps top (func, scan_en low) | slice_place_5, xfer_place_3, top_place_2 (placement, ideal clocks) | open |
-| hold at FF | 0 | not timed | | open |
-| utilisation | 52% slice, 50% hn_xfer | 51.7%, 45.2% | slice_place_5, xfer_place_3 | open: both outlines are to be sized again |
-| channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_place_2 | met at placement |
-| die shape | about 1.5 wide for tall | 444.1 x 268.4 um, 1.65 | top_place_2 | open |
-| clock skew, insertion delay | 100 ps, 595 ps | no tree yet | | open |
-| SLVT share | at most 28% of cells | not measured | | open |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | not run | | open |
-| line and branch coverage | 90% | 99.7%, 98.8% | `signoff --only coverage` at bc90967 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` at bc90967 | met |
-| cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis | estimate exceeded |
+| Target | Specification | Measured | Run | Commit | Status |
+|---|---|---|---|---|---|
+| tag-check hit latency | at most 9 cycles | 9 | bench `test=workload,l3_latency=16` and `=8` | bc90967 | met |
+| requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | bc90967 | met |
+| mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | bc90967 | met |
+| snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | bc90967 | met |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | +73 ps slice, +5.5 ps hn_xfer, -30.7 ps top (func, scan_en low) | slice_place_5, xfer_place_3, top_place_2 (placement, ideal clocks) | d450fad (partitions), f80dfcf (top) | open |
+| hold at FF | 0 | not timed | none | none | open |
+| utilisation | 52% slice, 50% hn_xfer | 51.7%, 45.2% | slice_place_5, xfer_place_3 | d450fad | open: both outlines are to be sized again |
+| channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_place_2 | f80dfcf | met at placement |
+| die shape | about 1.5 wide for tall | 444.1 x 268.4 um, 1.65 | top_place_2 | f80dfcf | open |
+| clock skew, insertion delay | 100 ps, 595 ps | no tree yet | none | none | open |
+| SLVT share | at most 28% of cells | not measured | none | none | open |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | not run | none | none | open |
+| line and branch coverage | 90% | 99.7%, 98.8% | `signoff --only coverage` | bc90967 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` | bc90967 | met |
+| cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis (clean clone) | 271437e | estimate exceeded |
 
 The two surviving mutants are the order in which `hn_xfer` takes merges that are ready in one cycle, which
 the specification leaves free, and the carry into the top byte of a 32-bit event counter, which needs more
