@@ -38,20 +38,32 @@ chain = $(firstword $(shell echo '$(1) $(call content,$(2))' | sha1sum))
 
 PARTITION_VIEWS := $(if $(filter libby_hn,$(LEVEL)),$(wildcard $(BUILD)/hn_tag_slice/views/* $(BUILD)/hn_xfer/views/*))
 
+# Hook files take their stage from their name: clock_*.tcl and memory_clocks.tcl belong to the clock
+# tree, route_*.tcl to routing and final_*.tcl to the finish. Every other hook counts from the floorplan.
+FLOW_TCL := $(wildcard flow/$(LEVEL)/*.tcl flow/lib/*.tcl)
+CTS_TCL := $(wildcard flow/lib/memory_clocks.tcl flow/lib/clock_*.tcl flow/$(LEVEL)/clock_*.tcl)
+ROUTE_TCL := $(wildcard flow/lib/route_*.tcl flow/$(LEVEL)/route_*.tcl)
+FINAL_TCL := $(wildcard flow/lib/final_*.tcl flow/$(LEVEL)/final_*.tcl)
+EARLY_TCL := $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(FINAL_TCL),$(FLOW_TCL))
+
 SYNTH_KEY := $(call chain,synth $(DONT_USE_CELLS) $(notdir $(RTL_FILES)),$(RTL_FILES) $(SDC_FILES) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS))
-FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),$(wildcard flow/$(LEVEL)/*.tcl flow/lib/*.tcl))
+FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),$(EARLY_TCL))
 GPLACE_KEY := $(call chain,$(FLOORPLAN_KEY),)
 PLACE_KEY := $(call chain,$(GPLACE_KEY),)
-CTS_KEY := $(call chain,$(PLACE_KEY),)
-VIEWS_KEY := $(call chain,$(PLACE_KEY),)
+CTS_KEY := $(call chain,$(PLACE_KEY),$(wildcard flow/$(LEVEL)/finish.mk) $(CTS_TCL))
+ROUTE_KEY := $(call chain,$(CTS_KEY),$(ROUTE_TCL))
+FINAL_KEY := $(call chain,$(ROUTE_KEY),$(FINAL_TCL))
+VIEWS_KEY := $(call chain,$(FINAL_KEY),)
 
-.PHONY: synth netlist floorplan gplace place cts views picture check-flow check-floorplan ci-flow check-floorplan-fails check-flow-fails clean-level
+.PHONY: synth netlist floorplan gplace place cts route final views picture check-flow check-floorplan ci-flow check-floorplan-fails check-flow-fails clean-level
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 gplace: $(STAMPS)/gplace.$(GPLACE_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 cts: $(STAMPS)/cts.$(CTS_KEY)
+route: $(STAMPS)/route.$(ROUTE_KEY)
+final: $(STAMPS)/final.$(FINAL_KEY)
 views: $(STAMPS)/views.$(VIEWS_KEY)
 
 synth-%:
@@ -83,42 +95,61 @@ $(STAMPS)/netlist.$(SYNTH_KEY):
 	mkdir -p $(STAMPS) && touch $@
 
 $(STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(STAMPS)/synth.$(SYNTH_KEY)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/gplace.* $(STAMPS)/place.* $(STAMPS)/cts.*
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/gplace.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
 	$(ORFS) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $(LEVEL_BUILD)/floorplan.odb
 	touch $@
 
 $(STAMPS)/gplace.$(GPLACE_KEY): | $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
-	rm -f $(STAMPS)/gplace.* $(STAMPS)/place.* $(STAMPS)/cts.*
+	rm -f $(STAMPS)/gplace.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $(LEVEL_BUILD)/gplace.odb
 	touch $@
 
 $(STAMPS)/place.$(PLACE_KEY): | $(STAMPS)/gplace.$(GPLACE_KEY)
-	rm -f $(STAMPS)/place.* $(STAMPS)/cts.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(LEVEL_BUILD)/place.odb
 	touch $@
 
 # The tree starts from the placement after timing repair, which the platform's flow does not read.
 $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
-	rm -f $(STAMPS)/cts.*
+	rm -f $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 	cp $(RESULTS)/4_cts.odb $(LEVEL_BUILD)/cts.odb
 	touch $@
 
+$(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/route.* $(STAMPS)/final.*
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(LEVEL_BUILD)/grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(LEVEL_BUILD)/route.odb
+	touch $@
+
+$(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/final.* $(RESULTS)/6_*
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.odb $(LEVEL_BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $(LEVEL_BUILD)/final.gds
+	cp $(RESULTS)/6_final.v $(LEVEL_BUILD)/final.v
+	touch $@
+
 # partition views for the top
 # Each corner's timing model is written in a session of its own: with several loaded, the fast model
-# takes the slow clock-to-output. The typical model serves the top's power. The views come from the
-# placed database until the partitions are routed. The timing model would count the input driver into
-# every arc, so its constraints leave the driver out. The abstract declares no symmetry, and the top
-# mirrors the slices east of hn_xfer.
-$(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
+# takes the slow clock-to-output. The typical model serves the top's power. The timing model would count
+# the input driver into every arc, so its constraints leave the driver out. The abstract declares no
+# symmetry, and the top mirrors the slices east of hn_xfer.
+$(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/final.$(FINAL_KEY)
 	rm -f $(STAMPS)/views.*
-	grep -v set_driving_cell constraints/$(LEVEL)/func.sdc > $(RESULTS)/3_6_place_repair_timing.sdc
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
+	grep -v set_driving_cell constraints/$(LEVEL)/func.sdc > $(RESULTS)/6_views.sdc
 	for corner in slow fast typical; do \
-		$(ORFS) ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=$$corner \
+		$(ORFS) ABSTRACT_SOURCE=6_views CORNERS=$$corner \
 			'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract || exit 1; \
 	done
 	mkdir -p $(LEVEL_BUILD)/views
@@ -179,3 +210,4 @@ check-flow-fails: gplace
 	done
 	@echo "the flow checks fail on every fault of the damaged placement"
 include ci.mk
+-include checks.mk

@@ -51,14 +51,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/placed.tcl
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 
-# clock tree
-export PRE_CTS_TCL = $(FLOW_LIB)/memory_clocks.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export POST_CTS_TCL = $(FLOW_LIB)/clock_attach.tcl
-export HN_SDC_FILE = $(SDC_FILE)
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
-
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+include $(LEVEL_DIR)/finish.mk
