@@ -140,3 +140,40 @@ M8 and M9 carry the top's power mesh, fed at modelled bump points. The partition
 their pins on M5, and the top reaches them through M6 and M7. The static IR-drop limit of 3% is shared out
 as 2.0% for the top and 1.0% for each partition, because the drops of the two levels add. Each SRAM is
 taken to draw 3 mW.
+
+Checks beyond the sign-off command
+----------------------------------
+
+The sign-off command judges each level alone. The checks below cover what it does not measure, each with a
+make target of the same name and a bad input under ``tests/cases/`` on which it is shown to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Check
+     - Target
+     - Rule
+   * - ``scan-shift``
+     - every chain intact
+     - Each chain is traced in the final netlist from its scan input to its scan output through buffers and
+       inverters, and its flops are counted. A 256-bit pattern must leave each chain intact, with the
+       polarity of its inversions, after as many shift cycles as it has flops. Every scan output has one
+       driver. At the top, the partitions' chains, flushed at their own level, are modelled by shift
+       registers of their traced length.
+   * - ``four-state``
+     - no unknown control output
+     - After both resets end, no valid, ready, credit or link output of the port tables is X or Z in 600
+       cycles of Icarus simulation of the RTL, with every payload unknown while its valid is low.
+   * - ``flat-timing``
+     - setup and hold 0 ps, ``clk`` skew 100 ps, insertion delay 595 ps
+     - The assembly is timed flat from each level's extracted netlist and parasitics with the top's
+       constraints, in each mode at SS and at FF. Skew and insertion delay count the late arrival of the
+       rising edge at SS from the ``clk`` pin to every register and SRAM clock pin of both levels.
+   * - ``layout-figures``
+     - utilisation 52% and 50%, SLVT at most 28%, channels at most 12 um, die about 1.5 wide for tall, IR drop 3%
+     - Utilisation is decided on the placed database, which must lie within one point of the target; the
+       final figure, with the clock tree and hold buffers, is reported beside it. The SLVT share counts logic
+       cells of each level and of the assembly with every partition copy, without fill, decap, taps and
+       macros. Channels are the gaps between neighbouring partitions. The die fails below 1.4 or above 1.6.
+       The top's static drop and a partition's on the same rail, each from its own sign-off run, are added.

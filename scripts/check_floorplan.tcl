@@ -51,7 +51,8 @@ if {$target && ($utilization > $target + 1 || $utilization < $target - 5)} {
 }
 
 # macros: orientation and keep-outs
-# Every macro's pins (the LEF's west edge) face the middle of the die, and no cell sits in its halo.
+# Every SRAM's pins (the LEF's west edge) face the middle of the die, and no cell sits in a macro's halo.
+# Hardened partitions are macros too. They are told apart by their master, which is named after a level.
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 lassign [dict get $plan halo] halo_pins halo_ends
 foreach inst [$block getInsts] {
@@ -59,7 +60,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set pins_east [expr {[$inst getOrient] in {MY R180}}]
   set faces_middle [expr {$pins_east ? [$box xMax] <= $middle : [$box xMin] >= $middle}]
-  if {!$faces_middle} {
+  set partition [dict exists $plans [[$inst getMaster] getName]]
+  if {!$partition && !$faces_middle} {
     lappend failures "macro [$inst getName] ([$inst getOrient]) turns its pins away from the middle"
   }
   set keepout [list \

@@ -1,0 +1,166 @@
+# own checks
+# Each check prints a figure line per result and ends with PASS or FAIL. It reads the final databases and
+# the sign-off runs under build/, and the placed databases under PLACED_BUILD where a final one is missing.
+CHECKS := $(abspath $(BUILD))/checks
+PLACED_BUILD ?= $(BUILD)
+SIGNOFF_BUILD ?= $(BUILD)/signoff
+OPENROAD := openroad -exit -no_init -no_splash
+LEVELS := hn_tag_slice hn_xfer libby_hn
+PARTITION_LEVELS := hn_tag_slice hn_xfer
+
+.PHONY: checks signoff floorplan-checks four-state scan-shift flat-timing layout-figures \
+	four-state-fails scan-shift-fails flat-timing-fails layout-figures-fails checks-fails
+
+checks: four-state scan-shift flat-timing layout-figures floorplan-checks
+
+# The floorplan check of each level on its legal placement, without building it.
+floorplan-checks:
+	status=0; for level in $(LEVELS); do \
+		database=$(BUILD)/$$level/place.odb; \
+		test -f $$database || database=$(PLACED_BUILD)/$$level/place.odb; \
+		LEVEL=$$level CHECK_DB=$$database $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	done; exit $$status
+
+checks-fails: four-state-fails scan-shift-fails flat-timing-fails layout-figures-fails check-floorplan-fails
+
+# four-state simulation of the top's RTL
+TOP_RTL = $(shell jq -r '.files[]' designs/libby_hn.json)
+
+four-state:
+	mkdir -p $(CHECKS)/four_state
+	iverilog -g2012 -o $(CHECKS)/four_state/bench.vvp -s four_state_bench sim/*.sv $(TOP_RTL) \
+		scripts/four_state_bench.sv 2> $(CHECKS)/four_state/compile.log || { cat $(CHECKS)/four_state/compile.log; exit 1; }
+	vvp -n $(CHECKS)/four_state/bench.vvp | tee $(CHECKS)/four_state/run.log
+	grep -qx PASS $(CHECKS)/four_state/run.log
+
+# The bad input leaves the read channel's valid register without reset.
+four-state-fails:
+	rm -rf $(CHECKS)/four_state_bad && mkdir -p $(CHECKS)/four_state_bad
+	cp -r rtl $(CHECKS)/four_state_bad/
+	patch -s -p1 -d $(CHECKS)/four_state_bad < tests/cases/four_state/unreset_read_valid.patch
+	iverilog -g2012 -o $(CHECKS)/four_state_bad/bench.vvp -s four_state_bench sim/*.sv \
+		$(addprefix $(CHECKS)/four_state_bad/,$(TOP_RTL)) scripts/four_state_bench.sv 2> $(CHECKS)/four_state_bad/compile.log
+	! vvp -n $(CHECKS)/four_state_bad/bench.vvp > $(CHECKS)/four_state_bad/run.log 2>&1
+	for complaint in 'ctl_rvalid is unknown' '^FAIL$$'; do \
+		grep -q "$$complaint" $(CHECKS)/four_state_bad/run.log || { echo "missed: $$complaint"; exit 1; }; \
+	done
+	@echo "the four-state simulation fails on a control register without reset"
+
+# netlists
+# A level's final netlist, or else one written from its placed database.
+define netlist
+$(if $(wildcard $(BUILD)/$(1)/final.v),$(abspath $(BUILD)/$(1)/final.v),$(CHECKS)/netlists/$(1).placed.v)
+endef
+
+$(CHECKS)/netlists/%.placed.v: $(PLACED_BUILD)/%/place.odb FORCE
+	mkdir -p $(dir $@)
+	echo 'read_db $$::env(ODB); write_verilog $$::env(NETLIST)' > $(CHECKS)/netlists/write.tcl
+	ODB=$< NETLIST=$@ $(OPENROAD) $(CHECKS)/netlists/write.tcl > $@.log 2>&1 || { cat $@.log; exit 1; }
+
+FORCE:
+
+# scan shift simulation
+# The top's netlist is followed by its partitions', whose chains are traced and then modelled in the top's run.
+scan-shift: scan-shift-hn_tag_slice scan-shift-hn_xfer scan-shift-libby_hn
+
+scan-shift-libby_hn: $(call netlist,libby_hn) $(call netlist,hn_tag_slice) $(call netlist,hn_xfer)
+scan-shift-hn_tag_slice: $(call netlist,hn_tag_slice)
+scan-shift-hn_xfer: $(call netlist,hn_xfer)
+
+scan-shift-%:
+	rm -rf $(CHECKS)/scan_shift/$* && mkdir -p $(CHECKS)/scan_shift/$*
+	FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl $* $(CHECKS)/scan_shift/$* $^ | tee $(CHECKS)/scan_shift/$*.log
+	grep -qx PASS $(CHECKS)/scan_shift/$*.log
+
+# The bad inputs are slices whose chain is cut after its first flop, whose second flop takes D in shift, and
+# whose scan output is also tied low.
+SCAN_BAD = $(CHECKS)/scan_shift_bad
+
+scan-shift-fails:
+	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)/broken_chain $(SCAN_BAD)/stuck_flop $(SCAN_BAD)/tied_output
+	for case in broken_chain stuck_flop tied_output; do \
+		! FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl hn_tag_slice $(SCAN_BAD)/$$case \
+			tests/cases/scan_shift/$$case.v > $(SCAN_BAD)/$$case.log 2>&1 || exit 1; \
+	done
+	grep -q 'FAIL .*chain from scan_in breaks after 1 flops' $(SCAN_BAD)/broken_chain.log || { echo "missed: broken chain"; exit 1; }
+	grep -q 'FAIL chain 0: [1-9][0-9]* of 256 bits differ' $(SCAN_BAD)/stuck_flop.log || { echo "missed: stuck flop"; exit 1; }
+	grep -q 'FAIL .*ends at scan_out, which has 2 drivers' $(SCAN_BAD)/tied_output.log || { echo "missed: tied output"; exit 1; }
+	@echo "the scan shift simulation fails on a broken chain, a flop that leaves it and a tied scan output"
+
+# flat timing of the assembly, one mode and corner a session
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+	@status=0; for session in $(FLAT_SESSIONS); do \
+		echo "$$session: $$(tail -1 $(CHECKS)/flat_timing/$$session.log)"; \
+		grep -qx PASS $(CHECKS)/flat_timing/$$session.log || status=1; \
+	done; exit $$status
+
+# Each session runs to its verdict, and flat-timing judges them together.
+flat-timing-%: $(foreach level,$(LEVELS),$(if $(wildcard $(SIGNOFF_BUILD)/$(level)/layout/final.v),,$(CHECKS)/netlists/$(level).placed.v))
+	mkdir -p $(CHECKS)/flat_timing/$*
+	-LEVEL=libby_hn MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SIGNOFF_BUILD=$(abspath $(SIGNOFF_BUILD)) \
+		PLACED_NETLISTS=$(CHECKS)/netlists WORK=$(CHECKS)/flat_timing/$* FLOW_HOME=$(FLOW_HOME) \
+		sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$*.log 2>&1
+	grep -E '^(FIGURE|FAIL|PASS)' $(CHECKS)/flat_timing/$*.log
+
+# The bad input is a small assembly with a port that its partition lacks, a long clock branch, loaded data
+# nets and unannotated port nets in its parasitics, timed against constraints with weak derates and
+# uncertainty and a short period.
+FLAT_BAD = $(CHECKS)/flat_timing_bad
+
+flat-timing-fails:
+	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)/work
+	for level in $(LEVELS); do \
+		mkdir -p $(FLAT_BAD)/signoff/$$level/layout $(FLAT_BAD)/signoff/$$level/parasitics; \
+		cp tests/cases/flat_timing/$$level.v $(FLAT_BAD)/signoff/$$level/layout/final.v; \
+		cp tests/cases/flat_timing/$$level.spef $(FLAT_BAD)/signoff/$$level/parasitics/SS.spef; \
+	done
+	! LEVEL=libby_hn MODE=func CORNER=slow SIGNOFF_BUILD=$(FLAT_BAD)/signoff PLACED_NETLISTS=$(FLAT_BAD) \
+		WORK=$(FLAT_BAD)/work SDC=$(CURDIR)/tests/cases/flat_timing/weak.sdc FLOW_HOME=$(FLOW_HOME) \
+		sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BAD)/run.log 2>&1
+	for complaint in 'link: .*port spare not found' 'drivers with loads carry no parasitics' 'early cell_delay derate' 'late net_delay derate' 'setup uncertainty of clk' \
+		'hold uncertainty of clk' 'setup WNS' 'hold WNS' 'insertion delay' 'clk skew'; do \
+		grep -q "FAIL.*$$complaint" $(FLAT_BAD)/run.log || { echo "missed: $$complaint"; exit 1; }; \
+	done
+	@echo "flat timing fails on a missing port, weak constraints, negative slack, a long clock branch and skew"
+
+# cell and layout figures
+layout-figures:
+	mkdir -p $(CHECKS)/layout_figures
+	CHECK_BUILD=$(BUILD) PLACED_BUILD=$(PLACED_BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD) \
+		$(OPENROAD) scripts/layout_figures.tcl 2>&1 | tee $(CHECKS)/layout_figures/run.log
+	grep -qx PASS $(CHECKS)/layout_figures/run.log
+
+# The bad input is a small assembly made by tests/cases/layout_figures/bad_assembly.tcl.
+LAYOUT_BAD = $(CHECKS)/layout_figures_bad
+
+layout-figures-fails:
+	rm -rf $(LAYOUT_BAD) && mkdir -p $(LAYOUT_BAD)
+	for database in hn_tag_slice/place hn_tag_slice/final hn_xfer/place hn_xfer/final libby_hn/final; do \
+		mkdir -p $(LAYOUT_BAD)/$$(dirname $$database); \
+		OUT=$(LAYOUT_BAD) DATABASE=$$database FLOW_HOME=$(FLOW_HOME) $(OPENROAD) tests/cases/layout_figures/bad_assembly.tcl \
+			> $(LAYOUT_BAD)/$$(echo $$database | tr / _).log 2>&1 || { cat $(LAYOUT_BAD)/$$(echo $$database | tr / _).log; exit 1; }; \
+	done
+	! CHECK_BUILD=$(LAYOUT_BAD) PLACED_BUILD=$(LAYOUT_BAD) SIGNOFF_BUILD=$(LAYOUT_BAD)/signoff \
+		$(OPENROAD) scripts/layout_figures.tcl > $(LAYOUT_BAD)/run.log 2>&1
+	for complaint in 'hn_tag_slice placed utilization' 'hn_xfer placed utilization' 'hn_tag_slice SLVT share' \
+		'libby_hn SLVT share' 'assembly SLVT share' 'die aspect' 'channel between u_slice1 and u_xfer' 'IR drop on VDD through hn_tag_slice'; do \
+		grep -q "FAIL.*$$complaint" $(LAYOUT_BAD)/run.log || { echo "missed: $$complaint"; exit 1; }; \
+	done
+	@echo "the layout figures fail on every target that the bad assembly misses"
+
+# sign-off
+# Every level is rebuilt to GDS and views, the partitions first, and signed off whole. A failing run does
+# not stop the rest, and the target fails at the end. The runs stand on lines of their own, so that make -n
+# only lists them.
+signoff:
+	for level in $(PARTITION_LEVELS) libby_hn; do \
+		$(MAKE) --no-print-directory final views LEVEL=$$level || exit 1; \
+	done
+	mkdir -p $(CHECKS) && rm -f $(CHECKS)/signoff.failed
+	for level in $(PARTITION_LEVELS) libby_hn; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || touch $(CHECKS)/signoff.failed; \
+	done
+	$(MAKE) --no-print-directory -k checks || touch $(CHECKS)/signoff.failed
+	test ! -e $(CHECKS)/signoff.failed
