@@ -55,7 +55,7 @@ ROUTE_KEY := $(call chain,$(CTS_KEY),$(ROUTE_TCL))
 FINAL_KEY := $(call chain,$(ROUTE_KEY),$(FINAL_TCL))
 VIEWS_KEY := $(call chain,$(FINAL_KEY),)
 
-.PHONY: synth netlist floorplan gplace place cts route final views picture check-flow check-floorplan ci-flow check-floorplan-fails check-flow-fails clean-level
+.PHONY: synth netlist floorplan gplace place cts route final views picture final-picture congestion-picture check-flow check-floorplan ci-flow check-floorplan-fails check-flow-fails clean-level
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -161,6 +161,14 @@ $(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/final.$(FINAL_KEY)
 picture: $(STAMPS)/place.$(PLACE_KEY)
 	$(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/layout_picture.tcl PICTURE_DB=$(LEVEL_BUILD)/place.odb \
 		PICTURE=$(PROJECT)/runs/$(LEVEL)_place.png RUN_LOG_NAME_STEM=picture run
+
+final-picture: $(STAMPS)/final.$(FINAL_KEY)
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/layout_picture.tcl PICTURE_DB=$(LEVEL_BUILD)/final.odb \
+		PICTURE=$(PROJECT)/runs/$(LEVEL)_final.png RUN_LOG_NAME_STEM=final_picture run
+
+congestion-picture: $(STAMPS)/route.$(ROUTE_KEY)
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/layout_picture.tcl PICTURE_DB=$(LEVEL_BUILD)/grt.odb PICTURE_CONGESTION=1 \
+		PICTURE=$(PROJECT)/runs/$(LEVEL)_congestion.png RUN_LOG_NAME_STEM=congestion_picture run
 
 clean-level:
 	rm -rf $(LEVEL_BUILD)

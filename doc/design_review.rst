@@ -62,8 +62,9 @@ First review
      - Two SRAM columns side by side leave the outer column's pins facing the inner column's blockage.
      - serious
      - One column on each side edge of the slice, pins facing a central logic strip.
-     - slice placement and trial global route, no overflow (run record "Tag slice, outline for the top's aspect ratio"); the
-       congestion map picture is not committed yet
+     - global route of the slice after the clock tree, no overflow on M2 to M5 (run slice_final_1, run
+       record "Tag slice, clock tree and route"), with its congestion map by layer in
+       ``runs/hn_tag_slice_congestion.png``
    * - R8
      - ``hn_xfer``'s north edge was sized for the line alone but also carries the tracker ports.
      - serious

@@ -1,7 +1,7 @@
 # clock tree
 export PRE_CTS_TCL = $(FLOW_LIB)/memory_clocks.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export POST_CTS_TCL = $(FLOW_LIB)/clock_attach.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 export HN_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5

@@ -18,11 +18,14 @@ set ways [memories fakeram_256x64]
 set west_column [list {*}[lrange $ways 0 1] {*}[memories fakeram_256x128]]
 set east_column [list {*}[lrange $ways 2 3] {*}[memories fakeram7_256x32]]
 
+# A row's height between two SRAMs of a column keeps the lowest pin of the upper one clear of the
+# blockage of the lower one, which broke the M4 spacing rule where they abutted.
+set row [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set y $core_bottom
 foreach name $west_column {
   set master [[$block findInst $name] getMaster]
   place_macro -macro_name $name -location [list $core_left $y] -orientation MY
-  set y [expr {$y + [ord::dbu_to_microns [$master getHeight]]}]
+  set y [expr {$y + [ord::dbu_to_microns [$master getHeight]] + $row}]
 }
 
 set y $core_bottom
@@ -30,7 +33,7 @@ foreach name $east_column {
   set master [[$block findInst $name] getMaster]
   set x [expr {$core_right - [ord::dbu_to_microns [$master getWidth]]}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
-  set y [expr {$y + [ord::dbu_to_microns [$master getHeight]]}]
+  set y [expr {$y + [ord::dbu_to_microns [$master getHeight]] + $row}]
 }
 
 # pins

@@ -7,7 +7,8 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 
 # staging memories
 # The two halves of the staging buffer stand in one column on the west edge, mirrored so that their pins
-# face east, halfway between the line input on the south edge and the line output on the north edge.
+# face east, halfway between the line input on the south edge and the line output on the north edge. A
+# row's height between them keeps the upper one's lowest pin clear of the lower one's blockage.
 set staging {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend staging [$inst getName] }
@@ -20,7 +21,7 @@ set row [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set y [expr {$core_bottom + $row * round(($core_top - $core_bottom - $column_height) / 2 / $row)}]
 foreach name [lsort -dictionary $staging] {
   place_macro -macro_name $name -location [list $core_left $y] -orientation MY
-  set y [expr {$y + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]}]
+  set y [expr {$y + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]] + $row}]
 }
 set column_top $y
 

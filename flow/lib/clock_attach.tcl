@@ -1,39 +1,39 @@
 set block [ord::get_db_block]
 
 # memory clock pins onto the register tree
-# Each SRAM takes the ungated leaf net of the nearest clock gate or register, so that it sits at the
-# depth of the gates it shares the tree with.
+# Each SRAM takes the net of the nearest clock gate or ungated register that its own clock port reaches
+# through tree buffers alone. A leaf net below a clock gate would stop the SRAM with that gate's enable.
+set candidates {}
+set ports {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  set net [$pin getNet]
+  if {![dict exists $ports $net]} { dict set ports $net [clock_port $net] }
+  if {[dict get $ports $net] ne ""} {
+    lappend candidates [list {*}[$inst getLocation] $net [dict get $ports $net]]
+  }
+}
+
 foreach name $::memory_clock_pins {
-  set memory [$block findInst $name]
-  lassign [$memory getLocation] x y
-  set nearest ""
+  set pin [[$block findInst $name] findITerm clk]
+  set box [$pin getBBox]
   set best inf
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set pin [$inst findITerm CLK]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-    set driver [[$pin getNet] getFirstOutput]
-    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [$inst getLocation] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+  foreach candidate $candidates {
+    lassign $candidate x y net port
+    if {$port ne [dict get $::memory_clock_ports $name]} continue
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
     if {$distance < $best} {
       set best $distance
-      set nearest [$pin getNet]
+      set nearest $net
     }
   }
-  set pin [$memory findITerm clk]
+  if {$best == inf} {
+    utl::error FLW 922 "No ungated net of [dict get $::memory_clock_ports $name] is left for $name."
+  }
   $pin disconnect
   $pin connect $nearest
   utl::info FLW 921 "$name clocked from [$nearest getName], [ord::dbu_to_microns $best] um away."
 }
 odb::dbNet_destroy [$block findNet memory_clock_waiting]
-
-# timing repair against the built tree
-# Port budgets count from the registers' mean clock arrival, so the constraints are read again now.
-set ::clock_tree_built 1
-read_sdc $::env(HN_SDC_FILE)
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
-check_placement -verbose

@@ -6,10 +6,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps
 # The M5 straps are the partition's supply pins. The top reaches them through M6 and M7 vias.
+# They end at the core's edge, 1.08 um inside the die. A signal pin on the edge above the end of a strap
+# has no room to leave on M5, and such pins held the detailed router for some 25 iterations.
 define_pdn_grid -name partition -voltage_domains CORE -pins M5
 add_pdn_stripe -grid partition -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid partition -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid partition -layers {M1 M2}
 add_pdn_connect -grid partition -layers {M2 M5}
 

@@ -1,0 +1,2 @@
+source $::env(FLOW_LIB)/clock_attach.tcl
+source $::env(FLOW_LIB)/clock_repair.tcl

@@ -1,0 +1,44 @@
+source $::env(FLOW_LIB)/clock_attach.tcl
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# setup against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(HN_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# clock gates behind late enables
+# The tree builder puts every clock gate near the root, about 180 ps ahead of the registers, while some
+# enables come from ports or registers at the leaves. A gate whose enable still misses setup takes delay
+# buffers in front of its clock pin, about 25 ps each at SS, and its registers move later with it. The
+# gates whose enables those registers drive are then checked again. Hold is repaired only afterwards,
+# since the delayed registers change it.
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set slack [get_property [get_pins -of_objects $gate -filter "name == ENA"] slack_max]
+    if {$slack >= 0} continue
+    set inst [sta::sta_to_db_inst $gate]
+    set pin [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < min(5, int(ceil(-$slack / 25.0)))} {incr i} {
+      set name [$inst getName]_delay_${round}_$i
+      set buffer [odb::dbInst_create $block $delay_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$pin getNet]
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $pin disconnect
+      $pin connect $net
+      incr added
+    }
+  }
+  utl::info FLW 950 "Round $round: $added delay buffers in front of clock gates."
+  if {!$added} break
+  estimate_parasitics -placement
+}
+
+source $::env(FLOW_LIB)/clock_repair.tcl
