@@ -7,11 +7,18 @@ hit and the single-cycle snoop merge are fixed by the architecture. The partitio
 block those layers, so top-level wires cross a partition only on M6 and M7 and no partition carries a
 feedthrough. Inside the bands the top routes on M2 to M7.
 
-The lengths below are Manhattan distances between the driving and the receiving register's pins, taken
-from the first top-level placement (die 444.1 x 268.4 um, partitions between y = 19 and 241 um, west to
-east ``u_slice0`` at x = 15 to 84 um, ``u_slice1`` 89 to 158, ``u_xfer`` 169 to 284, ``u_slice2`` 295 to
-363 and ``u_slice3`` 368 to 436). They are estimates until the top is routed, and the repeater counts
-will be read from the routed design.
+Measured buses
+--------------
+
+The figures below come from run top_cts_1, the top placed and given its clock tree on partition views
+written from the partitions' clock-tree databases (die 433.3 x 268.4 um, partitions between y = 17.3 and
+242.2 um, west to east ``u_slice0`` at x = 12.1 to 82.3 um, ``u_slice1`` 86.8 to 157.0, ``u_xfer`` 168.5
+to 273.2, ``u_slice2`` 284.7 to 354.9 and ``u_slice3`` 359.4 to 429.6). The top is not routed yet, so a
+length is the Manhattan distance from the partition pin along its repeaters to the first register or gate
+on the other side, and the layers are those of the plan. A repeater is a buffer or inverter that placement
+or timing repair put on the wire. The slack is the worst setup slack at SS of the paths through the bus,
+with placement parasitics and the clock tree built, before timing repair. These figures are estimates
+until the routed top and the routed partitions' views replace them.
 
 .. list-table::
    :header-rows: 1
@@ -21,80 +28,96 @@ will be read from the routed design.
      - From, to
      - Length (um)
      - Layers
-     - Stations
+     - Repeaters
+     - Worst slack (ps)
      - Cycles
    * - lookup (``lkp_``) and write merge (``wrm_``), each slice
      - 67 and 57
-     - decode register (north band centre) to the station above the slice, then to the slice's input
-       register
-     - 99 to 180, then about 10
+     - station above the slice (edge 2) to the slice's input register (edge 3)
+     - 18 to 49 on the mean, up to 213 for the few control bits from the decode register
      - M6 in the north band
-     - edge 2 station
-     - 2 (edges 1 to 3)
-   * - hit results (``res_``) to the response arbiter
-     - 36 per slice
-     - slice output register to the arbitration register (north band centre)
-     - 99 to 180
-     - M6 in the north band
-     - none
-     - 1 (edges 6 to 7)
-   * - hit results (``res_``) to ``hn_xfer``
-     - 24 per slice
-     - slice output register to ``hn_xfer``'s input register
-     - 42 (slices 1 and 2) to 116 (slices 0 and 3)
+     - 1 to 2
+     - +143 (``u_slice0``), +235, +236, +154 (``u_slice3``)
+     - 1
+   * - hit results (``res_``) to the response arbiter and ``hn_xfer``
+     - 36 and 24 per slice
+     - slice output register (edge 6) to the arbitration register (edge 7) and to ``hn_xfer``
+     - 72 to 199 on the mean, up to 241 from ``u_slice0``
      - M6
-     - none
+     - 0 to 2
+     - +504 to +587
      - 1
    * - slice messages (``msg_``)
      - 127 per slice
      - slice output register to ``hn_xfer``'s input register
-     - 42 to 116
+     - 57 to 89 (``u_slice1``, ``u_slice2``), 136 to 168 (``u_slice0``, ``u_slice3``)
      - M6
      - none
+     - +378 to +509 with ``trk_``
      - 1
    * - tracker operations (``trk_``), shared
      - 111
      - ``hn_xfer`` output register to each slice's input register
-     - 42 to 116
+     - 55 to 77 (``u_slice1``) up to 144 to 257 (``u_slice3``)
      - M6
-     - none
+     - 0 to 1
+     - see ``msg_``
      - 1
    * - new requests (``nrq_``) and entry tokens (``tok_``)
      - 69 and 6
-     - decode register to ``hn_xfer``, and back
-     - about 40
+     - decode register to ``hn_xfer``, and back to the token FIFO
+     - 34 to 132, 71 on the mean
      - M6
-     - none
+     - 0 to 3
+     - +361
      - 1
-   * - write line, ``mesh_dat_in`` to ``l3_wr``
+   * - write line, ``mesh_dat_in`` to the write queue
      - 528 + 42
-     - ingress register at the north pins to the write queue in the south band
-     - about 250
-     - M7 over ``u_xfer``
-     - none
+     - ingress register at the north pins to the queue's slots in the channel west of ``u_xfer``
+     - 120 on the mean, up to 361
+     - M5 and M7 in the channel and over ``u_xfer``
+     - 0 to 4
+     - +543
+     - 1
+   * - write line, write queue to ``l3_wr``
+     - 528 + 42
+     - queue output register to the south pins
+     - 46 on the mean, up to 390 for the address bits
+     - M5 and M6 in the south band
+     - 1 to 4
+     - judged against the port budget by the flow
      - 1
    * - read line, ``l3_rd`` to ``hn_xfer``
      - 528 + 10
      - ingress register at the south pins to ``hn_xfer``'s south edge
-     - about 20
+     - 2 to 30, 12 on the mean
      - M5 and M6
-     - none
+     - 1
+     - +742
      - 1
    * - line out, ``hn_xfer`` to ``mesh_dat_out``
      - 528 + 13
      - ``hn_xfer``'s output register (north edge) to the north pins
-     - about 30
+     - 45 to 70
      - M6 and M7
-     - none
+     - 0 to 2
+     - judged against the port budget by the flow
      - 1
-   * - snoop and fetch responses, memory requests
-     - 28, 72 and 130
+   * - snoop and fetch responses, memory requests, completions
+     - 28, 72, 130 and 29
      - ingress registers at the north pins to ``hn_xfer``'s east edge, and back
-     - about 40
+     - 2 to 128, 73 on the mean
      - M6
-     - none
+     - 0 to 2
+     - judged against the port budget by the flow
      - 1
 
 The hit latency measured by the bench (``FIGURE hit_latency_cycles`` of the workload runs) is 9 cycles,
 which the pipeline's edges and the table's cycle counts give: 3 cycles in the top before the slice, 3 in
 the slice, and 3 in the top after it.
+
+The tightest buses are the lookups into ``u_slice0`` and ``u_slice3``, at the ends of the row, where a few
+bits come from the decode register at the centre of the north band instead of the station above the slice.
+The buses between two partitions (``msg_``, ``trk_`` and ``res_`` into ``hn_xfer``) have at least 378 ps
+of setup slack, the buses from the top into a partition at least 143 ps, and no bus needs more than four
+repeaters, so none is at risk of needing a station.

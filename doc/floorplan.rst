@@ -13,7 +13,9 @@ Tag slice
 Outline
 ~~~~~~~
 
-The outline follows from the first synthesis at 1,176 ps. The macro area is that of the kit's abstracts.
+The outline follows from the area of the legal placement after timing repair, measured on the current RTL
+(17,717 cells after synthesis, 4,993 of them flops) in run slice_final_1. Utilization counts standard cells,
+taps and macros over the core, as the floorplan check does.
 
 .. list-table::
    :header-rows: 1
@@ -21,28 +23,26 @@ The outline follows from the first synthesis at 1,176 ps. The macro area is that
    * - Item
      - Area (um2)
      - Source
-   * - standard cells after synthesis
-     - 2,592
-     - 17,162 cells, 4,736 of them flops, 69 clock gates
-   * - scan flops
-     - 345
-     - 4,736 flops at 0.0729 um2 each, SDFHx1 against DFFHQNx1
-   * - placement
-     - 100
-     - port buffers, taps, endcaps and repair, 3.4% in the first placed run
-   * - clock tree and hold repair
-     - 150
-     - estimate, 5%
+   * - standard cells
+     - 3,200.7
+     - 18,234 cells with the port buffers, tie cells and timing repair
+   * - taps
+     - 63.2
+     - 2,166 cells
    * - SRAMs
-     - 4,565
+     - 4,564.6
      - ``fakeram_256x128``, four ``fakeram_256x64``, ``fakeram7_256x32``
    * - total
-     - 7,752
+     - 7,828.4
      -
 
-At 52% the core needs 14,908 um2. The core is 68.04 x 222.75 um (1,260 sites by 825 rows, 15,156 um2), so
-that the final utilization lands at 51% to 52% and the die height stays at the plan's 225 um. A margin of
-1.08 um on each side gives a die of 70.20 x 224.91 um.
+At 52% this area needs a core of 15,055 um2, which is 67.59 um wide at the height of 222.75 um. The core
+is 68.04 x 222.75 um (1,260 sites by 825 rows, 15,156 um2), and the placement fills 51.7% of it. A margin
+of 1.08 um on each side gives a die of 70.20 x 224.91 um, and the die height stays at the plan's 225 um.
+
+The clock tree and the repairs after it add 4,661 cells, 3,408 of them hold buffers, most on the scan
+shift paths. The routed slice of run slice_final_1 fills 54.7% (3,663 um2 of standard cells besides taps
+and SRAMs), above the specification's 52%.
 
 Memories
 ~~~~~~~~
@@ -57,6 +57,10 @@ instance names.
 
 Rows stop 3 um short of a macro's side edges and 1 um short of its top, which keeps the pin access free.
 
+The SRAMs of a column stand one row (0.27 um) apart. Where they abutted in slice_final_1, the lowest pin
+of each upper SRAM broke the M4 spacing to the blockage of the one below, which are the 4 markers that
+detailed routing left.
+
 Pins
 ~~~~
 
@@ -67,15 +71,19 @@ the east end ``trk_`` and ``msg_`` to and from ``hn_xfer`` and ``scan_out``. The
 are mirrored at the top, so that their ``trk_`` and ``msg_`` pins face it too. ``clk`` is on the south edge
 under the logic strip, where the top's clock trunk runs.
 
-The north edge holds 431 pins. Of its 731 two-track slots on M5, 713 are clear of the supply straps that
-reach the edge, which leaves room for later changes.
+The north edge holds 431 pins in 731 two-track slots on M5, which leaves room for later changes.
 
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 follow the rows. M5 straps 0.12 um wide, in VDD and VSS pairs every 5.4 um, run the full height
-and are the partition's supply pins. They cross the SRAMs, whose supply pins are M4 bars over the whole
-macro, and connect to them through V4. The top feeds the straps from its M6 and M7 grid.
+M1 and M2 follow the rows. M5 straps 0.12 um wide, in VDD and VSS pairs every 5.4 um, run the height of
+the core and are the partition's supply pins. They cross the SRAMs, whose supply pins are M4 bars over the
+whole macro, and connect to them through V4. The top feeds the straps from its M6 and M7 grid.
+
+The straps end at the core's edge, 1.08 um inside the die. Where they reached the north edge, the grid
+builder cut them 0.07 um short of any pin above them, and in slice_final_1 the pins over a strap left the
+router with spacing markers between pin and strap until its 30th iteration (45 of the 57 markers after
+the fifth).
 
 Transfer partition
 ------------------
@@ -83,35 +91,38 @@ Transfer partition
 Outline
 ~~~~~~~
 
+The outline follows from the placed area of the current RTL (45,257 cells after synthesis, 12,143 of them
+flops), measured on the legal placement after timing repair in run xfer_place_3.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
      - Source
-   * - standard cells after synthesis
-     - 7,816
-     - 51,100 cells, 12,664 of them flops, 825 clock gates
-   * - scan flops
-     - 923
-     - 12,664 flops at 0.0729 um2 each
-   * - placement
-     - 300
-     - 3.4%, as measured on the slice
-   * - clock tree and hold repair
-     - 450
-     - estimate, 5%
+   * - standard cells
+     - 8,222.8
+     - 48,565 cells with the port buffers, tie cells and timing repair
+   * - taps
+     - 91.3
+     - 3,130 cells
    * - SRAMs
-     - 3,112
+     - 3,112.2
      - two ``fakeram7_64x256``
    * - total
-     - 12,601
+     - 11,426.3
      -
 
-At 50% the core needs 25,202 um2, twice the plan's estimate, because the tracker with 32 entries and its
-message buffers came out at 2.4 times the planned cell count. The partition is given the slice's height, so
-that the row of partitions has one north and one south edge. Its core is 113.40 x 222.75 um (2,100 sites by
-825 rows, 25,260 um2), and the die 115.56 x 224.91 um.
+At 50% this area needs a core of 22,853 um2. The partition keeps the slice's height, so that the row of
+partitions has one north and one south edge, and the core is then 102.59 um wide. Rounded up to a multiple
+of four sites (0.216 um), as the slice's width is, the core is 102.60 x 222.75 um (1,900 sites by 825 rows,
+22,854 um2), and the die with its margins of 1.08 um is 104.76 x 224.91 um. The earlier outline of
+115.56 um had been sized from a synthesis of 51,100 cells and left the placement at 45.2%.
+
+Placed in the new outline (run xfer_final_1), the partition measured 11,370.1 um2, which is 49.8%. The
+narrower rows hold fewer taps (2,953), and timing repair added less than in the wider outline. The clock
+tree and its hold repair then took it to 56.6%, at which its global route did not settle (run record
+"Transfer partition, outline at 50%, clock tree and global route"), so the outline is open.
 
 Memories
 ~~~~~~~~
@@ -119,7 +130,7 @@ Memories
 The two staging SRAMs are 33.25 x 46.8 um each and carry 523 pins on M4 along one 46.8 um edge. They stand
 in one column against the west edge, mirrored so that their pins face east, halfway up the partition
 between the line input on the south edge and the line output on the north edge. The logic region east of
-the column is 77 um wide and carries the 1,056 vertical line wires on M3 and M5 beside the tracker logic.
+the column is 66 um wide and carries the 1,056 vertical line wires on M3 and M5 beside the tracker logic.
 
 Pins
 ~~~~
@@ -145,8 +156,21 @@ Pins
      - the bits of slices 2 and 3, ``snp_``, ``frs_``, ``mrq_``, ``cmp_``, the events, ``writes_pending``,
        ``lo_credit`` and ``scan_out``
 
-The west and east edges take about 520 and 580 pins over the 61 um above the SRAM column, which holds 640
-two-track slots on M4.
+The west and east edges take 503 and 580 pins over the 61 um above the SRAM column, which holds 640
+two-track slots on M4. In the outline of 104.76 um the north edge has 1,059 two-track slots on M5 for its
+541 pins, and the south edge 1,058 for 540.
+
+Die area of the top
+-------------------
+
+The top holds the partitions in one row, west to east two slices, ``hn_xfer`` and two slices, between the
+north and south bands of its floorplan. With the outlines above the row is 4 x 70.20 + 104.76 = 385.56 um
+wide. The top's floorplan adds two channels of 4.536 um between slices, two of 11.448 um beside
+``hn_xfer`` (all under the 12 um limit), a west strip of 11.016 um, an east strip of 2.592 um and a core
+margin of 1.08 um on each side, which makes the die 433.30 um wide. Its height is the partition height of
+224.91 um, the north band of 25.11 um, the south band of 16.20 um and the two margins, 268.38 um. The die
+is therefore about 433.3 x 268.4 um (116,290 um2), 1.61 times as wide as tall. The top's own floorplan
+rounds each partition's place to its track grid, so its figures may differ by a fraction of a micron.
 
 Top level
 ---------
@@ -155,8 +179,9 @@ Outline
 ~~~~~~~
 
 The top holds the five partitions as hardened blocks in one row, under a north band and over a south band.
-Its size follows from the partitions' measured outlines and from the first synthesis of the top's own
-logic at 1,176 ps.
+The floorplan script reads the partitions' abstracts and derives the die and every partition's place from
+their sizes, so that a partition whose outline changes moves the ones east of it and the die's east edge
+with it.
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +190,17 @@ logic at 1,176 ps.
      - Size (um)
      - Source
    * - four slices and ``hn_xfer``
-     - 396.36 x 224.91
-     - 4 x 70.20 + 115.56 wide, as tall as the slice
+     - 385.56 x 224.91
+     - 4 x 70.20 + 104.76 wide, as tall as the slice
    * - channels
      - 2 x 4.536 + 2 x 11.448
-     - see below
+     - at least 4.32 and 11.2, rounded up so that each partition starts on the 0.432 um grid
    * - west strip
      - 11.016
      - control registers and reset synchronisers beside the west pins
    * - east strip
      - 2.592
-     - rows for taps and supply only
+     - rows for taps and supply only, at least this wide
    * - south band
      - 16.20
      - L3 port, lines read from the L3 and the write queue
@@ -186,18 +211,18 @@ logic at 1,176 ps.
      - 1.08 on every side
      -
    * - die
-     - 444.096 x 268.38
-     -
+     - 433.296 x 268.38
+     - width rounded up to 0.432 um, height to whole rows
 
 The top's own logic came out of synthesis at 28,649 cells and 4,751 um2, 9,757 of the cells flops, which
-the scan swap makes about 5,460 um2. The bands, channels and strips hold about 28,500 um2 of rows, so the
+the scan swap makes about 5,460 um2. The bands, channels and strips hold about 28,000 um2 of rows, so the
 top's cells fill about a fifth of them. Most of that area is in the 528-bit write queue and the line
 ingress registers, which are flops one after another and place easily.
 
-The die is 1.65 times as wide as tall, against the specification's 1.5. The row of partitions alone is
-396 um wide, because ``hn_xfer`` came out at 115.56 um instead of the plan's 80 um (its cell count is 2.4
+The die is 1.61 times as wide as tall, against the specification's 1.5. The row of partitions alone is
+385.6 um wide, because ``hn_xfer`` came out at 104.76 um instead of the plan's 80 um (its cell count is 2.2
 times the plan's), and every partition is 224.91 um tall instead of 210 um. A ratio of 1.5 would need a die
-about 296 um tall, that is 28 um more of band than the top's logic needs, and every path between the
+about 289 um tall, that is 20.5 um more of band than the top's logic needs, and every path between the
 partitions and the mesh pins would grow by that much. The die is therefore kept at the least height that
 the bands need.
 
@@ -205,9 +230,9 @@ Partitions
 ~~~~~~~~~~
 
 The partitions are found by their master names, and the slices are taken in the order of their instance
-names. West to east they stand on one south edge at y = 17.28 um. Each x is rounded up to 0.432 um, a
-multiple of both the site width and the M5 pitch, so that the pins of every copy, mirrored or not, lie
-on the top's M5 tracks.
+names. West to east they stand on one south edge at y = 17.28 um. Each x is the previous partition's east
+edge plus its channel, rounded up to 0.432 um, a multiple of both the site width and the M5 pitch, so
+that the pins of every copy, mirrored or not, lie on the top's M5 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -225,10 +250,10 @@ on the top's M5 tracks.
      - 168.480, 17.28
      - R0
    * - ``u_slice2``
-     - 295.488, 17.28
+     - 284.688, 17.28
      - MY
    * - ``u_slice3``
-     - 370.224, 17.28
+     - 359.424, 17.28
      - MY
 
 ``u_slice2`` and ``u_slice3`` are mirrored, so that their ``trk_`` and ``msg_`` pins, which are at the east
@@ -253,11 +278,11 @@ Pins
    * - north
      - M5
      - every ``mesh_`` port (1,444 pins), one pin to every fourth track
-     - 86.8 to 365.7, above ``u_slice1`` to ``u_slice2``
+     - 86.8 to 354.9, above ``u_slice1`` to ``u_slice2``
    * - south
      - M5
      - ``l3_rd_`` (540 pins), one pin to every fourth track
-     - 168.5 to 284.0, under ``u_xfer`` and its ``rd_`` pins
+     - 168.5 to 273.2, under ``u_xfer`` and its ``rd_`` pins
    * - south
      - M5
      - ``l3_cmd_`` and ``l3_wr_`` (623 pins)
@@ -281,6 +306,59 @@ three partitions puts ``mesh_dat_in`` above ``u_slice1`` and the west half of ``
 
 The plan widened the south band under ``hn_xfer`` for the L3 port. Now that ``hn_xfer`` is as tall as the
 slices, the band has one depth, and the L3 port logic takes its length instead.
+
+Clock
+~~~~~
+
+``clk`` enters on the west edge at the south-west corner. The tree above the clock gates is the top's own,
+and the tree builder only builds below it.
+
+A trunk of SLVT buffers (BUFx12f) at most 100 um apart runs from the corner east through the south band,
+north through the west strip and east again through the north band, and rises through the two wide
+channels beside ``u_xfer``, where the registers of the write path stand. Each trunk node feeds a tap.
+Every clock gate and ungated register of ``clk`` is connected to the tap nearest to it, and the tree
+builder builds the tree below each tap and below each clock gate. A clock gate whose registers lie nearer
+to other taps is cloned at each tap that takes 16 or more of them, so that no gated tree reaches across the
+die. The clones share the gate's enable and test enable.
+
+The partitions' clock pins are on their south edges. A partition's registers are clocked later than its pin
+by the latency of its own tree, which its slow timing model gives as the clock tree path arcs of the pin,
+and the model's other arcs include that latency. A line of buffers every 80 um with no other load runs
+under the pins from the corner, and each pin takes a branch from the node west of it, so that the pins are
+reached early.
+
+Once the trees are built, every clock gate with its registers, every ungated register and every partition
+is delayed to the latest of them by BUFx2 delay buffers in front of its own clock pin. A partition counts
+at its pin's arrival plus the mean of its two clock tree paths. The delay that all groups of one tap share
+is put in front of the tap. ``aclk`` is ``clk`` divided by two outside the block, with its rising edges
+aligned at the pins, and its small tree beside the west pins is delayed at its root to the same arrival.
+The constraints are then read again, so that the port budgets count from the registers' mean arrival, and
+timing is repaired against the built tree.
+
+Run top_cts_1, on views written from the partitions' clock-tree databases, gave these figures at SS. They
+are estimates from placement parasitics until the routed partitions' views are in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Target
+   * - top registers, mean and latest
+     - 497 and 518 ps
+     -
+   * - clock groups after balancing
+     - 485.5 to 507.8 ps, 735 delay buffers
+     -
+   * - partition pins
+     - 307 to 314 ps (slices), 214.5 ps (``hn_xfer``)
+     -
+   * - insertion delay, both levels
+     - 632 ps, at the latest register of ``hn_xfer``
+     - 595 ps
+   * - skew, both levels
+     - 279 ps, the spread of ``hn_xfer``'s own tree
+     - 100 ps
 
 Power grid
 ~~~~~~~~~~
@@ -309,3 +387,8 @@ Power grid
 
 Signals route on M2 to M7. Vias from M6 to M7 and from M8 to M9 are set at a wider cut pitch than the
 tool's default arrays, which break the via spacing rules of the kit.
+
+The chip feeds the M9 straps from bumps above them. The drop analysis takes one bump on every M9 strap of
+each rail every 43.2 um, the VSS bumps half a pitch north of the VDD bumps, each as one feed point at its
+centre. The specification's static drop of 3% per rail is shared out as 2.0% for the top and 1.0% for
+each partition, because the drops of the two levels add.

@@ -9,3 +9,13 @@ top_place_1,libby_hn,place,444.096x268.38,-0.198,-4.003,0.0000,3.9% tiles (place
 top_place_2,libby_hn,place,444.096x268.38,-0.219,-208.903,0.0000,4.1% tiles (placer),,95374,81.1,top_first_placement.rst
 xfer_place_3,hn_xfer,place,115.56x224.91,0.0055,0.000,-0.0001,,,11426,45.2,partitions_current_rtl.rst
 slice_place_5,hn_tag_slice,place,70.20x224.91,0.073,0.000,,,,7828,51.7,partitions_current_rtl.rst
+slice_cts_1,hn_tag_slice,place,70.20x224.91,0.073,0.000,0.0000,,,7828,51.7,slice_clock_tree.rst
+slice_cts_2,hn_tag_slice,place,70.20x224.91,0.073,0.000,0.0000,,,7828,51.7,slice_clock_tree.rst
+xfer_cts_1,hn_xfer,cts,104.76x224.91,-0.093,-0.238,0.0050,,,,,xfer_clock_tree.rst
+xfer_final_1,hn_xfer,cts,104.76x224.91,-0.0035,-0.0035,-0.0386,14493 in 7175 cells (global route stopped),,12944,56.6,xfer_clock_tree.rst
+xfer_cts_2,hn_xfer,cts,104.76x224.91,0.0002,0.000,0.0050,13550 in 7131 cells (global route stopped),,12771,55.9,xfer_clock_tree.rst
+slice_final_1,hn_tag_slice,views,70.20x224.91,-0.0246,-0.221,-0.0046,0 (global route),4,8290,54.7,slice_clock_tree.rst
+top_place_3,libby_hn,place,444.096x268.38,-0.462,-13.584,-2.802,,,96161,82.0,top_clock_tree.rst
+top_place_4,libby_hn,place,444.096x268.38,-0.0488,-0.090,0.0000,,,96119,82.0,top_clock_tree.rst
+top_cts_1,libby_hn,place,433.296x268.38,-0.0017,-0.0019,-0.0002,,,92922,81.0,top_clock_tree.rst
+top_cts_2,libby_hn,cts,433.296x268.38,-0.0672,-0.360,-0.0075,,,94654,82.5,top_clock_tree.rst

@@ -1,6 +1,9 @@
 include = "signoff/libby_hn.limits.toml"
 design = "designs/libby_hn.json"
 
+# aclk is clk divided by two outside the block, with rising edges aligned, so the two are one domain.
+related_clocks = [["clk", "aclk"]]
+
 [vars]
 build = "build"
 
@@ -16,6 +19,35 @@ sdc = ["constraints/libby_hn/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/libby_hn/shift.sdc"]
+
+# power feed
+# The chip's bumps sit over the top's M9 straps, one on every strap of its rail every 43.2 um, with the
+# VSS bumps half a pitch north of the VDD bumps. Each bump is taken as one feed point at its centre.
+[power]
+sources.VDD = [
+  ["M9", 13.08, 21.6], ["M9", 13.08, 64.8], ["M9", 13.08, 108.0], ["M9", 13.08, 151.2], ["M9", 13.08, 194.4], ["M9", 13.08, 237.6],
+  ["M9", 56.28, 21.6], ["M9", 56.28, 64.8], ["M9", 56.28, 108.0], ["M9", 56.28, 151.2], ["M9", 56.28, 194.4], ["M9", 56.28, 237.6],
+  ["M9", 99.48, 21.6], ["M9", 99.48, 64.8], ["M9", 99.48, 108.0], ["M9", 99.48, 151.2], ["M9", 99.48, 194.4], ["M9", 99.48, 237.6],
+  ["M9", 142.68, 21.6], ["M9", 142.68, 64.8], ["M9", 142.68, 108.0], ["M9", 142.68, 151.2], ["M9", 142.68, 194.4], ["M9", 142.68, 237.6],
+  ["M9", 185.88, 21.6], ["M9", 185.88, 64.8], ["M9", 185.88, 108.0], ["M9", 185.88, 151.2], ["M9", 185.88, 194.4], ["M9", 185.88, 237.6],
+  ["M9", 229.08, 21.6], ["M9", 229.08, 64.8], ["M9", 229.08, 108.0], ["M9", 229.08, 151.2], ["M9", 229.08, 194.4], ["M9", 229.08, 237.6],
+  ["M9", 272.28, 21.6], ["M9", 272.28, 64.8], ["M9", 272.28, 108.0], ["M9", 272.28, 151.2], ["M9", 272.28, 194.4], ["M9", 272.28, 237.6],
+  ["M9", 315.48, 21.6], ["M9", 315.48, 64.8], ["M9", 315.48, 108.0], ["M9", 315.48, 151.2], ["M9", 315.48, 194.4], ["M9", 315.48, 237.6],
+  ["M9", 358.68, 21.6], ["M9", 358.68, 64.8], ["M9", 358.68, 108.0], ["M9", 358.68, 151.2], ["M9", 358.68, 194.4], ["M9", 358.68, 237.6],
+  ["M9", 401.88, 21.6], ["M9", 401.88, 64.8], ["M9", 401.88, 108.0], ["M9", 401.88, 151.2], ["M9", 401.88, 194.4], ["M9", 401.88, 237.6],
+]
+sources.VSS = [
+  ["M9", 11.08, 43.2], ["M9", 11.08, 86.4], ["M9", 11.08, 129.6], ["M9", 11.08, 172.8], ["M9", 11.08, 216.0], ["M9", 11.08, 259.2],
+  ["M9", 54.28, 43.2], ["M9", 54.28, 86.4], ["M9", 54.28, 129.6], ["M9", 54.28, 172.8], ["M9", 54.28, 216.0], ["M9", 54.28, 259.2],
+  ["M9", 97.48, 43.2], ["M9", 97.48, 86.4], ["M9", 97.48, 129.6], ["M9", 97.48, 172.8], ["M9", 97.48, 216.0], ["M9", 97.48, 259.2],
+  ["M9", 140.68, 43.2], ["M9", 140.68, 86.4], ["M9", 140.68, 129.6], ["M9", 140.68, 172.8], ["M9", 140.68, 216.0], ["M9", 140.68, 259.2],
+  ["M9", 183.88, 43.2], ["M9", 183.88, 86.4], ["M9", 183.88, 129.6], ["M9", 183.88, 172.8], ["M9", 183.88, 216.0], ["M9", 183.88, 259.2],
+  ["M9", 227.08, 43.2], ["M9", 227.08, 86.4], ["M9", 227.08, 129.6], ["M9", 227.08, 172.8], ["M9", 227.08, 216.0], ["M9", 227.08, 259.2],
+  ["M9", 270.28, 43.2], ["M9", 270.28, 86.4], ["M9", 270.28, 129.6], ["M9", 270.28, 172.8], ["M9", 270.28, 216.0], ["M9", 270.28, 259.2],
+  ["M9", 313.48, 43.2], ["M9", 313.48, 86.4], ["M9", 313.48, 129.6], ["M9", 313.48, 172.8], ["M9", 313.48, 216.0], ["M9", 313.48, 259.2],
+  ["M9", 356.68, 43.2], ["M9", 356.68, 86.4], ["M9", 356.68, 129.6], ["M9", 356.68, 172.8], ["M9", 356.68, 216.0], ["M9", 356.68, 259.2],
+  ["M9", 399.88, 43.2], ["M9", 399.88, 86.4], ["M9", 399.88, 129.6], ["M9", 399.88, 172.8], ["M9", 399.88, 216.0], ["M9", 399.88, 259.2],
+]
 
 # partitions
 [[macro]]
@@ -52,3 +84,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the top's two chains after global placement"
+
+# resets
+# Each reset enters a two-stage synchroniser of its own domain, which is left out of the scan chains, and
+# the logic behind it is reset synchronously.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the chip's reset of the clk domain, asynchronous to clk, taken by u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+reason = "the reset of the aclk domain, asynchronous to aclk, taken by u_areset_sync"

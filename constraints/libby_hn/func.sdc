@@ -16,8 +16,15 @@ set_timing_derate -late 1.05 -net_delay
 
 # scan
 # Functional mode holds the scan enable low. The flow leaves it free so that shift paths are repaired too.
+# The enable itself only changes in scan shift, where sign-off times it at 10 ns, so the flow gives it four
+# cycles of clk, two of aclk, rather than buffer it across the die and into every partition within one.
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_multicycle_path 4 -setup -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 3 -hold -end -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks aclk]
+  set_multicycle_path 1 -hold -end -from [get_ports scan_en] -to [get_clocks aclk]
 }
 
 # drivers and loads

@@ -1,7 +1,10 @@
 # clock tree
-export PRE_CTS_TCL = $(FLOW_LIB)/memory_clocks.tcl
+# The top holds no SRAMs. clock_trunk.tcl lays clk's trunk from the corner pin, puts the clock gates on its
+# taps and the partitions on branches of their own, and names the nets that the tree builder builds.
+# clock_balance.tcl then delays every gated tree and partition to the latest one.
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export POST_CTS_TCL = $(FLOW_LIB)/clock_attach.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_balance.tcl
 export HN_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15

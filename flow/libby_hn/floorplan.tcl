@@ -3,10 +3,9 @@ set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 
 # partition row
-# West to east u_slice0, u_slice1, u_xfer, u_slice2, u_slice3 on one south edge, 16.2 um above the core.
-# The slices east of u_xfer are mirrored so that their tracker and message pins face it. Each x is rounded
-# up to 0.432 um, a multiple of the site and of the M5 pitch, so that every copy's pins stay on the
-# top's tracks. The channels beside u_xfer take its side pins on M4, those between slices only supply.
+# West to east u_slice0, u_slice1, u_xfer, u_slice2, u_slice3 on one south edge, at the places that
+# outline.tcl derives from the abstracts. The slices east of u_xfer are mirrored so that their tracker and
+# message pins face it.
 proc instances_of {master} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -18,16 +17,12 @@ set slices [instances_of hn_tag_slice]
 set xfer [instances_of hn_xfer]
 set row [list {*}[lrange $slices 0 1] $xfer {*}[lrange $slices 2 3]]
 set orientations [list R0 R0 R0 MY MY]
-set channels [list 4.32 11.2 11.2 4.32]
-
-set grid 0.432
-set x 12.096
-set y [expr {$core_bottom + 16.2}]
-foreach name $row orientation $orientations channel [list {*}$channels 0] {
+set places [lrange $::env(PARTITION_ROW) 0 4]
+set y [lindex $::env(PARTITION_ROW) 5]
+foreach name $row orientation $orientations x $places {
   set width [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   dict set spans $name [list $x [expr {$x + $width}]]
-  set x [expr {$grid * ceil(($x + $width + $channel) / $grid - 1e-6)}]
 }
 
 # pins

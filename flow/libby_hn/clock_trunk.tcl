@@ -1,0 +1,195 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+
+# Puts a buffer at x y (um) on a net, and returns the buffer's new output net with no load yet.
+proc add_buffer {input master x y name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# Lays trunk buffers at most a spacing apart on a straight line after x0 y0 up to x1 y1, each driving the
+# next, and returns the nodes as {x y net}.
+proc trunk_line {input x0 y0 x1 y1 spacing name} {
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)))}]
+  set nodes {}
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / double($count)}]
+    set input [add_buffer $input $::trunk_master $x $y ${name}_$i]
+    lappend nodes [list $x $y $input]
+  }
+  return $nodes
+}
+
+proc center {pin} {
+  set box [$pin getBBox]
+  list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
+}
+
+proc nearest_node {x y} {
+  set best inf
+  foreach node $::nodes {
+    lassign $node node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $node
+    }
+  }
+  return $nearest
+}
+
+# clk trunk
+# clk enters at the south-west corner. The trunk runs east through the south band, north through the west
+# strip and east again through the north band, and rises through the two wide channels beside u_xfer, where
+# the write path's registers stand. Its buffers are SLVT, to keep the far end of the north band within the
+# insertion delay, and at most 100 um apart. Each node of the trunk feeds a tap for the clock gates and
+# registers nearest to it.
+set core [$block getCoreArea]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend partitions $inst }
+}
+set partition_bottom inf
+set partition_top 0
+set spans {}
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set partition_bottom [expr {min($partition_bottom, [ord::dbu_to_microns [$box yMin]])}]
+  set partition_top [expr {max($partition_top, [ord::dbu_to_microns [$box yMax]])}]
+  lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+}
+set south [expr {([ord::dbu_to_microns [$core yMin]] + $partition_bottom) / 2}]
+set north [expr {($partition_top + [ord::dbu_to_microns [$core yMax]]) / 2}]
+set west [expr {[ord::dbu_to_microns [$core xMin]] + 5}]
+set east [expr {[ord::dbu_to_microns [$core xMax]] - 5}]
+
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach pin [$clock_net getITerms] {
+  if {[$pin isInputSignal]} { lappend sinks $pin }
+}
+set south_root [add_buffer $clock_net $::trunk_master $west $south clk_trunk_south_0]
+set west_root [add_buffer $clock_net $::trunk_master $west $south clk_trunk_west_0]
+set ::nodes [list [list $west $south $south_root]]
+set west_line [trunk_line $west_root $west $south $west $north 100.0 clk_trunk_west]
+lappend ::nodes {*}[trunk_line $south_root $west $south $east $south 100.0 clk_trunk_south] {*}$west_line
+lappend ::nodes {*}[trunk_line [lindex $west_line end 2] $west $north $east $north 100.0 clk_trunk_north]
+set spans [lsort -real -index 0 $spans]
+set channel 0
+foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+  set gap_west [lindex $left 1]
+  set gap_east [lindex $right 0]
+  if {$gap_east - $gap_west < 8.0} continue
+  set x [expr {($gap_west + $gap_east) / 2}]
+  lassign [nearest_node $x $south] -> -> input
+  lappend ::nodes {*}[trunk_line $input $x $south $x [expr {$north - 30}] 100.0 clk_trunk_channel_$channel]
+  incr channel
+}
+
+# partition line
+# The partitions' registers sit their internal latency behind their clock pins, so the pins must be
+# reached well before the top's registers. A line of its own, with buffers every 80 um and no other load,
+# runs under the pins from the corner, and each pin takes a branch from the node west of it. The branches
+# are left out of the tree builder and padded once the registers' trees exist.
+set pins {}
+foreach pin $sinks {
+  if {[[$pin getInst] isBlock]} { lappend pins [list [lindex [center $pin] 0] $pin] }
+}
+set pins [lsort -real -index 0 $pins]
+set line_y [expr {$south - 4}]
+set input [add_buffer $clock_net $::trunk_master $west $line_y clk_partition_0]
+set line [list [list $west $line_y $input]]
+lappend line {*}[trunk_line $input $west $line_y [lindex $pins end 0] $line_y 80.0 clk_partition]
+foreach entry $pins {
+  lassign $entry x pin
+  foreach node $line {
+    if {[lindex $node 0] <= $x} { set input [lindex $node 2] }
+  }
+  set branch [add_buffer $input $::trunk_master $x $line_y clk_branch_[[$pin getInst] getName]]
+  $pin disconnect
+  $pin connect $branch
+}
+
+# clock gates onto the taps
+# Every clock gate and ungated register of clk goes to the tap of the node nearest to it. A gate whose
+# registers lie nearer to other nodes is cloned there for each group of 16 or more, so that no gated tree
+# reaches across the die. The clones share the gate's enables.
+set placements {}
+foreach pin $sinks {
+  set inst [$pin getInst]
+  if {[$inst isBlock]} continue
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL"} {
+    lassign [center $pin] x y
+    dict lappend placements [lindex [nearest_node $x $y] 2] $pin
+    continue
+  }
+  set groups {}
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [center $load] x y
+    dict lappend groups [lindex [nearest_node $x $y] 2] $load
+  }
+  set ranked [lsort -integer -decreasing -index 1 [lmap {node loads} $groups { list $node [llength $loads] }]]
+  set clone 0
+  foreach entry [lrange $ranked 1 end] {
+    lassign $entry node count
+    if {$count < 16} continue
+    set loads [dict get $groups $node]
+    set xs [lmap load $loads { lindex [center $load] 0 }]
+    set ys [lmap load $loads { lindex [center $load] 1 }]
+    set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$clone]
+    $gate setLocation [ord::microns_to_dbu [expr {[tcl::mathop::+ {*}$xs] / $count}]] \
+      [ord::microns_to_dbu [expr {[tcl::mathop::+ {*}$ys] / $count}]]
+    $gate setPlacementStatus PLACED
+    foreach enable {ENA SE} {
+      [$gate findITerm $enable] connect [[$inst findITerm $enable] getNet]
+    }
+    set gated [odb::dbNet_create $block [$inst getName]_clone_${clone}_gclk]
+    $gated setSigType CLOCK
+    [$gate findITerm GCLK] connect $gated
+    foreach load $loads {
+      $load disconnect
+      $load connect $gated
+    }
+    dict lappend placements $node [$gate findITerm CLK]
+    incr clone
+  }
+  dict lappend placements [lindex $ranked 0 0] $pin
+}
+
+# taps
+set tap 0
+set tree_nets {}
+dict for {node pins} $placements {
+  foreach candidate $::nodes {
+    if {[lindex $candidate 2] eq $node} { lassign $candidate x y }
+  }
+  set tap_net [add_buffer $node $::trunk_master $x $y clk_tap_$tap]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $tap_net
+  }
+  lappend tree_nets [$tap_net getName]
+  incr tap
+}
+utl::info FLW 945 "clk trunk: [llength $::nodes] nodes, $tap taps, [llength $partitions] partition branches."
+
+# tree builder
+# It builds the taps' trees and every gated tree, and aclk whole, but not the trunk above the taps.
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend tree_nets [[$output getNet] getName] }
+}
+lappend tree_nets [[[$block findBTerm aclk] getNet] getName]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets [join $tree_nets " "]]
