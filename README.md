@@ -7,21 +7,27 @@ the L3, merges the tags of lines written back, and fetches and writes back tags 
 It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements of the tag slice
 `hn_tag_slice` and one transfer partition `hn_xfer`, 26 SRAMs in all.
 
-![libby_hn after placement](runs/libby_hn_place.png)
+![libby_hn after its trial clock tree (run top_cts_2)](runs/libby_hn_cts.png)
 
 ## Status
 
-libby-hn is **not signed off**. Every level is synthesised and placed at 1.176 ns with scan flops, clock
-gates, 5% derates and the specification's uncertainty; clock trees, routing, GDS and the whole sign-off run
-are the next work. The bench, coverage and mutant checks pass. Every open item is listed with its figure in
-`signoff/pending`, and `doc/design_review.rst` says which run covers each review case.
+libby-hn is **not signed off**. The tag slice is routed to GDS and has had one whole sign-off run
+(slice_final_1, SIGNOFF FAIL on setup, hold, one port register's skew, four M4 spacing markers and the
+slice-level mutant score). `hn_xfer` is placed at 50% utilisation and clocked, but its global route
+overflows once hold repair has added its buffers, so it has no GDS and no views yet. The top is placed and
+clocked on trial views of the partitions (top_cts_2) and is not routed. No whole sign-off run of `hn_xfer`
+or the top exists, and flat timing has not run on the assembly. Every open item is listed with its figure in
+`signoff/pending`.
 
-Each figure below names its run (records in `runs/`) and the commit whose files made it. The partitions'
-placements are on the RTL of d450fad, which is still the current RTL. The top's placement was made at
-f80dfcf with views of the partitions as placed before the miss-rule change, and is redone on the current
-RTL by `make place`. Closed: the function targets (latency, rates, snoop merge, coverage, mutants) and the
-channel widths. Open: everything from the clock tree on, utilisation, die shape, SLVT share, IR drop and the
-cell estimate.
+The RTL is frozen at the RTL of commit d450fad, on which every run here was made. A later RTL change needs
+a reason from a report, a review or a failing test, named in its commit.
+
+Each figure names its run (records and the table in `runs/`) and the commit of the files that made it.
+slice_final_1 was placed with the files of 5c6ab6d and clocked and routed with the scripts of edb6052;
+edb6052 also ends the slice's straps at the core edge and parts its stacked SRAMs by a row, which that run
+predates. Closed: the function targets, coverage, mutants at the top, the channel widths and the placed
+utilisations. Open: timing after the clock tree at every level, skew and insertion, routing of `hn_xfer`
+and the top, flat timing, die shape, the assembly's SLVT share and IR drop, and the cell estimate.
 
 | Target | Specification | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
@@ -29,21 +35,43 @@ cell estimate.
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | bc90967 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | bc90967 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | bc90967 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | +73 ps slice, +5.5 ps hn_xfer, -30.7 ps top (func, scan_en low) | slice_place_5, xfer_place_3, top_place_2 (placement, ideal clocks) | d450fad (partitions), f80dfcf (top) | open |
-| hold at FF | 0 | not timed | none | none | open |
-| utilisation | 52% slice, 50% hn_xfer | 51.7%, 45.2% | slice_place_5, xfer_place_3 | d450fad | open: both outlines are to be sized again |
-| channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_place_2 | f80dfcf | met at placement |
-| die shape | about 1.5 wide for tall | 444.1 x 268.4 um, 1.65 | top_place_2 | f80dfcf | open |
-| clock skew, insertion delay | 100 ps, 595 ps | no tree yet | none | none | open |
-| SLVT share | at most 28% of cells | not measured | none | none | open |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | not run | none | none | open |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice -24.6 ps (routed, sign-off); hn_xfer +3.0 ps placed, +0.2 ps after its tree; top -1.4 ps placed, -67.2 ps after its tree | slice_final_1, xfer_cts_2, top_cts_2 | 5c6ab6d, edb6052, 9bb9112 | open |
+| hold at FF | 0 | slice -4.6 ps (sign-off); hn_xfer +5.0 ps, top -7.5 ps after the tree | slice_final_1, xfer_cts_2, top_cts_2 | as above | open |
+| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.8% placed; slice 54.7% routed | slice_final_1, xfer_cts_1 | edb6052 | met placed, open routed |
+| channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_2 | 9bb9112 | met |
+| die shape | about 1.5 wide for tall | 433.3 x 268.4 um, 1.61 | top_cts_2 | 9bb9112 | open |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 279 ps, 632 ps (trial tree, placement parasitics); slice alone 182.9 ps, 392.7 ps | top_cts_2; `make flat-timing` on slice_final_1 | 9bb9112; edb6052 | open |
+| SLVT share | at most 28% of cells | slice 8.1%, hn_xfer 9.9% placed, top 5.5% placed | slice_final_1, xfer_cts_1 (placement), top_place_2 | edb6052, f80dfcf | open (assembly not measured) |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.33% VDD, 0.30% VSS | slice_final_1 (sign-off) | as above | open (top not routed) |
+| DRC, LVS | clean | slice: sign-off DRC and LVS pass, router left 4 M4 spacing markers | slice_final_1 | as above | open |
 | line and branch coverage | 90% | 99.7%, 98.8% | `signoff --only coverage` | bc90967 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` | bc90967 | met |
+| mutants caught | 85% (26 of 30), 14 of 20 in control | 29 of 30, 19 of 20 in control at the top; 24 of 30 in the slice's own run | `signoff --only mutants`; slice_final_1 | bc90967; as above | met at the top, open in the slice |
+| scan chains flushed | every chain | slice 4,993 flops and hn_xfer 12,143 flops intact; top not run on a current netlist | `make scan-shift` | f0046bd | open |
+| no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | f0046bd | met |
 | cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis (clean clone) | 271437e | estimate exceeded |
 
-The two surviving mutants are the order in which `hn_xfer` takes merges that are ready in one cycle, which
-the specification leaves free, and the carry into the top byte of a 32-bit event counter, which needs more
-than 16 million events. No port-level test of the bench reaches either.
+The two surviving mutants at the top are the order in which `hn_xfer` takes merges that are ready in one
+cycle, which the specification leaves free, and the carry into the top byte of a 32-bit event counter, which
+needs more than 16 million events. No port-level test of the bench reaches either. The slice's own
+configuration runs its mutants with the top's bench and catches 24 of 30.
+
+The flow's own constraints give paths from `scan_en` four cycles of `clk` and two of `aclk`, so that the
+enable is not buffered across the die within one period. Sign-off never reads that branch, because it holds
+the enable constant in each mode, and no bench assertion covers it.
+
+## Own checks
+
+`signoff` does not flush scan chains, time the assembly flat or judge targets that span levels, so these are
+checked by scripts in `scripts/`. Each prints one `FIGURE` line per result and ends with PASS or FAIL, and
+each is shown to fail on a bad input from `tests/cases/` by its `-fails` target.
+
+| Command | What it judges |
+|---|---|
+| `make four-state` | Icarus run of the top's RTL: no valid, ready, credit or link output is unknown after both resets end |
+| `make scan-shift` | every chain of each level's final netlist (placed until routed) is traced and flushed with a 256-bit pattern on the kit's cell models |
+| `make flat-timing` | the assembly timed flat in `sta` from each level's sign-off netlist and parasitics, each mode at SS and FF: setup, hold, derates, uncertainty, and `clk` skew and insertion over every register and SRAM clock pin of both levels |
+| `make layout-figures` | utilisation of each partition, SLVT share of each level and of the assembly, channels, die shape, and the static IR drop of the top and a partition added per rail |
+| `make checks`, `make checks-fails` | all of the above with the floorplan check of each level, and every check on its bad input |
 
 ## Layout of the repository
 
@@ -55,7 +83,7 @@ than 16 million events. No port-level test of the bench reaches either.
 | `tb/`, `model/` | the self-checking top-level testbench and its reference model; `model/murphi/` holds the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library (`flow/lib/`) and the setup, floorplan and clock scripts of each level |
-| `scripts/` | the project's own checks (floorplan and scan targets, pin counts per edge) |
+| `scripts/` | the project's own checks (floorplan and scan targets, pin counts per edge, scan shift, four-state run, flat timing, layout figures) and the layout pictures |
 | `signoff/` | sign-off configurations, the locked limits and the list of open items (`signoff/pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, layout pictures |
 
@@ -63,20 +91,22 @@ than 16 million events. No port-level test of the bench reaches either.
 
 The project needs the installed tools and builds nothing else: `signoff` (the project's sign-off command,
 only whose SIGNOFF PASS counts as signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, GNU make, jq, and for
+(`$FLOW_HOME`), OpenSTA (`sta`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, GNU make,
+jq, tclsh and patch, and for
 `make model` the Debian package `rumur`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of function (lock, design, bench, coverage, mutants), the flow through global placement of `hn_tag_slice` with its checks, and the early sign-off of every level |
-| `make synth LEVEL=...`, `make place LEVEL=...` | synthesis and placement of one level (`hn_tag_slice`, `hn_xfer`, `libby_hn`) in `build/LEVEL/` |
+| `make ci` | the test command: sign-off checks of function (lock, design, bench, coverage, mutants), the slice through global placement with its flow and floorplan checks, the early sign-off of every level, the four-state run and every own check on its bad input |
+| `make synth`, `place`, `cts`, `route`, `final`, `views` with `LEVEL=...` | one level (`hn_tag_slice`, `hn_xfer`, `libby_hn`) up to that stage in `build/LEVEL/`; `views` writes a partition's LEF and its slow, fast and typical Liberty, one corner a session |
+| `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` takes about 32 minutes on 8 threads (function checks 10, the slice through global placement 12,
-synthesis and early sign-off of the other levels 10), over the 20 minutes aimed at, mostly because the
-mutant runs rebuild the whole design.
+`make ci` took 14.5 minutes in a clean clone on this machine, its four groups side by side.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
-checkout rebuilds only what changed.
+checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
+clock tree, `route_*.tcl`, `final_*.tcl`), and `flow/LEVEL/finish.mk` holds the settings from the clock tree
+on, so a change there restarts at the clock tree.
