@@ -104,7 +104,8 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` took 14.5 minutes in a clean clone on this machine, its four groups side by side.
+`make ci` took 14.5 minutes in a clean clone on this machine with its four groups side by side, and 19 minutes
+beside other runs.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
