@@ -67,6 +67,11 @@ Scan ports
 The functional mode holds ``scan_en`` low, and scan shift holds it high. The flow leaves it free so that
 the shift paths from each register's QN to the next SI get hold repair.
 
+A partition's ``scan_out`` drives a top output (``scan_out[2]`` to ``scan_out[6]``) with no register
+between, and both levels give it 470 ps, so the top's wire has no time left in functional mode. The trial
+tree of run top_cts_2 missed setup by 67 ps on ``scan_out[5]`` and ``scan_out[6]`` for that reason. The
+partitions' ``scan_out`` budget has to be split with the top, as the buses between partitions are.
+
 Constraint files
 ----------------
 
