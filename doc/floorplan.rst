@@ -43,6 +43,8 @@ of 1.08 um on each side gives a die of 70.20 x 224.91 um, and the die height sta
 The clock tree and the repairs after it add 4,661 cells, 3,408 of them hold buffers, most on the scan
 shift paths. The routed slice of run slice_final_1 fills 54.7% (3,663 um2 of standard cells besides taps
 and SRAMs), above the specification's 52%.
+With the scan chain put in clock order after the tree (run slice_cts_3), the hold repair of the current
+placement takes 1,132 buffers instead of 3,757, and the slice fills 53.6% after its clock tree.
 
 Memories
 ~~~~~~~~
@@ -122,15 +124,28 @@ of four sites (0.216 um), as the slice's width is, the core is 102.60 x 222.75 u
 Placed in the new outline (run xfer_final_1), the partition measured 11,370.1 um2, which is 49.8%. The
 narrower rows hold fewer taps (2,953), and timing repair added less than in the wider outline. The clock
 tree and its hold repair then took it to 56.6%, at which its global route did not settle (run record
-"Transfer partition, outline at 50%, clock tree and global route"), so the outline is open.
+"Transfer partition, outline at 50%, clock tree and global route").
+
+With the scan chain put in clock order after the tree and the SRAM column in the southwest corner (run
+xfer_final_2), the placement fills 49.9%, the clock tree and its repair take it to 53.9%, and the global
+route ends without overflow at 54.1% (run record "Transfer partition, scan order and west channel").
 
 Memories
 ~~~~~~~~
 
-The two staging SRAMs are 33.25 x 46.8 um each and carry 523 pins on M4 along one 46.8 um edge. They stand
-in one column against the west edge, mirrored so that their pins face east, halfway up the partition
-between the line input on the south edge and the line output on the north edge. The logic region east of
-the column is 66 um wide and carries the 1,056 vertical line wires on M3 and M5 beside the tracker logic.
+The two staging SRAMs are 33.25 x 46.8 um each and carry 523 pins on M4 along one 46.8 um edge, on every
+track over the lower two thirds of it, with the read data lowest and the write data above. They stand in
+one column in the southwest corner, one row apart, turned by 180 degrees so that their pins face east with
+the read data at the top of each macro. The read data then leave towards the line output on the north
+edge and the write data meet the line input coming from the south edge, and the two streams no longer
+cross at the pin face.
+
+The column is 93.9 um tall. Centred on the west edge, as it stood in run xfer_final_1, its top corner
+met the west pins, and global route overflowed there and along the pin faces (run record "Transfer
+partition, scan order and west channel"). In the southwest corner the column leaves the west edge above
+it free for the pins over 126 um, twice the earlier span. Beside the pin faces, beyond the 3 um halo
+without rows, a soft blockage 6 um wide keeps the global placer's cells out of the column's pin fan-out,
+while repair buffers may still be placed there.
 
 Pins
 ~~~~
@@ -144,9 +159,9 @@ Pins
    * - north
      - M5
      - ``lo_valid``, ``lo_id``, ``lo_flit`` (541)
-   * - south
+   * - south, east of the SRAMs
      - M5
-     - ``rd_valid``, ``rd_entry``, ``rd_snoops``, ``rd_flit`` (539), ``clk`` in the middle
+     - ``rd_valid``, ``rd_entry``, ``rd_snoops``, ``rd_flit`` (539), ``clk`` in the middle of the edge
    * - west, above the SRAMs
      - M4
      - the bits of slices 0 and 1 of every per-slice bus, the shared ``trk_`` operation, ``nrq_``, ``tok_``,
@@ -156,9 +171,10 @@ Pins
      - the bits of slices 2 and 3, ``snp_``, ``frs_``, ``mrq_``, ``cmp_``, the events, ``writes_pending``,
        ``lo_credit`` and ``scan_out``
 
-The west and east edges take 503 and 580 pins over the 61 um above the SRAM column, which holds 640
-two-track slots on M4. In the outline of 104.76 um the north edge has 1,059 two-track slots on M5 for its
-541 pins, and the south edge 1,058 for 540.
+The west and east edges take 503 and 580 pins over the 126 um above the SRAM column, which holds 1,311
+two-track slots on M4. The line input starts 3 um east of the column and is split at ``clk`` in proportion
+to the two spans, 118 pins west of it in 146 slots and 421 east of it in 523. In the outline of 104.76 um
+the north edge has 1,059 two-track slots on M5 for its 541 pins.
 
 Die area of the top
 -------------------

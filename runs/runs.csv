@@ -19,3 +19,6 @@ top_place_3,libby_hn,place,444.096x268.38,-0.462,-13.584,-2.802,,,96161,82.0,top
 top_place_4,libby_hn,place,444.096x268.38,-0.0488,-0.090,0.0000,,,96119,82.0,top_clock_tree.rst
 top_cts_1,libby_hn,place,433.296x268.38,-0.0017,-0.0019,-0.0002,,,92922,81.0,top_clock_tree.rst
 top_cts_2,libby_hn,cts,433.296x268.38,-0.0672,-0.360,-0.0075,,,94654,82.5,top_clock_tree.rst
+xfer_cts_3,hn_xfer,cts,104.76x224.91,-0.0882,,0.0050,,,12377,54.2,xfer_scan_order.rst
+slice_cts_3,hn_tag_slice,cts,70.20x224.91,-0.0181,-0.0246,0.0050,,,8128,53.6,xfer_scan_order.rst
+xfer_final_2,hn_xfer,route,104.76x224.91,0.0017,0.000,0.0050,0 (global route),,12365,54.1,xfer_scan_order.rst

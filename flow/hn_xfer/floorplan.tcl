@@ -6,38 +6,49 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
 # staging memories
-# The two halves of the staging buffer stand in one column on the west edge, mirrored so that their pins
-# face east, halfway between the line input on the south edge and the line output on the north edge. A
-# row's height between them keeps the upper one's lowest pin clear of the lower one's blockage.
+# The two halves of the staging buffer stand in one column in the southwest corner, turned (R180) so that
+# their pins face east with the read data at the top of each macro and the write data below it. Centred on
+# the west edge, the column's top corner met the west pins, and the read data turning north there and the
+# pin wires overflowed the global route together. A row's height between the macros keeps the upper one's
+# lowest pin clear of the lower one's blockage.
 set staging {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend staging [$inst getName] }
 }
-set column_height 0
-foreach name $staging {
-  set column_height [expr {$column_height + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]}]
-}
 set row [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-set y [expr {$core_bottom + $row * round(($core_top - $core_bottom - $column_height) / 2 / $row)}]
+set y $core_bottom
 foreach name [lsort -dictionary $staging] {
-  place_macro -macro_name $name -location [list $core_left $y] -orientation MY
-  set y [expr {$y + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]] + $row}]
+  set master [[$block findInst $name] getMaster]
+  place_macro -macro_name $name -location [list $core_left $y] -orientation R180
+  set column_right [expr {$core_left + [ord::dbu_to_microns [$master getWidth]]}]
+  set y [expr {$y + [ord::dbu_to_microns [$master getHeight]] + $row}]
 }
-set column_top $y
+set column_top [expr {$y - $row}]
+
+# pin face channel
+# The 1,046 data pins of the column leave east on M4, one on every track, and turn north or south beside
+# it. A soft blockage 6 um wide beyond the 3 um halo keeps the global placer's cells out of that turn,
+# while repair buffers may still stand there.
+set channel [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr {$column_right + 3}]] [ord::microns_to_dbu $core_bottom] \
+  [ord::microns_to_dbu [expr {$column_right + 9}]] [ord::microns_to_dbu $column_top]]
+$channel setSoft
 
 # pins
-# The line output takes the north edge and the line input the south edge, with the clock in the middle.
-# Tracker ports sit at the north ends of the side edges on M4: slices 0 and 1 west, slices 2 and 3 east,
-# the shared tracker operation and the requests from ingress west, the rest of the mesh port east.
+# The line output takes the north edge and the line input the south edge east of the column, with the
+# clock in the middle of the edge. Tracker ports sit on the side edges above the column on M4: slices 0
+# and 1 west, slices 2 and 3 east, the shared tracker operation and the requests from ingress west, the
+# rest of the mesh port east.
 source $::env(FLOW_LIB)/pins.tcl
 place_edge_pins north M5 $core_left $core_right {lo_valid lo_id lo_flit}
 
 set middle [expr {($core_left + $core_right) / 2}]
+set line_start [expr {$column_right + 3}]
 set line_in [matching_ports {rd_valid rd_entry rd_snoops rd_flit}]
-set half [expr {[llength $line_in] / 2}]
-place_edge_pins south M5 $core_left [expr {$middle - 1}] [lrange $line_in 0 [expr {$half - 1}]]
+set west_share [expr {round([llength $line_in] * ($middle - 1 - $line_start) / ($core_right - $line_start - 2))}]
+place_edge_pins south M5 $line_start [expr {$middle - 1}] [lrange $line_in 0 [expr {$west_share - 1}]]
 place_edge_pins south M5 [expr {$middle - 1}] [expr {$middle + 1}] clk
-place_edge_pins south M5 [expr {$middle + 1}] $core_right [lrange $line_in $half end]
+place_edge_pins south M5 [expr {$middle + 1}] $core_right [lrange $line_in $west_share end]
 
 proc slice_bits {slices} {
   set widths {
