@@ -10,7 +10,7 @@ if {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION)} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
   if {$grid eq "NULL"} {
-    utl::error FLW 940 "[file tail $::env(PICTURE_DB)] holds no global route."
+    utl::error FLW 960 "[file tail $::env(PICTURE_DB)] holds no global route."
   }
   set tech [ord::get_db_tech]
   set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]

@@ -68,7 +68,7 @@ proc internal_latency {master} {
   foreach side {min max} {
     if {![regexp "${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"" \
       $text -> value]} {
-      utl::error FLW 940 "$path has no $side clock tree path at its clock pin."
+      utl::error FLW 970 "$path has no $side clock tree path at its clock pin."
     }
     set total [expr {$total + $value}]
   }
