@@ -13,11 +13,12 @@ It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements
 
 libby-hn is **not signed off**. The tag slice is routed to GDS and has had one whole sign-off run
 (slice_final_1, SIGNOFF FAIL on setup, hold, one port register's skew, four M4 spacing markers and the
-slice-level mutant score). `hn_xfer` is placed at 50% utilisation and clocked, but its global route
-overflows once hold repair has added its buffers, so it has no GDS and no views yet. The top is placed and
-clocked on trial views of the partitions (top_cts_2) and is not routed. No whole sign-off run of `hn_xfer`
-or the top exists, and flat timing has not run on the assembly. Every open item is listed with its figure in
-`signoff/pending`.
+slice-level mutant score). `hn_xfer` is placed at 50% utilisation, clocked, and globally routed without
+overflow at +1.7 ps (xfer_final_2), once its scan chains were put in clock order after the tree and its
+SRAM column moved to the south-west corner; its detailed routing had not finished when the runs stopped,
+so it has no GDS and no views yet. The top is placed and clocked on trial views of the partitions
+(top_cts_2) and is not routed. No whole sign-off run of `hn_xfer` or the top exists, and flat timing has
+not run on the assembly. Every open item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad, on which every run here was made. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
@@ -35,9 +36,9 @@ and the top, flat timing, die shape, the assembly's SLVT share and IR drop, and 
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | bc90967 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | bc90967 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | bc90967 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice -24.6 ps (routed, sign-off); hn_xfer +3.0 ps placed, +0.2 ps after its tree; top -1.4 ps placed, -67.2 ps after its tree | slice_final_1, xfer_cts_2, top_cts_2 | 5c6ab6d, edb6052, 9bb9112 | open |
-| hold at FF | 0 | slice -4.6 ps (sign-off); hn_xfer +5.0 ps, top -7.5 ps after the tree | slice_final_1, xfer_cts_2, top_cts_2 | as above | open |
-| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.8% placed; slice 54.7% routed | slice_final_1, xfer_cts_1 | edb6052 | met placed, open routed |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice -24.6 ps (routed, sign-off); hn_xfer +1.7 ps at global route; top -1.4 ps placed, -67.2 ps after its tree | slice_final_1, xfer_final_2, top_cts_2 | 5c6ab6d, 14160c0, 9bb9112 | open |
+| hold at FF | 0 | slice -4.6 ps (sign-off); hn_xfer +5.0 ps at global route, top -7.5 ps after the tree | slice_final_1, xfer_final_2, top_cts_2 | as above | open |
+| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; after the tree and hold repair 53.6% (slice) and 54.1% (hn_xfer, global route) | slice_final_1, xfer_final_2, slice_cts_3 | 14160c0 | met placed, open after the tree |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_2 | 9bb9112 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 268.4 um, 1.61 | top_cts_2 | 9bb9112 | open |
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | 279 ps, 632 ps (trial tree, placement parasitics); slice alone 182.9 ps, 392.7 ps | top_cts_2; `make flat-timing` on slice_final_1 | 9bb9112; edb6052 | open |
@@ -46,7 +47,7 @@ and the top, flat timing, die shape, the assembly's SLVT share and IR drop, and 
 | DRC, LVS | clean | slice: sign-off DRC and LVS pass, router left 4 M4 spacing markers | slice_final_1 | as above | open |
 | line and branch coverage | 90% | 99.7%, 98.8% | `signoff --only coverage` | bc90967 | met |
 | mutants caught | 85% (26 of 30), 14 of 20 in control | 29 of 30, 19 of 20 in control at the top; 24 of 30 in the slice's own run | `signoff --only mutants`; slice_final_1 | bc90967; as above | met at the top, open in the slice |
-| scan chains flushed | every chain | slice 4,993 flops and hn_xfer 12,143 flops intact; top not run on a current netlist | `make scan-shift` | f0046bd | open |
+| scan chains flushed | every chain | slice 4,993 flops and hn_xfer 12,143 flops intact, also in clock order; top not run on a current netlist | `make scan-shift` | f0046bd, 14160c0 | open |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | f0046bd | met |
 | cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis (clean clone) | 271437e | estimate exceeded |
 
