@@ -13,7 +13,9 @@ It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements
 
 libby-hn is **not signed off**. The tag slice is routed to GDS and has had one whole sign-off run
 (slice_final_1, SIGNOFF FAIL on setup, hold, one port register's skew, four M4 spacing markers and the
-slice-level mutant score). `hn_xfer` is placed at 50% utilisation, clocked, and globally routed without
+slice-level mutant score). Routed again with the straps ending at the core edge and a row between stacked
+SRAMs (slice_final_2), it meets setup and hold at every corner with a clean route, DRC and LVS, and misses
+only one port register's clock by 4.8 ps in the layout and timing checks that were run on it. `hn_xfer` is placed at 50% utilisation, clocked, and globally routed without
 overflow at +1.7 ps (xfer_final_2), once its scan chains were put in clock order after the tree and its
 SRAM column moved to the south-west corner; its detailed routing had not finished when the runs stopped,
 so it has no GDS and no views yet. The top is placed and clocked on trial views of the partitions
@@ -26,7 +28,7 @@ a reason from a report, a review or a failing test, named in its commit.
 Each figure names its run (records and the table in `runs/`) and the commit of the files that made it.
 slice_final_1 was placed with the files of 5c6ab6d and clocked and routed with the scripts of edb6052;
 edb6052 also ends the slice's straps at the core edge and parts its stacked SRAMs by a row, which that run
-predates. Closed: the function targets, coverage, mutants at the top, the channel widths and the placed
+predates; slice_final_2 was built wholly from the files of edb6052, before the scan order of 14160c0. Closed: the function targets, coverage, mutants at the top, the channel widths and the placed
 utilisations. Open: timing after the clock tree at every level, skew and insertion, routing of `hn_xfer`
 and the top, flat timing, die shape, the assembly's SLVT share and IR drop, and the cell estimate.
 
@@ -36,15 +38,15 @@ and the top, flat timing, die shape, the assembly's SLVT share and IR drop, and 
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | bc90967 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | bc90967 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | bc90967 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice -24.6 ps (routed, sign-off); hn_xfer +1.7 ps at global route; top -1.4 ps placed, -67.2 ps after its tree | slice_final_1, xfer_final_2, top_cts_2 | 5c6ab6d, 14160c0, 9bb9112 | open |
-| hold at FF | 0 | slice -4.6 ps (sign-off); hn_xfer +5.0 ps at global route, top -7.5 ps after the tree | slice_final_1, xfer_final_2, top_cts_2 | as above | open |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +4.0 ps (routed, sign-off); hn_xfer +1.7 ps at global route; top -1.4 ps placed, -67.2 ps after its tree | slice_final_2, xfer_final_2, top_cts_2 | edb6052, 14160c0, 9bb9112 | met in the slice, open |
+| hold at FF | 0 | slice +0.8 ps (sign-off); hn_xfer +5.0 ps at global route, top -7.5 ps after the tree | slice_final_2, xfer_final_2, top_cts_2 | as above | met in the slice, open |
 | utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; after the tree and hold repair 53.6% (slice) and 54.1% (hn_xfer, global route) | slice_final_1, xfer_final_2, slice_cts_3 | 14160c0 | met placed, open after the tree |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_2 | 9bb9112 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 268.4 um, 1.61 | top_cts_2 | 9bb9112 | open |
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | 279 ps, 632 ps (trial tree, placement parasitics); slice alone 182.9 ps, 392.7 ps | top_cts_2; `make flat-timing` on slice_final_1 | 9bb9112; edb6052 | open |
 | SLVT share | at most 28% of cells | slice 8.1%, hn_xfer 9.9% placed, top 5.5% placed | slice_final_1, xfer_cts_1 (placement), top_place_2 | edb6052, f80dfcf | open (assembly not measured) |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.33% VDD, 0.30% VSS | slice_final_1 (sign-off) | as above | open (top not routed) |
-| DRC, LVS | clean | slice: sign-off DRC and LVS pass, router left 4 M4 spacing markers | slice_final_1 | as above | open |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.27% VDD, 0.33% VSS | slice_final_2 (sign-off) | edb6052 | open (top not routed) |
+| DRC, LVS | clean | slice: sign-off DRC and LVS pass, no router violation | slice_final_2 | edb6052 | met in the slice, open |
 | line and branch coverage | 90% | 99.7%, 98.8% | `signoff --only coverage` | bc90967 | met |
 | mutants caught | 85% (26 of 30), 14 of 20 in control | 29 of 30, 19 of 20 in control at the top; 24 of 30 in the slice's own run | `signoff --only mutants`; slice_final_1 | bc90967; as above | met at the top, open in the slice |
 | scan chains flushed | every chain | slice 4,993 flops and hn_xfer 12,143 flops intact, also in clock order; top not run on a current netlist | `make scan-shift` | f0046bd, 14160c0 | open |
