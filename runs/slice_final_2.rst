@@ -45,3 +45,6 @@ The one port register beyond the 58.8 ps bound is ``u_control.flush_busy``, cloc
 arrival at SS; at TT and FF every port register is within it. The function, equivalence, crossing and power
 checks were not run on this database, and the scan order of 14160c0 is not in it, so the slice is to be
 routed again on the current files.
+
+The picture runs/hn_tag_slice_final.png shows this database; the one of slice_final_1 it replaces was
+not kept.

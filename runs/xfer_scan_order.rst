@@ -229,3 +229,6 @@ Open
   and the comment at the pin face in the floorplan script counts 1,046 pins where the column has 1,042
   signal pins. Both are left until these scripts next change, since any edit starts ``hn_xfer`` again
   from its floorplan or its clock tree.
+
+runs/hn_xfer_grt.png shows the globally routed database of xfer_final_2, with the SRAM column in the
+south-west corner.

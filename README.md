@@ -28,9 +28,16 @@ a reason from a report, a review or a failing test, named in its commit.
 Each figure names its run (records and the table in `runs/`) and the commit of the files that made it.
 slice_final_1 was placed with the files of 5c6ab6d and clocked and routed with the scripts of edb6052;
 edb6052 also ends the slice's straps at the core edge and parts its stacked SRAMs by a row, which that run
-predates; slice_final_2 was built wholly from the files of edb6052, before the scan order of 14160c0. Closed: the function targets, coverage, mutants at the top, the channel widths and the placed
-utilisations. Open: timing after the clock tree at every level, skew and insertion, routing of `hn_xfer`
-and the top, flat timing, die shape, the assembly's SLVT share and IR drop, and the cell estimate.
+predates; slice_final_2 was built wholly from the files of edb6052, before the scan order of 14160c0. Closed: the function targets, coverage, mutants at the top, the channel widths, the placed utilisations,
+and in the slice setup, hold, routing, DRC, LVS and IR drop (slice_final_2, layout and timing checks only).
+Open: one port register's clock in the slice, timing after the clock tree of `hn_xfer` and the top,
+routing of `hn_xfer` and the top, skew and insertion across both levels, flat timing, utilisation after
+hold repair, die shape, the assembly's SLVT share and IR drop, the scan_out budgets, and the cell estimate.
+
+Layout pictures in `runs/`: `libby_hn_cts.png` (top_cts_2), `hn_tag_slice_final.png` (slice_final_2),
+`hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
+xfer_final_2), and the earlier placements `hn_tag_slice_place.png` (slice_place_5) and `hn_xfer_place.png`
+(xfer_place_3, the old outline).
 
 | Target | Specification | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
