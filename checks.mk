@@ -8,10 +8,10 @@ OPENROAD := openroad -exit -no_init -no_splash
 LEVELS := hn_tag_slice hn_xfer libby_hn
 PARTITION_LEVELS := hn_tag_slice hn_xfer
 
-.PHONY: checks signoff floorplan-checks four-state scan-shift flat-timing layout-figures \
-	four-state-fails scan-shift-fails flat-timing-fails layout-figures-fails checks-fails
+.PHONY: checks signoff floorplan-checks four-state scan-shift flat-timing layout-figures bus-figures \
+	four-state-fails scan-shift-fails flat-timing-fails layout-figures-fails bus-figures-fails checks-fails
 
-checks: four-state scan-shift flat-timing layout-figures floorplan-checks
+checks: four-state scan-shift flat-timing layout-figures bus-figures floorplan-checks
 
 # The floorplan check of each level on its legal placement, without building it.
 floorplan-checks:
@@ -21,7 +21,7 @@ floorplan-checks:
 		LEVEL=$$level CHECK_DB=$$database $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	done; exit $$status
 
-checks-fails: four-state-fails scan-shift-fails flat-timing-fails layout-figures-fails check-floorplan-fails
+checks-fails: four-state-fails scan-shift-fails flat-timing-fails layout-figures-fails bus-figures-fails check-floorplan-fails
 
 # four-state simulation of the top's RTL
 TOP_RTL = $(shell jq -r '.files[]' designs/libby_hn.json)
@@ -149,6 +149,33 @@ layout-figures-fails:
 		grep -q "FAIL.*$$complaint" $(LAYOUT_BAD)/run.log || { echo "missed: $$complaint"; exit 1; }; \
 	done
 	@echo "the layout figures fail on every target that the bad assembly misses"
+
+# bus figures of the top, from its routed database where there is one, with slack from the partitions'
+# views of the same build
+bus-figures:
+	mkdir -p $(CHECKS)/bus_figures
+	database=$(BUILD)/libby_hn/final.odb; \
+	test -f $$database || database=$(BUILD)/libby_hn/route.odb; \
+	test -f $$database || database=$(PLACED_BUILD)/libby_hn/place.odb; \
+	echo "bus figures from $$database"; \
+	CHECK_DB=$$database SLACK_VIEWS=$$(dirname $$(dirname $$database)) FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) scripts/bus_figures.tcl 2>&1 | tee $(CHECKS)/bus_figures/run.log
+	grep -qx PASS $(CHECKS)/bus_figures/run.log
+
+# The bad input is a small top made by tests/cases/bus_figures/bad_top.tcl from the check's own bus table.
+BUS_BAD = $(CHECKS)/bus_figures_bad
+
+bus-figures-fails:
+	rm -rf $(BUS_BAD) && mkdir -p $(BUS_BAD)
+	OUT=$(BUS_BAD) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) tests/cases/bus_figures/bad_top.tcl > $(BUS_BAD)/make.log 2>&1 || { cat $(BUS_BAD)/make.log; exit 1; }
+	! CHECK_DB=$(BUS_BAD)/libby_hn.odb $(OPENROAD) scripts/bus_figures.tcl > $(BUS_BAD)/run.log 2>&1
+	for complaint in 'bus msg u_slice1: 1 of 2 bits .*: msg_out 2$$' 'bus trk u_slice2: trk_in: net .* has no driver' \
+		'bus wrm u_slice3: wrm_in: .* is an unknown cell' 'bus lo u_xfer: lo_out runs on M8' 'bus cmp u_xfer has no bits'; do \
+		grep -q "^FAIL $$complaint" $(BUS_BAD)/run.log || { echo "missed: $$complaint"; exit 1; }; \
+	done
+	! grep '^FAIL bus' $(BUS_BAD)/run.log | grep -v -e 'msg u_slice1' -e 'trk u_slice2' -e 'wrm u_slice3' -e 'lo u_xfer' -e 'cmp u_xfer'
+	grep -q '^FIGURE bus mesh_dat_in: .* over u_xfer on M7$$' $(BUS_BAD)/run.log || { echo "missed: wire over u_xfer"; exit 1; }
+	@echo "the bus figures fail on a station, an undriven bit, a cell of no known kind, a wire on M8 and a bus without bits"
 
 # sign-off
 # Every level is rebuilt to GDS and views, the partitions first, and signed off whole. A failing run does
