@@ -194,12 +194,13 @@ report_clock_skew -include_internal_latency
 
 # timing repair against the built tree
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again now. The
-# delay buffers track the trunk at SS but not at FF, where the groups spread over about 50 ps, and the
-# top's scan chains cross between groups at every step. Hold repair then needs more buffers than the
-# default fifth of the instances.
+# delay buffers track the trunk at SS but not at FF, where the groups spread over about 50 ps. The scan
+# chains are put in clock order first, since stitched by location they crossed between groups at every
+# step. Hold repair may still need more buffers than the default fifth of the instances.
 set ::clock_tree_built 1
 read_sdc $::env(HN_SDC_FILE)
 estimate_parasitics -placement
+source $::env(FLOW_LIB)/clock_scan_order.tcl
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose

@@ -18,6 +18,7 @@ export ADDITIONAL_LIBS = $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram
 else
 export ADDITIONAL_LEFS = $(foreach level,$(PARTITIONS),$(PARTITION_BUILD)/$(level)/views/$(level).lef)
 export ADDITIONAL_LIBS = $(foreach level,$(PARTITIONS),$(PARTITION_BUILD)/$(level)/views/$(level)_slow.lib)
+export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(PARTITION_BUILD)/$(level)/final.gds)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach level,$(PARTITIONS),$(PARTITION_BUILD)/$(level)/views/$(level)_fast.lib)
 endif

@@ -7,4 +7,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_balance.tcl
 export HN_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# With the chains in clock order, most hold repairs at the top are short shift links inside one leaf and
+# the input ports' first registers, each a few ps short of the margin. 15 ps took 10,294 buffers (run
+# top_cts_3). The partitions' 5 ps left +0.8 ps at sign-off, and 3 ps more covers the top's longer wires.
+export HOLD_SLACK_MARGIN = 8
