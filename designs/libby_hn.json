@@ -92,13 +92,13 @@
     "plusargs": [
       "+test=workload +l3_latency=16",
       "+test=workload +l3_latency=8",
-      "+test=snoop",
+      "+test=snoop,queued_merges",
       "+test=misses",
       "+test=limits",
-      "+test=one_slice",
-      "+test=reset_clk",
+      "+test=one_slice,hit_timing",
+      "+test=reset_clk,flush_reset",
       "+test=reset_ctl",
-      "+test=registers",
+      "+test=registers,flush_race",
       "+test=ordering",
       "+test=random +seed=1",
       "+test=random +seed=2"

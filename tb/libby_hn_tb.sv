@@ -258,6 +258,8 @@ module libby_hn_tb;
   );
 
   string  test;
+  string  tests [$];
+  bit     last_test;
   int     seed;
   longint watchdog_cycles;
   longint reset_start;
@@ -986,6 +988,10 @@ module libby_hn_tb;
     check_counters();
     flush_and_compare();
     check_counters();
+    if (!last_test) begin
+      $display("test %s: %0d cycles, %0d errors so far", test, cycle, model.errors);
+      return;
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("test %s: %0d cycles, %0d requests, %0d writes, %0d fetches, %0d write-backs, %0d masked writes, %0d errors",
              test, cycle, count_requests, count_writes, count_fetches, count_writebacks, count_masked, model.errors);
@@ -996,6 +1002,18 @@ module libby_hn_tb;
     end
     $finish;
   endtask
+
+  // a run may list several tests, separated by commas, which follow one another
+  function automatic void split_tests(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   // warm a list of blocks by reading one line of each
   task automatic warm(line_t lines [$]);
@@ -2181,11 +2199,218 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // lookups behind queued snoop merges of their lines
+  task automatic test_queued_merges();
+    line_t merged [$];
+    line_t others [$];
+    int first;
+    l3_latency_low = 16;
+    l3_latency_high = 16;
+    for (int k = 0; k < 20; k++) begin
+      merged.push_back(stimulus::line_at(0, 24 + k, 2100 + k, 1));
+    end
+    for (int k = 0; k < 4; k++) begin
+      others.push_back(stimulus::line_at(0, 60 + k, 2130 + k, 2));
+    end
+    warm(merged);
+    warm(others);
+
+    // five lookups a round move the first one through all eight lookup queue slots, and one to
+    // four merges put its own merge in each tracker queue slot
+    first = 0;
+    for (int round = 0; round < 8; round++) begin
+      // slice 0 is held still by a full message queue, with masked writes waiting for mesh_req_out
+      // credits, the other slices' first
+      memory_hold = 1'b1;
+      for (int k = 0; k < 24; k++) begin
+        stimulus::write(stimulus::line_at(1 + k % 3, 200 + k, 2200 + k, 0), 16'(random32()));
+      end
+      wait_cycles(40);
+
+      // snooped READs, then masked writes of slice 0
+      for (int k = 0; k <= round % 4; k++) begin
+        stimulus::snooped_read(merged[first + k], 2, 0, 0, 0, 20, 4'hF);
+      end
+      wait_cycles(12);
+      for (int k = 0; k < 12; k++) begin
+        stimulus::write(stimulus::line_at(0, 200 + k, 2300 + k, 0), 16'(random32()));
+      end
+      for (int k = 0; k <= round % 4; k++) begin
+        wait_line(merged[first + k]);
+      end
+
+      // lookups after the lines have left
+      stimulus::passing_check(merged[first + round % 4]);
+      foreach (others[k]) begin
+        stimulus::read(others[k]);
+      end
+      wait_cycles(40);
+      memory_hold = 1'b0;
+      settle();
+      first += round % 4 + 1;
+    end
+    l3_latency_low = 8;
+    l3_latency_high = 16;
+    finish_run();
+  endtask
+
+  // CHECK hits in slice 0 beside queued fills and a nearly full miss table
+  task automatic test_hit_timing();
+    line_t hits [$];
+    line_t misses [$];
+    line_t written;
+    longint base;
+    for (int k = 0; k < 16; k++) begin
+      hits.push_back(stimulus::line_at(0, 100 + k, 2500 + k, 0));
+    end
+    written = stimulus::line_at(0, 120, 2520, 0);
+    hits.push_back(written);
+    warm(hits);
+
+    // two fills queued behind a CHECK stream
+    misses.push_back(stimulus::line_at(0, 130, 2530, 0));
+    misses.push_back(stimulus::line_at(0, 131, 2531, 0));
+    foreach (misses[k]) begin
+      stimulus::read(misses[k]);
+    end
+    for (int n = 0; n < 64; n++) begin
+      stimulus::check({block_of(hits[n % 16]), 2'(n / 16)}, 4'(random32()), 4'(random32()), 1'b1);
+    end
+    settle();
+
+    // seven misses outstanding, a write merge just ahead of a CHECK
+    memory_latency = 600;
+    misses.delete();
+    for (int k = 0; k < 7; k++) begin
+      misses.push_back(stimulus::line_at(0, 140 + k, 2540 + k, 0));
+      stimulus::read(misses[k]);
+    end
+    wait_cycles(30);
+    for (int offset = -2; offset < 6; offset++) begin
+      base = cycle + 4;
+      stimulus::write(written, 16'(random32()), base);
+      stimulus::check(hits[offset + 2], 4'(random32()), 4'(random32()), 1'b1, base + offset);
+      wait_cycles(40);
+    end
+    memory_latency = 10;
+    settle();
+    finish_run();
+  endtask
+
+  // WRITEs meeting the flush walk in dirty sets
+  task automatic test_flush_race();
+    for (int set = 0; set < 32; set++) begin
+      for (int w = 0; w < 4; w++) begin
+        stimulus::read(stimulus::line_at(0, set, 2600 + w, 0));
+      end
+    end
+    settle();
+    for (int set = 0; set < 32; set++) begin
+      for (int w = 0; w < 4; w++) begin
+        stimulus::write(stimulus::line_at(0, set, 2600 + w, 1), 16'(random32()));
+      end
+    end
+    settle();
+    fork
+      begin
+        longint length;
+        flush(length);
+      end
+      // one WRITE a set, a little faster than the walk moves, so that the write merges meet the
+      // walk's steps in many phases
+      begin
+        longint base;
+        base = cycle + 60;
+        for (int set = 0; set < 32; set++) begin
+          stimulus::write(stimulus::line_at(0, set, 2600 + set % 4, 2), 16'(random32()), base + 14 * set);
+        end
+      end
+    join
+    finish_run();
+  endtask
+
+  // the aclk count at which the AXI masters present an access taken at the first aclk edge after a clk edge
+  function automatic longint first_aclk_after(longint clk_edge);
+    longint count;
+    bit level;
+    count = acycle;
+    level = aclk;
+    for (longint k = cycle + 1; k <= clk_edge + 2; k++) begin
+      level = !level;
+      if (level) begin
+        count++;
+      end
+      if (k >= clk_edge && !level) begin
+        break;
+      end
+    end
+    return count;
+  endfunction
+
+  // flush started in the first cycle after a reset of rst_n alone
+  task automatic test_flush_reset();
+    line_t lines [$];
+    longint link_up_edge;
+    bit [1:0] response;
+    bit [31:0] status;
+    for (int s = 0; s < 4; s++) begin
+      lines.push_back(stimulus::line_at(s, 255, 2400 + s, 1));
+    end
+    foreach (lines[k]) begin
+      stimulus::read(lines[k]);
+    end
+    settle();
+    assert_clk_reset(20);
+    axi_start = first_aclk_after(reset_stop);
+    model.flush_start();
+    axi_write(REG_COMMAND, 32'h1, 4'h1, 0, 0, response);
+    if (response != OKAY || write_taken != axi_start) begin
+      model.error($sformatf("COMMAND write after rst_n answered %0d, taken in aclk cycle %0d, not %0d", response,
+                            write_taken, axi_start));
+    end
+    axi_start = 0;
+    while (!mesh_link_up) begin
+      @(negedge clk);
+    end
+    link_up_edge = cycle;
+
+    // last set dirtied long before a walk of 256 sets can reach it
+    foreach (lines[k]) begin
+      stimulus::read(lines[k]);
+    end
+    wait_idle();
+    foreach (lines[k]) begin
+      stimulus::write(lines[k], 16'(random32()));
+    end
+    wait_idle();
+    if (cycle - link_up_edge > 200) begin
+      model.error($sformatf("the last set was dirtied %0d cycles after mesh_link_up, too late to precede the walk",
+                            cycle - link_up_edge));
+    end
+    read_register(REG_STATUS, status);
+    if (!status[2]) begin
+      model.error($sformatf("STATUS %08x while the walk cannot have ended, expected bit 2 high", status));
+      finish_run_now();
+    end
+    wait_flush();
+    model.flush_end();
+    settle();
+    foreach (lines[k]) begin
+      if (memory_read(block_of(lines[k])) != model.tags_of(block_of(lines[k]))) begin
+        model.error($sformatf("block %010x dirtied before the walk reached it was not written back by the flush",
+                              block_of(lines[k])));
+      end
+    end
+    finish_run();
+  endtask
+
   initial begin
     hn_tb_pkg::setup();
     model = new();
     test = "workload";
     void'($value$plusargs("test=%s", test));
+    split_tests(test);
+    test = tests[0];
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = mix64(64'(seed) ^ 64'h5EED_0000);
@@ -2253,6 +2478,14 @@ module libby_hn_tb;
     // the stimulus does not depend on how long the power-up took
     random_state = mix64(64'(seed) ^ 64'h5EED_0001);
 
+    foreach (tests[i]) begin
+      test = tests[i];
+      last_test = i == tests.size() - 1;
+      run_test();
+    end
+  end
+
+  task automatic run_test();
     case (test)
       "workload": test_workload();
       "snoop": test_snoop();
@@ -2264,11 +2497,15 @@ module libby_hn_tb;
       "registers": test_registers();
       "ordering": test_ordering();
       "random": test_random();
+      "queued_merges": test_queued_merges();
+      "flush_reset": test_flush_reset();
+      "hit_timing": test_hit_timing();
+      "flush_race": test_flush_race();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run_now();
       end
     endcase
-  end
+  endtask
 
 endmodule
