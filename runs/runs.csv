@@ -23,3 +23,4 @@ xfer_cts_3,hn_xfer,cts,104.76x224.91,-0.0882,,0.0050,,,12377,54.2,xfer_scan_orde
 slice_cts_3,hn_tag_slice,cts,70.20x224.91,-0.0181,-0.0246,0.0050,,,8128,53.6,xfer_scan_order.rst
 xfer_final_2,hn_xfer,route,104.76x224.91,0.0017,0.000,0.0050,0 (global route),,12365,54.1,xfer_scan_order.rst
 slice_final_2,hn_tag_slice,views,70.20x224.91,0.0040,0.000,0.0008,0 (global route),0,8342,55.0,slice_final_2.rst
+slice_final_3,hn_tag_slice,signoff,70.20x224.91,-0.0325,-0.0420,0.0004,0 (detailed route),0,8135,54,slice_final_3.rst
