@@ -62,15 +62,19 @@ ends is all that the top has to hold.
 Scan ports
 ----------
 
-``scan_en``, ``scan_in`` and ``scan_out`` carry no data in functional mode. They take 40% of the period
-(470 ps), as the top's other ports do. In scan shift every port takes 40% of the 10 ns period (4,000 ps).
-The functional mode holds ``scan_en`` low, and scan shift holds it high. The flow leaves it free so that
-the shift paths from each register's QN to the next SI get hold repair.
+``scan_en``, ``scan_in`` and ``scan_out`` carry no data in functional mode. At the top they take 40% of
+the period (470 ps), as the top's other ports do. In scan shift every port takes 40% of the 10 ns period
+(4,000 ps). The functional mode holds ``scan_en`` low, and scan shift holds it high. The flow leaves it
+free so that the shift paths from each register's QN to the next SI get hold repair.
 
-A partition's ``scan_out`` drives a top output (``scan_out[2]`` to ``scan_out[6]``) with no register
-between, and both levels give it 470 ps, so the top's wire has no time left in functional mode. The trial
-tree of run top_cts_2 missed setup by 67 ps on ``scan_out[5]`` and ``scan_out[6]`` for that reason. The
-partitions' ``scan_out`` budget has to be split with the top, as the buses between partitions are.
+A partition's ``scan_out`` drives a top output (``scan_out[2]`` to ``scan_out[6]``) on the west edge with
+no register between. It is therefore budgeted like a bus between partitions: the partition keeps 353 ps
+from its mean clock arrival (an output delay of 823 ps), and the top's wire from the partition to the
+west edge has the other 353 ps. When both levels gave it 470 ps, the top's wire had no time left, and the
+trial trees of runs top_cts_2 and top_cts_3 missed setup by 67 and 178 ps on ``scan_out[5]`` (from
+``u_slice3``, the farthest from the west edge, whose path left its clock pin 657 ps after the clock
+reached it). The partitions' ``scan_en`` and ``scan_in`` keep 470 ps, and no path from them missed in either
+trial.
 
 Constraint files
 ----------------

@@ -16,7 +16,7 @@ sdc = ["constraints/hn_tag_slice/shift.sdc"]
 
 # port budgets
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_en", "scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]

@@ -39,7 +39,9 @@ set_output_delay {*}$outside -max 823 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # scan ports
+# scan_out drives a top output with no register between, so it keeps what a bus between partitions keeps
+# and leaves the rest to the top's wire to the west edge.
 set_input_delay {*}$outside -max 470 [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max 470 [get_ports scan_out]
+set_output_delay {*}$outside -max 823 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
