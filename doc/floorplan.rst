@@ -184,8 +184,8 @@ north and south bands of its floorplan. With the outlines above the row is 4 x 7
 wide. The top's floorplan adds two channels of 4.536 um between slices, two of 11.448 um beside
 ``hn_xfer`` (all under the 12 um limit), a west strip of 11.016 um, an east strip of 2.592 um and a core
 margin of 1.08 um on each side, which makes the die 433.30 um wide. Its height is the partition height of
-224.91 um, the north band of 25.11 um, the south band of 16.20 um and the two margins, 268.38 um. The die
-is therefore about 433.3 x 268.4 um (116,290 um2), 1.61 times as wide as tall. The top's own floorplan
+224.91 um, the north band of 37.53 um, the south band of 24.30 um and the two margins, 288.90 um. The die
+is therefore about 433.3 x 288.9 um (125,179 um2), 1.50 times as wide as tall. The top's own floorplan
 rounds each partition's place to its track grid, so its figures may differ by a fraction of a micron.
 
 Top level
@@ -218,16 +218,16 @@ with it.
      - 2.592
      - rows for taps and supply only, at least this wide
    * - south band
-     - 16.20
+     - 24.30
      - L3 port, lines read from the L3 and the write queue
    * - north band
-     - 25.11
+     - 37.53
      - mesh port, steering, stations and response arbitration
    * - core margin
      - 1.08 on every side
      -
    * - die
-     - 433.296 x 268.38
+     - 433.296 x 288.90
      - width rounded up to 0.432 um, height to whole rows
 
 The top's own logic came out of synthesis at 28,649 cells and 4,751 um2, 9,757 of the cells flops, which
@@ -235,18 +235,22 @@ the scan swap makes about 5,460 um2. The bands, channels and strips hold about 2
 top's cells fill about a fifth of them. Most of that area is in the 528-bit write queue and the line
 ingress registers, which are flops one after another and place easily.
 
-The die is 1.61 times as wide as tall, against the specification's 1.5. The row of partitions alone is
-385.6 um wide, because ``hn_xfer`` came out at 104.76 um instead of the plan's 80 um (its cell count is 2.2
-times the plan's), and every partition is 224.91 um tall instead of 210 um. A ratio of 1.5 would need a die
-about 289 um tall, that is 20.5 um more of band than the top's logic needs, and every path between the
-partitions and the mesh pins would grow by that much. The die is therefore kept at the least height that
-the bands need.
+The bands were first made as shallow as the top's logic allowed by area, 16.2 um in the south and 25.11 um
+in the north, and the die was 1.61 times as wide as tall. That outline failed global route (run
+top_cts_3): the placer had put the write queue into the channel west of ``u_xfer``, between the mesh pins
+of its input and the L3 pins of its output, and after 30 extra iterations the router still found
+overflow there and in the west half of the north band. The bands were then deepened by 20.5 um in all,
+which gives the die the specification's 1.5, and global placement is kept out of the two channels beside
+``u_xfer`` by soft blockages, so that those channels keep their tracks for the buses that cross them. On
+the deeper bands the number of global-route cells over capacity at the fifth extra iteration fell from
+1,895 to 471 (run top_cts_4). The write queue now stands in the north band, so its control is far from
+the L3 write ready (see the run record).
 
 Partitions
 ~~~~~~~~~~
 
 The partitions are found by their master names, and the slices are taken in the order of their instance
-names. West to east they stand on one south edge at y = 17.28 um. Each x is the previous partition's east
+names. West to east they stand on one south edge at y = 25.38 um. Each x is the previous partition's east
 edge plus its channel, rounded up to 0.432 um, a multiple of both the site width and the M5 pitch, so
 that the pins of every copy, mirrored or not, lie on the top's M5 tracks.
 
@@ -257,19 +261,19 @@ that the pins of every copy, mirrored or not, lie on the top's M5 tracks.
      - Lower left (um)
      - Orientation
    * - ``u_slice0``
-     - 12.096, 17.28
+     - 12.096, 25.38
      - R0
    * - ``u_slice1``
-     - 86.832, 17.28
+     - 86.832, 25.38
      - R0
    * - ``u_xfer``
-     - 168.480, 17.28
+     - 168.480, 25.38
      - R0
    * - ``u_slice2``
-     - 284.688, 17.28
+     - 284.688, 25.38
      - MY
    * - ``u_slice3``
-     - 359.424, 17.28
+     - 359.424, 25.38
      - MY
 
 ``u_slice2`` and ``u_slice3`` are mirrored, so that their ``trk_`` and ``msg_`` pins, which are at the east
@@ -331,11 +335,13 @@ and the tree builder only builds below it.
 
 A trunk of SLVT buffers (BUFx12f) at most 100 um apart runs from the corner east through the south band,
 north through the west strip and east again through the north band, and rises through the two wide
-channels beside ``u_xfer``, where the registers of the write path stand. Each trunk node feeds a tap.
-Every clock gate and ungated register of ``clk`` is connected to the tap nearest to it, and the tree
-builder builds the tree below each tap and below each clock gate. A clock gate whose registers lie nearer
-to other taps is cloned at each tap that takes 16 or more of them, so that no gated tree reaches across the
-die. The clones share the gate's enable and test enable.
+channels beside ``u_xfer``. Each trunk node feeds a tap. Every clock gate and ungated register of ``clk``
+is connected to the tap nearest to it, and the tree builder builds the tree below each tap and below each
+clock gate. A clock gate whose registers lie nearer to other taps is cloned at each tap that takes 16 or
+more of them, so that no gated tree reaches across the die, and a group of more than 40 registers is split
+along its longer side into clones of at most 40. Balancing clocks a gate earlier by the depth of its own
+tree, and a clone with 190 registers left its enable 60 ps short (run top_cts_3). The clones share the
+gate's enable and test enable.
 
 The partitions' clock pins are on their south edges. A partition's registers are clocked later than its pin
 by the latency of its own tree, which its slow timing model gives as the clock tree path arcs of the pin,

@@ -22,19 +22,20 @@ sdc = ["constraints/libby_hn/shift.sdc"]
 
 # power feed
 # The chip's bumps sit over the top's M9 straps, one on every strap of its rail every 43.2 um, with the
-# VSS bumps half a pitch north of the VDD bumps. Each bump is taken as one feed point at its centre.
+# VSS bumps half a pitch north of the VDD bumps, seven rows of VDD and six of VSS on the 288.9 um die.
+# Each bump is taken as one feed point at its centre.
 [power]
 sources.VDD = [
-  ["M9", 13.08, 21.6], ["M9", 13.08, 64.8], ["M9", 13.08, 108.0], ["M9", 13.08, 151.2], ["M9", 13.08, 194.4], ["M9", 13.08, 237.6],
-  ["M9", 56.28, 21.6], ["M9", 56.28, 64.8], ["M9", 56.28, 108.0], ["M9", 56.28, 151.2], ["M9", 56.28, 194.4], ["M9", 56.28, 237.6],
-  ["M9", 99.48, 21.6], ["M9", 99.48, 64.8], ["M9", 99.48, 108.0], ["M9", 99.48, 151.2], ["M9", 99.48, 194.4], ["M9", 99.48, 237.6],
-  ["M9", 142.68, 21.6], ["M9", 142.68, 64.8], ["M9", 142.68, 108.0], ["M9", 142.68, 151.2], ["M9", 142.68, 194.4], ["M9", 142.68, 237.6],
-  ["M9", 185.88, 21.6], ["M9", 185.88, 64.8], ["M9", 185.88, 108.0], ["M9", 185.88, 151.2], ["M9", 185.88, 194.4], ["M9", 185.88, 237.6],
-  ["M9", 229.08, 21.6], ["M9", 229.08, 64.8], ["M9", 229.08, 108.0], ["M9", 229.08, 151.2], ["M9", 229.08, 194.4], ["M9", 229.08, 237.6],
-  ["M9", 272.28, 21.6], ["M9", 272.28, 64.8], ["M9", 272.28, 108.0], ["M9", 272.28, 151.2], ["M9", 272.28, 194.4], ["M9", 272.28, 237.6],
-  ["M9", 315.48, 21.6], ["M9", 315.48, 64.8], ["M9", 315.48, 108.0], ["M9", 315.48, 151.2], ["M9", 315.48, 194.4], ["M9", 315.48, 237.6],
-  ["M9", 358.68, 21.6], ["M9", 358.68, 64.8], ["M9", 358.68, 108.0], ["M9", 358.68, 151.2], ["M9", 358.68, 194.4], ["M9", 358.68, 237.6],
-  ["M9", 401.88, 21.6], ["M9", 401.88, 64.8], ["M9", 401.88, 108.0], ["M9", 401.88, 151.2], ["M9", 401.88, 194.4], ["M9", 401.88, 237.6],
+  ["M9", 13.08, 21.6], ["M9", 13.08, 64.8], ["M9", 13.08, 108.0], ["M9", 13.08, 151.2], ["M9", 13.08, 194.4], ["M9", 13.08, 237.6], ["M9", 13.08, 280.8],
+  ["M9", 56.28, 21.6], ["M9", 56.28, 64.8], ["M9", 56.28, 108.0], ["M9", 56.28, 151.2], ["M9", 56.28, 194.4], ["M9", 56.28, 237.6], ["M9", 56.28, 280.8],
+  ["M9", 99.48, 21.6], ["M9", 99.48, 64.8], ["M9", 99.48, 108.0], ["M9", 99.48, 151.2], ["M9", 99.48, 194.4], ["M9", 99.48, 237.6], ["M9", 99.48, 280.8],
+  ["M9", 142.68, 21.6], ["M9", 142.68, 64.8], ["M9", 142.68, 108.0], ["M9", 142.68, 151.2], ["M9", 142.68, 194.4], ["M9", 142.68, 237.6], ["M9", 142.68, 280.8],
+  ["M9", 185.88, 21.6], ["M9", 185.88, 64.8], ["M9", 185.88, 108.0], ["M9", 185.88, 151.2], ["M9", 185.88, 194.4], ["M9", 185.88, 237.6], ["M9", 185.88, 280.8],
+  ["M9", 229.08, 21.6], ["M9", 229.08, 64.8], ["M9", 229.08, 108.0], ["M9", 229.08, 151.2], ["M9", 229.08, 194.4], ["M9", 229.08, 237.6], ["M9", 229.08, 280.8],
+  ["M9", 272.28, 21.6], ["M9", 272.28, 64.8], ["M9", 272.28, 108.0], ["M9", 272.28, 151.2], ["M9", 272.28, 194.4], ["M9", 272.28, 237.6], ["M9", 272.28, 280.8],
+  ["M9", 315.48, 21.6], ["M9", 315.48, 64.8], ["M9", 315.48, 108.0], ["M9", 315.48, 151.2], ["M9", 315.48, 194.4], ["M9", 315.48, 237.6], ["M9", 315.48, 280.8],
+  ["M9", 358.68, 21.6], ["M9", 358.68, 64.8], ["M9", 358.68, 108.0], ["M9", 358.68, 151.2], ["M9", 358.68, 194.4], ["M9", 358.68, 237.6], ["M9", 358.68, 280.8],
+  ["M9", 401.88, 21.6], ["M9", 401.88, 64.8], ["M9", 401.88, 108.0], ["M9", 401.88, 151.2], ["M9", 401.88, 194.4], ["M9", 401.88, 237.6], ["M9", 401.88, 280.8],
 ]
 sources.VSS = [
   ["M9", 11.08, 43.2], ["M9", 11.08, 86.4], ["M9", 11.08, 129.6], ["M9", 11.08, 172.8], ["M9", 11.08, 216.0], ["M9", 11.08, 259.2],

@@ -49,10 +49,9 @@ proc nearest_node {x y} {
 
 # clk trunk
 # clk enters at the south-west corner. The trunk runs east through the south band, north through the west
-# strip and east again through the north band, and rises through the two wide channels beside u_xfer, where
-# the write path's registers stand. Its buffers are SLVT, to keep the far end of the north band within the
-# insertion delay, and at most 100 um apart. Each node of the trunk feeds a tap for the clock gates and
-# registers nearest to it.
+# strip and east again through the north band, and rises through the two wide channels beside u_xfer.
+# Its buffers are SLVT, to keep the far end of the north band within the insertion delay, and at most
+# 100 um apart. Each node of the trunk feeds a tap for the clock gates and registers nearest to it.
 set core [$block getCoreArea]
 set partitions {}
 foreach inst [$block getInsts] {
@@ -122,7 +121,10 @@ foreach entry $pins {
 # clock gates onto the taps
 # Every clock gate and ungated register of clk goes to the tap of the node nearest to it. A gate whose
 # registers lie nearer to other nodes is cloned there for each group of 16 or more, so that no gated tree
-# reaches across the die. The clones share the gate's enables.
+# reaches across the die. A group of more than 40 is split along its longer side as well. Balancing sets
+# a gate's clock to the registers' latency less its own tree, so a deep tree leaves the enable less time
+# (a clone of the write queue's output gate with 190 registers missed its enable by 60 ps in run
+# top_cts_3). The clones share the gate's enables.
 set placements {}
 foreach pin $sinks {
   set inst [$pin getInst]
@@ -133,18 +135,32 @@ foreach pin $sinks {
     dict lappend placements [lindex [nearest_node $x $y] 2] $pin
     continue
   }
-  set groups {}
+  set by_node {}
   foreach load [[$output getNet] getITerms] {
     if {![$load isInputSignal]} continue
     lassign [center $load] x y
-    dict lappend groups [lindex [nearest_node $x $y] 2] $load
+    dict lappend by_node [lindex [nearest_node $x $y] 2] $load
   }
-  set ranked [lsort -integer -decreasing -index 1 [lmap {node loads} $groups { list $node [llength $loads] }]]
+  set groups {}
+  dict for {node loads} $by_node {
+    set xs [lmap load $loads { lindex [center $load] 0 }]
+    set ys [lmap load $loads { lindex [center $load] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -command [list apply {{axis a b} {
+      expr {[lindex [center $a] $axis] < [lindex [center $b] $axis] ? -1 : 1}
+    }} $axis] $loads]
+    set parts [expr {int(ceil([llength $loads] / 40.0))}]
+    set size [expr {int(ceil([llength $loads] / double($parts)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      lappend groups [list $node [lrange $loads $first [expr {$first + $size - 1}]]]
+    }
+  }
+  set ranked [lsort -integer -decreasing -index 2 [lmap group $groups { list {*}$group [llength [lindex $group 1]] }]]
   set clone 0
   foreach entry [lrange $ranked 1 end] {
-    lassign $entry node count
+    lassign $entry node loads count
     if {$count < 16} continue
-    set loads [dict get $groups $node]
     set xs [lmap load $loads { lindex [center $load] 0 }]
     set ys [lmap load $loads { lindex [center $load] 1 }]
     set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$clone]

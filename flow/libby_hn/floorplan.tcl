@@ -23,6 +23,18 @@ foreach name $row orientation $orientations x $places {
   set width [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   dict set spans $name [list $x [expr {$x + $width}]]
+  set ::partition_height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
+}
+
+# channels
+# The channels beside u_xfer carry its side buses and the write line between the bands. Global placement
+# is kept out of them, because the write queue placed there left no tracks for either.
+set spans_by_x [lsort -real -index 0 [dict values $spans]]
+foreach left [lrange $spans_by_x 0 end-1] right [lrange $spans_by_x 1 end] {
+  if {[lindex $right 0] - [lindex $left 1] < 8.0} continue
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu [lindex $left 1]] [ord::microns_to_dbu $y] \
+    [ord::microns_to_dbu [lindex $right 0]] [ord::microns_to_dbu [expr {$y + $::partition_height}]]]
+  $blockage setSoft
 }
 
 # pins

@@ -31,11 +31,13 @@ foreach width $widths channel [list {*}$channels 0] {
 }
 
 # die
-# East of the row a strip of at least 2.592 um holds taps and supply. The south band is 16.2 um deep, the
-# north band at least 25.11 um, and the die height is a whole number of rows.
+# East of the row a strip of at least 2.592 um holds taps and supply. The south band is 24.3 um deep, the
+# north band at least 37.53 um, and the die height is a whole number of rows. Bands of 16.2 and 25.11 um
+# left the write queue in the channel west of u_xfer, and global route overflowed there and in the north
+# band (run top_cts_3). The deeper bands take the queue and bring the die to 1.5 times as wide as tall.
 set width [expr {$grid * ceil(($east + 2.592 + $margin) / $grid - 1e-6)}]
-set bottom [expr {$margin + 16.2}]
-set height [expr {$row * ceil(($bottom + max($slice_height, $xfer_height) + 25.11 + $margin) / $row - 1e-6)}]
+set bottom [expr {$margin + 24.3}]
+set height [expr {$row * ceil(($bottom + max($slice_height, $xfer_height) + 37.53 + $margin) / $row - 1e-6)}]
 puts [format "0 0 %.3f %.3f" $width $height]
 puts [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 puts "$places [format %.3f $bottom]"
