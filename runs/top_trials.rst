@@ -1,0 +1,92 @@
+Top level, scan order, deeper bands and the L3 write ready
+==========================================================
+
+Two trial builds of the top, each from synthesis to global route, on partition views that were at hand:
+the slice's routed views (slice_final_2 for top_cts_3, slice_final_3 for top_cts_4) and views of
+``hn_xfer`` written from its clock-tree database of xfer_final_2, since ``hn_xfer`` has no routed view.
+Their figures are the flow's, with placement parasitics. Neither is the top that ``make`` builds, because
+the top's stage keys include the partitions' final views.
+
+top_cts_3: scan order at the top
+--------------------------------
+
+The top's two chains were put in clock order after balancing, as in the partitions (ce0619f)::
+
+   [INFO FLW-0940] Chain scan_in[0] to scan_out[0]: 9613 flops in clock order, 8979 of 9612 links changed.
+   [INFO RSZ-0032] Inserted 10294 hold buffers.
+
+Hold repair took 10,294 buffers at a margin of 15 ps, against 17,235 in top_cts_2. Of their loads, 3,468
+are scan inputs inside one leaf, 1,319 data inputs and 1,312 the buffers of input ports, each a few ps
+short of the margin. The margin is now 8 ps, the partitions' 5 ps and 3 ps for the top's longer wires.
+
+Setup after the repair missed on two kinds of path::
+
+   scan_out[5] (output)                 1173.33 1351.12 -177.79 (VIOLATED)
+   clone_1_u_write_queue.u_out_data_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1369.82 1430.77  -60.94 (VIOLATED)
+
+``scan_out[5]`` leaves ``u_slice3``'s clock pin 656.8 ps after the clock reaches it and takes 426 ps more
+to the west edge, against an output budget that both levels had set at 470 ps. The partitions now keep
+353 ps of it (9a4cbdd). The write queue's output gate takes as enable the L3 write ready, an input with
+530 ps of outside delay, through three gates and across the south band to the clones, whose clock comes
+190 ps before their registers'.
+
+Global route overflowed. After 30 extra iterations it disabled a clock net's non-default rule and began
+again, and it was stopped after 2.5 hours. At the fifth extra iteration 1,895 global-route cells were over
+capacity, most in the channel west of ``u_xfer``, where the placer had put the write queue between the
+mesh pins of its input and the L3 pins of its output, and in the west half of the north band.
+
+top_cts_4: deeper bands, free channels, smaller clones
+------------------------------------------------------
+
+The bands were deepened to 24.3 and 37.53 um (die 433.3 x 288.9 um, 1.50), soft blockages keep global
+placement out of the channels beside ``u_xfer``, clock-gate clones take at most 40 registers, and the hold
+margin is 8 ps (f18dce5)::
+
+   [INFO FLW-0947] 374 clock groups within 12 ps of 511.9 ps, 911 delay buffers of their own.
+   [INFO FLW-0948] Group latencies at SS: 500.0 to 523.3 ps.
+   [INFO RSZ-0032] Inserted 6155 hold buffers.
+   u_write_queue.u_control_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1431.24 1599.44 -168.20 (VIOLATED)
+   scan_out[5] (output)                 1183.84 1335.05 -151.21 (VIOLATED)
+
+With the channels free, the write queue is placed in the north band, and the L3 write ready now crosses
+180 ps of wire from the south pins to the queue's control at y = 265 um. Every gate enable and counter of
+the queue's output stage misses by 135 to 168 ps. At the fifth extra iteration of global route, 471 cells
+were over capacity; most of the overflow left is on the tree nets of the response arbiter's slot gates in
+the north band, whose non-default rule the router can drop, as it did for a clock net in top_cts_3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_cts_2
+     - top_cts_3
+     - top_cts_4
+   * - die (um)
+     - 433.3 x 268.4
+     - 433.3 x 268.4
+     - 433.3 x 288.9
+   * - clock groups, latency at SS (ps)
+     - 483.9 to 507.2
+     - 489.0 to 512.2 (250 groups)
+     - 500.0 to 523.3 (374 groups)
+   * - hold buffers after the tree
+     - 17,235
+     - 10,294
+     - 6,155
+   * - setup WNS after the tree (ps)
+     - -67.2
+     - -177.8
+     - -168.2
+   * - global-route cells over capacity, fifth extra iteration
+     - not run
+     - 1,895
+     - 471
+
+Open
+----
+
+- A gate enable must not wait on a port's ready in the same cycle. The L3 ports' queues are to register
+  ``l3_wr_ready`` and ``l3_cmd_ready`` before they reach any gate enable, with a second output entry so
+  that one line a cycle still leaves; that is an RTL change of ``hn_l3_queue``.
+- ``scan_out`` from the far slices needs the split budget in the partitions' next builds.
+- The top has not been routed in detail, and no top built by ``make`` on final partition views exists.

@@ -7,63 +7,69 @@ the L3, merges the tags of lines written back, and fetches and writes back tags 
 It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements of the tag slice
 `hn_tag_slice` and one transfer partition `hn_xfer`, 26 SRAMs in all.
 
-![libby_hn after its trial clock tree (run top_cts_2)](runs/libby_hn_cts.png)
+![hn_tag_slice routed, run slice_final_3](runs/hn_tag_slice_final.png)
 
 ## Status
 
-libby-hn is **not signed off**. The tag slice is routed to GDS and has had one whole sign-off run
-(slice_final_1, SIGNOFF FAIL on setup, hold, one port register's skew, four M4 spacing markers and the
-slice-level mutant score). Routed again with the straps ending at the core edge and a row between stacked
-SRAMs (slice_final_2), it meets setup and hold at every corner with a clean route, DRC and LVS, and misses
-only one port register's clock by 4.8 ps in the layout and timing checks that were run on it. `hn_xfer` is placed at 50% utilisation, clocked, and globally routed without
-overflow at +1.7 ps (xfer_final_2), once its scan chains were put in clock order after the tree and its
-SRAM column moved to the south-west corner; its detailed routing had not finished when the runs stopped,
-so it has no GDS and no views yet. The top is placed and clocked on trial views of the partitions
-(top_cts_2) and is not routed. No whole sign-off run of `hn_xfer` or the top exists, and flat timing has
-not run on the assembly. Every open item is listed with its figure in `signoff/pending`.
+libby-hn is **not signed off**. The tag slice is routed to GDS with its scan chain in clock order and has
+had a whole sign-off run (slice_final_3, files of 8483d64): 25 groups pass, among them DRC, LVS, IR drop,
+gate-level simulation, equivalence, coverage and mutants (30 of 30), and it fails only setup by 32.5 ps on
+two clock-gate enables of the tracker queue and one port register's clock, 64.3 ps from the mean against
+58.8 ps. `hn_xfer` has no GDS: its detailed route (xfer_final_2) kept 46,566 violations after the first
+pass and was stopped, because placement at a target density of 0.65 had packed two areas solid. It is
+now placed at 0.55 (xfer_place_4, setup +0.1 ps after its tree); its route has not run. The top has
+been built to global route twice on trial views (top_cts_3, top_cts_4) and never routed, so there is no
+top GDS, no whole sign-off run of `hn_xfer` or the top, and no flat timing of the assembly. Every open
+item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad, on which every run here was made. A later RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
+a reason from a report, a review or a failing test, named in its commit. The top trials give one: the L3
+write ready reaches the write queue's gate enables in the same cycle, 168 ps late in top_cts_4, and the
+L3 queues are to register their ready first.
 
 Each figure names its run (records and the table in `runs/`) and the commit of the files that made it.
-slice_final_1 was placed with the files of 5c6ab6d and clocked and routed with the scripts of edb6052;
-edb6052 also ends the slice's straps at the core edge and parts its stacked SRAMs by a row, which that run
-predates; slice_final_2 was built wholly from the files of edb6052, before the scan order of 14160c0. Closed: the function targets, coverage, mutants at the top, the channel widths, the placed utilisations,
-and in the slice setup, hold, routing, DRC, LVS and IR drop (slice_final_2, layout and timing checks only).
-Open: one port register's clock in the slice, timing after the clock tree of `hn_xfer` and the top,
+Changes since the runs: the partitions' `scan_out` budget is split with the top (9a4cbdd) and `hn_xfer`'s
+placement density is 0.55 (5d41c50), so both partitions are to be built again; the top's bands, channels
+and clone size are those of top_cts_4 (f18dce5). Closed: the function targets, coverage, mutants at both
+levels, the channel widths, the die shape, the placed utilisations, and in the slice hold, routing, DRC,
+LVS and IR drop. Open: setup in the slice and everywhere else, one port register's clock in the slice,
 routing of `hn_xfer` and the top, skew and insertion across both levels, flat timing, utilisation after
-hold repair, die shape, the assembly's SLVT share and IR drop, the scan_out budgets, and the cell estimate.
+hold repair, the assembly's SLVT share and IR drop, the L3 write ready, and the cell estimate.
 
-Layout pictures in `runs/`: `libby_hn_cts.png` (top_cts_2), `hn_tag_slice_final.png` (slice_final_2),
-`hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
-xfer_final_2), and the earlier placements `hn_tag_slice_place.png` (slice_place_5) and `hn_xfer_place.png`
-(xfer_place_3, the old outline).
+Layout pictures in `runs/`: `hn_tag_slice_final.png` (slice_final_3), `hn_tag_slice_congestion.png`
+(global route of slice_final_1), `hn_xfer_grt.png` (global route of xfer_final_2), `hn_xfer_place.png`
+(xfer_place_4), `libby_hn_cts.png` (top_cts_2, the first outline) and `hn_tag_slice_place.png`
+(slice_place_5).
 
 | Target | Specification | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| tag-check hit latency | at most 9 cycles | 9 | bench `test=workload,l3_latency=16` and `=8` | bc90967 | met |
-| requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | bc90967 | met |
-| mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | bc90967 | met |
-| snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | bc90967 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +4.0 ps (routed, sign-off); hn_xfer +1.7 ps at global route; top -1.4 ps placed, -67.2 ps after its tree | slice_final_2, xfer_final_2, top_cts_2 | edb6052, 14160c0, 9bb9112 | met in the slice, open |
-| hold at FF | 0 | slice +0.8 ps (sign-off); hn_xfer +5.0 ps at global route, top -7.5 ps after the tree | slice_final_2, xfer_final_2, top_cts_2 | as above | met in the slice, open |
-| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; after the tree and hold repair 53.6% (slice) and 54.1% (hn_xfer, global route) | slice_final_1, xfer_final_2, slice_cts_3 | 14160c0 | met placed, open after the tree |
-| channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_2 | 9bb9112 | met |
-| die shape | about 1.5 wide for tall | 433.3 x 268.4 um, 1.61 | top_cts_2 | 9bb9112 | open |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 279 ps, 632 ps (trial tree, placement parasitics); slice alone 182.9 ps, 392.7 ps | top_cts_2; `make flat-timing` on slice_final_1 | 9bb9112; edb6052 | open |
+| tag-check hit latency | at most 9 cycles | 9 | bench workload runs in slice_final_3 | a69e612 | met |
+| requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
+| mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
+| snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice -32.5 ps (sign-off); hn_xfer +0.1 ps after its tree; top -168.2 ps after its tree (trial views) | slice_final_3, xfer_place_4, top_cts_4 | 8483d64, 5d41c50, f18dce5 | open |
+| hold at FF | 0 | slice +0.4 ps (sign-off); hn_xfer +5.0 ps and top +8.0 ps after the tree (flow) | slice_final_3, xfer_place_4, top_cts_4 | as above | met in the slice, open |
+| utilisation | 52% slice, 50% hn_xfer | 51.7% and 50% placed; 54% (slice, final) and 52% (hn_xfer, after the tree) | slice_final_1, xfer_place_4, slice_final_3 | 8483d64, 5d41c50 | met placed, open after the tree |
+| channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
+| die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top_cts_4 | f18dce5 | met (trial views) |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | clock groups 500.0 to 523.3 ps at SS (trial tree, placement parasitics); slice alone 182.9 ps, 392.7 ps | top_cts_4; `make flat-timing` on slice_final_1 | f18dce5; edb6052 | open |
 | SLVT share | at most 28% of cells | slice 8.1%, hn_xfer 9.9% placed, top 5.5% placed | slice_final_1, xfer_cts_1 (placement), top_place_2 | edb6052, f80dfcf | open (assembly not measured) |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.27% VDD, 0.33% VSS | slice_final_2 (sign-off) | edb6052 | open (top not routed) |
-| DRC, LVS | clean | slice: sign-off DRC and LVS pass, no router violation | slice_final_2 | edb6052 | met in the slice, open |
-| line and branch coverage | 90% | 99.7%, 98.8% | `signoff --only coverage` | bc90967 | met |
-| mutants caught | 85% (26 of 30), 14 of 20 in control | 29 of 30, 19 of 20 in control at the top; 24 of 30 in the slice's own run | `signoff --only mutants`; slice_final_1 | bc90967; as above | met at the top, open in the slice |
-| scan chains flushed | every chain | slice 4,993 flops and hn_xfer 12,143 flops intact, also in clock order; top not run on a current netlist | `make scan-shift` | f0046bd, 14160c0 | open |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.27% VDD, 0.31% VSS | slice_final_3 (sign-off) | 8483d64 | open (top not routed) |
+| DRC, LVS | clean | slice: sign-off DRC and LVS pass, no router violation | slice_final_3 | 8483d64 | met in the slice, open |
+| line and branch coverage | 90% | top 99.7%, 98.8%; slice 100%, 99.1% | `signoff --only coverage`; slice_final_3 | bc90967; a69e612 | met |
+| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 30 of 30, 18 of 20 | `signoff --only mutants`; slice_final_3 | bc90967; a69e612 | met |
+| scan chains flushed | every chain | slice 4,993 flops on its final netlist and hn_xfer 12,143 flops placed, intact; top not run on a current netlist | `make scan-shift` | 8483d64, 14160c0 | open |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | f0046bd | met |
+| bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station (placement, top_cts_2) | `make bus-figures` | 6ffa5d1 | met placed, open routed |
 | cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis (clean clone) | 271437e | estimate exceeded |
 
-The two surviving mutants at the top are the order in which `hn_xfer` takes merges that are ready in one
+The two mutants that survive at the top are the order in which `hn_xfer` takes merges that are ready in one
 cycle, which the specification leaves free, and the carry into the top byte of a 32-bit event counter, which
-needs more than 16 million events. No port-level test of the bench reaches either. The slice's own
-configuration runs its mutants with the top's bench and catches 24 of 30.
+needs more than 16 million events. The two control mutants that survive in the slice change only how long
+a flush takes, which the specification does not bound. No port-level test of the bench reaches any of
+them. Two of the bench's kills are narrow: the flush after a `clk` reset catches its mutant in the last
+cycle that the flush status is wrongly high, and the flush against write merges depends on when its write
+stream starts.
 
 The flow's own constraints give paths from `scan_en` four cycles of `clk` and two of `aclk`, so that the
 enable is not buffered across the die within one period. Sign-off never reads that branch, because it holds
@@ -81,6 +87,7 @@ each is shown to fail on a bad input from `tests/cases/` by its `-fails` target.
 | `make scan-shift` | every chain of each level's final netlist (placed until routed) is traced and flushed with a 256-bit pattern on the kit's cell models |
 | `make flat-timing` | the assembly timed flat in `sta` from each level's sign-off netlist and parasitics, each mode at SS and FF: setup, hold, derates, uncertainty, and `clk` skew and insertion over every register and SRAM clock pin of both levels |
 | `make layout-figures` | utilisation of each partition, SLVT share of each level and of the assembly, channels, die shape, and the static IR drop of the top and a partition added per rail |
+| `make bus-figures` | each bus of the bus plan on the top's database: cycles and stations, repeaters, routed length and layers (Manhattan length where there are no wires), feedthroughs |
 | `make checks`, `make checks-fails` | all of the above with the floorplan check of each level, and every check on its bad input |
 
 ## Layout of the repository
@@ -93,7 +100,7 @@ each is shown to fail on a bad input from `tests/cases/` by its `-fails` target.
 | `tb/`, `model/` | the self-checking top-level testbench and its reference model; `model/murphi/` holds the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library (`flow/lib/`) and the setup, floorplan and clock scripts of each level |
-| `scripts/` | the project's own checks (floorplan and scan targets, pin counts per edge, scan shift, four-state run, flat timing, layout figures) and the layout pictures |
+| `scripts/` | the project's own checks (floorplan and scan targets, pin counts per edge, scan shift, four-state run, flat timing, layout figures, bus figures) and the layout pictures |
 | `signoff/` | sign-off configurations, the locked limits and the list of open items (`signoff/pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, layout pictures |
 
