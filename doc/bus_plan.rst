@@ -20,6 +20,13 @@ or timing repair put on the wire. The slack is the worst setup slack at SS of th
 with placement parasitics and the clock tree built, before timing repair. These figures are estimates
 until the routed top and the routed partitions' views replace them.
 
+The widths and the sources of the credit returns were taken again with ``make bus-figures`` on the
+database of run top_cts_2, the same outline with its clock tree built again. Every bus of the plan takes
+one cycle there, with no station. The partition pins that no bus of the table holds are the clock, reset
+and scan pins, the slices' ``flush_start``, ``flush_busy`` and ``init_busy``, and ``hn_xfer``'s ``epoch``,
+``writes_pending`` and event pins. They are single status and event bits, timed by the port budgets like
+the buses, and are not yet in the table.
+
 .. list-table::
    :header-rows: 1
 
@@ -34,7 +41,7 @@ until the routed top and the routed partitions' views replace them.
    * - lookup (``lkp_``) and write merge (``wrm_``), each slice
      - 67 and 57
      - station above the slice (edge 2) to the slice's input register (edge 3)
-     - 18 to 49 on the mean, up to 213 for the few control bits from the decode register
+     - 18 to 49 on the mean, up to 213 for the credit returns ``lkp_credit`` and ``wrm_credit``
      - M6 in the north band
      - 1 to 2
      - +143 (``u_slice0``), +235, +236, +154 (``u_slice3``)
@@ -56,7 +63,7 @@ until the routed top and the routed partitions' views replace them.
      - +378 to +509 with ``trk_``
      - 1
    * - tracker operations (``trk_``), shared
-     - 111
+     - 116
      - ``hn_xfer`` output register to each slice's input register
      - 55 to 77 (``u_slice1``) up to 144 to 257 (``u_slice3``)
      - M6
@@ -88,7 +95,7 @@ until the routed top and the routed partitions' views replace them.
      - judged against the port budget by the flow
      - 1
    * - read line, ``l3_rd`` to ``hn_xfer``
-     - 528 + 10
+     - 528 + 11
      - ingress register at the south pins to ``hn_xfer``'s south edge
      - 2 to 30, 12 on the mean
      - M5 and M6
@@ -104,7 +111,7 @@ until the routed top and the routed partitions' views replace them.
      - judged against the port budget by the flow
      - 1
    * - snoop and fetch responses, memory requests, completions
-     - 28, 72, 130 and 29
+     - 28, 72, 130 and 30
      - ingress registers at the north pins to ``hn_xfer``'s east edge, and back
      - 2 to 128, 73 on the mean
      - M6
@@ -116,8 +123,9 @@ The hit latency measured by the bench (``FIGURE hit_latency_cycles`` of the work
 which the pipeline's edges and the table's cycle counts give: 3 cycles in the top before the slice, 3 in
 the slice, and 3 in the top after it.
 
-The tightest buses are the lookups into ``u_slice0`` and ``u_slice3``, at the ends of the row, where a few
-bits come from the decode register at the centre of the north band instead of the station above the slice.
+The tightest buses are the lookups into ``u_slice0`` and ``u_slice3``, at the ends of the row, where the
+credit returns run from the slice to the request credit counters at the centre of the north band. Every
+other bit of ``lkp_`` and ``wrm_`` starts at the station above its slice.
 The buses between two partitions (``msg_``, ``trk_`` and ``res_`` into ``hn_xfer``) have at least 378 ps
 of setup slack, the buses from the top into a partition at least 143 ps, and no bus needs more than four
 repeaters, so none is at risk of needing a station.
