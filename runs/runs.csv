@@ -25,6 +25,6 @@ xfer_final_2,hn_xfer,route,104.76x224.91,0.0017,0.000,0.0050,0 (global route),,1
 slice_final_2,hn_tag_slice,views,70.20x224.91,0.0040,0.000,0.0008,0 (global route),0,8342,55.0,slice_final_2.rst
 slice_final_3,hn_tag_slice,signoff,70.20x224.91,-0.0325,-0.0420,0.0004,0 (detailed route),0,8135,54,slice_final_3.rst
 xfer_final_2_route,hn_xfer,detailed route (stopped),104.76x224.91,,,,46566 router violations after the first pass,,,,xfer_route.rst
-xfer_place_4,hn_xfer,cts,104.76x224.91,0.0001,,0.0050,,,11923,52,xfer_route.rst
+xfer_place_4,hn_xfer,global route (stopped),104.76x224.91,0.0001,,0.0050,1099 cells at the fifth extra iteration,,11923,52,xfer_route.rst
 top_cts_3,libby_hn,global route (stopped),433.296x268.38,-0.1778,-10.153,0.0150,1895 cells at the fifth extra iteration,,93352,81,top_trials.rst
 top_cts_4,libby_hn,global route,433.296x288.90,-0.1682,-10.319,0.0080,471 cells at the fifth extra iteration,,93673,76,top_trials.rst

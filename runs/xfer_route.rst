@@ -23,10 +23,15 @@ SRAM column almost empty (runs/hn_xfer_grt.png). The average is 50%, but with on
 the packed areas leave the detailed router too few tracks, while the global router, at the platform's
 derating of 0.25, saw no overflow.
 
-The partition's target density is therefore 0.55, close to its utilisation after the tree, so that global
-placement spreads the cells over the whole outline. Run xfer_place_4 placed the current netlist so (design
-area 11,368 um2, 50%): the solid areas are gone and the south half is filled (runs/hn_xfer_place.png).
-Its global and detailed route have not run yet, so whether the router now converges is open.
+A target density of 0.55, close to the partition's utilisation after the tree, was tried next (run
+xfer_place_4, design area 11,368 um2, 50%). Global placement then spread the cells over the whole outline
+and the solid areas were gone (runs/hn_xfer_place.png), and setup after the tree was +0.1 ps. Its global
+route, however, was worse than xfer_final_2's: at the fifth extra iteration 1,099 cells were over capacity
+against 36, and 1,150 at the 25th. A further 402 cells carried the tree's root nets of the tracker entries'
+fill gates at a usage of about 200 tracks against 12 to 18, which points at the router's handling of the
+tree's non-default rule rather than at the placement alone. The density was therefore left at 0.65, and
+the next attempt is to find the detailed router's hot spots on xfer_final_2's placement and to build the
+tree's gated roots without the non-default rule.
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +42,12 @@ Its global and detailed route have not run yet, so whether the router now conver
    * - target density
      - 0.65
      - 0.55
-   * - utilisation after placement repair
-     - 50%
-     - 50%
+   * - setup WNS after the tree (placement parasitics)
+     - -13.9 ps
+     - +0.1 ps
+   * - global-route cells over capacity, fifth extra iteration
+     - 36
+     - 1,099 (and 320 on clock root nets)
    * - detailed route, violations after the first pass
      - 46,566
      - not run

@@ -32,9 +32,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export SCAN_CHAINS = clk scan_in scan_out
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/placed.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/placed.tcl
-# At 0.65 the placer packed two areas solid and left others empty, and detailed routing on M2 to M5 kept
-# 46,566 violations after its first pass (run xfer_final_2). 0.55 spreads the cells over the outline.
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.65
 export TNS_END_PERCENT = 100
 
 # routing

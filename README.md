@@ -16,8 +16,9 @@ had a whole sign-off run (slice_final_3, files of 8483d64): 25 groups pass, amon
 gate-level simulation, equivalence, coverage and mutants (30 of 30), and it fails only setup by 32.5 ps on
 two clock-gate enables of the tracker queue and one port register's clock, 64.3 ps from the mean against
 58.8 ps. `hn_xfer` has no GDS: its detailed route (xfer_final_2) kept 46,566 violations after the first
-pass and was stopped, because placement at a target density of 0.65 had packed two areas solid. It is
-now placed at 0.55 (xfer_place_4, setup +0.1 ps after its tree); its route has not run. The top has
+pass and was stopped. A placement at a target density of 0.55 (xfer_place_4) spread the cells but routed
+globally worse (1,099 cells over capacity against 36), so the density stays at 0.65 and the detailed
+router's hot spots are the next work. The top has
 been built to global route twice on trial views (top_cts_3, top_cts_4) and never routed, so there is no
 top GDS, no whole sign-off run of `hn_xfer` or the top, and no flat timing of the assembly. Every open
 item is listed with its figure in `signoff/pending`.
@@ -28,9 +29,9 @@ write ready reaches the write queue's gate enables in the same cycle, 168 ps lat
 L3 queues are to register their ready first.
 
 Each figure names its run (records and the table in `runs/`) and the commit of the files that made it.
-Changes since the runs: the partitions' `scan_out` budget is split with the top (9a4cbdd) and `hn_xfer`'s
-placement density is 0.55 (5d41c50), so both partitions are to be built again; the top's bands, channels
-and clone size are those of top_cts_4 (f18dce5). Closed: the function targets, coverage, mutants at both
+Changes since the runs: the partitions' `scan_out` budget is split with the top (9a4cbdd), so both
+partitions are to be built again; the top's bands, channels and clone size are those of top_cts_4
+(f18dce5). Closed: the function targets, coverage, mutants at both
 levels, the channel widths, the die shape, the placed utilisations, and in the slice hold, routing, DRC,
 LVS and IR drop. Open: setup in the slice and everywhere else, one port register's clock in the slice,
 routing of `hn_xfer` and the top, skew and insertion across both levels, flat timing, utilisation after
@@ -47,9 +48,9 @@ Layout pictures in `runs/`: `hn_tag_slice_final.png` (slice_final_3), `hn_tag_sl
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice -32.5 ps (sign-off); hn_xfer +0.1 ps after its tree; top -168.2 ps after its tree (trial views) | slice_final_3, xfer_place_4, top_cts_4 | 8483d64, 5d41c50, f18dce5 | open |
-| hold at FF | 0 | slice +0.4 ps (sign-off); hn_xfer +5.0 ps and top +8.0 ps after the tree (flow) | slice_final_3, xfer_place_4, top_cts_4 | as above | met in the slice, open |
-| utilisation | 52% slice, 50% hn_xfer | 51.7% and 50% placed; 54% (slice, final) and 52% (hn_xfer, after the tree) | slice_final_1, xfer_place_4, slice_final_3 | 8483d64, 5d41c50 | met placed, open after the tree |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice -32.5 ps (sign-off); hn_xfer +1.7 ps at global route; top -168.2 ps after its tree (trial views) | slice_final_3, xfer_final_2, top_cts_4 | 8483d64, 14160c0, f18dce5 | open |
+| hold at FF | 0 | slice +0.4 ps (sign-off); hn_xfer +5.0 ps at global route and top +8.0 ps after the tree (flow) | slice_final_3, xfer_final_2, top_cts_4 | as above | met in the slice, open |
+| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 54% (slice, final) and 54.1% (hn_xfer, global route) | slice_final_1, xfer_final_2, slice_final_3 | 8483d64, 14160c0 | met placed, open after the tree |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top_cts_4 | f18dce5 | met (trial views) |
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | clock groups 500.0 to 523.3 ps at SS (trial tree, placement parasitics); slice alone 182.9 ps, 392.7 ps | top_cts_4; `make flat-timing` on slice_final_1 | f18dce5; edb6052 | open |
