@@ -50,9 +50,15 @@ margin is 8 ps (f18dce5)::
 
 With the channels free, the write queue is placed in the north band, and the L3 write ready now crosses
 180 ps of wire from the south pins to the queue's control at y = 265 um. Every gate enable and counter of
-the queue's output stage misses by 135 to 168 ps. At the fifth extra iteration of global route, 471 cells
-were over capacity; most of the overflow left is on the tree nets of the response arbiter's slot gates in
-the north band, whose non-default rule the router can drop, as it did for a clock net in top_cts_3.
+the queue's output stage misses by 135 to 168 ps.
+
+Global route still overflowed, but far less: 471 cells over capacity at the fifth extra iteration, then
+174, 133 and 187 at the 10th, 15th and 20th, so it does not converge either. At the fifth, most of the
+overflow was on the tree nets of the response arbiter's slot gates in the north band, at a usage of about
+200 tracks against 16 (the tree's non-default rule). By the 20th the cells left over capacity were mostly
+horizontal ones at the north-east corner of ``u_slice0`` (x = 75 to 100 um, y = 200 to 275 um), where its
+``msg_`` and ``trk_`` pins leave for ``u_xfer`` and every such wire must cross ``u_slice1`` on M6, the
+only horizontal layer above the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +87,10 @@ the north band, whose non-default rule the router can drop, as it did for a cloc
      - not run
      - 1,895
      - 471
+   * - the same, 20th extra iteration
+     - not run
+     - 1,916
+     - 187
 
 Open
 ----
@@ -89,4 +99,7 @@ Open
   ``l3_wr_ready`` and ``l3_cmd_ready`` before they reach any gate enable, with a second output entry so
   that one line a cycle still leaves; that is an RTL change of ``hn_l3_queue``.
 - ``scan_out`` from the far slices needs the split budget in the partitions' next builds.
+- The buses from ``u_slice0`` to ``u_xfer`` cross ``u_slice1`` on M6 alone, and global route overflows
+  where they leave the slice: their pins are to be spread along more of the slice's edge, or the buses
+  taken through the north band.
 - The top has not been routed in detail, and no top built by ``make`` on final partition views exists.
