@@ -243,7 +243,8 @@ overflow there and in the west half of the north band. The bands were then deepe
 which gives the die the specification's 1.5, and global placement is kept out of the two channels beside
 ``u_xfer`` by soft blockages, so that those channels keep their tracks for the buses that cross them. On
 the deeper bands the number of global-route cells over capacity at the fifth extra iteration fell from
-1,895 to 471 (run top_cts_4). The write queue now stands in the north band, so its control is far from
+1,895 to 471 (run top_cts_4), but the route still did not converge: the cells left over capacity are at
+the north-east corner of ``u_slice0``, whose buses to ``u_xfer`` cross ``u_slice1`` on M6. The write queue now stands in the north band, so its control is far from
 the L3 write ready (see the run record).
 
 Partitions
