@@ -15,13 +15,12 @@ libby-hn is **not signed off**. The tag slice is routed to GDS with its scan cha
 had a whole sign-off run (slice_final_3, files of 8483d64): 25 groups pass, among them DRC, LVS, IR drop,
 gate-level simulation, equivalence, coverage and mutants (30 of 30), and it fails only setup by 32.5 ps on
 two clock-gate enables of the tracker queue and one port register's clock, 64.3 ps from the mean against
-58.8 ps. `hn_xfer` has no GDS: its detailed route (xfer_final_2) kept 46,566 violations after the first
-pass and was stopped. A placement at a target density of 0.55 (xfer_place_4) spread the cells but routed
-globally worse (1,099 cells over capacity against 36), so the density stays at 0.65 and the detailed
-router's hot spots are the next work. The top has
-been built to global route twice on trial views (top_cts_3, top_cts_4) and never routed, so there is no
-top GDS, no whole sign-off run of `hn_xfer` or the top, and no flat timing of the assembly. Every open
-item is listed with its figure in `signoff/pending`.
+58.8 ps. `hn_xfer` has no GDS: its detailed route (xfer_final_2) kept 46,566 violations after the first pass
+and was stopped. A placement at a target density of 0.55 (xfer_place_4) spread the cells but routed globally
+worse (1,099 cells over capacity against 36), so the density stays at 0.65 and the detailed router's hot
+spots are the next work. The top has been built to global route twice on trial views (top_cts_3, top_cts_4)
+and never routed, so there is no top GDS, no whole sign-off run of `hn_xfer` or the top, and no flat timing
+of the assembly. Every open item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad, on which every run here was made. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit. The top trials give one: the L3
@@ -30,12 +29,12 @@ L3 queues are to register their ready first.
 
 Each figure names its run (records and the table in `runs/`) and the commit of the files that made it.
 Changes since the runs: the partitions' `scan_out` budget is split with the top (9a4cbdd), so both
-partitions are to be built again; the top's bands, channels and clone size are those of top_cts_4
-(f18dce5). Closed: the function targets, coverage, mutants at both
-levels, the channel widths, the die shape, the placed utilisations, and in the slice hold, routing, DRC,
-LVS and IR drop. Open: setup in the slice and everywhere else, one port register's clock in the slice,
-routing of `hn_xfer` and the top, skew and insertion across both levels, flat timing, utilisation after
-hold repair, the assembly's SLVT share and IR drop, the L3 write ready, and the cell estimate.
+partitions are to be built again; the top's bands, channels and clone size are those of top_cts_4 (f18dce5).
+Closed: the function targets, coverage, mutants at both levels, the channel widths, the die shape, the
+placed utilisations, and in the slice hold, routing, DRC, LVS and IR drop. Open: setup in the slice and
+everywhere else, one port register's clock in the slice, routing of `hn_xfer` and the top, skew and
+insertion across both levels, flat timing, utilisation after hold repair, the assembly's SLVT share and IR
+drop, the L3 write ready, and the cell estimate.
 
 Layout pictures in `runs/`: `hn_tag_slice_final.png` (slice_final_3), `hn_tag_slice_congestion.png`
 (global route of slice_final_1), `hn_xfer_grt.png` (global route of xfer_final_2), `hn_xfer_place.png`
