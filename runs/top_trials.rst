@@ -95,9 +95,11 @@ only horizontal layer above the partitions.
 Open
 ----
 
-- A gate enable must not wait on a port's ready in the same cycle. The L3 ports' queues are to register
-  ``l3_wr_ready`` and ``l3_cmd_ready`` before they reach any gate enable, with a second output entry so
-  that one line a cycle still leaves; that is an RTL change of ``hn_l3_queue``.
+- A gate enable must not wait on a port's ready in the same cycle. ``hn_l3_queue`` now has two output
+  entries, and the head moves into them on registered state alone, so that the L3 ready reaches only 11
+  small control registers of each queue and no gate enable. The bench, coverage, mutants and the
+  four-state run pass on it; no top has been built on it yet, and its output data now passes a 2:1 mux
+  before the L3 pins, whose 530 ps budget had 64 ps to spare in top_cts_2.
 - ``scan_out`` from the far slices needs the split budget in the partitions' next builds.
 - The buses from ``u_slice0`` to ``u_xfer`` cross ``u_slice1`` on M6 alone, and global route overflows
   where they leave the slice: their pins are to be spread along more of the slice's edge, or the buses

@@ -27,8 +27,8 @@ module hn_l3_queue #(
   output logic freed
 );
 
-  // the output register is the last of the DEPTH entries
-  localparam int SLOTS = DEPTH - 1;
+  // the two output entries are the last of the DEPTH entries
+  localparam int SLOTS = DEPTH - 2;
   localparam int POINTER_WIDTH = $clog2(SLOTS);
 
   logic [SLOTS-1:0] slot_busy;
@@ -38,9 +38,13 @@ module hn_l3_queue #(
   logic [SLOTS-1:0][PAYLOAD_WIDTH-1:0] slot_payload;
   logic [POINTER_WIDTH-1:0] tail;
   logic [POINTER_WIDTH-1:0] head;
-  logic out_full;
-  logic out_hazard;
-  logic [5:0] out_snapshot;
+  logic [1:0] stage_busy;
+  logic [1:0] stage_hazard;
+  logic [1:0][41:0] stage_addr;
+  logic [1:0][5:0] stage_snapshot;
+  logic [1:0][PAYLOAD_WIDTH-1:0] stage_payload;
+  logic stage_write;
+  logic stage_read;
   logic accepted;
 
   logic push_hazard;
@@ -48,26 +52,31 @@ module hn_l3_queue #(
   logic [SLOTS-1:0] slot_push;
   logic [SLOTS-1:0] slot_head;
   logic [SLOTS-1:0] slot_passed;
-  logic out_passed;
+  logic [1:0] stage_passed;
+  logic [1:0] stage_load;
+  logic [1:0] stage_leave;
+  logic [1:0] stage_busy_next;
+  logic [1:0] stage_hazard_next;
+  logic [1:0] stage_sendable;
   logic accept;
   logic move;
   logic head_hazard;
   logic [5:0] head_snapshot;
   logic [41:0] head_addr;
   logic [PAYLOAD_WIDTH-1:0] head_payload;
-  logic out_hazard_next;
-  logic out_full_next;
   logic control_clk;
-  logic out_control_clk;
-  logic out_data_clk;
+  logic stage_control_clk;
 
   for (genvar j = 0; j < SLOTS; j++) begin : gen_export
     assign entry_addr[j] = slot_addr[j];
     assign entry_waiting[j] = slot_busy[j];
   end
 
-  assign entry_addr[SLOTS] = out_addr;
-  assign entry_waiting[SLOTS] = out_full;
+  for (genvar k = 0; k < 2; k++) begin : gen_stage_export
+    assign entry_addr[SLOTS + k] = stage_addr[k];
+    assign entry_waiting[SLOTS + k] = stage_busy[k];
+  end
+
   assign freed = accepted;
 
   // a push behind an older entry of the same line in the other queue waits
@@ -89,7 +98,9 @@ module hn_l3_queue #(
     assign slot_passed[j] = other_accept_count == slot_snapshot[j];
   end
 
-  assign out_passed = other_accept_count == out_snapshot;
+  for (genvar k = 0; k < 2; k++) begin : gen_stage_state
+    assign stage_passed[k] = other_accept_count == stage_snapshot[k];
+  end
 
   // slots
   for (genvar j = 0; j < SLOTS; j++) begin : gen_slot
@@ -129,9 +140,9 @@ module hn_l3_queue #(
     end
   end
 
-  // head to output register
-  assign accept = out_valid & out_ready;
-  assign move = slot_busy[head] & (~out_full | accept);
+  // the move into the output stage looks only at registered occupancy, so
+  // out_ready reaches the read side's few control bits and no gate enable
+  assign move = slot_busy[head] & ~(&stage_busy);
 
   hn_clock_gate u_control_gate (
     .clk(clk),
@@ -166,44 +177,76 @@ module hn_l3_queue #(
     end
   end
 
-  // output register
-  assign out_full_next = move | (out_full & ~accept);
-  assign out_hazard_next = move ? head_hazard : (out_hazard & ~out_passed);
+  // output entries
+  for (genvar k = 0; k < 2; k++) begin : gen_stage
+    logic stage_clk;
+    logic [41:0] addr;
+    logic [5:0] snapshot;
+    logic [PAYLOAD_WIDTH-1:0] payload;
 
-  hn_clock_gate u_out_control_gate (
+    assign stage_load[k] = move & (stage_write == 1'(k));
+
+    hn_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(stage_load[k]),
+      .scan_en(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      addr <= head_addr;
+      snapshot <= head_snapshot;
+      payload <= head_payload;
+    end
+
+    assign stage_addr[k] = addr;
+    assign stage_snapshot[k] = snapshot;
+    assign stage_payload[k] = payload;
+  end
+
+  // output stage control
+  // out_ready arrives late, so it only selects between next states already
+  // formed from registered state
+  assign accept = out_valid & out_ready;
+
+  for (genvar k = 0; k < 2; k++) begin : gen_stage_next
+    assign stage_leave[k] = accept & (stage_read == 1'(k));
+    assign stage_busy_next[k] = stage_load[k] | (stage_busy[k] & ~stage_leave[k]);
+    assign stage_hazard_next[k] = stage_load[k] ? head_hazard : (stage_hazard[k] & ~stage_passed[k]);
+    assign stage_sendable[k] = (stage_load[k] | stage_busy[k]) & ~stage_hazard_next[k];
+  end
+
+  hn_clock_gate u_stage_control_gate (
     .clk(clk),
-    .enable(reset | move | out_full | accepted),
+    .enable(reset | move | (|stage_busy) | accepted),
     .scan_en(scan_en),
-    .gated_clk(out_control_clk)
+    .gated_clk(stage_control_clk)
   );
 
-  always_ff @(posedge out_control_clk) begin
+  always_ff @(posedge stage_control_clk) begin
     if (reset) begin
-      out_full <= 1'b0;
-      out_hazard <= 1'b0;
+      stage_busy <= '0;
+      stage_hazard <= '0;
+      stage_write <= 1'b0;
+      stage_read <= 1'b0;
       out_valid <= 1'b0;
       accepted <= 1'b0;
       accept_count <= 6'd0;
     end else begin
-      out_full <= out_full_next;
-      out_hazard <= out_hazard_next;
-      out_valid <= out_full_next & ~out_hazard_next;
+      stage_busy <= stage_busy_next;
+      stage_hazard <= stage_hazard_next;
+      stage_write <= stage_write ^ move;
+      stage_read <= stage_read ^ accept;
+      out_valid <= accept ? stage_sendable[~stage_read] : stage_sendable[stage_read];
       accepted <= accept;
-      accept_count <= accept_count + 6'(accept);
+      if (accept) begin
+        accept_count <= accept_count + 6'd1;
+      end
     end
   end
 
-  hn_clock_gate u_out_data_gate (
-    .clk(clk),
-    .enable(move),
-    .scan_en(scan_en),
-    .gated_clk(out_data_clk)
-  );
-
-  always_ff @(posedge out_data_clk) begin
-    out_addr <= head_addr;
-    out_snapshot <= head_snapshot;
-    out_payload <= head_payload;
-  end
+  // port
+  assign out_addr = stage_addr[stage_read];
+  assign out_payload = stage_payload[stage_read];
 
 endmodule

@@ -23,9 +23,11 @@ and never routed, so there is no top GDS, no whole sign-off run of `hn_xfer` or 
 of the assembly. Every open item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad, on which every run here was made. A later RTL change needs
-a reason from a report, a review or a failing test, named in its commit. The top trials give one: the L3
-write ready reaches the write queue's gate enables in the same cycle, 168 ps late in top_cts_4, and the
-L3 queues are to register their ready first.
+a reason from a report, a review or a failing test, named in its commit. One has been made since: the top
+trials showed the L3 write ready reaching the write queue's gate enables in the same cycle, 168 ps late
+in top_cts_4, so the L3 queue's output stage has two entries and moves the head on registered state alone
+(`rtl/top/hn_l3_queue.sv`, commit named in its message). The bench, coverage, mutants and four-state run
+pass on it; no layout has been built on it yet.
 
 Each figure names its run (records and the table in `runs/`) and the commit of the files that made it.
 Changes since the runs: the partitions' `scan_out` budget is split with the top (9a4cbdd), so both
