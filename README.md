@@ -123,7 +123,7 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` took 14.5 minutes in a clean clone on this machine with its four groups side by side, and 19 minutes
+`make ci` took 12.9 minutes in a clean clone of 914751b on this machine with its four groups side by side, and up to 19 minutes
 beside other runs.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
