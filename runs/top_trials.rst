@@ -105,3 +105,6 @@ Open
   where they leave the slice: their pins are to be spread along more of the slice's edge, or the buses
   taken through the north band.
 - The top has not been routed in detail, and no top built by ``make`` on final partition views exists.
+
+runs/libby_hn_cts.png shows the database of top_cts_4 after its tree. The global routes of both trials
+were stopped before they ended, so their congestion maps were read from the router's reports only.

@@ -29,7 +29,16 @@ and the solid areas were gone (runs/hn_xfer_place.png), and setup after the tree
 route, however, was worse than xfer_final_2's: at the fifth extra iteration 1,099 cells were over capacity
 against 36, and 1,150 at the 25th. A further 402 cells carried the tree's root nets of the tracker entries'
 fill gates at a usage of about 200 tracks against 12 to 18, which points at the router's handling of the
-tree's non-default rule rather than at the placement alone. The density was therefore left at 0.65, and
+tree's non-default rule rather than at the placement alone::
+
+   [INFO GPL-0023] Placement target density:       0.5500
+   Design area 11923 um^2 52% utilization.
+   [INFO RSZ-0032] Inserted 5213 hold buffers.
+   violation type: Horizontal congestion
+     srcs: net:clknet_0_u_tracker.g_entry\[6\].u_entry.gated_clk_fill ...
+     comment: capacity:18 usage:208 overflow:190
+
+The global route was stopped at its 25th extra iteration, so no congestion picture was drawn. The density was therefore left at 0.65, and
 the next attempt is to find the detailed router's hot spots on xfer_final_2's placement and to build the
 tree's gated roots without the non-default rule.
 

@@ -9,6 +9,9 @@ It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements
 
 ![hn_tag_slice routed, run slice_final_3](runs/hn_tag_slice_final.png)
 
+The top's latest trial, after its clock tree (run top_cts_4, trial partition views, not routed), is in
+`runs/libby_hn_cts.png`.
+
 ## Status
 
 libby-hn is **not signed off**. The tag slice is routed to GDS with its scan chain in clock order and has
@@ -40,7 +43,7 @@ drop, the L3 write ready, and the cell estimate.
 
 Layout pictures in `runs/`: `hn_tag_slice_final.png` (slice_final_3), `hn_tag_slice_congestion.png`
 (global route of slice_final_1), `hn_xfer_grt.png` (global route of xfer_final_2), `hn_xfer_place.png`
-(xfer_place_4), `libby_hn_cts.png` (top_cts_2, the first outline) and `hn_tag_slice_place.png`
+(xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and `hn_tag_slice_place.png`
 (slice_place_5).
 
 | Target | Specification | Measured | Run | Commit | Status |
