@@ -43,8 +43,9 @@ PARTITION_VIEWS := $(if $(filter libby_hn,$(LEVEL)),$(wildcard $(BUILD)/hn_tag_s
 FLOW_TCL := $(wildcard flow/$(LEVEL)/*.tcl flow/lib/*.tcl)
 CTS_TCL := $(wildcard flow/lib/memory_clocks.tcl flow/lib/clock_*.tcl flow/$(LEVEL)/clock_*.tcl)
 ROUTE_TCL := $(wildcard flow/lib/route_*.tcl flow/$(LEVEL)/route_*.tcl)
+ECO_TCL := $(wildcard flow/lib/eco_*.tcl flow/$(LEVEL)/eco_*.tcl)
 FINAL_TCL := $(wildcard flow/lib/final_*.tcl flow/$(LEVEL)/final_*.tcl)
-EARLY_TCL := $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(FINAL_TCL),$(FLOW_TCL))
+EARLY_TCL := $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(FINAL_TCL),$(FLOW_TCL))
 
 SYNTH_KEY := $(call chain,synth $(DONT_USE_CELLS) $(notdir $(RTL_FILES)),$(RTL_FILES) $(SDC_FILES) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS))
 FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),$(EARLY_TCL))
@@ -52,10 +53,13 @@ GPLACE_KEY := $(call chain,$(FLOORPLAN_KEY),)
 PLACE_KEY := $(call chain,$(GPLACE_KEY),)
 CTS_KEY := $(call chain,$(PLACE_KEY),$(wildcard flow/$(LEVEL)/finish.mk) $(CTS_TCL))
 ROUTE_KEY := $(call chain,$(CTS_KEY),$(ROUTE_TCL))
-FINAL_KEY := $(call chain,$(ROUTE_KEY),$(FINAL_TCL))
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+ECO_KEY := $(call chain,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(ECO_TCL))
+FINAL_KEY := $(call chain,$(ECO_KEY),$(FINAL_TCL))
 VIEWS_KEY := $(call chain,$(FINAL_KEY),)
 
-.PHONY: synth netlist floorplan gplace place cts route final views picture final-picture congestion-picture check-flow check-floorplan ci-flow check-floorplan-fails check-flow-fails clean-level
+.PHONY: synth netlist floorplan gplace place cts route eco final views picture final-picture congestion-picture check-flow check-floorplan ci-flow check-floorplan-fails check-flow-fails clean-level
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -63,6 +67,7 @@ gplace: $(STAMPS)/gplace.$(GPLACE_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 cts: $(STAMPS)/cts.$(CTS_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
+eco: $(STAMPS)/eco.$(ECO_KEY)
 final: $(STAMPS)/final.$(FINAL_KEY)
 views: $(STAMPS)/views.$(VIEWS_KEY)
 
@@ -122,7 +127,7 @@ $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 	touch $@
 
 $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
-	rm -f $(STAMPS)/route.* $(STAMPS)/final.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $(LEVEL_BUILD)/grt.odb
@@ -130,7 +135,18 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 	cp $(RESULTS)/5_route.odb $(LEVEL_BUILD)/route.odb
 	touch $@
 
-$(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+# timing ECO on the routed database
+# The routed database is timed on its extracted wires with the level's constraints, and the last setup and
+# hold misses are repaired in place: only new and resized cells move, and only their nets are routed again.
+$(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/final.* $(RESULTS)/6_*
+	cp $(LEVEL_BUILD)/route.odb $(RESULTS)/5_route_pre_eco.odb
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/eco_timing.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(RESULTS)/5_route.odb $(LEVEL_BUILD)/eco.odb
+	touch $@
+
+$(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/final.* $(RESULTS)/6_*
 	$(ORFS) do-finish do-gds
 	cp $(RESULTS)/6_final.odb $(LEVEL_BUILD)/final.odb

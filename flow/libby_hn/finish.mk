@@ -11,3 +11,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the input ports' first registers, each a few ps short of the margin. 15 ps took 10,294 buffers (run
 # top_cts_3). The partitions' 5 ps left +0.8 ps at sign-off, and 3 ps more covers the top's longer wires.
 export HOLD_SLACK_MARGIN = 8
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl

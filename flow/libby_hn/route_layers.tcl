@@ -1,0 +1,7 @@
+# layer capacities for the global route
+# Over the partitions the top has only M6 and M7, with no cell pins to reach, and the buses from u_slice0
+# to u_xfer cross u_slice1 there on M6. At the platform's derating of 25% a 0.57 um cell holds three M6
+# tracks, and the global route of top_cts_4 kept 187 such cells one track over capacity after 20 extra
+# iterations. The bands keep the platform's derating, since they hold the top's cells.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
