@@ -1,12 +1,18 @@
 # layer capacities for the global route
 # The platform derates every layer by 25%. At that setting hn_xfer routed globally without overflow and the
 # detailed router's first pass still left about 46,000 violations, two thirds of them on M2 and M3, where
-# the cells' pins are reached. Lower capacities there send the global router's long wires up to M4 and M5,
-# which were under half full.
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
+# the cells' pins are reached, while M4 and M5 were under half full. The capacity is therefore moved up:
+# M2 and M3 are derated further and M4 and M5 less. Derating M2 and M3 alone, to 55% and 45%, left 6,800
+# cells over capacity (run xfer_grt_a).
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.10
+
+# The cells still over capacity after the extra iterations lie in the staging memory's top corner, where
+# its read data pins stand inside the macro's blocked cells (run xfer_grt_c). The detailed router reaches
+# those pins, so the global route may end with them.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
 # clock nets without the double-spacing rule
 # The tree builder gives the root nets of every tree a non-default rule. The global router then counted the

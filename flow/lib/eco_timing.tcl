@@ -8,6 +8,13 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(HN_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# global routes
+# The resizer builds the trees of the nets that it changes from their global routes, so every net is
+# routed globally first. The detailed wires stay as they are.
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+global_route
+estimate_parasitics -global_routing
 define_process_corner -ext_model_index 0 X
 proc extract_and_read {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -41,10 +48,9 @@ foreach net [$block getNets] {
 
 # repair
 remove_fillers
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-# Setup is mended by sizing and threshold swaps alone. Buffering on the routed database stopped with
-# RSZ-0074, since the loaded wires leave the resizer no global routes to build a new net's tree from.
+# Setup is mended by sizing, threshold swaps and buffer removal. A clone split a net whose global route
+# the resizer then could not rebuild (RSZ-0074).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering -skip_gate_cloning \
   -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -98,7 +104,8 @@ foreach net [$block getNets] {
 utl::info FLW 971 "[dict size $changed] cells added, resized or moved; $rerouted nets lose their wires."
 
 # reroute
-global_route -end_incremental
+# The router keeps the wires that are left and follows the global routes, which the resizer kept up to
+# date, for the rest.
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
