@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_pre_eco.odb 5_route.sdc
-set block [ord::get_db_block]
 
 # constraints and extracted parasitics
 # The routed database is timed as sign-off times it: the level's own constraints with their derates,
@@ -8,112 +7,81 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(HN_SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# global routes
-# The resizer builds the trees of the nets that it changes from their global routes, so every net is
-# routed globally first. The detailed wires stay as they are.
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route
-estimate_parasitics -global_routing
 define_process_corner -ext_model_index 0 X
-proc extract_and_read {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
 }
-extract_and_read $::env(RESULTS_DIR)/5_route_pre_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# snapshot of cells and connections
-proc cell_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation]
-}
-proc net_pins {net} {
-  lsort [lmap term [$net getITerms] { string cat [[$term getInst] getName] / [[$term getMTerm] getName] }]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
+# threshold swaps on the failing paths
+# A cell on a path that misses the setup margin takes the next faster threshold flavour, which has the
+# same footprint and pins, so no cell moves and no wire changes. Hold buffers and cells that the flow
+# may not use keep theirs, and so does a cell with less than 10 ps of hold slack at its outputs, since a
+# swap takes about 3 to 6 ps from its delay. Each round times the design again and takes the paths
+# that still miss.
+proc faster_master {name} {
+  foreach {slow fast} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$slow $name]} {
+      return [string range $name 0 end-[string length $slow]]$fast
+    }
   }
+  return ""
+}
+proc hold_slack {inst} {
+  set slack 1e30
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_min]
+    if {$pin_slack ne "" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  return $slack
+}
+proc usable {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
 }
 
-# repair
-remove_fillers
-set_dont_use $::env(DONT_USE_CELLS)
-# Setup is mended by sizing, threshold swaps and buffer removal. A clone split a net whose global route
-# the resizer then could not rebuild (RSZ-0074).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering -skip_gate_cloning \
-  -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# legalise only what changed
-# Cells that the repair left alone are locked, so that the legaliser moves only new and resized cells and
-# their wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of changed nets
-# A net loses its wire when any cell on it was added, resized or moved, or when its pins changed, as on
-# a net split by a new buffer.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
-    dict set changed $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$dirty} {
-    foreach term [$net getITerms] {
-      if {[dict exists $changed [[$term getInst] getName]]} {
-        set dirty 1
-        break
+set swaps 0
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)]
+  if {![llength $ends]} break
+  # The paths are read in full before any swap, since a swap times the design again and frees them.
+  set candidates {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {![$pin is_top_level_port]} {
+        dict set candidates [get_full_name [$pin instance]] [$pin instance]
       }
     }
   }
-  if {$dirty && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  set before $swaps
+  dict for {name inst} $candidates {
+    if {[string match hold* $name]} continue
+    set swap [faster_master [get_property $inst ref_name]]
+    if {$swap eq "" || ![usable $swap] || [hold_slack $inst] < 10} continue
+    set cells [get_lib_cells -quiet */$swap]
+    if {![llength $cells]} continue
+    replace_cell $inst [lindex $cells 0]
+    incr swaps
   }
+  utl::info FLW 970 "Round $round: [llength $ends] endpoints under the setup margin, $swaps swaps so far."
+  if {$swaps == $before} break
 }
-utl::info FLW 971 "[dict size $changed] cells added, resized or moved; $rerouted nets lose their wires."
 
-# reroute
-# The router keeps the wires that are left and follows the global routes, which the resizer kept up to
-# date, for the rest.
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-extract_and_read $::env(RESULTS_DIR)/5_route_eco.spef
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+utl::info FLW 971 "$swaps cells took a faster threshold flavour."
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

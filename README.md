@@ -122,7 +122,7 @@ jq, tclsh and patch, and for
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off checks of function (lock, design, bench, coverage, mutants), the slice through global placement with its flow and floorplan checks, the early sign-off of every level, the four-state run and every own check on its bad input |
-| `make synth`, `place`, `cts`, `route`, `final`, `views` with `LEVEL=...` | one level (`hn_tag_slice`, `hn_xfer`, `libby_hn`) up to that stage in `build/LEVEL/`; `views` writes a partition's LEF and its slow, fast and typical Liberty, one corner a session |
+| `make synth`, `place`, `cts`, `route`, `eco`, `final`, `views` with `LEVEL=...` | one level (`hn_tag_slice`, `hn_xfer`, `libby_hn`) up to that stage in `build/LEVEL/`; `eco` times the routed database on its extracted wires and gives the cells of paths under the setup margin (`ECO_SETUP_MARGIN`, 5 ps) a faster threshold flavour of the same footprint, so that no wire changes; `views` writes a partition's LEF and its slow, fast and typical Liberty, one corner a session |
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
@@ -131,5 +131,5 @@ beside other runs.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
-clock tree, `route_*.tcl`, `final_*.tcl`), and `flow/LEVEL/finish.mk` holds the settings from the clock tree
+clock tree, `route_*.tcl`, `eco_*.tcl`, `final_*.tcl`), and `flow/LEVEL/finish.mk` holds the settings from the clock tree
 on, so a change there restarts at the clock tree.
