@@ -54,7 +54,8 @@ PLACE_KEY := $(call chain,$(GPLACE_KEY),)
 CTS_KEY := $(call chain,$(PLACE_KEY),$(wildcard flow/$(LEVEL)/finish.mk) $(CTS_TCL))
 ROUTE_KEY := $(call chain,$(CTS_KEY),$(ROUTE_TCL))
 ECO_SETUP_MARGIN ?= 5
-ECO_KEY := $(call chain,$(ROUTE_KEY) $(ECO_SETUP_MARGIN),$(ECO_TCL))
+ECO_HOLD_MARGIN ?= 5
+ECO_KEY := $(call chain,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(ECO_TCL))
 FINAL_KEY := $(call chain,$(ECO_KEY),$(FINAL_TCL))
 VIEWS_KEY := $(call chain,$(FINAL_KEY),)
 
@@ -140,7 +141,8 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/final.* $(RESULTS)/6_*
 	cp $(LEVEL_BUILD)/route.odb $(RESULTS)/5_route_pre_eco.odb
-	$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/eco_timing.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/eco_timing.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(RESULTS)/5_route.odb $(LEVEL_BUILD)/eco.odb
 	touch $@
 

@@ -23,18 +23,18 @@ report_tns
 # may not use keep theirs, and so does a cell with less than 10 ps of hold slack at its outputs, since a
 # swap takes about 3 to 6 ps from its delay. Each round times the design again and takes the paths
 # that still miss.
-proc faster_master {name} {
-  foreach {slow fast} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if {[string match *$slow $name]} {
-      return [string range $name 0 end-[string length $slow]]$fast
+proc flavour {name order} {
+  foreach {from to} $order {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
     }
   }
   return ""
 }
-proc hold_slack {inst} {
+proc output_slack {inst side} {
   set slack 1e30
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-    set pin_slack [get_property $pin slack_min]
+    set pin_slack [get_property $pin slack_$side]
     if {$pin_slack ne "" && $pin_slack < $slack} {
       set slack $pin_slack
     }
@@ -50,11 +50,12 @@ proc usable {name} {
   return 1
 }
 
-set swaps 0
-for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_SETUP_MARGIN)]
-  if {![llength $ends]} break
+proc swap_round {delay margin order guard_side guard other_margin} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+  if {![llength $ends]} {
+    return 0
+  }
+
   # The paths are read in full before any swap, since a swap times the design again and frees them.
   set candidates {}
   foreach end $ends {
@@ -64,24 +65,49 @@ for {set round 0} {$round < 20} {incr round} {
       }
     }
   }
-  set before $swaps
+  # A swap that takes the other check's worst slack below its margin, or below where it stood, is undone.
+  set floor [expr {min([worst_slack -$guard_side], $other_margin)}]
+  set swaps 0
   dict for {name inst} $candidates {
-    if {[string match hold* $name]} continue
-    set swap [faster_master [get_property $inst ref_name]]
-    if {$swap eq "" || ![usable $swap] || [hold_slack $inst] < 10} continue
+    if {$delay eq "max" && [string match hold* $name]} continue
+    set swap [flavour [get_property $inst ref_name] $order]
+    if {$swap eq "" || ![usable $swap] || [output_slack $inst $guard_side] < $guard} continue
     set cells [get_lib_cells -quiet */$swap]
     if {![llength $cells]} continue
+    set master [get_lib_cells -quiet */[get_property $inst ref_name]]
     replace_cell $inst [lindex $cells 0]
+    if {[worst_slack -$guard_side] < $floor} {
+      replace_cell $inst [lindex $master 0]
+      continue
+    }
     incr swaps
   }
-  utl::info FLW 970 "Round $round: [llength $ends] endpoints under the setup margin, $swaps swaps so far."
-  if {$swaps == $before} break
+  utl::info FLW 970 "[llength $ends] endpoints under the $delay margin of $margin ps, $swaps swaps."
+  return $swaps
+}
+
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+set swaps 0
+for {set round 0} {$round < 20} {incr round} {
+  set done [swap_round max $::env(ECO_SETUP_MARGIN) $faster min 10 $::env(ECO_HOLD_MARGIN)]
+  if {!$done} break
+  incr swaps $done
+}
+
+# threshold swaps on the short paths
+# Hold misses are mended the other way round: cells on the short paths take the next slower flavour,
+# unless they have less than 20 ps of setup slack at their outputs.
+for {set round 0} {$round < 20} {incr round} {
+  set done [swap_round min $::env(ECO_HOLD_MARGIN) $slower max 20 $::env(ECO_SETUP_MARGIN)]
+  if {!$done} break
+  incr swaps $done
 }
 
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-utl::info FLW 971 "$swaps cells took a faster threshold flavour."
+utl::info FLW 971 "$swaps threshold swaps in all."
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
