@@ -19,10 +19,10 @@ report_tns
 
 # threshold swaps on the failing paths
 # A cell on a path that misses the setup margin takes the next faster threshold flavour, which has the
-# same footprint and pins, so no cell moves and no wire changes. Hold buffers and cells that the flow
-# may not use keep theirs, and so does a cell with less than 10 ps of hold slack at its outputs, since a
-# swap takes about 3 to 6 ps from its delay. Each round times the design again and takes the paths
-# that still miss.
+# same footprint and pins, so no cell moves and no wire changes. Clock-tree cells, which the paths
+# include, hold buffers and cells that the flow may not use keep theirs, and so does a cell with less
+# than 8 ps of hold slack at its outputs, since a swap takes about 3 to 6 ps from its delay. Each round
+# times the design again and takes the paths that still miss.
 proc flavour {name order} {
   foreach {from to} $order {
     if {[string match *$from $name]} {
@@ -40,6 +40,15 @@ proc output_slack {inst side} {
     }
   }
   return $slack
+}
+proc on_clock {inst} {
+  foreach term [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 proc usable {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
@@ -70,14 +79,15 @@ proc swap_round {delay margin order guard_side guard other_margin} {
   set swaps 0
   dict for {name inst} $candidates {
     if {$delay eq "max" && [string match hold* $name]} continue
+    if {[on_clock $inst]} continue
     set swap [flavour [get_property $inst ref_name] $order]
     if {$swap eq "" || ![usable $swap] || [output_slack $inst $guard_side] < $guard} continue
     set cells [get_lib_cells -quiet */$swap]
     if {![llength $cells]} continue
-    set master [get_lib_cells -quiet */[get_property $inst ref_name]]
+    set master [get_lib_cells -of_objects $inst]
     replace_cell $inst [lindex $cells 0]
     if {[worst_slack -$guard_side] < $floor} {
-      replace_cell $inst [lindex $master 0]
+      replace_cell $inst $master
       continue
     }
     incr swaps
@@ -90,16 +100,16 @@ set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 set swaps 0
 for {set round 0} {$round < 20} {incr round} {
-  set done [swap_round max $::env(ECO_SETUP_MARGIN) $faster min 10 $::env(ECO_HOLD_MARGIN)]
+  set done [swap_round max $::env(ECO_SETUP_MARGIN) $faster min 8 $::env(ECO_HOLD_MARGIN)]
   if {!$done} break
   incr swaps $done
 }
 
 # threshold swaps on the short paths
 # Hold misses are mended the other way round: cells on the short paths take the next slower flavour,
-# unless they have less than 20 ps of setup slack at their outputs.
+# unless they have less than 8 ps of setup slack at their outputs.
 for {set round 0} {$round < 20} {incr round} {
-  set done [swap_round min $::env(ECO_HOLD_MARGIN) $slower max 20 $::env(ECO_SETUP_MARGIN)]
+  set done [swap_round min $::env(ECO_HOLD_MARGIN) $slower max 8 $::env(ECO_SETUP_MARGIN)]
   if {!$done} break
   incr swaps $done
 }
