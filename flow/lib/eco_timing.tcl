@@ -74,8 +74,10 @@ proc swap_round {delay margin order guard_side guard other_margin} {
       }
     }
   }
-  # A swap that takes the other check's worst slack below its margin, or below where it stood, is undone.
+  # A swap that takes the other check's worst slack below its margin, or below where it stood, or that
+  # adds a slew violation (a slower driver on a long net) is undone.
   set floor [expr {min([worst_slack -$guard_side], $other_margin)}]
+  set slews [sta::max_slew_violation_count]
   set swaps 0
   dict for {name inst} $candidates {
     if {$delay eq "max" && [string match hold* $name]} continue
@@ -86,7 +88,7 @@ proc swap_round {delay margin order guard_side guard other_margin} {
     if {![llength $cells]} continue
     set master [get_lib_cells -of_objects $inst]
     replace_cell $inst [lindex $cells 0]
-    if {[worst_slack -$guard_side] < $floor} {
+    if {[worst_slack -$guard_side] < $floor || [sta::max_slew_violation_count] > $slews} {
       replace_cell $inst $master
       continue
     }
