@@ -6,5 +6,10 @@ export HN_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 
-# global route
+# routing
+# The flow's repairs after the global route end in incremental routes that stop on any cell over capacity
+# (GRT-0232), so they are left out and the ECO stage mends timing on the routed database. The detailed route is bounded to two passes,
+# since its first pass at the platform's capacities took 1 h 48 min (xfer_final_2).
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 2

@@ -12,16 +12,20 @@ set_global_routing_layer_adjustment M5 0.10
 # The cells still over capacity after the extra iterations lie in the staging memory's top corner, where
 # its read data pins stand inside the macro's blocked cells (run xfer_grt_c). The detailed router reaches
 # those pins, so the global route may end with them.
-# The flow's incremental routes after its repairs pass no arguments of their own and stopped on the same
-# cells (GRT-0232), so every route of the stage takes the allowance.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
-if {[info commands global_route_without_allowance] eq ""} {
-  rename global_route global_route_without_allowance
+
+# The stage's repairs are left out (finish.mk), so its incremental routes have nothing to route. An
+# incremental route with nothing changed still judged the whole congestion again: without the allowance
+# it stopped (GRT-0232), and with it the routes were dropped and the parasitics refused (EST-0005). The
+# incremental routes are therefore skipped.
+if {[info commands global_route_whole] eq ""} {
+  rename global_route global_route_whole
   proc global_route {args} {
-    if {"-end_incremental" in $args} {
-      lappend args -allow_congestion
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      utl::info FLW 980 "Incremental global route skipped: the stage changes no net."
+      return
     }
-    global_route_without_allowance {*}$args
+    global_route_whole {*}$args
   }
 }
 
