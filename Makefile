@@ -141,6 +141,7 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/final.* $(RESULTS)/6_*
 	cp $(LEVEL_BUILD)/route.odb $(RESULTS)/5_route_pre_eco.odb
+	$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/eco_timing.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(RESULTS)/5_route.odb $(LEVEL_BUILD)/eco.odb

@@ -3,13 +3,11 @@ load_design 5_route_pre_eco.odb 5_route.sdc
 
 # constraints and extracted parasitics
 # The routed database is timed as sign-off times it: the level's own constraints with their derates,
-# propagated clocks and parasitics extracted from the wires, the same for both corners.
+# propagated clocks and the parasitics extracted from its wires (eco_extract.tcl), the same for both
+# corners.
 set ::clock_tree_built 1
 read_sdc $::env(HN_SDC_FILE)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
 }
