@@ -31,6 +31,12 @@ module hn_l3_queue #(
   localparam int SLOTS = DEPTH - 2;
   localparam int POINTER_WIDTH = $clog2(SLOTS);
 
+  // the read select is kept in one register per group of port bits, so
+  // that no select net spans the port
+  localparam int PORT_WIDTH = 42 + PAYLOAD_WIDTH;
+  localparam int GROUP = 32;
+  localparam int COPIES = (PORT_WIDTH + GROUP - 1) / GROUP;
+
   logic [SLOTS-1:0] slot_busy;
   logic [SLOTS-1:0] slot_hazard;
   logic [SLOTS-1:0][41:0] slot_addr;
@@ -45,6 +51,9 @@ module hn_l3_queue #(
   logic [1:0][PAYLOAD_WIDTH-1:0] stage_payload;
   logic stage_write;
   logic stage_read;
+  logic [COPIES-1:0] read_copy;
+  logic [1:0][PORT_WIDTH-1:0] stage_port;
+  logic [PORT_WIDTH-1:0] port_data;
   logic accepted;
 
   logic push_hazard;
@@ -229,6 +238,7 @@ module hn_l3_queue #(
       stage_hazard <= '0;
       stage_write <= 1'b0;
       stage_read <= 1'b0;
+      read_copy <= '0;
       out_valid <= 1'b0;
       accepted <= 1'b0;
       accept_count <= 6'd0;
@@ -237,6 +247,9 @@ module hn_l3_queue #(
       stage_hazard <= stage_hazard_next;
       stage_write <= stage_write ^ move;
       stage_read <= stage_read ^ accept;
+      for (int c = 0; c < COPIES; c++) begin
+        read_copy[c] <= read_copy[c] ^ accept;
+      end
       out_valid <= accept ? stage_sendable[~stage_read] : stage_sendable[stage_read];
       accepted <= accept;
       if (accept) begin
@@ -246,7 +259,14 @@ module hn_l3_queue #(
   end
 
   // port
-  assign out_addr = stage_addr[stage_read];
-  assign out_payload = stage_payload[stage_read];
+  assign stage_port[0] = {stage_payload[0], stage_addr[0]};
+  assign stage_port[1] = {stage_payload[1], stage_addr[1]};
+
+  for (genvar b = 0; b < PORT_WIDTH; b++) begin : gen_port
+    assign port_data[b] = read_copy[b / GROUP] ? stage_port[1][b] : stage_port[0][b];
+  end
+
+  assign out_addr = port_data[41:0];
+  assign out_payload = port_data[PORT_WIDTH-1:42];
 
 endmodule
