@@ -28,3 +28,11 @@ xfer_final_2_route,hn_xfer,detailed route (stopped),104.76x224.91,,,,46566 route
 xfer_place_4,hn_xfer,global route (stopped),104.76x224.91,0.0001,,0.0050,1099 cells at the fifth extra iteration,,11923,52,xfer_route.rst
 top_cts_3,libby_hn,global route (stopped),433.296x268.38,-0.1778,-10.153,0.0150,1895 cells at the fifth extra iteration,,93352,81,top_trials.rst
 top_cts_4,libby_hn,global route,433.296x288.90,-0.1682,-10.319,0.0080,471 cells at the fifth extra iteration,,93673,76,top_trials.rst
+xfer_grt_a,hn_xfer,global route (stopped),104.76x224.91,,,,6804 cells at the fifth extra iteration,,,,xfer_route.rst
+xfer_grt_b,hn_xfer,global route (stopped),104.76x224.91,,,,7489 cells at the tenth extra iteration,,,,xfer_route.rst
+xfer_grt_c,hn_xfer,global route (stopped),104.76x224.91,,,,75 cells at the 20th extra iteration,,,,xfer_route.rst
+xfer_final_3,hn_xfer,global route (failed GRT-0232),104.76x224.91,,,,71 cells after 30 extra iterations,,,,xfer_route.rst
+xfer_final_4,hn_xfer,global route (failed EST-0005),104.76x224.91,,,,71 cells after 30 extra iterations,,,,xfer_route.rst
+top_grt_8,libby_hn,global route (stopped in repair),433.296x288.90,,,,0 after the second round of extra iterations,,,,top_trials.rst
+slice_final_4,hn_tag_slice,signoff (stopped),70.20x224.91,0.0061,0.000,-0.0010,0 (detailed route),corner-spacing and minimum-area markers after the ECO dropped the patches,,,eco_stage.rst
+slice_final_5,hn_tag_slice,signoff,70.20x224.91,0.0039,0.000,0.0015,0 (detailed route),0,3479,53.5,slice_final_5.rst

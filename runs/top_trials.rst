@@ -92,6 +92,27 @@ only horizontal layer above the partitions.
      - 1,916
      - 187
 
+Global route with M6 and M7 derated less (top_grt_8)
+---------------------------------------------------
+
+The cells that top_cts_4 left over capacity were 0.57 um cells over ``u_slice1`` with a capacity of three
+M6 tracks and a usage of four, in rows where the buses from ``u_slice0`` to ``u_xfer`` cross::
+
+   violation type: Horizontal congestion
+     srcs: net:msg_tags[44] ...
+     comment: capacity:3 usage:4 overflow:1
+
+Over the partitions the top has M6 and M7 alone and no pins to reach, so the platform's derating of 25%
+is not needed there. Global route was run again on top_cts_4's tree database with M6 and M7 derated by 10%
+and M2 to M5 as before (flow/libby_hn/route_layers.tcl). The router went through its 30 extra iterations
+with 168, 67, 49, 25 and 39 cells over capacity at every fifth, took the non-default rule off one gated
+clock net (GRT-0273) and started again, and then ended with none::
+
+   M6              1615450        216145           13.38%             0 /  0 /  0
+   M7              2863799        186027            6.50%             0 /  0 /  0
+
+The run was stopped in the timing repair that follows, since its netlist predates the L3 queue change.
+
 Open
 ----
 
@@ -101,9 +122,9 @@ Open
   four-state run pass on it; no top has been built on it yet, and its output data now passes a 2:1 mux
   before the L3 pins, whose 530 ps budget had 64 ps to spare in top_cts_2.
 - ``scan_out`` from the far slices needs the split budget in the partitions' next builds.
-- The buses from ``u_slice0`` to ``u_xfer`` cross ``u_slice1`` on M6 alone, and global route overflows
-  where they leave the slice: their pins are to be spread along more of the slice's edge, or the buses
-  taken through the north band.
+- The buses from ``u_slice0`` to ``u_xfer`` cross ``u_slice1`` on M6 alone. With M6 and M7 derated by
+  10% the global route of top_cts_4's database ends without overflow (top_grt_8); no top has been routed
+  in detail with that setting yet.
 - The top has not been routed in detail, and no top built by ``make`` on final partition views exists.
 
 runs/libby_hn_cts.png shows the database of top_cts_4 after its tree. The global routes of both trials

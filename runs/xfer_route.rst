@@ -60,3 +60,65 @@ tree's gated roots without the non-default rule.
    * - detailed route, violations after the first pass
      - 46,566
      - not run
+
+Global-route layer capacities
+-----------------------------
+
+At the platform's derating of 25% on every layer, xfer_final_2's global route used 56% of M2, 67% of M3,
+48% of M4 and 45% of M5, and its detailed router failed on M2 and M3. Three global routes were then run on
+the tree databases of xfer_final_2 and xfer_place_4, with the trees' root nets stripped of their
+non-default rule, to find capacities that a global route can meet and that leave M2 and M3 room for pin
+access. They were judged at global route and stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - M2, M3, M4, M5 derating
+     - Cells over capacity (extra iterations 5, 10, 15, 20)
+   * - xfer_grt_a
+     - xfer_final_2 (density 0.65)
+     - 0.55, 0.45, 0.25, 0.25
+     - 6,804 at 5, stopped at 9
+   * - xfer_grt_b
+     - xfer_place_4 (density 0.55)
+     - 0.55, 0.45, 0.25, 0.25
+     - 9,598 and 7,489, stopped at 11
+   * - xfer_grt_c
+     - xfer_final_2 (density 0.65)
+     - 0.40, 0.35, 0.10, 0.10
+     - 185, 97, 118, 75, stopped at 21
+
+Derating M2 and M3 alone left the demand without room: the placement needs about 1.24 million track
+cells, and the two layers with the pins were cut below what they already carried. Moving the capacity to
+M4 and M5 instead (xfer_grt_c) kept the total near the platform's and routed all but 75 cells, 62 of
+them in the 10 um square at the staging buffer's upper macro's north-east corner, where its read data pins
+stand in cells that the macro blocks (capacity 0)::
+
+   violation type: Horizontal congestion
+     srcs: net:u_staging.u_buffer_low.read_data\[16\] ...
+     comment: capacity:0 usage:1 overflow:1
+
+Those capacities went into flow/hn_xfer/route_layers.tcl, with the global route allowed to end on such
+cells, since the detailed router reaches those pins. The placement at 0.55 was not taken further: its
+congestion was worse at every setting.
+
+Route at the moved capacities
+-----------------------------
+
+The partition was built again from synthesis with those capacities (files of 6ab205d and before). Its
+global route ended with 71 cells over capacity (4 on M2, 1 on M3, 56 on M4, 10 on M5), and it moved demand
+from M2 and M3 to M4 and M5 as intended::
+
+   M2              375923        214198           56.98%             1 /  0 /  4
+   M3              588591        408453           69.40%             0 /  1 /  1
+   M4              604462        311394           51.52%             3 /  0 / 56
+   M5              586771        291734           49.72%             0 /  1 / 10
+
+Twice the stage then failed in the flow's own steps after the route. The incremental route after the
+repairs stopped on the remaining cells (GRT-0232, xfer_final_3), and with the allowance given to it as well
+the repairs ran but the parasitics that follow were refused, since an incremental route with congestion
+drops the routes (EST-0005, xfer_final_4). They cost 85 and 47 minutes. The repairs after the global route
+are now left out for this partition, the ECO stage mends timing on the routed database, and the detailed
+route is bounded to two passes (flow/hn_xfer/finish.mk).

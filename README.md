@@ -7,62 +7,67 @@ the L3, merges the tags of lines written back, and fetches and writes back tags 
 It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements of the tag slice
 `hn_tag_slice` and one transfer partition `hn_xfer`, 26 SRAMs in all.
 
-![hn_tag_slice routed, run slice_final_3](runs/hn_tag_slice_final.png)
-
-The top's latest trial, after its clock tree (run top_cts_4, trial partition views, not routed), is in
-`runs/libby_hn_cts.png`.
+![hn_tag_slice routed, run slice_final_5](runs/hn_tag_slice_final.png)
 
 ## Status
 
-libby-hn is **not signed off**. The tag slice is routed to GDS with its scan chain in clock order and has
-had a whole sign-off run (slice_final_3, files of 8483d64): 25 groups pass, among them DRC, LVS, IR drop,
-gate-level simulation, equivalence, coverage and mutants (30 of 30), and it fails only setup by 32.5 ps on
-two clock-gate enables of the tracker queue and one port register's clock, 64.3 ps from the mean against
-58.8 ps. `hn_xfer` has no GDS: its detailed route (xfer_final_2) kept 46,566 violations after the first pass
-and was stopped. A placement at a target density of 0.55 (xfer_place_4) spread the cells but routed globally
-worse (1,099 cells over capacity against 36), so the density stays at 0.65 and the detailed router's hot
-spots are the next work. The top has been built to global route twice on trial views (top_cts_3, top_cts_4)
-and never routed, so there is no top GDS, no whole sign-off run of `hn_xfer` or the top, and no flat timing
-of the assembly. Every open item is listed with its figure in `signoff/pending`.
+libby-hn is **not signed off**. The tag slice is routed to GDS with the current flow, including a timing
+ECO stage on the routed database, and has had a whole sign-off run (slice_final_5, files of 81d41e8):
+24 groups pass, among them setup (+3.9 ps), hold (+1.5 ps), DRC, LVS, routing, IR drop, gate-level
+simulation, equivalence, coverage and mutants. It fails on one clock gate's enable slew (329.6 ps against
+320) and on a pending row for setup that no longer fails, and the port-register skew stays open (72.8 ps
+against 58.8).
 
-The RTL is frozen at the RTL of commit d450fad, on which every run here was made. A later RTL change needs
-a reason from a report, a review or a failing test, named in its commit. One has been made since: the top
-trials showed the L3 write ready reaching the write queue's gate enables in the same cycle, 168 ps late
-in top_cts_4, so the L3 queue's output stage has two entries and moves the head on registered state alone
-(`rtl/top/hn_l3_queue.sv`, commit named in its message). The bench, coverage, mutants and four-state run
-pass on it; no layout has been built on it yet.
+`hn_xfer` has no GDS yet. Its detailed route at the platform's layer capacities kept 46,566 violations
+after the first pass (xfer_final_2), because the global route filled M2 and M3, where the pins are reached.
+Capacity is now moved from M2 and M3 to M4 and M5 in its global route, which then ends with 71 cells over
+capacity, all at the staging memory's pins, and moves about 110,000 track cells of demand up to M4 and M5.
+Two builds with those capacities failed in the flow's repairs after the global route (GRT-0232, then
+EST-0005), so those repairs are left out for this partition and its detailed route is bounded to two
+passes; that build (xfer_final_5) had not finished its detailed route in the runs recorded here.
+
+The top has no database built by `make` on final partition views, since `hn_xfer` has none. On trial
+views, M6 and M7 derated by 10% over the partitions let the global route end without overflow (top_grt_8,
+top_route_1). The trial top_route_1 showed the L3 write port 143 ps short after global route, because the
+L3 queue's single read select fanned out to about 570 output muxes, and the RTL now keeps that select in one
+register per 32 port bits (8426d57). There is no top GDS, no whole sign-off run of `hn_xfer` or the top,
+and no flat timing of the assembly. Every open item is listed with its figure in `signoff/pending`.
+
+The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
+or a failing test, named in its commit. Two have been made since, both in `rtl/top/hn_l3_queue.sv`: two
+output entries, so that the L3 ready reaches no gate enable (914751b, top_cts_4 missed by 168 ps there),
+and the replicated read select (8426d57). The bench, coverage (99.8% of lines, 99.3% of branches), mutants
+(29 of 30, 19 of 20 in control) and the four-state run pass on the latest; no layout has been built on it.
 
 Each figure names its run (records and the table in `runs/`) and the commit of the files that made it.
-Changes since the runs: the partitions' `scan_out` budget is split with the top (9a4cbdd), so both
-partitions are to be built again; the top's bands, channels and clone size are those of top_cts_4 (f18dce5).
 Closed: the function targets, coverage, mutants at both levels, the channel widths, the die shape, the
-placed utilisations, and in the slice hold, routing, DRC, LVS and IR drop. Open: setup in the slice and
-everywhere else, one port register's clock in the slice, routing of `hn_xfer` and the top, skew and
-insertion across both levels, flat timing, utilisation after hold repair, the assembly's SLVT share and IR
-drop, the L3 write ready, and the cell estimate.
+placed utilisations, and in the slice setup, hold, routing, DRC, LVS and IR drop. Open: one slew and the
+port-register skew in the slice, routing of `hn_xfer` and the top, setup and hold outside the slice, skew
+and insertion across both levels, flat timing, utilisation after hold repair, the assembly's SLVT share and
+IR drop, and the cell estimate.
 
-Layout pictures in `runs/`: `hn_tag_slice_final.png` (slice_final_3), `hn_tag_slice_congestion.png`
+Layout pictures in `runs/`: `hn_tag_slice_final.png` (slice_final_5), `hn_tag_slice_congestion.png`
 (global route of slice_final_1), `hn_xfer_grt.png` (global route of xfer_final_2), `hn_xfer_place.png`
 (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and `hn_tag_slice_place.png`
 (slice_place_5).
 
 | Target | Specification | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| tag-check hit latency | at most 9 cycles | 9 | bench workload runs in slice_final_3 | a69e612 | met |
+| tag-check hit latency | at most 9 cycles | 9 | bench workload runs in slice_final_5 and `signoff --only bench` | 81d41e8, 8426d57 | met |
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice -32.5 ps (sign-off); hn_xfer +1.7 ps at global route; top -168.2 ps after its tree (trial views) | slice_final_3, xfer_final_2, top_cts_4 | 8483d64, 14160c0, f18dce5 | open |
-| hold at FF | 0 | slice +0.4 ps (sign-off); hn_xfer +5.0 ps at global route and top +8.0 ps after the tree (flow) | slice_final_3, xfer_final_2, top_cts_4 | as above | met in the slice, open |
-| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 54% (slice, final) and 54.1% (hn_xfer, global route) | slice_final_1, xfer_final_2, slice_final_3 | 8483d64, 14160c0 | met placed, open after the tree |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +3.9 ps (sign-off); hn_xfer -13.9 ps after its tree; top -143.4 ps after global route (trial views, RTL before 8426d57) | slice_final_5, xfer_final_5, top_route_1 | 81d41e8, 6ab205d, 914751b | met in the slice, open |
+| hold at FF | 0 | slice +1.5 ps (sign-off); hn_xfer +5.0 ps after the tree and top +8.0 ps after global route (flow) | slice_final_5, xfer_final_5, top_route_1 | as above | met in the slice, open |
+| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.5% (slice, final) and 54.1% (hn_xfer, global route) | slice_final_1, xfer_final_2, slice_final_5 | 8483d64, 14160c0, 81d41e8 | met placed, open after the tree |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top_cts_4 | f18dce5 | met (trial views) |
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | clock groups 500.0 to 523.3 ps at SS (trial tree, placement parasitics); slice alone 182.9 ps, 392.7 ps | top_cts_4; `make flat-timing` on slice_final_1 | f18dce5; edb6052 | open |
 | SLVT share | at most 28% of cells | slice 8.1%, hn_xfer 9.9% placed, top 5.5% placed | slice_final_1, xfer_cts_1 (placement), top_place_2 | edb6052, f80dfcf | open (assembly not measured) |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.27% VDD, 0.31% VSS | slice_final_3 (sign-off) | 8483d64 | open (top not routed) |
-| DRC, LVS | clean | slice: sign-off DRC and LVS pass, no router violation | slice_final_3 | 8483d64 | met in the slice, open |
-| line and branch coverage | 90% | top 99.7%, 98.8%; slice 100%, 99.1% | `signoff --only coverage`; slice_final_3 | bc90967; a69e612 | met |
-| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 30 of 30, 18 of 20 | `signoff --only mutants`; slice_final_3 | bc90967; a69e612 | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.33% | slice_final_5 (sign-off) | 81d41e8 | open (top not routed) |
+| DRC, LVS | clean | slice: sign-off DRC and LVS pass, no router violation | slice_final_5 | 81d41e8 | met in the slice, open |
+| line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1% | `signoff --only coverage`; slice_final_5 | 8426d57; 81d41e8 | met |
+| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control | `signoff --only mutants`; slice_final_5 | 8426d57; 81d41e8 | met |
 | scan chains flushed | every chain | slice 4,993 flops on its final netlist and hn_xfer 12,143 flops placed, intact; top not run on a current netlist | `make scan-shift` | 8483d64, 14160c0 | open |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | f0046bd | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station (placement, top_cts_2) | `make bus-figures` | 6ffa5d1 | met placed, open routed |
