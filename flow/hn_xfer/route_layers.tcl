@@ -14,6 +14,10 @@ set_global_routing_layer_adjustment M5 0.10
 # those pins, so the global route may end with them.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
+# The antenna repair after it is left out as well: the kit has no diode cell (GRT-0246), it found no
+# violation, and the routes were gone after it (EST-0005, xfer_final_5).
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
 # The stage's repairs are left out (finish.mk), so its incremental routes have nothing to route. An
 # incremental route with nothing changed still judged the whole congestion again: without the allowance
 # it stopped (GRT-0232), and with it the routes were dropped and the parasitics refused (EST-0005). The
