@@ -36,3 +36,4 @@ xfer_final_4,hn_xfer,global route (failed EST-0005),104.76x224.91,,,,71 cells af
 top_grt_8,libby_hn,global route (stopped in repair),433.296x288.90,,,,0 after the second round of extra iterations,,,,top_trials.rst
 slice_final_4,hn_tag_slice,signoff (stopped),70.20x224.91,0.0061,0.000,-0.0010,0 (detailed route),corner-spacing and minimum-area markers after the ECO dropped the patches,,,eco_stage.rst
 slice_final_5,hn_tag_slice,signoff,70.20x224.91,0.0039,0.000,0.0015,0 (detailed route),0,3479,53.5,slice_final_5.rst
+xfer_final_5,hn_xfer,global route (failed EST-0005),104.76x224.91,,,,71 cells after 30 extra iterations,,,,xfer_route.rst

@@ -116,9 +116,12 @@ from M2 and M3 to M4 and M5 as intended::
    M4              604462        311394           51.52%             3 /  0 / 56
    M5              586771        291734           49.72%             0 /  1 / 10
 
-Twice the stage then failed in the flow's own steps after the route. The incremental route after the
-repairs stopped on the remaining cells (GRT-0232, xfer_final_3), and with the allowance given to it as well
-the repairs ran but the parasitics that follow were refused, since an incremental route with congestion
-drops the routes (EST-0005, xfer_final_4). They cost 85 and 47 minutes. The repairs after the global route
+Three times the stage then failed in the flow's own steps after the route. The incremental route after
+the repairs stopped on the remaining cells (GRT-0232, xfer_final_3). With the allowance given to it as
+well the repairs ran, but the parasitics that follow were refused, since an incremental route that ends
+with congestion drops the routes (EST-0005, xfer_final_4). With the repairs and incremental routes left
+out, the antenna repair, which found no violation, still left no routes behind it (EST-0005 again,
+xfer_final_5). They cost 85, 47 and 29 minutes. The repairs and the antenna repair after the global route
 are now left out for this partition, the ECO stage mends timing on the routed database, and the detailed
-route is bounded to two passes (flow/hn_xfer/finish.mk).
+route is bounded to its first pass (flow/hn_xfer/finish.mk and route_layers.tcl), so that a routed
+database and a GDS exist to judge (xfer_final_6).

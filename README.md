@@ -22,9 +22,10 @@ against 58.8).
 after the first pass (xfer_final_2), because the global route filled M2 and M3, where the pins are reached.
 Capacity is now moved from M2 and M3 to M4 and M5 in its global route, which then ends with 71 cells over
 capacity, all at the staging memory's pins, and moves about 110,000 track cells of demand up to M4 and M5.
-Two builds with those capacities failed in the flow's repairs after the global route (GRT-0232, then
-EST-0005), so those repairs are left out for this partition and its detailed route is bounded to two
-passes; that build (xfer_final_5) had not finished its detailed route in the runs recorded here.
+Three builds with those capacities failed in the flow's steps after the global route (GRT-0232, then
+EST-0005 twice), so the repairs and the antenna repair there are left out for this partition and its
+detailed route is bounded to its first pass; that build (xfer_final_6) had not finished in the runs
+recorded here.
 
 The top has no database built by `make` on final partition views, since `hn_xfer` has none. On trial
 views, M6 and M7 derated by 10% over the partitions let the global route end without overflow (top_grt_8,
@@ -68,7 +69,7 @@ Layout pictures in `runs/`: `hn_tag_slice_final.png` (slice_final_5), `hn_tag_sl
 | DRC, LVS | clean | slice: sign-off DRC and LVS pass, no router violation | slice_final_5 | 81d41e8 | met in the slice, open |
 | line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1% | `signoff --only coverage`; slice_final_5 | 8426d57; 81d41e8 | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control | `signoff --only mutants`; slice_final_5 | 8426d57; 81d41e8 | met |
-| scan chains flushed | every chain | slice 4,993 flops on its final netlist and hn_xfer 12,143 flops placed, intact; top not run on a current netlist | `make scan-shift` | 8483d64, 14160c0 | open |
+| scan chains flushed | every chain | slice 4,993 flops on its final netlist (slice_final_5) and hn_xfer 12,143 flops placed, intact; top not run on a current netlist | `make scan-shift` | 81d41e8, 14160c0 | open |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | f0046bd | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station (placement, top_cts_2) | `make bus-figures` | 6ffa5d1 | met placed, open routed |
 | cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis (clean clone) | 271437e | estimate exceeded |
@@ -131,8 +132,8 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` took 12.9 minutes in a clean clone of 914751b on this machine with its four groups side by side, and up to 19 minutes
-beside other runs.
+`make ci` took 17.9 minutes in a clean clone of fb6a94e on this machine with an empty HOME, beside two
+flow runs.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
