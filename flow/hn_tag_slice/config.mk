@@ -34,6 +34,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/placed.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/placed.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+# Repairs aim 10% under the slew limits: sign-off's extraction read a clock gate's enable at 329.6 ps
+# against 320 where the flow's read it under the limit (slice_final_5).
+export SLEW_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
