@@ -54,7 +54,7 @@ proc distance {inst x y} {
 }
 
 # chains in clock order
-# Each chain keeps its flops and its ends. The flops of one leaf net of the clock tree are linked one after
+# Each chain keeps its flops. The flops of one leaf net of the clock tree are linked one after
 # another, nearest first, since a shift path within a leaf keeps its hold through reconvergence. The leaves
 # are visited in the order of the chain as stitched, from the next few the one that is nearest and whose
 # clock comes no later than the last flop's, because a link between two gate branches carries the derates
@@ -74,9 +74,41 @@ foreach {clock input output} $::env(SCAN_CHAINS) {
     utl::error FLW 942 "Chain $input to $output does not end at $output after [llength $chain] flops."
   }
 
+  # chain ends nearest the ports
+  # The chain starts at the flop nearest its input buffer and ends at the flop nearest its output buffer.
+  # A partition's scan_out leaves for the top's west edge with no register between, and a last flop 150 um
+  # from the pin took 135 ps of the partition's budget (slice_final_6, tree database).
+  set head [lindex $chain 0]
+  set tail [lindex $chain end]
+  if {[llength $chain] > 2} {
+    set input_buffer [$block findInst ${input}_buffer]
+    set output_buffer [$block findInst ${output}_buffer]
+    lassign [$input_buffer getLocation] x y
+    set head [lindex [lsort -real -index 1 [lmap inst $chain { list $inst [distance $inst $x $y] }]] 0 0]
+    lassign [$output_buffer getLocation] x y
+    set tail [lindex [lsort -real -index 1 [lmap inst $chain {
+      if {$inst eq $head} continue
+      list $inst [distance $inst $x $y]
+    }]] 0 0]
+    set old_head [lindex $chain 0]
+    if {$head ne $old_head} {
+      set pin [$head findITerm SI]
+      lappend left_nets [[$pin getNet] getName]
+      $pin disconnect
+      $pin connect [[$old_head findITerm SI] getNet]
+    }
+    if {$tail ne [lindex $chain end]} {
+      set pin [$output_buffer findITerm A]
+      lappend left_nets [[$pin getNet] getName]
+      $pin disconnect
+      $pin connect [[$tail findITerm QN] getNet]
+    }
+  }
+
   set leaves {}
   set branches {}
-  foreach inst [lrange $chain 1 end-1] {
+  foreach inst $chain {
+    if {$inst eq $head || $inst eq $tail} continue
     if {![dict exists $arrival $inst]} {
       utl::error FLW 943 "Scan flop [$inst getName] has no clock arrival."
     }
@@ -86,7 +118,7 @@ foreach {clock input output} $::env(SCAN_CHAINS) {
   }
   set pending [dict keys $leaves]
 
-  set order [list [lindex $chain 0]]
+  set order [list $head]
   while {[llength $pending]} {
     set last [lindex $order end]
     lassign [$last getLocation] x y
@@ -123,7 +155,7 @@ foreach {clock input output} $::env(SCAN_CHAINS) {
       set left [lreplace $left $nearest $nearest]
     }
   }
-  if {[llength $chain] > 1} { lappend order [lindex $chain end] }
+  if {[llength $chain] > 1} { lappend order $tail }
 
   set links 0
   set moved 0
