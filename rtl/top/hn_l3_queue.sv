@@ -32,7 +32,8 @@ module hn_l3_queue #(
   localparam int POINTER_WIDTH = $clog2(SLOTS);
 
   // the read select is kept in one register per group of port bits, so
-  // that no select net spans the port
+  // that no select net spans the port, and each copy keeps its own copy of
+  // out_valid, so that out_ready reaches it without passing the control
   localparam int PORT_WIDTH = 42 + PAYLOAD_WIDTH;
   localparam int GROUP = 32;
   localparam int COPIES = (PORT_WIDTH + GROUP - 1) / GROUP;
@@ -52,6 +53,7 @@ module hn_l3_queue #(
   logic stage_write;
   logic stage_read;
   logic [COPIES-1:0] read_copy;
+  logic [COPIES-1:0] valid_copy;
   logic [1:0][PORT_WIDTH-1:0] stage_port;
   logic [PORT_WIDTH-1:0] port_data;
   logic accepted;
@@ -239,6 +241,7 @@ module hn_l3_queue #(
       stage_write <= 1'b0;
       stage_read <= 1'b0;
       read_copy <= '0;
+      valid_copy <= '0;
       out_valid <= 1'b0;
       accepted <= 1'b0;
       accept_count <= 6'd0;
@@ -248,7 +251,8 @@ module hn_l3_queue #(
       stage_write <= stage_write ^ move;
       stage_read <= stage_read ^ accept;
       for (int c = 0; c < COPIES; c++) begin
-        read_copy[c] <= read_copy[c] ^ accept;
+        read_copy[c] <= read_copy[c] ^ (valid_copy[c] & out_ready);
+        valid_copy[c] <= (valid_copy[c] & out_ready) ? stage_sendable[~stage_read] : stage_sendable[stage_read];
       end
       out_valid <= accept ? stage_sendable[~stage_read] : stage_sendable[stage_read];
       accepted <= accept;
