@@ -68,10 +68,19 @@ foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1
   set pin [$end pin]
   if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
 }
+# A path's pins run from its end back through the launching register into the clock tree.
+set registers {}
+foreach register [all_registers -edge_triggered] { dict set registers [get_full_name $register] 1 }
 foreach end [find_timing_paths -to [get_ports -filter "direction == output"] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 100000] {
-  set pin [lindex [[$end path] pins] 0]
-  if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
+  foreach pin [[$end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $registers $name]} {
+      dict set port_registers $name 1
+      break
+    }
+  }
 }
 if {![dict size $port_registers]} {
   utl::error FLW 964 "No register on a port path was found."
