@@ -76,6 +76,13 @@ trial trees of runs top_cts_2 and top_cts_3 missed setup by 67 and 178 ps on ``s
 reached it). The partitions' ``scan_en`` and ``scan_in`` keep 470 ps, and no path from them missed in either
 trial.
 
+Each chain starts at the flop nearest its ``scan_in`` buffer and ends at the flop nearest its ``scan_out``
+buffer, so that a partition's part of the ``scan_out`` path is one clock-to-output and one buffer. On the
+slice's tree database of run slice_final_6 that part took 95 ps from the last flop's clock, against 259 ps
+with the last flop 150 um from the pin. The top's crossing from ``u_slice2`` and ``u_slice3`` to the west
+edge stays the longest part: top_trial10 missed ``scan_out[4]`` by 249 ps after global route with the
+older chain ends, and no top has been built with the new ones.
+
 Constraint files
 ----------------
 

@@ -113,19 +113,60 @@ clock net (GRT-0273) and started again, and then ended with none::
 
 The run was stopped in the timing repair that follows, since its netlist predates the L3 queue change.
 
+Top on the current partitions' tree views (top_trial10)
+-------------------------------------------------------
+
+The top was built again from synthesis to global route on the files of db8003d (top RTL of 8426d57), with
+views written from the tree databases of slice_final_6 and xfer_final_6, in a build folder of its own on
+four threads. Placement repair left setup at -37.9 ps with ideal clocks, against -374.9 ps at
+``l3_wr_addr[0]`` in top_route_1 before the read select was replicated. The tree balanced as before::
+
+   [INFO FLW-0947] 374 clock groups within 12 ps of 514.0 ps, 560 delay buffers of their own.
+   [INFO FLW-0948] Group latencies at SS: 502.0 to 525.9 ps.
+   [INFO FLW-0949] u_slice3: clock pin at 314.2 ps, registers at 515.0 ps.
+   [INFO FLW-0949] u_xfer: clock pin at 291.3 ps, registers at 502.5 ps.
+   [INFO RSZ-0032] Inserted 6126 hold buffers.
+
+After the tree 30 endpoints missed setup, in three groups::
+
+   scan_out[5] (output)                 1193.22 1257.21  -64.00 (VIOLATED)
+   u_write_queue.read_copy[6]$_SDFF_PN0_/D 1559.47 1608.20  -48.74 (VIOLATED)
+   u_slice3/scan_in (hn_tag_slice)      1436.18 1467.83  -31.65 (VIOLATED)
+   l3_wr_addr[36] (output)              1133.62 1164.29  -30.67 (VIOLATED)
+
+``u_slice3``'s ``scan_out`` left 503 ps after the clock reached its pin, because the slice's chain ended at
+a flop 150 um from the pin, and the slice missed its own ``scan_out`` budget by 26.1 ps on that database.
+The chains now start at the flop nearest their input buffer and end at the one nearest their output
+buffer (e98e489). Reordered so on the slice's tree database, the slice's own ``scan_out`` path went from
+-26.1 to +238.2 ps.
+
+``l3_wr_ready`` enters the south edge at x = 157 um, but ran to the accept gate at y = 255 um in the north
+band, beside the queue's control registers, and back to the read-select copies at y = 10 to 14 um, about
+570 um of wire. Each copy now keeps its own copy of ``out_valid``, so that the ready meets only a local
+gate before the copies (5a0e5e1). The north-band control still takes the ready, once across the die.
+
+The global route ended without overflow after 24 minutes (M6 13.2%, M7 6.3% used). With global-route
+parasitics the ``scan_out`` paths were far worse than after the tree: the repair began at -272.5 ps and
+ended at -249.0 ps on ``scan_out[4]``, with 9 endpoints missing. Hold then stood at -99.7 ps on 1,977
+endpoints, and the run was stopped in its hold repair to free the threads for the partitions. Neither of
+the two changes above has been built into a top yet.
+
 Open
 ----
 
-- A gate enable must not wait on a port's ready in the same cycle. ``hn_l3_queue`` now has two output
-  entries, and the head moves into them on registered state alone, so that the L3 ready reaches only 11
-  small control registers of each queue and no gate enable. The bench, coverage, mutants and the
-  four-state run pass on it; no top has been built on it yet, and its output data now passes a 2:1 mux
-  before the L3 pins, whose 530 ps budget had 64 ps to spare in top_cts_2.
-- ``scan_out`` from the far slices needs the split budget in the partitions' next builds.
-- The buses from ``u_slice0`` to ``u_xfer`` cross ``u_slice1`` on M6 alone. With M6 and M7 derated by
-  10% the global route of top_cts_4's database ends without overflow (top_grt_8); no top has been routed
-  in detail with that setting yet.
-- The top has not been routed in detail, and no top built by ``make`` on final partition views exists.
+- The L3 queue's output stage was built in top_trial10 (two output entries and the replicated read
+  select): no gate enable missed, but the read-select copies did, through the round trip of the ready to
+  the north band. The valid copies of 5a0e5e1 have not been built into a top yet.
+- ``scan_out[4]`` to ``scan_out[6]`` and ``u_slice3``'s ``scan_in`` cross the die between the west edge
+  and the far slices within one cycle. The chain ends of e98e489 take about 160 ps off the partition's
+  part; after global route top_trial10 missed by 249 ps, so the crossing itself may still miss. A
+  register stage at the top on those chains, or chains that pass through the partitions in turn, are
+  the options left; neither has been tried.
+- With M6 and M7 derated by 10% the global route ends without overflow (top_grt_8, top_trial10); no top
+  has been routed in detail yet.
+- Hold after global route stood at -99.7 ps on 1,977 endpoints in top_trial10, before its hold repair.
+- No top built by ``make`` on final partition views exists.
 
-runs/libby_hn_cts.png shows the database of top_cts_4 after its tree. The global routes of both trials
-were stopped before they ended, so their congestion maps were read from the router's reports only.
+runs/libby_hn_cts.png shows the database of top_cts_4 after its tree. The global routes of the trials
+were stopped before they ended, or, in top_trial10, in the repair after them, so their congestion maps
+were read from the router's reports only.

@@ -125,3 +125,65 @@ xfer_final_5). They cost 85, 47 and 29 minutes. The repairs and the antenna repa
 are now left out for this partition, the ECO stage mends timing on the routed database, and the detailed
 route is bounded to its first pass (flow/hn_xfer/finish.mk and route_layers.tcl), so that a routed
 database and a GDS exist to judge (xfer_final_6).
+
+First routed database (xfer_final_6)
+------------------------------------
+
+With the repairs and the antenna repair after the global route left out and the detailed route bounded
+(files of e080fca; those of hn_xfer did not change up to db8003d), the partition reached a GDS, views and
+a whole sign-off run. On eight threads synthesis took 4 minutes, placement 29, the tree 11 (5,153 hold
+buffers), the global route 29 with the same 71 cells over capacity, and the two passes of the detailed
+route 1 h 25 min::
+
+   Total          2155747       1225779           56.86%             4 /  2 / 71
+   [INFO DRT-0199]   Number of violations = 27621.
+   [INFO DRT-0199]   Number of violations = 6310.
+
+Setup read -152.5 ps after the global route, which no repair took any more. The worst path was an output,
+``trk_tags[8]``, whose INVx1 drove 31.7 fF of global route to the output buffer at a slew of 517 ps. After
+the detailed route the flow's extraction read -118.0 ps of setup and -32.7 ps of hold, and the ECO stage's
+319 threshold swaps left -91.5 and -28.7 ps.
+
+The whole sign-off run (``signoff run signoff/hn_xfer.toml --record``) gave SIGNOFF FAIL. Most of its
+failed groups failed only because their open rows, written before any routed database existed, no longer
+matched a failure: gate-level simulation, equivalence, crossings, placement, macros, the grid, power, IR
+drop (0.15%), corners, parasitics and the constraint checks all pass, as do the bench, coverage (100% of
+lines, 99.5% of branches) and mutants (93.3%, 95% in control). The port-register skew passes at 56.8 ps.
+What fails::
+
+   fail shorts: 281 shorts: rd_flit[466] to rd_flit[472], net14062 to rd_flit[359], VDD to VSS to _00682_ to _01128_, ...
+   fail rules/Lef58EolKeepOut/M2: 1296 in .../routing/violations.txt
+   fail rule/M4.AUX.3: 222 of 'M4 may not bend' at (71.72, 4.06) in hn_xfer, ...
+   fail setup/func/SS: -0.056435 ns (at least 0), u_tracker.g_entry[0].u_entry.snoop_mask[1]$_SDFFE_PP0P_/QN to u_tracker.g_entry[20].u_entry.u_gate_state.u_icg/ENA; 19 of 25148 endpoints miss
+   fail hold/func/FF: -0.028898 ns (at least 0), msg_entry[6] to u_message.g_slice[1].entry_q[1]$_DFF_P_/D; 46 of 25148 endpoints miss
+   fail slew/func/SS: 428 pins over; worst u_staging.lo_flit[43]$_SDFF_PP0_/D 0.7162 ns (at most 0.32)
+   fail slew/func/TT: 136.86 ps (at most 60), u_message.g_slice[1].entry_q[3]$_DFF_P_/CLK; 52 of 12143 pins over
+   fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": trk_op[1]
+   fail unread_input: 20 unread inputs not listed under [[allow]] what = "unread_input": rd_flit[512], ...
+
+Sign-off read setup 35 ps better than the flow's extraction did. The slews and most of the setup miss come
+from long nets that the placement's repairs did not see and that no repair after the global route took:
+the partition needs those repairs back, with an incremental route that can end on the few cells over
+capacity, and a detailed route run to its end. The constant and unread ports had not been seen before,
+because no earlier sign-off run reached a final netlist of this partition. The picture of the routed
+partition is runs/hn_xfer_final.png.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - xfer_final_6
+   * - router violations (flow, after two passes; sign-off)
+     - 6,310; 5,580
+   * - shorts, DRC markers (51 of 253 windows)
+     - 281, 581
+   * - setup WNS at SS (flow after ECO; sign-off)
+     - -91.5 ps; -56.4 ps
+   * - hold WNS at FF (flow after ECO; sign-off)
+     - -28.7 ps; -28.9 ps
+   * - slew misses at SS (sign-off)
+     - 428 pins, worst 716.2 ps
+   * - utilisation, cell area (sign-off)
+     - 53.9%, 9,119 um2
+   * - static IR drop
+     - 0.15%

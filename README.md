@@ -7,70 +7,77 @@ the L3, merges the tags of lines written back, and fetches and writes back tags 
 It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements of the tag slice
 `hn_tag_slice` and one transfer partition `hn_xfer`, 26 SRAMs in all.
 
-![hn_tag_slice routed, run slice_final_5](runs/hn_tag_slice_final.png)
+![hn_xfer routed, run xfer_final_6](runs/hn_xfer_final.png)
 
 ## Status
 
-libby-hn is **not signed off**. The tag slice is routed to GDS with the current flow, including a timing
-ECO stage on the routed database, and has had a whole sign-off run (slice_final_5, files of 81d41e8):
-24 groups pass, among them setup (+3.9 ps), hold (+1.5 ps), DRC, LVS, routing, IR drop, gate-level
-simulation, equivalence, coverage and mutants. It fails on one clock gate's enable slew (329.6 ps against
-320) and on a pending row for setup that no longer fails, and the port-register skew stays open (72.8 ps
-against 58.8).
+libby-hn is **not signed off**. The partitions' figures below come from the files of db8003d. Three
+changes came after them and are not yet built through sign-off: chains that start and end at the flops
+nearest their ports (e98e489), a valid copy beside each read-select copy of the L3 queue (5a0e5e1), and a
+clock gate lift in the slice that also finds the registers of output paths (d846de7).
 
-`hn_xfer` has no GDS yet. Its detailed route at the platform's layer capacities kept 46,566 violations
-after the first pass (xfer_final_2), because the global route filled M2 and M3, where the pins are reached.
-Capacity is now moved from M2 and M3 to M4 and M5 in its global route, which then ends with 71 cells over
-capacity, all at the staging memory's pins, and moves about 110,000 track cells of demand up to M4 and M5.
-Three builds with those capacities failed in the flow's steps after the global route (GRT-0232, then
-EST-0005 twice), so the repairs and the antenna repair there are left out for this partition and its
-detailed route is bounded to its first pass; that build (xfer_final_6) had not finished in the runs
-recorded here.
+The tag slice is routed to GDS and had a whole sign-off run (slice_final_6): 24 groups pass, among them
+DRC, LVS, routing, IR drop (0.39%), gate-level simulation, equivalence, coverage and mutants. It misses
+setup on `scan_out` by 11.2 ps, because the chain ended 150 um from the pin, hold on one scan link by
+0.4 ps, one clock gate's enable slew (325.8 ps against 320), and the port-register skew (72.6 ps against
+58.8, 2 of 413 registers). The chain ends and the lift address the first and the last; slice_final_7,
+with both, had not finished its detailed route in the runs recorded here.
 
-The top has no database built by `make` on final partition views, since `hn_xfer` has none. On trial
-views, M6 and M7 derated by 10% over the partitions let the global route end without overflow (top_grt_8,
-top_route_1). The trial top_route_1 showed the L3 write port 143 ps short after global route, because the
-L3 queue's single read select fanned out to about 570 output muxes, and the RTL now keeps that select in one
-register per 32 port bits (8426d57). There is no top GDS, no whole sign-off run of `hn_xfer` or the top,
-and no flat timing of the assembly. Every open item is listed with its figure in `signoff/pending`.
+`hn_xfer` has its first routed database and GDS made by `make` and a whole sign-off run (xfer_final_6).
+Its global route moves capacity from M2 and M3 to M4 and M5, the repairs after it are left out, and the
+detailed route is bounded to two passes, which left 6,310 violations. Sign-off fails on those (281 shorts,
+581 DRC markers in the windows checked), on 428 slews of long nets that no repair after global route took
+(up to 716 ps), on setup (-56.4 ps) and hold (-28.9 ps), and on one constant output and 20 unread inputs
+not yet judged. Gate-level simulation, equivalence, crossings, IR drop (0.15%), the grid, the port-register
+skew, coverage and mutants pass.
+
+The top has no database built by `make` on the final partition views. A trial on views from the
+partitions' tree databases (top_trial10) was placed, clocked and routed globally without overflow. After
+its tree, setup missed on the far slices' `scan_out` and `scan_in` crossings and on the L3 queue's
+read-select copies, which e98e489 and 5a0e5e1 address; after global route the `scan_out` crossings
+missed by 249 ps, which the new chain ends shorten by about 160 ps. There is no top GDS, no sign-off run
+of the top and no flat timing of the assembly. Every open item is listed with its figure in
+`signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
-or a failing test, named in its commit. Two have been made since, both in `rtl/top/hn_l3_queue.sv`: two
+or a failing test, named in its commit. Three have been made since, all in `rtl/top/hn_l3_queue.sv`: two
 output entries, so that the L3 ready reaches no gate enable (914751b, top_cts_4 missed by 168 ps there),
-and the replicated read select (8426d57). The bench, coverage (99.8% of lines, 99.3% of branches), mutants
-(29 of 30, 19 of 20 in control) and the four-state run pass on the latest; no layout has been built on it.
+the replicated read select (8426d57, top_route_1), and a valid copy beside each select copy, so that the
+ready meets only a local gate before the copies (5a0e5e1, top_trial10 missed the copies by 48.7 ps). The
+bench, coverage (99.8% of lines, 99.3% of branches), mutants (29 of 30, 19 of 20 in control) and the
+four-state run pass on the latest; no layout has been built on it.
 
 Each figure names its run (records and the table in `runs/`) and the commit of the files that made it.
 Closed: the function targets, coverage, mutants at both levels, the channel widths, the die shape, the
-placed utilisations, and in the slice setup, hold, routing, DRC, LVS and IR drop. Open: one slew and the
-port-register skew in the slice, routing of `hn_xfer` and the top, setup and hold outside the slice, skew
-and insertion across both levels, flat timing, utilisation after hold repair, the assembly's SLVT share and
-IR drop, and the cell estimate.
+placed utilisations, and in the slice routing, DRC, LVS and IR drop. Open: setup and hold at every level,
+one slew and the port-register skew in the slice, the detailed route, DRC, slews and two structure items
+of `hn_xfer`, the top's layout, skew and insertion across both levels, flat timing, utilisation after
+hold repair, the assembly's SLVT share and IR drop, and the cell estimate.
 
-Layout pictures in `runs/`: `hn_tag_slice_final.png` (slice_final_5), `hn_tag_slice_congestion.png`
-(global route of slice_final_1), `hn_xfer_grt.png` (global route of xfer_final_2), `hn_xfer_place.png`
-(xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and `hn_tag_slice_place.png`
-(slice_place_5).
+Layout pictures in `runs/`: `hn_xfer_final.png` (xfer_final_6), `hn_tag_slice_final.png` (slice_final_5),
+`hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
+xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and
+`hn_tag_slice_place.png` (slice_place_5).
 
 | Target | Specification | Measured | Run | Commit | Status |
 |---|---|---|---|---|---|
-| tag-check hit latency | at most 9 cycles | 9 | bench workload runs in slice_final_5 and `signoff --only bench` | 81d41e8, 8426d57 | met |
+| tag-check hit latency | at most 9 cycles | 9 | bench workload runs in slice_final_6, xfer_final_6 and `signoff --only bench` | db8003d, 5a0e5e1 | met |
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +3.9 ps (sign-off); hn_xfer -13.9 ps after its tree; top -143.4 ps after global route (trial views, RTL before 8426d57) | slice_final_5, xfer_final_5, top_route_1 | 81d41e8, 6ab205d, 914751b | met in the slice, open |
-| hold at FF | 0 | slice +1.5 ps (sign-off); hn_xfer +5.0 ps after the tree and top +8.0 ps after global route (flow) | slice_final_5, xfer_final_5, top_route_1 | as above | met in the slice, open |
-| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.5% (slice, final) and 54.1% (hn_xfer, global route) | slice_final_1, xfer_final_2, slice_final_5 | 8483d64, 14160c0, 81d41e8 | met placed, open after the tree |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice -11.2 ps (`scan_out`), hn_xfer -56.4 ps (sign-off); top -249.0 ps after global route (trial views) | slice_final_6, xfer_final_6, top_trial10 | db8003d | open |
+| hold at FF | 0 | slice -0.4 ps, hn_xfer -28.9 ps (sign-off); top -99.7 ps after global route, before its hold repair (trial views) | slice_final_6, xfer_final_6, top_trial10 | db8003d | open |
+| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.4% (slice) and 53.9% (hn_xfer) at sign-off | slice_final_1, xfer_final_2, slice_final_6, xfer_final_6 | 8483d64, 14160c0, db8003d | met placed, open after the tree |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
-| die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top_cts_4 | f18dce5 | met (trial views) |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | clock groups 500.0 to 523.3 ps at SS (trial tree, placement parasitics); slice alone 182.9 ps, 392.7 ps | top_cts_4; `make flat-timing` on slice_final_1 | f18dce5; edb6052 | open |
+| die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top_cts_4, top_trial10 | f18dce5, db8003d | met (trial views) |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | clock groups 502.0 to 525.9 ps at SS (trial tree, placement parasitics); slice alone 182.9 ps, 392.7 ps | top_trial10; `make flat-timing` on slice_final_1 | db8003d; edb6052 | open |
 | SLVT share | at most 28% of cells | slice 8.1%, hn_xfer 9.9% placed, top 5.5% placed | slice_final_1, xfer_cts_1 (placement), top_place_2 | edb6052, f80dfcf | open (assembly not measured) |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.33% | slice_final_5 (sign-off) | 81d41e8 | open (top not routed) |
-| DRC, LVS | clean | slice: sign-off DRC and LVS pass, no router violation | slice_final_5 | 81d41e8 | met in the slice, open |
-| line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1% | `signoff --only coverage`; slice_final_5 | 8426d57; 81d41e8 | met |
-| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control | `signoff --only mutants`; slice_final_5 | 8426d57; 81d41e8 | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.39%, hn_xfer 0.15% | slice_final_6, xfer_final_6 (sign-off) | db8003d | open (top not routed) |
+| DRC, LVS | clean | slice: DRC and LVS pass, no router violation; hn_xfer: 281 shorts, 581 DRC markers | slice_final_6, xfer_final_6 | db8003d | met in the slice, open |
+| line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% | `signoff --only coverage`; slice_final_6, xfer_final_6 | 5a0e5e1; db8003d | met |
+| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% | `signoff --only mutants`; slice_final_6, xfer_final_6 | 5a0e5e1; db8003d | met |
 | scan chains flushed | every chain | slice 4,993 flops on its final netlist (slice_final_5) and hn_xfer 12,143 flops placed, intact; top not run on a current netlist | `make scan-shift` | 81d41e8, 14160c0 | open |
-| no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | f0046bd | met |
+| no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station (placement, top_cts_2) | `make bus-figures` | 6ffa5d1 | met placed, open routed |
 | cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis (clean clone) | 271437e | estimate exceeded |
 
