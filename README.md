@@ -76,7 +76,7 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | DRC, LVS | clean | slice: DRC and LVS pass, no router violation; hn_xfer: 281 shorts, 581 DRC markers | slice_final_6, xfer_final_6 | db8003d | met in the slice, open |
 | line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% | `signoff --only coverage`; slice_final_6, xfer_final_6 | 5a0e5e1; db8003d | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% | `signoff --only mutants`; slice_final_6, xfer_final_6 | 5a0e5e1; db8003d | met |
-| scan chains flushed | every chain | slice 4,993 flops on its final netlist (slice_final_5) and hn_xfer 12,143 flops placed, intact; top not run on a current netlist | `make scan-shift` | 81d41e8, 14160c0 | open |
+| scan chains flushed | every chain | slice 4,993 flops on its final netlist (slice_final_5) and hn_xfer 12,143 flops placed, intact; on hn_xfer's final netlist (xfer_final_6) all 12,143 flops were traced on its chain, and the shift simulation was stopped unfinished after 25 minutes; top not run on a current netlist | `make scan-shift` | 81d41e8, 14160c0, db8003d | open |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station (placement, top_cts_2) | `make bus-figures` | 6ffa5d1 | met placed, open routed |
 | cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis (clean clone) | 271437e | estimate exceeded |
@@ -139,8 +139,8 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` took 17.9 minutes in a clean clone of fb6a94e on this machine with an empty HOME, beside two
-flow runs.
+`make ci` took 17.6 minutes in a clean clone of 8688bb9 on this machine with an empty HOME, beside a
+flow run on eight threads.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
