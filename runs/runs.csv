@@ -40,3 +40,4 @@ xfer_final_5,hn_xfer,global route (failed EST-0005),104.76x224.91,,,,71 cells af
 slice_final_6,hn_tag_slice,signoff,70.20x224.91,-0.0112,-0.0112,-0.0004,0 (detailed route),0,3470,53.4,slice_final_6.rst
 xfer_final_6,hn_xfer,signoff,104.76x224.91,-0.0564,-0.2592,-0.0289,71 cells (global route); 6310 router violations after two passes,581 in 51 of 253 windows,9119,53.9,xfer_route.rst
 top_trial10,libby_hn,global route (stopped in hold repair),433.296x288.90,-0.2490,-10.425,-0.0997,0 (global route),,,,top_trials.rst
+slice_final_7,hn_tag_slice,detailed route (stopped in the fill step),70.20x224.91,,,,0 (detailed route),0 router violations,,,slice_final_6.rst

@@ -66,5 +66,10 @@ Three causes were found in these reports.
      - 53.5%, 3,479 um2
      - 53.4%, 3,470 um2
 
-slice_final_7 was then started from the tree stage on the files of d846de7, with both fixes; it had not
-reached the end of its detailed route in the runs recorded here.
+slice_final_7 was then started from the tree stage on the files of d846de7, with both fixes. Its detailed
+route ended without violations after eight passes (8,201, 1,175, 800, 52, 12, 12, 5, 0) in 1 h 28 min on
+eight threads. The stage then stopped in the fill step (STA-0340: ``5_1_grt.sdc`` missing), because a
+picture target started in a second checkout at db8003d, in the same build folder, had rerun the tree stage
+from the older files and removed the global route's outputs, and its tree and global-route logs with them.
+So slice_final_7 has a routed database but no ECO stage, GDS or sign-off run, and its stamps call for the
+tree stage again. Such targets must not be run from a checkout other than the one that is building.

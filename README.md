@@ -20,8 +20,9 @@ The tag slice is routed to GDS and had a whole sign-off run (slice_final_6): 24 
 DRC, LVS, routing, IR drop (0.39%), gate-level simulation, equivalence, coverage and mutants. It misses
 setup on `scan_out` by 11.2 ps, because the chain ended 150 um from the pin, hold on one scan link by
 0.4 ps, one clock gate's enable slew (325.8 ps against 320), and the port-register skew (72.6 ps against
-58.8, 2 of 413 registers). The chain ends and the lift address the first and the last; slice_final_7,
-with both, had not finished its detailed route in the runs recorded here.
+58.8, 2 of 413 registers). The chain ends and the lift address the first and the last. slice_final_7,
+with both, routed in detail without violations, but stopped before its ECO stage, so it has no GDS or
+sign-off run.
 
 `hn_xfer` has its first routed database and GDS made by `make` and a whole sign-off run (xfer_final_6).
 Its global route moves capacity from M2 and M3 to M4 and M5, the repairs after it are left out, and the
