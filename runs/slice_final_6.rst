@@ -73,3 +73,5 @@ picture target started in a second checkout at db8003d, in the same build folder
 from the older files and removed the global route's outputs, and its tree and global-route logs with them.
 So slice_final_7 has a routed database but no ECO stage, GDS or sign-off run, and its stamps call for the
 tree stage again. Such targets must not be run from a checkout other than the one that is building.
+
+The picture runs/hn_tag_slice_final.png shows slice_final_6's final database.

@@ -167,6 +167,7 @@ Open
 - Hold after global route stood at -99.7 ps on 1,977 endpoints in top_trial10, before its hold repair.
 - No top built by ``make`` on final partition views exists.
 
-runs/libby_hn_cts.png shows the database of top_cts_4 after its tree. The global routes of the trials
+runs/libby_hn_cts.png shows the database of top_cts_4 after its tree, and runs/libby_hn_trial10_cts.png that of
+top_trial10. The global routes of the trials
 were stopped before they ended, or, in top_trial10, in the repair after them, so their congestion maps
 were read from the router's reports only.

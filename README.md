@@ -55,7 +55,8 @@ one slew and the port-register skew in the slice, the detailed route, DRC, slews
 of `hn_xfer`, the top's layout, skew and insertion across both levels, flat timing, utilisation after
 hold repair, the assembly's SLVT share and IR drop, and the cell estimate.
 
-Layout pictures in `runs/`: `hn_xfer_final.png` (xfer_final_6), `hn_tag_slice_final.png` (slice_final_5),
+Layout pictures in `runs/`: `hn_xfer_final.png` (xfer_final_6), `hn_tag_slice_final.png` (slice_final_6),
+`libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
 `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
 xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and
 `hn_tag_slice_place.png` (slice_place_5).
