@@ -62,6 +62,7 @@
       "rtl/top/hn_request_credit.sv",
       "rtl/top/hn_rsp_arbiter.sv",
       "rtl/top/hn_rsp_egress.sv",
+      "rtl/top/hn_scan_stage.sv",
       "rtl/top/hn_steer.sv",
       "rtl/top/hn_token_fifo.sv",
       "rtl/top/hn_write_credit.sv",

@@ -167,12 +167,15 @@ foreach net [$block getNets] {
 
 # scan chains
 # Each chain runs from its scan input through the QN-to-SI links of its flops to its scan output, and every
-# scan flop is on one chain.
+# scan flop is on one chain. Only reset synchronisers and the top's stages on the partition chains stay plain.
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
-  if {[string match DFF* [[$inst getMaster] getName]] && ![string match *reset_sync* [$inst getName]]} {
-    lappend failures "flop [$inst getName] is not a scan flop"
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    set name [$inst getName]
+    if {![string match *reset_sync* $name] && ![string match *scan_in_stage* $name] && ![string match *scan_out_stage* $name]} {
+      lappend failures "flop $name is not a scan flop"
+    }
   }
 }
 # The next link of a chain from a net: the flop whose SI it reaches, or the scan output, through any

@@ -56,9 +56,9 @@ foreach netlist $netlists {
 if {![dict exists $modules $level]} { fail "no module $level in [join $netlists {, }]" }
 
 # chain tracing
-# From a net, through buffers, inverters and assigns, to the next flop's SI or a partition's scan input, or
-# else to a scan output. Exactly one such link must follow, or the chain forks or breaks. A flop's output
-# also feeds logic, whose buffers and inverters may reach other ports.
+# From a net, through buffers, inverters and assigns, to the next flop's SI, a plain stage flop's D or a
+# partition's scan input, or else to a scan output. Exactly one such link must follow, or the chain forks
+# or breaks. A flop's output also feeds logic, whose buffers and inverters may reach other ports.
 proc next_link {module net} {
   global loads masters pins ports modules
   set queue [list $net 0]
@@ -82,6 +82,8 @@ proc next_link {module net} {
       set master [dict get $masters $module $instance]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend links [list flop $instance $inverted]
+      } elseif {[string match DFFHQN* $master] && $pin eq "D"} {
+        lappend links [list stage $instance $inverted]
       } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
         lappend queue [dict get $pins $module $instance Y] $inverted
       } elseif {[string match INV* $master] && $pin eq "A"} {
@@ -121,9 +123,10 @@ proc trace_chain {module input} {
       return [list error "$module chain from $input loops at $name"]
     }
     dict set visited $name 1
-    if {$kind eq "flop"} {
+    if {$kind in {flop stage}} {
       incr flops
       incr inversions
+      if {$kind eq "stage"} { incr ::stages }
       set net [dict get $pins $module $name QN]
       continue
     }
@@ -162,6 +165,7 @@ if {![llength $inputs]} { fail "$level has no scan input" }
 set plusargs {}
 set partitions {}
 set chained 0
+set stages 0
 set longest 0
 foreach input $inputs {
   set output [string map {scan_in scan_out} $input]
@@ -180,8 +184,8 @@ foreach input $inputs {
   set longest [expr {max($longest, $flops)}]
 }
 set total [scan_flops $level]
-puts "scan flops on chains: $chained of $total"
-if {$chained != $total} { lappend failures "$chained of $total scan flops are on a chain" }
+puts "scan flops on chains: [expr {$chained - $stages}] of $total, and $stages plain stages"
+if {$chained - $stages != $total} { lappend failures "[expr {$chained - $stages}] of $total scan flops are on a chain" }
 if {[llength $failures]} {
   foreach failure $failures { puts "FAIL $failure" }
   puts "FAIL"

@@ -46,7 +46,8 @@ export PARTITION_ROW = $(wordlist 9,14,$(OUTLINE))
 endif
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
-export SCAN_EXCLUDE = *reset_sync*
+# The partition chains' stages at the top stay plain flops in series with those chains.
+export SCAN_EXCLUDE = *reset_sync* *scan_in_stage* *scan_out_stage*
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(LEVEL_DIR)/grid.tcl

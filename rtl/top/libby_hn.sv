@@ -115,6 +115,26 @@ module libby_hn (
     .epoch(epoch)
   );
 
+  // partition chain stages
+  logic [6:2] partition_scan_in;
+  logic [6:2] partition_scan_out;
+
+  hn_scan_stage #(
+    .WIDTH(5)
+  ) u_scan_in_stage (
+    .clk(clk),
+    .data_in(scan_in[6:2]),
+    .data_out(partition_scan_in)
+  );
+
+  hn_scan_stage #(
+    .WIDTH(5)
+  ) u_scan_out_stage (
+    .clk(clk),
+    .data_in(partition_scan_out),
+    .data_out(scan_out[6:2])
+  );
+
   // slice and tracker buses
   logic [3:0] lkp_valid;
   logic [3:0] lkp_check;
@@ -383,8 +403,8 @@ module libby_hn (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .scan_in(scan_in[2]),
-    .scan_out(scan_out[2]),
+    .scan_in(partition_scan_in[2]),
+    .scan_out(partition_scan_out[2]),
     .lkp_valid(lkp_valid[0]),
     .lkp_check(lkp_check[0]),
     .lkp_entry(lkp_entry[0]),
@@ -434,8 +454,8 @@ module libby_hn (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .scan_in(scan_in[3]),
-    .scan_out(scan_out[3]),
+    .scan_in(partition_scan_in[3]),
+    .scan_out(partition_scan_out[3]),
     .lkp_valid(lkp_valid[1]),
     .lkp_check(lkp_check[1]),
     .lkp_entry(lkp_entry[1]),
@@ -485,8 +505,8 @@ module libby_hn (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .scan_in(scan_in[4]),
-    .scan_out(scan_out[4]),
+    .scan_in(partition_scan_in[4]),
+    .scan_out(partition_scan_out[4]),
     .lkp_valid(lkp_valid[2]),
     .lkp_check(lkp_check[2]),
     .lkp_entry(lkp_entry[2]),
@@ -536,8 +556,8 @@ module libby_hn (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .scan_in(scan_in[5]),
-    .scan_out(scan_out[5]),
+    .scan_in(partition_scan_in[5]),
+    .scan_out(partition_scan_out[5]),
     .lkp_valid(lkp_valid[3]),
     .lkp_check(lkp_check[3]),
     .lkp_entry(lkp_entry[3]),
@@ -626,8 +646,8 @@ module libby_hn (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .scan_in(scan_in[6]),
-    .scan_out(scan_out[6]),
+    .scan_in(partition_scan_in[6]),
+    .scan_out(partition_scan_out[6]),
     .epoch(epoch),
     .tok_valid(tok_valid),
     .tok_entry(tok_entry),
