@@ -67,10 +67,10 @@ the period (470 ps), as the top's other ports do. In scan shift every port takes
 (4,000 ps). The functional mode holds ``scan_en`` low, and scan shift holds it high. The flow leaves it
 free so that the shift paths from each register's QN to the next SI get hold repair.
 
-A partition's ``scan_out`` drives a top output (``scan_out[2]`` to ``scan_out[6]``) on the west edge with
-no register between. It is therefore budgeted like a bus between partitions: the partition keeps 353 ps
-from its mean clock arrival (an output delay of 823 ps), and the top's wire from the partition to the
-west edge has the other 353 ps. When both levels gave it 470 ps, the top's wire had no time left, and the
+A partition's ``scan_out`` is budgeted like a bus between partitions: the partition keeps 353 ps from its
+mean clock arrival (an output delay of 823 ps). The budget was set when it drove a top output
+(``scan_out[2]`` to ``scan_out[6]``) on the west edge with no register between, and the top's wire to the
+west edge had the other 353 ps. When both levels gave it 470 ps, the top's wire had no time left, and the
 trial trees of runs top_cts_2 and top_cts_3 missed setup by 67 and 178 ps on ``scan_out[5]`` (from
 ``u_slice3``, the farthest from the west edge, whose path left its clock pin 657 ps after the clock
 reached it). The partitions' ``scan_en`` and ``scan_in`` keep 470 ps, and no path from them missed in either
@@ -80,8 +80,11 @@ Each chain starts at the flop nearest its ``scan_in`` buffer and ends at the flo
 buffer, so that a partition's part of the ``scan_out`` path is one clock-to-output and one buffer. On the
 slice's tree database of run slice_final_6 that part took 95 ps from the last flop's clock, against 259 ps
 with the last flop 150 um from the pin. The top's crossing from ``u_slice2`` and ``u_slice3`` to the west
-edge stays the longest part: top_trial10 missed ``scan_out[4]`` by 249 ps after global route with the
-older chain ends, and no top has been built with the new ones.
+edge stayed the longest part: top_trial10 missed ``scan_out[4]`` by 249 ps after global route with the
+older chain ends. The top therefore registers each partition chain on both sides (``u_scan_in_stage`` and
+``u_scan_out_stage``, 763c71a). The partition's ``scan_out`` then reaches a top register within one cycle
+less the partition's 353 ps, and the top's ``scan_in`` and ``scan_out`` ports see only the path between the
+pin and that register.
 
 Constraint files
 ----------------

@@ -130,8 +130,13 @@ clock pins join the register tree.
 
 The modes are ``func`` (``scan_en`` low, 850 MHz and 425 MHz) and ``shift`` (``scan_en`` high, every clock at
 100 MHz). Every flop is a scan flop behind an integrated clock gate whose test enable is ``scan_en``, except
-the two stages of each reset synchroniser. Chains run per domain and level: the top's ``clk`` and ``aclk``
-domains (chains 0 and 1), one per slice (2 to 5) and one for ``hn_xfer`` (6).
+the two stages of each reset synchroniser and the top's two stages on each partition chain. Chains run per
+domain and level: the top's ``clk`` and ``aclk`` domains (chains 0 and 1), one per slice (2 to 5) and one
+for ``hn_xfer`` (6). Each partition chain passes a plain ``clk`` register at the top between ``scan_in``
+and the partition and another between the partition and ``scan_out`` (``u_scan_in_stage`` and
+``u_scan_out_stage``), so that a chain is one flop longer at each end than the partition's own and no
+crossing of the die between the west edge and a partition has to fit in one ``clk`` cycle with a port
+budget.
 
 Power
 -----
