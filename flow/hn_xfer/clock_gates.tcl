@@ -41,4 +41,11 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# slew and capacitance with a margin
+# No repair follows the global route here (finish.mk), and sign-off of xfer_final_6 read 428 pins over the
+# slew limit, up to 716 ps: tracker key bits broadcast to every entry, scan_en at the entries' clock gates
+# and staging data. The nets are therefore repaired now to 25% under the limits of the placement estimate.
+repair_design -slew_margin 25 -cap_margin 25
+estimate_parasitics -placement
+
 source $::env(FLOW_LIB)/clock_repair.tcl
