@@ -5,3 +5,13 @@
 # iterations. The bands keep the platform's derating, since they hold the top's cells.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
+
+# clock nets without the double-spacing rule
+# The tree builder gives the root nets of every tree a non-default rule. The global router then counted the
+# response arbiter's gated slot roots at 208 tracks in a 19-track cell (top11), as it did the tracker
+# entries' roots in hn_xfer.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
