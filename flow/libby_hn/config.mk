@@ -45,7 +45,7 @@ export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
 export PARTITION_ROW = $(wordlist 9,14,$(OUTLINE))
 endif
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/post_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
 # The partition chains' stages at the top stay plain flops in series with those chains.
 export SCAN_EXCLUDE = *reset_sync* *scan_in_stage* *scan_out_stage*
 export MACRO_ROWS_HALO_X = 1
