@@ -48,6 +48,7 @@ module hn_l3_queue #(
   logic [1:0] stage_busy;
   logic [1:0] stage_hazard;
   logic [1:0][41:0] stage_addr;
+  logic [1:0][41:0] stage_port_addr;
   logic [1:0][5:0] stage_snapshot;
   logic [1:0][PAYLOAD_WIDTH-1:0] stage_payload;
   logic stage_write;
@@ -189,9 +190,15 @@ module hn_l3_queue #(
   end
 
   // output entries
+  // The port takes its address from a copy of its own, because the entry's
+  // address also feeds the hazard compare beside the slots, and placement
+  // put the register there, a die height from the port. The copy has a
+  // clock gate of its own, or synthesis merges the two registers again.
   for (genvar k = 0; k < 2; k++) begin : gen_stage
     logic stage_clk;
+    logic port_clk;
     logic [41:0] addr;
+    logic [41:0] port_addr;
     logic [5:0] snapshot;
     logic [PAYLOAD_WIDTH-1:0] payload;
 
@@ -204,13 +211,25 @@ module hn_l3_queue #(
       .gated_clk(stage_clk)
     );
 
+    hn_clock_gate u_port_gate (
+      .clk(clk),
+      .enable(stage_load[k]),
+      .scan_en(scan_en),
+      .gated_clk(port_clk)
+    );
+
     always_ff @(posedge stage_clk) begin
       addr <= head_addr;
       snapshot <= head_snapshot;
       payload <= head_payload;
     end
 
+    always_ff @(posedge port_clk) begin
+      port_addr <= head_addr;
+    end
+
     assign stage_addr[k] = addr;
+    assign stage_port_addr[k] = port_addr;
     assign stage_snapshot[k] = snapshot;
     assign stage_payload[k] = payload;
   end
@@ -263,8 +282,8 @@ module hn_l3_queue #(
   end
 
   // port
-  assign stage_port[0] = {stage_payload[0], stage_addr[0]};
-  assign stage_port[1] = {stage_payload[1], stage_addr[1]};
+  assign stage_port[0] = {stage_payload[0], stage_port_addr[0]};
+  assign stage_port[1] = {stage_payload[1], stage_port_addr[1]};
 
   for (genvar b = 0; b < PORT_WIDTH; b++) begin : gen_port
     assign port_data[b] = read_copy[b / GROUP] ? stage_port[1][b] : stage_port[0][b];
