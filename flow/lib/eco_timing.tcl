@@ -39,18 +39,20 @@ proc output_slack {inst side} {
   }
   return $slack
 }
+# A cell that drives a clock net is part of the tree. A register, whose clock pin only loads one, is not.
 proc on_clock {inst} {
   foreach term [[sta::sta_to_db_inst $inst] getITerms] {
     set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       return 1
     }
   }
   return 0
 }
-proc usable {name} {
+# Scan flops and clock gates are barred from synthesis only, so a cell of such a kind may change flavour.
+proc usable {name current} {
   foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
+    if {[string match $pattern $name] && ![string match $pattern $current]} {
       return 0
     }
   }
@@ -81,7 +83,7 @@ proc swap_round {delay margin order guard_side guard other_margin} {
     if {$delay eq "max" && [string match hold* $name]} continue
     if {[on_clock $inst]} continue
     set swap [flavour [get_property $inst ref_name] $order]
-    if {$swap eq "" || ![usable $swap] || [output_slack $inst $guard_side] < $guard} continue
+    if {$swap eq "" || ![usable $swap [get_property $inst ref_name]] || [output_slack $inst $guard_side] < $guard} continue
     set cells [get_lib_cells -quiet */$swap]
     if {![llength $cells]} continue
     set master [get_lib_cells -of_objects $inst]
@@ -113,6 +115,38 @@ for {set round 0} {$round < 20} {incr round} {
   if {!$done} break
   incr swaps $done
 }
+
+# slew
+# The driver of a pin over its slew limit takes the next faster flavour, which drives the same wire
+# harder, unless it has less than 8 ps of hold slack at its outputs. A swap that leaves as many
+# violations, or takes hold below its floor, is undone.
+set floor [expr {min([worst_slack -min], $::env(ECO_HOLD_MARGIN))}]
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slew_swaps 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  foreach driver $drivers {
+    set inst [$driver instance]
+    if {[on_clock $inst]} continue
+    set swap [flavour [get_property $inst ref_name] $faster]
+    if {$swap eq "" || ![usable $swap [get_property $inst ref_name]] || [output_slack $inst min] < 8} continue
+    set cells [get_lib_cells -quiet */$swap]
+    if {![llength $cells]} continue
+    set master [get_lib_cells -of_objects $inst]
+    set before [sta::max_slew_violation_count]
+    replace_cell $inst [lindex $cells 0]
+    if {[sta::max_slew_violation_count] >= $before || [worst_slack -min] < $floor} {
+      replace_cell $inst $master
+      continue
+    }
+    incr slew_swaps
+  }
+}
+utl::info FLW 972 "$slew_swaps threshold swaps on slew, [sta::max_slew_violation_count] pins still over their limit."
+incr swaps $slew_swaps
 
 report_worst_slack -max
 report_worst_slack -min
