@@ -148,6 +148,82 @@ foreach line [split $slew_report "\n"] {
 utl::info FLW 972 "$slew_swaps threshold swaps on slew, [sta::max_slew_violation_count] pins still over their limit."
 incr swaps $slew_swaps
 
+# slew by size
+# A driver that is already in its fastest flavour takes the next larger size of its cell. That cell is
+# wider, so the fillers are taken out, the resized cells are legalised with every other cell held, their
+# nets lose their wires and are routed again, and the fillers go back.
+proc larger_size {name} {
+  if {![regexp {^(.*)x([0-9]+)(f?)(_ASAP7_75t_\w+)$} $name -> stem size suffix vt]} {
+    return ""
+  }
+  set best ""
+  set best_size 1e9
+  foreach cell [get_lib_cells -quiet */${stem}x*$vt] {
+    set candidate [get_name $cell]
+    if {![regexp "^[string map {. \\.} $stem]x(\[0-9\]+)(f?)$vt\$" $candidate -> other]} continue
+    if {$other > $size && $other < $best_size && [usable $candidate $name]} {
+      set best $candidate
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+set resized {}
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    set inst [$driver instance]
+    if {[on_clock $inst] || [output_slack $inst min] < 8} continue
+    set larger [larger_size [get_property $inst ref_name]]
+    if {$larger eq ""} continue
+    set master [get_lib_cells -of_objects $inst]
+    set before [sta::max_slew_violation_count]
+    replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+    if {[sta::max_slew_violation_count] >= $before || [worst_slack -min] < $floor} {
+      replace_cell $inst $master
+      continue
+    }
+    lappend resized [sta::sta_to_db_inst $inst]
+  }
+}
+utl::info FLW 973 "[llength $resized] cells resized on slew, [sta::max_slew_violation_count] pins still over their limit."
+
+if {[llength $resized]} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $resized {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 30 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  incr swaps [llength $resized]
+}
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns
