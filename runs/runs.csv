@@ -41,3 +41,7 @@ slice_final_6,hn_tag_slice,signoff,70.20x224.91,-0.0112,-0.0112,-0.0004,0 (detai
 xfer_final_6,hn_xfer,signoff,104.76x224.91,-0.0564,-0.2592,-0.0289,71 cells (global route); 6310 router violations after two passes,581 in 51 of 253 windows,9119,53.9,xfer_route.rst
 top_trial10,libby_hn,global route (stopped in hold repair),433.296x288.90,-0.2490,-10.425,-0.0997,0 (global route),,,,top_trials.rst
 slice_final_7,hn_tag_slice,detailed route (stopped in the fill step),70.20x224.91,,,,0 (detailed route),0 router violations,,,slice_final_6.rst
+slice_final_8,hn_tag_slice,signoff,70.20x224.91,0.0076,0.000,-0.0006,0 (detailed route),0,3486,53.5,slice_final_8.rst
+slice_final_9,hn_tag_slice,signoff (ECO stage again on slice_final_8's route),70.20x224.91,0.0076,0.000,0.0049,0 (detailed route),0,3486,53.5,slice_final_8.rst
+top11,libby_hn,global route (stopped at extra iteration 24),433.296x288.90,-0.1130,-0.8877,,139 cells after 20 extra iterations,,,,top_final.rst
+top12,libby_hn,global route (stopped at extra iteration 28),433.296x288.90,-0.1130,-0.8877,,6 cells after 25 extra iterations,,,,top_final.rst

@@ -187,3 +187,26 @@ partition is runs/hn_xfer_final.png.
      - 53.9%, 9,119 um2
    * - static IR drop
      - 0.15%
+
+Detailed route to its end (xfer_final_7)
+----------------------------------------
+
+xfer_final_7 rebuilt the partition from its tree on the files of f08d677: the tree stage repairs slew and
+capacitance 25% under the limits of the placement estimate, since no repair follows the global route here,
+and the detailed route may run 31 passes. The margin found only 23 slews on placement parasitics and put
+39 buffers on 21 nets, and the tree took 5,155 hold buffers, as before. The global route ended with 93
+cells over capacity (71 in xfer_final_6). The detailed route then converged in 19 passes and 1 h 59 min on
+eight threads, beside two other runs::
+
+   [INFO DRT-0199]   Number of violations = 27538.
+   [INFO DRT-0199]   Number of violations = 6267.
+   [INFO DRT-0199]   Number of violations = 5598.
+   [INFO DRT-0199]   Number of violations = 190.
+   [INFO DRT-0199]   Number of violations = 16.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage read -94.9 ps of setup and -10.9 ps of hold on the routed wires. Its threshold swaps left
+-34.1 ps and -2.9 ps, and 235 pins over the slew limit. The stage then failed on its own script, which had
+been edited in the checkout while the run read it, so its database was not taken. The stage was run again
+with the larger-size step for slew (ce8b86d) as xfer_final_7b.
