@@ -210,3 +210,8 @@ The ECO stage read -94.9 ps of setup and -10.9 ps of hold on the routed wires. I
 -34.1 ps and -2.9 ps, and 235 pins over the slew limit. The stage then failed on its own script, which had
 been edited in the checkout while the run read it, so its database was not taken. The stage was run again
 with the larger-size step for slew (ce8b86d) as xfer_final_7b.
+
+xfer_final_7b ran the ECO stage again with that step. Its threshold swaps ended as before, with 235 pins
+over the slew limit, and the run was stopped in the larger-size step, which times the design again after
+each of its trial swaps, to give its threads to the slice and the top. No sign-off run of the full route
+exists yet.

@@ -11,49 +11,44 @@ It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements
 
 ## Status
 
-libby-hn is **not signed off**. The partitions' figures below come from the files of db8003d. Three
-changes came after them and are not yet built through sign-off: chains that start and end at the flops
-nearest their ports (e98e489), a valid copy beside each read-select copy of the L3 queue (5a0e5e1), and a
-clock gate lift in the slice that also finds the registers of output paths (d846de7).
+libby-hn is **not signed off**. Every figure below names its run and the commit of the files that made it.
 
-The tag slice is routed to GDS and had a whole sign-off run (slice_final_6): 24 groups pass, among them
-DRC, LVS, routing, IR drop (0.39%), gate-level simulation, equivalence, coverage and mutants. It misses
-setup on `scan_out` by 11.2 ps, because the chain ended 150 um from the pin, hold on one scan link by
-0.4 ps, one clock gate's enable slew (325.8 ps against 320), and the port-register skew (72.6 ps against
-58.8, 2 of 413 registers). The chain ends and the lift address the first and the last. slice_final_7,
-with both, routed in detail without violations, but stopped before its ECO stage, so it has no GDS or
-sign-off run.
+The tag slice is routed to GDS, and its last whole sign-off run (slice_final_9, files of 0cba663) passed
+every group but one: setup +7.6 ps, hold +4.9 ps, port-register skew 26.5 ps, IR drop 0.38%, DRC, LVS,
+routing, gate-level simulation, equivalence, coverage and mutants. One clock gate enable has 329.9 ps of
+slew against 320, driven by an INVx1 that is already SLVT. The ECO stage now gives such a driver the next
+larger size and routes its nets again (ce8b86d); slice_final_10 builds that and had not been signed off
+when these figures were written.
 
-`hn_xfer` has its first routed database and GDS made by `make` and a whole sign-off run (xfer_final_6).
-Its global route moves capacity from M2 and M3 to M4 and M5, the repairs after it are left out, and the
-detailed route is bounded to two passes, which left 6,310 violations. Sign-off fails on those (281 shorts,
-581 DRC markers in the windows checked), on 428 slews of long nets that no repair after global route took
-(up to 716 ps), on setup (-56.4 ps) and hold (-28.9 ps), and on one constant output and 20 unread inputs
-not yet judged. Gate-level simulation, equivalence, crossings, IR drop (0.15%), the grid, the port-register
-skew, coverage and mutants pass.
+`hn_xfer` routes in detail without violations since its route may run to 31 passes (xfer_final_7, files
+of f08d677: 19 passes, 1 h 59 min). Its ECO stage read -94.9 ps of setup, -10.9 ps of hold and 235 pins
+over the slew limit on the routed wires, and threshold swaps left -34.1 ps, -2.9 ps and 235. That run's
+ECO stage failed on its script, which was edited while the run read it; xfer_final_7b runs the stage again
+with the larger-size step. The last whole sign-off run of `hn_xfer` is still that of xfer_final_6, with
+the detailed route bounded to two passes.
 
-The top has no database built by `make` on the final partition views. A trial on views from the
-partitions' tree databases (top_trial10) was placed, clocked and routed globally without overflow. After
-its tree, setup missed on the far slices' `scan_out` and `scan_in` crossings and on the L3 queue's
-read-select copies, which e98e489 and 5a0e5e1 address; after global route the `scan_out` crossings
-missed by 249 ps, which the new chain ends shorten by about 160 ps. There is no top GDS, no sign-off run
-of the top and no flat timing of the assembly. Every open item is listed with its figure in
-`signoff/pending`.
+The top is built by `make` on the routed partitions' views (those of slice_final_6 and xfer_final_6).
+Each partition chain now passes a register at the top at both ends, so that no scan crossing of the die has
+to fit in one cycle (763c71a), and the L3 queues' ports take the output entries' address from a copy of
+their own, which placement puts near the south-edge pins (278a134). In top13 placement repair ended at
++5.0 ps, the tree at +3.4 ps, and the global route without overflow at +0.8 ps of setup and +8.0 ps of hold
+after repair. Its detailed route had not ended when these figures were written, so the top has no GDS, no
+sign-off run and no flat timing yet. Every open item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
-or a failing test, named in its commit. Three have been made since, all in `rtl/top/hn_l3_queue.sv`: two
-output entries, so that the L3 ready reaches no gate enable (914751b, top_cts_4 missed by 168 ps there),
-the replicated read select (8426d57, top_route_1), and a valid copy beside each select copy, so that the
-ready meets only a local gate before the copies (5a0e5e1, top_trial10 missed the copies by 48.7 ps). The
-bench, coverage (99.8% of lines, 99.3% of branches), mutants (29 of 30, 19 of 20 in control) and the
-four-state run pass on the latest; no layout has been built on it.
+or a failing test, named in its commit. Five have been made since, all at the top: in `rtl/top/hn_l3_queue.sv`
+two output entries (914751b, top_cts_4 missed by 168 ps), the replicated read select (8426d57,
+top_route_1), a valid copy beside each select copy (5a0e5e1, top_trial10 missed the copies by 48.7 ps) and
+the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the scan chain stages of
+`rtl/top/hn_scan_stage.sv` (763c71a, top_trial10 missed `scan_out[4]` by 249 ps). The bench, coverage
+(99.8% of lines, 99.3% of branches) and mutants (29 of 30, 19 of 20 in control) pass on 278a134.
 
-Each figure names its run (records and the table in `runs/`) and the commit of the files that made it.
 Closed: the function targets, coverage, mutants at both levels, the channel widths, the die shape, the
-placed utilisations, and in the slice routing, DRC, LVS and IR drop. Open: setup and hold at every level,
-one slew and the port-register skew in the slice, the detailed route, DRC, slews and two structure items
-of `hn_xfer`, the top's layout, skew and insertion across both levels, flat timing, utilisation after
-hold repair, the assembly's SLVT share and IR drop, and the cell estimate.
+placed utilisations, in the slice setup, hold, port-register skew, routing, DRC, LVS and IR drop, and the
+detailed route of `hn_xfer`. Open: one slew in the slice, setup, hold, slews and DRC of `hn_xfer` at
+sign-off, the top's detailed route and everything after it (GDS, sign-off, skew and insertion across both
+levels, flat timing, bus figures, the top's scan shift), utilisation after hold repair, the assembly's
+SLVT share and IR drop, and the cell estimate.
 
 Layout pictures in `runs/`: `hn_xfer_final.png` (xfer_final_6), `hn_tag_slice_final.png` (slice_final_6),
 `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
@@ -67,17 +62,17 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice -11.2 ps (`scan_out`), hn_xfer -56.4 ps (sign-off); top -249.0 ps after global route (trial views) | slice_final_6, xfer_final_6, top_trial10 | db8003d | open |
-| hold at FF | 0 | slice -0.4 ps, hn_xfer -28.9 ps (sign-off); top -99.7 ps after global route, before its hold repair (trial views) | slice_final_6, xfer_final_6, top_trial10 | db8003d | open |
-| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.4% (slice) and 53.9% (hn_xfer) at sign-off | slice_final_1, xfer_final_2, slice_final_6, xfer_final_6 | 8483d64, 14160c0, db8003d | met placed, open after the tree |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +7.6 ps (sign-off); hn_xfer -56.4 ps (sign-off, two route passes), -34.1 ps after the ECO stage on the full route (flow); top +0.8 ps after global route and repair | slice_final_9; xfer_final_6, xfer_final_7; top13 | 0cba663; e080fca, f08d677; aabfd57 | met in the slice, open |
+| hold at FF | 0 | slice +4.9 ps (sign-off); hn_xfer -28.9 ps (sign-off), -2.9 ps after the ECO stage (flow); top +8.0 ps after global route and repair | slice_final_9; xfer_final_6, xfer_final_7; top13 | 0cba663; e080fca, f08d677; aabfd57 | met in the slice, open |
+| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.5% (slice) and 53.9% (hn_xfer) at sign-off | slice_final_1, xfer_final_2, slice_final_9, xfer_final_6 | 8483d64, 14160c0, 0cba663, e080fca | met placed, open after the tree |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
-| die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top_cts_4, top_trial10 | f18dce5, db8003d | met (trial views) |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | clock groups 502.0 to 525.9 ps at SS (trial tree, placement parasitics); slice alone 182.9 ps, 392.7 ps | top_trial10; `make flat-timing` on slice_final_1 | db8003d; edb6052 | open |
+| die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top_cts_4, top13 | f18dce5, 278a134 | met (placed) |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | clock groups 505.4 to 532.4 ps at SS (top13 tree, placement parasitics, on the partitions' views); slice alone 182.9 ps, 392.7 ps | top13; `make flat-timing` on slice_final_1 | 278a134; edb6052 | open |
 | SLVT share | at most 28% of cells | slice 8.1%, hn_xfer 9.9% placed, top 5.5% placed | slice_final_1, xfer_cts_1 (placement), top_place_2 | edb6052, f80dfcf | open (assembly not measured) |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.39%, hn_xfer 0.15% | slice_final_6, xfer_final_6 (sign-off) | db8003d | open (top not routed) |
-| DRC, LVS | clean | slice: DRC and LVS pass, no router violation; hn_xfer: 281 shorts, 581 DRC markers | slice_final_6, xfer_final_6 | db8003d | met in the slice, open |
-| line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% | `signoff --only coverage`; slice_final_6, xfer_final_6 | 5a0e5e1; db8003d | met |
-| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% | `signoff --only mutants`; slice_final_6, xfer_final_6 | 5a0e5e1; db8003d | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.38%, hn_xfer 0.15% | slice_final_9, xfer_final_6 (sign-off) | 0cba663, e080fca | open (top not routed) |
+| DRC, LVS | clean | slice: DRC and LVS pass, no router violation; hn_xfer: no router violation after 19 passes (flow), 281 shorts and 581 DRC markers at its last sign-off (two passes) | slice_final_9; xfer_final_7, xfer_final_6 | 0cba663; f08d677, e080fca | met in the slice, open |
+| line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% | `signoff --only coverage`; slice_final_9, xfer_final_6 | 278a134; 0cba663; e080fca | met |
+| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% | `signoff --only mutants`; slice_final_9, xfer_final_6 | 278a134; 0cba663; e080fca | met |
 | scan chains flushed | every chain | slice 4,993 flops on its final netlist (slice_final_5) and hn_xfer 12,143 flops placed, intact; on hn_xfer's final netlist (xfer_final_6) all 12,143 flops were traced on its chain, and the shift simulation was stopped unfinished after 25 minutes; top not run on a current netlist | `make scan-shift` | 81d41e8, 14160c0, db8003d | open |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station (placement, top_cts_2) | `make bus-figures` | 6ffa5d1 | met placed, open routed |
@@ -137,7 +132,7 @@ jq, tclsh and patch, and for
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off checks of function (lock, design, bench, coverage, mutants), the slice through global placement with its flow and floorplan checks, the early sign-off of every level, the four-state run and every own check on its bad input |
-| `make synth`, `place`, `cts`, `route`, `eco`, `final`, `views` with `LEVEL=...` | one level (`hn_tag_slice`, `hn_xfer`, `libby_hn`) up to that stage in `build/LEVEL/`; `eco` times the routed database on its extracted wires and gives the cells of paths under the setup margin (`ECO_SETUP_MARGIN`, 5 ps) a faster threshold flavour of the same footprint, so that no wire changes; `views` writes a partition's LEF and its slow, fast and typical Liberty, one corner a session |
+| `make synth`, `place`, `cts`, `route`, `eco`, `final`, `views` with `LEVEL=...` | one level (`hn_tag_slice`, `hn_xfer`, `libby_hn`) up to that stage in `build/LEVEL/`; `eco` times the routed database on its extracted wires, gives the cells of paths under the setup margin (`ECO_SETUP_MARGIN`, 5 ps) a faster and those under the hold margin a slower threshold flavour of the same footprint, so that no wire changes, gives the drivers of pins over the slew limit a faster flavour or else the next larger size, and routes the nets of resized cells again; `views` writes a partition's LEF and its slow, fast and typical Liberty, one corner a session |
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
