@@ -7,7 +7,7 @@ the L3, merges the tags of lines written back, and fetches and writes back tags 
 It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements of the tag slice
 `hn_tag_slice` and one transfer partition `hn_xfer`, 26 SRAMs in all.
 
-![hn_xfer routed, run xfer_final_6](runs/hn_xfer_final.png)
+![libby_hn after global route, run top13](runs/libby_hn_top13_grt.png)
 
 ## Status
 
@@ -50,7 +50,7 @@ sign-off, the top's detailed route and everything after it (GDS, sign-off, skew 
 levels, flat timing, bus figures, the top's scan shift), utilisation after hold repair, the assembly's
 SLVT share and IR drop, and the cell estimate.
 
-Layout pictures in `runs/`: `hn_xfer_final.png` (xfer_final_6), `hn_tag_slice_final.png` (slice_final_6),
+Layout pictures in `runs/`: `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_final.png` (xfer_final_6), `hn_tag_slice_final.png` (slice_final_6),
 `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
 `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
 xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and
@@ -136,8 +136,8 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` took 17.6 minutes in a clean clone of 8688bb9 on this machine with an empty HOME, beside a
-flow run on eight threads.
+`make ci` took 18.6 minutes in a clean clone of baa12fe on this machine with an empty HOME, beside flow
+runs on twelve threads.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
