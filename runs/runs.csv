@@ -45,3 +45,6 @@ slice_final_8,hn_tag_slice,signoff,70.20x224.91,0.0076,0.000,-0.0006,0 (detailed
 slice_final_9,hn_tag_slice,signoff (ECO stage again on slice_final_8's route),70.20x224.91,0.0076,0.000,0.0049,0 (detailed route),0,3486,53.5,slice_final_8.rst
 top11,libby_hn,global route (stopped at extra iteration 24),433.296x288.90,-0.1130,-0.8877,,139 cells after 20 extra iterations,,,,top_final.rst
 top12,libby_hn,global route (stopped at extra iteration 28),433.296x288.90,-0.1130,-0.8877,,6 cells after 25 extra iterations,,,,top_final.rst
+slice_final_10,hn_tag_slice,ECO (stopped in its detailed route),70.20x224.91,,,,,508 router violations after two ECO passes,,,slice_final_8.rst
+xfer_final_7,hn_xfer,ECO (failed on its script),104.76x224.91,-0.0341,-0.2785,-0.0029,93 cells (global route); 0 router violations after 19 passes,,,,xfer_route.rst
+xfer_final_7b,hn_xfer,ECO (stopped in the larger-size step),104.76x224.91,,,,0 router violations,,,,xfer_route.rst

@@ -38,12 +38,20 @@ and its whole sign-off run passed hold (+4.9 ps at FF) and every other group but
    fail slew/func/SS: 1 pins over; worst u_message_queue.u_output_gate.u_icg/ENA 0.3299 ns (at most 0.32)
 
 The enable of ``u_message_queue.u_output_gate`` is driven by an INVx1 that is already SLVT, so no threshold
-swap can help. Timed on the routed database, an INVx2 in its place reads 240.3 ps. The ECO stage therefore
-gives such a driver the next larger size (ce8b86d): the fillers are taken out, the cell is legalised with
-every other cell held, its nets lose their wires, and an incremental global route and a detailed route
-follow before the fillers go back. A first trial of that step on slice_final_8's database resized the
-inverter and left no slew over the limit; its detailed route still had 419 violations at 80% of its first
-pass after 25 minutes on four threads, when it was stopped to start the build itself (slice_final_10).
+swap can help. Timed on the routed database, an INVx2 in its place reads 240.3 ps. An ECO step was
+then added that gives such a driver the next larger size (ce8b86d): the fillers are taken out, the cell is
+legalised with every other cell held, its nets lose their wires, and an incremental global route and a
+detailed route follow before the fillers go back. In slice_final_10 it resized the inverter and left no
+slew over the limit in the flow's timing, but the detailed route that followed worked over the whole slice
+and did not converge::
+
+   [INFO FLW-0973] 1 cells resized on slew, 0 pins still over their limit.
+   [INFO DRT-0199]   Number of violations = 511.
+   [INFO DRT-0199]   Number of violations = 508.
+
+Each pass took about 25 minutes on four threads. The run was stopped and the step taken out again
+(cac487f), so the ECO stage is again that of slice_final_9, and this slew stays open. Why a route that was
+clean before the resize came back with 511 violations after its first pass was not found.
 
 .. list-table::
    :header-rows: 1

@@ -215,3 +215,5 @@ xfer_final_7b ran the ECO stage again with that step. Its threshold swaps ended 
 over the slew limit, and the run was stopped in the larger-size step, which times the design again after
 each of its trial swaps, to give its threads to the slice and the top. No sign-off run of the full route
 exists yet.
+The step was taken out again after it failed to converge on the slice (cac487f, runs/slice_final_8.rst), so
+the next run of this stage is the threshold-swap stage of xfer_final_7.

@@ -7,7 +7,7 @@ the L3, merges the tags of lines written back, and fetches and writes back tags 
 It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements of the tag slice
 `hn_tag_slice` and one transfer partition `hn_xfer`, 26 SRAMs in all.
 
-![libby_hn after global route, run top13](runs/libby_hn_top13_grt.png)
+![libby_hn routed, run top13](runs/libby_hn_final.png)
 
 ## Status
 
@@ -16,15 +16,15 @@ libby-hn is **not signed off**. Every figure below names its run and the commit 
 The tag slice is routed to GDS, and its last whole sign-off run (slice_final_9, files of 0cba663) passed
 every group but one: setup +7.6 ps, hold +4.9 ps, port-register skew 26.5 ps, IR drop 0.38%, DRC, LVS,
 routing, gate-level simulation, equivalence, coverage and mutants. One clock gate enable has 329.9 ps of
-slew against 320, driven by an INVx1 that is already SLVT. The ECO stage now gives such a driver the next
-larger size and routes its nets again (ce8b86d); slice_final_10 builds that and had not been signed off
-when these figures were written.
+slew against 320, driven by an INVx1 that is already SLVT. An ECO step that gave such a driver the next
+larger size and routed its nets again (slice_final_10) did not converge: its detailed route over the whole
+slice kept 508 violations after two passes, and the step was taken out again (cac487f).
 
 `hn_xfer` routes in detail without violations since its route may run to 31 passes (xfer_final_7, files
 of f08d677: 19 passes, 1 h 59 min). Its ECO stage read -94.9 ps of setup, -10.9 ps of hold and 235 pins
 over the slew limit on the routed wires, and threshold swaps left -34.1 ps, -2.9 ps and 235. That run's
-ECO stage failed on its script, which was edited while the run read it; xfer_final_7b runs the stage again
-with the larger-size step. The last whole sign-off run of `hn_xfer` is still that of xfer_final_6, with
+ECO stage failed on its script, which was edited while the run read it, and a second ECO run with the
+larger-size step (xfer_final_7b) was stopped. The last whole sign-off run of `hn_xfer` is still that of xfer_final_6, with
 the detailed route bounded to two passes.
 
 The top is built by `make` on the routed partitions' views (those of slice_final_6 and xfer_final_6).
@@ -50,7 +50,7 @@ sign-off, the top's detailed route and everything after it (GDS, sign-off, skew 
 levels, flat timing, bus figures, the top's scan shift), utilisation after hold repair, the assembly's
 SLVT share and IR drop, and the cell estimate.
 
-Layout pictures in `runs/`: `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_final.png` (xfer_final_6), `hn_tag_slice_final.png` (slice_final_6),
+Layout pictures in `runs/`: `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_final.png` (xfer_final_6), `hn_tag_slice_final.png` (slice_final_6),
 `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
 `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
 xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and
@@ -132,7 +132,7 @@ jq, tclsh and patch, and for
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off checks of function (lock, design, bench, coverage, mutants), the slice through global placement with its flow and floorplan checks, the early sign-off of every level, the four-state run and every own check on its bad input |
-| `make synth`, `place`, `cts`, `route`, `eco`, `final`, `views` with `LEVEL=...` | one level (`hn_tag_slice`, `hn_xfer`, `libby_hn`) up to that stage in `build/LEVEL/`; `eco` times the routed database on its extracted wires, gives the cells of paths under the setup margin (`ECO_SETUP_MARGIN`, 5 ps) a faster and those under the hold margin a slower threshold flavour of the same footprint, so that no wire changes, gives the drivers of pins over the slew limit a faster flavour or else the next larger size, and routes the nets of resized cells again; `views` writes a partition's LEF and its slow, fast and typical Liberty, one corner a session |
+| `make synth`, `place`, `cts`, `route`, `eco`, `final`, `views` with `LEVEL=...` | one level (`hn_tag_slice`, `hn_xfer`, `libby_hn`) up to that stage in `build/LEVEL/`; `eco` times the routed database on its extracted wires, gives the cells of paths under the setup margin (`ECO_SETUP_MARGIN`, 5 ps) a faster and those under the hold margin a slower threshold flavour of the same footprint, so that no wire changes, and gives the drivers of pins over the slew limit a faster flavour; `views` writes a partition's LEF and its slow, fast and typical Liberty, one corner a session |
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
