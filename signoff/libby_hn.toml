@@ -98,3 +98,21 @@ reason = "the chip's reset of the clk domain, asynchronous to clk, taken by u_re
 scheme = "reset"
 from = ["aresetn"]
 reason = "the reset of the aclk domain, asynchronous to aclk, taken by u_areset_sync"
+
+# ports that the control registers do not use
+[[allow]]
+what = "constant_output"
+names = ["ctl_bresp[0]", "ctl_rresp[0]"]
+reason = "the control registers answer OKAY or SLVERR only, and both codes have a low bit of 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_arprot", "ctl_awprot"]
+reason = "the control registers treat every access alike, whatever its AXI4-Lite protection type"
+
+# a constant between partitions
+[[crossing]]
+scheme = "static"
+from = ["u_xfer.trk_op[1]"]
+to = ["u_slice*.trk_op"]
+reason = "the tracker sends only the codes 0 and 1 of its operation field, so the upper bit is a constant of hn_xfer, which its timing view gives no clock"

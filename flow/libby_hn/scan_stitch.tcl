@@ -24,3 +24,15 @@ foreach {clock input output} $::env(SCAN_CHAINS) {
 }
 
 source $::env(FLOW_LIB)/scan_stitch.tcl
+
+# names without brackets
+# The stitch names its port buffers and nets after the ports, and the top's scan ports are bits of a bus.
+# Sign-off's parasitics did not reach an instance named scan_out[0]_buffer, which stopped its power and
+# IR-drop runs (top13), so the brackets become underscores.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {^scan_(in|out)\[\d+\]_\w+$} $name]} {
+    $object rename [string map {[ _ ] {}} $name]
+  }
+}
+
