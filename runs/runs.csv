@@ -48,3 +48,4 @@ top12,libby_hn,global route (stopped at extra iteration 28),433.296x288.90,-0.11
 slice_final_10,hn_tag_slice,ECO (stopped in its detailed route),70.20x224.91,,,,,508 router violations after two ECO passes,,,slice_final_8.rst
 xfer_final_7,hn_xfer,ECO (failed on its script),104.76x224.91,-0.0341,-0.2785,-0.0029,93 cells (global route); 0 router violations after 19 passes,,,,xfer_route.rst
 xfer_final_7b,hn_xfer,ECO (stopped in the larger-size step),104.76x224.91,,,,0 router violations,,,,xfer_route.rst
+top13,libby_hn,signoff (started; partial when recorded),433.296x288.90,-0.0056,-0.0056,-0.0245,0 (detailed route after 12 passes),not reported yet,,,top_final.rst

@@ -62,7 +62,59 @@ it ended at +0.8 ps of setup and +8.0 ps of hold (379 more hold buffers)::
 
    Total          9143574       1495183           16.35%             0 /  0 /  0
 
-The detailed route's first pass left 25,059 violations after 33 minutes on eight threads.
+The detailed route converged in 12 passes and 1 h 56 min on eight threads::
+
+   [INFO DRT-0199]   Number of violations = 25059.
+   [INFO DRT-0199]   Number of violations = 7041.
+   [INFO DRT-0199]   Number of violations = 5989.
+   [INFO DRT-0199]   Number of violations = 677.
+   [INFO DRT-0199]   Number of violations = 137.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+On the routed wires the ECO stage read -109.7 ps of setup and -38.7 ps of hold. Its 316 faster swaps
+brought setup to +5.0 ps, and its slower swaps left hold at -35.7 ps on 204 endpoints, where the cells
+on the paths had no slower flavour or too little setup slack. The final stage then wrote the GDS with the
+partitions' layouts merged (runs/libby_hn_final.png). Eight nets kept no parasitics in that stage's
+extraction, because the names that the scan stitch gives the port buffers and nets (``scan_out[0]_buffer``)
+hold brackets.
+
+Sign-off and flat timing
+------------------------
+
+The whole sign-off run (``signoff run signoff/libby_hn.toml -D build=... --record``) was started on the
+final database, with the partitions' views of the build. By the time of this record these groups had
+reported: lock, size, design, bench and coverage pass, and antenna, placement, grid, equivalence, the RTL
+check, corners and macros pass but for open rows written before any routed top existed. The failures::
+
+   fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": ctl_bresp[0], ctl_rresp[0]
+   fail unlisted/func: 4 crossings with no [[crossing]] entry: u_xfer.trk_op[1] (asynchronous) to u_slice3.trk_op[1] (clk).
+   fail SS: 8 of 46534 loaded nets have no or partial parasitics (unrouted or open?): _04057_, _06504_, scan_in[0], scan_in[1]_chain, scan_out[1]_port and 3 more
+   fail slew/func/SS: 109 pins over; worst wire24560/A 0.4714 ns (at most 0.32), u_write_queue.gen_stage[0].payload[450]$_DFF_P_/D 0.4675 ns (at most 0.32)
+   fail output_setup/func/SS: -0.005625 ns (at least 0), u_reset_sync.stage_second$_DFF_P_/QN to l3_cmd_valid; 1 of 1374 endpoints miss
+   fail hold/func/FF: -0.024531 ns (at least 0), u_command_queue.read_copy[0]$_SDFF_PN0_/QN to u_write_queue.gen_stage[1].snapshot[0]$_DFF_P_/SI; 174 of 22590 endpoints miss
+   error run: the parasitics do not fit the layout (instance scan_out\[0\]_buffer:A not found)
+
+The constant response bits, the unread AXI4-Lite protection inputs and hn_xfer's constant ``trk_op[1]``
+are by design; they are listed with their reasons in signoff/libby_hn.toml, and a run of the structure
+and crossing checks on the same database passes with them. The power and IR-drop runs stopped on the
+bracketed names; the stitch now renames them (261b8bd), which takes effect when the top is built again.
+
+``make flat-timing`` timed the assembly from the sign-off netlists and parasitics of top13, slice_final_9
+and xfer_final_6::
+
+   FIGURE setup func slow WNS -56.4 ps TNS -99.2 ps
+   FIGURE hold func slow WNS -7.5 ps TNS -12.8 ps
+   FIGURE hold func fast WNS -27.1 ps TNS -1337.6 ps
+   FIGURE clk insertion delay 646.1 ps at u_slice3/u_write_buffer.gen_entry[1].set[5]$_DFF_P_/CLK against 595 ps
+   FIGURE clk skew 212.0 ps, 434.1 ps at u_xfer/u_staging.u_buffer_high.u_macro/clk to 646.1 ps, against 100 ps
+
+The setup misses and the worst hold miss are inside ``u_xfer``, whose views and netlist are those of
+xfer_final_6 with its two-pass route. The top's own worst hold misses at FF are the paths that sign-off
+reports. Insertion is 51 ps over the specification's 595 ps and skew is twice its 100 ps: the top
+balances its groups and the partitions' clock pins to about 517 ps of register arrival with placement
+parasitics, but in flat timing each partition's sinks, SRAM clock pins included, spread over 163 to 184 ps
+(``u_slice0`` 471.2 to 634.2 ps, ``u_xfer`` 434.1 to 617.7 ps).
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +143,11 @@ The detailed route's first pass left 25,059 violations after 33 minutes on eight
      - not reached
      - not reached
      - +0.8 ps, +8.0 ps
+   * - detailed route
+     - not reached
+     - not reached
+     - 0 violations after 12 passes
+   * - setup and hold at sign-off (SS, FF)
+     - not reached
+     - not reached
+     - -5.6 ps (``l3_cmd_valid``), -24.5 ps on 174 endpoints

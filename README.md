@@ -27,13 +27,18 @@ ECO stage failed on its script, which was edited while the run read it, and a se
 larger-size step (xfer_final_7b) was stopped. The last whole sign-off run of `hn_xfer` is still that of xfer_final_6, with
 the detailed route bounded to two passes.
 
-The top is built by `make` on the routed partitions' views (those of slice_final_6 and xfer_final_6).
-Each partition chain now passes a register at the top at both ends, so that no scan crossing of the die has
-to fit in one cycle (763c71a), and the L3 queues' ports take the output entries' address from a copy of
-their own, which placement puts near the south-edge pins (278a134). In top13 placement repair ended at
-+5.0 ps, the tree at +3.4 ps, and the global route without overflow at +0.8 ps of setup and +8.0 ps of hold
-after repair. Its detailed route had not ended when these figures were written, so the top has no GDS, no
-sign-off run and no flat timing yet. Every open item is listed with its figure in `signoff/pending`.
+The top is built by `make` on the routed partitions' views (those of slice_final_6 and xfer_final_6) and
+has its first routed database and GDS (top13, files of 278a134 with the route settings of aabfd57). Each
+partition chain passes a register at the top at both ends, so that no scan crossing of the die has to fit
+in one cycle (763c71a), and the L3 queues' ports take the output entries' address from a copy of their
+own, which placement puts near the south-edge pins (278a134). Placement repair ended at +5.0 ps, the tree
+at +3.4 ps, the global route without overflow, and the detailed route without violations after 12 passes.
+Its whole sign-off run had not ended when these figures were written. The groups that had reported show
+setup met but for `l3_cmd_valid` (-5.6 ps), hold missing by 24.5 ps at FF on 174 endpoints, 109 slews over
+the limit, and power and IR drop stopped on bracketed net names that the scan stitch no longer makes
+(261b8bd). Flat timing of the assembly (`make flat-timing` on top13, slice_final_9 and xfer_final_6) reads
+setup -56.4 ps and hold -27.1 ps, the worst of both inside `hn_xfer`, 646.1 ps of insertion and 212.0 ps of
+skew. Every open item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit. Five have been made since, all at the top: in `rtl/top/hn_l3_queue.sv`
@@ -62,18 +67,18 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +7.6 ps (sign-off); hn_xfer -56.4 ps (sign-off, two route passes), -34.1 ps after the ECO stage on the full route (flow); top +0.8 ps after global route and repair | slice_final_9; xfer_final_6, xfer_final_7; top13 | 0cba663; e080fca, f08d677; aabfd57 | met in the slice, open |
-| hold at FF | 0 | slice +4.9 ps (sign-off); hn_xfer -28.9 ps (sign-off), -2.9 ps after the ECO stage (flow); top +8.0 ps after global route and repair | slice_final_9; xfer_final_6, xfer_final_7; top13 | 0cba663; e080fca, f08d677; aabfd57 | met in the slice, open |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +7.6 ps (sign-off); hn_xfer -56.4 ps (sign-off, two route passes), -34.1 ps after the ECO stage on the full route (flow); top -5.6 ps (sign-off, `l3_cmd_valid`); assembly -56.4 ps (flat, inside hn_xfer) | slice_final_9; xfer_final_6, xfer_final_7; top13 | 0cba663; e080fca, f08d677; 278a134, aabfd57 | met in the slice, open |
+| hold at FF | 0 | slice +4.9 ps (sign-off); hn_xfer -28.9 ps (sign-off), -2.9 ps after the ECO stage (flow); top -24.5 ps on 174 endpoints (sign-off); assembly -27.1 ps (flat) | slice_final_9; xfer_final_6, xfer_final_7; top13 | 0cba663; e080fca, f08d677; 278a134, aabfd57 | met in the slice, open |
 | utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.5% (slice) and 53.9% (hn_xfer) at sign-off | slice_final_1, xfer_final_2, slice_final_9, xfer_final_6 | 8483d64, 14160c0, 0cba663, e080fca | met placed, open after the tree |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
-| die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top_cts_4, top13 | f18dce5, 278a134 | met (placed) |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | clock groups 505.4 to 532.4 ps at SS (top13 tree, placement parasitics, on the partitions' views); slice alone 182.9 ps, 392.7 ps | top13; `make flat-timing` on slice_final_1 | 278a134; edb6052 | open |
+| die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top13 (routed) | 278a134 | met |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 212.0 ps, 646.1 ps from the corner pin at SS (flat timing of the assembly) | top13 with slice_final_9 and xfer_final_6 | 278a134, aabfd57 | open |
 | SLVT share | at most 28% of cells | slice 8.1%, hn_xfer 9.9% placed, top 5.5% placed | slice_final_1, xfer_cts_1 (placement), top_place_2 | edb6052, f80dfcf | open (assembly not measured) |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.38%, hn_xfer 0.15% | slice_final_9, xfer_final_6 (sign-off) | 0cba663, e080fca | open (top not routed) |
-| DRC, LVS | clean | slice: DRC and LVS pass, no router violation; hn_xfer: no router violation after 19 passes (flow), 281 shorts and 581 DRC markers at its last sign-off (two passes) | slice_final_9; xfer_final_7, xfer_final_6 | 0cba663; f08d677, e080fca | met in the slice, open |
+| DRC, LVS | clean | slice: DRC and LVS pass, no router violation; hn_xfer: no router violation after 19 passes (flow), 281 shorts and 581 DRC markers at its last sign-off (two passes); top: no router violation after 12 passes (flow), DRC and LVS not yet reported | slice_final_9; xfer_final_7, xfer_final_6; top13 | 0cba663; f08d677, e080fca; aabfd57 | met in the slice, open |
 | line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% | `signoff --only coverage`; slice_final_9, xfer_final_6 | 278a134; 0cba663; e080fca | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% | `signoff --only mutants`; slice_final_9, xfer_final_6 | 278a134; 0cba663; e080fca | met |
-| scan chains flushed | every chain | slice 4,993 flops on its final netlist (slice_final_5) and hn_xfer 12,143 flops placed, intact; on hn_xfer's final netlist (xfer_final_6) all 12,143 flops were traced on its chain, and the shift simulation was stopped unfinished after 25 minutes; top not run on a current netlist | `make scan-shift` | 81d41e8, 14160c0, db8003d | open |
+| scan chains flushed | every chain | slice 4,993 flops on its final netlist (slice_final_5) and hn_xfer 12,143 flops placed, intact; on the top's final netlist all 7 chains traced, 42,080 scan flops and 10 stages, shift simulation not ended when recorded | `make scan-shift` | 81d41e8, 14160c0; top13 | open |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station (placement, top_cts_2) | `make bus-figures` | 6ffa5d1 | met placed, open routed |
 | cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis (clean clone) | 271437e | estimate exceeded |
