@@ -95,6 +95,14 @@ check, corners and macros pass but for open rows written before any routed top e
    fail hold/func/FF: -0.024531 ns (at least 0), u_command_queue.read_copy[0]$_SDFF_PN0_/QN to u_write_queue.gen_stage[1].snapshot[0]$_DFF_P_/SI; 174 of 22590 endpoints miss
    error run: the parasitics do not fit the layout (instance scan_out\[0\]_buffer:A not found)
 
+Gate-level simulation, routing, the SDC and exception checks and mutants passed later, and two more
+groups failed::
+
+   fail slew/func/TT: 95.035 ps (at most 60), u_write_queue.gen_slot[5].payload[212]$_DFF_P_/CLK; 72 of 9979 pins over
+   fail endpoints/func: 4 endpoints are unconstrained: u_slice0/trk_op[1], u_slice1/trk_op[1], u_slice2/trk_op[1], u_slice3/trk_op[1]
+
+DRC and LVS had not reported when this record was written.
+
 The constant response bits, the unread AXI4-Lite protection inputs and hn_xfer's constant ``trk_op[1]``
 are by design; they are listed with their reasons in signoff/libby_hn.toml, and a run of the structure
 and crossing checks on the same database passes with them. The power and IR-drop runs stopped on the
@@ -108,6 +116,8 @@ and xfer_final_6::
    FIGURE hold func fast WNS -27.1 ps TNS -1337.6 ps
    FIGURE clk insertion delay 646.1 ps at u_slice3/u_write_buffer.gen_entry[1].set[5]$_DFF_P_/CLK against 595 ps
    FIGURE clk skew 212.0 ps, 434.1 ps at u_xfer/u_staging.u_buffer_high.u_macro/clk to 646.1 ps, against 100 ps
+   FIGURE hold shift fast WNS -27.1 ps TNS -1337.6 ps
+   FIGURE setup shift slow WNS 5344.2 ps TNS 0.0 ps
 
 The setup misses and the worst hold miss are inside ``u_xfer``, whose views and netlist are those of
 xfer_final_6 with its two-pass route. The top's own worst hold misses at FF are the paths that sign-off
