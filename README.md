@@ -33,9 +33,10 @@ partition chain passes a register at the top at both ends, so that no scan cross
 in one cycle (763c71a), and the L3 queues' ports take the output entries' address from a copy of their
 own, which placement puts near the south-edge pins (278a134). Placement repair ended at +5.0 ps, the tree
 at +3.4 ps, the global route without overflow, and the detailed route without violations after 12 passes.
-Its whole sign-off run had not ended when these figures were written. The groups that had reported show
-setup met but for `l3_cmd_valid` (-5.6 ps), hold missing by 24.5 ps at FF on 174 endpoints, 109 slews over
-the limit, and power and IR drop stopped on bracketed net names that the scan stitch no longer makes
+Its whole sign-off run had not ended when these figures were written. Of the groups that had reported,
+gate-level simulation, equivalence, routing, mutants and the SDC and exception checks pass; setup is met but for
+`l3_cmd_valid` (-5.6 ps), hold misses by 24.5 ps at FF on 174 endpoints, 109 pins are over the slew limit
+and 72 clock pins over the clock slew limit at TT, and power and IR drop stopped on bracketed net names that the scan stitch no longer makes
 (261b8bd). Flat timing of the assembly (`make flat-timing` on top13, slice_final_9 and xfer_final_6) reads
 setup -56.4 ps and hold -27.1 ps, the worst of both inside `hn_xfer`, 646.1 ps of insertion and 212.0 ps of
 skew. Every open item is listed with its figure in `signoff/pending`.
