@@ -142,7 +142,7 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` took 18.6 minutes in a clean clone of baa12fe on this machine with an empty HOME, beside flow
+`make ci` took 14.0 minutes in a clean clone of cea4b0c on this machine with an empty HOME, beside flow
 runs on twelve threads.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
