@@ -161,3 +161,11 @@ parasitics, but in flat timing each partition's sinks, SRAM clock pins included,
      - not reached
      - not reached
      - -5.6 ps (``l3_cmd_valid``), -24.5 ps on 174 endpoints
+
+``make scan-shift-libby_hn`` on the final netlist of top13 traced all seven chains, with each partition
+modelled by its own traced chain, and shifted a 256-bit pattern through each intact in 12,401 cycles::
+
+   chain scan_in[6] to scan_out[6]: 12145 flops, 12147 inversions
+   FIGURE chain 6: 12145 flops, 256 of 256 pattern bits arrived intact
+   PASS
+

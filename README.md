@@ -79,7 +79,7 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | DRC, LVS | clean | slice: DRC and LVS pass, no router violation; hn_xfer: no router violation after 19 passes (flow), 281 shorts and 581 DRC markers at its last sign-off (two passes); top: no router violation after 12 passes (flow), DRC and LVS not yet reported | slice_final_9; xfer_final_7, xfer_final_6; top13 | 0cba663; f08d677, e080fca; aabfd57 | met in the slice, open |
 | line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% | `signoff --only coverage`; slice_final_9, xfer_final_6 | 278a134; 0cba663; e080fca | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% | `signoff --only mutants`; slice_final_9, xfer_final_6 | 278a134; 0cba663; e080fca | met |
-| scan chains flushed | every chain | slice 4,993 flops on its final netlist (slice_final_5) and hn_xfer 12,143 flops placed, intact; on the top's final netlist all 7 chains traced, 42,080 scan flops and 10 stages, shift simulation not ended when recorded | `make scan-shift` | 81d41e8, 14160c0; top13 | open |
+| scan chains flushed | every chain | top: all 7 chains of its final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops on its final netlist (slice_final_5); hn_xfer 12,143 flops placed, its final netlist not flushed to the end | `make scan-shift` | top13; 81d41e8; 14160c0 | open (hn_xfer) |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station (placement, top_cts_2) | `make bus-figures` | 6ffa5d1 | met placed, open routed |
 | cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis (clean clone) | 271437e | estimate exceeded |
