@@ -101,7 +101,12 @@ groups failed::
    fail slew/func/TT: 95.035 ps (at most 60), u_write_queue.gen_slot[5].payload[212]$_DFF_P_/CLK; 72 of 9979 pins over
    fail endpoints/func: 4 endpoints are unconstrained: u_slice0/trk_op[1], u_slice1/trk_op[1], u_slice2/trk_op[1], u_slice3/trk_op[1]
 
-DRC and LVS had not reported when this record was written.
+LVS then found three shorts, all on nets of ``hn_xfer``'s pins, whose merged layout is that of xfer_final_6
+with its two-pass route::
+
+   fail shorts: 3 shorts: VDD to VSS to msg_entry[10] to msg_entry[12], rd_flit[466] to rd_flit[472], rd_flit[220] to rd_flit[236]
+
+DRC had not reported when this record was written.
 
 The constant response bits, the unread AXI4-Lite protection inputs and hn_xfer's constant ``trk_op[1]``
 are by design; they are listed with their reasons in signoff/libby_hn.toml, and a run of the structure
