@@ -56,7 +56,8 @@ sign-off, the top's detailed route and everything after it (GDS, sign-off, skew 
 levels, flat timing, bus figures, the top's scan shift), utilisation after hold repair, the assembly's
 SLVT share and IR drop, and the cell estimate.
 
-Layout pictures in `runs/`: `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_final.png` (xfer_final_6), `hn_tag_slice_final.png` (slice_final_6),
+Layout pictures in `runs/`: `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_6),
+`hn_tag_slice_final.png` (slice_final_9),
 `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
 `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
 xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and
