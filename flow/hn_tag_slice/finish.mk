@@ -5,3 +5,6 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 export HN_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_margins.tcl
