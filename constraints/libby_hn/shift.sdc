@@ -17,6 +17,16 @@ set_timing_derate -late 1.05 -net_delay
 # Scan shift holds the scan enable high, so every register takes its SI.
 set_case_analysis 1 [get_ports scan_en]
 
+# hn_xfer's constant output
+# The tracker sends the slices only the fill and merge codes, 0 and 1, so hn_xfer drives trk_op[1] from a
+# tie cell and its timing view gives that pin no arc. Read by their views, the slices' trk_op[1] inputs
+# would be unconstrained endpoints, so the constant is stated here; read flat, the tie cell itself holds it.
+foreach slice [get_cells u_slice*] {
+  if {![get_property $slice is_hierarchical]} {
+    set_case_analysis 0 [get_pins "[get_full_name $slice]/trk_op\[1\]"]
+  }
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

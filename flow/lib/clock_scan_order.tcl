@@ -12,7 +12,12 @@ proc scan_source {pin} {
   return ""
 }
 
-set ::scan_input_buffers [lmap {clock input output} $::env(SCAN_CHAINS) { string cat $input _buffer }]
+# A chain's port buffer is named after its port, with a bus bit's brackets made underscores at the top
+# (flow/libby_hn/scan_stitch.tcl): scan_in[2] has scan_in_2_buffer.
+proc port_buffer {port} {
+  return [string map {[ _ ] {}} ${port}_buffer]
+}
+set ::scan_input_buffers [lmap {clock input output} $::env(SCAN_CHAINS) { port_buffer $input }]
 
 # chains as stitched
 set next {}
@@ -64,12 +69,12 @@ set lookahead 12
 set penalty [expr {[ord::microns_to_dbu 1.0] * 1e12}]
 set left_nets {}
 foreach {clock input output} $::env(SCAN_CHAINS) {
-  set head_buffer [$block findInst ${input}_buffer]
+  set head_buffer [$block findInst [port_buffer $input]]
   set chain [list [dict get $heads [$head_buffer getName]]]
   while {[dict exists $next [[lindex $chain end] getName]]} {
     lappend chain [dict get $next [[lindex $chain end] getName]]
   }
-  set tail [scan_source [[$block findInst ${output}_buffer] findITerm A]]
+  set tail [scan_source [[$block findInst [port_buffer $output]] findITerm A]]
   if {$tail ne [lindex $chain end]} {
     utl::error FLW 942 "Chain $input to $output does not end at $output after [llength $chain] flops."
   }
@@ -81,8 +86,8 @@ foreach {clock input output} $::env(SCAN_CHAINS) {
   set head [lindex $chain 0]
   set tail [lindex $chain end]
   if {[llength $chain] > 2} {
-    set input_buffer [$block findInst ${input}_buffer]
-    set output_buffer [$block findInst ${output}_buffer]
+    set input_buffer [$block findInst [port_buffer $input]]
+    set output_buffer [$block findInst [port_buffer $output]]
     lassign [$input_buffer getLocation] x y
     set head [lindex [lsort -real -index 1 [lmap inst $chain { list $inst [distance $inst $x $y] }]] 0 0]
     lassign [$output_buffer getLocation] x y

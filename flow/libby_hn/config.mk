@@ -59,6 +59,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/placed.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/placed.tcl
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+# Repairs aim 20% under the slew limits: after the detailed route of top13, sign-off's extraction read 109
+# pins over 320 ps at SS (worst 471 ps) where the flow's repair after global route had left none.
+export SLEW_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2

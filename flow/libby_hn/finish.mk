@@ -9,8 +9,11 @@ export HN_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 # With the chains in clock order, most hold repairs at the top are short shift links inside one leaf and
 # the input ports' first registers, each a few ps short of the margin. 15 ps took 10,294 buffers (run
-# top_cts_3). The partitions' 5 ps left +0.8 ps at sign-off, and 3 ps more covers the top's longer wires.
-export HOLD_SLACK_MARGIN = 8
+# top_cts_3). The partitions' 5 ps left +0.8 ps at sign-off, and 3 ps more was meant to cover the top's
+# longer wires. top13 ended its global route at +8.0 ps of hold and sign-off read -24.5 ps at FF, 27 ps of
+# it from clock wire on M2 and M3 (route_layers.tcl now keeps clock nets on M4 and above); the other
+# 6 ps came from the extraction of the data and clock wires, and the margin takes 4 ps of them.
+export HOLD_SLACK_MARGIN = 12
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
