@@ -217,3 +217,64 @@ each of its trial swaps, to give its threads to the slice and the top. No sign-o
 exists yet.
 The step was taken out again after it failed to converge on the slice (cac487f, runs/slice_final_8.rst), so
 the next run of this stage is the threshold-swap stage of xfer_final_7.
+
+Sign-off of the full route (xfer_final_7)
+-----------------------------------------
+
+The threshold-swap stage ran again on xfer_final_7's route with the script of 0cba663 (``make views
+LEVEL=hn_xfer`` at 195e979), and ended as the first time: -34.1 ps of setup, -2.9 ps of hold and 235 pins
+over the slew limit on the flow's extraction, after 658 swaps. The final stage and the three views
+followed. The whole sign-off run (``signoff run signoff/hn_xfer.toml --record -j 4``) then took 67
+minutes and gave SIGNOFF FAIL::
+
+   SIGNOFF FAIL hn_xfer (not signed off): 21 passed; failed: routing, drc, lvs; open: slack, clocks, electrical
+
+Routing, DRC (51 of 253 windows) and LVS failed only because their open rows, written for xfer_final_6,
+no longer matched a failure: the full route has no short and no router violation left. The rows were
+removed. What stays open::
+
+   fail setup/func/SS: -0.035147 ns (at least 0), rd_flit[273] to u_staging.arrival_data[273]$_DFF_P_/D; 19 of 25148 endpoints miss
+   fail hold/func/FF: -0.002897 ns (at least 0), u_tracker.g_entry[11].u_entry.fill_tags[22]$_DFF_P_/QN to u_tracker.g_entry[0].u_entry.fill_tags[22]$_DFF_P_/SI; 3 of 25148 endpoints miss
+   fail slew/func/SS: 235 pins over; worst place12074/A 0.7244 ns (at most 0.32)
+   fail slew/func/TT: 124.59 ps (at most 60), u_message.query_block[17]$_DFF_P_/CLK; 56 of 12143 pins over
+
+Sign-off's setup is 1 ps worse than the flow's extraction read. Of the 19 setup misses, 11 are input ports
+into the staging register or into clock-gate enables, and 4 run from one tracker entry to the staging
+SRAM's address. IR drop, power, gate-level simulation, equivalence, mutants, bench and coverage pass. The
+slews are long nets that the tree stage's repair, on placement parasitics, did not see, and this level has
+no repair after the global route (its incremental route stops on the cells over capacity). Both they and
+the setup misses need cells resized or buffers added on the routed database, with a detailed route that
+reaches only the nets it touched: an ECO route on the slice's routed database (slice_final_9, one
+inverter resized, 4 threads) spent 6 minutes on pin access and was 30% into its first pass, over the
+whole slice, after 15 more, so it was stopped.
+
+The scan chain of the final netlist was shifted through (``make scan-shift-hn_xfer``, Icarus, 12,399
+cycles): 12,143 flops, 12,143 inversions, and 256 of 256 pattern bits arrived intact (PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - xfer_final_6
+     - xfer_final_7
+   * - router violations (flow; sign-off)
+     - 6,310; 5,580
+     - 0; routing passes
+   * - shorts, DRC (51 of 253 windows), LVS
+     - 281, 581 markers, fail
+     - none, pass, pass
+   * - setup WNS at SS (flow after ECO; sign-off)
+     - -91.5 ps; -56.4 ps
+     - -34.1 ps; -35.1 ps (19 endpoints)
+   * - hold WNS at FF (flow after ECO; sign-off)
+     - -28.7 ps; -28.9 ps
+     - -2.9 ps; -2.9 ps (3 endpoints)
+   * - slew misses at SS (sign-off)
+     - 428 pins, worst 716.2 ps
+     - 235 pins, worst 724.4 ps
+   * - register clock pins over 60 ps at TT
+     - 52, worst 136.9 ps
+     - 56, worst 124.6 ps
+   * - cell area, power (sign-off)
+     - 9,119 um2, 17.47 mW
+     - 9,124 um2, 17.46 mW
