@@ -8,9 +8,9 @@ export HOLD_SLACK_MARGIN = 5
 
 # routing
 # The flow's repairs after the global route end in incremental routes that stop on any cell over capacity
-# (GRT-0232), so they are left out, the tree stage repairs slew with a margin instead, and the ECO stage
-# mends timing on the routed database. Two passes of the detailed route left 6,310 violations and 281
-# shorts (xfer_final_6), so it now runs on to 31 passes, which bounds its time should it stop converging.
+# (GRT-0232), so whole global routes replace them (route_layers.tcl); the tree stage repairs slew with a
+# margin as well, and the ECO stage mends timing on the routed database. Two passes of the detailed route
+# left 6,310 violations and 281 shorts (xfer_final_6), so it now runs on to 31 passes, which bounds its
+# time should it stop converging.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -18,20 +18,13 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_
 # violation, and the routes were gone after it (EST-0005, xfer_final_5).
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
-# The stage's repairs are left out (finish.mk), so its incremental routes have nothing to route. An
-# incremental route with nothing changed still judged the whole congestion again: without the allowance
-# it stopped (GRT-0232), and with it the routes were dropped and the parasitics refused (EST-0005). The
-# incremental routes are therefore skipped.
-if {[info commands global_route_whole] eq ""} {
-  rename global_route global_route_whole
-  proc global_route {args} {
-    if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      utl::info FLW 980 "Incremental global route skipped: the stage changes no net."
-      return
-    }
-    global_route_whole {*}$args
-  }
-}
+# The repairs after the global route, and the repair 20% under the slew limits
+# With the repairs after the global route left out (xfer_final_7), sign-off read 235 pins over the slew limit
+# (worst 724 ps) and setup -35.1 ps on long nets that the placement's estimate had not shown. The repairs run
+# again, each followed by a whole global route instead of an incremental one (route_reroute.tcl), and they
+# aim 20% under the limits, as in the tag slice.
+set ::env(SLEW_MARGIN) 20
+source $::env(FLOW_LIB)/route_reroute.tcl
 
 # clock nets without the double-spacing rule
 # The tree builder gives the root nets of every tree a non-default rule. The global router then counted the

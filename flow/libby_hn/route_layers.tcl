@@ -18,6 +18,10 @@ set_global_routing_layer_adjustment M6-M7 0.05
 # resistance. Over the partitions the top has M6 and M7 only, which this range includes.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
+# whole global routes after the repairs (route_reroute.tcl): top14's incremental route after its timing
+# repair was still maze routing after 1 h 40 min
+source $::env(FLOW_LIB)/route_reroute.tcl
+
 # clock nets without the double-spacing rule
 # The tree builder gives the root nets of every tree a non-default rule. The global router then counted the
 # response arbiter's gated slot roots at 208 tracks in a 19-track cell (top11), as it did the tracker
