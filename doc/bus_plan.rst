@@ -129,3 +129,96 @@ other bit of ``lkp_`` and ``wrm_`` starts at the station above its slice.
 The buses between two partitions (``msg_``, ``trk_`` and ``res_`` into ``hn_xfer``) have at least 378 ps
 of setup slack, the buses from the top into a partition at least 143 ps, and no bus needs more than four
 repeaters, so none is at risk of needing a station.
+
+Routed buses (top13)
+--------------------
+
+``make bus-figures`` was run on the final database of top13, the first routed top (files of 278a134 with
+the route settings of aabfd57, die 433.3 x 288.9 um), so the lengths below are the routed wires from the
+partition pin to the first register or gate on the other side, and the layers are the share of each
+layer in those wires. The slack column of the check is still taken with placement parasitics; the routed
+timing of the same paths is that of sign-off and of the flat timing of the assembly (README). Every bus of
+the plan takes one cycle on the routed top, with no station, so the measured latencies match the plan and
+the bench's 9-cycle hit stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Routed length, mean and max (um)
+     - Main layers
+     - Repeaters
+     - Crossing a partition
+     - Cycles
+   * - ``lkp_``, each slice
+     - 12.7 to 24.2; up to 110.7 to 276.3
+     - M2 to M4
+     - 0 to 3
+     - 1 bit over its own slice (``u_slice1``, ``u_slice2``)
+     - 1
+   * - ``wrm_``, each slice
+     - 7.7 to 50.2; up to 68.1 to 300.5
+     - M4, M2, M3
+     - 0 to 3
+     - none
+     - 1
+   * - ``res_``, each slice
+     - 138.4 to 251.7; up to 189.8 to 321.0
+     - M6 and M7 from ``u_slice0`` and ``u_slice1``, M2 and M3 from ``u_slice2`` and ``u_slice3``
+     - 0 to 2
+     - up to 13 bits over ``u_slice0``, ``u_slice1`` and ``u_xfer``, on M6 and M7
+     - 1
+   * - ``msg_``, each slice to ``hn_xfer``
+     - 118.6 to 221.8; up to 178.2 to 318.1
+     - M5 to M7
+     - none
+     - 82 bits of ``u_slice0``'s and 80 of ``u_slice1``'s over ``u_slice1``, on M6 and M7
+     - 1
+   * - ``trk_``, ``hn_xfer`` to each slice
+     - 119.2 to 298.4; up to 182.8 to 357.2
+     - M6 (49%), M4
+     - 0 to 1
+     - 16 bits over ``u_xfer`` and up to 7 over a slice, on M6 and M7
+     - 1
+   * - ``nrq_`` and ``tok_``
+     - 90.2 and 86.8; up to 250.1 and 99.6
+     - M3 and M4
+     - 0 to 4
+     - up to 9 bits over ``u_xfer``, on M6 and M7
+     - 1
+   * - ``mesh_dat_in`` to the write queue
+     - 168.4; up to 488.5 (8 of 13,837 hops taken pin to pin, with no wire)
+     - M3, M7, M5
+     - 0 to 7
+     - 83 bits over ``u_xfer``, 26 over ``u_slice1``, 7 over ``u_slice0``
+     - 1
+   * - write queue to ``l3_wr``
+     - 19.6; up to 60.4
+     - M3, M4, M2
+     - 1
+     - none
+     - 1
+   * - ``l3_rd`` to ``hn_xfer`` (``rd_``)
+     - 20.0; up to 54.8
+     - M3
+     - 1 to 2
+     - none
+     - 1
+   * - ``hn_xfer`` to ``mesh_dat_out`` (``lo_``)
+     - 84.1; up to 105.2
+     - M5, M4
+     - 0 to 2
+     - 3 bits over ``u_xfer``
+     - 1
+   * - snoop and fetch responses, memory requests, completions (``snp_``, ``frs_``, ``mrq_``, ``cmp_``)
+     - 37.3 to 143.5; up to 79.3 to 220.9
+     - M3, M5
+     - 0 to 2
+     - up to 14 bits over ``u_xfer``
+     - 1
+
+The buses that cross a partition do so over it on M6 and M7, as planned; no partition carries a
+feedthrough. The longest bus between partitions is ``trk_`` to ``u_slice3`` (357.2 um at most); the
+longest of all is ``mesh_dat_in`` (488.5 um from the north pins to the write queue). The pins that no bus holds are the clock, reset and scan pins, the slices'
+``flush_start``, ``flush_busy`` and ``init_busy``, and ``hn_xfer``'s ``epoch``, ``writes_pending`` and
+event pins, as before.

@@ -49,3 +49,6 @@ slice_final_10,hn_tag_slice,ECO (stopped in its detailed route),70.20x224.91,,,,
 xfer_final_7,hn_xfer,ECO (failed on its script),104.76x224.91,-0.0341,-0.2785,-0.0029,93 cells (global route); 0 router violations after 19 passes,,,,xfer_route.rst
 xfer_final_7b,hn_xfer,ECO (stopped in the larger-size step),104.76x224.91,,,,0 router violations,,,,xfer_route.rst
 top13,libby_hn,signoff (started; partial when recorded),433.296x288.90,-0.0056,-0.0056,-0.0245,0 (detailed route after 12 passes),not reported yet,,,top_final.rst
+xfer_final_7,hn_xfer,signoff (ECO stage rerun at 195e979),104.76x224.91,-0.0351,-0.2354,-0.0029,93 cells (global route); 0 router violations after 19 passes,routing DRC LVS pass,9124,,xfer_route.rst
+slice_final_11,hn_tag_slice,signoff,70.20x224.91,0.0114,0.0000,0.0050,0 router violations after 7 passes,DRC LVS pass,3487,,slice_final_11.rst
+top13,libby_hn,signoff (whole run at 195e979),433.296x288.90,-0.0056,-0.0056,-0.0245,0 (detailed route after 12 passes),184 markers in 6 rules inside u_xfer; LVS 3 shorts (xfer_final_6 layout),7247,,top_final.rst

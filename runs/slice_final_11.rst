@@ -9,8 +9,8 @@ was under 288 ps. An ECO step that resized such drivers and routed their nets ag
 slice and did not converge (slice_final_10, runs/slice_final_8.rst).
 
 The repair after the global route now aims 20% under the limits (flow/hn_tag_slice/route_margins.tcl,
-c0559a4). Placement and its repairs are unchanged, so the run started from the saved tree stage of
-slice_final_9's placement (``make views LEVEL=hn_tag_slice NUM_CORES=8`` at c0559a4). The tree took
+9c47636). Placement and its repairs are unchanged, so the run started from the saved tree stage of
+slice_final_9's placement (``make views LEVEL=hn_tag_slice NUM_CORES=8`` at a commit whose slice files are those of 9c47636). The tree took
 1,016 hold buffers. The repair after the global route found 3 slews at the new margin and put 6 buffers on
 them, and its timing repair added 25 hold buffers::
 
@@ -32,13 +32,13 @@ Every group passed but one, electrical, whose only failures were the two open ro
 
    SIGNOFF FAIL hn_tag_slice (not signed off): 26 passed; failed: electrical
 
-Those rows were removed from signoff/pending (7a7c601), and the whole run was made again on the same
-database from a checkout of that commit (``signoff run signoff/hn_tag_slice.toml --record -j 4``, 24
+Those rows were removed from signoff/pending, and the whole run was made again on the same
+database from a checkout with that change (``signoff run signoff/hn_tag_slice.toml --record -j 4``, 24
 minutes, the same figures)::
 
    SIGNOFF PASS hn_tag_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The tag slice is signed off on slice_final_11 (files of c0559a4). The scan chain of the final netlist shifts intact (``make
+The tag slice is signed off on slice_final_11 (files of 9c47636). The scan chain of the final netlist shifts intact (``make
 scan-shift-hn_tag_slice``: 4,993 flops, 256 of 256 pattern bits).
 
 .. list-table::
@@ -68,3 +68,7 @@ scan-shift-hn_tag_slice``: 4,993 flops, 256 of 256 pattern bits).
 
 The top of this session (top14) was built on slice_final_9's views and GDS, which were copied into its
 build folder before this run began; the slice's boundary views of the two runs were not compared.
+
+The commits at which this run and its sign-off were made did not land, since the machine that held them
+was replaced; their files stand in 9c47636 (the slice's flow) and in the signoff/pending of the commit
+that carries this record.

@@ -174,3 +174,76 @@ modelled by its own traced chain, and shifted a 256-bit pattern through each int
    FIGURE chain 6: 12145 flops, 256 of 256 pattern bits arrived intact
    PASS
 
+
+First whole sign-off run of top13 (stopped by the kernel)
+---------------------------------------------------------
+
+The whole sign-off run of top13 (``signoff run signoff/libby_hn.toml -D build=... --record -j 6``, from a
+checkout of 195e979) was killed by the kernel's out-of-memory killer at about 03:07, 58 minutes in, while
+its DRC windows ran (26 had reported): its own process held 19.8 GB, beside the detailed route of
+slice_final_11, the whole sign-off run of ``hn_xfer`` and top14's placement. Nothing was recorded. Before
+it stopped it had passed structure and crossings (with the [[allow]] and [[crossing]] entries of
+261b8bd), design, RTL, placement, grid, equivalence, gate-level simulation, routing, bench, coverage,
+macros, corners and the SDC and exception checks, and confirmed the open items above. A second whole run was then started on its own (below).
+
+top14: clock wires on M4 to M7 (stopped at the global route)
+------------------------------------------------------------
+
+top14 rebuilt the top from synthesis on the files of 4cfd4f7 (the commit it ran at did not land, since
+its machine was replaced; its top files differ from 4cfd4f7's only in a comment of config.mk), on the views of slice_final_9 and
+xfer_final_7, with four changes drawn from top13's sign-off:
+
+- clock nets are globally routed on M4 to M7 (flow/libby_hn/route_layers.tcl). top13's detailed route
+  had laid 33 of its 39 mm of clock wire on M2 to M4 (M2 10.1 mm, M3 13.6, M4 9.3), while the tree was
+  built and balanced on wires estimated on M5 and M6; M2 and M3 have about twice M5's resistance. On
+  top13's database the south trunk's net from ``max_length18189`` to ``wire18188`` took 48.9 ps at FF on
+  placement parasitics, 53.9 ps on the global route's and 75.7 ps on the extracted wires, and the link
+  ``u_command_queue.read_copy[0]`` to ``u_write_queue.gen_stage[1].snapshot[0]`` went from +10.4 ps of
+  hold (placement) to -27.4 ps (extracted) with 84 ps of skew between its two clock paths;
+- repairs aim 20% under the slew limits (sign-off read 109 pins over 320 ps where the flow's repair after
+  the global route had left none);
+- a hold margin of 12 ps in place of 8;
+- the slices' ``trk_op[1]`` inputs held at hn_xfer's constant by case analysis (sign-off's four
+  unconstrained endpoints), and the chain port buffers renamed without brackets (261b8bd), which the scan
+  ordering at the tree stage then failed to find (FLW-0941; fixed in 4cfd4f7, the tree stage run again).
+
+Placement repair ended at +6.3 ps of setup, with 1,219 buffers on 609 nets for slew at the new margin.
+The tree balanced 390 clock groups to 571.8 to 594.9 ps at SS, about 65 ps later than top13's 505.4 to
+532.4 ps: the slices' views (slice_final_9) place their registers 277.1 ps after the clock pin (259.5 ps
+in slice_final_6's), and the trunk reached the slices' clock pins at 294.7 to 311.2 ps (251.7 to 272.8
+ps in top13); why the trunk is that much later was not found. The tree took 8,104 hold buffers (6,341 in
+top13). The global route had 26 cells over capacity at the fifth extra iteration,
+10 at the tenth and none after it. Its repair for slew put 163 buffers on 106 nets; its timing repair
+took setup from -87.6 ps (at ``u_slice3/reset``) to +8.6 ps, and hold, in its own table, from -78.6 ps
+to -10.4 ps, left at one endpoint (``u_write_queue.gen_slot[0].payload[29]`` SI), with 646 hold buffers.
+The incremental global route that follows that repair was still in its maze routing 1 h 40 min later.
+
+The detailed route was not started: a top's detailed route took 22.6 GB at eight threads (top13) and a
+whole top sign-off about 10 to 20 GB, which do not fit beside each other in this machine's 47 GB, and
+the whole sign-off of the top was given the memory. top14's database after the tree (cts.odb) is kept
+in its build folder for the next run.
+
+Whole sign-off run of top13
+---------------------------
+
+The whole run was made again with nothing else running beside it (``signoff run signoff/libby_hn.toml
+-D build=... --record -j 14``, from a checkout of 195e979, 1 h 22 min; a second attempt at four jobs had
+been stopped after 87 minutes, when its DRC had reached 63 of 256 windows, to start this one). It ended::
+
+   SIGNOFF FAIL libby_hn (not signed off): 19 passed; failed: record; open: power, ir, drc, lvs, parasitics, slack, clocks, electrical, constrained, levels
+
+``record`` failed only on the open row that waited for this record, which was removed. Structure,
+crossings, design, RTL, placement, grid, equivalence, gate-level simulation, routing, bench, coverage,
+mutants, macros, corners, goals and the SDC and exception checks pass. The open groups hold the figures
+listed above, and two more:
+
+- DRC, on 256 of the die's 1,276 windows: 184 markers in 6 judged rules (M4.AUX.3 70, M4.S.1 62, M4.S.2
+  40, V4.S.1-2-3 9, M5.S.2 2, V3.W.1 1). Every one lies inside ``u_xfer``'s footprint (x 168.5 to 273.2 um,
+  y 25.4 to 250.3 um) on M4 and M5, where the top has no wires, so they come from xfer_final_6's
+  unfinished route, merged into top13's GDS; xfer_final_7's layout passes DRC at its own level.
+- LVS: 3 shorts, on ``hn_xfer``'s pin nets, from the same layout.
+- levels: no whole run of the slice judged the slice_final_6 GDS that top13 merged, and that of
+  xfer_final_6 failed.
+
+Its figures went into runs/signoff.csv: setup -5.6 ps, hold -24.5 ps, 47,928 timed endpoints, 27,856
+cells after synthesis, cell area 7,247 um2, die 125,179 um2.

@@ -13,33 +13,57 @@ It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements
 
 libby-hn is **not signed off**. Every figure below names its run and the commit of the files that made it.
 
-The tag slice is routed to GDS, and its last whole sign-off run (slice_final_9, files of 0cba663) passed
-every group but one: setup +7.6 ps, hold +4.9 ps, port-register skew 26.5 ps, IR drop 0.38%, DRC, LVS,
-routing, gate-level simulation, equivalence, coverage and mutants. One clock gate enable has 329.9 ps of
-slew against 320, driven by an INVx1 that is already SLVT. An ECO step that gave such a driver the next
-larger size and routed its nets again (slice_final_10) did not converge: its detailed route over the whole
-slice kept 508 violations after two passes, and the step was taken out again (cac487f).
+The tag slice is **signed off**: the whole sign-off run of slice_final_11 (files of 9c47636) ends in
+SIGNOFF PASS, with setup +11.4 ps at SS, hold +5.0 ps at FF, no pin over a slew limit, IR drop 0.38%, DRC
+(37 of 184 windows), LVS, routing, gate-level simulation, equivalence, coverage and mutants
+(runs/slice_final_11.rst). Its last miss, a clock gate enable at 329.9 ps of slew against 320
+(slice_final_9), went once the repair after the global route aimed 20% under the limits instead of 10%.
 
-`hn_xfer` routes in detail without violations since its route may run to 31 passes (xfer_final_7, files
-of f08d677: 19 passes, 1 h 59 min). Its ECO stage read -94.9 ps of setup, -10.9 ps of hold and 235 pins
-over the slew limit on the routed wires, and threshold swaps left -34.1 ps, -2.9 ps and 235. That run's
-ECO stage failed on its script, which was edited while the run read it, and a second ECO run with the
-larger-size step (xfer_final_7b) was stopped. The last whole sign-off run of `hn_xfer` is still that of xfer_final_6, with
-the detailed route bounded to two passes.
+`hn_xfer` is routed to GDS without a router violation (xfer_final_7, files of f08d677, its ECO stage run
+again with the script of 0cba663). Its whole sign-off run passes routing, DRC (51 of 253 windows), LVS,
+IR drop, power, gate-level simulation, equivalence, bench, coverage and mutants, and misses setup by
+35.1 ps on 19 endpoints (input ports into the staging register and clock gate enables, one tracker entry
+to the staging SRAM's address), hold at FF by 2.9 ps on 3 shift links, the slew limit on 235 pins (worst
+724.4 ps, long nets that no repair after the global route saw) and the clock slew limit at TT on 56
+register clock pins (up to 124.6 ps) (runs/xfer_route.rst). The ECO stage swaps thresholds only; the
+setup and slew misses need cells resized or buffered on the routed database with a detailed route that
+reaches only the nets it touched, and an ECO route tried on the slice re-routed the whole block.
 
-The top is built by `make` on the routed partitions' views (those of slice_final_6 and xfer_final_6) and
-has its first routed database and GDS (top13, files of 278a134 with the route settings of aabfd57). Each
-partition chain passes a register at the top at both ends, so that no scan crossing of the die has to fit
-in one cycle (763c71a), and the L3 queues' ports take the output entries' address from a copy of their
-own, which placement puts near the south-edge pins (278a134). Placement repair ended at +5.0 ps, the tree
-at +3.4 ps, the global route without overflow, and the detailed route without violations after 12 passes.
-Its whole sign-off run had not ended when these figures were written. Of the groups that had reported,
-gate-level simulation, equivalence, routing, mutants and the SDC and exception checks pass; setup is met but for
-`l3_cmd_valid` (-5.6 ps), hold misses by 24.5 ps at FF on 174 endpoints, 109 pins are over the slew limit
-and 72 clock pins over the clock slew limit at TT, and power and IR drop stopped on bracketed net names that the scan stitch no longer makes
-(261b8bd). Flat timing of the assembly (`make flat-timing` on top13, slice_final_9 and xfer_final_6) reads
-setup -56.4 ps and hold -27.1 ps, the worst of both inside `hn_xfer`, 646.1 ps of insertion and 212.0 ps of
-skew. Every open item is listed with its figure in `signoff/pending`.
+The top is built by `make` on the routed partitions' views and has its routed database and GDS (top13,
+files of 278a134 with the route settings of aabfd57, on the views of slice_final_6 and xfer_final_6).
+Each partition chain passes a register at the top at both ends (763c71a), and the L3 queues' ports take
+the output entries' address from a copy of their own (278a134). Placement repair ended at +5.0 ps, the
+tree at +3.4 ps, the global route without overflow, and the detailed route without violations after 12
+passes (runs/top_final.rst). Its whole sign-off run (from a checkout of 195e979, which also lists the
+AXI4-Lite response codes' constant bit and hn_xfer's constant `trk_op[1]`) ended in SIGNOFF FAIL with 19 groups
+passed and its figures recorded in runs/signoff.csv (a first such run had been killed by the kernel for
+memory). Structure, crossings, design, RTL, placement, grid, equivalence, gate-level simulation,
+routing, bench, coverage, mutants, macros, corners and the SDC and exception checks pass. Setup is met but
+for `l3_cmd_valid` (-5.6 ps, from `u_reset_sync`); hold misses by 24.5 ps at FF on 174 endpoints, shift
+links into the write queue whose capture clock's south trunk net took 75.7 ps at FF on the extracted
+wires against 48.9 ps estimated when the tree was balanced; 109 pins are over the slew limit at SS and 72 register clock pins over 60 ps at TT;
+hn_xfer's constant `trk_op[1]` leaves four slice inputs unconstrained (stated by case analysis since
+4cfd4f7); power and IR drop stop on bracketed scan port names (renamed since 261b8bd); 8 nets lack
+parasitics, six of them such scan port nets; LVS finds 3 shorts on `hn_xfer`'s pin nets and DRC 184
+markers in 6 rules (256 of 1,276 windows), all inside `u_xfer`'s footprint on M4 and M5, where the top
+has no wires: both come from xfer_final_6's unfinished route, merged into top13's GDS, which
+xfer_final_7 no longer has. The top therefore needs a build on the latest partitions.
+
+Flat timing of the assembly (`make flat-timing` on top13 with the partitions' latest wires, slice_final_11
+and xfer_final_7) reads setup -19.7 ps at SS, inside `hn_xfer` (a tracker entry to the staging SRAM's
+address), hold -24.5 ps at FF on the top's own shift links into the write queue, 645.6 ps of insertion and
+225.0 ps of skew; each partition's own sinks spread over 163 to 186 ps, so the skew target needs the
+partitions' trees first. The routed buses all take one cycle as planned (doc/bus_plan.rst).
+
+top14 (files of 4cfd4f7, on the views of slice_final_9 and xfer_final_7) takes the top's clock nets to M4
+to M7 in the global route, since top13's detailed route laid 33 of its 39 mm of clock wire on M2 to M4
+while the tree was balanced on M5 and M6 estimates, and sign-off's worst FF hold miss had 27 ps of it
+from one trunk net that was slower than estimated; it also aims repairs 20% under the slew limits, holds 12 ps of hold margin, states hn_xfer's
+constant `trk_op[1]` to the slices by case analysis and names the scan port buffers without brackets.
+It reached its global route (0 overflow, setup +8.6 ps after repair, one hold endpoint under its margin), and was
+stopped in the incremental route after that repair, which was still maze routing after 1 h 40 min, to
+give the machine's memory to the top's sign-off. Every open item is listed with its figure in
+`signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit. Five have been made since, all at the top: in `rtl/top/hn_l3_queue.sv`
@@ -49,15 +73,16 @@ the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the 
 `rtl/top/hn_scan_stage.sv` (763c71a, top_trial10 missed `scan_out[4]` by 249 ps). The bench, coverage
 (99.8% of lines, 99.3% of branches) and mutants (29 of 30, 19 of 20 in control) pass on 278a134.
 
-Closed: the function targets, coverage, mutants at both levels, the channel widths, the die shape, the
-placed utilisations, in the slice setup, hold, port-register skew, routing, DRC, LVS and IR drop, and the
-detailed route of `hn_xfer`. Open: one slew in the slice, setup, hold, slews and DRC of `hn_xfer` at
-sign-off, the top's detailed route and everything after it (GDS, sign-off, skew and insertion across both
-levels, flat timing, bus figures, the top's scan shift), utilisation after hold repair, the assembly's
-SLVT share and IR drop, and the cell estimate.
+Closed: the function targets, coverage, mutants at both levels, the tag slice's whole sign-off (SIGNOFF
+PASS, slice_final_11), `hn_xfer`'s routing, DRC and LVS, the channel widths, the die shape, the placed
+utilisations, the assembly's SLVT share, the scan flush of every level's final netlist, and the bus
+cycles on the routed top. Open: `hn_xfer`'s setup, hold, slews and clock slew at sign-off; the top's
+sign-off items (see above and `signoff/pending`); skew and insertion across both levels; utilisation after
+the tree and hold repair; the top's IR drop and the sum per rail; the cell estimate; and the flow SDC's
+multicycle on `scan_en`, which has no proof or bench assertion.
 
-Layout pictures in `runs/`: `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_6),
-`hn_tag_slice_final.png` (slice_final_9),
+Layout pictures in `runs/`: `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_7, final database),
+`hn_tag_slice_final.png` (slice_final_11, final database, signed off),
 `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
 `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
 xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and
@@ -69,21 +94,21 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +7.6 ps (sign-off); hn_xfer -56.4 ps (sign-off, two route passes), -34.1 ps after the ECO stage on the full route (flow); top -5.6 ps (sign-off, `l3_cmd_valid`); assembly -56.4 ps (flat, inside hn_xfer) | slice_final_9; xfer_final_6, xfer_final_7; top13 | 0cba663; e080fca, f08d677; 278a134, aabfd57 | met in the slice, open |
-| hold at FF | 0 | slice +4.9 ps (sign-off); hn_xfer -28.9 ps (sign-off), -2.9 ps after the ECO stage (flow); top -24.5 ps on 174 endpoints (sign-off); assembly -27.1 ps (flat) | slice_final_9; xfer_final_6, xfer_final_7; top13 | 0cba663; e080fca, f08d677; 278a134, aabfd57 | met in the slice, open |
-| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.5% (slice) and 53.9% (hn_xfer) at sign-off | slice_final_1, xfer_final_2, slice_final_9, xfer_final_6 | 8483d64, 14160c0, 0cba663, e080fca | met placed, open after the tree |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +11.4 ps; hn_xfer -35.1 ps on 19 endpoints; top -5.6 ps (`l3_cmd_valid`); assembly -19.7 ps (flat, inside hn_xfer) | slice_final_11; xfer_final_7; top13; flat timing of top13 with slice_final_11 and xfer_final_7 | 9c47636; f08d677 (ECO 0cba663); 278a134, aabfd57 | met in the slice, open |
+| hold at FF | 0 | slice +5.0 ps; hn_xfer -2.9 ps on 3 endpoints; top -24.5 ps on 174 endpoints; assembly -24.5 ps (flat, the top's shift links) | slice_final_11; xfer_final_7; top13; flat timing as above | 9c47636; f08d677; 278a134, aabfd57 | met in the slice, open |
+| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.5% (slice) and 53.9% (hn_xfer) final | slice_final_11, xfer_final_7 (`make layout-figures`) | 9c47636, f08d677 | met placed, open final |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top13 (routed) | 278a134 | met |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 212.0 ps, 646.1 ps from the corner pin at SS (flat timing of the assembly) | top13 with slice_final_9 and xfer_final_6 | 278a134, aabfd57 | open |
-| SLVT share | at most 28% of cells | slice 8.1%, hn_xfer 9.9% placed, top 5.5% placed | slice_final_1, xfer_cts_1 (placement), top_place_2 | edb6052, f80dfcf | open (assembly not measured) |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.38%, hn_xfer 0.15% | slice_final_9, xfer_final_6 (sign-off) | 0cba663, e080fca | open (top not routed) |
-| DRC, LVS | clean | slice: DRC and LVS pass, no router violation; hn_xfer: no router violation after 19 passes (flow), 281 shorts and 581 DRC markers at its last sign-off (two passes); top: no router violation after 12 passes (flow), DRC and LVS not yet reported | slice_final_9; xfer_final_7, xfer_final_6; top13 | 0cba663; f08d677, e080fca; aabfd57 | met in the slice, open |
-| line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% | `signoff --only coverage`; slice_final_9, xfer_final_6 | 278a134; 0cba663; e080fca | met |
-| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% | `signoff --only mutants`; slice_final_9, xfer_final_6 | 278a134; 0cba663; e080fca | met |
-| scan chains flushed | every chain | top: all 7 chains of its final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops on its final netlist (slice_final_5); hn_xfer 12,143 flops placed, its final netlist not flushed to the end | `make scan-shift` | top13; 81d41e8; 14160c0 | open (hn_xfer) |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 225.0 ps, 645.6 ps from the corner pin at SS; each partition's own sinks spread over 163 to 186 ps | flat timing of top13 with slice_final_11 and xfer_final_7 | 278a134, aabfd57; 9c47636; f08d677 | open |
+| SLVT share | at most 28% of cells | assembly 8.1% of 182,656 cells (slice 9.1%, hn_xfer 9.1%, top 5.1%) | top13, slice_final_11, xfer_final_7 (`make layout-figures`) | 278a134; 9c47636; f08d677 | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.38%, hn_xfer 0.15%; the top's not computed (top13's bracketed scan names stop sign-off's power and IR) | slice_final_11, xfer_final_7 (sign-off) | 9c47636, f08d677 | met in the partitions, open at the top |
+| DRC, LVS | clean | slice: DRC (37 of 184 windows) and LVS pass; hn_xfer: DRC (51 of 253 windows) and LVS pass, no short; top: 184 DRC markers in 6 rules, all inside `u_xfer`'s footprint on M4 and M5 (xfer_final_6's merged layout), and 3 shorts on `hn_xfer`'s pin nets, from the same layout (256 of 1,276 windows) | slice_final_11; xfer_final_7; top13 | 9c47636; f08d677; 278a134, aabfd57 | met in the partitions, open at the top |
+| line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (coverage passes again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only coverage`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
+| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% (mutants pass again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only mutants`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
+| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists, 256 of 256 bits each | `make scan-shift` on top13, slice_final_11, xfer_final_7 | 278a134; 9c47636; f08d677 | met |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
-| bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station (placement, top_cts_2) | `make bus-figures` | 6ffa5d1 | met placed, open routed |
-| cells after synthesis | about 113,000 | 144,743 (17,708 a slice, 45,257 hn_xfer, 28,654 top) | CI synthesis (clean clone) | 271437e | estimate exceeded |
+| bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
+| cells | about 113,000 | 144,743 after synthesis (17,708 a slice, 45,257 hn_xfer, 28,654 top); 182,656 in the routed assembly (the cells that the SLVT share counts) | CI synthesis (clean clone); `make layout-figures` on top13, slice_final_11, xfer_final_7 | 271437e; 278a134 | estimate exceeded |
 
 The two mutants that survive at the top are the order in which `hn_xfer` takes merges that are ready in one
 cycle, which the specification leaves free, and the carry into the top byte of a 32-bit event counter, which
@@ -143,8 +168,7 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` took 14.0 minutes in a clean clone of cea4b0c on this machine with an empty HOME, beside flow
-runs on twelve threads.
+`make ci` took 14.2 minutes in a clean clone of 5af236b on this machine with an empty HOME.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
