@@ -25,19 +25,6 @@ proc hn_route_signature {} {
   return [join $items]
 }
 
-# A whole route after a repair lays many nets anew, and some come out longer than before: after the timing
-# repair's route of xfer_final_8 the global route's parasitics read 88 pins over the slew limit (worst
-# 704 ps), which no repair followed, and the extracted wires of its detailed route read 141. A repair of
-# the design found 97 such nets at the stage's margin and buffered them all. So each whole route that ends
-# an incremental one is followed by up to two rounds of design repair and whole route, while any pin is
-# over its slew or capacitance limit on the global route's parasitics.
-set ::hn_route_rounds 2
-
-proc hn_route_whole {args} {
-  hn_global_route_whole {*}$args
-  set ::hn_route_routed [hn_route_signature]
-}
-
 if {[info commands hn_global_route_whole] eq ""} {
   rename global_route hn_global_route_whole
   proc global_route {args} {
@@ -45,37 +32,18 @@ if {[info commands hn_global_route_whole] eq ""} {
       utl::info FLW 981 "Incremental global route replaced: the design is compared with the last whole route when it ends."
       return
     }
-    if {"-end_incremental" ni $args} {
-      hn_route_whole {*}$args
-      return
-    }
-    if {![info exists ::hn_route_routed]} {
-      utl::error FLW 982 "An incremental global route ends before any whole global route."
-    }
-    if {[hn_route_signature] eq $::hn_route_routed} {
-      utl::info FLW 983 "Design unchanged since the last whole global route: no route."
-      return
-    }
-    utl::info FLW 984 "Design changed since the last whole global route: every net is routed again."
-    set args [concat [lsearch -all -inline -not -exact $args -end_incremental] $::env(GLOBAL_ROUTE_ARGS)]
-    hn_route_whole {*}$args
-    for {set round 1} {$round <= $::hn_route_rounds} {incr round} {
-      estimate_parasitics -global_routing
-      set slews [sta::max_slew_violation_count]
-      set caps [sta::max_capacitance_violation_count]
-      utl::info FLW 985 "After the whole route: $slews pins over the slew limit, $caps over the capacitance limit."
-      if {$slews + $caps == 0} {
-        break
+    if {"-end_incremental" in $args} {
+      if {![info exists ::hn_route_routed]} {
+        utl::error FLW 982 "An incremental global route ends before any whole global route."
       }
-      utl::info FLW 986 "Design repair and whole route, round $round of $::hn_route_rounds."
-      repair_design_helper
-      detailed_placement
-      hn_route_whole {*}$args
+      if {[hn_route_signature] eq $::hn_route_routed} {
+        utl::info FLW 983 "Design unchanged since the last whole global route: no route."
+        return
+      }
+      utl::info FLW 984 "Design changed since the last whole global route: every net is routed again."
+      set args [concat [lsearch -all -inline -not -exact $args -end_incremental] $::env(GLOBAL_ROUTE_ARGS)]
     }
-    if {$round > $::hn_route_rounds} {
-      estimate_parasitics -global_routing
-      utl::info FLW 985 "After the last round: [sta::max_slew_violation_count] pins over the slew limit,\
-        [sta::max_capacitance_violation_count] over the capacitance limit."
-    }
+    hn_global_route_whole {*}$args
+    set ::hn_route_routed [hn_route_signature]
   }
 }
