@@ -52,3 +52,7 @@ top13,libby_hn,signoff (started; partial when recorded),433.296x288.90,-0.0056,-
 xfer_final_7,hn_xfer,signoff (ECO stage rerun at 195e979),104.76x224.91,-0.0351,-0.2354,-0.0029,93 cells (global route); 0 router violations after 19 passes,routing DRC LVS pass,9124,,xfer_route.rst
 slice_final_11,hn_tag_slice,signoff,70.20x224.91,0.0114,0.0000,0.0050,0 router violations after 7 passes,DRC LVS pass,3487,,slice_final_11.rst
 top13,libby_hn,signoff (whole run at 195e979),433.296x288.90,-0.0056,-0.0056,-0.0245,0 (detailed route after 12 passes),184 markers in 6 rules inside u_xfer; LVS 3 shorts (xfer_final_6 layout),7247,,top_final.rst
+slice_final_12,hn_tag_slice,signoff (clean rebuild at 188bf00),70.20x224.91,0.0114,0.0000,0.0050,0 router violations after 7 passes,DRC LVS pass,3487,,slice_final_12.rst
+xfer_final_8,hn_xfer,signoff,104.76x224.91,-0.0171,-0.1075,-0.0054,93 cells (global route); 69 after the last whole route; 1 router violation after 31 passes,1 short (M4 staging macro pin); DRC LVS pass,9219,,xfer_route.rst
+xfer_final_9,hn_xfer,global route (stopped; rounds of repair did not converge),104.76x224.91,,,,,,,,xfer_route.rst
+top15,libby_hn,global route (stopped on GRT-0116 after the timing repair),433.296x288.90,0.0129,,0.0110,0 after two whole routes; 4826 cells after the third,,,,top_final.rst

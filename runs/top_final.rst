@@ -247,3 +247,33 @@ listed above, and two more:
 
 Its figures went into runs/signoff.csv: setup -5.6 ps, hold -24.5 ps, 47,928 timed endpoints, 27,856
 cells after synthesis, cell area 7,247 um2, die 125,179 um2.
+
+top15: the top on rebuilt partitions, whole global routes (stopped at the global route)
+----------------------------------------------------------------------------------------
+
+top15 built the top from synthesis (``make final LEVEL=libby_hn NUM_CORES=8`` at 551f0fc) on the views,
+netlists and GDS of slice_final_12 and xfer_final_8, with the incremental global routes after the repairs
+replaced by whole global routes (flow/lib/route_reroute.tcl, 10f3a56). Placement repair ended at +3.5 ps
+of setup and -0.1 ps of hold; the tree balanced 397 clock groups within 12 ps of 509.3 ps (top14:
+571.8 to 594.9 ps) and reached the partitions' clock pins at 199.3 to 214.1 ps (top14: 294.7 to 311.2);
+its report gives 394.7 to 648.6 ps from the corner pin to the partitions' registers through their views
+(253.9 ps of skew), from the xfer_final_8 view's internal latency of up to 434.5 ps. The tree's hold
+repair took 7,595 buffers.
+
+The first whole global route ended without overflow (5 min 28 s); the design repair put 194 buffers on
+109 nets; the whole route after it ended without overflow again (3 min 36 s), so top14's hang in the
+incremental maze routing is gone. The timing repair then brought setup from -35.7 ps to +12.9 ps (5
+cells resized, 2 buffers) and hold to +11.0 ps against its 12 ps margin. The whole route after it,
+however, ended after 30 extra iterations with 4,826 cells over capacity and 1,655,563 track cells of
+demand against 1,533,345 in the route before, and the stage stopped (GRT-0116)::
+
+   Total          9143631       1533345           16.77%             0 /  0 /  0
+   ...
+   Total          9143631       1655563           18.11%             9 / 11 / 4826
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Why the demand rose by 8% after a timing repair that changed seven cells (its hold pass reported one
+buffer kept at the end) was not found; the hold pass's intermediate buffer counts, which reached 160
+before they fell back, suggest that buffers the repair took out again still weigh on the route. No
+global route database was saved. The next attempt is to read that route's congestion report
+(reports/congestion_post_repair_timing.rpt) against the one before it.

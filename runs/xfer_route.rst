@@ -278,3 +278,79 @@ cycles): 12,143 flops, 12,143 inversions, and 256 of 256 pattern bits arrived in
    * - cell area, power (sign-off)
      - 9,119 um2, 17.47 mW
      - 9,124 um2, 17.46 mW
+
+Repairs after the global route, with whole routes (xfer_final_8, xfer_final_9)
+-----------------------------------------------------------------------------
+
+The build folders of earlier runs were lost with their machine, so hn_xfer was built again from synthesis
+(``make views LEVEL=hn_xfer NUM_CORES=8``, files of 10f3a56, 1 h 42 min beside the slice's build). The
+repairs after the global route are back (20% under the slew limits), and each incremental global route
+after them is replaced by a whole global route with the partition's own arguments, which may end on the
+cells over capacity at the staging memory's read data pins (flow/lib/route_reroute.tcl). The global
+route ended with 93 cells over capacity, as before; the design repair put 199 buffers on 137 nets; the
+whole route after it ended with 79; the timing repair put in 85 buffers, resized 117 cells and added 563
+hold buffers; the last whole route ended with 69. The detailed route went down to 1 violation by its
+sixth pass and kept it to the bound of 31 passes: a short on M4 between the staging buffer's macro and
+its ``read_data[69]`` pin. The ECO stage's 670 threshold swaps left -16.5 ps of setup, -5.4 ps of hold
+and 141 pins over the slew limit on the flow's extraction.
+
+The whole sign-off run (``signoff run signoff/hn_xfer.toml --record -j 4``, from a checkout of 551f0fc,
+29 minutes) gave SIGNOFF FAIL: 23 groups passed, among them DRC (51 of 253 windows), LVS, IR drop,
+power, gate-level simulation, equivalence, bench, coverage and mutants; routing failed on the one short,
+and slack, clocks and electrical stay open::
+
+   fail rules/Short/M4: 1 ...: inst:u_staging.u_buffer_low.u_macro and u_staging.u_buffer_low.read_data[69] at 34.278 91.596 um
+   fail setup/func/SS: -0.017126 ns (at least 0), rd_flit[298] to u_staging.arrival_data[298]$_DFF_P_/D; 13 of 25148 endpoints miss
+   fail hold/func/FF: -0.005381 ns (at least 0), u_tracker.g_entry[0].u_entry.fill_tags[16]$_DFF_P_/QN to u_tracker.g_entry[16].u_entry.fill_tags[16]$_DFF_P_/SI; 3 of 25148 endpoints miss
+   fail slew/func/SS: 134 pins over; worst u_staging.lo_flit[176]$_SDFF_PP0_/D 0.6304 ns (at most 0.32), _50567_/C 0.6143 ns
+   fail port_skew/func/SS/clk: 0.060358 ns (at most 0.0588), u_response.cmp_id[5]$_SDFF_PP0_/CLK at 0.4615, mean 0.4011; 10 of 2139 port registers over
+   fail slew/func/TT: 108.33 ps (at most 60), u_tracker.g_entry[27].u_entry.snoop_mask[1]$_SDFFE_PP0P_/CLK; 70 of 12143 pins over
+   SIGNOFF FAIL hn_xfer (not signed off): 23 passed; failed: routing; open: slack, clocks, electrical
+
+Against xfer_final_7, setup went from -35.1 to -17.1 ps and the slew misses from 235 to 134 pins, but
+the short and the port skew are new, and the clock slews rose from 56 to 70 pins.
+
+The slews were read on the global route's database (``estimate_parasitics -global_routing`` on
+5_1_grt.odb): the worst pins were already over the limit there, at the same figures as after extraction
+(``_50567_/C`` 622 ps, on a BUFx5 net of 11 loads over 30 x 85 um; ``wire19310/A`` 427 ps), with 88 pins
+over in all. A design repair run on that database found 97 nets at the stage's margin and left none over.
+The last whole route had laid those nets after the last design repair, so rounds of design repair and
+whole route were added after each whole route (0933a62) and tried as xfer_final_9 from xfer_final_8's
+tree. They did not converge: the pins over the slew limit on the global route's parasitics went 113,
+119 and 157 over the rounds after the design repair, and 127 and 104 after the timing repair, since each
+whole route lays other nets long around the cells over capacity. The run was stopped in its global route
+and the rounds taken out again (0f65e76). The slews therefore come from the whole route's detours around
+the staging memory's pins, whose cells the macro blocks; the next attempt is to give those pins room
+(the macro's placement or a channel beside its pin edge), so that the global route ends without
+overflow and the flow's incremental routes can be used again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - xfer_final_7
+     - xfer_final_8
+   * - global route, cells over capacity (first; last)
+     - 93; no repair after it
+     - 93; 69
+   * - router violations (flow; sign-off)
+     - 0; routing passes
+     - 1 short on M4 at a staging macro pin
+   * - setup WNS at SS (flow after ECO; sign-off)
+     - -34.1 ps; -35.1 ps (19 endpoints)
+     - -16.5 ps; -17.1 ps (13 endpoints)
+   * - hold WNS at FF (flow after ECO; sign-off)
+     - -2.9 ps; -2.9 ps (3 endpoints)
+     - -5.4 ps; -5.4 ps (3 endpoints)
+   * - slew misses at SS (sign-off)
+     - 235 pins, worst 724.4 ps
+     - 134 pins, worst 630.4 ps
+   * - register clock pins over 60 ps at TT
+     - 56, worst 124.6 ps
+     - 70, worst 108.3 ps
+   * - port register skew at SS
+     - passes
+     - 60.4 ps against 58.8 ps (10 of 2,139 registers)
+   * - cell area, power (sign-off)
+     - 9,124 um2, 17.46 mW
+     - 9,219 um2, 17.56 mW

@@ -17,17 +17,21 @@ The tag slice is **signed off**: the whole sign-off run of slice_final_11 (files
 SIGNOFF PASS, with setup +11.4 ps at SS, hold +5.0 ps at FF, no pin over a slew limit, IR drop 0.38%, DRC
 (37 of 184 windows), LVS, routing, gate-level simulation, equivalence, coverage and mutants
 (runs/slice_final_11.rst). Its last miss, a clock gate enable at 329.9 ps of slew against 320
-(slice_final_9), went once the repair after the global route aimed 20% under the limits instead of 10%.
+(slice_final_9), went once the repair after the global route aimed 20% under the limits instead of 10%. Built again from an empty build folder
+(slice_final_12, at 188bf00), it gave the same figures and SIGNOFF PASS again (runs/slice_final_12.rst).
 
-`hn_xfer` is routed to GDS without a router violation (xfer_final_7, files of f08d677, its ECO stage run
-again with the script of 0cba663). Its whole sign-off run passes routing, DRC (51 of 253 windows), LVS,
-IR drop, power, gate-level simulation, equivalence, bench, coverage and mutants, and misses setup by
-35.1 ps on 19 endpoints (input ports into the staging register and clock gate enables, one tracker entry
-to the staging SRAM's address), hold at FF by 2.9 ps on 3 shift links, the slew limit on 235 pins (worst
-724.4 ps, long nets that no repair after the global route saw) and the clock slew limit at TT on 56
-register clock pins (up to 124.6 ps) (runs/xfer_route.rst). The ECO stage swaps thresholds only; the
-setup and slew misses need cells resized or buffered on the routed database with a detailed route that
-reaches only the nets it touched, and an ECO route tried on the slice re-routed the whole block.
+`hn_xfer` is routed to GDS (xfer_final_8, files of 10f3a56, built from an empty build folder). Its
+repairs after the global route are back, each followed by a whole global route in place of the
+incremental one, which stopped on the cells over capacity at the staging memory's pins. Its whole
+sign-off run passes DRC (51 of 253 windows), LVS, IR drop, power, gate-level simulation, equivalence,
+bench, coverage and mutants; it fails routing on one short on M4 at the staging buffer's `read_data[69]`
+pin, which the detailed route kept through its 31 passes, and leaves open setup -17.1 ps on 13 endpoints
+(-35.1 ps on 19 in xfer_final_7), hold -5.4 ps at FF on 3 shift links, 134 pins over the slew limit
+(235 before; worst 630.4 ps), 70 register clock pins over 60 ps at TT and the port register skew (60.4
+against 58.8 ps) (runs/xfer_route.rst). The slews were already on the global route's parasitics: the
+last whole route lays some nets long around the cells that the staging memory blocks, and rounds of
+repair and whole route did not converge (xfer_final_9, stopped). The next step is room at those pins, so
+that the global route ends without overflow.
 
 The top is built by `make` on the routed partitions' views and has its routed database and GDS (top13,
 files of 278a134 with the route settings of aabfd57, on the views of slice_final_6 and xfer_final_6).
@@ -62,7 +66,14 @@ from one trunk net that was slower than estimated; it also aims repairs 20% unde
 constant `trk_op[1]` to the slices by case analysis and names the scan port buffers without brackets.
 It reached its global route (0 overflow, setup +8.6 ps after repair, one hold endpoint under its margin), and was
 stopped in the incremental route after that repair, which was still maze routing after 1 h 40 min, to
-give the machine's memory to the top's sign-off. Every open item is listed with its figure in
+give the machine's memory to the top's sign-off.
+
+top15 (at 551f0fc, on slice_final_12 and xfer_final_8) replaces those incremental routes by whole global
+routes: the first two ended without overflow in 5 and 4 minutes, and the timing repair between them left
+setup at +12.9 ps and hold at +11.0 ps, with the tree's groups at 509.3 ps. The third whole route, after
+the timing repair, ended with 4,826 cells over capacity and 8% more demand, for a repair that changed
+seven cells, and the stage stopped (GRT-0116); the cause was not found (runs/top_final.rst). The top
+therefore has no routed database on the latest partitions. Every open item is listed with its figure in
 `signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
@@ -74,14 +85,14 @@ the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the 
 (99.8% of lines, 99.3% of branches) and mutants (29 of 30, 19 of 20 in control) pass on 278a134.
 
 Closed: the function targets, coverage, mutants at both levels, the tag slice's whole sign-off (SIGNOFF
-PASS, slice_final_11), `hn_xfer`'s routing, DRC and LVS, the channel widths, the die shape, the placed
+PASS, slice_final_11), `hn_xfer`'s DRC and LVS, the channel widths, the die shape, the placed
 utilisations, the assembly's SLVT share, the scan flush of every level's final netlist, and the bus
-cycles on the routed top. Open: `hn_xfer`'s setup, hold, slews and clock slew at sign-off; the top's
+cycles on the routed top. Open: `hn_xfer`'s routing short, setup, hold, slews and clock slew at sign-off; the top's
 sign-off items (see above and `signoff/pending`); skew and insertion across both levels; utilisation after
 the tree and hold repair; the top's IR drop and the sum per rail; the cell estimate; and the flow SDC's
 multicycle on `scan_en`, which has no proof or bench assertion.
 
-Layout pictures in `runs/`: `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_7, final database),
+Layout pictures in `runs/`: `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_8, final database),
 `hn_tag_slice_final.png` (slice_final_11, final database, signed off),
 `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
 `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
@@ -94,15 +105,15 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +11.4 ps; hn_xfer -35.1 ps on 19 endpoints; top -5.6 ps (`l3_cmd_valid`); assembly -19.7 ps (flat, inside hn_xfer) | slice_final_11; xfer_final_7; top13; flat timing of top13 with slice_final_11 and xfer_final_7 | 9c47636; f08d677 (ECO 0cba663); 278a134, aabfd57 | met in the slice, open |
-| hold at FF | 0 | slice +5.0 ps; hn_xfer -2.9 ps on 3 endpoints; top -24.5 ps on 174 endpoints; assembly -24.5 ps (flat, the top's shift links) | slice_final_11; xfer_final_7; top13; flat timing as above | 9c47636; f08d677; 278a134, aabfd57 | met in the slice, open |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +11.4 ps; hn_xfer -17.1 ps on 13 endpoints; top -5.6 ps (`l3_cmd_valid`); assembly -19.7 ps (flat, inside hn_xfer) | slice_final_11 (again in slice_final_12); xfer_final_8; top13; flat timing of top13 with slice_final_11 and xfer_final_7 | 9c47636; 10f3a56; 278a134, aabfd57 | met in the slice, open |
+| hold at FF | 0 | slice +5.0 ps; hn_xfer -5.4 ps on 3 endpoints; top -24.5 ps on 174 endpoints; assembly -24.5 ps (flat, the top's shift links) | slice_final_11; xfer_final_8; top13; flat timing as above | 9c47636; 10f3a56; 278a134, aabfd57 | met in the slice, open |
 | utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.5% (slice) and 53.9% (hn_xfer) final | slice_final_11, xfer_final_7 (`make layout-figures`) | 9c47636, f08d677 | met placed, open final |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top13 (routed) | 278a134 | met |
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | 225.0 ps, 645.6 ps from the corner pin at SS; each partition's own sinks spread over 163 to 186 ps | flat timing of top13 with slice_final_11 and xfer_final_7 | 278a134, aabfd57; 9c47636; f08d677 | open |
 | SLVT share | at most 28% of cells | assembly 8.1% of 182,656 cells (slice 9.1%, hn_xfer 9.1%, top 5.1%) | top13, slice_final_11, xfer_final_7 (`make layout-figures`) | 278a134; 9c47636; f08d677 | met |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.38%, hn_xfer 0.15%; the top's not computed (top13's bracketed scan names stop sign-off's power and IR) | slice_final_11, xfer_final_7 (sign-off) | 9c47636, f08d677 | met in the partitions, open at the top |
-| DRC, LVS | clean | slice: DRC (37 of 184 windows) and LVS pass; hn_xfer: DRC (51 of 253 windows) and LVS pass, no short; top: 184 DRC markers in 6 rules, all inside `u_xfer`'s footprint on M4 and M5 (xfer_final_6's merged layout), and 3 shorts on `hn_xfer`'s pin nets, from the same layout (256 of 1,276 windows) | slice_final_11; xfer_final_7; top13 | 9c47636; f08d677; 278a134, aabfd57 | met in the partitions, open at the top |
+| DRC, LVS | clean | slice: DRC (37 of 184 windows) and LVS pass; hn_xfer: DRC (51 of 253 windows) and LVS pass, one router short on M4 at a staging memory pin (xfer_final_8; none in xfer_final_7); top: 184 DRC markers in 6 rules, all inside `u_xfer`'s footprint on M4 and M5 (xfer_final_6's merged layout), and 3 shorts on `hn_xfer`'s pin nets, from the same layout (256 of 1,276 windows) | slice_final_11; xfer_final_7; top13 | 9c47636; f08d677; 278a134, aabfd57 | met in the partitions, open at the top |
 | line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (coverage passes again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only coverage`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% (mutants pass again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only mutants`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
 | scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists, 256 of 256 bits each | `make scan-shift` on top13, slice_final_11, xfer_final_7 | 278a134; 9c47636; f08d677 | met |
@@ -168,7 +179,7 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` took 14.2 minutes in a clean clone of 5af236b on this machine with an empty HOME.
+`make ci` (through `.ci/run`) passed in 6.8 minutes in a clean clone of a commit whose tree is that of 0933a62, on this machine with an empty HOME; the later commits revert a global-route hook that CI's flow does not reach and change records, the README and signoff/pending.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
