@@ -277,3 +277,7 @@ buffer kept at the end) was not found; the hold pass's intermediate buffer count
 before they fell back, suggest that buffers the repair took out again still weigh on the route. No
 global route database was saved. The next attempt is to read that route's congestion report
 (reports/congestion_post_repair_timing.rpt) against the one before it.
+
+The picture of top15's tree database is runs/libby_hn_top15_cts.png (scripts/layout_picture.tcl on
+its cts.odb): the top's own cells in the north and south bands and in the channels, the four slices and
+hn_xfer as blocks.

@@ -92,7 +92,7 @@ sign-off items (see above and `signoff/pending`); skew and insertion across both
 the tree and hold repair; the top's IR drop and the sum per rail; the cell estimate; and the flow SDC's
 multicycle on `scan_en`, which has no proof or bench assertion.
 
-Layout pictures in `runs/`: `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_8, final database),
+Layout pictures in `runs/`: `libby_hn_top15_cts.png` (top15 after its tree, the latest top database; its global route stopped), `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_8, final database),
 `hn_tag_slice_final.png` (slice_final_11, final database, signed off),
 `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
 `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
