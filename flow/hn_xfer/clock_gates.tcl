@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/clock_attach.tcl
+source $::env(FLOW_LIB)/clock_groups.tcl
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 

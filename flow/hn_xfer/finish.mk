@@ -1,6 +1,8 @@
 # clock tree
-export PRE_CTS_TCL = $(FLOW_LIB)/memory_clocks.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_LIB)/clock_root.tcl
+# Only the strongest clock buffer is offered: the tree builder's BUFx8 stages took 40 to 49 ps against
+# 28 ps for a BUFx12f on the same nets. The balanced latency went from 385.5 to 350.2 ps (xfer_cts_5, xfer_cts_6).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_gates.tcl
 export HN_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1

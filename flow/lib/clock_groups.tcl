@@ -1,0 +1,216 @@
+set block [ord::get_db_block]
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# clock groups of a partition
+# A group is a clock gate with the registers below it, the ungated registers of one leaf net, or an SRAM.
+# The tree builder leaves the groups 126 ps apart (slice_cts_4): its gates hang at different depths
+# and its own latency balancing delays whole branches. Every group is therefore delayed to the latest one
+# by delay buffers in front of its own clock pin, as at the top, and the top then sees one latency behind
+# the partition's clock pin.
+# An SRAM is balanced memory_lead ps ahead of the registers: its inputs must hold 50 ps after its clock,
+# and the lead covers most of that, so the write data need few hold buffers. The lead counts in the clock
+# skew, which the clock plan shares out.
+set ::memory_lead 30
+
+proc clock_arrival {pin} {
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name] vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    utl::error FLW 930 "$name has no propagated clock arrival."
+  }
+  expr {[$path arrival] * 1e12}
+}
+
+proc is_register {master} {
+  regexp {DFF|SDF} [$master getName]
+}
+
+# Walks the tree below a net through buffers and inverters and sorts what it reaches: clock gates,
+# SRAMs, and register clock pins by the leaf net that drives them.
+proc walk_tree {net} {
+  set gates {}
+  set memories {}
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        lappend memories $pin
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend gates $inst
+      } elseif {[is_register $master]} {
+        dict lappend leaves [$net getName] $pin
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  list $gates $memories $leaves
+}
+
+proc registers_below {net} {
+  lassign [walk_tree $net] gates memories leaves
+  set pins {}
+  dict for {name list} $leaves { lappend pins {*}$list }
+  return $pins
+}
+
+# Moves the loads, all on one net, behind a new buffer placed beside the first of them.
+proc delay_loads {loads name} {
+  set block [ord::get_db_block]
+  set input [[lindex $loads 0] getNet]
+  set box [[lindex $loads 0] getBBox]
+  set buffer [odb::dbInst_create $block $::delay_master $name]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+}
+
+# tree builder's delay buffers
+# Its latency balancing pads whole branches on its own delay estimate, 23 buffers and up to 150 ps in the
+# slice, and no argument turns it off, so its buffers are taken out before the groups are measured.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] eq $inst} continue
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+utl::info FLW 934 "$removed delay buffers of the tree builder removed."
+
+# groups
+# Each group is {kind pins registers}: pins take the delay buffers, registers give the latency.
+set clock_net [[$block findBTerm clk] getNet]
+lassign [walk_tree $clock_net] gates memories leaves
+set ::groups {}
+foreach gate $gates {
+  set registers [registers_below [[$gate findITerm GCLK] getNet]]
+  if {[llength $registers]} {
+    dict set ::groups [$gate getName] [list gate [list [$gate findITerm CLK]] $registers]
+  }
+}
+foreach pin $memories {
+  dict set ::groups [[$pin getInst] getName] [list memory [list $pin] [list $pin]]
+}
+dict for {net pins} $leaves {
+  dict set ::groups $net [list leaf $pins $pins]
+}
+
+proc measure {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latencies {}
+  dict for {name group} $::groups {
+    lassign $group kind pins registers
+    set total 0.0
+    foreach register $registers { set total [expr {$total + [clock_arrival $register]}] }
+    set latency [expr {$total / [llength $registers]}]
+    if {$kind eq "memory"} { set latency [expr {$latency + $::memory_lead}] }
+    dict set latencies $name $latency
+  }
+  return $latencies
+}
+
+proc spread {kinds latencies} {
+  set values {}
+  dict for {name group} $::groups {
+    if {[lindex $group 0] in $kinds} { lappend values [dict get $latencies $name] }
+  }
+  set values [lsort -real $values]
+  format "%.1f to %.1f ps" [lindex $values 0] [lindex $values end]
+}
+
+# Writes each group's latency and the arrival at its own clock pin, latest first.
+proc report_groups {file latencies} {
+  set out [open $file w]
+  puts $out [format "%-70s %-6s %9s %8s %8s" group kind registers latency "pin"]
+  foreach {name latency} [lsort -stride 2 -index 1 -real -decreasing $latencies] {
+    lassign [dict get $::groups $name] kind pins registers
+    set pin [lindex $pins 0]
+    puts $out [format "%-70s %-6s %9d %8.1f %8.1f" $name $kind [llength $registers] $latency [clock_arrival $pin]]
+  }
+  close $out
+}
+
+set_propagated_clock [all_clocks]
+set latencies [measure]
+report_groups $::env(REPORTS_DIR)/clock_groups_before.rpt $latencies
+utl::info FLW 931 "[dict size $::groups] clock groups before balancing: registers [spread {gate leaf} $latencies],\
+  SRAMs with their lead [spread memory $latencies]."
+
+# late gates lifted
+# A few large or distant gate groups arrive well after the rest (in hn_xfer the staging buffer's gate of
+# 522 registers, 30 ps after the ninetieth percentile), and balancing to them would delay every other group.
+# A gate group later than the ninetieth percentile by 12 ps or more takes its clock from the input net of
+# the tree buffer that drives it, one level higher, and the groups are measured again.
+proc percentile {values fraction} {
+  set values [lsort -real $values]
+  lindex $values [expr {int($fraction * ([llength $values] - 1))}]
+}
+set gate_latencies {}
+dict for {name group} $::groups {
+  if {[lindex $group 0] eq "gate"} { lappend gate_latencies [dict get $latencies $name] }
+}
+set lift_limit [expr {[percentile $gate_latencies 0.9] + 12.0}]
+set lifted 0
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  dict for {name group} $::groups {
+    lassign $group kind pins registers
+    if {$kind ne "gate" || [dict get $latencies $name] < $lift_limit} continue
+    set pin [lindex $pins 0]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]]} continue
+    $pin disconnect
+    $pin connect [$input getNet]
+    incr moved
+  }
+  if {!$moved} break
+  incr lifted $moved
+  set latencies [measure]
+}
+utl::info FLW 935 "$lifted gate clock pins lifted a level, [format %.1f $lift_limit] ps and later."
+
+# balance
+# A delay buffer adds 15 to 25 ps at SS, so each round adds as many as the gap holds and the last rounds
+# add one.
+set target [tcl::mathfunc::max {*}[dict values $latencies]]
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+  set padded 0
+  dict for {name group} $::groups {
+    set gap [expr {$target - [dict get $latencies $name]}]
+    if {$gap < 12.0} continue
+    for {set i 0} {$i < max(1, int($gap / 25))} {incr i} {
+      delay_loads [lindex $group 1] clk_delay_$added
+      incr added
+    }
+    incr padded
+  }
+  if {!$padded} break
+  set latencies [measure]
+}
+report_groups $::env(REPORTS_DIR)/clock_groups_after.rpt $latencies
+utl::info FLW 932 "Clock groups within 12 ps of [format %.1f $target] ps, $added delay buffers."
+utl::info FLW 933 "Registers [spread {gate leaf} $latencies], SRAMs with their lead [spread memory $latencies]."
