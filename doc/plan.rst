@@ -128,6 +128,58 @@ synchronous. The partitions run on ``clk`` only. Insertion delay is at most 595 
 every register and SRAM clock pin at the slow corner, and skew at most 100 ps across both levels. The SRAM
 clock pins join the register tree.
 
+Clock plan
+~~~~~~~~~~
+
+The 595 ps of insertion delay and the 100 ps of skew are shared out between the top's trunk and the
+partitions' own trees as below. Every figure is the rising edge at SS. A group is a clock gate with its
+registers, the ungated registers of one leaf net, or an SRAM. A partition balances its own groups to the
+latest of them, and the top balances its groups and the partitions (each counted at its pin's arrival
+plus its internal latency) to the latest of those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Placement estimate
+   * - corner pin to a partition's clock pin (top trunk)
+     - at most 215 ps
+     - 199.3 to 214.1 ps (top15)
+   * - tag slice, clock pin to its registers
+     - at most 330 ps, within 25 ps
+     - 300.9 to 319.5 ps (slice_cts_8)
+   * - ``hn_xfer``, clock pin to its registers
+     - at most 365 ps, within 30 ps
+     - 338.2 to 364.7 ps (xfer_cts_6)
+   * - SRAM clock pins
+     - 30 ps ahead of their partition's balanced latency, within 12 ps
+     - 281 to 302 ps (slice_cts_8), 332 to 339 ps (xfer_cts_6)
+   * - top groups and partitions after balancing
+     - within 12 ps of one latency
+     - 397 groups within 12 ps (top15)
+   * - insertion delay, corner pin to the latest register
+     - 215 + 365 = 580 ps, 15 ps under the limit
+     -
+   * - skew, earliest SRAM pin to latest register
+     - 80 ps, 20 ps under the limit
+     -
+
+The skew line adds the partition spread (25 to 30 ps), the top's balancing window (12 ps) and the SRAM
+lead with its window (42 ps). The 20 ps left, and the 15 ps of insertion, are for the difference between
+the placement estimate and the extracted wires, which flat timing measures.
+
+An SRAM's inputs must hold 50 ps after its clock (a typical-only model, so the figure is an estimate). With
+the SRAM clocked 30 ps ahead of the registers that launch its address and data, the remaining 30 ps, with
+the 10 ps of hold uncertainty, come from the launching register's clock-to-output and the wire, and the
+hold repair pads what is short. The lead also gives the SRAM's 218 ps read path 30 ps more.
+
+Each partition's tree is built from a fixed BUFx12f at its clock pin, with BUFx12f the only tree buffer and
+every clock gate an LVT ICGx2. The tree builder's own latency balancing is taken out, since it delays
+whole branches on its own estimate. A gate group later than the ninetieth percentile of the gate groups
+by 12 ps or more takes its clock one tree level higher, and then every group is delayed to the latest by
+BUFx2 buffers in front of its own clock pin.
+
 The modes are ``func`` (``scan_en`` low, 850 MHz and 425 MHz) and ``shift`` (``scan_en`` high, every clock at
 100 MHz). Every flop is a scan flop behind an integrated clock gate whose test enable is ``scan_en``, except
 the two stages of each reset synchroniser and the top's two stages on each partition chain. Chains run per
