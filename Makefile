@@ -210,7 +210,7 @@ ci-flow:
 	$(MAKE) check-flow check-floorplan LEVEL=hn_tag_slice CHECKED=gplace
 
 # Each check is shown to fail on a bad input of tests/cases: the target passes only when the check fails
-# with every expected complaint.
+# with every expected complaint. The bad top also shows that partitions placed as planned raise none.
 check-floorplan-fails:
 	mkdir -p $(TESTS)
 	$(PYTHON_EXE) tests/cases/check_floorplan/bad_slice.py > $(TESTS)/bad_slice.def
@@ -221,7 +221,15 @@ check-floorplan-fails:
 		'scan flops are on a chain'; do \
 		grep -q "FAIL.*$$complaint" $(TESTS)/check_floorplan_bad.log || { echo "missed: $$complaint"; exit 1; }; \
 	done
-	@echo "the floorplan check fails on every rule that the bad slice breaks"
+	$(PYTHON_EXE) tests/cases/check_floorplan/bad_top.py $(TESTS)
+	! $(ORFS) RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl CHECK_DB=$(TESTS)/bad_top.def LEVEL=libby_hn \
+		ADDITIONAL_LEFS=$(TESTS)/bad_top.lef MAX_ROUTING_LAYER=M7 RUN_LOG_NAME_STEM=check_floorplan_bad_top run \
+		> $(TESTS)/check_floorplan_bad_top.log 2>&1
+	for complaint in 'partition u_slice2 is R0, not MY' 'cell u_buffer sits in the keep-out of u_slice0'; do \
+		grep -q "FAIL $$complaint" $(TESTS)/check_floorplan_bad_top.log || { echo "missed: $$complaint"; exit 1; }; \
+	done
+	! grep -e 'FAIL macro' -e 'FAIL partition u_slice[03]' -e 'FAIL partition u_xfer' $(TESTS)/check_floorplan_bad_top.log
+	@echo "the floorplan check fails on every rule that the bad slice and the bad top break, and on nothing else of a partition"
 
 check-flow-fails: gplace
 	mkdir -p $(TESTS)

@@ -51,25 +51,43 @@ if {$target && ($utilization > $target + 1 || $utilization < $target - 5)} {
 }
 
 # macros: orientation and keep-outs
-# Every SRAM's pins (the LEF's west edge) face the middle of the die, and no cell sits in a macro's halo.
-# Hardened partitions are macros too. They are told apart by their master, which is named after a level.
+# Every SRAM's pins (the LEF's west edge) face the middle of the die, and its halo lies on the pin side and
+# at both ends. Hardened partitions are told apart by their master, which is named after a level. They
+# stand as the top's floorplan places them, the slices east of hn_xfer mirrored, and rows stop short of
+# them on every side.
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-lassign [dict get $plan halo] halo_pins halo_ends
+set xfer_middle ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hn_xfer"} {
+    set xfer_middle [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  }
+}
+lassign [dict get $plan halo] halo_x halo_y
+set halo_x [ord::microns_to_dbu $halo_x]
+set halo_y [ord::microns_to_dbu $halo_y]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set pins_east [expr {[$inst getOrient] in {MY R180}}]
-  set faces_middle [expr {$pins_east ? [$box xMax] <= $middle : [$box xMin] >= $middle}]
-  set partition [dict exists $plans [[$inst getMaster] getName]]
-  if {!$partition && !$faces_middle} {
-    lappend failures "macro [$inst getName] ([$inst getOrient]) turns its pins away from the middle"
+  set master [[$inst getMaster] getName]
+  if {[dict exists $plans $master]} {
+    set east_of_xfer [expr {$xfer_middle ne "" && [$box xMin] + [$box xMax] > 2 * $xfer_middle}]
+    set planned [expr {$master eq "hn_tag_slice" && $east_of_xfer ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $planned} {
+      lappend failures "partition [$inst getName] is [$inst getOrient], not $planned"
+    }
+    set halo_west $halo_x
+    set halo_east $halo_x
+  } else {
+    set pins_east [expr {[$inst getOrient] in {MY R180}}]
+    set faces_middle [expr {$pins_east ? [$box xMax] <= $middle : [$box xMin] >= $middle}]
+    if {!$faces_middle} {
+      lappend failures "macro [$inst getName] ([$inst getOrient]) turns its pins away from the middle"
+    }
+    set halo_west [expr {$pins_east ? 0 : $halo_x}]
+    set halo_east [expr {$pins_east ? $halo_x : 0}]
   }
-  set keepout [list \
-    [expr {[$box xMin] - ($pins_east ? 0 : [ord::microns_to_dbu $halo_pins])}] \
-    [expr {[$box yMin] - [ord::microns_to_dbu $halo_ends]}] \
-    [expr {[$box xMax] + ($pins_east ? [ord::microns_to_dbu $halo_pins] : 0)}] \
-    [expr {[$box yMax] + [ord::microns_to_dbu $halo_ends]}]]
-  dict set keepouts [$inst getName] $keepout
+  dict set keepouts [$inst getName] [list [expr {[$box xMin] - $halo_west}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_east}] [expr {[$box yMax] + $halo_y}]]
 }
 set intruders 0
 foreach inst [$block getInsts] {
