@@ -73,11 +73,18 @@ scan-shift-%:
 	grep -qx PASS $(CHECKS)/scan_shift/$*.log
 
 # The bad inputs are slices whose chain is cut after its first flop, whose second flop takes D in shift, and
-# whose scan output is also tied low.
+# whose scan output is also tied low, and a run that raises scan_en 2 ns before the first shift edge of a
+# sound chain, which passes with the bench's own 10 ns.
 SCAN_BAD = $(CHECKS)/scan_shift_bad
 
 scan-shift-fails:
 	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)/broken_chain $(SCAN_BAD)/stuck_flop $(SCAN_BAD)/tied_output
+	mkdir -p $(SCAN_BAD)/two_flops $(SCAN_BAD)/fast_enable
+	FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl hn_tag_slice $(SCAN_BAD)/two_flops \
+		tests/cases/scan_shift/two_flops.v > $(SCAN_BAD)/two_flops.log 2>&1 || { cat $(SCAN_BAD)/two_flops.log; exit 1; }
+	! ENABLE_LEAD=2 FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl hn_tag_slice $(SCAN_BAD)/fast_enable \
+		tests/cases/scan_shift/two_flops.v > $(SCAN_BAD)/fast_enable.log 2>&1
+	grep -q 'FAIL scan_en changed at .* under the 4.2336 ns of its multicycle' $(SCAN_BAD)/fast_enable.log || { echo "missed: fast scan enable"; exit 1; }
 	for case in broken_chain stuck_flop tied_output; do \
 		! FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl hn_tag_slice $(SCAN_BAD)/$$case \
 			tests/cases/scan_shift/$$case.v > $(SCAN_BAD)/$$case.log 2>&1 || exit 1; \
@@ -85,7 +92,7 @@ scan-shift-fails:
 	grep -q 'FAIL .*chain from scan_in breaks after 1 flops' $(SCAN_BAD)/broken_chain.log || { echo "missed: broken chain"; exit 1; }
 	grep -q 'FAIL chain 0: [1-9][0-9]* of 256 bits differ' $(SCAN_BAD)/stuck_flop.log || { echo "missed: stuck flop"; exit 1; }
 	grep -q 'FAIL .*ends at scan_out, which has 2 drivers' $(SCAN_BAD)/tied_output.log || { echo "missed: tied output"; exit 1; }
-	@echo "the scan shift simulation fails on a broken chain, a flop that leaves it and a tied scan output"
+	@echo "the scan shift simulation fails on a broken chain, a flop that leaves it, a tied scan output and a scan enable too close to a clock edge"
 
 # flat timing of the assembly, one mode and corner a session
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast

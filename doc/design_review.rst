@@ -134,3 +134,30 @@ Second review
      - The entry's busy time counts from the credit, about L + 13 cycles, so 29 entries are needed at 16
        cycles and 32 are built. The router's turnaround is specified.
      - bench ``workload`` at 16 cycles
+
+Findings after the reviews
+--------------------------
+
+These faults were found in the flow and the plan's figures after the reviews, and are kept in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The flow's functional constraints give paths from ``scan_en`` four ``clk`` periods and two of
+       ``aclk``, with the hold check on the launching edge, and no sign-off mode times a change of the
+       enable. A change less than 4,234 ps before a rising ``clk`` edge, such as one cycle before an
+       at-speed capture, reaches some registers after that edge, and they take a mix of D and SI.
+     - moderate
+     - The interface specification requires every change of ``scan_en`` to lead the next rising ``clk``
+       edge by four periods less the pin's input delay of 470 ps. The scan shift bench raises the enable
+       with the clock stopped and asserts this on every change.
+     - ``make scan-shift-fails``, whose run raises the enable 2 ns before the first shift edge and fails;
+       ``make scan-shift`` on the levels' netlists, not yet run with the assertion

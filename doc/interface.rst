@@ -75,7 +75,8 @@ Clocks and resets
      - reset of the ``aclk`` domain, active low
    * - ``scan_en``
      - in
-     - scan shift enable, low in functional mode
+     - scan shift enable, low in functional mode. A change must lead the next rising edge of ``clk`` by at
+       least 4,234 ps (four periods less the input delay of 470 ps) and never coincide with one.
    * - ``scan_in[6:0]``
      - in
      - scan chain inputs

@@ -212,12 +212,13 @@ make target of the same name and a bad input under ``tests/cases/`` on which it 
      - Target
      - Rule
    * - ``scan-shift``
-     - every chain intact
+     - every chain intact, ``scan_en`` changes 4,234 ps before a clock edge
      - Each chain is traced in the final netlist from its scan input to its scan output through buffers and
        inverters, and its flops are counted. A 256-bit pattern must leave each chain intact, with the
        polarity of its inversions, after as many shift cycles as it has flops. Every scan output has one
        driver. At the top, the partitions' chains, flushed at their own level, are modelled by shift
-       registers of their traced length.
+       registers of their traced length. ``scan_en`` rises with the clock stopped, and every change of it
+       must lead the next rising ``clk`` edge by the margin that the interface specification gives.
    * - ``four-state``
      - no unknown control output
      - After both resets end, no valid, ready, credit or link output of the port tables is X or Z in 600

@@ -251,6 +251,7 @@ if {[catch {
   }
 }
 set cycles [expr {$longest + $pattern_bits}]
+if {[info exists ::env(ENABLE_LEAD)]} { lappend plusargs +enable_lead=$::env(ENABLE_LEAD) }
 puts "shifting $chains chains for $cycles cycles"
 set status [catch {exec vvp -n $binary {*}$plusargs +cycles=$cycles 2>@1} result]
 puts $result

@@ -6,7 +6,7 @@ module scan_shift_bench;
   parameter int PATTERN = 256;
 
   logic clk = 1'b0;
-  logic scan_en = 1'b1;
+  logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
@@ -21,7 +21,43 @@ module scan_shift_bench;
     .scan_out(scan_out)
   );
 
-  always #5 clk = ~clk;
+  // clock start
+  // The enable rises with the clock stopped, and the first shift edge follows it by +enable_lead ns.
+  real enable_lead = 10.0;
+
+  initial begin
+    void'($value$plusargs("enable_lead=%f", enable_lead));
+    #1 scan_en = 1'b1;
+    #(enable_lead) clk = 1'b1;
+    forever #5 clk = ~clk;
+  end
+
+  // scan enable timing
+  // The flow gives paths from scan_en four clk periods after the edge that launches a change, with the hold
+  // check on that edge and the pin's input delay of 470.4 ps. A change must therefore lead the next rising
+  // clk edge by at least 4 x 1.176 - 0.4704 ns and never share a time step with one. aclk is clk here, and
+  // its multicycle of two aclk periods allows at least three of clk, so the clk rule covers it too.
+  localparam real ENABLE_SETTLE = 4 * 1.176 - 0.4704;
+  real enable_changed = -1.0;
+  real clock_rose = -1.0;
+  int enable_faults = 0;
+
+  always @(scan_en) begin
+    enable_changed = $realtime;
+    if (clock_rose == $realtime) begin
+      enable_faults++;
+      $display("FAIL scan_en changed at %0.3f ns in the step of a rising clk edge", $realtime);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (enable_changed >= 0.0 && $realtime - enable_changed < ENABLE_SETTLE) begin
+      enable_faults++;
+      $display("FAIL scan_en changed at %0.3f ns and clk rose %0.4f ns later, under the %0.4f ns of its multicycle",
+               enable_changed, $realtime - enable_changed, ENABLE_SETTLE);
+    end
+    clock_rose = $realtime;
+  end
 
   int length [CHAINS];
   bit invert [CHAINS];
@@ -97,9 +133,11 @@ module scan_shift_bench;
                  mismatches[k], checked[k], unknown[k], first_mismatch[k]);
       end
     end
+    $display("FIGURE scan_en: %0d changes too close to a rising clk edge", enable_faults);
+    failures += enable_faults;
     if (failures) begin
       $display("FAIL");
-      $fatal(1, "%0d chains failed", failures);
+      $fatal(1, "%0d failures", failures);
     end
     $display("PASS");
     $finish;

@@ -16,8 +16,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # scan
 # Functional mode holds the scan enable low. The flow leaves it free so that shift paths are repaired too.
-# The enable itself only changes in scan shift, where sign-off times it at 10 ns, so the flow gives it four
-# cycles of clk, two of aclk, rather than buffer it across the die and into every partition within one.
+# The enable changes only between scan operations, with the clocks at 10 ns or stopped, and no sign-off mode
+# times a change of it, so the flow gives it four cycles of clk and two of aclk rather than buffer it across
+# the die and into every partition within one. The scan shift bench asserts that every change leads the next
+# rising clk edge by those four periods less the pin's input delay, which is what these limits assume.
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {

@@ -89,8 +89,8 @@ PASS, slice_final_11), `hn_xfer`'s DRC and LVS, the channel widths, the die shap
 utilisations, the assembly's SLVT share, the scan flush of every level's final netlist, and the bus
 cycles on the routed top. Open: `hn_xfer`'s routing short, setup, hold, slews and clock slew at sign-off; the top's
 sign-off items (see above and `signoff/pending`); skew and insertion across both levels; utilisation after
-the tree and hold repair; the top's IR drop and the sum per rail; the cell estimate; and the flow SDC's
-multicycle on `scan_en`, which has no proof or bench assertion.
+the tree and hold repair; the top's IR drop and the sum per rail; and the cell estimate. The flow SDC's
+multicycle on `scan_en` has a bench assertion, which has not yet run on the levels' netlists.
 
 Layout pictures in `runs/`: `libby_hn_top15_cts.png` (top15 after its tree, the latest top database; its global route stopped), `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_8, final database),
 `hn_tag_slice_final.png` (slice_final_11, final database, signed off),
@@ -131,7 +131,9 @@ stream starts.
 
 The flow's own constraints give paths from `scan_en` four cycles of `clk` and two of `aclk`, so that the
 enable is not buffered across the die within one period. Sign-off never reads that branch, because it holds
-the enable constant in each mode, and no bench assertion covers it.
+the enable constant in each mode. The scan shift bench raises the enable with the clock stopped and asserts
+that every change leads the next rising `clk` edge by at least 4,234 ps, as the interface specification
+requires, and `make scan-shift-fails` shows it failing on a run that leaves 2 ns.
 
 ## Own checks
 
