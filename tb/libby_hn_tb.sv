@@ -470,7 +470,7 @@ module libby_hn_tb;
     bit data_done;
     bit address_fire;
     bit data_fire;
-    bit response_fire;
+    bit [31:0] unused_data;
     int waited;
     response = ABANDONED;
     address_done = 1'b0;
@@ -529,36 +529,12 @@ module libby_hn_tb;
         return;
       end
     end
-    waited = 0;
-    forever begin
-      ctl_bready = waited >= ready_delay;
-      response_fire = ctl_bvalid && ctl_bready;
-      if (response_fire) begin
-        response = ctl_bresp;
-      end
-      axi_tick();
-      if (!aresetn) begin
-        abandon();
-        return;
-      end
-      if (response_fire) begin
-        ctl_bready = 1'b0;
-        write_in_flight = 1'b0;
-        return;
-      end
-      waited++;
-      if (waited > 200 + ready_delay) begin
-        model.error($sformatf("AXI write to %03x got no response", address));
-        abandon();
-        return;
-      end
-    end
+    axi_response(1'b1, address, ready_delay, unused_data, response);
   endtask
 
   task automatic axi_read_transfer(input bit [11:0] address, input int ready_delay, output bit [31:0] data,
                                    output bit [1:0] response);
     bit address_fire;
-    bit data_fire;
     int waited;
     response = ABANDONED;
     data = '0;
@@ -589,27 +565,48 @@ module libby_hn_tb;
         return;
       end
     end
+    axi_response(1'b0, address, ready_delay, data, response);
+  endtask
+
+  // B or R phase: ready after ready_delay aclk cycles, until the response is taken
+  task automatic axi_response(input bit write, input bit [11:0] address, input int ready_delay,
+                              output bit [31:0] data, output bit [1:0] response);
+    bit fire;
+    int waited;
+    response = ABANDONED;
+    data = '0;
     waited = 0;
     forever begin
-      ctl_rready = waited >= ready_delay;
-      data_fire = ctl_rvalid && ctl_rready;
-      if (data_fire) begin
-        data = ctl_rdata;
-        response = ctl_rresp;
+      if (write) begin
+        ctl_bready = waited >= ready_delay;
+        fire = ctl_bvalid && ctl_bready;
+      end else begin
+        ctl_rready = waited >= ready_delay;
+        fire = ctl_rvalid && ctl_rready;
+      end
+      if (fire) begin
+        data = write ? '0 : ctl_rdata;
+        response = write ? ctl_bresp : ctl_rresp;
       end
       axi_tick();
       if (!aresetn) begin
         abandon();
         return;
       end
-      if (data_fire) begin
+      if (fire && write) begin
+        ctl_bready = 1'b0;
+        write_in_flight = 1'b0;
+        return;
+      end
+      if (fire) begin
         ctl_rready = 1'b0;
         read_in_flight = 1'b0;
         return;
       end
       waited++;
       if (waited > 200 + ready_delay) begin
-        model.error($sformatf("AXI read of %03x got no data", address));
+        model.error(write ? $sformatf("AXI write to %03x got no response", address)
+                          : $sformatf("AXI read of %03x got no data", address));
         abandon();
         return;
       end
@@ -626,18 +623,17 @@ module libby_hn_tb;
   longint    axi_start;
   longint    write_taken;
   longint    read_taken;
-  bit        write_claimed;
-  bit        write_go;
-  bit        write_done;
+  localparam int WRITE_MASTER = 0;
+  localparam int READ_MASTER = 1;
+  bit        master_claimed [2];
+  bit        master_go [2];
+  bit        master_done [2];
   bit [11:0] write_address;
   bit [31:0] write_data;
   bit [3:0]  write_strobe;
   int        write_order;
   int        write_delay;
   bit [1:0]  write_response;
-  bit        read_claimed;
-  bit        read_go;
-  bit        read_done;
   bit [11:0] read_address;
   int        read_delay;
   bit [31:0] read_data;
@@ -648,13 +644,13 @@ module libby_hn_tb;
 
   initial begin
     axi_start = 0;
-    write_claimed = 1'b0;
-    write_go = 1'b0;
-    write_done = 1'b0;
+    master_claimed[WRITE_MASTER] = 1'b0;
+    master_go[WRITE_MASTER] = 1'b0;
+    master_done[WRITE_MASTER] = 1'b0;
     forever begin
       axi_tick();
-      if (write_go && acycle >= axi_start) begin
-        write_go = 1'b0;
+      if (master_go[WRITE_MASTER] && acycle >= axi_start) begin
+        master_go[WRITE_MASTER] = 1'b0;
         if (write_delay < 0) begin
           axi_write_transfer(write_address, write_data, write_strobe, int'(random32() % 4), int'(random32() % 3),
                              write_response);
@@ -664,19 +660,19 @@ module libby_hn_tb;
         end else begin
           axi_write_transfer(write_address, write_data, write_strobe, write_order, write_delay, write_response);
         end
-        write_done = 1'b1;
+        master_done[WRITE_MASTER] = 1'b1;
       end
     end
   end
 
   initial begin
-    read_claimed = 1'b0;
-    read_go = 1'b0;
-    read_done = 1'b0;
+    master_claimed[READ_MASTER] = 1'b0;
+    master_go[READ_MASTER] = 1'b0;
+    master_done[READ_MASTER] = 1'b0;
     forever begin
       axi_tick();
-      if (read_go && acycle >= axi_start) begin
-        read_go = 1'b0;
+      if (master_go[READ_MASTER] && acycle >= axi_start) begin
+        master_go[READ_MASTER] = 1'b0;
         if (read_delay < 0) begin
           axi_read_transfer(read_address, int'(random32() % 3), read_data, read_response);
           if (read_response != (mapped(read_address) ? OKAY : SLVERR)) begin
@@ -691,29 +687,38 @@ module libby_hn_tb;
         end else begin
           axi_read_transfer(read_address, read_delay, read_data, read_response);
         end
-        read_done = 1'b1;
+        master_done[READ_MASTER] = 1'b1;
       end
     end
   end
 
-  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe, input int order,
-                           input int ready_delay, output bit [1:0] response);
-    while (write_claimed) begin
+  // a caller waits until its master is free, and then until the master has made the access
+  task automatic claim_master(int master);
+    while (master_claimed[master]) begin
       @(negedge clk);
     end
-    write_claimed = 1'b1;
+    master_claimed[master] = 1'b1;
+  endtask
+
+  task automatic run_master(int master);
+    master_done[master] = 1'b0;
+    master_go[master] = 1'b1;
+    while (!master_done[master]) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe, input int order,
+                           input int ready_delay, output bit [1:0] response);
+    claim_master(WRITE_MASTER);
     write_address = address;
     write_data = data;
     write_strobe = strobe;
     write_order = order;
     write_delay = ready_delay;
-    write_done = 1'b0;
-    write_go = 1'b1;
-    while (!write_done) begin
-      @(negedge clk);
-    end
+    run_master(WRITE_MASTER);
     response = write_response;
-    write_claimed = 1'b0;
+    master_claimed[WRITE_MASTER] = 1'b0;
   endtask
 
   task automatic axi_read(input bit [11:0] address, input int ready_delay, output bit [31:0] data,
@@ -724,23 +729,16 @@ module libby_hn_tb;
   task automatic read_access(input bit [11:0] address, input int ready_delay, input bit expecting,
                              input bit [31:0] expected_value, input string name, output bit [31:0] data,
                              output bit [1:0] response);
-    while (read_claimed) begin
-      @(negedge clk);
-    end
-    read_claimed = 1'b1;
+    claim_master(READ_MASTER);
     read_address = address;
     read_delay = ready_delay;
     read_expecting = expecting;
     read_expected = expected_value;
     read_name = name;
-    read_done = 1'b0;
-    read_go = 1'b1;
-    while (!read_done) begin
-      @(negedge clk);
-    end
+    run_master(READ_MASTER);
     data = read_data;
     response = read_response;
-    read_claimed = 1'b0;
+    master_claimed[READ_MASTER] = 1'b0;
   endtask
 
 
@@ -887,8 +885,8 @@ module libby_hn_tb;
     end
   end
 
-  task automatic wait_idle(int limit = 20000);
-    idle_settles = 1'b0;
+  task automatic idle_request(bit settles, int limit);
+    idle_settles = settles;
     idle_limit = limit;
     idle_done = 1'b0;
     idle_go = 1'b1;
@@ -897,13 +895,12 @@ module libby_hn_tb;
     end
   endtask
 
+  task automatic wait_idle(int limit = 20000);
+    idle_request(1'b0, limit);
+  endtask
+
   task automatic settle();
-    idle_settles = 1'b1;
-    idle_done = 1'b0;
-    idle_go = 1'b1;
-    while (!idle_done) begin
-      @(negedge clk);
-    end
+    idle_request(1'b1, idle_limit);
   endtask
 
   task automatic check_counters();
@@ -926,6 +923,11 @@ module libby_hn_tb;
     wait_flush();
     length = cycle - start;
     model.flush_end();
+  endtask
+
+  task automatic flush_untimed();
+    longint length;
+    flush(length);
   endtask
 
   // a flush walks 256 sets, so polling sees STATUS bit 2 high before it ends
@@ -1791,9 +1793,8 @@ module libby_hn_tb;
     fork
       random_traffic(500, 4'hF, 4, 6, 10, 5);
       begin
-        longint length;
         wait_cycles(300);
-        flush(length);
+        flush_untimed();
       end
       begin
         wait_cycles(40);
@@ -2131,10 +2132,7 @@ module libby_hn_tb;
       end
       settle();
       fork
-        begin
-          longint length;
-          flush(length);
-        end
+        flush_untimed();
         begin
           wait_cycles(8 + 3 * offset);
           for (int w = 0; w < 4; w++) begin
@@ -2191,9 +2189,8 @@ module libby_hn_tb;
         memory_hold = 1'b0;
       end
       begin
-        longint length;
         wait_cycles(random_range(500, 1500));
-        flush(length);
+        flush_untimed();
       end
     join
     finish_run();
@@ -2312,10 +2309,7 @@ module libby_hn_tb;
     end
     settle();
     fork
-      begin
-        longint length;
-        flush(length);
-      end
+      flush_untimed();
       // one WRITE a set, a little faster than the walk moves, so that the write merges meet the
       // walk's steps in many phases
       begin
