@@ -2,85 +2,31 @@ set database $::env(CHECK_DB)
 set failures {}
 
 # buses and their cycles (Bus plan, Measured buses)
-# A bus is named by pins of its partitions or by top ports. A bit that enters them is traced back to a
-# source in from, and a bit that leaves them forward to a sink in to. A top input port is first traced to
-# its capture register, which must be in from, and the bus runs from there to a sink in to.
-set buses {
-  lkp {
-    on {u_slice0 u_slice1 u_slice2 u_slice3} pins {lkp_*} cycles 1
-    from {register u_request_steer.station_*}
-    to {register u_request_credit.*}
-  }
-  wrm {
-    on {u_slice0 u_slice1 u_slice2 u_slice3} pins {wrm_*} cycles 1
-    from {register u_write_steer.station_*}
-    to {register u_write_credit.*}
-  }
-  res {
-    on {u_slice0 u_slice1 u_slice2 u_slice3} pins {res_*} cycles 1
-    from {}
-    to {register u_rsp_arbiter.* pin u_xfer/res_*}
-  }
-  msg {
-    on {u_slice0 u_slice1 u_slice2 u_slice3} pins {msg_*} cycles 1
-    from {pin u_xfer/msg_credit*}
-    to {pin u_xfer/msg_*}
-  }
-  trk {
-    on {u_slice0 u_slice1 u_slice2 u_slice3} pins {trk_*} cycles 1
-    from {pin u_xfer/trk_*}
-    to {pin u_xfer/trk_credit*}
-  }
-  nrq {
-    on {u_xfer} pins {nrq_*} cycles 1
-    from {register u_request_steer.decode_*}
-    to {}
-  }
-  tok {
-    on {u_xfer} pins {tok_*} cycles 1
-    from {}
-    to {register u_token_fifo.* register u_request_credit.*}
-  }
-  mesh_dat_in {
-    on ports pins {mesh_dat_in_addr* mesh_dat_in_flit*} cycles 1
-    from {register u_write_ingress.*}
-    to {register u_write_queue.* register u_write_steer.* register u_command_queue.* register u_write_credit.*}
-  }
-  l3_wr {
-    on ports pins {l3_wr_addr* l3_wr_flit*} cycles 1
-    from {register u_write_queue.*}
-    to {}
-  }
-  rd {
-    on {u_xfer} pins {rd_*} cycles 1
-    from {register u_read_ingress.*}
-    to {}
-  }
-  lo {
-    on {u_xfer} pins {lo_*} cycles 1
-    from {register u_mesh_credit_in.*}
-    to {port mesh_dat_out_*}
-  }
-  snp {
-    on {u_xfer} pins {snp_*} cycles 1
-    from {register u_snp_ingress.*}
-    to {register u_snp_credit.*}
-  }
-  frs {
-    on {u_xfer} pins {frs_*} cycles 1
-    from {register u_frs_ingress.*}
-    to {register u_frs_credit.*}
-  }
-  mrq {
-    on {u_xfer} pins {mrq_*} cycles 1
-    from {register u_mesh_credit_in.*}
-    to {port mesh_req_out_*}
-  }
-  cmp {
-    on {u_xfer} pins {cmp_*} cycles 1
-    from {}
-    to {register u_rsp_arbiter.*}
-  }
+# A bus is named by pins of its partitions (on the four slices or u_xfer) or by top ports. A bit that
+# enters them is traced back to a source in from, and a bit that leaves them forward to a sink in to. A top
+# input port is first traced to its capture register, which must be in from, and the bus runs from there to
+# a sink in to.
+set buses {}
+foreach {bus on pins cycles from to} {
+  lkp          slices  {lkp_*}  1  {register u_request_steer.station_*}  {register u_request_credit.*}
+  wrm          slices  {wrm_*}  1  {register u_write_steer.station_*}    {register u_write_credit.*}
+  res          slices  {res_*}  1  {}                                    {register u_rsp_arbiter.* pin u_xfer/res_*}
+  msg          slices  {msg_*}  1  {pin u_xfer/msg_credit*}              {pin u_xfer/msg_*}
+  trk          slices  {trk_*}  1  {pin u_xfer/trk_*}                    {pin u_xfer/trk_credit*}
+  nrq          u_xfer  {nrq_*}  1  {register u_request_steer.decode_*}   {}
+  tok          u_xfer  {tok_*}  1  {}                                    {register u_token_fifo.* register u_request_credit.*}
+  mesh_dat_in  ports   {mesh_dat_in_addr* mesh_dat_in_flit*}  1  {register u_write_ingress.*}
+    {register u_write_queue.* register u_write_steer.* register u_command_queue.* register u_write_credit.*}
+  l3_wr        ports   {l3_wr_addr* l3_wr_flit*}  1  {register u_write_queue.*}  {}
+  rd           u_xfer  {rd_*}   1  {register u_read_ingress.*}           {}
+  lo           u_xfer  {lo_*}   1  {register u_mesh_credit_in.*}         {port mesh_dat_out_*}
+  snp          u_xfer  {snp_*}  1  {register u_snp_ingress.*}            {register u_snp_credit.*}
+  frs          u_xfer  {frs_*}  1  {register u_frs_ingress.*}            {register u_frs_credit.*}
+  mrq          u_xfer  {mrq_*}  1  {register u_mesh_credit_in.*}         {port mesh_req_out_*}
+  cmp          u_xfer  {cmp_*}  1  {}                                    {register u_rsp_arbiter.*}
+} {
+  if {$on eq "slices"} { set on {u_slice0 u_slice1 u_slice2 u_slice3} }
+  dict set buses $bus [dict create on $on pins $pins cycles $cycles from $from to $to]
 }
 set top_layers {M2 M7}
 

@@ -6,8 +6,8 @@ set repository [file normalize [file join [file dirname [info script]] ../../..]
 set file [open [file join $repository scripts/bus_figures.tcl]]
 set text [read $file]
 close $file
-set start [string first "set buses \{" $text]
-set end [string first "\n" $text $start]
+set start [string first "set buses \{\}" $text]
+set end [string first "\n" $text [string first "foreach" $text $start]]
 while {![info complete [string range $text $start $end]]} {
   set end [string first "\n" $text [expr {$end + 1}]]
 }
