@@ -161,3 +161,11 @@ form.
        with the clock stopped and asserts this on every change.
      - ``make scan-shift-fails``, whose run raises the enable 2 ns before the first shift edge and fails;
        ``make scan-shift`` on the levels' netlists, not yet run with the assertion
+   * - L2
+     - The plan gave the specification's estimate of about 113,000 cells. With the tracker at its floor of
+       32 entries, synthesis gives 143,981 cells and the routed assembly held 182,656, so budgets taken
+       from the estimate, such as power and the SLVT count, would be a quarter to a half short.
+     - minor
+     - The plan's cell count gives each level and unit after synthesis with the reason for its excess, and
+       splits the placed count. The outlines were already sized from synthesis.
+     - ``make synth`` and ``make netlist`` of each level, ``make layout-figures``

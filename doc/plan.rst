@@ -105,10 +105,9 @@ after that and frees the entry. Handing the entry back to the top takes 2 more c
 about L + 13 cycles, which is 29 at the slowest L3 (16 cycles). One READ per cycle therefore needs 29
 entries. A snooped READ holds its entry until its last response, and a miss until its fill, so three
 more entries are kept for them, and the floor is 32, which is also the ceiling. ``TRACKER_ENTRIES`` is
-set to 32. The first synthesis at that setting gave 17,708 cells a slice, 45,257 for ``hn_xfer`` and
-28,654 for the top's own logic, 144,743 in all against the estimate of about 113,000, so no setting
-within the accepted range would come nearer to the estimate than the floor. A CHECK's response credit is held from the credit decision to the router's return of it, about
-4 + 9 + 3 = 16 cycles, so the router grants at least 16 credits on ``mesh_rsp_out`` for one CHECK a cycle.
+set to 32, and the cell count below follows from it. A CHECK's response credit is held from the credit
+decision to the router's return of it, about 4 + 9 + 3 = 16 cycles, so the router grants at least 16
+credits on ``mesh_rsp_out`` for one CHECK a cycle.
 
 The staging buffer holds 64 lines and the tracker 32 entries, so a line always finds a slot, and
 ``hn_xfer`` takes a line from ``l3_rd`` every cycle. Lines whose tags and snoop responses are complete and
@@ -118,6 +117,227 @@ port for lines that wait.
 The macro area is 4,565 um2 for a slice and 3,112 um2 for ``hn_xfer``, from the kit's abstracts. The
 outlines follow from the synthesised cell area at the specification's utilisations of 52% for the slice
 and 50% for ``hn_xfer``, as derived in the floorplan document.
+
+Cell count
+----------
+
+The specification estimates about 113,000 cells: 20,000 a tag slice, 21,000 for ``hn_xfer`` and 12,000
+of top logic. The planned size is 144,000 cells after synthesis and about 183,000 placed, with
+``TRACKER_ENTRIES`` at its floor of 32. No function is left out to reach the estimate. 32 entries is the
+smallest tracker that sustains one READ a cycle (see Main sizes), so no setting within the accepted range
+of 16 to 32 brings the size nearer to the estimate without losing that rate.
+
+The figures after synthesis are from the RTL of bb7b2ef, synthesised with ``make synth`` for each
+partition and ``make netlist`` for the top at ``NUM_CORES=4``. They include the 26 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - After synthesis
+     - Difference
+   * - tag slice, each
+     - 20,000
+     - 17,717
+     - -2,283
+   * - ``hn_xfer``
+     - 21,000
+     - 45,257
+     - +24,257
+   * - top logic
+     - 12,000
+     - 27,856
+     - +15,856
+   * - total, four slices
+     - 113,000
+     - 143,981
+     - +30,981
+
+The tables below give each unit's share. Its cells come from a second synthesis of the same RTL that keeps
+every unit's hierarchy (``SYNTH_HIERARCHICAL=1`` for the partitions, ``SYNTH_KEEP_MODULES`` with the top's
+units), read with yosys ``stat``. That synthesis cannot optimise across unit boundaries, so its totals are
+larger than the flat ones above. Flops, counted with the clock gates, are taken by instance name from the
+flat netlist.
+
+Tag slice
+~~~~~~~~~
+
+The slice is 11% under its estimate. Its queues and the write buffer hold most of its 4,993 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops and gates
+   * - write buffer
+     - 3,714
+     - 1,223
+   * - message queue
+     - 3,369
+     - 1,160
+   * - tracker queue
+     - 2,485
+     - 595
+   * - tag compare
+     - 2,009
+     - 333
+   * - lookup queue
+     - 1,815
+     - 628
+   * - write merge queue
+     - 1,565
+     - 535
+   * - miss table
+     - 1,477
+     - 325
+   * - lookup order
+     - 1,460
+     - 68
+   * - result
+     - 1,328
+     - 38
+   * - arbiter, control and the slice's own logic
+     - 867
+     - 167
+   * - SRAMs
+     - 6
+     -
+   * - total, units kept
+     - 20,095
+     - 5,072
+
+Transfer partition
+~~~~~~~~~~~~~~~~~~
+
+``hn_xfer`` is 2.2 times its estimate. The tracker and the request holders are built once for each of
+the 32 entries, a third more than the 24 entries of the estimate. Each entry keeps its line's tags, the 64
+tag bits of a fetched tag block, its snoop count and its state in flops, about 180 an entry, and each
+request holder keeps a 126-bit tag fetch or write-back (operation, kind, victim, entry, set, address tag,
+64 tag bits and mask), 4,032 flops in all. Together they are 69% of the partition. The six field selects,
+each an AND-OR of one field of every entry, add 7,548 cells, which the tables count in the units that use
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops and gates
+   * - tracker, 32 entries
+     - 22,710
+     - 5,772
+   * - request holders and message slots, with their field select
+     - 14,793
+     - 4,277
+   * - staging, with its output select and two SRAMs
+     - 4,949
+     - 1,098
+   * - messages, with their block and merge selects
+     - 4,419
+     - 837
+   * - sender, with its field select
+     - 4,006
+     - 248
+   * - block CAM
+     - 1,889
+     - 33
+   * - response, snoop and the partition's own logic
+     - 1,287
+     - 214
+   * - total, units kept
+     - 54,053
+     - 12,479
+
+Top
+~~~
+
+The top is 2.3 times its estimate. The L3 port's queues are 61% of it: the write queue holds eight 528-bit
+lines with their addresses and compares each with the command queue for the same line, and the command
+queue holds one entry for each tracker entry, so that a READ never waits at ingress for the L3. The
+528-bit line ingress registers add 2,230 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops and gates
+   * - L3 write queue
+     - 12,150
+     - 4,778
+   * - L3 command queue
+     - 6,296
+     - 1,974
+   * - response arbiter
+     - 3,614
+     - 650
+   * - control registers and status
+     - 2,573
+     - 444
+   * - line ingress registers, write and read
+     - 2,230
+     - 1,114
+   * - request and write steering with their stations
+     - 1,352
+     - 650
+   * - credits, token FIFO, other ingress, egress, epoch, link state, resets and scan stages
+     - 1,888
+     - 538
+   * - total, units kept
+     - 30,103
+     - 10,148
+
+Placed
+~~~~~~
+
+The routed assembly of top13 (files of 278a134) with four copies of slice_final_11 and xfer_final_7 held
+182,656 logic cells, without fill, decap, taps and macros (``make layout-figures``). No level's RTL
+has changed since those runs, so their logic after synthesis is that of the figures above without the
+SRAMs, 143,955 cells. The run records give the hold buffers and some of the repair buffers. The clock
+tree and the placement repair were not recorded by count, so the rest is given as one figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Tag slice (slice_final_11)
+     - ``hn_xfer`` (xfer_final_7)
+     - Top (top13)
+     - Assembly
+   * - logic after synthesis
+     - 17,711
+     - 45,255
+     - 27,856
+     - 143,955
+   * - hold buffers
+     - 1,041 (1,016 at the tree, 25 after global route)
+     - 5,155 at the tree
+     - 6,720 (6,341 at the tree, 379 after global route)
+     - 16,039
+   * - repair buffers
+     - 6 after global route
+     - 39 at the tree
+     - not recorded
+     - 63 recorded
+   * - clock tree
+     - not recorded
+     - not recorded
+     - 775 delay buffers of the clock groups, trunk and trees not recorded
+     - 775 recorded
+   * - the rest: clock tree, repair, port and tie cells, less buffers that the flow removed
+     -
+     -
+     -
+     - 21,824
+   * - placed
+     -
+     -
+     -
+     - 182,656
+
+Hold buffers are 8.8% of the placed cells, most of them on scan shift paths.
 
 Clocks and modes
 ----------------

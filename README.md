@@ -119,7 +119,7 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists, 256 of 256 bits each | `make scan-shift` on top13, slice_final_11, xfer_final_7 | 278a134; 9c47636; f08d677 | met |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
-| cells | about 113,000 | 144,743 after synthesis (17,708 a slice, 45,257 hn_xfer, 28,654 top); 182,656 in the routed assembly (the cells that the SLVT share counts) | CI synthesis (clean clone); `make layout-figures` on top13, slice_final_11, xfer_final_7 | 271437e; 278a134 | estimate exceeded |
+| cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 182,656 in the routed assembly (the cells that the SLVT share counts), 16,039 of them hold buffers; the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top13, slice_final_11, xfer_final_7 | bb7b2ef; 278a134 | estimate exceeded |
 
 The two mutants that survive at the top are the order in which `hn_xfer` takes merges that are ready in one
 cycle, which the specification leaves free, and the carry into the top byte of a 32-bit event counter, which
