@@ -163,8 +163,8 @@ form.
        ``make scan-shift`` on the levels' netlists, not yet run with the assertion
    * - L2
      - The plan gave the specification's estimate of about 113,000 cells. With the tracker at its floor of
-       32 entries, synthesis gives 143,981 cells and the routed assembly held 182,656, so budgets taken
-       from the estimate, such as power and the SLVT count, would be a quarter to a half short.
+       32 entries, synthesis gives 143,981 cells and the routed assembly held 182,656, so the estimate is
+       22% under the synthesised count and 38% under the placed one.
      - minor
      - The plan's cell count gives each level and unit after synthesis with the reason for its excess, and
        splits the placed count. The outlines were already sized from synthesis.

@@ -133,8 +133,10 @@ route ends without overflow at 54.1% (run record "Transfer partition, scan order
 Memories
 ~~~~~~~~
 
-The two staging SRAMs are 33.25 x 46.8 um each and carry 523 pins on M4 along one 46.8 um edge, on every
-track over the lower two thirds of it, with the read data lowest and the write data above. They stand in
+The two staging SRAMs are 33.25 x 46.8 um each and carry 521 signal pins on M4 along one 46.8 um edge, 1,042
+for the column. The 512 data pins of each take every track over the lower two thirds of the edge, with the
+read data lowest and the write data above, and the address, enables and clock stand above them. Supply is
+on M4 bars across the whole macro. They stand in
 one column in the southwest corner, one row apart, turned by 180 degrees so that their pins face east with
 the read data at the top of each macro. The read data then leave towards the line output on the north
 edge and the write data meet the line input coming from the south edge, and the two streams no longer
