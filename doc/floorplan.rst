@@ -133,21 +133,22 @@ route ends without overflow at 54.1% (run record "Transfer partition, scan order
 Memories
 ~~~~~~~~
 
-The two staging SRAMs are 33.25 x 46.8 um each and carry 521 signal pins on M4 along one 46.8 um edge, 1,042
-for the column. The 512 data pins of each take every track over the lower two thirds of the edge, with the
-read data lowest and the write data above, and the address, enables and clock stand above them. Supply is
-on M4 bars across the whole macro. They stand in
-one column in the southwest corner, one row apart, turned by 180 degrees so that their pins face east with
-the read data at the top of each macro. The read data then leave towards the line output on the north
-edge and the write data meet the line input coming from the south edge, and the two streams no longer
-cross at the pin face.
+The two staging SRAMs are 33.25 x 46.8 um each and carry 521 signal pins on M4 along one 46.8 um edge,
+1,042 for the two. The 512 data pins of each take every track over the lower two thirds of the edge, with
+the read data lowest and the write data above, and the address, enables and clock stand above them. Supply
+is on M4 bars across the whole macro. The two stand on opposite edges with their pins facing the middle
+and the read data at the top of each macro: the low half of the line in the southwest corner, turned by
+180 degrees, and the high half on the east edge, mirrored about its horizontal axis, one row higher than
+the west macro's top. The read data leave towards the line output on the north edge, each half below its
+half of the north pins, and the write data meet the line input coming from the south edge.
 
-The column is 93.9 um tall. Centred on the west edge, as it stood in run xfer_final_1, its top corner
-met the west pins, and global route overflowed there and along the pin faces (run record "Transfer
-partition, scan order and west channel"). In the southwest corner the column leaves the west edge above
-it free for the pins over 126 um, twice the earlier span. Beside the pin faces, beyond the 3 um halo
-without rows, a soft blockage 6 um wide keeps the global placer's cells out of the column's pin fan-out,
-while repair buffers may still be placed there.
+The global router counts the tracks over a macro as used on every layer, so the read data of a macro
+turn north in the channel beside its pin face. At the global route's derating M3 and M5 give 18.0 and
+18.75 vertical tracks per um, and the 256 read data of one macro need 7 um. Beyond the 3 um halo without
+rows, a soft blockage 6 um wide keeps the global placer's cells out of each channel, while repair buffers
+may still be placed there. Stacked in one column in the southwest corner, the two macros sent all 512
+read data up one such channel, and the global route ended with 93 cells over capacity at the upper
+macro's corner (run record "Staging memories on opposite edges").
 
 Pins
 ~~~~
@@ -161,7 +162,7 @@ Pins
    * - north
      - M5
      - ``lo_valid``, ``lo_id``, ``lo_flit`` (541)
-   * - south, east of the SRAMs
+   * - south, east of the west SRAM
      - M5
      - ``rd_valid``, ``rd_entry``, ``rd_snoops``, ``rd_flit`` (539), ``clk`` in the middle of the edge
    * - west, above the SRAMs
@@ -173,8 +174,8 @@ Pins
      - the bits of slices 2 and 3, ``snp_``, ``frs_``, ``mrq_``, ``cmp_``, the events, ``writes_pending``,
        ``lo_credit`` and ``scan_out``
 
-The west and east edges take 503 and 580 pins over the 126 um above the SRAM column, which holds 1,311
-two-track slots on M4. The line input starts 3 um east of the column and is split at ``clk`` in proportion
+The west and east edges take 503 and 580 pins over the 126 um above the SRAMs, which holds 1,311
+two-track slots on M4. The line input starts 3 um east of the west SRAM and is split at ``clk`` in proportion
 to the two spans, 118 pins west of it in 146 slots and 421 east of it in 523. In the outline of 104.76 um
 the north edge has 1,059 two-track slots on M5 for its 541 pins.
 

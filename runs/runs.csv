@@ -56,3 +56,5 @@ slice_final_12,hn_tag_slice,signoff (clean rebuild at 188bf00),70.20x224.91,0.01
 xfer_final_8,hn_xfer,signoff,104.76x224.91,-0.0171,-0.1075,-0.0054,93 cells (global route); 69 after the last whole route; 1 router violation after 31 passes,1 short (M4 staging macro pin); DRC LVS pass,9219,,xfer_route.rst
 xfer_final_9,hn_xfer,global route (stopped; rounds of repair did not converge),104.76x224.91,,,,,,,,xfer_route.rst
 top15,libby_hn,global route (stopped on GRT-0116 after the timing repair),433.296x288.90,0.0129,,0.0110,0 after two whole routes; 4826 cells after the third,,,,top_final.rst
+xfer_pinface_1,hn_xfer,cts (global route in a session of its own),104.76x224.91,-0.0015,-0.0015,0.0021,93 cells after 30 extra iterations (staging macro corner),,11941,52.2,xfer_route.rst
+xfer_pinface_2,hn_xfer,global route,104.76x224.91,-0.0590,-0.0590,-0.0013,0 (first route and both whole routes after the repairs),,12317,53.9,xfer_route.rst

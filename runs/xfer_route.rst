@@ -354,3 +354,85 @@ overflow and the flow's incremental routes can be used again.
    * - cell area, power (sign-off)
      - 9,124 um2, 17.46 mW
      - 9,219 um2, 17.56 mW
+
+Staging memories on opposite edges (xfer_pinface_1, xfer_pinface_2)
+---------------------------------------------------------------------
+
+The partition was placed and its tree built again on the files of bb7b2ef (xfer_pinface_1), and global
+routes were run on those databases in a session of their own with the layer derating and arguments of
+the stage. On the placement the route ended without overflow after 17 extra iterations. On the tree
+database it ended, after all 30, with 93 cells over capacity, as xfer_final_8's first route did, and 26
+of the 27 congested cells lay in the 10 um square at the upper macro's north-east corner::
+
+   M2              375923        213632           56.83%             3 /  0 / 13
+   M3              588591        408370           69.38%             0 /  2 /  9
+   M4              604462        310602           51.38%             3 /  0 / 61
+   M5              586771        290834           49.57%             1 /  1 / 10
+   Total          2155747       1223438           56.75%             7 /  3 / 93
+   violation type: Horizontal congestion
+     srcs: net:u_staging.u_buffer_low.read_data\[48\]
+     comment: capacity:0 usage:1 overflow:1
+
+The global route's cells are 0.57 um square, from the die's origin. The router counts every track over a
+macro as used, on M5 as well, although the SRAM's obstruction ends at M4, so nothing crosses the column.
+The cell column at the macros' pin face (34.20 to 34.77 um) holds the pins and loses its M3 to the
+macro's edge at 34.33 um. Every read data net runs to the ``lo_flit`` registers at the north edge, and
+with both macros in one column all 512 turn north at the upper macro's corner. At the stage's derating
+M3 and M5 give 18.0 and 18.75 vertical tracks per um, so 512 nets need 14 um, against the 9 um of halo
+and soft blockage beside the column. The cells from the pin face to 12 um east of it and up to 7 um above
+the corner had one to four tracks left, below the derating's reserve. The cells over capacity inside the
+macro are nets that the router sent around that corner. A macro edge on a cell boundary was not tried:
+the column cannot move west, and the next boundary east, 34.77 um, would give up the pin column's M5 as
+well. The router's ``-grid_origin`` is reported but leaves the cells where they were.
+
+The floorplan now places the two halves apart (xfer_pinface_2): ``u_buffer_low`` in the southwest corner
+(R180) and ``u_buffer_high`` on the east edge (MX, pins facing west) at the upper macro's former height,
+each with its read data at its top and a soft blockage 6 um wide beyond its 3 um halo. Each channel then
+carries 256 read data, which need 7 um. The low half is below the low half of the north pins, and the
+high half's write data come from the east part of the south edge. The pins keep their edges and spans,
+and the floorplan check passes (utilization 49.8%, 0 failed).
+
+The stage's first global route on the new tree database ended without overflow after 9 extra iterations,
+and so did the two whole routes after the design repair (117 buffers on 71 nets) and the timing repair,
+without the allowance to end with congestion::
+
+   Total          2157605       1167475           54.11%             0 /  0 /  0
+   Total          2157605       1168773           54.17%             0 /  0 /  0
+   Total          2157605       1174360           54.43%             0 /  0 /  0
+
+On the stage's database (``estimate_parasitics -global_routing`` with the tree's constraints) setup was
+-59.0 ps at one endpoint, the input ``mrq_credit`` into the clock gate of ``u_request.u_gate_credit``,
+hold -1.3 ps, and 35 pins were over their slew or capacitance limit (runs/hn_xfer_pinface_grt.png shows
+that database's usage per layer). No detailed route, extraction or sign-off run was made, and the
+incremental routes were not tried again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - xfer_pinface_1 (one column)
+     - xfer_pinface_2 (opposite edges)
+   * - setup WNS after placement
+     - +2.2 ps
+     - +2.9 ps
+   * - setup WNS, hold WNS after the tree (placement parasitics)
+     - -1.5 ps, +2.1 ps
+     - -1.9 ps, +5.0 ps
+   * - global route on the placement, cells over capacity
+     - 0 after 17 extra iterations
+     - 0 after 3
+   * - global route on the tree, cells over capacity (M2, M3, M4, M5)
+     - 93 (13, 9, 61, 10) after 30; 87 in a second run
+     - 0 after 10
+   * - congested cells at extra iteration 5, 10, 30
+     - 157, 85, 20
+     - 23, 1, none
+   * - wirelength of that route
+     - 849,744 um
+     - 810,307 um
+   * - setup WNS on that route before repair; pins over the slew limit
+     - -111.9 ps; 257
+     - -55.3 ps; 74
+   * - global route stage, cells over capacity (first; after repairs)
+     - not run
+     - 0; 0, 0

@@ -9,10 +9,11 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 
-# The cells still over capacity after the extra iterations lie in the staging memory's top corner, where
-# its read data pins stand inside the macro's blocked cells (run xfer_grt_c). The detailed router reaches
-# those pins, so the global route may end with them.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose"
+# The global route must end without a cell over capacity. Allowed to end with some at the staging memories'
+# read data pins, the whole routes of xfer_final_8 laid other nets long around them, and its detailed route
+# left a short at one of those pins. With the memories on opposite edges no cell is over capacity
+# (xfer_pinface_2).
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"
 
 # The antenna repair after it is left out as well: the kit has no diode cell (GRT-0246), it found no
 # violation, and the routes were gone after it (EST-0005, xfer_final_5).

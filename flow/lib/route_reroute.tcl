@@ -2,10 +2,11 @@
 # The global route stage repairs slew, capacitance and timing on the global route's parasitics, and each
 # repair is followed by an incremental global route of the nets it changed. Those incremental routes fail
 # on this design's levels:
-# - hn_xfer: its global route ends with a few cells over capacity at the staging memory's read data pins,
-#   which stand inside the macro's blocked cells and which the detailed router reaches. An incremental route
-#   stops on any such cell (GRT-0232, run xfer_final_3), and given the allowance to end with them it drops
-#   the routes, so the parasitics after it are refused (EST-0005, xfer_final_4).
+# - hn_xfer: while both staging memories stood in one column, its global route ended with cells over
+#   capacity at their read data pins. An incremental route stops on any such cell (GRT-0232, run
+#   xfer_final_3), and given the allowance to end with them it drops the routes, so the parasitics after
+#   it are refused (EST-0005, xfer_final_4). With the memories on opposite edges every route of the stage
+#   ends without overflow (xfer_pinface_2), and the incremental routes have not been tried again.
 # - libby_hn: the incremental route after the timing repair of top14 was still in its maze routing after
 #   1 h 40 min, where the whole global route before it had taken under half an hour.
 # So a level that sources this file routes every net again, with the level's own global route arguments,

@@ -30,8 +30,9 @@ pin, which the detailed route kept through its 31 passes, and leaves open setup 
 (235 before; worst 630.4 ps), 70 register clock pins over 60 ps at TT and the port register skew (60.4
 against 58.8 ps) (runs/xfer_route.rst). The slews were already on the global route's parasitics: the
 last whole route lays some nets long around the cells that the staging memory blocks, and rounds of
-repair and whole route did not converge (xfer_final_9, stopped). The next step is room at those pins, so
-that the global route ends without overflow.
+repair and whole route did not converge (xfer_final_9, stopped). With the staging memories on opposite
+edges (xfer_pinface_2) every global route of the stage ends without overflow and without the allowance to
+end with congestion; that floorplan has not yet been routed in detail or signed off.
 
 The top is built by `make` on the routed partitions' views and has its routed database and GDS (top13,
 files of 278a134 with the route settings of aabfd57, on the views of slice_final_6 and xfer_final_6).
@@ -92,7 +93,7 @@ sign-off items (see above and `signoff/pending`); skew and insertion across both
 the tree and hold repair; the top's IR drop and the sum per rail; and the cell estimate. The flow SDC's
 multicycle on `scan_en` has a bench assertion, which has not yet run on the levels' netlists.
 
-Layout pictures in `runs/`: `libby_hn_top15_cts.png` (top15 after its tree, the latest top database; its global route stopped), `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_8, final database),
+Layout pictures in `runs/`: `libby_hn_top15_cts.png` (top15 after its tree, the latest top database; its global route stopped), `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_8, final database), `hn_xfer_pinface_grt.png` (xfer_pinface_2 after its global route stage, staging memories on opposite edges),
 `hn_tag_slice_final.png` (slice_final_11, final database, signed off),
 `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
 `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
