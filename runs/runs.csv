@@ -58,3 +58,13 @@ xfer_final_9,hn_xfer,global route (stopped; rounds of repair did not converge),1
 top15,libby_hn,global route (stopped on GRT-0116 after the timing repair),433.296x288.90,0.0129,,0.0110,0 after two whole routes; 4826 cells after the third,,,,top_final.rst
 xfer_pinface_1,hn_xfer,cts (global route in a session of its own),104.76x224.91,-0.0015,-0.0015,0.0021,93 cells after 30 extra iterations (staging macro corner),,11941,52.2,xfer_route.rst
 xfer_pinface_2,hn_xfer,global route,104.76x224.91,-0.0590,-0.0590,-0.0013,0 (first route and both whole routes after the repairs),,12317,53.9,xfer_route.rst
+slice_final_13,hn_tag_slice,views (rebuild of bb7b2ef; tree stage is slice_cts_4),70.20x224.91,0.0114,,0.0050,0,,,,partition_clocks.rst
+slice_cts_4,hn_tag_slice,cts (tree builder's latency balancing; registers 326.1-455.0 ps),70.20x224.91,,,,,,,,partition_clocks.rst
+slice_cts_5,hn_tag_slice,cts (groups balanced; registers 363.7-381.2 ps),70.20x224.91,,,,,,,,partition_clocks.rst
+slice_cts_6,hn_tag_slice,cts (ICGx2 LVT and pin buffer; registers 359.8-382.1 ps),70.20x224.91,,,,,,,,partition_clocks.rst
+slice_cts_7,hn_tag_slice,cts (pin buffer fixed; registers 332.8-355.4 ps),70.20x224.91,,,,,,,,partition_clocks.rst
+slice_cts_8,hn_tag_slice,cts (BUFx12f only and lifted gates; registers 300.9-319.5 ps),70.20x224.91,0.0139,0.0000,0.0037,,,,,partition_clocks.rst
+xfer_cts_4,hn_xfer,cts (groups balanced; registers 387.0-410.1 ps),104.76x224.91,,,,,,,,partition_clocks.rst
+xfer_cts_5,hn_xfer,cts (lifted gates; registers 373.5-396.0 ps),104.76x224.91,,,,,,,,partition_clocks.rst
+xfer_cts_6,hn_xfer,cts (BUFx12f only; registers 338.2-364.7 ps),104.76x224.91,0.0047,0.0000,0.0023,,,,,partition_clocks.rst
+slice_final_14,hn_tag_slice,signoff (SIGNOFF PASS; slice files of ad6331e; balanced tree),70.20x224.91,0.0050,0.0000,0.0050,0 (global route); 0 router violations after 8 passes,DRC LVS pass,3517,54,slice_final_14.rst
