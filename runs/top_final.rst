@@ -281,3 +281,11 @@ global route database was saved. The next attempt is to read that route's conges
 The picture of top15's tree database is runs/libby_hn_top15_cts.png (scripts/layout_picture.tcl on
 its cts.odb): the top's own cells in the north and south bands and in the channels, the four slices and
 hn_xfer as blocks.
+
+The same failure came back in hn_xfer's xfer_final_10 on a database that could be read
+(runs/xfer_route.rst): the timing repair after the whole route printed two hold buffers while its
+table, which starts its buffer count again with each pass, added up to about 1,560, and those buffers
+on short input paths crowded the tracks beside the input pins. top15's hold pass printed one buffer after
+its table had risen to 160 in a pass, so its hold buffers, rather than the seven cells that its last line
+named, are the likely cause of its 8% more demand. That has not been checked on the top's own database:
+its next build is to keep the database after the timing repair and count the buffers there.

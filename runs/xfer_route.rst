@@ -436,3 +436,46 @@ incremental routes were not tried again.
    * - global route stage, cells over capacity (first; after repairs)
      - not run
      - 0; 0, 0
+
+Balanced tree on the opposite-edge floorplan (xfer_final_10)
+------------------------------------------------------------
+
+xfer_final_10 built the partition from its floorplan on the files of 7a623de, with the staging memories
+on opposite edges and the balanced tree of runs/partition_clocks.rst (``make views LEVEL=hn_xfer
+NUM_CORES=8``). The tree step lifted 24 gates and balanced 338 groups within 12 ps of 374.4 ps with 1,253
+delay buffers, and the tree's hold repair took 5,176 buffers. The first global route and the whole route
+after the design repair (119 buffers on 72 nets) ended without overflow, as in xfer_pinface_2. The timing
+repair then found 896 endpoints under the hold margin, the worst at -49.6 ps, and the whole route after
+it ended with 2,407 cells over capacity, so the stage stopped without a database::
+
+   [INFO RSZ-0046] Found 896 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -49.585 | -14108.156 | u_tracker.alloc_valid$_SDFF_PP0_/D
+       final |       0 |       2 |            0 |    +1.1% |  -6.303 | -16.592 | u_message.g_slice[0].set_q[6]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   Total          2157605       1174857           54.45%             0 /  0 /  0
+   Total          2157605       1262106           58.50%            14 /  9 / 2407
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The repair's last line counts only its last pass. Its table, whose buffer column starts again with each
+pass, adds up to about 1,560 hold buffers, and the area rose by 1.1%. The demand of the route after it
+rose by 7.4% and its wirelength from 816 to 891 mm. At the fifth and tenth extra iterations the congested
+cells lay in the north-west, from x 5 to 18 um and y 137 to 179 um, beside the west edge's tracker inputs:
+``msg_tags`` and ``msg_mask`` of slices 0 and 1 are named 649 and 379 times among their nets, beside the
+new buffers' nets.
+
+Those hold misses are on input paths. A session of its own on the tree database (placement parasitics,
+then a whole global route with the stage's settings) read hold -3.3 ps before the route and -32.9 ps
+after it. On ``nrq_valid`` to ``u_tracker.alloc_valid``, the input's external delay of 0 counts from the
+reference register's early arrival at FF (190.0 ps on placement parasitics), and the capturing gate group
+arrives at 231.8 ps, late, so the path needs 42 ps of data delay before the hold margin. The global route
+then made the capture clock's leaf net 21.4 ps slower (32.7 to 54.1 ps), and the route put the input's
+hold buffers where the west pins already fill the tracks. Balanced at SS, the groups spread over 31.9 ps
+at FF on placement parasitics, which with the 5% early and late derates and the input budgets' minimum
+of 0 at the registers' mean arrival leaves every short input path short of hold. Routing the clock nets
+on M4 and M5 in that session did not change the figures.
+
+top15's third whole route stopped the same way: its hold pass's last line also gave a single buffer, while
+its table counted up to 160 in a pass, and its demand rose by 8%. The next attempt at both levels is to
+give the inputs' minimum budgets and the tree's hold repair the clock spread that the global route adds,
+so that the repair after the route finds little to pad. No detailed route, GDS or sign-off run of this
+partition on the new floorplan exists yet; the last sign-off figures of ``hn_xfer`` are xfer_final_8's.
