@@ -13,12 +13,19 @@ It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements
 
 libby-hn is **not signed off**. Every figure below names its run and the commit of the files that made it.
 
-The tag slice is **signed off**: the whole sign-off run of slice_final_11 (files of 9c47636) ends in
-SIGNOFF PASS, with setup +11.4 ps at SS, hold +5.0 ps at FF, no pin over a slew limit, IR drop 0.38%, DRC
-(37 of 184 windows), LVS, routing, gate-level simulation, equivalence, coverage and mutants
-(runs/slice_final_11.rst). Its last miss, a clock gate enable at 329.9 ps of slew against 320
-(slice_final_9), went once the repair after the global route aimed 20% under the limits instead of 10%. Built again from an empty build folder
-(slice_final_12, at 188bf00), it gave the same figures and SIGNOFF PASS again (runs/slice_final_12.rst).
+The partitions' clock trees are now built to the clock plan in the plan document: every clock gate group,
+ungated leaf and SRAM is delayed to the partition's latest group, with the SRAMs 30 ps ahead, after the
+tree builder's own delay buffers come out (runs/partition_clocks.rst, ad6331e). On placement parasitics the
+slice's registers went from 326.1 to 455.0 ps to 300.9 to 319.5 ps, and `hn_xfer`'s lie within 24 ps.
+
+The tag slice is **signed off** on that tree: the whole sign-off run of slice_final_14 (slice files of
+ad6331e, run at ec6c687) ends in SIGNOFF PASS with 28 groups, the die area goal included, setup +5.0 ps at
+SS, hold +5.0 ps at FF, port-register skew 8.3 ps, register clock slew 40.0 ps at TT, DRC, LVS, routing,
+gate-level simulation, equivalence, coverage and mutants (runs/slice_final_14.rst). Its view gives 220.4
+to 277.0 ps from the clock pin to its registers and SRAMs, rising. Its route stage ran with
+flow/lib/route_reroute.tcl before a comment change in 7a623de, which the slice does not source, so `make`
+at a later commit runs its route stage again. The earlier tree signed off too (slice_final_11, again in
+slice_final_12 and slice_final_13).
 
 `hn_xfer` is routed to GDS (xfer_final_8, files of 10f3a56, built from an empty build folder). Its
 repairs after the global route are back, each followed by a whole global route in place of the
@@ -33,6 +40,15 @@ last whole route lays some nets long around the cells that the staging memory bl
 repair and whole route did not converge (xfer_final_9, stopped). With the staging memories on opposite
 edges (xfer_pinface_2) every global route of the stage ends without overflow and without the allowance to
 end with congestion; that floorplan has not yet been routed in detail or signed off.
+
+`hn_xfer` now has its staging memories on opposite edges, each with its own pin-face channel (7a623de,
+xfer_pinface_2), and its global route stage ends without overflow on the old tree, without the allowance
+it had. On the balanced tree (xfer_final_10) its first two global routes ended without overflow, but the
+timing repair then put about 1,560 hold buffers on short input paths at FF (its last line printed 2), and
+the whole route after it ended with 2,407 cells over capacity beside the west edge's tracker inputs, so
+the stage stopped (runs/xfer_route.rst). The input budgets' minimum of 0 at the registers' mean arrival,
+with 5% derates and the groups' 31.9 ps spread at FF, leaves those paths short; this is the next work. No
+detailed route of the new floorplan exists, and `hn_xfer`'s sign-off figures are still xfer_final_8's.
 
 The top is built by `make` on the routed partitions' views and has its routed database and GDS (top13,
 files of 278a134 with the route settings of aabfd57, on the views of slice_final_6 and xfer_final_6).
@@ -73,7 +89,9 @@ top15 (at 551f0fc, on slice_final_12 and xfer_final_8) replaces those incrementa
 routes: the first two ended without overflow in 5 and 4 minutes, and the timing repair between them left
 setup at +12.9 ps and hold at +11.0 ps, with the tree's groups at 509.3 ps. The third whole route, after
 the timing repair, ended with 4,826 cells over capacity and 8% more demand, for a repair that changed
-seven cells, and the stage stopped (GRT-0116); the cause was not found (runs/top_final.rst). The top
+seven cells, and the stage stopped (GRT-0116). xfer_final_10 failed the same way with its hold buffers
+counted, so top15's hold pass, whose table rose to 160 buffers in a pass while its last line printed one,
+is the likely cause; it is to be counted on the top's next database (runs/top_final.rst). The top
 therefore has no routed database on the latest partitions. Every open item is listed with its figure in
 `signoff/pending`.
 
@@ -86,15 +104,16 @@ the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the 
 (99.8% of lines, 99.3% of branches) and mutants (29 of 30, 19 of 20 in control) pass on 278a134.
 
 Closed: the function targets, coverage, mutants at both levels, the tag slice's whole sign-off (SIGNOFF
-PASS, slice_final_11), `hn_xfer`'s DRC and LVS, the channel widths, the die shape, the placed
+PASS, slice_final_14 on the balanced tree), `hn_xfer`'s DRC and LVS, the channel widths, the die shape, the placed
 utilisations, the assembly's SLVT share, the scan flush of every level's final netlist, and the bus
 cycles on the routed top. Open: `hn_xfer`'s routing short, setup, hold, slews and clock slew at sign-off; the top's
 sign-off items (see above and `signoff/pending`); skew and insertion across both levels; utilisation after
 the tree and hold repair; the top's IR drop and the sum per rail; and the cell estimate. The flow SDC's
-multicycle on `scan_en` has a bench assertion, which has not yet run on the levels' netlists.
+multicycle on `scan_en` has a bench assertion, which passed on slice_final_14's final netlist and has not yet
+run on `hn_xfer`'s or the top's.
 
 Layout pictures in `runs/`: `libby_hn_top15_cts.png` (top15 after its tree, the latest top database; its global route stopped), `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_8, final database), `hn_xfer_pinface_grt.png` (xfer_pinface_2 after its global route stage, staging memories on opposite edges),
-`hn_tag_slice_final.png` (slice_final_11, final database, signed off),
+`hn_tag_slice_final.png` (slice_final_14, final database, signed off),
 `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
 `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
 xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and
@@ -106,21 +125,22 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +11.4 ps; hn_xfer -17.1 ps on 13 endpoints; top -5.6 ps (`l3_cmd_valid`); assembly -19.7 ps (flat, inside hn_xfer) | slice_final_11 (again in slice_final_12); xfer_final_8; top13; flat timing of top13 with slice_final_11 and xfer_final_7 | 9c47636; 10f3a56; 278a134, aabfd57 | met in the slice, open |
-| hold at FF | 0 | slice +5.0 ps; hn_xfer -5.4 ps on 3 endpoints; top -24.5 ps on 174 endpoints; assembly -24.5 ps (flat, the top's shift links) | slice_final_11; xfer_final_8; top13; flat timing as above | 9c47636; 10f3a56; 278a134, aabfd57 | met in the slice, open |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +5.0 ps; hn_xfer -17.1 ps on 13 endpoints; top -5.6 ps (`l3_cmd_valid`); assembly -19.7 ps (flat, inside hn_xfer) | slice_final_14; xfer_final_8; top13; flat timing of top13 with slice_final_11 and xfer_final_7 | ad6331e; 10f3a56; 278a134, aabfd57 | met in the slice, open |
+| hold at FF | 0 | slice +5.0 ps; hn_xfer -5.4 ps on 3 endpoints; top -24.5 ps on 174 endpoints; assembly -24.5 ps (flat, the top's shift links) | slice_final_14; xfer_final_8; top13; flat timing as above | ad6331e; 10f3a56; 278a134, aabfd57 | met in the slice, open |
 | utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.5% (slice) and 53.9% (hn_xfer) final | slice_final_11, xfer_final_7 (`make layout-figures`) | 9c47636, f08d677 | met placed, open final |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top13 (routed) | 278a134 | met |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 225.0 ps, 645.6 ps from the corner pin at SS; each partition's own sinks spread over 163 to 186 ps | flat timing of top13 with slice_final_11 and xfer_final_7 | 278a134, aabfd57; 9c47636; f08d677 | open |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 225.0 ps, 645.6 ps from the corner pin at SS, each partition's own sinks spread over 163 to 186 ps (flat timing of the earlier trees); the balanced trees give the slice 220.4 to 277.0 ps from its pin in its view, and `hn_xfer`'s registers 362.4 to 380.9 ps on placement parasitics; the clock plan budgets 215 + 365 ps and 80 ps | flat timing of top13 with slice_final_11 and xfer_final_7; slice_final_14; xfer_final_10 (tree stage) | 278a134, aabfd57; 9c47636; f08d677; ad6331e; 7a623de | open |
 | SLVT share | at most 28% of cells | assembly 8.1% of 182,656 cells (slice 9.1%, hn_xfer 9.1%, top 5.1%) | top13, slice_final_11, xfer_final_7 (`make layout-figures`) | 278a134; 9c47636; f08d677 | met |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.38%, hn_xfer 0.15%; the top's not computed (top13's bracketed scan names stop sign-off's power and IR) | slice_final_11, xfer_final_7 (sign-off) | 9c47636, f08d677 | met in the partitions, open at the top |
 | DRC, LVS | clean | slice: DRC (37 of 184 windows) and LVS pass; hn_xfer: DRC (51 of 253 windows) and LVS pass, one router short on M4 at a staging memory pin (xfer_final_8; none in xfer_final_7); top: 184 DRC markers in 6 rules, all inside `u_xfer`'s footprint on M4 and M5 (xfer_final_6's merged layout), and 3 shorts on `hn_xfer`'s pin nets, from the same layout (256 of 1,276 windows) | slice_final_11; xfer_final_7; top13 | 9c47636; f08d677; 278a134, aabfd57 | met in the partitions, open at the top |
 | line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (coverage passes again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only coverage`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% (mutants pass again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only mutants`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
-| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists, 256 of 256 bits each | `make scan-shift` on top13, slice_final_11, xfer_final_7 | 278a134; 9c47636; f08d677 | met |
+| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops (slice_final_14, with the scan enable assertion: no change too close to a clock edge) and hn_xfer 12,143 flops on their final netlists, 256 of 256 bits each | `make scan-shift` on top13, slice_final_14, xfer_final_7 | 278a134; ad6331e; f08d677 | met |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
 | cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 182,656 in the routed assembly (the cells that the SLVT share counts), 16,039 of them hold buffers; the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top13, slice_final_11, xfer_final_7 | bb7b2ef; 278a134 | estimate exceeded |
+| hold buffers (no target) | as few as the clocks allow | slice 943 (898 at the tree, 45 after the global route); hn_xfer 5,176 at the tree and about 1,560 after the global route, which then overflowed (xfer_final_10; about 5,200 in xfer_final_8); top 6,341 at the tree (top13) | slice_final_14; xfer_final_10; top13 | ad6331e; 7a623de; 278a134 | recorded |
 
 The two mutants that survive at the top are the order in which `hn_xfer` takes merges that are ready in one
 cycle, which the specification leaves free, and the carry into the top byte of a 32-bit event counter, which
