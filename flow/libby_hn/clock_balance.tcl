@@ -1,49 +1,5 @@
+source $::env(FLOW_LIB)/clock_walk.tcl
 set block [ord::get_db_block]
-set db [ord::get_db]
-set ::delay_master [$db findMaster BUFx2_ASAP7_75t_L]
-
-# Moves the loads, all on one net, behind a new buffer placed beside the first of them. add_buffer comes
-# from clock_trunk.tcl, which the same session ran before the tree.
-proc delay_loads {loads master name} {
-  set box [[lindex $loads 0] getBBox]
-  set x [ord::dbu_to_microns [$box xCenter]]
-  set y [ord::dbu_to_microns [$box yCenter]]
-  set output [add_buffer [[lindex $loads 0] getNet] $master $x $y $name]
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-}
-
-# The rising clock's latest arrival at a pin, at SS, in ps.
-proc clock_arrival {pin} {
-  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name] vertices] 0] rise max]
-  expr {[$path arrival] * 1e12}
-}
-
-# The register clock pins below a net, through clock buffers but not through clock gates. The tree
-# builder's dummy loads are left out.
-proc registers_below {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set master [[$pin getInst] getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-      if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
-        lappend found $pin
-        continue
-      }
-      if {![string match BUF* [$master getName]]} continue
-      set output [[$pin getInst] getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-    }
-  }
-  return $found
-}
 
 # The trunk's tap above a clock pin, or NULL for a partition's branch and for aclk.
 proc tap_above {pin} {
@@ -120,7 +76,7 @@ proc measure {} {
 # each round adds as many as the gap holds and the last rounds add one.
 proc pad {pin gap name} {
   for {set i 0} {$i < max(1, int($gap / 25))} {incr i} {
-    delay_loads [list $pin] $::delay_master ${name}_$::added
+    delay_loads [list $pin] ${name}_$::added
     incr ::added
   }
 }

@@ -1,0 +1,68 @@
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# The rising clock's latest arrival at a pin, at SS, in ps.
+proc clock_arrival {pin} {
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name] vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    utl::error FLW 930 "$name has no propagated clock arrival."
+  }
+  expr {[$path arrival] * 1e12}
+}
+
+proc is_register {master} {
+  regexp {DFF|SDF} [$master getName]
+}
+
+# Walks the tree below a net through buffers and inverters and sorts what it reaches: clock gates,
+# SRAMs, and register clock pins by the leaf net that drives them.
+proc walk_tree {net} {
+  set gates {}
+  set memories {}
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        lappend memories $pin
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend gates $inst
+      } elseif {[is_register $master]} {
+        dict lappend leaves [$net getName] $pin
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  list $gates $memories $leaves
+}
+
+proc registers_below {net} {
+  lassign [walk_tree $net] gates memories leaves
+  set pins {}
+  dict for {name list} $leaves { lappend pins {*}$list }
+  return $pins
+}
+
+# Moves the loads, all on one net, behind a new buffer placed beside the first of them.
+proc delay_loads {loads name} {
+  set block [ord::get_db_block]
+  set input [[lindex $loads 0] getNet]
+  set box [[lindex $loads 0] getBBox]
+  set buffer [odb::dbInst_create $block $::delay_master $name]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+}
