@@ -160,7 +160,8 @@ form.
        edge by four periods less the pin's input delay of 470 ps. The scan shift bench raises the enable
        with the clock stopped and asserts this on every change.
      - ``make scan-shift-fails``, whose run raises the enable 2 ns before the first shift edge and fails;
-       ``make scan-shift`` on the levels' netlists, not yet run with the assertion
+       ``make scan-shift`` on slice_final_14's netlist passed with the assertion; not yet run on
+       ``hn_xfer``'s or the top's
    * - L2
      - The plan gave the specification's estimate of about 113,000 cells. With the tracker at its floor of
        32 entries, synthesis gives 143,981 cells and the routed assembly held 182,656, so the estimate is
@@ -169,3 +170,69 @@ form.
      - The plan's cell count gives each level and unit after synthesis with the reason for its excess, and
        splits the placed count. The outlines were already sized from synthesis.
      - ``make synth`` and ``make netlist`` of each level, ``make layout-figures``
+
+Review of the clock plan
+------------------------
+
+The clock plan of the plan document was reviewed against the requirements alone. None of its faults is
+fixed yet: each fix below is the next change to the plan and the flow, and flat timing on the balanced
+trees has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Flat timing counts the late arrival, with the 5% late derate on the clock path. The budget of
+       215 + 365 = 580 ps becomes 609 ps, and the estimate of 214.1 + 364.7 ps becomes 607.7 ps, over
+       595 ps.
+     - major
+     - Budget trunk and partition to at most 566 ps before derate, so ``hn_xfer``'s tree must come to
+       352 ps or less with a 214 ps trunk.
+     - ``make flat-timing``, not yet run on the balanced trees
+   * - C2
+     - The skew sum adds 30 + 12 + 42 ps for ``hn_xfer``, 84 ps, not 80, and leaves out the spread of the
+       top's registers inside their groups (10 ps in top_cts_1). With the derate it comes to about 99 ps.
+     - moderate
+     - Correct the sum and add the top's own spread, then take the margin from the corrected figure.
+     - ``make flat-timing``, not yet run
+   * - C3
+     - The SRAM lead is taken against the partition's latest group, while the registers that launch its
+       address and data may be 25 to 30 ps earlier. In slice_cts_8 the latest SRAM pin (302 ps) is 1.1 ps
+       after the earliest register (300.9 ps), so the launching register's clock-to-output and wire must
+       give about 61 ps for the 50 ps hold and 10 ps uncertainty, and about 90 ps with the derates.
+     - major
+     - Take the lead against the earliest register that feeds each SRAM, hold the SRAM window to 12 ps,
+       and budget the hold padding at FF with derates.
+     - sign-off hold at FF of each partition (slice_final_14 passes with hold buffers); not yet budgeted
+   * - C4
+     - The top balances a partition on the mean of its clock tree path arcs, whose minimum is an SRAM pin,
+       so the slice counts about 10 ps early (300.3 against a register midpoint of 310.2 ps) and its
+       registers land about 10 ps later than the top's groups.
+     - moderate
+     - Balance on the registers alone, by leaving the SRAM pins out of the figure or adding the lead back.
+     - top build on the balanced partitions, not yet run
+   * - C5
+     - The partitions' internal latencies differ by about 41 ps, and their pins are reached within 15 ps,
+       so the top pads the slices' pins with 30 to 48 ps of BUFx2 buffers tuned at SS. Buffers and wires
+       scale differently to FF, which the plan has no budget for (``hn_xfer``'s groups, within 24 ps at SS,
+       spread over 31.9 ps at FF in xfer_final_10).
+     - moderate
+     - Bring the partitions' latencies together inside their own trees and give the plan an FF skew
+       budget.
+     - ``make flat-timing`` at FF, not yet run
+   * - C6
+     - A partition's inputs have a minimum delay of 0 at its registers' mean arrival. A top register
+       launching into a slice may be 12 ps early from the top's balancing window, 10 ps from C4 and 28 ps
+       from the early derate on its clock, and the slice's trunk 10.7 ps late, so about 61 ps must come
+       from its clock-to-output and wire. In the partition's own run the same budget leaves every short
+       input path short of hold at FF (xfer_final_10).
+     - major
+     - Give the inputs' minimum budgets the clock plan's skew and derates, and check them in flat timing.
+     - xfer_final_10 (the hold repair's buffers after the global route); ``make flat-timing``, not yet run
+

@@ -385,7 +385,10 @@ plus its internal latency) to the latest of those.
      - 80 ps, 20 ps under the limit
      -
 
-The skew line adds the partition spread (25 to 30 ps), the top's balancing window (12 ps) and the SRAM
+The figures in this table do not yet hold: the review of this plan (design review, Review of the clock
+plan) showed that the 5% late derate takes the insertion budget to 609 ps, that the skew sum leaves out
+the top's own spread, and that the SRAM lead and the inputs' minimum budgets do not cover hold. The
+skew line adds the partition spread (25 to 30 ps), the top's balancing window (12 ps) and the SRAM
 lead with its window (42 ps). The 20 ps left, and the 15 ps of insertion, are for the difference between
 the placement estimate and the extracted wires, which flat timing measures.
 
