@@ -479,3 +479,21 @@ its table counted up to 160 in a pass, and its demand rose by 8%. The next attem
 give the inputs' minimum budgets and the tree's hold repair the clock spread that the global route adds,
 so that the repair after the route finds little to pad. No detailed route, GDS or sign-off run of this
 partition on the new floorplan exists yet; the last sign-off figures of ``hn_xfer`` are xfer_final_8's.
+
+A hold margin of 20 ps at the tree (xfer_hold_1)
+------------------------------------------------
+
+To put the input paths' hold buffers in before the first global route, xfer_final_10's placement was taken
+through the tree stage again with the tree's hold repair aiming 20 ps over instead of 5 ps
+(``HOLD_SLACK_MARGIN=20``, files of 9e893e3), and then through the global route stage with the stage's own
+margin of 5 ps. The repair found 10,424 endpoints and took 11,948 buffers (5,176 at 5 ps), and the
+utilisation after the tree rose to 52%. The first global route then ended with 175 cells over capacity,
+129 of them on M4, and the stage stopped::
+
+   [INFO RSZ-0046] Found 10424 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 11948 hold buffers.
+   Total          2157604       1208685           56.02%             5 /  3 / 175
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+A margin for every endpoint pads the scan links and all other short paths too, so it is not the way to
+give the input paths the room that the global route takes from them. The margin stays at 5 ps.
