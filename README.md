@@ -22,9 +22,10 @@ The tag slice is **signed off** on that tree: the whole sign-off run of slice_fi
 ad6331e, run at ec6c687) ends in SIGNOFF PASS with 28 groups, the die area goal included, setup +5.0 ps at
 SS, hold +5.0 ps at FF, port-register skew 8.3 ps, register clock slew 40.0 ps at TT, DRC, LVS, routing,
 gate-level simulation, equivalence, coverage and mutants (runs/slice_final_14.rst). Its view gives 220.4
-to 277.0 ps from the clock pin to its registers and SRAMs, rising. Its route stage ran with
-flow/lib/route_reroute.tcl before a comment change in 7a623de, which the slice does not source, so `make`
-at a later commit runs its route stage again. The earlier tree signed off too (slice_final_11, again in
+to 277.0 ps from the clock pin to its registers and SRAMs, rising. Its tree and route stages ran
+with the flow library of ad6331e. A comment change in flow/lib/route_reroute.tcl (7a623de), which the slice
+does not source, and the move of the tree procedures into flow/lib/clock_walk.tcl (4a741c3) change its stage
+keys, so `make` at a later commit runs those stages again. The earlier tree signed off too (slice_final_11, again in
 slice_final_12 and slice_final_13).
 
 `hn_xfer` is routed to GDS (xfer_final_8, files of 10f3a56, built from an empty build folder). Its
@@ -37,9 +38,7 @@ pin, which the detailed route kept through its 31 passes, and leaves open setup 
 (235 before; worst 630.4 ps), 70 register clock pins over 60 ps at TT and the port register skew (60.4
 against 58.8 ps) (runs/xfer_route.rst). The slews were already on the global route's parasitics: the
 last whole route lays some nets long around the cells that the staging memory blocks, and rounds of
-repair and whole route did not converge (xfer_final_9, stopped). With the staging memories on opposite
-edges (xfer_pinface_2) every global route of the stage ends without overflow and without the allowance to
-end with congestion; that floorplan has not yet been routed in detail or signed off.
+repair and whole route did not converge (xfer_final_9, stopped).
 
 `hn_xfer` now has its staging memories on opposite edges, each with its own pin-face channel (7a623de,
 xfer_pinface_2), and its global route stage ends without overflow on the old tree, without the allowance
