@@ -108,8 +108,9 @@ The SRAM columns give the pins' own arrival, which is the lead (45 ps in slice_c
 slice_cts_8 meets setup by 13.9 ps and hold by 3.7 ps, and xfer_cts_6 by 4.7 ps and 2.3 ps, on placement
 parasitics.
 
-The hold buffers of ``hn_xfer`` did not follow the balance: 4,791, 1,095 and 5,257 over three runs whose
-groups all lie within 26 ps. In xfer_cts_6, 1,284 of them drive the input buffers of ports, whose budgets
+The hold buffers of ``hn_xfer`` did not follow the balance: the repair printed 4,791, 1,095 and 5,257
+over three runs whose groups all lie within 26 ps. In xfer_cts_6, 1,284 of them drive the input buffers of ports, whose budgets
 give a minimum input delay of 0 at the registers' mean clock arrival, 1,242 pad functional D inputs and 714
-scan inputs. Why xfer_cts_5 needed so few was not found. These two partitions' steps went into the flow
+scan inputs. The column gives the repair's printed count, which can cover only its last pass (xfer_final_10 in
+runs/xfer_route.rst), so xfer_cts_5's 1,095 is probably such a count; its database was not counted. These two partitions' steps went into the flow
 (ad6331e) and were then built to the end as slice_final_14 and xfer_final_10.

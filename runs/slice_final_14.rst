@@ -27,6 +27,9 @@ passed, the die area goal included::
    PASS  goals        1 of 1 items passed, 0 s
    SIGNOFF PASS hn_tag_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The repair's printed hold buffer count can cover only its last pass (runs/xfer_route.rst), so the final
+database was counted by instance name: 1,303 hold buffers, 360 of them from the placement's repair.
+
 The port-register skew fell to 8.3 ps at SS, and the worst register clock pin's slew at TT is 40.0 ps.
 The slow timing model of the view gives the clock tree paths from the pin as 220.4 to 277.0 ps rising
 (213.4 to 292.0 ps falling), SRAM clock pins included, against the budget of 330 ps in the plan. The scan
@@ -52,9 +55,12 @@ edge.
    * - clock tree paths in the slow view, rising
      - not read
      - 220.4 to 277.0 ps
-   * - hold buffers (tree; global route)
+   * - hold buffers (tree; global route), as the repair printed them
      - 1,016; 25
      - 898; 45
+   * - hold buffers in the final database, by instance name
+     - not counted
+     - 1,303 (360 of them from placement)
    * - cell area, power
      - 3,487 um2, 34.13 mW
      - 3,517 um2, 34.32 mW

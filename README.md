@@ -139,7 +139,7 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
 | cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 182,656 in the routed assembly (the cells that the SLVT share counts), 16,039 of them hold buffers; the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top13, slice_final_11, xfer_final_7 | bb7b2ef; 278a134 | estimate exceeded |
-| hold buffers (no target) | as few as the clocks allow | slice 943 (898 at the tree, 45 after the global route); hn_xfer 5,176 at the tree and about 1,560 after the global route, which then overflowed (xfer_final_10; about 5,200 in xfer_final_8); top 6,341 at the tree (top13) | slice_final_14; xfer_final_10; top13 | ad6331e; 7a623de; 278a134 | recorded |
+| hold buffers (no target) | as few as the clocks allow | counted by instance name: slice 1,303 in the final database (360 from placement, 898 from the tree, 45 after the global route); hn_xfer 5,847 after the tree (671 from placement), then about 1,560 more after the global route, which overflowed (xfer_final_10); top 6,341 at the tree as printed (top13). The repair's printed count can cover only its last pass | slice_final_14; xfer_final_10; top13 | ad6331e; 7a623de; 278a134 | recorded |
 
 The two mutants that survive at the top are the order in which `hn_xfer` takes merges that are ready in one
 cycle, which the specification leaves free, and the carry into the top byte of a 32-bit event counter, which
