@@ -70,3 +70,4 @@ xfer_cts_6,hn_xfer,cts (BUFx12f only; registers 338.2-364.7 ps),104.76x224.91,0.
 slice_final_14,hn_tag_slice,signoff (SIGNOFF PASS; slice files of ad6331e; balanced tree),70.20x224.91,0.0050,0.0000,0.0050,0 (global route); 0 router violations after 8 passes,DRC LVS pass,3517,54,slice_final_14.rst
 xfer_final_10,hn_xfer,global route (stopped on GRT-0116 after the timing repair's hold buffers),104.76x224.91,,,-0.0496,0 after the first two routes; 2407 cells after the third,,,,xfer_route.rst
 xfer_hold_1,hn_xfer,global route (stopped; tree hold margin 20 ps put 11948 hold buffers in),104.76x224.91,,,,175 cells after the first route,,11976,52,xfer_route.rst
+xfer_hold_2,hn_xfer,global route (stopped; inputs' minimum budget -30 ps put 8876 hold buffers in),104.76x224.91,,,,1374 cells after the first route,,,,xfer_route.rst

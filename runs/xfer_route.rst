@@ -497,3 +497,49 @@ utilisation after the tree rose to 52%. The first global route then ended with 1
 
 A margin for every endpoint pads the scan links and all other short paths too, so it is not the way to
 give the input paths the room that the global route takes from them. The margin stays at 5 ps.
+
+Inputs' minimum budget at -30 ps (xfer_hold_2)
+----------------------------------------------
+
+The design review of the clock plan found that the inputs' minimum budget of 0 at the registers' mean
+arrival is optimistic against the top's launch (design review, C6), so a trial gave every input of
+``hn_xfer`` a minimum of -30 ps (a copy of the constraints at 7cf981d, not committed) and took the
+partition from synthesis through the tree and the global route stage. The tree's hold repair printed 195
+buffers for 2,150 endpoints, while its area rose by 3.0%, and the tree database holds 8,876 hold buffers by
+instance name (5,847 at a minimum of 0). This shows that the printed count can cover only the repair's
+last pass. The first global route then ended with 1,374 cells over capacity::
+
+   [INFO RSZ-0046] Found 2150 endpoints with hold violations.
+       final |       0 |     195 |            0 |    +3.0% |   5.002 |   0.000 | u_message.g_slice[1].tags_q[10]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 195 hold buffers.
+   Total          2157604       1286633           59.63%             8 /  6 / 1374
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+So the partition cannot take the hold padding that the budgets ask for on its inputs, wherever the flow
+puts it: after the global route (xfer_final_10), at the tree for every path (xfer_hold_1) or at the tree
+for the inputs (xfer_hold_2). The padding itself has to shrink: the groups' spread at FF, the derates on
+clock paths that the partition and the top do not share, and the launch times that the budgets assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - xfer_final_10
+     - xfer_hold_1
+     - xfer_hold_2
+   * - change
+     - balanced tree, opposite edges
+     - tree hold margin 20 ps
+     - inputs' minimum -30 ps
+   * - hold buffers after the tree (by name; printed)
+     - 5,847; 5,176
+     - not counted; 11,948
+     - 8,876; 195
+   * - first global route, cells over capacity
+     - 0
+     - 175
+     - 1,374
+   * - global route after the timing repair
+     - 2,407 (about 1,560 more hold buffers)
+     - not reached
+     - not reached
