@@ -201,7 +201,7 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` (through `.ci/run`) passed in 6.8 minutes in a clean clone of a commit whose tree is that of 0933a62, on this machine with an empty HOME; the later commits revert a global-route hook that CI's flow does not reach and change records, the README and signoff/pending.
+`make ci` (through `.ci/run`) passed in 8.5 minutes in a clean clone of 299cbf1, on this machine with an empty HOME; the later commits change only the README.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
