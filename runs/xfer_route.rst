@@ -479,6 +479,8 @@ its table counted up to 160 in a pass, and its demand rose by 8%. The next attem
 give the inputs' minimum budgets and the tree's hold repair the clock spread that the global route adds,
 so that the repair after the route finds little to pad. No detailed route, GDS or sign-off run of this
 partition on the new floorplan exists yet; the last sign-off figures of ``hn_xfer`` are xfer_final_8's.
+The picture of its tree database is runs/hn_xfer_final10_cts.png: the two staging memories on opposite
+edges, and the cells packed along the west edge and the north half, where the route overflowed.
 
 A hold margin of 20 ps at the tree (xfer_hold_1)
 ------------------------------------------------

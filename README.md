@@ -105,13 +105,13 @@ the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the 
 Closed: the function targets, coverage, mutants at both levels, the tag slice's whole sign-off (SIGNOFF
 PASS, slice_final_14 on the balanced tree), `hn_xfer`'s DRC and LVS, the channel widths, the die shape, the placed
 utilisations, the assembly's SLVT share, the scan flush of every level's final netlist, and the bus
-cycles on the routed top. Open: `hn_xfer`'s routing short, setup, hold, slews and clock slew at sign-off; the top's
+cycles on the routed top. Open: `hn_xfer` on its new floorplan and tree (its global route overflows after the hold repair, xfer_final_10) and its sign-off items (still xfer_final_8's); the six faults of the clock plan's review (C1 to C6 in the design review); the top's
 sign-off items (see above and `signoff/pending`); skew and insertion across both levels; utilisation after
 the tree and hold repair; the top's IR drop and the sum per rail; and the cell estimate. The flow SDC's
 multicycle on `scan_en` has a bench assertion, which passed on slice_final_14's final netlist and has not yet
 run on `hn_xfer`'s or the top's.
 
-Layout pictures in `runs/`: `libby_hn_top15_cts.png` (top15 after its tree, the latest top database; its global route stopped), `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_8, final database), `hn_xfer_pinface_grt.png` (xfer_pinface_2 after its global route stage, staging memories on opposite edges),
+Layout pictures in `runs/`: `libby_hn_top15_cts.png` (top15 after its tree, the latest top database; its global route stopped), `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_8, final database), `hn_xfer_pinface_grt.png` (xfer_pinface_2 after its global route stage, staging memories on opposite edges), `hn_xfer_final10_cts.png` (xfer_final_10 after its tree, the latest `hn_xfer` database, files of 7a623de),
 `hn_tag_slice_final.png` (slice_final_14, final database, signed off),
 `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
 `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
