@@ -1,7 +1,38 @@
 source $::env(FLOW_LIB)/clock_attach.tcl
+source $::env(FLOW_LIB)/clock_leaves.tcl
 source $::env(FLOW_LIB)/clock_groups.tcl
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# input buffers at their ports
+# The placer pulls an input's buffer towards its loads. The response and credit inputs of the slices on
+# the east edge feed clock gates near the middle, and their buffers stood about 70 um from the ports, so the
+# wire was driven by the port: in xfer_final_12, 34 ps on res_valid[2]'s wire ahead of its buffer, and
+# sign-off missed setup by 2.7 ps at the gate u_tracker.u_gate_res, whose clock pin is early in the tree.
+# A buffer more than 20 um from its port is moved to the port, so that a cell of the block drives the
+# long wire and the setup repair below can size it.
+set core [$block getCoreArea]
+set moved_inputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if {![string match {BUF*} [$master getName]] && ![string match {HB*} [$master getName]]} continue
+  set port [$bterm getBBox]
+  set box [$inst getBBox]
+  set distance [expr {abs([$port xCenter] - ([$box xMin] + [$box xMax]) / 2) + abs([$port yCenter] - ([$box yMin] + [$box yMax]) / 2)}]
+  if {$distance <= 20000} continue
+  set x [expr {min(max([$port xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$port yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved_inputs
+}
+utl::info FLW 937 "$moved_inputs input buffers moved to their ports."
 
 # setup against the built tree
 set ::clock_tree_built 1

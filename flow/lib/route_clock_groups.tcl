@@ -24,6 +24,8 @@ namespace eval clock_route {
   # a group is moved only if that brings its larger distance down by this much, ps
   variable gain 6.0
   variable most_added 6
+  # a clock gate's enable is given this much setup slack on the global route, ps
+  variable enable_margin 5.0
 }
 
 # The latest rising arrival at a pin at one corner, in ps.
@@ -161,6 +163,52 @@ proc clock_route::balance {round} {
   return $changed
 }
 
+# Clock gates whose enable misses setup on the global route's wires
+# The tree builder hangs the clock gates high in the tree, about 110 to 160 ps ahead of their registers,
+# and an enable from an input port or a distant register then has that much less of the period: in
+# hn_xfer's xfer_final_12 the gate of the response inputs missed its check by 2.7 ps at sign-off, and in
+# run xfer_leaf_2 the credit gate u_request.u_gate_credit, 188 um from its port mrq_credit, began the
+# stage's repair at -27.3 ps on the global route. After the balance rounds, a gate whose enable has under
+# 5 ps at SS takes delay buffers (clk_enable_*) in front of its clock pin, one for each 22 ps missing, at
+# most three, when the paths that its registers launch keep the added delay and 10 ps more. Its registers
+# then clock later by that much. The buffers stand after the balance's own (clk_delay_*), which the rounds
+# therefore no longer see.
+proc clock_route::late_enables {} {
+  variable pad
+  variable enable_margin
+  set pad_slow [dict get $pad slow]
+  set added 0
+  set gates 0
+  set refused 0
+  fresh_parasitics
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set slack [expr {[get_property [get_pins -of_objects $gate -filter "name == ENA"] slack_max] * 1.0}]
+    if {$slack >= $enable_margin} continue
+    set count [expr {min(3, int(ceil(($enable_margin - $slack) / $pad_slow)))}]
+    set inst [sta::sta_to_db_inst $gate]
+    set launch inf
+    foreach register [registers_below [[$inst findITerm GCLK] getNet]] {
+      foreach output [[$register getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set name [[$register getInst] getName]/[[$output getMTerm] getName]
+        set launch [expr {min($launch, [get_property [get_pins $name] slack_max])}]
+      }
+    }
+    if {$launch < $count * $pad_slow + 10.0} {
+      incr refused
+      continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      delay_loads [list [$inst findITerm CLK]] clk_enable_$added
+      incr added
+    }
+    incr gates
+  }
+  utl::info FLW 964 "$added delay buffers in front of $gates clock gates with late enables; $refused gates left,\
+    their registers' launched paths lacking the slack."
+  return $added
+}
+
 # The first whole global route of the stage is followed by the rounds. Each round's changes are routed
 # incrementally, so that the nets it did not touch keep their routes, and with them their delays.
 if {[info commands clock_route::global_route_before] eq ""} {
@@ -176,6 +224,9 @@ if {[info commands clock_route::global_route_before] eq ""} {
       clock_route::global_route_before -end_incremental
       if {!$changed} break
     }
+    clock_route::global_route_before -start_incremental
+    if {[clock_route::late_enables]} { detailed_placement }
+    clock_route::global_route_before -end_incremental
     clock_route::fresh_parasitics
     set latencies [clock_route::latencies [clock_groups_below [[[ord::get_db_block] findBTerm clk] getNet]]]
     utl::info FLW 963 "After the rounds: groups at SS [clock_route::spread $latencies 0], at FF [clock_route::spread $latencies 1]."

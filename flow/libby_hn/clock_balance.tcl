@@ -1,5 +1,6 @@
 source $::env(FLOW_LIB)/clock_walk.tcl
 set block [ord::get_db_block]
+source $::env(FLOW_LIB)/clock_leaves.tcl
 
 # The trunk's tap above a clock pin, or NULL for a partition's branch and for aclk.
 proc tap_above {pin} {
