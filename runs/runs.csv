@@ -79,3 +79,6 @@ xfer_grt_1,hn_xfer,global route (xfer_final_11's tree; groups balanced on the ro
 slice_final_15,hn_tag_slice,signoff (SIGNOFF PASS; files of e911a0b),70.20x224.91,0.0088,0.000,0.0050,0 (global route); 0 router violations after 5 passes,DRC LVS pass,3511,,slice_final_15.rst
 xfer_final_12,hn_xfer,signoff (FAIL: setup -2.7 ps on 1 endpoint; 57 clock slews at TT),104.76x224.91,-0.0027,-0.0027,0.0006,0 (global route); 0 router violations after 8 passes,DRC LVS pass,9045,,xfer_route.rst
 xfer_final_13,hn_xfer,global route (stopped in the detailed route; leaf clones and gate margin taken back),104.76x224.91,-0.0772,-0.6206,-0.0127,0,,,53.7,xfer_route.rst
+xfer_leaf_1,hn_xfer,global route (leaf buffers of clock gates moved; tracker gates' groups 50 ps late),104.76x224.91,-0.0312,,-0.0121,0,,,,xfer_route.rst
+xfer_leaf_2,hn_xfer,global route (register leaves only; 13 TT clock slews on the estimate),104.76x224.91,-0.0218,,0.0040,0,,,,xfer_route.rst
+xfer_leaf_3,hn_xfer,global route (files of 6767652; late gate enables delayed),104.76x224.91,-0.0021,,0.0016,0,,,,xfer_route.rst

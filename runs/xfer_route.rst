@@ -699,3 +699,67 @@ apart. The run was stopped in its detailed route, and both changes were taken ba
 files are those of e911a0b again). The gate margin belongs in the balance, as a group that may be
 delayed, and a long leaf net needs its clone before the groups are measured with the gate delays known;
 both are open. Its global route database is pictured in runs/hn_xfer_final13_grt.png.
+
+Leaf nets, input buffers and late gate enables (xfer_leaf_1 to xfer_leaf_3)
+----------------------------------------------------------------------------
+
+These runs built the tree and the global route from xfer_final_12's placement in a scratch folder, six
+threads, to judge the fixes at the global route. On xfer_final_12's routed database the leaf buffer of
+the worst pin (``u_message.query_block[38]``) stood 46 um from the middle of its 13 registers, whose own
+box spread over 44 um: the net was not wide, so xfer_final_13's clones had not touched it. 24 of the
+1,410 register leaf nets had their buffer more than 20 um from their registers' median (the request
+path's payload nets up to 69 um), and 40 spread over more than 50 um. The gate-enable miss came from
+``res_valid[2]``, whose buffer the placer had pulled 71 um from the port towards the gate: the port
+drove that wire. A script that loads the TT libraries with the sign-off run's TT parasitics gives the same
+57 pins and 121.1 ps as sign-off; on a global route database it reads the route's estimate instead.
+
+xfer_leaf_1 (clock_leaves.tcl in hn_xfer's folder) moved every leaf buffer more than 10 um from its
+loads' box to its centre (124), cloned those whose loads spread over 50 um (51), and moved the input
+buffers more than 20 um from their ports to them (47)::
+
+   [INFO FLW-0932] Clock groups within 12 ps of 356.3 ps, 916 delay buffers.
+   [INFO FLW-0961] Round 0 on the global route: groups at SS 355.8 to 449.5 ps, at FF 214.4 to 310.9 ps; medians 372.2 and 230.4 ps.
+   [INFO FLW-0963] After the rounds: groups at SS 350.7 to 430.1 ps, at FF 214.8 to 301.3 ps.
+   setup repair -36.6 -> -31.2 ps at u_request.u_gate_credit.u_icg/ENA; hold repair ended at -12.1 ps
+
+All 32 tracker entries' field gates (63 registers each) came 50 ps at SS after the median. Their path
+from the root showed why: the tree builder's leaf buffer ``clkbuf_leaf_17``, which drives the entries'
+gates, had been moved to its loads, and the 115 um net of the tree ahead of it took 87 ps on the global
+route against 14 ps on the placement's estimate. A buffer that drives clock gates therefore no longer
+moves; only buffers whose loads are registers alone do.
+
+xfer_leaf_2 kept that rule (55 moved, 11 cloned). The groups stayed together on the global route, but
+the TT script still read 13 register clock pins over 60 ps on the route's estimate, worst 70.7 ps: those
+nets carry one of the tree builder's dummy loads (``clkload*``), which had kept them out of the rule::
+
+   [INFO FLW-0961] Round 0 on the global route: groups at SS 355.8 to 389.3 ps, at FF 214.8 to 246.6 ps; medians 370.2 and 226.2 ps.
+   [INFO FLW-0963] After the rounds: groups at SS 353.3 to 382.5 ps, at FF 214.8 to 247.1 ps.
+   setup repair -27.3 -> -21.8 ps at u_request.u_gate_credit.u_icg/ENA; hold +4.0 ps
+
+The setup miss is another gating check. The credit gate of the request path stands 188 um from its port
+``mrq_credit`` (whose buffer was already at the port in xfer_final_12), its clock pin is 111 ps ahead of
+the registers that the port budget counts from, and the global route's wire from a repair buffer to the
+enable's OR gate took 121.6 ps. The tree stage's own check of late enables reads the placement's
+estimate, where it met.
+
+xfer_leaf_3 (files of 6767652: clock_leaves.tcl in flow/lib, dummy loads moved with their buffer and left
+out of the box, clones above 40 um; after the balance rounds on the global route, a gate whose enable has
+under 5 ps at SS takes one delay buffer for each 22 ps missing, at most three, where its registers'
+launched paths keep that delay and 10 ps)::
+
+   [INFO FLW-0938] 137 leaf buffers moved to their loads.
+   [INFO FLW-0936] 135 tree buffers cloned on leaf nets wider than 40 um.
+   [INFO FLW-0932] Clock groups within 12 ps of 357.3 ps, 917 delay buffers.
+   [INFO FLW-0937] 47 input buffers moved to their ports.
+   [INFO FLW-0961] Round 0 on the global route: groups at SS 346.5 to 449.7 ps, at FF 210.2 to 310.8 ps; medians 371.4 and 229.2 ps.
+   [INFO FLW-0961] Round 2 on the global route: groups at SS 331.7 to 388.7 ps, at FF 213.5 to 253.4 ps; medians 369.7 and 227.9 ps.
+   [INFO FLW-0964] 19 delay buffers in front of 14 clock gates with late enables; 0 gates left, their registers' launched paths lacking the slack.
+   [INFO FLW-0963] After the rounds: groups at SS 352.6 to 407.8 ps, at FF 213.6 to 254.9 ps.
+   setup repair -27.0 -> +0.2 ps; hold repair ended at +1.6 ps with 2,207 hold buffers in all
+   stage end: setup -2.1 ps at u_message.g_slice[1].u_gate_data.u_icg/ENA (and -0.9 to -0.2 ps at seven
+   gates' SE pins, which sign-off holds by case analysis); u_tracker.u_gate_res +0.9 ps
+   TT script on the route's estimate: 0 of 12,143 register clock pins over 60 ps, worst 58.1 ps
+
+The latest groups after the rounds are the delayed gates' own (up to three buffers later). The clones
+spread the first route's groups again (449.7 ps at SS), and the rounds brought them back. The estimate's
+clock slews are not sign-off's; xfer_final_14 builds on these files to the end.

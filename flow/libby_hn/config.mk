@@ -54,6 +54,7 @@ export PDN_TCL = $(LEVEL_DIR)/grid.tcl
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/partition_nets.tcl
 export SCAN_CHAINS = clk scan_in[0] scan_out[0] aclk scan_in[1] scan_out[1]
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/placed.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/placed.tcl
