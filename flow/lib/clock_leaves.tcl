@@ -21,7 +21,6 @@
 # A clone takes the master of its original.
 
 source $::env(FLOW_LIB)/clock_walk.tcl
-set block [ord::get_db_block]
 set leaf_limit 40000
 
 # The loads' centre and the half perimeter of their box, in DBU.
@@ -107,18 +106,8 @@ for {set round 0} {$round < 3} {incr round} {
     set original [$driver getInst]
     set input [[$original findITerm A] getNet]
     set name [$original getName]_split_$split
-    set clone [odb::dbInst_create $block [$original getMaster] $name]
     lassign [leaf_box $far] x y
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    [$clone findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_clk]
-    $output setSigType CLOCK
-    [$clone findITerm Y] connect $output
-    foreach load $far {
-      $load disconnect
-      $load connect $output
-    }
+    drive_loads $input $far $name [$original getMaster] $x $y
     lassign [leaf_box $near] x y
     $original setLocation $x $y
     foreach dummy $dummies { $dummy setLocation $x $y }
