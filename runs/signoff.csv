@@ -5,50 +5,51 @@ hn_tag_slice,bench_l3_to_mesh_gbps,54.422
 hn_tag_slice,bench_mesh_to_l3_gbps,54.422
 hn_tag_slice,bench_request_per_cycle,1
 hn_tag_slice,bench_snoop_merge_per_cycle,1
-hn_tag_slice,cell_area_um2,3511.1
+hn_tag_slice,cell_area_um2,3511.16
 hn_tag_slice,core_area_um2,15155.9
 hn_tag_slice,die_area_um2,15788.7
 hn_tag_slice,excepted_endpoints,0
 hn_tag_slice,exceptions,2
-hn_tag_slice,hold_slack_ns,0.005034
+hn_tag_slice,hold_slack_ns,0.005022
 hn_tag_slice,period_ns,1.176
-hn_tag_slice,power_mw,34.2834
-hn_tag_slice,setup_slack_ns,0.00875
+hn_tag_slice,power_mw,34.2848
+hn_tag_slice,setup_slack_ns,0.006286
 hn_tag_slice,synth_cells,17711
 hn_tag_slice,timed_endpoints,21360
-hn_tag_slice,wire_length_um,173521
+hn_tag_slice,wire_length_um,173528
 hn_xfer,bench_cycles,3234
 hn_xfer,bench_hit_latency_cycles,9
 hn_xfer,bench_l3_to_mesh_gbps,54.422
 hn_xfer,bench_mesh_to_l3_gbps,54.422
 hn_xfer,bench_request_per_cycle,1
 hn_xfer,bench_snoop_merge_per_cycle,1
-hn_xfer,cell_area_um2,9045.39
+hn_xfer,cell_area_um2,9092.95
 hn_xfer,core_area_um2,22854.2
 hn_xfer,die_area_um2,23561.6
 hn_xfer,excepted_endpoints,0
 hn_xfer,exceptions,2
-hn_xfer,hold_slack_ns,0.000558
+hn_xfer,hold_slack_ns,0.003833
 hn_xfer,period_ns,1.176
-hn_xfer,power_mw,17.4815
-hn_xfer,setup_slack_ns,-0.002683
+hn_xfer,power_mw,17.5649
+hn_xfer,setup_slack_ns,-0.008458
 hn_xfer,synth_cells,45255
 hn_xfer,timed_endpoints,51974
-hn_xfer,wire_length_um,673073
+hn_xfer,wire_length_um,674533
 libby_hn,bench_cycles,3234
 libby_hn,bench_hit_latency_cycles,9
 libby_hn,bench_l3_to_mesh_gbps,54.422
 libby_hn,bench_mesh_to_l3_gbps,54.422
 libby_hn,bench_request_per_cycle,1
 libby_hn,bench_snoop_merge_per_cycle,1
-libby_hn,cell_area_um2,7247.13
+libby_hn,cell_area_um2,6994.13
 libby_hn,core_area_um2,123624
 libby_hn,die_area_um2,125179
 libby_hn,excepted_endpoints,0
-libby_hn,exceptions,2
-libby_hn,hold_slack_ns,-0.024531
+libby_hn,exceptions,4
+libby_hn,hold_slack_ns,-0.003536
 libby_hn,period_ns,1.176
-libby_hn,setup_slack_ns,-0.005625
+libby_hn,power_mw,147.865
+libby_hn,setup_slack_ns,-0.156542
 libby_hn,synth_cells,27856
-libby_hn,timed_endpoints,47928
-libby_hn,wire_length_um,876652
+libby_hn,timed_endpoints,47926
+libby_hn,wire_length_um,864988

@@ -289,3 +289,71 @@ on short input paths crowded the tracks beside the input pins. top15's hold pass
 its table had risen to 160 in a pass, so its hold buffers, rather than the seven cells that its last line
 named, are the likely cause of its 8% more demand. That has not been checked on the top's own database:
 its next build is to keep the database after the timing repair and count the buffers there.
+
+top16: the top on slice_final_15 and xfer_final_12
+--------------------------------------------------
+
+top16 is the top built by ``make`` at b08a911 (eight threads) on the views, GDS and netlists of
+slice_final_15 and xfer_final_12, the first top whose partitions are both routed without violations. Its
+synthesis, floorplan and placement had run in the previous session on those views; the tree, route, ECO
+and finish ran in this one. Tree stage::
+
+   [INFO FLW-0945] clk trunk: 20 nodes, 14 taps, 5 partition branches.
+   [INFO FLW-0946] 130 delay buffers in front of taps and at aclk's root.
+   [INFO FLW-0947] 390 clock groups within 12 ps of 539.0 ps, 962 delay buffers of their own.
+   [INFO FLW-0948] Group latencies at SS: 527.1 to 551.7 ps.
+   [INFO FLW-0949] u_xfer: clock pin at 203.3 ps, registers at 536.8 ps.
+   setup repair ended at +0.6 ps; 99 hold buffers (HB4xp67)
+
+With the kit's hold buffer the tree's hold repair took 99 buffers (6,341 as printed in top13). The global
+route stage ended every whole route without overflow (16.4% of the capacity used) and put 334 hold
+buffers in; its setup repair stayed at -214.3 ps on the slices' message buses into ``u_xfer`` and the
+stage ended at -117.3 ps on ``u_xfer/msg_tags[5]`` (hold +7.1 ps). That net runs from ``u_slice0``'s
+north face (61.2, 250.2) to hn_xfer's west face (168.6, 166.3): 85 fF, a slew of 1.68 ns at the pin and
+473 ps of wire. The partitions' timing views give their pins no slew limit, so no repair had buffered
+the nets between partitions (flow/libby_hn/partition_nets.tcl now does, from the next build on). The
+detailed route ended with 0 violations after 57 min (peak 22.3 GB); the ECO stage's extraction read
+setup -156.5 ps and hold -16.0 ps, and its 378 threshold swaps left hold at -3.5 ps and setup where it
+was. The layout is pictured in runs/libby_hn_final.png.
+
+The tree builder's leaf buffers at the top stand far from their registers as in hn_xfer: on top16's tree
+database 31 of 1,194 register leaf nets had their buffer more than 20 um from their registers' median, up
+to 113 um (the command queue's port clocks); flow/lib/clock_leaves.tcl is sourced by the top's tree stage
+from the next build on (it moved 82 and cloned 57 on that database in a trial).
+
+Its whole sign-off run (``signoff run signoff/libby_hn.toml --record -j 6``, from a checkout of b08a911)::
+
+   PASS  lock, size, structure, placement, design, rtl, grid, equiv, corners, coverage, routing, bench,
+         exceptions, sdc, macros, gatesim, mutants, goals
+   FAIL  crossings    static/u_xfer.trk_op[1]: matches no crossing that an earlier entry has not taken
+   FAIL  parasitics, constrained, power, lvs, drc: nothing fails under the pending row: remove the row
+   OPEN  slack        setup/func/SS -0.15654 ns, u_slice0/msg_tags[5] to u_xfer/msg_tags[5]; 5 of 22589
+                      endpoints; hold/func/FF -0.003536 ns, u_write_ingress.out_data[227] to
+                      u_write_queue.gen_slot[4].payload[227]; 6 endpoints
+   OPEN  clocks       slew/func/TT 206.9 ps, u_command_queue.gen_stage[0].port_addr[34]/CLK; 53 of 9979
+                      pins; port_skew/func/TT 63.4 ps and FF 70.6 ps (at most 58.8 ps)
+   OPEN  electrical   slew/func/SS: 35 pins over, worst place18108/Y 0.5169 ns
+   OPEN  ir           drop/VDD 22.269 %, drop/VSS 17.593 % (at most 2), at u_slice3
+   OPEN  levels       hn_xfer: no run of its own has judged this GDS
+   SIGNOFF FAIL libby_hn (not signed off): 18 passed
+
+DRC (3,734 s of the run), LVS, power, the parasitics of every loaded net and the constrained endpoints
+pass at the top for the first time, on the assembled GDS; their pending rows were removed. The
+[[crossing]] for ``trk_op[1]`` was left from before the top's SDC stated that constant by case analysis;
+it was taken out, and ``signoff run --only crossings`` on top16 then passed. The IR drop is new: top13's
+run had stopped before it. Each slice's supply pins read 0.544 to 0.567 V and hn_xfer's 0.670 V, the
+top's own cells 0.63 to 0.685 V; the join of the slices' grids to the top's straps is the first thing to
+examine. Flat timing (``make flat-timing`` on top16 with the sign-off wires of slice_final_15 and
+xfer_final_12)::
+
+   FIGURE setup func slow WNS -807.0 ps TNS -8591.7 ps
+   FIGURE hold func fast WNS -3.5 ps TNS -19.2 ps
+   FIGURE clk insertion delay 601.9 ps at u_xfer/u_request.g_slice[0].g_msg[1].kind[1]$_DFF_P_/CLK against 595 ps
+   FIGURE clk skew 100.2 ps, 501.7 ps at u_request_steer.station_data[32]$_DFF_P_/CLK to 601.9 ps, against 100 ps
+   FIGURE clk arrival in u_slice0 523.1 to 575.3 ps over 5005 sinks
+   FIGURE clk arrival in u_xfer 529.9 to 601.9 ps over 12147 sinks
+   shift: PASS at SS; hold -3.5 ps at FF
+
+The setup miss is the same bus: ``u_slice0``'s output buffer ``output394`` is an HB3xp67, sized in the
+slice for the 5 fF load of its constraints, and takes 512.6 ps on the unbuffered top net; hn_xfer's first
+cell on the net, the hold buffer ``hold13206`` (HB4xp67), takes 1,184 ps at that slew.

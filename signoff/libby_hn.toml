@@ -110,9 +110,6 @@ what = "unread_input"
 names = ["ctl_arprot", "ctl_awprot"]
 reason = "the control registers treat every access alike, whatever its AXI4-Lite protection type"
 
-# a constant between partitions
-[[crossing]]
-scheme = "static"
-from = ["u_xfer.trk_op[1]"]
-to = ["u_slice*.trk_op"]
-reason = "the tracker sends only the codes 0 and 1 of its operation field, so the upper bit is a constant of hn_xfer, which its timing view gives no clock"
+# hn_xfer's constant trk_op[1] (the tracker sends only the codes 0 and 1) is stated to the slices by case
+# analysis in the top's SDC, so no path crosses there; sign-off of top16 found the [[crossing]] that
+# listed it matching nothing, and it was taken out.

@@ -7,7 +7,7 @@ the L3, merges the tags of lines written back, and fetches and writes back tags 
 It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements of the tag slice
 `hn_tag_slice` and one transfer partition `hn_xfer`, 26 SRAMs in all.
 
-![libby_hn routed, run top13](runs/libby_hn_final.png)
+![libby_hn routed, run top16](runs/libby_hn_final.png)
 
 ## Status
 
@@ -16,82 +16,53 @@ libby-hn is **not signed off**. Every figure below names its run and the commit 
 The partitions' clock trees are built to the clock plan in the plan document: every clock gate group,
 ungated leaf and SRAM is delayed to the partition's latest group, with the SRAMs 30 ps ahead, after the
 tree builder's own delay buffers come out (runs/partition_clocks.rst, ad6331e). A late gate lifted one
-tree level stays there only if it then arrives earlier (acf6dbe: on `hn_xfer`'s placement 185 gates had
-gone up and all groups were balanced to 504.4 ps; now 3 stay up and the target is 354.6 ps). Since the
-global route moved `hn_xfer`'s groups by 14 to 55 ps from the placement's estimate, each partition
-balances its groups again on the global route's wires, at SS and FF, in rounds routed incrementally
-(e911a0b, flow/lib/route_clock_groups.tcl): `hn_xfer`'s groups went from 355.0-411.5 ps at SS and
-214.0-266.6 ps at FF to 354.5-384.0 and 214.3-246.1 ps, the slice's to 310.8-333.2 and 192.2-209.8 ps.
-The hold repair now uses the kit's hold buffer HB4xp67 (e573fac, 223503e; synthesis keeps the platform's
-cell list): `hn_xfer`'s hold buffers went from 5,847 after the tree, and about 1,560 more at the global
-route, to 2,081 in all, and its global route stage ends without overflow in every route
-(runs/xfer_route.rst).
+tree level stays there only if it then arrives earlier (acf6dbe). Each partition balances its groups
+again on the global route's wires, at SS and FF, in rounds routed incrementally (e911a0b,
+flow/lib/route_clock_groups.tcl), and after the rounds a clock gate whose enable has under 5 ps at SS
+takes delay buffers in front of its clock pin where its registers' paths keep the delay (6767652). In
+`hn_xfer` and at the top, a leaf buffer of the tree builder that drives registers alone moves to them
+when more than 10 um away, and one whose registers spread over 40 um is cloned (flow/lib/clock_leaves.tcl,
+6767652); `hn_xfer`'s input buffers stand at their ports. The hold repair uses the kit's hold buffer
+HB4xp67 (e573fac, 223503e). The trials that led there are in runs/xfer_route.rst (xfer_leaf_1 to
+xfer_leaf_3).
 
-The tag slice is **signed off** on the files of e911a0b: the whole sign-off run of slice_final_15 ends in
-SIGNOFF PASS with 28 groups, the die area goal included, setup +8.8 ps at SS, hold +5.0 ps at FF, DRC,
-LVS, routing, clocks, gate-level simulation, equivalence, coverage and mutants (runs/slice_final_15.rst);
-849 hold buffers (1,303 in slice_final_14, the earlier signed-off tree).
+The tag slice is **signed off** on the files of 39d6441: the whole sign-off run of slice_final_16 ends in
+SIGNOFF PASS with 28 groups, the die area goal included, setup +6.3 ps at SS, hold +5.0 ps at FF, DRC,
+LVS, routing, clocks, gate-level simulation, equivalence, coverage and mutants (runs/slice_final_16.rst);
+849 hold buffers; its scan chain flushes on the final netlist. slice_final_15 (files of e911a0b) had
+signed off before the late-enable rule. A later commit (f717288) rewrote a step of clock_leaves.tcl
+without changing its result (hn_xfer's tree database came out identical), but every flow/lib/clock_*.tcl
+file counts in each level's tree stage key, so `make` at the head of main runs the partitions' tree and
+later stages again.
 
-`hn_xfer` is routed on its opposite-edge floorplan without router violations (xfer_final_12, files of
-e911a0b, 8 passes). Its whole sign-off run passes 24 groups, among them routing, electrical (no pin over
-a slew limit), DRC, LVS, IR drop, power, gate-level simulation, equivalence, coverage, mutants and the die
-area goal, with hold +0.6 ps at FF and the port register skew met. Two items miss: setup by 2.7 ps on
-one endpoint, the clock gate enable from the input `res_valid[2]`, and the clock slew at TT on 57
-register clock pins (worst 121.1 ps against 60 ps) on leaf nets of the tree builder whose registers
-stand up to 124 um apart. A first fix for both, cloned tree buffers on leaf nets wider than 50 um and a
-10 ps margin on the gate enables at the tree stage (85b16a3, xfer_final_13), left the gates' groups 44 ps
-late at the global route, where the stage ended at setup -77.2 ps, so it was stopped and taken back
-(runs/xfer_route.rst); both items stay open.
+`hn_xfer` (xfer_final_14, files of 39d6441) routes without violations in 8 passes and its whole sign-off
+run passes 25 groups, among them DRC, LVS, routing, IR drop, power, gate-level simulation, equivalence,
+coverage, mutants and the die area goal, with hold +3.8 ps at FF. Three items miss: setup by 8.5 ps on 3
+of 25,148 endpoints, all from input ports (two clock gate enables, `msg_valid[1]` and `lo_credit`, and
+`res_tags[56]`); 2 register clock pins over 60 ps of slew at TT (worst 60.4 ps; 57 pins and 121.1 ps in
+xfer_final_12, before the leaf buffers moved); and 12 pins over the 320 ps slew limit (worst 366.4 ps at
+SS), all loads of one placement repair buffer that drives 28 pins over 68 um. The gate enable of
+`res_valid[2]`, xfer_final_12's miss, passes. The records are in runs/xfer_route.rst.
 
-The slice's and `hn_xfer`'s figures come from the files of e911a0b. The later commits change their tree
-stage's key without changing what it does (the procedures that add and remove buffers moved into
-flow/lib/clock_walk.tcl; the slice's tree stage gave the same 182 delay buffers, 312.5 ps target and 644
-hold endpoints with them), so `make` at the head of main runs their tree and later stages again.
-
-The top is built by `make` on the routed partitions' views and has its routed database and GDS (top13,
-files of 278a134 with the route settings of aabfd57, on the views of slice_final_6 and xfer_final_6).
-Each partition chain passes a register at the top at both ends (763c71a), and the L3 queues' ports take
-the output entries' address from a copy of their own (278a134). Placement repair ended at +5.0 ps, the
-tree at +3.4 ps, the global route without overflow, and the detailed route without violations after 12
-passes (runs/top_final.rst). Its whole sign-off run (from a checkout of 195e979, which also lists the
-AXI4-Lite response codes' constant bit and hn_xfer's constant `trk_op[1]`) ended in SIGNOFF FAIL with 19 groups
-passed and its figures recorded in runs/signoff.csv (a first such run had been killed by the kernel for
-memory). Structure, crossings, design, RTL, placement, grid, equivalence, gate-level simulation,
-routing, bench, coverage, mutants, macros, corners and the SDC and exception checks pass. Setup is met but
-for `l3_cmd_valid` (-5.6 ps, from `u_reset_sync`); hold misses by 24.5 ps at FF on 174 endpoints, shift
-links into the write queue whose capture clock's south trunk net took 75.7 ps at FF on the extracted
-wires against 48.9 ps estimated when the tree was balanced; 109 pins are over the slew limit at SS and 72 register clock pins over 60 ps at TT;
-hn_xfer's constant `trk_op[1]` leaves four slice inputs unconstrained (stated by case analysis since
-4cfd4f7); power and IR drop stop on bracketed scan port names (renamed since 261b8bd); 8 nets lack
-parasitics, six of them such scan port nets; LVS finds 3 shorts on `hn_xfer`'s pin nets and DRC 184
-markers in 6 rules (256 of 1,276 windows), all inside `u_xfer`'s footprint on M4 and M5, where the top
-has no wires: both come from xfer_final_6's unfinished route, merged into top13's GDS, which
-xfer_final_7 no longer has. The top therefore needs a build on the latest partitions.
-
-Flat timing of the assembly (`make flat-timing` on top13 with the partitions' latest wires, slice_final_11
-and xfer_final_7) reads setup -19.7 ps at SS, inside `hn_xfer` (a tracker entry to the staging SRAM's
-address), hold -24.5 ps at FF on the top's own shift links into the write queue, 645.6 ps of insertion and
-225.0 ps of skew; each partition's own sinks spread over 163 to 186 ps, so the skew target needs the
-partitions' trees first. The routed buses all take one cycle as planned (doc/bus_plan.rst).
-
-top14 (files of 4cfd4f7, on the views of slice_final_9 and xfer_final_7) takes the top's clock nets to M4
-to M7 in the global route, since top13's detailed route laid 33 of its 39 mm of clock wire on M2 to M4
-while the tree was balanced on M5 and M6 estimates, and sign-off's worst FF hold miss had 27 ps of it
-from one trunk net that was slower than estimated; it also aims repairs 20% under the slew limits, holds 12 ps of hold margin, states hn_xfer's
-constant `trk_op[1]` to the slices by case analysis and names the scan port buffers without brackets.
-It reached its global route (0 overflow, setup +8.6 ps after repair, one hold endpoint under its margin), and was
-stopped in the incremental route after that repair, which was still maze routing after 1 h 40 min, to
-give the machine's memory to the top's sign-off.
-
-top15 (at 551f0fc, on slice_final_12 and xfer_final_8) replaces those incremental routes by whole global
-routes: the first two ended without overflow in 5 and 4 minutes, and the timing repair between them left
-setup at +12.9 ps and hold at +11.0 ps, with the tree's groups at 509.3 ps. The third whole route, after
-the timing repair, ended with 4,826 cells over capacity and 8% more demand, for a repair that changed
-seven cells, and the stage stopped (GRT-0116). xfer_final_10 failed the same way with its hold buffers
-counted, so top15's hold pass, whose table rose to 160 buffers in a pass while its last line printed one,
-is the likely cause; it is to be counted on the top's next database (runs/top_final.rst). The top
-therefore has no routed database on the latest partitions. Every open item is listed with its figure in
-`signoff/pending`.
+The top is built by `make` on the routed partitions' views. top16 (files of b08a911, on the views,
+GDS and netlists of slice_final_15 and xfer_final_12, the first top on two partitions routed without
+violations) balanced its 390 clock groups within 12 ps of 539.0 ps at SS with 99 hold buffers at the
+tree, ended every whole global route without overflow, and routed without violations in 57 minutes
+(runs/top_final.rst). Its whole sign-off run ends in SIGNOFF FAIL with 18 groups passed and DRC, LVS,
+power, parasitics and the constrained endpoints passing for the first time at the top (their pending rows
+are removed; 3,734 s of the run were DRC). Open: setup -156.5 ps on 5 endpoints, the slices' message
+buses into `hn_xfer`, which no repair had buffered since the partitions' views give their pins no slew
+limit (`u_slice0/msg_tags[5]`: 85 fF over about 190 um); hold -3.5 ps at FF on 6 endpoints; 53 register
+clock pins over 60 ps at TT (worst 206.9 ps on a leaf net whose buffer stood 113 um from its registers)
+and the port register skew (63.4 ps at TT, 70.6 ps at FF, against 58.8 ps); 35 pins over the slew limit
+at SS; static IR drop of 22.3% on VDD and 17.6% on VSS against 2%, worst at the slices' supply pins; and
+the levels item, since `hn_xfer`'s run that made its GDS (xfer_final_12) failed. The crossings group failed
+on a [[crossing]] that no longer matched (`trk_op[1]` is stated by case analysis); the entry is taken out
+of signoff/libby_hn.toml and `signoff run --only crossings` on top16 then passes. The next top build takes
+flow/lib/clock_leaves.tcl in its tree stage and buffers the nets between partitions before the placement's
+repair (flow/libby_hn/partition_nets.tcl: 704 buffers on the 611 such nets of top16's placement in a
+trial, where `u_xfer/msg_tags[5]` then met by 671.8 ps with ideal clocks); neither has yet run through the
+top's flow, and both change the top's stage keys, so `make` at the head of main builds the top again. Every open item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit. Five have been made since, all at the top: in `rtl/top/hn_l3_queue.sv`
@@ -101,19 +72,37 @@ the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the 
 `rtl/top/hn_scan_stage.sv` (763c71a, top_trial10 missed `scan_out[4]` by 249 ps). The bench, coverage
 (99.8% of lines, 99.3% of branches) and mutants (29 of 30, 19 of 20 in control) pass on 278a134.
 
-Closed: the function targets, coverage, mutants at both levels, the tag slice's whole sign-off (SIGNOFF
-PASS, slice_final_15 at e911a0b), `hn_xfer`'s DRC, LVS, routing, slews and hold at FF (xfer_final_12), the channel widths, the die shape, the placed
-utilisations, the assembly's SLVT share, the scan flush of every level's final netlist, and the bus
-cycles on the routed top. Open: `hn_xfer`'s last two sign-off items (xfer_final_12: setup -2.7 ps on one gate enable, 57 clock slews at TT); the six faults of the clock plan's review (C1 to C6 in the design review); the top's
-sign-off items (see above and `signoff/pending`); skew and insertion across both levels; utilisation after
-the tree and hold repair; the top's IR drop and the sum per rail; and the cell estimate. The flow SDC's
-multicycle on `scan_en` has a bench assertion, which passed on the final netlists of slice_final_15 and
-xfer_final_12 and has not yet run on the top's.
+Flat timing of the assembly (`make flat-timing` on top16 with the wires of slice_final_15 and
+xfer_final_12) reads 601.9 ps of insertion against 595 ps and 100.2 ps of skew against 100 ps (645.6 and
+225.0 ps on top13's trees); each partition's own sinks now spread over 52 to 72 ps. Setup at SS is -807.0
+ps on the same message buses, where the slice's output buffer (an HB3xp67) drives the unbuffered top net
+and `hn_xfer`'s first cell on it, an HB4xp67 hold buffer, takes 1,184 ps at that slew; hold at FF is
+-3.5 ps on the top's own paths, as its sign-off reads; shift passes at SS. The routed buses of top13 took
+one cycle as planned (doc/bus_plan.rst); `make bus-figures` has not run on top16.
 
-Layout pictures in `runs/`: `libby_hn_top15_cts.png` (top15 after its tree, the latest top database; its global route stopped), `libby_hn_final.png` (top13 routed), `libby_hn_top13_grt.png` (top13 after global route), `hn_xfer_route.png` (xfer_final_7, detailed route without violations), `hn_xfer_final.png` (xfer_final_12, final database, routed without violations), `hn_xfer_final13_grt.png` (xfer_final_13 after its global route stage, the latest `hn_xfer` database, files of 85b16a3, taken back), `hn_xfer_pinface_grt.png` (xfer_pinface_2 after its global route stage, staging memories on opposite edges), `hn_xfer_final10_cts.png` (xfer_final_10 after its tree, files of 7a623de),
-`hn_tag_slice_final.png` (slice_final_15, final database, signed off),
-`libby_hn_trial10_cts.png` (top_trial10 after its tree, trial views),
-`hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
+Closed: the function targets, coverage, mutants at both levels, the tag slice's whole sign-off (SIGNOFF
+PASS, slice_final_16 at 39d6441), `hn_xfer`'s DRC, LVS, routing and hold at FF (xfer_final_14), the
+top's DRC, LVS, power, parasitics and constrained endpoints (top16), the channel widths, the die shape,
+the placed utilisations, the assembly's SLVT share, the scan flush of every level's final netlist, and
+the bus cycles on the routed top13. Open: `hn_xfer`'s three sign-off items (xfer_final_14: setup -8.5 ps on
+3 input paths, 12 slews on one net, 2 clock slews at TT); the top's setup on the buses between partitions,
+hold at FF, clock slews at TT and port register skew, slews and IR drop (top16, see above and
+`signoff/pending`); the partitions' output buffers towards long top nets (hold buffer cells, sized for
+the 5 fF load of their constraints); insertion and skew across both levels (601.9 and 100.2 ps); the six
+faults of the clock plan's review (C1 to C6 in the design review); utilisation after the tree and hold
+repair; the sum of IR drop per rail; and the cell estimate. The flow SDC's multicycle on `scan_en` has a
+bench assertion, which passed on the final netlists of slice_final_16 and xfer_final_14 and has not yet
+run on the top's.
+
+Layout pictures in `runs/`: `libby_hn_final.png` (top16 routed, the latest top database),
+`libby_hn_top15_cts.png` (top15 after its tree), `libby_hn_top13_grt.png` (top13 after global route),
+`hn_xfer_final.png` (xfer_final_14, final database, routed without violations), `hn_xfer_route.png`
+(xfer_final_7, detailed route without violations), `hn_xfer_final13_grt.png` (xfer_final_13 after its
+global route stage, files of 85b16a3, taken back), `hn_xfer_pinface_grt.png` (xfer_pinface_2 after its
+global route stage, staging memories on opposite edges), `hn_xfer_final10_cts.png` (xfer_final_10 after
+its tree, files of 7a623de), `hn_tag_slice_final.png` (slice_final_15, final database, signed off; the
+layout of slice_final_16 is not pictured), `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial
+views), `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
 xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and
 `hn_tag_slice_place.png` (slice_place_5).
 
@@ -123,22 +112,22 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +8.8 ps; hn_xfer -2.7 ps on 1 endpoint; top -5.6 ps (`l3_cmd_valid`); assembly -19.7 ps (flat, inside hn_xfer) | slice_final_15; xfer_final_12; top13; flat timing of top13 with slice_final_11 and xfer_final_7 | e911a0b; e911a0b; 278a134, aabfd57 | met in the slice, open |
-| hold at FF | 0 | slice +5.0 ps; hn_xfer +0.6 ps; top -24.5 ps on 174 endpoints; assembly -24.5 ps (flat, the top's shift links) | slice_final_15; xfer_final_12; top13; flat timing as above | e911a0b; e911a0b; 278a134, aabfd57 | met in the partitions, open |
-| utilisation | 52% slice, 50% hn_xfer | 51.7% and 49.9% placed; 53.5% (slice) and 53.9% (hn_xfer) final | slice_final_11, xfer_final_7 (`make layout-figures`) | 9c47636, f08d677 | met placed, open final |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +6.3 ps; hn_xfer -8.5 ps on 3 input paths; top -156.5 ps on 5 endpoints (message buses between partitions); assembly -807.0 ps (flat, the same buses) | slice_final_16; xfer_final_14; top16; flat timing of top16 with slice_final_15 and xfer_final_12 | 39d6441; 39d6441; b08a911 | met in the slice, open |
+| hold at FF | 0 | slice +5.0 ps; hn_xfer +3.8 ps; top -3.5 ps on 6 endpoints; assembly -3.5 ps (flat, the top's own paths) | slice_final_16; xfer_final_14; top16; flat timing as above | 39d6441; 39d6441; b08a911 | met in the partitions, open |
+| utilisation | 52% slice, 50% hn_xfer | 51.6% and 49.6% placed; 53.7% (slice) and 53.6% (hn_xfer) final | slice_final_15, xfer_final_12 (`make layout-figures` on top16's assembly) | e911a0b, b08a911 | met placed, open final |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
-| die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.50 | top13 (routed) | 278a134 | met |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 225.0 ps, 645.6 ps from the corner pin at SS, each partition's own sinks spread over 163 to 186 ps (flat timing of the earlier trees); the trees balanced again on the global route give the slice's groups 310.8 to 333.2 ps at SS (192.2 to 209.8 ps at FF) and `hn_xfer`'s 354.5 to 384.0 ps (214.3 to 246.1 ps), on the global route's estimate; the clock plan budgets 215 + 365 ps and 80 ps | flat timing of top13 with slice_final_11 and xfer_final_7; slice_final_15; xfer_final_12 (global route stage) | 278a134, aabfd57; 9c47636; f08d677; e911a0b | open |
-| SLVT share | at most 28% of cells | assembly 8.1% of 182,656 cells (slice 9.1%, hn_xfer 9.1%, top 5.1%) | top13, slice_final_11, xfer_final_7 (`make layout-figures`) | 278a134; 9c47636; f08d677 | met |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.38%, hn_xfer 0.15%; the top's not computed (top13's bracketed scan names stop sign-off's power and IR) | slice_final_11, xfer_final_7 (sign-off) | 9c47636, f08d677 | met in the partitions, open at the top |
-| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_15); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_12); top: 184 DRC markers in 6 rules, all inside `u_xfer`'s footprint on M4 and M5 (xfer_final_6's merged layout), and 3 shorts on `hn_xfer`'s pin nets, from the same layout (256 of 1,276 windows) | slice_final_15; xfer_final_12; top13 | e911a0b; e911a0b; 278a134, aabfd57 | met in the partitions, open at the top |
+| die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.500 | top16 (routed, `make layout-figures`) | b08a911 | met |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 100.2 ps and 601.9 ps from the corner pin at SS, each partition's own sinks spread over 52 to 72 ps (225.0 and 645.6 ps on top13's trees); the clock plan budgets 215 + 365 ps and 80 ps | flat timing of top16 with slice_final_15 and xfer_final_12 | b08a911; e911a0b | open |
+| SLVT share | at most 28% of cells | assembly 8.7% of 174,386 cells (slice 9.7%, hn_xfer 9.7%, top 5.3%) | top16, slice_final_15, xfer_final_12 (`make layout-figures`) | b08a911; e911a0b | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.38%, hn_xfer 0.15%; top 22.3% on VDD and 17.6% on VSS, worst at the slices' supply pins | slice_final_11, xfer_final_7, top16 (sign-off) | 9c47636, f08d677, b08a911 | met in the partitions, open at the top |
+| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_16); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_14); top: DRC and LVS pass on the assembled GDS (top16, with slice_final_15's and xfer_final_12's layouts) | slice_final_16; xfer_final_14; top16 | 39d6441; 39d6441; b08a911 | met |
 | line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (coverage passes again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only coverage`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% (mutants pass again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only mutants`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
-| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists (slice_final_15, xfer_final_12), 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on slice_final_15's and xfer_final_12's final netlists | 278a134; e911a0b | met |
+| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists (slice_final_16, xfer_final_14; also slice_final_15, xfer_final_12), 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; 39d6441 | met |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
-| cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 182,656 in the routed assembly (the cells that the SLVT share counts), 16,039 of them hold buffers; the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top13, slice_final_11, xfer_final_7 | bb7b2ef; 278a134 | estimate exceeded |
-| hold buffers (no target) | as few as the clocks allow | counted by instance name in the final databases, HB4xp67 since 223503e: slice 849 (832 up to the tree); hn_xfer 2,081 (1,957 up to the tree); earlier with BUFx2: slice 1,303 (slice_final_14), hn_xfer 5,847 after the tree and about 1,560 more at the global route (xfer_final_10); top 6,341 at the tree as printed (top13). The repair's printed count can cover only its last pass | slice_final_15; xfer_final_12; slice_final_14; xfer_final_10; top13 | e911a0b; ad6331e; 7a623de; 278a134 | recorded |
+| cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 174,386 in the routed assembly of top16 with slice_final_15 and xfer_final_12 (the cells that the SLVT share counts; 182,656 in top13's), 8,324 of them hold buffers by name (4 x 849, 2,081 and 2,847); the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top16 | bb7b2ef; b08a911 | estimate exceeded |
+| hold buffers (no target) | as few as the clocks allow | counted by instance name in the final databases, HB4xp67 since 223503e: slice 849 (slice_final_15 and slice_final_16); hn_xfer 2,207 (xfer_final_14; 2,081 in xfer_final_12); top 2,847 (top16); earlier with BUFx2: slice 1,303 (slice_final_14), hn_xfer 5,847 after the tree and about 1,560 more at the global route (xfer_final_10); top 6,341 at the tree as printed (top13). The repair's printed count can cover only its last pass | slice_final_16; xfer_final_14; top16; slice_final_14; xfer_final_10; top13 | 39d6441; b08a911; ad6331e; 7a623de; 278a134 | recorded |
 
 The two mutants that survive at the top are the order in which `hn_xfer` takes merges that are ready in one
 cycle, which the specification leaves free, and the carry into the top byte of a 32-bit event counter, which
