@@ -189,7 +189,7 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` (through `.ci/run`) passed in about 7 minutes in a clean clone of d5e2a75, on this machine with an empty HOME; the later commits change only the README.
+`make ci` (through `.ci/run`) passed in about 7 minutes in a clean clone of 597e24e (and of d5e2a75), on this machine with an empty HOME; the later commits change only the README.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
