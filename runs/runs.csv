@@ -85,3 +85,4 @@ xfer_leaf_3,hn_xfer,global route (files of 6767652; late gate enables delayed),1
 xfer_final_14,hn_xfer,signoff (FAIL: setup -8.5 ps on 3 endpoints; 12 slews on one net; 2 clock slews at TT),104.76x224.91,-0.0085,-0.0143,0.0038,0 (global route); 0 router violations after 8 passes,DRC LVS pass,,,xfer_route.rst
 slice_final_16,hn_tag_slice,signoff (SIGNOFF PASS; files of 39d6441),70.20x224.91,0.0063,0.000,0.0050,0 (global route); 0 router violations,DRC LVS pass,3511,,slice_final_16.rst
 top16,libby_hn,signoff (FAIL: setup -156.5 ps on the buses between partitions; hold -3.5 ps; TT clock slews; slews; IR drop 22.3%),433.296x288.90,-0.1565,-0.3941,-0.0035,0 (global route); 0 router violations,DRC LVS pass,6994,,top_final.rst
+top17,libby_hn,global route (stopped in the detailed route; nets between partitions buffered; leaf buffers moved),433.296x288.90,0.0113,,-0.0066,0 in every whole route,,,,top_final.rst

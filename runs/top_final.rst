@@ -357,3 +357,28 @@ xfer_final_12)::
 The setup miss is the same bus: ``u_slice0``'s output buffer ``output394`` is an HB3xp67, sized in the
 slice for the 5 fF load of its constraints, and takes 512.6 ps on the unbuffered top net; hn_xfer's first
 cell on the net, the hold buffer ``hold13206`` (HB4xp67), takes 1,184 ps at that slew.
+
+top17: the top's tree and global route with the leaf and bus fixes (stopped in its detailed route)
+---------------------------------------------------------------------------------------------------
+
+top17 is ``make route LEVEL=libby_hn NUM_CORES=8`` at c85b915 on the views, GDS and netlists of
+slice_final_16 and xfer_final_14, from synthesis. It was run to judge flow/libby_hn/partition_nets.tcl and
+flow/lib/clock_leaves.tcl at the top on their first pass through its flow, and stopped in its detailed
+route at the end of the session::
+
+   [INFO FLW-0975] 704 buffers on the 619 nets between partitions.
+   placement repair: setup +7.5 ps
+   [INFO FLW-0938] 97 leaf buffers moved to their loads.
+   [INFO FLW-0936] 86 tree buffers cloned on leaf nets wider than 40 um.
+   [INFO FLW-0947] 392 clock groups within 12 ps of 554.6 ps, 1233 delay buffers of their own.
+   [INFO FLW-0949] u_xfer: clock pin at 203.3 ps, registers at 558.6 ps.
+   tree stage: 2,703 hold buffers
+   global route: 0 overflow in every whole route; setup repair -108.5 -> +2.2 ps
+   (u_write_queue.gen_stage[0].payload[127]); hold repair to +8.9 ps against its 12 ps margin
+   stage end: setup +11.3 ps, hold -6.6 ps
+
+The buses between partitions no longer miss: top16 ended this stage at -117.3 ps on
+``u_xfer/msg_tags[5]``. Two things got worse and are open: the groups' target rose from 539.0 to 554.6 ps
+(``hn_xfer``'s registers now sit 355.3 ps behind its clock pin, 333.5 ps in top16, after its delayed
+gates), which takes the insertion further over the 595 ps of the clock plan, and the tree stage's hold
+repair took 2,703 buffers where top16's took 99; which paths they sit on is not yet read.

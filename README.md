@@ -61,8 +61,11 @@ on a [[crossing]] that no longer matched (`trk_op[1]` is stated by case analysis
 of signoff/libby_hn.toml and `signoff run --only crossings` on top16 then passes. The next top build takes
 flow/lib/clock_leaves.tcl in its tree stage and buffers the nets between partitions before the placement's
 repair (flow/libby_hn/partition_nets.tcl: 704 buffers on the 611 such nets of top16's placement in a
-trial, where `u_xfer/msg_tags[5]` then met by 671.8 ps with ideal clocks); neither has yet run through the
-top's flow, and both change the top's stage keys, so `make` at the head of main builds the top again. Every open item is listed with its figure in `signoff/pending`.
+trial, where `u_xfer/msg_tags[5]` then met by 671.8 ps with ideal clocks); top17 (c85b915, on
+slice_final_16 and xfer_final_14) ran both through its tree and global route: the stage ended at setup
++11.3 ps and hold -6.6 ps without overflow, the buses no longer missing, but the groups' target rose to
+554.6 ps and the tree's hold repair took 2,703 buffers (99 in top16); it was stopped in its detailed route
+(runs/top_final.rst). Every open item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit. Five have been made since, all at the top: in `rtl/top/hn_l3_queue.sv`
@@ -189,7 +192,7 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` (through `.ci/run`) passed in about 7 minutes in a clean clone of 597e24e (and of d5e2a75), on this machine with an empty HOME; the later commits change only the README.
+`make ci` (through `.ci/run`) passed in about 7 minutes in a clean clone of 597e24e (and of d5e2a75), on this machine with an empty HOME; the later commits change only the README and records in runs/.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
