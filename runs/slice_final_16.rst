@@ -27,3 +27,5 @@ scan enable change too close to a clock edge, PASS. The commit after 39d6441 (f7
 clock_leaves.tcl without changing its result, which changes the slice's tree stage key, since every
 flow/lib/clock_*.tcl file counts in it: ``make`` at that commit runs the slice's tree stage and later
 stages again.
+
+Its final database is pictured in runs/hn_tag_slice_final.png.

@@ -382,3 +382,5 @@ The buses between partitions no longer miss: top16 ended this stage at -117.3 ps
 (``hn_xfer``'s registers now sit 355.3 ps behind its clock pin, 333.5 ps in top16, after its delayed
 gates), which takes the insertion further over the 595 ps of the clock plan, and the tree stage's hold
 repair took 2,703 buffers where top16's took 99; which paths they sit on is not yet read.
+
+Its global route database is pictured in runs/libby_hn_top17_grt.png.
