@@ -4,6 +4,12 @@ export PRE_CTS_TCL = $(FLOW_LIB)/clock_root.tcl
 # 28 ps for a BUFx12f on the same nets. The balanced latency went from 385.5 to 350.2 ps (xfer_cts_5, xfer_cts_6).
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_gates.tcl
+# A leaf buffer more than 4 um from the centre of its registers' box moves there (clock_leaves.tcl). At
+# 10 um, sign-off of xfer_final_17 read 64.1 ps of clock slew at TT on u_request.g_slice[0].g_victim[1].tags[62]
+# behind a BUFx12f whose own output slew was 21.0 ps: it stood 8 um below the middle of its 19 registers'
+# 18 x 18 um box, and 55 um of the net's 75 um lay on M2 and M3. The global router keeps only the tree's
+# inner nets to the clock layers; a net that clocks registers is routed as a signal net.
+export CLOCK_LEAF_OFFSET = 4
 export HN_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5

@@ -33,6 +33,14 @@ set ::env(SKIP_ANTENNA_REPAIR) 1
 # 256 ps, and sign-off's extraction of the detailed route 366 ps with 34.7 fF. The repair here therefore aims
 # 30% under the limits.
 set ::env(SLEW_MARGIN) 30
+
+# no buffer removal in the timing repair
+# The slew repair comes before the timing repair, and nothing checks slew after it. In xfer_final_17 the
+# timing repair took out load_slew12451 (a BUFx24 driving 63 scan enable pins, put in by the placement's
+# slew repair) on a setup path from scan_en, which the flow leaves free, and hung its loads on
+# load_slew12452: 80 pins over 45 x 54 um behind one BUFx16f, whose far pins read 508 ps at SS on the
+# route's estimate and 511 ps at sign-off (62 pins over the 320 ps limit).
+set ::env(SKIP_BUFFER_REMOVAL) 1
 source $::env(FLOW_LIB)/route_clock_groups.tcl
 
 # clock nets without the double-spacing rule

@@ -6,7 +6,7 @@
 # of the 1,410 register leaf nets had their buffer more than 20 um from their registers' median, and 40
 # spread over more than 50 um. Cloning the buffers of the wide nets alone (xfer_final_13) left the worst
 # pin where it was, since that net was not wide.
-# First every leaf buffer more than 10 um from the centre of its loads' box moves to that centre, so that
+# First every leaf buffer more than 10 um (CLOCK_LEAF_OFFSET) from the centre of its loads' box moves to that centre, so that
 # the long wire lies on the net above, which drives only tree buffers. Then a buffer whose loads still
 # spread over more than 40 um is cloned: its loads are split in two halves along the longer side of their
 # box, the clone takes one half and stands at its centre, and the original moves to the centre of the
@@ -21,7 +21,9 @@
 # A clone takes the master of its original.
 
 source $::env(FLOW_LIB)/clock_walk.tcl
-set leaf_limit 40000
+# A level may set both distances, in um: CLOCK_LEAF_OFFSET (10 unless set) and CLOCK_LEAF_SPREAD (40).
+set leaf_offset [expr {round(1000 * (([info exists ::env(CLOCK_LEAF_OFFSET)]) ? $::env(CLOCK_LEAF_OFFSET) : 10))}]
+set leaf_limit [expr {round(1000 * (([info exists ::env(CLOCK_LEAF_SPREAD)]) ? $::env(CLOCK_LEAF_SPREAD) : 40))}]
 
 # The loads' centre and the half perimeter of their box, in DBU.
 proc leaf_box {loads} {
@@ -73,7 +75,7 @@ foreach entry [register_leaves] {
   lassign [leaf_box $loads] x y
   set inst [$driver getInst]
   lassign [$inst getLocation] dx dy
-  if {abs($dx - $x) + abs($dy - $y) <= 10000} continue
+  if {abs($dx - $x) + abs($dy - $y) <= $leaf_offset} continue
   $inst setLocation $x $y
   foreach dummy $dummies { $dummy setLocation $x $y }
   incr moved
