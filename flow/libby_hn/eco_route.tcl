@@ -1,0 +1,116 @@
+# placement and routing ECO on the routed database
+# The threshold swaps (eco_timing.tcl) change no cell's size and no wire, so they can't mend a hold miss
+# that needs delay or a pin over its slew limit whose driver is too weak for its wire. On top18 sign-off read
+# hold -52.3 ps at FF on 42 of the write queue's shift links, where the two clock groups of the link part
+# by 131.6 ps at FF after the detailed route against 53 ps on the tree stage's estimate, and 63 pins over the
+# slew limit at SS, the worst place18072 (a BUFx2 whose 470 um route to u_xfer runs 340 um on M7 where
+# the straight line is 147 um). Both are known only once the wires are drawn.
+# Here the routed database is timed on its extracted wires (eco_extract.tcl), the drivers of pins over
+# their slew limit are sized or buffered, and hold buffers go into the paths under the hold margin. Only
+# the new and changed cells move: every other cell is locked while they are legalised. The nets whose
+# pins changed lose their wires and are routed again, incrementally on the global route and then by the
+# detailed router, which keeps every other wire. Fill cells are taken out first and put back after.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(HN_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+# The repair aims 20% under the slew limits, as the placement's does.
+set slew_margin 20
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# What each cell and net was before: a cell's master and place, a net's pins.
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  lsort $pins
+}
+
+report_worst_slack -max
+report_worst_slack -min
+utl::info FLW 990 "Before the ECO: [sta::max_slew_violation_count] pins over their slew limit."
+
+remove_fillers
+set cells_before [cell_state]
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
+report_worst_slack -max
+report_worst_slack -min
+utl::info FLW 991 "After the repairs, on the extracted wires and estimates for the new ones:\
+  [sta::max_slew_violation_count] pins over their slew limit."
+
+# Only new and changed cells are legalised.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend moved $inst }
+  }
+}
+detailed_placement
+foreach inst $moved { $inst setPlacementStatus PLACED }
+check_placement
+
+# Nets whose pins changed, or whose cells changed master or place, are routed again.
+set changed_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+utl::info FLW 992 "$changed_cells cells new or changed; $rerouted nets routed again."
+global_route -end_incremental
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 30]
+if {[info exists ::env(OR_SEED)]} { lappend arguments -or_seed $::env(OR_SEED) }
+detailed_route {*}$arguments
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
