@@ -456,3 +456,48 @@ Whole sign-off (``signoff run signoff/libby_hn.toml -j 3 --record``, 5,976 s of 
 DRC, LVS, power, grid, routing, the constrained endpoints, gate-level simulation, bench, coverage and mutants
 pass, and every item that fails has its row in signoff/pending. The run read the pending list of 51c50c8,
 whose rows still named top16; the rows now name top18.
+
+top18's clock groups by stage, and the cause of the flat setup miss
+--------------------------------------------------------------------
+
+The top's 387 own clock groups (clock gates with their registers and ungated registers, as
+flow/libby_hn/clock_balance.tcl forms them) were measured at SS and FF on three of top18's databases: the
+tree stage's on the placement's estimate, the global route stage's on the route's estimate, and the final
+database on the flow's extraction (6_final.spef). Mean register clock arrival of each group, ps::
+
+   stage           SS range       SS median   FF range       FF median
+   tree            505.2 - 541.0  516.2       287.2 - 344.7  318.5
+   global route    517.9 - 585.3  550.3       296.8 - 399.7  347.0
+   final           488.9 - 597.0  522.4       272.0 - 384.0  318.6
+
+   moves of single groups: tree to global route +4.4 to +60.8 ps at SS, +1.2 to +55.0 at FF;
+   global route to final -65.5 to +54.1 ps at SS, -57.8 to +40.8 at FF
+
+The balance at SS on the placement's estimate left the groups 57 ps apart at FF already, since a group fed
+over long clock wires keeps their delay at FF while the cells' delay falls by about 40%. Then the route
+moved single groups by up to 74 ps. The write queue's stage gate clone
+``u_write_queue.gen_stage[0].u_stage_gate.u_icg_clone_13`` went from 513.1 / 339.9 ps (SS / FF) at the
+tree to 572.0 / 384.0 ps on the final wires: its clock runs from ``clk_tap_4`` (y = 131 um) north to the leaf
+buffer ``clkbuf_leaf_1_clk_tap_4_clk`` (y = 194 um, 4 loads spread over 62 um, 92.1 ps at FF in sign-off),
+to the tree builder's wire buffers ``max_length20660`` (y = 195 um) and ``wire20659`` (y = 99 um), and south
+again to the clone. That group is the capture side of the hold misses at FF (sign-off -52.3 ps).
+
+Two further findings bear on both levels:
+
+- The global router keeps only a tree's inner nets to the clock layers (``set_routing_layers -clock``); a
+  net that clocks registers directly is routed as a signal net. In top18's final database 23.1 mm of the
+  clock nets' 41.2 mm lie on M2 and M3, and in xfer_final_17's 32.1 mm of 71.9 mm, although both levels set
+  the clock range to M4 and above. hn_xfer's clock range was taken out in bffd550 for that reason.
+- Flat timing's setup miss of -120.1 ps at SS on top18 is not a scan input, as earlier records said, but
+  the message bus ``u_slice0.u_message_queue.msg_tag[22]`` to ``u_xfer``: the top's buffer place18074
+  (BUFx2) drives a 470 um route, whose global route guides already ran 291 um on M7 where the straight
+  line is 147 um, and ``u_xfer``'s input hold buffer takes 806 ps at the resulting slew. The partition's
+  timing view gives its input a fixed check, so the top's own sign-off read setup +15.8 ps there. The same
+  nets are the sign-off's worst slews (place18072/Y 555.3 ps, place18074/Y 525.1 ps). The global route
+  stage repairs slew on one whole route and routes every net again after each repair
+  (flow/lib/route_reroute.tcl), so a long net can come out of the last whole route longer than the repair
+  saw it.
+
+The static IR drop was read again with the sign-off command's version 1.6d (``signoff run
+signoff/libby_hn.toml --only ir`` on top18): 10.63% on VSS at u_slice3's centre node, as before; the row
+stays a tool item.

@@ -1,0 +1,25 @@
+Tag slice at the head of the flow (slice_final_18)
+==================================================
+
+The slice was built from synthesis in a clean clone of c3be212 (``make handoff-level LEVEL=hn_tag_slice
+NUM_CORES=4`` with ``build`` a link to an empty folder), since its port buffers are BUFx4 from 777ba25 on
+and every stage key changed. A first start at b09784f was stopped in its global route when
+flow/lib/clock_leaves.tcl changed (844ab2b, a parameter that only ``hn_xfer`` sets; the slice does not
+read that file, but its tree stage's key counts every clock hook). It went on from the tree stage.
+Tree and global route::
+
+   [INFO FLW-0932] Clock groups within 12 ps of 305.9 ps, 168 delay buffers.
+   [INFO FLW-0961] Round 0 on the global route: groups at SS 303.2 to 343.7 ps, at FF 184.9 to 215.1 ps; medians 314.9 and 196.4 ps.
+   [INFO FLW-0963] After the rounds: groups at SS 303.2 to 326.6 ps, at FF 184.9 to 206.0 ps.
+   [INFO FLW-0009] Clock clk slack 3.200
+
+The detailed route ended with 0 violations after 6 passes (7,455, 1,077, 832, 57, 2, 0) in 58 min on four
+threads, peak 10.5 GB. The ECO stage's extraction read setup -19.3 ps and hold -1.9 ps, and its 45
+threshold swaps left +10.8 ps and +5.0 ps. Whole sign-off (``signoff run signoff/hn_tag_slice.toml -j 4
+--record`` in the clean clone)::
+
+   SIGNOFF PASS hn_tag_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup +7.7 ps at SS, hold +5.0 ps at FF, 19,973 placed cells, utilisation 53.7%, power 34.28 mW,
+   IR drop 0.25%, port register skew 10.8 ps, clock slew 32.9 ps, 0 router violations, DRC 0
+
+The scan shift flush was not run on this netlist.
