@@ -14,12 +14,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
+# parasitics before the constraints, as in eco_timing.tcl
 set ::clock_tree_built 1
-read_sdc $::env(HN_SDC_FILE)
-set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
 }
+read_sdc $::env(HN_SDC_FILE)
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 # The repair aims 20% under the slew limits, as the placement's does.
