@@ -77,11 +77,13 @@ check_placement
 # Nets whose pins changed, or whose cells changed master or place, are routed again.
 set changed_cells 0
 set touched {}
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
   incr changed_cells
+  lappend changed_boxes [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
@@ -94,6 +96,39 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+# The nets of the cells beside a new or changed cell are routed again too: on top18's database the detailed
+# router stopped after 38 min at a register's SE pin next to a new cell, whose wires had been kept, with no
+# access point left for it (DRT-1231). Cells whose box comes within 1 um across or one row of a changed
+# cell count as beside it; cells are sorted into 10 um bins to find them.
+set bin 10000
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+}
+set neighbours 0
+foreach box $changed_boxes {
+  set x0 [expr {[$box xMin] - 1000}]
+  set x1 [expr {[$box xMax] + 1000}]
+  set y0 [expr {[$box yMin] - 270}]
+  set y1 [expr {[$box yMax] + 270}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach inst [dict get $bins $bx,$by] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+          dict set touched [$net getName] 1
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+utl::info FLW 993 "$neighbours nets of neighbouring cells routed again as well."
 set rerouted 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -107,7 +142,26 @@ global_route -end_incremental
 
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 30]
 if {[info exists ::env(OR_SEED)]} { lappend arguments -or_seed $::env(OR_SEED) }
-detailed_route {*}$arguments
+# Should the router still find a pin without an access point, that pin's net loses its wires and the route
+# runs again, three times at most.
+for {set attempt 0} {1} {incr attempt} {
+  # The router writes the pin's name to its log; the error itself carries only its number. So the log is
+  # taken as a string and printed after the route.
+  utl::redirectStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set text [utl::redirectStringEnd]
+  puts $text
+  if {!$failed} break
+  set pin [lindex [regexp -all -inline {Pin (\S+) does not have access point} $text] end]
+  if {$attempt >= 3 || $pin eq ""} {
+    error $message
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  utl::warn FLW 994 "Detailed route stopped at $pin without an access point; its net is routed again."
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
