@@ -66,7 +66,9 @@ ROUTE_KEY := $(call chain,$(CTS_KEY),$(ROUTE_TCL))
 # -8.5 ps on the same database.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
-ECO_KEY := $(call chain,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(ECO_TCL))
+# Levels whose ECO stage also mends slew and hold with new cells, routed incrementally (eco_route.tcl).
+ECO_ROUTE_LEVELS := hn_xfer libby_hn
+ECO_KEY := $(call chain,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(filter $(LEVEL),$(ECO_ROUTE_LEVELS)),$(ECO_TCL))
 FINAL_KEY := $(call chain,$(ECO_KEY),$(FINAL_TCL))
 VIEWS_KEY := $(call chain,$(FINAL_KEY),)
 HANDOFF_KEY := $(call chain,$(VIEWS_KEY),scripts/handoff_netlists.tcl scripts/handoff_constraints.tcl)
@@ -149,15 +151,15 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 
 # timing ECO on the routed database
 # The routed database is timed on its extracted wires with the level's constraints, and cells on paths
-# under the setup margin take faster threshold flavours of the same footprint, so no wire changes. A level
-# with an eco_route.tcl then mends slew and hold with new and resized cells, routed incrementally.
+# under the setup margin take faster threshold flavours of the same footprint, so no wire changes. The levels
+# of ECO_ROUTE_LEVELS then mend slew and hold with new and resized cells, routed incrementally.
 $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/final.* $(RESULTS)/6_*
 	cp $(LEVEL_BUILD)/route.odb $(RESULTS)/5_route_pre_eco.odb
 	$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
 	$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/eco_timing.tcl ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=5_4_eco run
-	$(if $(wildcard flow/$(LEVEL)/eco_route.tcl),$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/$(LEVEL)/eco_route.tcl \
+	$(if $(filter $(LEVEL),$(ECO_ROUTE_LEVELS)),$(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/eco_route.tcl \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_LOG_NAME_STEM=5_5_eco_route run)
 	cp $(RESULTS)/5_route.odb $(LEVEL_BUILD)/eco.odb
 	touch $@

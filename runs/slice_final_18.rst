@@ -22,4 +22,14 @@ threshold swaps left +10.8 ps and +5.0 ps. Whole sign-off (``signoff run signoff
    setup +7.7 ps at SS, hold +5.0 ps at FF, 19,973 placed cells, utilisation 53.7%, power 34.28 mW,
    IR drop 0.25%, port register skew 10.8 ps, clock slew 32.9 ps, 0 router violations, DRC 0
 
-The scan shift flush was not run on this netlist.
+The ECO stage then ran again on the same route with the files of 2066e0d, whose flow/lib/eco_timing.tcl
+reads the extracted parasitics before the constraints (the ports' delays count from the registers' mean
+clock arrival): setup -19.3 -> +10.8 ps and hold +2.4 -> +5.0 ps on its own extraction, 44 swaps. Whole
+sign-off again (``signoff run signoff/hn_tag_slice.toml -j 4 --record``, clean clone at 2066e0d)::
+
+   SIGNOFF PASS hn_tag_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup +10.8 ps at SS, hold +5.0 ps at FF, 19,973 placed cells, utilisation 53.7%, power 34.28 mW,
+   IR drop 0.25%, port register skew 10.8 ps, clock slew 32.9 ps at TT, insertion 258.4 ps, skew 28.4 ps
+
+This is the slice's sign-off of record (``runs/signoff.csv``). ``make scan-shift-hn_tag_slice`` flushed
+the first ECO's netlist (4,993 flops, PASS); the flush of this netlist is in the README's table.

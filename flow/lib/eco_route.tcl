@@ -4,12 +4,15 @@
 # hold -52.3 ps at FF on 42 of the write queue's shift links, where the two clock groups of the link part
 # by 131.6 ps at FF after the detailed route against 53 ps on the tree stage's estimate, and 63 pins over the
 # slew limit at SS, the worst place18072 (a BUFx2 whose 470 um route to u_xfer runs 340 um on M7 where
-# the straight line is 147 um). Both are known only once the wires are drawn.
+# the straight line is 147 um). In hn_xfer (xfer_final_18) a shift link's SI pin, fed straight from the
+# register before it, kept hold -1.5 ps at FF with no cell between to swap, and one pin stayed over its slew
+# limit. Such misses are known only once the wires are drawn.
 # Here the routed database is timed on its extracted wires (eco_extract.tcl), the drivers of pins over
 # their slew limit are sized or buffered, and hold buffers go into the paths under the hold margin. Only
 # the new and changed cells move: every other cell is locked while they are legalised. The nets whose
 # pins changed lose their wires and are routed again, incrementally on the global route and then by the
 # detailed router, which keeps every other wire. Fill cells are taken out first and put back after.
+# The Makefile runs this for the levels of ECO_ROUTE_LEVELS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
