@@ -67,7 +67,9 @@ ROUTE_KEY := $(call chain,$(CTS_KEY),$(ROUTE_TCL))
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 # Levels whose ECO stage also mends slew and hold with new cells, routed incrementally (eco_route.tcl).
-ECO_ROUTE_LEVELS := hn_xfer libby_hn
+# hn_xfer is not among them: on xfer_final_18 the detailed route of its routed ECO stopped at a pin without
+# an access point (DRT-1231) even with the nets of the changed cells' neighbours routed again.
+ECO_ROUTE_LEVELS := libby_hn
 ECO_KEY := $(call chain,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(filter $(LEVEL),$(ECO_ROUTE_LEVELS)),$(ECO_TCL))
 FINAL_KEY := $(call chain,$(ECO_KEY),$(FINAL_TCL))
 VIEWS_KEY := $(call chain,$(FINAL_KEY),)

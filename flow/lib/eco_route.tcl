@@ -145,26 +145,12 @@ global_route -end_incremental
 
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -droute_end_iter 30]
 if {[info exists ::env(OR_SEED)]} { lappend arguments -or_seed $::env(OR_SEED) }
-# Should the router still find a pin without an access point, that pin's net loses its wires and the route
-# runs again, three times at most.
-for {set attempt 0} {1} {incr attempt} {
-  # The router writes the pin's name to its log; the error itself carries only its number. So the log is
-  # taken as a string and printed after the route.
-  utl::redirectStringBegin
-  set failed [catch {detailed_route {*}$arguments} message]
-  set text [utl::redirectStringEnd]
-  puts $text
-  if {!$failed} break
-  set pin [lindex [regexp -all -inline {Pin (\S+) does not have access point} $text] end]
-  if {$attempt >= 3 || $pin eq ""} {
-    error $message
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  utl::warn FLW 994 "Detailed route stopped at $pin without an access point; its net is routed again."
-}
+# A route that stops at a pin without an access point (DRT-1231) is not routed again here: in hn_xfer's
+# xfer_final_18 the router stopped so at 50% of its first pass, and a second route after destroying that
+# pin's net's wires began with 3,620 violations (1,748 shorts between nets it had not touched, on M2 and
+# M3) and ended with as many after 30 passes, so the stopped route leaves the wires in a state that a
+# second route does not mend.
+detailed_route {*}$arguments
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -20,45 +20,51 @@ and FF, in rounds routed incrementally (flow/lib/route_clock_groups.tcl). After 
 whose enable has under 15 ps at SS takes delay buffers in front of its clock pin, where the paths that its
 registers launch keep the delay and the hold checks at their inputs keep it at FF (4c90dc2). In `hn_xfer`
 and at the top, leaf buffers that drive registers alone stand at their registers and are cloned over
-40 um (flow/lib/clock_leaves.tcl). The hold repair uses the kit's hold buffer HB4xp67. The ECO stage's
-threshold swaps aim 10 ps over setup (9ff4b67).
+40 um (flow/lib/clock_leaves.tcl; `hn_xfer` moves any leaf buffer more than 4 um from its registers'
+centre, 844ab2b). The hold repair uses the kit's hold buffer HB4xp67. The ECO stage's threshold swaps aim
+10 ps over setup and time the routed database with its extracted parasitics read before the constraints,
+as sign-off does (d405fa9); in `hn_xfer` and the top the ECO stage then mends slew and hold with new and
+resized cells routed incrementally (flow/lib/eco_route.tcl, add3856).
 
-The tag slice is **signed off** on the files of 4c90dc2: the whole sign-off run of slice_final_17 ends in
-SIGNOFF PASS with 29 groups, setup +10.2 ps at SS and hold +5.0 ps at FF, 20,087 placed cells
-(runs/slice_final_17.rst). slice_final_16 (39d6441) had signed off before the hold condition on delayed
-gates. The port buffers of both partitions changed after it (777ba25), so `make` at the head of main builds
-every level again from synthesis, and that sign-off stands for the files of 4c90dc2 only.
+The partitions were built again from synthesis in a clean clone of main (`make handoff-level`, build
+folder empty at the start), since the port buffers of 777ba25 changed every stage key.
 
-`hn_xfer` is not signed off. xfer_final_17 (files of 777ba25) has the fixes for xfer_final_14's misses:
-the repair at the global route aims 30% under the slew limits (the route's estimate had read the failing
-net at 242 ps, sign-off at 366 ps), and both partitions take BUFx4 port buffers instead of the kit's
-HB3xp67 that buffer_ports had chosen, which had cost 64 ps on input paths and 96 ps on outputs at SS. Its
-whole sign-off passes setup (+4.3 ps at SS) and hold (+0.6 ps at FF) at every corner, DRC, LVS, IR drop,
-power, routing, gate-level simulation, equivalence, coverage and mutants; it ends in SIGNOFF FAIL on the
-slack group only because nothing failed under that group's pending row any more (the row is removed), and
-two items stay open: 4 register clock pins over 60 ps at TT (worst 64.1 ps) and 62 pins over the slew limit
-on the scan enable's net into `u_block_cam` (worst 511.3 ps), which the sign-off modes hold constant
-(runs/xfer_route.rst).
+The tag slice is **signed off** again: slice_final_18 (route of c3be212, ECO stage of 2066e0d, the slice's
+files unchanged since) ends in SIGNOFF PASS with 28 groups, setup +10.8 ps at SS and hold +5.0 ps at FF,
+19,973 placed cells, 0.25% IR drop (runs/slice_final_18.rst). The ECO key changed once more with add3856,
+which moved the routed ECO to flow/lib, so the stage ran once more with the same 44 swaps, and the whole
+sign-off at add3856 passes again with the same figures. Its final netlist's scan chain flushes (`make
+scan-shift-hn_tag_slice`).
 
-The top is built by `make` on the routed partitions' views. top18 (files of 51c50c8, on the views, GDS and
-netlists of slice_final_16 and xfer_final_14) buffers the nets between partitions, balanced its 392 clock
-groups within 12 ps of 516.4 ps at SS, routed without violations and ended the ECO stage at setup +13.5 ps
-(runs/top_final.rst). Its whole sign-off run ends in SIGNOFF OPEN with 24 groups passed, among them DRC,
-LVS, power, grid, parasitics, routing, the constrained endpoints and setup at every corner (+15.8 ps at SS); the buses between partitions no longer miss (top16:
--156.5 ps). Open: hold -52.3 ps at FF on 42 of the write queue's shift links, where two of the top's groups
-part by 131.6 ps at FF after the route (the top balances its groups once, at SS on the placement's
-estimate); port register skew 79.2 ps against 58.8 ps; 2 register clock pins over 60 ps at TT (53 in
-top16); 63 slews at SS; and the levels item, since `hn_xfer`'s layout is not signed off. The static IR drop
-reads 9.76% on VDD and 10.63% on VSS at sign-off (22.3% and 17.6% in top16): the command's solver takes each
-partition's whole current in at one node on each supply pin. `make ir-spread`, the same solver with each
-partition's pins cut at the top's via rows, reads 0.84% and 1.03% against the top's 2.0%; the row in
-`signoff/pending` starts with 'tool:' and this check stands in. The grid changes behind those figures (the
-partition grid without its halo, M8 and M9 straps every 10.8 um, bumps taken as 16 um pads) are in a3440a5
-and 418d1ed.
+XFER_PARAGRAPH
+
+The top is built by `make` on the routed partitions' views. Its latest sign-off is still top18 (files of
+51c50c8, on the views, GDS and netlists of slice_final_16 and xfer_final_14): SIGNOFF OPEN with 24 groups
+passed, among them DRC, LVS, power, grid, parasitics, routing, the constrained endpoints and setup at every
+corner (+15.8 ps at SS). Open: hold -52.3 ps at FF on 42 of the write queue's shift links; port register
+skew 79.2 ps against 58.8 ps; 2 register clock pins over 60 ps at TT; 63 slews at SS; and the levels item.
+Read on its databases (runs/top_final.rst): the top balances its 387 own groups once, at SS on the
+placement's estimate, which left them 57 ps apart at FF already, and the route then moved single groups by
+up to 74 ps; the capture side of the hold misses is a stage gate clone whose clock runs north from
+`clk_tap_4` and 96 um back south through the tree builder's wire buffers. The global router keeps only a
+tree's inner nets on the clock layers (a net that clocks registers is routed as a signal net): 23.1 of
+top18's 41.2 mm of clock wire lie on M2 and M3. The slews are long bus nets that a later whole global route
+laid longer than the repair had seen. The routed ECO (flow/lib/eco_route.tcl) took top18's database from
+hold -52.3 ps and 65 slews to hold +5.0 ps and 6 slews on the extracted wires and the new cells'
+estimates; its detailed route stopped on a pin without an access point (DRT-1231) after 38 min, and the
+script now routes the nets of neighbouring cells again and retries such a pin. A top built on the new
+partitions (top19, c3be212) was stopped in its detailed route once `hn_xfer`'s ECO stage changed, since its
+views were then stale. The static IR drop reads 9.76% on VDD and 10.63% on VSS at sign-off, again
+10.63% with the command's version 1.6d: its solver takes each partition's whole current in at one node on
+each supply pin. `make ir-spread`, the same solver with each partition's pins cut at the top's via rows,
+reads 0.84% and 1.03% against the top's 2.0%; the row in `signoff/pending` starts with 'tool:' and this
+check stands in.
 
 Flat timing of top18 with slice_final_16 and xfer_final_14 (`make flat-timing`) reads 604.4 ps of insertion
-against 595 ps and 115.5 ps of skew against 100 ps; setup at SS is -120.1 ps on a scan input into
-`u_slice3`'s chain, hold at FF -52.3 ps on the top's write queue links; shift passes at SS.
+against 595 ps and 115.5 ps of skew against 100 ps; setup at SS is -120.1 ps on the message bus from
+`u_slice0`'s `msg_tag[22]` into `u_xfer`, through the top's buffer place18074 (BUFx2) and a 470 um route
+(earlier versions of this page said a scan input: that was wrong), and hold at FF -52.3 ps on the top's
+write queue links; shift passes at SS.
 
 The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit. Five have been made since, all at the top: in `rtl/top/hn_l3_queue.sv`
