@@ -23,8 +23,8 @@ and at the top, leaf buffers that drive registers alone stand at their registers
 40 um (flow/lib/clock_leaves.tcl; `hn_xfer` moves any leaf buffer more than 4 um from its registers'
 centre, 844ab2b). The hold repair uses the kit's hold buffer HB4xp67. The ECO stage's threshold swaps aim
 10 ps over setup and time the routed database with its extracted parasitics read before the constraints,
-as sign-off does (d405fa9); in `hn_xfer` and the top the ECO stage then mends slew and hold with new and
-resized cells routed incrementally (flow/lib/eco_route.tcl, add3856).
+as sign-off does (d405fa9); at the top the ECO stage then mends slew and hold with new and resized cells
+routed incrementally (flow/lib/eco_route.tcl), which has not yet ended in a routed database (below).
 
 The partitions were built again from synthesis in a clean clone of main (`make handoff-level`, build
 folder empty at the start), since the port buffers of 777ba25 changed every stage key.
@@ -51,8 +51,11 @@ tree's inner nets on the clock layers (a net that clocks registers is routed as 
 top18's 41.2 mm of clock wire lie on M2 and M3. The slews are long bus nets that a later whole global route
 laid longer than the repair had seen. The routed ECO (flow/lib/eco_route.tcl) took top18's database from
 hold -52.3 ps and 65 slews to hold +5.0 ps and 6 slews on the extracted wires and the new cells'
-estimates; its detailed route stopped on a pin without an access point (DRT-1231) after 38 min, and the
-script now routes the nets of neighbouring cells again and retries such a pin. A top built on the new
+estimates, but its detailed route stopped on a pin without an access point (DRT-1231) after 38 min. The
+script now routes the nets of the changed cells' neighbours again as well; on `hn_xfer` (xfer_final_18)
+that still stopped on DRT-1231, and a second route after such a stop began and ended with 3,620
+violations, so the routed ECO has not yet produced a routed database at either level and `hn_xfer` no
+longer runs it (3dd8adf). A top built on the new
 partitions (top19, c3be212) was stopped in its detailed route once `hn_xfer`'s ECO stage changed, since its
 views were then stale. The static IR drop reads 9.76% on VDD and 10.63% on VSS at sign-off, again
 10.63% with the command's version 1.6d: its solver takes each partition's whole current in at one node on
