@@ -5,36 +5,36 @@ hn_tag_slice,bench_l3_to_mesh_gbps,54.422
 hn_tag_slice,bench_mesh_to_l3_gbps,54.422
 hn_tag_slice,bench_request_per_cycle,1
 hn_tag_slice,bench_snoop_merge_per_cycle,1
-hn_tag_slice,cell_area_um2,3511.1
+hn_tag_slice,cell_area_um2,3506.58
 hn_tag_slice,core_area_um2,15155.9
 hn_tag_slice,die_area_um2,15788.7
 hn_tag_slice,excepted_endpoints,0
 hn_tag_slice,exceptions,2
-hn_tag_slice,hold_slack_ns,0.005034
+hn_tag_slice,hold_slack_ns,0.00504
 hn_tag_slice,period_ns,1.176
-hn_tag_slice,power_mw,34.2837
-hn_tag_slice,setup_slack_ns,0.010208
+hn_tag_slice,power_mw,34.28
+hn_tag_slice,setup_slack_ns,0.010837
 hn_tag_slice,synth_cells,17711
 hn_tag_slice,timed_endpoints,21360
-hn_tag_slice,wire_length_um,173521
+hn_tag_slice,wire_length_um,175467
 hn_xfer,bench_cycles,3234
 hn_xfer,bench_hit_latency_cycles,9
 hn_xfer,bench_l3_to_mesh_gbps,54.422
 hn_xfer,bench_mesh_to_l3_gbps,54.422
 hn_xfer,bench_request_per_cycle,1
 hn_xfer,bench_snoop_merge_per_cycle,1
-hn_xfer,cell_area_um2,9170
+hn_xfer,cell_area_um2,9181.46
 hn_xfer,core_area_um2,22854.2
 hn_xfer,die_area_um2,23561.6
 hn_xfer,excepted_endpoints,0
 hn_xfer,exceptions,2
-hn_xfer,hold_slack_ns,0.000594
+hn_xfer,hold_slack_ns,-0.001537
 hn_xfer,period_ns,1.176
-hn_xfer,power_mw,17.7957
-hn_xfer,setup_slack_ns,0.004279
+hn_xfer,power_mw,17.8718
+hn_xfer,setup_slack_ns,0.010066
 hn_xfer,synth_cells,45255
 hn_xfer,timed_endpoints,51974
-hn_xfer,wire_length_um,676370
+hn_xfer,wire_length_um,678763
 libby_hn,bench_cycles,3234
 libby_hn,bench_hit_latency_cycles,9
 libby_hn,bench_l3_to_mesh_gbps,54.422

@@ -31,9 +31,9 @@ sign-off again (``signoff run signoff/hn_tag_slice.toml -j 4 --record``, clean c
    setup +10.8 ps at SS, hold +5.0 ps at FF, 19,973 placed cells, utilisation 53.7%, power 34.28 mW,
    IR drop 0.25%, port register skew 10.8 ps, clock slew 32.9 ps at TT, insertion 258.4 ps, skew 28.4 ps
 
-add3856 moved the routed ECO to flow/lib (``ECO_ROUTE_LEVELS``, which the slice is not in), so the
-slice's ECO key changed again: the ECO stage ran a third time with the same result (44 swaps, +10.8 ps and
-+5.0 ps), and the whole sign-off at add3856 in the clean clone again ended in SIGNOFF PASS with the same
-figures. This is the slice's sign-off of record (``runs/signoff.csv``). ``make scan-shift-hn_tag_slice``
+add3856 and 3dd8adf moved the routed ECO to flow/lib and changed it (``ECO_ROUTE_LEVELS``, which the
+slice is not in), so the slice's ECO key changed twice more: each time the ECO stage ran with the same
+result (44 swaps, +10.8 ps and +5.0 ps), and the whole sign-off in the clean clone, at add3856 and again at
+3dd8adf, ended in SIGNOFF PASS with the same figures. This is the slice's sign-off of record (``runs/signoff.csv``). ``make scan-shift-hn_tag_slice``
 flushed the final netlist (4,993 flops, 256 of 256 bits, no scan enable change too close to a clock edge,
 PASS). The final database holds 792 hold buffers by name.

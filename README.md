@@ -29,14 +29,28 @@ routed incrementally (flow/lib/eco_route.tcl), which has not yet ended in a rout
 The partitions were built again from synthesis in a clean clone of main (`make handoff-level`, build
 folder empty at the start), since the port buffers of 777ba25 changed every stage key.
 
-The tag slice is **signed off** again: slice_final_18 (route of c3be212, ECO stage of 2066e0d, the slice's
-files unchanged since) ends in SIGNOFF PASS with 28 groups, setup +10.8 ps at SS and hold +5.0 ps at FF,
-19,973 placed cells, 0.25% IR drop (runs/slice_final_18.rst). The ECO key changed once more with add3856,
-which moved the routed ECO to flow/lib, so the stage ran once more with the same 44 swaps, and the whole
-sign-off at add3856 passes again with the same figures. Its final netlist's scan chain flushes (`make
+The tag slice is **signed off** again: slice_final_18 (route of c3be212, ECO stage and sign-off at 3dd8adf) ends in SIGNOFF PASS with 28 groups, setup +10.8 ps at SS and hold +5.0 ps at FF,
+19,973 placed cells, 0.25% IR drop (runs/slice_final_18.rst). The ECO key changed with add3856
+and 3dd8adf, which moved the routed ECO to flow/lib and changed it, so the stage ran again each time with
+the same 44 swaps, and the whole sign-off passes again with the same figures at 3dd8adf (and at add3856). Its final netlist's scan chain flushes (`make
 scan-shift-hn_tag_slice`).
 
-XFER_PARAGRAPH
+`hn_xfer` is not signed off. xfer_final_18 (route of c3be212, ECO stage of 3dd8adf, same clean clone)
+has the fixes for xfer_final_17's two open items, each read at its cause: the global route stage's timing
+repair had taken out a BUFx24 that drove 63 scan enable pins and hung them on a BUFx16f already driving 16
+(80 pins, 511 ps), so that repair now runs without buffer removal; and the leaf buffer of the worst TT
+clock pin stood 8 um off its registers' centre, under the 10 um at which leaf buffers were moved, on a net
+routed mostly on M2 and M3, so `hn_xfer` now moves every leaf buffer more than 4 um off (runs/xfer_route.rst).
+Its whole sign-off at 3dd8adf ends in SIGNOFF OPEN with 26 groups passed: setup at every corner (+10.1 ps
+at SS), the clock slews (37.2 ps at TT) and port skew (27.4 ps), DRC, LVS, IR drop (0.35%), power, routing,
+gate-level simulation, equivalence, coverage and mutants, 53,786 placed cells; open are hold -1.5 ps
+at FF on one shift link whose SI pin the register before it drives directly, so the ECO's threshold swaps
+find no cell to slow, and one pin over the slew limit (`u_staging.lo_flit[79]`, 379.5 ps against 320 ps).
+Both are pending rows. The routed ECO that would mend them stopped in its detailed route (below). The ECO
+stage's own timing now agrees with sign-off's: it read the constraints before the parasitics until d405fa9,
+so the ports' delays, counted from the registers' mean clock arrival, were early (+15.3 ps at
+`u_sender.credit_q[1]` against sign-off's -8.9 ps).
+Its final netlist's scan chain flushes (12,143 flops, `make scan-shift-hn_xfer`).
 
 The top is built by `make` on the routed partitions' views. Its latest sign-off is still top18 (files of
 51c50c8, on the views, GDS and netlists of slice_final_16 and xfer_final_14): SIGNOFF OPEN with 24 groups
@@ -79,25 +93,30 @@ the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the 
 top's bench, coverage and gate-level simulation pass again in top18's sign-off.
 
 Closed: the function targets, coverage, mutants at both levels, the tag slice's whole sign-off (SIGNOFF
-PASS, slice_final_17 at 4c90dc2), `hn_xfer`'s DRC, LVS, routing, setup and hold (xfer_final_17), the
-top's DRC, LVS, power, grid, parasitics, constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the assembly's SLVT
-share, the scan flush of every level's final netlist (slice_final_16, xfer_final_14, top13), and the bus
-cycles on the routed top13. Open: `hn_xfer`'s clock slews at TT and the scan enable's slews (xfer_final_17); the top's hold at FF,
-port register skew, clock slews at TT and slews (top18); insertion and skew across both levels (604.4 and
-115.5 ps) and the faults of the clock plan's review (C1 to C6 in the design review), of which the top's
-single-corner balance is C5; the top's IR drop, a tool item whose stand-in check passes; utilisation
-after the tree and hold repair; the IR sum check, which still reads
-the sign-off figure; and the cell estimate. The flow SDC's multicycle on `scan_en` has a bench assertion,
-which passed on the final netlists of slice_final_16 and xfer_final_14 and has not yet run on the top's.
+PASS, slice_final_18 at 3dd8adf), `hn_xfer`'s DRC, LVS, routing, setup, clock slews, port skew and scan
+enable slews (xfer_final_18), the top's DRC, LVS, power, grid, parasitics, constrained endpoints and setup
+(top18), the channel widths, the die shape, the placed utilisations, the assembly's SLVT share, the scan
+flush of every level's final netlist (slice_final_18, xfer_final_18, top13), and the bus cycles on the
+routed top13. Open: `hn_xfer`'s hold at FF (-1.5 ps, one shift link) and one slew (xfer_final_18); a top
+built on the new partitions' views; the top's hold at FF, port register skew, clock slews at TT and slews
+(top18), and a routed ECO that ends in a routed database (it stopped on DRT-1231 at both levels); insertion
+and skew across both levels (604.4 and 115.5 ps) and the faults of the clock plan's review (C1 to C6 in the
+design review), of which the top's single-corner balance is C5; the global router's treatment of clock
+nets that drive registers as signal nets (23.1 of top18's 41.2 mm of clock wire on M2 and M3); the top's IR
+drop, a tool item whose stand-in check passes; utilisation after the tree and hold repair; the IR sum
+check, which still reads the sign-off figure; the cell estimate; and the release (`make signoff` from a
+clean checkout has not run whole: the partitions were built and signed off in a clean clone of main,
+the top was not). The flow SDC's multicycle on `scan_en` has a bench assertion, which passed on the final
+netlists of slice_final_18 and xfer_final_18 and has not yet run on the top's.
 
 Layout pictures in `runs/`: `libby_hn_final.png` (top18 routed, the latest routed top),
 `libby_hn_top17_grt.png` (top17 after its global route stage, c85b915),
 `libby_hn_top15_cts.png` (top15 after its tree), `libby_hn_top13_grt.png` (top13 after global route),
-`hn_xfer_final.png` (xfer_final_17, final database, routed without violations), `hn_xfer_route.png`
+`hn_xfer_final.png` (xfer_final_18, final database, routed without violations), `hn_xfer_route.png`
 (xfer_final_7, detailed route without violations), `hn_xfer_final13_grt.png` (xfer_final_13 after its
 global route stage, files of 85b16a3, taken back), `hn_xfer_pinface_grt.png` (xfer_pinface_2 after its
 global route stage, staging memories on opposite edges), `hn_xfer_final10_cts.png` (xfer_final_10 after
-its tree, files of 7a623de), `hn_tag_slice_final.png` (slice_final_17, final database, signed off), `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial
+its tree, files of 7a623de), `hn_tag_slice_final.png` (slice_final_18, final database, signed off), `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial
 views), `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
 xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and
 `hn_tag_slice_place.png` (slice_place_5).
@@ -108,22 +127,22 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +10.2 ps; hn_xfer +4.3 ps; top +15.8 ps; assembly -120.1 ps (flat, a scan input into `u_slice3`'s chain) | slice_final_17; xfer_final_17; top18; flat timing of top18 with slice_final_16 and xfer_final_14 | 4c90dc2; 777ba25; 51c50c8 | met at every level, open in the assembly |
-| hold at FF | 0 | slice +5.0 ps; hn_xfer +0.6 ps (xfer_final_17); top -52.3 ps on 42 endpoints (the write queue's shift links); assembly -52.3 ps (flat, the same links) | slice_final_17; xfer_final_14; top18; flat timing as above | 4c90dc2; 39d6441; 51c50c8 | met in the partitions, open |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +10.8 ps; hn_xfer +10.1 ps; top +15.8 ps; assembly -120.1 ps (flat: the message bus `msg_tag[22]` from `u_slice0` into `u_xfer` through a 470 um route, see Status) | slice_final_18; xfer_final_18; top18; flat timing of top18 with slice_final_16 and xfer_final_14 | 3dd8adf; 3dd8adf; 51c50c8 | met at every level, open in the assembly |
+| hold at FF | 0 | slice +5.0 ps; hn_xfer -1.5 ps on 1 endpoint (a shift link with no cell to swap); top -52.3 ps on 42 endpoints (the write queue's shift links); assembly -52.3 ps (flat, the same links) | slice_final_18; xfer_final_18; top18; flat timing as above | 3dd8adf; 3dd8adf; 51c50c8 | met in the slice, open |
 | utilisation | 52% slice, 50% hn_xfer | 51.6% and 49.6% placed; 53.7% (slice) and 53.6% (hn_xfer) final | slice_final_15, xfer_final_12 (`make layout-figures` on top16's assembly) | e911a0b, b08a911 | met placed, open final |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.500 | top16 (routed, `make layout-figures`) | b08a911 | met |
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | 115.5 ps and 604.4 ps from the corner pin at SS, each partition's own sinks spread over 54 to 77 ps (100.2 and 601.9 ps on top16, 225.0 and 645.6 ps on top13); the clock plan budgets 215 + 365 ps and 80 ps | flat timing of top18 with slice_final_16 and xfer_final_14 | 51c50c8; 39d6441 | open |
 | SLVT share | at most 28% of cells | assembly 8.7% of 174,386 cells (slice 9.7%, hn_xfer 9.7%, top 5.3%) | top16, slice_final_15, xfer_final_12 (`make layout-figures`) | b08a911; e911a0b | met |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.26% (slice_final_17), hn_xfer 0.32% (xfer_final_14); top 9.76% on VDD and 10.63% on VSS at sign-off, whose solver takes each partition's current in at one node a pin; 0.84% and 1.03% by `make ir-spread`, which stands in | slice_final_17, xfer_final_14, top18 | 4c90dc2, 39d6441, 51c50c8 | met in the partitions; the top by the stand-in check, open as a tool item |
-| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_17); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_14); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_17; xfer_final_14; top18 | 4c90dc2; 39d6441; 51c50c8 | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.25% (slice_final_18), hn_xfer 0.35% (xfer_final_18); top 9.76% on VDD and 10.63% on VSS at sign-off (10.63% again with version 1.6d), whose solver takes each partition's current in at one node a pin; 0.84% and 1.03% by `make ir-spread`, which stands in | slice_final_18, xfer_final_18, top18 | 3dd8adf, 3dd8adf, 51c50c8 | met in the partitions; the top by the stand-in check, open as a tool item |
+| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_18); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_18); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_18; xfer_final_18; top18 | 3dd8adf; 3dd8adf; 51c50c8 | met |
 | line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (coverage passes again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only coverage`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% (mutants pass again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only mutants`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
-| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists (slice_final_16, xfer_final_14; also slice_final_15, xfer_final_12), 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; 39d6441 | met |
+| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists (slice_final_18, xfer_final_18; before them slice_final_16, xfer_final_14), 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; 3dd8adf | met |
 | no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
 | cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 174,386 in the routed assembly of top16 with slice_final_15 and xfer_final_12 (the cells that the SLVT share counts; 182,656 in top13's), 8,324 of them hold buffers by name (4 x 849, 2,081 and 2,847); the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top16 | bb7b2ef; b08a911 | estimate exceeded |
-| hold buffers (no target) | as few as the clocks allow | counted by instance name in the final databases, HB4xp67 since 223503e: slice 849 (slice_final_15 and slice_final_16); hn_xfer 2,207 (xfer_final_14; 2,081 in xfer_final_12); top 3,801 (top18, by `scripts/cell_split.py`; 2,847 in top16); earlier with BUFx2: slice 1,303 (slice_final_14), hn_xfer 5,847 after the tree and about 1,560 more at the global route (xfer_final_10); top 6,341 at the tree as printed (top13). The repair's printed count can cover only its last pass | slice_final_16; xfer_final_14; top18, top16; slice_final_14; xfer_final_10; top13 | 39d6441; b08a911; ad6331e; 7a623de; 278a134 | recorded |
+| hold buffers (no target) | as few as the clocks allow | counted by instance name in the final databases, HB4xp67 since 223503e: slice 792 (slice_final_18; 849 in slice_final_15 and slice_final_16); hn_xfer 2,495 (xfer_final_18; 2,207 in xfer_final_14); top 3,801 (top18, by `scripts/cell_split.py`; 2,847 in top16); earlier with BUFx2: slice 1,303 (slice_final_14), hn_xfer 5,847 after the tree and about 1,560 more at the global route (xfer_final_10); top 6,341 at the tree as printed (top13). The repair's printed count can cover only its last pass | slice_final_16; xfer_final_14; top18, top16; slice_final_14; xfer_final_10; top13 | 39d6441; b08a911; ad6331e; 7a623de; 278a134 | recorded |
 
 The two mutants that survive at the top are the order in which `hn_xfer` takes merges that are ready in one
 cycle, which the specification leaves free, and the carry into the top byte of a 32-bit event counter, which
