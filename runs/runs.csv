@@ -94,3 +94,5 @@ top17,libby_hn,final (0 router violations after 5 passes; ECO setup -25.9 ps hol
 top18,libby_hn,signoff (SIGNOFF OPEN; 24 passed; open: hold -52.3 ps at FF; port skew; 2 TT clock slews; 63 slews; IR drop 9.76% at sign-off and 0.84% by make ir-spread; levels),433.296x288.90,0.0158,0.000,-0.0523,0 in every whole route; 0 router violations after 9 passes,DRC LVS pass,7215,,top_final.rst
 slice_final_18,hn_tag_slice,signoff (SIGNOFF PASS; clean clone; route of c3be212; ECO and sign-off at 3dd8adf; BUFx4 port buffers),70.20x224.91,0.0108,0.000,0.0050,0 (global route); 0 router violations after 6 passes,DRC LVS pass,3507,53.7,slice_final_18.rst
 xfer_final_18,hn_xfer,signoff (SIGNOFF OPEN; open: hold -1.5 ps on 1 shift link; 1 slew; clean clone; route of c3be212; ECO and sign-off at 3dd8adf/d43e05f),104.76x224.91,0.0101,0.000,-0.0015,0 (global route); 0 router violations after 9 passes,DRC LVS pass,9181,54.2,xfer_route.rst
+top19,libby_hn,detailed route (stopped in its second pass: partition views stale after the ECO change of d405fa9; files of c3be212),,,,,,,,,top_final.rst
+eco_t18,libby_hn,routed ECO trial on top18's database (repairs: hold -52.3 -> +5.0 ps and 65 -> 6 slews on extracted wires and estimates; detailed route stopped on DRT-1231; no database),,,,0.0050,,,,,top_final.rst

@@ -501,3 +501,39 @@ Two further findings bear on both levels:
 The static IR drop was read again with the sign-off command's version 1.6d (``signoff run
 signoff/libby_hn.toml --only ir`` on top18): 10.63% on VSS at u_slice3's centre node, as before; the row
 stays a tool item.
+
+Routed ECO trial on top18's database (eco_t18)
+----------------------------------------------
+
+flow/lib/eco_route.tcl (then flow/libby_hn/eco_route.tcl, files of c3be212) was run on a copy of top18's
+ECO output (5_route.odb with the ECO's extraction) on three threads::
+
+   worst slack max 13.47   worst slack min -52.26
+   [INFO FLW-0990] Before the ECO: 65 pins over their slew limit.
+   [INFO RSZ-0039] Resized 90 instances.
+   [INFO RSZ-0038] Inserted 199 buffers in 255 nets.
+   [INFO RSZ-0032] Inserted 109 hold buffers.
+   worst slack max 13.47   worst slack min 5.02
+   [INFO FLW-0991] After the repairs, on the extracted wires and estimates for the new ones: 6 pins over their slew limit.
+   [INFO FLW-0992] 398 cells new or changed; 767 nets routed again.
+   [ERROR DRT-1231] Pin u_write_queue.gen_slot\[2\].payload\[281\]$_DFF_P_/SE does not have access point
+
+The detailed route's first pass had reached 80% (7,187 violations, 22.7 GB) after 38 min when it stopped.
+A first attempt had been killed when memory ran short beside the partitions' detailed routes. No routed
+database came of the trial; the figures above are on the extracted wires and the new cells' estimates
+only. The script then routed the nets of the changed cells' neighbours again as well (2066e0d: 6,215 more
+nets on this database in a run stopped before its route), which did not help on hn_xfer
+(runs/xfer_route.rst).
+
+top19: the top on the new partitions
+------------------------------------
+
+top19 was started with ``make final LEVEL=libby_hn NUM_CORES=4`` in the clean clone at c3be212, on the
+views of slice_final_18 and xfer_final_18 after their first ECO stage::
+
+   [INFO FLW-0947] 397 clock groups within 12 ps of 509.6 ps, 725 delay buffers of their own.
+   [INFO FLW-0948] Group latencies at SS: 497.8 to 521.5 ps.
+   detailed route: 23,450 violations after the first pass
+
+It was stopped in its detailed route's second pass, since both partitions' ECO stages ran again
+(d405fa9) and its partition views were then stale. It has no sign-off.
