@@ -93,7 +93,8 @@ Mesh port
 
 The mesh port has seven channels, all on ``clk``. Each channel has a valid bit, payload fields and a credit
 wire in the opposite direction. A credit wire is high for one cycle for each buffer slot that the receiver
-frees. A sender keeps a count of the credits it holds and sends one flit per credit. The port pins are on
+frees. A sender keeps a count of the credits it holds and sends one flit per credit. The router grants at most
+255 credits on ``mesh_req_out`` and ``mesh_dat_out`` and at most 127 on ``mesh_rsp_out``. The port pins are on
 the north edge, in the order of the tables below, channel by channel.
 
 Link state
@@ -273,11 +274,11 @@ Output channels
 Request credits
 ~~~~~~~~~~~~~~~
 
-Every request takes a tracker entry at ingress, and a CHECK also takes one ``mesh_rsp_out`` credit. The
-agent therefore announces a ``mesh_req_in`` slot only while it holds a free tracker entry and a
-``mesh_rsp_out`` credit that are both set aside for that slot. A READ gives its set-aside response credit
-back at ingress. The number of ``mesh_req_in`` credits that the router holds is at most the number of
-tracker entries.
+Every request takes a tracker entry at ingress, and a CHECK also takes one ``mesh_rsp_out`` credit. The agent
+announces a ``mesh_req_in`` slot only while it holds a free tracker entry, a ``mesh_rsp_out`` credit, one of
+16 CHECK answer slots and a slot in the lookup queue of every slice (8 each), all set aside for that slot. A
+READ gives its set-aside response credit back at ingress. The router therefore holds at most 8 ``mesh_req_in``
+credits, and none while 16 CHECKs are unanswered or a slice's lookup queue is full.
 
 L3 port
 -------
@@ -427,10 +428,11 @@ Registers
      - 0
      - WRITE_MASKED requests sent on ``mesh_req_out``
 
-RC registers are 32-bit event counters in the ``clk`` domain. They count every event, two in one cycle
-as two, and stop at 0xFFFFFFFF. A write of any value clears one. A read returns the count a few cycles old.
-Counters and STATUS are reset by ``rst_n``. ID, CONFIG, COMMAND and SCRATCH belong to the ``aclk`` domain,
-and SCRATCH is reset by ``aresetn``.
+RC registers are 32-bit event counters in the ``clk`` domain. They count every event, two in one cycle as two,
+and stop at 0xFFFFFFFF. A write clears one, whatever its data and strobes, and a read leaves it unchanged. A
+read returns the count as it stood up to 8 ``clk`` cycles before its address was taken, and an event up to 8
+cycles before a clearing write was taken may be counted after the clear. Counters and STATUS are reset by
+``rst_n``. ID, CONFIG, COMMAND and SCRATCH belong to the ``aclk`` domain, and SCRATCH is reset by ``aresetn``.
 
 Operations
 ----------
@@ -442,15 +444,16 @@ operations that reach it: by the cycle of ingress, and within one cycle the WRIT
 READ
 ~~~~
 
-The agent sends ``l3_cmd`` with the READ's entry number and looks up the line's tags in its slice. On a
-hit the slice returns the four tags of the line. On a miss the agent fetches the tag block (`Misses`_) and
-takes the line's tags from the response. The line arrives on ``l3_rd`` with the number of snoop responses
-owed. Snoop responses merge their tags into the entry (`Snoop responses`_). The line leaves on
-``mesh_dat_out`` with the entry's tags once the line, the tags and every owed snoop response are in, and
-a ``mesh_dat_out`` credit is held. If any snoop response supplied a granule, the entry's line tags are
-also merged into the slice, with the union of the supplied granules, exactly as a WRITE merges its tags
-but only for those granules. That merge is sent to the slice before the line leaves, so every request
-that reaches the agent after the line has left sees the snooped tags.
+The agent sends ``l3_cmd`` with the READ's entry number and looks up the line's tags in its slice. On a hit
+the slice returns the four tags of the line. On a miss the agent fetches the tag block (`Misses`_) and takes
+the line's tags from the response. The line arrives on ``l3_rd`` with the number of snoop responses owed.
+Snoop responses merge their tags into the entry (`Snoop responses`_). A granule that a snoop response supplies
+keeps the snooped tag, whether the response arrives before or after the lookup's or the fetch's tags. The line
+leaves on ``mesh_dat_out`` with the entry's tags once the line, the tags and every owed snoop response are in,
+and a ``mesh_dat_out`` credit is held. If any snoop response supplied a granule, the entry's line tags are
+also merged into the slice, with the union of the supplied granules, exactly as a WRITE merges its tags but
+only for those granules. That merge is sent to the slice before the line leaves, so every request that reaches
+the agent after the line has left sees the snooped tags.
 
 CHECK
 ~~~~~
@@ -499,12 +502,13 @@ Snoop responses
 ~~~~~~~~~~~~~~~
 
 A snoop response names an entry. It is merged into that entry, one a cycle, also into the same entry in
-consecutive cycles: for each granule in its mask the entry's tag is replaced, so a later response wins. It
-may arrive before or after the entry's line. It is dropped and counted in STRAY_SNOOPS when its epoch is
-not the current one, when the entry is not a READ waiting for its line or for snoop responses, or when the
-entry's line has arrived and it owes no more responses. If more responses arrive before the line than the
-line then says are owed, the line is held only for the count it states, and the extra responses are
-counted as stray once the line arrives but their tags stay merged.
+consecutive cycles: for each granule in its mask the entry's tag is replaced, so a later response wins. It may
+arrive before or after the entry's line, and one taken at the same edge as the line counts as arriving before
+it. It is dropped and counted in STRAY_SNOOPS when its epoch is not the current one, when the entry is not a
+READ waiting for its line or for snoop responses, or when the entry's line has arrived and it owes no more
+responses. If more responses arrive before the line than the line then says are owed, the line is held only
+for the count it states, and the extra responses are counted as stray once the line arrives but their tags
+stay merged.
 
 The home's controller must not let a line be written back (a WRITE on ``mesh_dat_in``) between the snoops
 that it sent for a READ of that line and the delivery of that READ's line on ``mesh_dat_out``. A WRITE that
@@ -514,11 +518,12 @@ READ's merge into the slice follows it.
 Flush
 ~~~~~
 
-A write of 1 to COMMAND bit 0 makes every slice walk its 256 sets and write back each valid dirty block
-with WRITE_BLOCK, leaving it valid and clean. Requests continue during a flush. A block that is dirtied
-after the walk has passed its set stays dirty. STATUS bit 2 is high until every slice has finished, and
-STATUS bit 3 is high while memory writes wait in the agent. A flush that is started while one runs, or
-while ``rst_n`` is asserted, is ignored.
+A write of 1 to COMMAND bit 0 makes every slice walk its 256 sets and write back each valid dirty block with
+WRITE_BLOCK, leaving it valid and clean. Requests continue during a flush. A block that is dirtied after the
+walk has passed its set stays dirty. STATUS bit 2 is high until every slice has finished, and STATUS bit 3 is
+high while memory writes wait in the agent. A flush that is started while one runs, or while ``rst_n`` is
+asserted, is ignored. A COMMAND whose write is taken within two ``aclk`` cycles of the start or the end of an
+``rst_n`` reset may or may not start a flush.
 
 Ordering
 --------
@@ -584,16 +589,17 @@ STALE_DROPS. Snoop responses are handled as in `Snoop responses`_.
        credits are announced. A request is accepted only once its credit has been announced.
    * - ``aresetn`` alone
      - The control port's channels and SCRATCH are reset. An AXI access in flight is abandoned with no
-       response, and ``ctl_*ready`` are low while the reset lasts. The ``clk`` domain runs on, and its
-       counters and a flush in progress are unaffected.
+       response. A write whose address and data have both been taken may still take effect. ``ctl_*ready``
+       are low while the reset lasts. The ``clk`` domain runs on, and its counters and a flush in progress
+       are unaffected.
    * - ``aresetn`` released
      - ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` rise in the first ``aclk`` cycle after the reset ends,
        and an access presented then is taken.
    * - ``rst_n`` alone, seen from the control port
      - Accesses go on. Counters and STATUS read zero during the reset, and COMMAND is ignored.
 
-To keep dirty tags over a reset of ``rst_n``, software stops traffic, starts a flush, and waits until STATUS
-bits 2 and 3 are both low before asserting ``rst_n``.
+To keep dirty tags over a reset of ``rst_n``, software stops traffic, waits until STATUS bit 2 is low, starts
+a flush, and waits until STATUS bits 2 and 3 are both low before asserting ``rst_n``.
 
 Rates
 -----
