@@ -22,7 +22,12 @@ module hn_slice_queue #(
   output logic [WIDTH-1:0]          candidate_data
 );
 
+  localparam int OWED_BITS = $clog2(DEPTH);
+
   logic pop_slot;
+  logic [OWED_BITS-1:0] owed;
+  logic owed_add;
+  logic owed_send;
   logic [DEPTH-1:0] head_select;
   logic [DEPTH-1:0] push_select;
   logic [DEPTH-1:0] pop_select;
@@ -50,10 +55,16 @@ module hn_slice_queue #(
     push_select[tail] = push;
   end
 
+  // a pop in a cycle of the announcement owes a second pulse, sent in a later cycle that has
+  // neither. The DEPTH announcements run in consecutive cycles and the first finds the queue
+  // empty, so at most DEPTH - 1 pulses are owed.
+  assign owed_add = pop & announce;
+  assign owed_send = (owed != '0) & ~pop & ~announce;
+
   // pointers, valid bits and credit
   hn_clock_gate u_control_gate (
     .clk(clk),
-    .enable(reset | in_valid | held_valid | pop | announce | credit),
+    .enable(reset | in_valid | held_valid | pop | announce | credit | (owed != '0)),
     .scan_en(scan_en),
     .gated_clk(control_clk)
   );
@@ -66,9 +77,11 @@ module hn_slice_queue #(
       tail <= '0;
       slot_valid <= '0;
       credit <= 1'b0;
+      owed <= '0;
     end else begin
       held_valid <= in_valid;
-      credit <= pop | announce;
+      credit <= pop | announce | owed_send;
+      owed <= owed + OWED_BITS'(owed_add) - OWED_BITS'(owed_send);
       slot_valid <= (slot_valid | push_select) & ~pop_select;
       if (push) begin
         tail <= tail + 1'b1;

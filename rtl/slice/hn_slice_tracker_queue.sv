@@ -23,6 +23,7 @@ module hn_slice_tracker_queue
 );
 
   localparam int WIDTH = $bits(tracker_request_t);
+  localparam int OWED_BITS = $clog2(DEPTH);
 
   tracker_request_t slot [DEPTH];
   logic [DEPTH-1:0] slot_skipped;
@@ -38,6 +39,9 @@ module hn_slice_tracker_queue
   logic [DEPTH-1:0] skipped_now;
   logic [DEPTH-1:0] skipped_next;
   logic [DEPTH-1:0] passed_next;
+  logic [OWED_BITS-1:0] owed;
+  logic owed_add;
+  logic owed_send;
   logic empty;
   logic push;
   logic control_clk;
@@ -75,10 +79,16 @@ module hn_slice_tracker_queue
   // operations assumes that the queue pops in order
   assign passed = |(slot_valid & slot_passed);
 
+  // a pop in a cycle of the announcement owes a second pulse, sent in a later cycle that has
+  // neither. The DEPTH announcements run in consecutive cycles and the first finds the queue
+  // empty, so at most DEPTH - 1 pulses are owed.
+  assign owed_add = pop & announce;
+  assign owed_send = (owed != '0) & ~pop & ~announce;
+
   // valid bits, marks and credit
   hn_clock_gate u_control_gate (
     .clk(clk),
-    .enable(reset | in_valid | held_valid | pop | announce | credit | candidate_listed | table_remove),
+    .enable(reset | in_valid | held_valid | pop | announce | credit | (owed != '0) | candidate_listed | table_remove),
     .scan_en(scan_en),
     .gated_clk(control_clk)
   );
@@ -90,12 +100,14 @@ module hn_slice_tracker_queue
       slot_skipped <= '0;
       slot_passed <= '0;
       credit <= 1'b0;
+      owed <= '0;
     end else begin
       held_valid <= in_valid;
       slot_valid <= kept | push_select;
       slot_skipped <= skipped_next;
       slot_passed <= passed_next;
-      credit <= pop | announce;
+      credit <= pop | announce | owed_send;
+      owed <= owed + OWED_BITS'(owed_add) - OWED_BITS'(owed_send);
     end
   end
 
