@@ -60,6 +60,7 @@
       "rtl/top/hn_link_state.sv",
       "rtl/top/hn_pulse_reg.sv",
       "rtl/top/hn_request_credit.sv",
+      "rtl/top/hn_reset_hold.sv",
       "rtl/top/hn_rsp_arbiter.sv",
       "rtl/top/hn_rsp_egress.sv",
       "rtl/top/hn_scan_stage.sv",

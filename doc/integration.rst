@@ -306,8 +306,9 @@ Resets
 Either pin may change at any time relative to its clock. Each passes two flip-flops of its own clock, which
 are left out of the scan chains, and the logic behind it is reset synchronously. A reset therefore takes
 effect at the second rising edge of its clock after the pin falls and ends at the second after it rises,
-and both clocks must run while a reset is asserted. No port accepts a transfer while the logic behind it
-is in reset.
+and both clocks must run while a reset is asserted. The reset of ``rst_n`` is in effect for at least two
+``clk`` edges, so a pin that is low at one rising edge only ends its reset at the third after it rises.
+No port accepts a transfer while the logic behind it is in reset.
 
 At power-up the sequence is:
 

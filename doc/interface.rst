@@ -86,7 +86,9 @@ Clocks and resets
 
 Each reset is synchronised into its own domain by two flip-flops and then acts synchronously, so a reset
 takes effect on the second rising edge of its clock after the pin falls and ends on the second rising edge
-after the pin rises. The behaviour of each reset alone is given in `Reset behaviour`_.
+after the pin rises. A reset of ``rst_n`` is in effect for at least two rising edges of ``clk``. When the
+pin is low at only one rising edge, its reset therefore ends on the third rising edge after the pin rises.
+The behaviour of each reset alone is given in `Reset behaviour`_.
 
 Mesh port
 ---------
@@ -576,7 +578,8 @@ STALE_DROPS. Snoop responses are handled as in `Snoop responses`_.
      - Every tracker entry, queued request, queued write, staged line and credit count of the ``clk`` domain
        is discarded. ``mesh_link_up``, every ``mesh_*_vld`` and ``mesh_*_crd`` output, ``l3_cmd_valid``,
        ``l3_wr_valid`` and ``l3_rd_ready`` are low from the second edge after ``rst_n`` falls until the reset
-       ends. Counters and STATUS read zero. A flush stops.
+       ends. Counters and STATUS read zero. A flush stops. This holds also when the pin is low at one ``clk``
+       edge only (`Clocks and resets`_).
    * - ``rst_n`` released
      - The epoch advances. ``l3_rd_ready`` rises in the first cycle after the reset ends, and lines for old
        entries are then accepted and dropped. Each slice clears its 256 state words, which takes 256

@@ -90,6 +90,7 @@ module libby_hn (
 );
 
   // resets and epoch
+  logic reset_synchronised;
   logic reset;
   logic areset;
   logic [1:0] epoch;
@@ -98,6 +99,13 @@ module libby_hn (
   hn_reset_sync u_reset_sync (
     .clk(clk),
     .reset_n_async(rst_n),
+    .reset(reset_synchronised)
+  );
+
+  hn_reset_hold u_reset_hold (
+    .clk(clk),
+    .scan_en(scan_en),
+    .reset_synchronised(reset_synchronised),
     .reset(reset)
   );
 
