@@ -31,6 +31,13 @@
     "active": "high",
     "sync": true
   },
+  "more_resets": [
+    {
+      "port": "areset",
+      "active": "high",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "libby_hn_tb",
     "files": [

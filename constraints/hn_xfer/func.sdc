@@ -30,7 +30,7 @@ set outside [at_mean_arrival clk]
 
 # mesh port logic of the top
 # Every port is registered inside hn_xfer, which keeps 30% of the period on its side of each path.
-set inputs [get_ports {reset epoch nrq_* snp_valid snp_entry snp_tags snp_mask frs_valid frs_entry frs_tags lo_credit mrq_credit}]
+set inputs [get_ports {reset areset epoch nrq_* snp_valid snp_entry snp_tags snp_mask frs_valid frs_entry frs_tags lo_credit mrq_credit}]
 set_input_delay {*}$outside -max 823 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 

@@ -75,7 +75,7 @@ proc slice_bits {slices} {
   return $names
 }
 set west [list {*}[slice_bits {0 1}] trk_op trk_entry trk_set trk_tag trk_line trk_mask \
-  trk_tags nrq_* tok_* epoch reset scan_en scan_in]
+  trk_tags nrq_* tok_* epoch reset areset scan_en scan_in]
 set east [list {*}[slice_bits {2 3}] snp_* frs_* mrq_* cmp_* writes_pending ev_* lo_credit scan_out]
 set side_start [expr {max($west_top, $east_top) + 3}]
 place_edge_pins west M4 $side_start $core_top $west

@@ -645,6 +645,7 @@ module libby_hn (
   hn_xfer u_xfer (
     .clk(clk),
     .reset(reset),
+    .areset(areset),
     .scan_en(scan_en),
     .scan_in(partition_scan_in[6]),
     .scan_out(partition_scan_out[6]),

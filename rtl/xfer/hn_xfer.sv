@@ -3,6 +3,7 @@ module hn_xfer #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         areset,
   input  logic         scan_en,
   input  logic         scan_in,
   output logic         scan_out,
@@ -102,6 +103,7 @@ module hn_xfer #(
 
   // reset and epoch registers
   logic       reset_q;
+  logic       clear_q;
   logic [1:0] epoch_q;
   logic       gated_clk_reset;
   logic       gated_clk_epoch;
@@ -113,8 +115,10 @@ module hn_xfer #(
     .gated_clk(gated_clk_reset)
   );
 
+  // areset comes from the aclk domain, which is synchronous to clk
   always_ff @(posedge gated_clk_reset) begin
     reset_q <= reset;
+    clear_q <= reset & areset;
   end
 
   hn_clock_gate u_gate_epoch (
@@ -170,6 +174,11 @@ module hn_xfer #(
   logic         fetch_valid;
   logic [4:0]   fetch_entry;
   logic [63:0]  fetch_tags;
+  logic         fetch_leave;
+  logic         fetch_arrival_valid;
+  logic [1:0]   fetch_arrival_epoch;
+  logic         snoop_arrival_valid;
+  logic [1:0]   snoop_arrival_epoch;
   logic         deliver_valid;
   logic [4:0]   deliver_entry;
   logic [15:0]  deliver_tags;
@@ -188,12 +197,16 @@ module hn_xfer #(
   logic [N-1:0] merge_done_take;
   logic [N-1:0] merge_sent_take;
 
+  assign fetch_leave = mrq_valid & (mrq_op == 2'd0);
+
   hn_xfer_tracker #(
     .ENTRIES(N)
   ) u_tracker (
     .clk(clk),
     .reset(reset_q),
+    .clear(clear_q),
     .scan_en(scan_en),
+    .epoch(epoch_q),
     .nrq_valid(nrq_valid),
     .nrq_check(nrq_check),
     .nrq_entry(nrq_entry),
@@ -218,6 +231,8 @@ module hn_xfer #(
     .fetch_valid(fetch_valid),
     .fetch_entry(fetch_entry),
     .fetch_tags(fetch_tags),
+    .fetch_leave(fetch_leave),
+    .fetch_leave_entry(mrq_entry[4:0]),
     .deliver_valid(deliver_valid),
     .deliver_entry(deliver_entry),
     .deliver_tags(deliver_tags),
@@ -234,6 +249,13 @@ module hn_xfer #(
     .merge_pick(merge_pick),
     .merge_done_take(merge_done_take),
     .merge_sent_take(merge_sent_take),
+    .fetch_arrival_valid(fetch_arrival_valid),
+    .fetch_arrival_epoch(fetch_arrival_epoch),
+    .snoop_arrival_valid(snoop_arrival_valid),
+    .snoop_arrival_epoch(snoop_arrival_epoch),
+    .rd_valid(rd_valid),
+    .rd_entry(rd_entry),
+    .rd_snoops(rd_snoops),
     .tok_valid(tok_valid),
     .tok_entry(tok_entry),
     .check(entry_check),
@@ -275,6 +297,8 @@ module hn_xfer #(
     .snoop_tags(snoop_tags),
     .snoop_granules(snoop_granules),
     .snoop_accept(snoop_accept),
+    .snoop_arrival_valid(snoop_arrival_valid),
+    .snoop_arrival_epoch(snoop_arrival_epoch),
     .line_valid(line_valid),
     .line_extra(line_extra),
     .ev_stray(ev_stray)
@@ -296,6 +320,8 @@ module hn_xfer #(
     .fetch_entry(fetch_entry),
     .fetch_tags(fetch_tags),
     .fetch_accept(fetch_accept),
+    .fetch_arrival_valid(fetch_arrival_valid),
+    .fetch_arrival_epoch(fetch_arrival_epoch),
     .serve_valid(serve_valid),
     .serve_target(serve_claim),
     .serve_block(trk_tags),

@@ -3,7 +3,9 @@ module hn_xfer_entry #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        clear,
   input  logic        scan_en,
+  input  logic [1:0]  epoch,
 
   input  logic        alloc_take,
   input  logic        alloc_check,
@@ -28,6 +30,7 @@ module hn_xfer_entry #(
 
   input  logic        fetch_take,
   input  logic [63:0] fetch_tags,
+  input  logic        fetch_left,
   input  logic        deliver_take,
   input  logic [15:0] deliver_tags,
 
@@ -48,6 +51,15 @@ module hn_xfer_entry #(
   input  logic        merge_sent_take,
   input  logic        token_take,
 
+  input  logic        fetch_arrival,
+  input  logic [1:0]  fetch_arrival_epoch,
+  input  logic        snoop_arrival,
+  input  logic [1:0]  snoop_arrival_epoch,
+  input  logic        line_arrival,
+  input  logic [1:0]  line_arrival_epoch,
+  input  logic [2:0]  line_arrival_snoops,
+  input  logic        line_window_open,
+
   output logic        check,
   output logic [41:0] addr,
   output logic [11:0] id,
@@ -58,6 +70,7 @@ module hn_xfer_entry #(
   output logic [63:0] fill_tags,
 
   output logic        token_pending,
+  output logic        draining,
   output logic        fetching,
   output logic        fetch_accept,
   output logic        serve_want,
@@ -82,6 +95,7 @@ module hn_xfer_entry #(
   logic       merge_checking;
   logic       merge_sent;
   logic       fetched;
+  logic       fetch_out;
   logic       fill_sent;
   logic       serve_pending;
   logic       need_tags;
@@ -223,6 +237,7 @@ module hn_xfer_entry #(
   logic       merge_sent_next;
   logic       fetching_next;
   logic       fetched_next;
+  logic       fetch_out_next;
   logic       fill_sent_next;
   logic       serve_pending_next;
   logic       need_tags_next;
@@ -241,6 +256,7 @@ module hn_xfer_entry #(
     merge_sent_next = merge_sent;
     fetching_next = fetching;
     fetched_next = fetched;
+    fetch_out_next = fetch_out;
     fill_sent_next = fill_sent;
     serve_pending_next = serve_pending;
     need_tags_next = need_tags;
@@ -258,6 +274,7 @@ module hn_xfer_entry #(
       merge_sent_next = 1'b0;
       fetching_next = 1'b0;
       fetched_next = 1'b0;
+      fetch_out_next = 1'b0;
       fill_sent_next = 1'b0;
       serve_pending_next = 1'b0;
       need_tags_next = 1'b0;
@@ -325,6 +342,10 @@ module hn_xfer_entry #(
       fetched_next = 1'b1;
     end
 
+    if (fetch_left) begin
+      fetch_out_next = 1'b1;
+    end
+
     if (fill_take) begin
       fill_sent_next = 1'b1;
     end
@@ -349,8 +370,8 @@ module hn_xfer_entry #(
 
   assign state_enable = reset | alloc_take | free_now | token_take | res_hit | miss_take | base_take | sent_take
                       | line_hit | snoop_hit | staged_take | read_take | merge_pick | merge_done_take
-                      | merge_sent_take | fetch_hit | fill_take | fill_done_take | serve_claim | commit_take
-                      | join_take;
+                      | merge_sent_take | fetch_hit | fetch_left | fill_take | fill_done_take | serve_claim
+                      | commit_take | join_take;
 
   hn_clock_gate u_gate_state (
     .clk(clk),
@@ -374,6 +395,7 @@ module hn_xfer_entry #(
       merge_sent <= 1'b0;
       fetching <= 1'b0;
       fetched <= 1'b0;
+      fetch_out <= 1'b0;
       fill_sent <= 1'b0;
       serve_pending <= 1'b0;
       need_tags <= 1'b0;
@@ -391,9 +413,94 @@ module hn_xfer_entry #(
       merge_sent <= merge_sent_next;
       fetching <= fetching_next;
       fetched <= fetched_next;
+      fetch_out <= fetch_out_next;
       fill_sent <= fill_sent_next;
       serve_pending <= serve_pending_next;
       need_tags <= need_tags_next;
+    end
+  end
+
+  // responses owed across a reset
+  // the record survives resets of rst_n alone and only a joint reset clears it, so the entry is handed out
+  // again only once every response issued under its old number has come
+  logic       drain_fetch;
+  logic       drain_line;
+  logic [3:0] drain_count;
+  logic [1:0] drain_epoch;
+  logic       drain_fetch_hit;
+  logic       drain_snoop_hit;
+  logic       drain_line_hit;
+  logic       drain_expire;
+  logic       drain_take;
+  logic [3:0] drain_count_plus;
+  logic [3:0] drain_received;
+  logic [3:0] drain_owed;
+  logic       drain_fetch_next;
+  logic       drain_line_next;
+  logic [3:0] drain_count_next;
+  logic [1:0] drain_epoch_next;
+  logic       gated_clk_drain;
+
+  assign draining = drain_fetch | drain_line | (drain_count != 4'd0);
+  assign drain_fetch_hit = fetch_arrival & drain_fetch & (fetch_arrival_epoch == drain_epoch);
+  assign drain_snoop_hit = snoop_arrival & (drain_line | (drain_count != 4'd0))
+                         & (snoop_arrival_epoch == drain_epoch);
+  assign drain_line_hit = line_arrival & drain_line & (line_arrival_epoch == drain_epoch);
+  assign drain_expire = drain_line & ~line_window_open;
+  assign drain_take = reset & busy;
+
+  assign drain_count_plus = (drain_count == 4'hf) ? drain_count : drain_count + 4'd1;
+  assign drain_received = (drain_snoop_hit & drain_line) ? drain_count_plus : drain_count;
+  assign drain_owed = {1'b0, line_arrival_snoops};
+
+  always_comb begin
+    drain_fetch_next = drain_fetch;
+    drain_line_next = drain_line;
+    drain_count_next = drain_count;
+    drain_epoch_next = drain_epoch;
+
+    if (drain_take) begin
+      drain_fetch_next = fetch_out_next & ~fetched_next;
+      drain_line_next = ~check & ~line_in_next;
+      drain_count_next = check ? 4'd0 : count_next;
+      drain_epoch_next = epoch;
+    end else begin
+      if (drain_fetch_hit) begin
+        drain_fetch_next = 1'b0;
+      end
+
+      if (drain_line_hit) begin
+        drain_line_next = 1'b0;
+        drain_count_next = (drain_owed > drain_received) ? drain_owed - drain_received : 4'd0;
+      end else if (drain_expire) begin
+        drain_line_next = 1'b0;
+        drain_count_next = 4'd0;
+      end else if (drain_snoop_hit & drain_line) begin
+        drain_count_next = drain_count_plus;
+      end else if (drain_snoop_hit) begin
+        drain_count_next = drain_count - 4'd1;
+      end
+    end
+  end
+
+  hn_clock_gate u_gate_drain (
+    .clk(clk),
+    .enable(clear | drain_take | drain_fetch_hit | drain_snoop_hit | drain_line_hit | drain_expire),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_drain)
+  );
+
+  always_ff @(posedge gated_clk_drain) begin
+    if (clear) begin
+      drain_fetch <= 1'b0;
+      drain_line <= 1'b0;
+      drain_count <= 4'd0;
+      drain_epoch <= 2'd0;
+    end else begin
+      drain_fetch <= drain_fetch_next;
+      drain_line <= drain_line_next;
+      drain_count <= drain_count_next;
+      drain_epoch <= drain_epoch_next;
     end
   end
 

@@ -15,6 +15,8 @@ module hn_xfer_response #(
   output logic [4:0]            fetch_entry,
   output logic [63:0]           fetch_tags,
   input  logic [ENTRIES-1:0]    fetch_accept,
+  output logic                  fetch_arrival_valid,
+  output logic [1:0]            fetch_arrival_epoch,
 
   input  logic                  serve_valid,
   input  logic [ENTRIES-1:0]    serve_target,
@@ -75,6 +77,8 @@ module hn_xfer_response #(
 
   assign fetch_valid = arrival_valid & (arrival_entry[6:5] == epoch);
   assign fetch_entry = arrival_entry[4:0];
+  assign fetch_arrival_valid = arrival_valid;
+  assign fetch_arrival_epoch = arrival_entry[6:5];
 
   hn_xfer_credit_return #(
     .SLOTS(8),

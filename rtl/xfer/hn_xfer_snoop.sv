@@ -17,6 +17,8 @@ module hn_xfer_snoop #(
   output logic [15:0]        snoop_tags,
   output logic [3:0]         snoop_granules,
   input  logic [ENTRIES-1:0] snoop_accept,
+  output logic               snoop_arrival_valid,
+  output logic [1:0]         snoop_arrival_epoch,
   input  logic               line_valid,
   input  logic [3:0]         line_extra,
 
@@ -59,6 +61,8 @@ module hn_xfer_snoop #(
 
   assign snoop_valid = valid_q & (entry_q[6:5] == epoch);
   assign snoop_entry = entry_q[4:0];
+  assign snoop_arrival_valid = valid_q;
+  assign snoop_arrival_epoch = entry_q[6:5];
 
   // stray responses, including the surplus counted when a line arrives
   logic       stray_q;

@@ -3,7 +3,9 @@ module hn_xfer_tracker #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   clear,
   input  logic                   scan_en,
+  input  logic [1:0]             epoch,
 
   input  logic                   nrq_valid,
   input  logic                   nrq_check,
@@ -33,6 +35,8 @@ module hn_xfer_tracker #(
   input  logic                   fetch_valid,
   input  logic [4:0]             fetch_entry,
   input  logic [63:0]            fetch_tags,
+  input  logic                   fetch_leave,
+  input  logic [4:0]             fetch_leave_entry,
   input  logic                   deliver_valid,
   input  logic [4:0]             deliver_entry,
   input  logic [15:0]            deliver_tags,
@@ -52,6 +56,14 @@ module hn_xfer_tracker #(
   input  logic [ENTRIES-1:0]     merge_pick,
   input  logic [ENTRIES-1:0]     merge_done_take,
   input  logic [ENTRIES-1:0]     merge_sent_take,
+
+  input  logic                   fetch_arrival_valid,
+  input  logic [1:0]             fetch_arrival_epoch,
+  input  logic                   snoop_arrival_valid,
+  input  logic [1:0]             snoop_arrival_epoch,
+  input  logic                   rd_valid,
+  input  logic [6:0]             rd_entry,
+  input  logic [2:0]             rd_snoops,
 
   output logic                   tok_valid,
   output logic [4:0]             tok_entry,
@@ -155,16 +167,114 @@ module hn_xfer_tracker #(
     res_tags_q <= res_tags;
   end
 
+  // fetches that left on mesh_req_out
+  // reset is the top's reset one cycle late, so it marks a FETCH that the top's reset held back at the port
+  logic       left_valid;
+  logic       left;
+  logic [4:0] left_entry;
+  logic       gated_clk_left_valid;
+  logic       gated_clk_left;
+
+  hn_clock_gate u_gate_left_valid (
+    .clk(clk),
+    .enable(reset | fetch_leave | left_valid),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_left_valid)
+  );
+
+  always_ff @(posedge gated_clk_left_valid) begin
+    if (reset) begin
+      left_valid <= 1'b0;
+    end else begin
+      left_valid <= fetch_leave;
+    end
+  end
+
+  hn_clock_gate u_gate_left (
+    .clk(clk),
+    .enable(fetch_leave),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_left)
+  );
+
+  always_ff @(posedge gated_clk_left) begin
+    left_entry <= fetch_leave_entry;
+  end
+
+  assign left = left_valid & ~reset;
+
+  // lines from the L3 with their whole entry number
+  logic       arrival_line_valid;
+  logic [6:0] arrival_line_entry;
+  logic [2:0] arrival_line_snoops;
+  logic       gated_clk_arrival_line_valid;
+  logic       gated_clk_arrival_line;
+
+  hn_clock_gate u_gate_arrival_line_valid (
+    .clk(clk),
+    .enable(reset | rd_valid | arrival_line_valid),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_arrival_line_valid)
+  );
+
+  always_ff @(posedge gated_clk_arrival_line_valid) begin
+    if (reset) begin
+      arrival_line_valid <= 1'b0;
+    end else begin
+      arrival_line_valid <= rd_valid;
+    end
+  end
+
+  hn_clock_gate u_gate_arrival_line (
+    .clk(clk),
+    .enable(rd_valid),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_arrival_line)
+  );
+
+  always_ff @(posedge gated_clk_arrival_line) begin
+    arrival_line_entry <= rd_entry;
+    arrival_line_snoops <= rd_snoops;
+  end
+
+  // cycles since the reset
+  // the L3 delivers the lines that a reset held back within 48 cycles after it ends, so a READ still
+  // without its line after 64 cycles never had its command accepted and owes nothing
+  logic [5:0] line_window;
+  logic       line_window_open;
+  logic       gated_clk_line_window;
+
+  assign line_window_open = line_window != 6'd63;
+
+  hn_clock_gate u_gate_line_window (
+    .clk(clk),
+    .enable(reset | line_window_open),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk_line_window)
+  );
+
+  always_ff @(posedge gated_clk_line_window) begin
+    if (reset) begin
+      line_window <= 6'd0;
+    end else begin
+      line_window <= line_window + 6'd1;
+    end
+  end
+
   // free entries handed to the top, one a cycle
   logic [ENTRIES-1:0] token_pending;
+  logic [ENTRIES-1:0] draining;
+  logic [ENTRIES-1:0] token_request;
   logic [ENTRIES-1:0] token_grant;
   logic [4:0]         token_grant_index;
   logic               gated_clk_token;
 
+  assign token_request = token_pending & ~draining;
+
   hn_xfer_pick_first #(
     .WIDTH(ENTRIES)
   ) u_pick_token (
-    .request(token_pending),
+    .request(token_request),
     .grant(token_grant)
   );
 
@@ -178,7 +288,7 @@ module hn_xfer_tracker #(
 
   hn_clock_gate u_gate_token (
     .clk(clk),
-    .enable(reset | (token_pending != '0) | tok_valid),
+    .enable(reset | (token_request != '0) | tok_valid),
     .scan_en(scan_en),
     .gated_clk(gated_clk_token)
   );
@@ -188,7 +298,7 @@ module hn_xfer_tracker #(
       tok_valid <= 1'b0;
       tok_entry <= 5'd0;
     end else begin
-      tok_valid <= token_pending != '0;
+      tok_valid <= token_request != '0;
       tok_entry <= token_grant_index;
     end
   end
@@ -216,7 +326,9 @@ module hn_xfer_tracker #(
     ) u_entry (
       .clk(clk),
       .reset(reset),
+      .clear(clear),
       .scan_en(scan_en),
+      .epoch(epoch),
       .alloc_take(alloc_valid & (nrq_entry_q == 5'(e))),
       .alloc_check(nrq_check_q),
       .alloc_id(nrq_id_q),
@@ -236,6 +348,7 @@ module hn_xfer_tracker #(
       .sent_take(sent_take[e]),
       .fetch_take(fetch_valid & (fetch_entry == 5'(e))),
       .fetch_tags(fetch_tags),
+      .fetch_left(left & (left_entry == 5'(e))),
       .deliver_take(deliver_valid & (deliver_entry == 5'(e))),
       .deliver_tags(deliver_tags),
       .miss_take(miss_take[e]),
@@ -252,6 +365,14 @@ module hn_xfer_tracker #(
       .merge_done_take(merge_done_take[e]),
       .merge_sent_take(merge_sent_take[e]),
       .token_take(token_grant[e]),
+      .fetch_arrival(fetch_arrival_valid & (fetch_entry == 5'(e))),
+      .fetch_arrival_epoch(fetch_arrival_epoch),
+      .snoop_arrival(snoop_arrival_valid & (snoop_entry == 5'(e))),
+      .snoop_arrival_epoch(snoop_arrival_epoch),
+      .line_arrival(arrival_line_valid & (arrival_line_entry[4:0] == 5'(e))),
+      .line_arrival_epoch(arrival_line_entry[6:5]),
+      .line_arrival_snoops(arrival_line_snoops),
+      .line_window_open(line_window_open),
       .check(check[e]),
       .addr(addr[42*e +: 42]),
       .id(id[12*e +: 12]),
@@ -261,6 +382,7 @@ module hn_xfer_tracker #(
       .snoop_mask(snoop_mask[4*e +: 4]),
       .fill_tags(fill_tags[64*e +: 64]),
       .token_pending(token_pending[e]),
+      .draining(draining[e]),
       .fetching(fetching[e]),
       .fetch_accept(fetch_accept[e]),
       .serve_want(serve_want[e]),
