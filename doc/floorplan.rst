@@ -168,13 +168,13 @@ Pins
    * - west, above the SRAMs
      - M4
      - the bits of slices 0 and 1 of every per-slice bus, the shared ``trk_`` operation, ``nrq_``, ``tok_``,
-       ``epoch``, ``reset``, ``scan_en`` and ``scan_in``
+       ``epoch``, ``reset``, ``areset``, ``scan_en`` and ``scan_in``
    * - east, same height
      - M4
      - the bits of slices 2 and 3, ``snp_``, ``frs_``, ``mrq_``, ``cmp_``, the events, ``writes_pending``,
        ``lo_credit`` and ``scan_out``
 
-The west and east edges take 503 and 580 pins over the 126 um above the SRAMs, which holds 1,311
+The west and east edges take 504 and 580 pins over the 126 um above the SRAMs, which holds 1,311
 two-track slots on M4. The line input starts 3 um east of the west SRAM and is split at ``clk`` in proportion
 to the two spans, 118 pins west of it in 146 slots and 421 east of it in 523. In the outline of 104.76 um
 the north edge has 1,059 two-track slots on M5 for its 541 pins.

@@ -341,8 +341,12 @@ A reset of one domain alone has the effects below, as the interface specificatio
        response. ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` are low. The ``clk`` domain runs on.
 
 The router and the L3 need not be reset with the agent. The router stops and restarts its credits with
-``mesh_link_up``, and lines and responses issued before a reset of ``rst_n`` are dropped by their epoch. To
-keep dirty tags over that reset, software flushes first, as the interface specification describes.
+``mesh_link_up``. Lines and responses issued before a reset of ``rst_n`` alone are dropped and counted
+whenever they arrive, and the entries that they belong to are held back until then, so the tracker may run
+with fewer entries meanwhile. The L3 must deliver the lines that such a reset holds back within 48 cycles
+after it ends. A joint reset of both pins is the power-up reset, and responses issued before it must not
+arrive after it (Interface specification, Reset behaviour). To keep dirty tags over a reset of ``rst_n``,
+software flushes first, as the interface specification describes.
 
 Scan
 ----

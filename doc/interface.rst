@@ -334,7 +334,8 @@ ready are both high. Valid, once raised, stays high with a stable payload until 
      - the line (its tag field is ignored)
 
 The L3 answers an accepted ``l3_cmd`` by raising ``l3_rd_valid`` 8 to 16 cycles after the edge that
-accepted the command. The L3 applies ``l3_cmd`` and ``l3_wr`` in the order of acceptance. The agent never
+accepted the command. The lines that an ``rst_n`` reset holds back must all be transferred within 48 cycles
+after the reset ends. The L3 applies ``l3_cmd`` and ``l3_wr`` in the order of acceptance. The agent never
 presents a command and a write for the same line so that both are accepted at one edge.
 
 Control port
@@ -504,7 +505,8 @@ may arrive before or after the entry's line. It is dropped and counted in STRAY_
 not the current one, when the entry is not a READ waiting for its line or for snoop responses, or when the
 entry's line has arrived and it owes no more responses. If more responses arrive before the line than the
 line then says are owed, the line is held only for the count it states, and the extra responses are
-counted as stray once the line arrives but their tags stay merged.
+counted as stray once the line arrives but their tags stay merged. Responses still owed to a READ that a
+reset of ``rst_n`` discarded hold its entry back until they arrive (`Reset behaviour`_).
 
 The home's controller must not let a line be written back (a WRITE on ``mesh_dat_in``) between the snoops
 that it sent for a READ of that line and the delivery of that READ's line on ``mesh_dat_out``. A WRITE that
@@ -566,6 +568,19 @@ An epoch of two bits travels in bits 6 to 5 of every entry number that the agent
 resets are asserted together, as at power-up. Lines on ``l3_rd`` and responses on ``mesh_rsp_in`` whose
 epoch is not the current one, or whose entry is not waiting for them, are dropped and counted in
 STALE_DROPS. Snoop responses are handled as in `Snoop responses`_.
+
+When a reset of ``rst_n`` alone takes effect, each tracker entry keeps a record of the responses still
+owed to it, under the entry number that it was issued with: the response to a FETCH that has left on
+``mesh_req_out``, the line of a READ that has not arrived, and the READ's snoop responses. The entry is not
+given out again until its record is empty, so the tracker may run with fewer entries for a while. Each
+owed response is taken off the record when it arrives, and is then dropped and counted as above. A READ's
+line that arrives after the reset sets the snoop responses still owed to the count it carries less those
+already received. A READ whose line has not arrived 64 cycles after the reset ends had no command accepted
+and owes nothing. The records last over any number of ``rst_n`` resets.
+
+A reset of both ``rst_n`` and ``aresetn`` together is the power-up reset, and clears the records with the
+epoch. Responses issued before such a reset must not arrive after it, because one that does may be taken
+as the answer of a later request with the same entry number.
 
 .. list-table::
    :header-rows: 1

@@ -263,6 +263,11 @@ Per-slice buses are flattened with slice ``s`` in bits ``w*s+w-1`` to ``w*s`` of
      - Direction
      - Width
      - Description
+   * - ``areset``
+     - in
+     - 1
+     - reset of the ``aclk`` domain, from the top's synchroniser. With ``reset`` it clears the records of
+       responses owed from before a reset
    * - ``epoch``
      - in
      - 2
@@ -270,7 +275,8 @@ Per-slice buses are flattened with slice ``s`` in bits ``w*s+w-1`` to ``w*s`` of
    * - ``tok_valid``, ``tok_entry``
      - out
      - 1, 5
-     - a free entry is handed to the top. After reset every entry is handed over, one a cycle
+     - a free entry is handed to the top. After reset every entry is handed over, one a cycle, except one
+       that still owes a response from before the reset, which follows once the response has arrived
    * - ``nrq_valid``
      - in
      - 1
@@ -381,6 +387,12 @@ the cycle it arrives and kept in its entry. Its FILL is sent once a write-back s
 slice) is set aside for it, and the slot is freed when the FILL_DONE arrives without a victim, or when the
 victim's WRITE_BLOCK has left. A snoop tag merge waits in its entry while its block's fetch is
 outstanding.
+
+At the first edge of a ``reset`` without ``areset``, each entry copies the responses that it still owes
+into a record that only ``reset`` and ``areset`` together clear: a FETCH's response once the FETCH has left
+(``mrq_valid`` in a cycle without ``reset``), a READ's line, and the count of the READ's snoop responses.
+A response whose whole entry number matches a record is taken off it, and is dropped and counted as stale
+or stray. A READ's line that has not come 64 cycles after the reset is no longer awaited.
 
 The top
 -------
