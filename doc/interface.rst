@@ -511,8 +511,8 @@ it. It is dropped and counted in STRAY_SNOOPS when its epoch is not the current 
 READ waiting for its line or for snoop responses, or when the entry's line has arrived and it owes no more
 responses. If more responses arrive before the line than the line then says are owed, the line is held only
 for the count it states, and the extra responses are counted as stray once the line arrives but their tags
-stay merged. Responses still owed to a READ that a
-reset of ``rst_n`` discarded hold its entry back until they arrive (`Reset behaviour`_).
+stay merged. Responses still owed to a READ that a reset of ``rst_n`` discarded hold its entry back until they
+arrive (`Reset behaviour`_).
 
 The home's controller must not let a line be written back (a WRITE on ``mesh_dat_in``) between the snoops
 that it sent for a READ of that line and the delivery of that READ's line on ``mesh_dat_out``. A WRITE that
