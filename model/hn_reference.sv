@@ -432,9 +432,18 @@ package hn_reference_pkg;
       end
     endfunction
 
+    // the key is looked up alone first, because Verilator reads both operands of || here and a read of an
+    // absent key adds it
+    function bit in_flight(bit [11:0] id, bit check);
+      if (!requests.exists(id)) begin
+        return 1'b0;
+      end
+      return requests[id].check == check;
+    endfunction
+
     // snoop responses
     function void snoop_merge(bit [11:0] id, bit [15:0] tags, bit [3:0] mask);
-      if (!requests.exists(id) || requests[id].check) begin
+      if (!in_flight(id, 1'b0)) begin
         error($sformatf("snoop response planned for %03x, which is no READ in flight", id));
         return;
       end
@@ -451,7 +460,7 @@ package hn_reference_pkg;
       request_t request;
       bit expected_pass;
       int latency;
-      if (!requests.exists(id) || !requests[id].check) begin
+      if (!in_flight(id, 1'b1)) begin
         error($sformatf("answer for identifier %03x, which is no CHECK in flight", id));
         return -1;
       end
@@ -473,7 +482,7 @@ package hn_reference_pkg;
     // a snoop merge that has not left as WRITE_MASKED takes its place as the line leaves
     function int line_out(bit [11:0] id, bit [527:0] flit, longint edge_number);
       request_t request;
-      if (!requests.exists(id) || requests[id].check) begin
+      if (!in_flight(id, 1'b0)) begin
         error($sformatf("line for identifier %03x, which is no READ in flight", id));
         return -1;
       end

@@ -45,7 +45,10 @@ module hn_l3 (
     int early;
     int extra;
     owed = 0;
-    if (!snoop_plans.exists(line) || !snoop_plans[line].sent) begin
+    if (!snoop_plans.exists(line)) begin
+      return;
+    end
+    if (!snoop_plans[line].sent) begin
       return;
     end
     plan = snoop_plans[line];

@@ -103,7 +103,9 @@ module hn_mesh_sink (
         snooped = 1'b0;
         if (model.requests.exists(dat_id)) begin
           line = model.requests[dat_id].line;
-          snooped = snoop_plans.exists(line) && snoop_plans[line].sent && snoop_plans[line].id == dat_id;
+          if (snoop_plans.exists(line)) begin
+            snooped = snoop_plans[line].sent && snoop_plans[line].id == dat_id;
+          end
           activity(line, -1);
         end
         if (trace) begin
