@@ -93,14 +93,10 @@
     "plusargs": [
       "+test=workload +l3_latency=16",
       "+test=workload +l3_latency=8",
-      "+test=snoop,queued_merges",
+      "+test=snoop,queued_merges,ordering",
       "+test=misses",
       "+test=limits",
-      "+test=one_slice,hit_timing",
-      "+test=reset_clk,flush_reset",
-      "+test=reset_ctl",
-      "+test=registers,flush_race",
-      "+test=ordering",
+      "+test=one_slice,hit_timing,registers,flush_race,reset_clk,flush_reset,reset_ctl",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -53,6 +53,16 @@ module hn_l3 (
     end
     plan = snoop_plans[line];
     owed = plan.owed;
+
+    // a response kept from before a reset arrives ahead of the new READ's own
+    if (late_snoop_armed && entry[4:0] == late_snoop.entry[4:0]) begin
+      late_snoop.not_before = cycle + 1;
+      snoop_queue.push_front(late_snoop);
+      late_snoop_armed = 1'b0;
+      late_snoop_held = 1'b0;
+      late_match_entry = entry;
+    end
+
     snoop.entry = entry;
     snoop.id = plan.id;
     snoop.generation = generation;
@@ -74,9 +84,15 @@ module hn_l3 (
       snoop.mask = plan.mask != 0 ? plan.mask : 4'(random32());
       snoop.merges = 1'b1;
       snoop.stray = 1'b0;
-      snoop.not_before = due + plan.after_gap * (i - early);
+      snoop.not_before = due + snoop_delay + plan.after_gap * (i - early);
       snoop.deadline = 0;
-      snoop_queue.push_back(snoop);
+      if (snoop_keep) begin
+        snoop_keep = 1'b0;
+        late_snoop = snoop;
+        late_snoop_held = 1'b1;
+      end else begin
+        snoop_queue.push_back(snoop);
+      end
     end
     for (int i = 0; i < plan.late_strays; i++) begin
       snoop.tags = 16'(random32());
@@ -145,6 +161,7 @@ module hn_l3 (
       end
       model.l3_command(cmd_addr);
       note_epoch(cmd_entry, "l3_cmd");
+      note_entry(cmd_entry, cmd_addr, 1'b0, $sformatf("l3_cmd of line %011x", cmd_addr));
       latency = random_range(l3_latency_low, l3_latency_high);
       line.due = cycle + 1 + latency;
       if (line.due <= last_due) begin
@@ -186,6 +203,8 @@ module hn_l3 (
         if (line.fake || line.generation != generation) begin
           count_stale++;
           l3_lines_dropped++;
+        end else if (entry_waits(line.entry[4:0])) begin
+          line_ready[entry_holder[line.entry[4:0]]] = cycle + 1;
         end
       end
     end else begin

@@ -15,6 +15,7 @@ module hn_mesh_sink (
   import hn_reference_pkg::*;
   import hn_tb_pkg::*;
 
+  // arrivals hold the cycle from which each slot may be freed
   typedef struct {
     int     owed;
     longint arrivals [$];
@@ -31,6 +32,18 @@ module hn_mesh_sink (
     rsp_buffer.owed = 0;
     dat_buffer.owed = 0;
   end
+
+  function automatic int owed_snoops(bit [11:0] id);
+    int count;
+    count = 0;
+    foreach (snoop_queue[i]) begin
+      if (snoop_queue[i].id == id && snoop_queue[i].generation == generation && snoop_queue[i].merges &&
+          !snoop_queue[i].stray) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
 
   function automatic void release_strays(bit [11:0] id);
     foreach (snoop_queue[i]) begin
@@ -75,7 +88,7 @@ module hn_mesh_sink (
           model.error($sformatf("answer %03x sent on mesh_rsp_out without a credit", rsp_id));
         end
         rsp_out_agent_credits--;
-        rsp_buffer.arrivals.push_back(cycle);
+        rsp_buffer.arrivals.push_back(cycle + 1);
         if (model.requests.exists(rsp_id)) begin
           activity(model.requests[rsp_id].line, -1);
         end
@@ -99,7 +112,8 @@ module hn_mesh_sink (
           model.error($sformatf("line %03x sent on mesh_dat_out without a credit", dat_id));
         end
         dat_out_agent_credits--;
-        dat_buffer.arrivals.push_back(cycle);
+        dat_buffer.arrivals.push_back(cycle + (dat_out_return_high > dat_out_return_low ?
+                                               random_range(dat_out_return_low, dat_out_return_high) : dat_out_return_low));
         snooped = 1'b0;
         if (model.requests.exists(dat_id)) begin
           line = model.requests[dat_id].line;
@@ -110,6 +124,10 @@ module hn_mesh_sink (
         end
         if (trace) begin
           $display("%0d line %03x tags %04x", cycle, dat_id, dat_flit[527:512]);
+        end
+        if (snooped && owed_snoops(dat_id) > 0) begin
+          model.error($sformatf("READ %03x left on mesh_dat_out before %0d of its owed snoop responses came", dat_id,
+                                owed_snoops(dat_id)));
         end
         latency = model.line_out(dat_id, dat_flit, cycle);
         if (snooped) begin
@@ -125,8 +143,8 @@ module hn_mesh_sink (
         end
       end
 
-      // one slot frees a cycle after its flit came, unless the router withholds it
-      if (!rsp_out_hold && rsp_buffer.arrivals.size() > 0 && rsp_buffer.arrivals[0] < cycle) begin
+      // a slot frees after its flit came, unless the router withholds it
+      if (!rsp_out_hold && rsp_buffer.arrivals.size() > 0 && rsp_buffer.arrivals[0] <= cycle) begin
         void'(rsp_buffer.arrivals.pop_front());
         rsp_buffer.owed++;
       end
@@ -135,7 +153,7 @@ module hn_mesh_sink (
         rsp_out_agent_credits++;
         rsp_crd <= 1'b1;
       end
-      if (!dat_out_hold && dat_buffer.arrivals.size() > 0 && dat_buffer.arrivals[0] < cycle) begin
+      if (!dat_out_hold && dat_buffer.arrivals.size() > 0 && dat_buffer.arrivals[0] <= cycle) begin
         void'(dat_buffer.arrivals.pop_front());
         dat_buffer.owed++;
       end

@@ -22,6 +22,10 @@ module hn_mesh_source (
 
   bit [11:0] next_id;
 
+  // each excess of credits is reported once, at the count it first reached
+  int request_excess;
+  int write_excess;
+
   initial begin
     req_vld = 1'b0;
     req_op = 1'b0;
@@ -33,6 +37,8 @@ module hn_mesh_source (
     dat_addr = '0;
     dat_flit = '0;
     next_id = '0;
+    request_excess = REQUEST_SLOTS;
+    write_excess = WRITE_SLOTS;
   end
 
   function automatic bit [11:0] free_id();
@@ -51,6 +57,8 @@ module hn_mesh_source (
     if (!link_up || !judged) begin
       request_credits = 0;
       write_credits = 0;
+      request_excess = REQUEST_SLOTS;
+      write_excess = WRITE_SLOTS;
     end else begin
       // a WRITE captured with a request is the older of the two
       if (write_credits > 0 && write_queue.size() > 0 && write_queue[0].not_before <= cycle) begin
@@ -107,10 +115,12 @@ module hn_mesh_source (
       if (dat_crd) begin
         write_credits++;
       end
-      if (request_credits > REQUEST_SLOTS) begin
+      if (request_credits > request_excess) begin
+        request_excess = request_credits;
         model.error($sformatf("router holds %0d mesh_req_in credits, more than the tracker's entries", request_credits));
       end
-      if (write_credits > WRITE_SLOTS) begin
+      if (write_credits > write_excess) begin
+        write_excess = write_credits;
         model.error($sformatf("router holds %0d mesh_dat_in credits, more than the %0d slots", write_credits, WRITE_SLOTS));
       end
     end

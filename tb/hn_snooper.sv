@@ -13,11 +13,15 @@ module hn_snooper (
 
   localparam int SNOOP_SLOTS = 8;
 
+  // each excess of credits is reported once, at the count it first reached
+  int snoop_excess;
+
   initial begin
     snp_vld = 1'b0;
     snp_entry = '0;
     snp_tags = '0;
     snp_mask = '0;
+    snoop_excess = SNOOP_SLOTS;
   end
 
   // the oldest response that may leave now, keeping each entry's responses in order
@@ -46,6 +50,7 @@ module hn_snooper (
 
     if (!link_up || !judged) begin
       snoop_credits = 0;
+      snoop_excess = SNOOP_SLOTS;
     end else begin
       // an extra response that can no longer come ahead of its line is not sent
       while (snoop_queue.size() > 0 && snoop_queue[0].deadline != 0 && snoop_queue[0].deadline <= cycle &&
@@ -86,7 +91,8 @@ module hn_snooper (
       if (snp_crd) begin
         snoop_credits++;
       end
-      if (snoop_credits > SNOOP_SLOTS) begin
+      if (snoop_credits > snoop_excess) begin
+        snoop_excess = snoop_credits;
         model.error($sformatf("router holds %0d mesh_snp_in credits, more than the %0d slots", snoop_credits,
                               SNOOP_SLOTS));
       end

@@ -26,6 +26,9 @@ module hn_tag_store (
   int owed;
   bit was_up;
 
+  // each excess of credits is reported once, at the count it first reached
+  int response_excess;
+
   initial begin
     req_crd = 1'b0;
     rsp_vld = 1'b0;
@@ -33,6 +36,7 @@ module hn_tag_store (
     rsp_tags = '0;
     owed = 0;
     was_up = 1'b0;
+    response_excess = RESPONSE_SLOTS;
   end
 
   function automatic void apply(memory_request_t request);
@@ -43,10 +47,17 @@ module hn_tag_store (
         response.entry = request.entry;
         response.block = request.block;
         response.tags = memory_read(request.block);
-        response.due = cycle + memory_latency;
+        response.due = cycle + (memory_latency_high > memory_latency ? random_range(memory_latency, memory_latency_high)
+                                                                     : memory_latency);
         response.generation = request.generation;
         response.fake = 1'b0;
-        responses.push_back(response);
+        if (memory_keep) begin
+          memory_keep = 1'b0;
+          late_fetch = response;
+          late_fetch_held = 1'b1;
+        end else begin
+          responses.push_back(response);
+        end
       end
       OP_WRITE_BLOCK: begin
         memory_tags[request.block] = request.tags;
@@ -79,6 +90,7 @@ module hn_tag_store (
       unreturned.delete();
       req_out_agent_credits = 0;
       response_credits = 0;
+      response_excess = RESPONSE_SLOTS;
       if (credit_noise && judged) begin
         req_crd <= 1'(random32());
       end
@@ -103,6 +115,16 @@ module hn_tag_store (
           OP_FETCH: begin
             count_fetches++;
             note_epoch(req_entry, "FETCH");
+            note_entry(req_entry, {req_addr, 2'd0}, 1'b1, $sformatf("FETCH of block %010x", req_addr));
+
+            // the kept response goes ahead of the new FETCH's own
+            if (late_fetch_armed && req_entry[4:0] == late_fetch.entry[4:0]) begin
+              late_fetch.due = cycle;
+              memory_extra_responses.push_back(late_fetch);
+              late_fetch_armed = 1'b0;
+              late_fetch_held = 1'b0;
+              late_match_entry = req_entry;
+            end
           end
           OP_WRITE_BLOCK: begin
             count_writebacks++;
@@ -173,7 +195,8 @@ module hn_tag_store (
                               unreturned[0], RESPONSE_RETURN_CYCLES));
         void'(unreturned.pop_front());
       end
-      if (response_credits > RESPONSE_SLOTS) begin
+      if (response_credits > response_excess) begin
+        response_excess = response_credits;
         model.error($sformatf("router holds %0d mesh_rsp_in credits, more than the %0d slots", response_credits,
                               RESPONSE_SLOTS));
       end

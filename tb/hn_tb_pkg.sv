@@ -114,10 +114,14 @@ package hn_tb_pkg;
   int req_out_slots;
   bit rsp_out_hold;
   bit dat_out_hold;
+  int dat_out_return_low;
+  int dat_out_return_high;
   int memory_latency;
+  int memory_latency_high;
   int memory_response_limit;
   bit memory_hold;
   bit credit_noise;
+  int snoop_delay;
 
   // environment state that the tests read
   int request_credits;
@@ -140,6 +144,22 @@ package hn_tb_pkg;
   memory_response_t memory_extra_responses [$];
 
   longint response_sent [block_t];
+
+  // answers kept back from before a reset, sent once a request of the same entry number is in flight again
+  bit               memory_keep;
+  bit               late_fetch_held;
+  bit               late_fetch_armed;
+  memory_response_t late_fetch;
+  bit               snoop_keep;
+  bit               late_snoop_held;
+  bit               late_snoop_armed;
+  snoop_t           late_snoop;
+  bit [6:0]         late_match_entry;
+
+  // tracker entries seen on l3_cmd and in FETCHes, each held by one request until it is answered
+  bit [11:0] entry_holder [bit [4:0]];
+  longint    entry_since [bit [4:0]];
+  longint    line_ready [bit [11:0]];
 
   // tag store and L3 contents
   bit [63:0]  memory_tags [block_t];
@@ -199,15 +219,26 @@ package hn_tb_pkg;
     l3_wr_stall = 0;
     l3_cmd_hold = 1'b0;
     l3_wr_hold = 1'b0;
+    dat_out_return_low = 1;
+    dat_out_return_high = 1;
     rsp_out_slots = 16;
     dat_out_slots = 16;
     req_out_slots = 8;
     rsp_out_hold = 1'b0;
     dat_out_hold = 1'b0;
     memory_latency = 10;
+    memory_latency_high = 0;
     memory_response_limit = 16;
     memory_hold = 1'b0;
     credit_noise = 1'b0;
+    snoop_delay = 0;
+    memory_keep = 1'b0;
+    late_fetch_held = 1'b0;
+    late_fetch_armed = 1'b0;
+    snoop_keep = 1'b0;
+    late_snoop_held = 1'b0;
+    late_snoop_armed = 1'b0;
+    late_match_entry = '0;
     request_credits = 0;
     snoop_credits = 0;
     response_credits = 0;
@@ -266,6 +297,60 @@ package hn_tb_pkg;
     end else if (entry[6:5] != epoch_seen) begin
       model.error($sformatf("%s entry %02x has epoch %0d, others since the reset had %0d", where, entry, entry[6:5],
                             epoch_seen));
+    end
+  endfunction
+
+  function automatic bit entry_waits(bit [4:0] entry);
+    bit [11:0] id;
+    if (!entry_holder.exists(entry)) begin
+      return 1'b0;
+    end
+    id = entry_holder[entry];
+    if (!model.requests.exists(id)) begin
+      return 1'b0;
+    end
+    return model.requests[id].ingress == entry_since[entry];
+  endfunction
+
+  function automatic bit holds_entry(bit [11:0] id);
+    foreach (entry_holder[entry]) begin
+      if (entry_holder[entry] == id && entry_waits(entry)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // an entry number that an unanswered request of another block holds is in use twice
+  function automatic void note_entry(bit [6:0] entry, line_t line, bit fetch, string where);
+    bit [11:0] holder;
+    bit found;
+    string kind;
+    if (entry_waits(entry[4:0])) begin
+      holder = entry_holder[entry[4:0]];
+      kind = model.requests[holder].check ? "CHECK" : "READ";
+      if (block_of(model.requests[holder].line) != block_of(line)) begin
+        model.error($sformatf("%s carries entry %02x, which %s %03x of line %011x still holds unanswered", where, entry,
+                              kind, holder, model.requests[holder].line));
+      end
+      return;
+    end
+
+    // the oldest request of the line (a command) or of the block (a FETCH) that holds no entry yet
+    found = 1'b0;
+    foreach (model.requests[id]) begin
+      if ((fetch ? block_of(model.requests[id].line) == block_of(line)
+                 : !model.requests[id].check && model.requests[id].line == line) &&
+          !holds_entry(id) && (!found || model.requests[id].ingress < model.requests[holder].ingress)) begin
+        holder = id;
+        found = 1'b1;
+      end
+    end
+    if (found) begin
+      entry_holder[entry[4:0]] = holder;
+      entry_since[entry[4:0]] = model.requests[holder].ingress;
+    end else begin
+      entry_holder.delete(entry[4:0]);
     end
   endfunction
 

@@ -271,7 +271,9 @@ module libby_hn_tb;
   bit     write_in_flight;
   bit     read_in_flight;
   bit     was_link_up;
-  bit     clk_reset_alone;
+  bit     epoch_predicted;
+  bit     epoch_cleared;
+  int     epoch_steps;
   int     idle_request_credits;
   bit [1:0] epoch_before;
 
@@ -349,6 +351,8 @@ module libby_hn_tb;
     foreach (write_queue[i]) begin
       activity(write_queue[i].line, 1);
     end
+    entry_holder.delete();
+    line_ready.delete();
   endfunction
 
   // dirty tags and writes still inside the agent are lost, so the tag store and the L3 hold the current state
@@ -365,7 +369,18 @@ module libby_hn_tb;
     reset_end_cycle = cycle;
     idle_request_credits = 0;
     clear_counts();
-    epoch_before = epoch_seen;
+
+    // the epoch advances once at the end of each reset, from zero after a joint one
+    if (epoch_valid) begin
+      epoch_before = epoch_seen;
+      epoch_steps = 0;
+    end
+    if (epoch_cleared) begin
+      epoch_before = '0;
+      epoch_steps = 0;
+      epoch_cleared = 1'b0;
+    end
+    epoch_steps++;
     epoch_valid = 1'b0;
   endfunction
 
@@ -392,11 +407,12 @@ module libby_hn_tb;
     if (judged && !in_reset && !mesh_link_up && was_link_up) begin
       model.error("mesh_link_up fell outside a reset");
     end
-    if (judged && epoch_valid && clk_reset_alone) begin
-      if (epoch_seen != 2'(epoch_before + 1)) begin
-        model.error($sformatf("epoch %0d after a reset of rst_n alone, expected %0d", epoch_seen, 2'(epoch_before + 1)));
+    if (judged && epoch_valid && epoch_predicted) begin
+      if (epoch_seen != 2'(epoch_before + epoch_steps)) begin
+        model.error($sformatf("epoch %0d after %0d resets, expected %0d", epoch_seen, epoch_steps,
+                              2'(epoch_before + epoch_steps)));
       end
-      clk_reset_alone = 1'b0;
+      epoch_predicted = 1'b0;
     end
     was_link_up = judged && mesh_link_up;
   end
@@ -419,6 +435,96 @@ module libby_hn_tb;
     end
   end
 
+  // credit pulses and flits of the input channels since the link rose
+  localparam int REQ_IN = 0;
+  localparam int SNP_IN = 1;
+  localparam int RSP_IN = 2;
+  localparam int DAT_IN = 3;
+  int     link_pulses [4];
+  int     link_flits [4];
+  bit     link_counting;
+  longint link_rise_edge;
+  longint first_write_edge;
+
+  always @(negedge clk) begin
+    if (!mesh_link_up) begin
+      link_counting = 1'b0;
+    end else begin
+      if (!link_counting) begin
+        link_counting = 1'b1;
+        link_rise_edge = cycle;
+        first_write_edge = 0;
+        for (int k = 0; k < 4; k++) begin
+          link_pulses[k] = 0;
+          link_flits[k] = 0;
+        end
+      end
+      link_pulses[REQ_IN] += int'(mesh_req_in_crd);
+      link_pulses[SNP_IN] += int'(mesh_snp_in_crd);
+      link_pulses[RSP_IN] += int'(mesh_rsp_in_crd);
+      link_pulses[DAT_IN] += int'(mesh_dat_in_crd);
+      link_flits[REQ_IN] += int'(mesh_req_in_vld);
+      link_flits[SNP_IN] += int'(mesh_snp_in_vld);
+      link_flits[RSP_IN] += int'(mesh_rsp_in_vld);
+      link_flits[DAT_IN] += int'(mesh_dat_in_vld);
+      if (mesh_dat_in_vld && first_write_edge == 0) begin
+        first_write_edge = cycle;
+      end
+    end
+  end
+
+  // READs whose line and tags are in, judged against starve_bound while it is set
+  int     starve_bound;
+  int     starve_longest;
+  int     starve_lines;
+  int     starve_over;
+  longint starve_waited [bit [11:0]];
+  bit     starve_flagged [bit [11:0]];
+
+  always @(negedge clk) begin
+    bit [11:0] gone [$];
+    longint ready;
+    block_t block;
+    bit fetched;
+    foreach (line_ready[id]) begin
+      if (!model.requests.exists(id)) begin
+        gone.push_back(id);
+        continue;
+      end
+      block = block_of(model.requests[id].line);
+      ready = line_ready[id];
+      fetched = 1'b0;
+      if (response_sent.exists(block)) begin
+        fetched = response_sent[block] >= model.requests[id].ingress;
+      end
+      if (fetched) begin
+        ready = response_sent[block] + 1 > ready ? response_sent[block] + 1 : ready;
+      end else if ((model.requests[id].hit_known && !model.requests[id].hit) || model.fetch_open.exists(block)) begin
+        continue;
+      end
+      if (starve_bound > 0 && cycle - ready > starve_bound && !starve_flagged.exists(id)) begin
+        starve_flagged[id] = 1'b1;
+        starve_over++;
+        if (starve_over <= 3) begin
+          model.error($sformatf("READ %03x line %011x has waited %0d cycles for mesh_dat_out since its line and tags were in, bound %0d",
+                                id, model.requests[id].line, cycle - ready, starve_bound));
+        end
+      end
+      starve_waited[id] = cycle - ready;
+    end
+    foreach (gone[i]) begin
+      if (starve_waited.exists(gone[i])) begin
+        starve_lines++;
+        if (starve_waited[gone[i]] > starve_longest) begin
+          starve_longest = int'(starve_waited[gone[i]]);
+        end
+        starve_waited.delete(gone[i]);
+      end
+      starve_flagged.delete(gone[i]);
+      line_ready.delete(gone[i]);
+    end
+  end
+
   // pin changes, made between clock edges
   task automatic assert_clk_reset(int cycles);
     @(negedge clk);
@@ -428,7 +534,21 @@ module libby_hn_tb;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
     reset_stop = cycle + 2;
-    clk_reset_alone = aresetn;
+    epoch_predicted = aresetn;
+  endtask
+
+  // rst_n low for one clk period, falling at a fraction of a cycle after an edge, so that the reset is in
+  // effect at exactly one edge
+  task automatic pulse_clk_reset(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b0;
+    reset_start = cycle + 2;
+    reset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    #(period_ns);
+    rst_n = 1'b1;
+    reset_stop = cycle + 2;
+    epoch_predicted = aresetn;
   endtask
 
   // AXI signals change at a falling edge of clk while aclk is low, half a clk cycle before aclk rises
@@ -451,6 +571,29 @@ module libby_hn_tb;
     repeat (cycles) axi_tick();
     aresetn = 1'b1;
     areset_stop = acycle + 2;
+  endtask
+
+  // both pins low together for some aclk cycles, which clears the epoch as at power-up
+  task automatic assert_joint_reset(int cycles);
+    axi_tick();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    ctl_awvalid = 1'b0;
+    ctl_wvalid = 1'b0;
+    ctl_arvalid = 1'b0;
+    ctl_bready = 1'b0;
+    ctl_rready = 1'b0;
+    reset_start = cycle + 2;
+    reset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    areset_start = acycle + 2;
+    areset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    repeat (cycles) axi_tick();
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    reset_stop = cycle + 2;
+    areset_stop = acycle + 2;
+    epoch_predicted = 1'b1;
+    epoch_cleared = 1'b1;
   endtask
 
   // AXI4-Lite master; an access cut off by aresetn returns ABANDONED
@@ -808,6 +951,45 @@ module libby_hn_tb;
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(negedge clk);
   endtask
+
+  // stimulus not yet sent when a reset of the clk domain began
+  function automatic void drop_stimulus();
+    request_queue.delete();
+    write_queue.delete();
+    line_activity.delete();
+    foreach (snoop_plans[line]) begin
+      if (!snoop_plans[line].sent) begin
+        snoop_plans.delete(line);
+      end
+    end
+  endfunction
+
+  task automatic wait_link_up();
+    longint start;
+    start = cycle;
+    while (in_reset || !mesh_link_up) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        model.error("mesh_link_up did not rise within 2000 cycles of a reset");
+        finish_run_now();
+      end
+    end
+  endtask
+
+  // credits that the router holds at rest, as pulses less flits since the link rose
+  function automatic void check_link_credits(int request_slots, string after);
+    int held [4];
+    for (int k = 0; k < 4; k++) begin
+      held[k] = link_pulses[k] - link_flits[k];
+    end
+    $display("%s: %0d/%0d/%0d/%0d credit pulses on mesh_req_in/snp_in/rsp_in/dat_in since the link rose, %0d/%0d/%0d/%0d held at rest",
+             after, link_pulses[REQ_IN], link_pulses[SNP_IN], link_pulses[RSP_IN], link_pulses[DAT_IN], held[REQ_IN],
+             held[SNP_IN], held[RSP_IN], held[DAT_IN]);
+    if (held[REQ_IN] != request_slots || held[SNP_IN] != 8 || held[RSP_IN] != 8 || held[DAT_IN] != 8) begin
+      model.error($sformatf("after %s the router holds %0d/%0d/%0d/%0d credits at rest on mesh_req_in/snp_in/rsp_in/dat_in, expected %0d/8/8/8",
+                            after, held[REQ_IN], held[SNP_IN], held[RSP_IN], held[DAT_IN], request_slots));
+    end
+  endfunction
 
   function automatic bit quiet();
     return request_queue.size() == 0 && write_queue.size() == 0 && model.requests.num() == 0 &&
@@ -1747,14 +1929,7 @@ module libby_hn_tb;
         write_register(REG_COMMAND, 32'h1, 4'hF);
       end
     join
-    request_queue.delete();
-    write_queue.delete();
-    line_activity.delete();
-    foreach (snoop_plans[line]) begin
-      if (!snoop_plans[line].sent) begin
-        snoop_plans.delete(line);
-      end
-    end
+    drop_stimulus();
 
     // the first request after the reset misses, because the state clear dropped the dirty block
     stimulus::read(dirty);
@@ -2398,6 +2573,7 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+
   initial begin
     hn_tb_pkg::setup();
     model = new();
@@ -2423,7 +2599,9 @@ module libby_hn_tb;
     write_in_flight = 1'b0;
     read_in_flight = 1'b0;
     was_link_up = 1'b0;
-    clk_reset_alone = 1'b0;
+    epoch_predicted = 1'b0;
+    epoch_cleared = 1'b0;
+    epoch_steps = 0;
     idle_request_credits = 0;
     epoch_before = '0;
     scan_en = 1'b0;
