@@ -98,7 +98,8 @@
       "+test=limits",
       "+test=one_slice,hit_timing,registers,flush_race,reset_clk,flush_reset,reset_ctl",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=dat_starve"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2573,6 +2573,78 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // 90% READs, 5% CHECKs and 5% WRITEs, nine in ten over 300 blocks
+  function automatic line_t scarce_line();
+    int k;
+    if (chance(90)) begin
+      k = random_range(0, 299);
+      return stimulus::line_at(k % 4, 3 * (k / 4), 3000 + k, random_range(0, 3));
+    end
+    return stimulus::line_at(random_range(0, 3), random_range(0, 255), 3400 + random_range(0, 999), random_range(0, 3));
+  endfunction
+
+  task automatic scarce_traffic(int cycles);
+    longint stop;
+    int kind;
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      while (request_queue.size() < 2) begin
+        kind = random_range(0, 99);
+        if (kind < 90) begin
+          stimulus::read(scarce_line());
+        end else if (kind < 95) begin
+          stimulus::likely_check(scarce_line(), 1'b0);
+        end else begin
+          stimulus::write(scarce_line(), 16'(random32()));
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // traffic, then its READs answered once it stops
+  task automatic scarce_phase(int cycles, string credits);
+    starve_longest = 0;
+    starve_lines = 0;
+    starve_over = 0;
+    scarce_traffic(cycles);
+    wait_idle();
+    $display("dat_starve: %s on mesh_dat_out, %0d READs, longest wait %0d cycles from line and tags in to mesh_dat_out",
+             credits, starve_lines, starve_longest);
+    if (starve_over > 0) begin
+      model.error($sformatf("with %s on mesh_dat_out, %0d READs waited over %0d cycles, longest %0d", credits, starve_over,
+                            starve_bound, starve_longest));
+    end
+  endtask
+
+  // complete READ lines while mesh_dat_out credits are scarce; the run starts with one credit
+  task automatic test_dat_starve();
+    l3_latency_low = 8;
+    l3_latency_high = 16;
+    memory_latency = 10;
+    memory_latency_high = 40;
+
+    // at most 32 complete lines wait, and with one credit a line's round trip through the router and the
+    // agent's credit registers takes up to about 8 cycles, so a fair choice sends a complete line within
+    // 32 x 8 = 256 cycles, and the bound leaves more than twice that
+    starve_bound = 600;
+    scarce_phase(2000, "1 credit returned 1 to 3 cycles after each line");
+    settle();
+
+    // 16 credits, each returned 30 cycles after its line
+    assert_clk_reset(20);
+    drop_stimulus();
+    dat_out_slots = 16;
+    dat_out_return_low = 30;
+    dat_out_return_high = 30;
+    wait_link_up();
+    settle();
+    scarce_phase(1500, "16 credits, each returned 30 cycles after its line");
+    starve_bound = 0;
+    memory_latency_high = 0;
+    finish_run();
+  endtask
+
 
   initial begin
     hn_tb_pkg::setup();
@@ -2625,6 +2697,11 @@ module libby_hn_tb;
     if (test == "misses") begin
       req_out_slots = 4;
     end
+    if (test == "dat_starve") begin
+      dat_out_slots = 1;
+      dat_out_return_low = 1;
+      dat_out_return_high = 3;
+    end
     if (test == "random") begin
       rsp_out_slots = random_range(16, 24);
       dat_out_slots = random_range(16, 24);
@@ -2673,6 +2750,7 @@ module libby_hn_tb;
       "flush_reset": test_flush_reset();
       "hit_timing": test_hit_timing();
       "flush_race": test_flush_race();
+      "dat_starve": test_dat_starve();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run_now();
