@@ -99,7 +99,8 @@
       "+test=one_slice,hit_timing,registers,flush_race,reset_clk,flush_reset,reset_ctl",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=dat_starve"
+      "+test=dat_starve",
+      "+test=write_at_link_up"
     ]
   },
   "spec": "doc/interface.rst",

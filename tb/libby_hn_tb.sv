@@ -2645,6 +2645,34 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // a WRITE sent with the router's first mesh_dat_in credit after the link rises
+  function automatic void check_first_write(int writes, string after);
+    $display("write_at_link_up: after %s the first WRITE was taken %0d edges after mesh_link_up rose", after,
+             first_write_edge - link_rise_edge);
+    if (link_pulses[DAT_IN] != 8 + writes) begin
+      model.error($sformatf("after %s %0d WRITEs from the first credit on got %0d credit pulses on mesh_dat_in, expected %0d",
+                            after, writes, link_pulses[DAT_IN], 8 + writes));
+    end
+    check_link_credits(idle_request_credits, after);
+  endfunction
+
+  task automatic test_write_at_link_up();
+    if (tests[0] == test) begin
+      check_first_write(1, "power-up");
+    end
+    for (int round = 1; round <= 3; round++) begin
+      assert_clk_reset(20);
+      drop_stimulus();
+      for (int n = 0; n < round; n++) begin
+        stimulus::write(stimulus::line_at(n, 77 + round, 3500 + n, 2), 16'(random32()));
+      end
+      wait_link_up();
+      settle();
+      check_first_write(round, $sformatf("rst_n reset %0d", round));
+    end
+    finish_run();
+  endtask
+
 
   initial begin
     hn_tb_pkg::setup();
@@ -2710,6 +2738,9 @@ module libby_hn_tb;
     end
 
     // both resets together, as at power-up
+    if (test == "write_at_link_up") begin
+      stimulus::write(stimulus::line_at(0, 77, 3500, 2), 16'(random32()));
+    end
     repeat (8) axi_tick();
     rst_n = 1'b1;
     aresetn = 1'b1;
@@ -2751,6 +2782,7 @@ module libby_hn_tb;
       "hit_timing": test_hit_timing();
       "flush_race": test_flush_race();
       "dat_starve": test_dat_starve();
+      "write_at_link_up": test_write_at_link_up();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run_now();
