@@ -100,7 +100,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=dat_starve",
-      "+test=write_at_link_up"
+      "+test=write_at_link_up",
+      "+test=late_response"
     ]
   },
   "spec": "doc/interface.rst",

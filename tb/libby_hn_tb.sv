@@ -2673,6 +2673,122 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // resets in a row with no traffic between them, then the link comes up again
+  task automatic resets_in_row(bit joint, int resets);
+    for (int r = 0; r < resets; r++) begin
+      if (joint) begin
+        assert_joint_reset(10);
+      end else begin
+        assert_clk_reset(20);
+      end
+      wait_cycles(4);
+    end
+    drop_stimulus();
+    wait_link_up();
+    settle();
+  endtask
+
+  // a FETCH response that the memory keeps over resets and sends once a new FETCH holds its entry
+  task automatic late_fetch_case(bit joint, int resets, int base);
+    line_t kept;
+    line_t line;
+    int attempts;
+    string resets_name;
+    resets_name = joint ? "a joint reset" : $sformatf("%0d rst_n resets", resets);
+    kept = stimulus::line_at(2, 90, base, 1);
+    memory_keep = 1'b1;
+    stimulus::check(kept, 4'(random32()), 4'hF);
+    while (!late_fetch_held) begin
+      @(negedge clk);
+    end
+    wait_cycles(8);
+    resets_in_row(joint, resets);
+
+    // misses of other blocks, one at a time
+    late_fetch_armed = 1'b1;
+    attempts = 0;
+    while (late_fetch_armed && attempts < 40) begin
+      line = stimulus::line_at(attempts % 4, 100 + attempts, base + 1 + attempts, 0);
+      stimulus::check(line, 4'(random32()), 4'hF);
+      attempts++;
+      wait_idle();
+    end
+    if (late_fetch_armed) begin
+      late_fetch_armed = 1'b0;
+      late_fetch_held = 1'b0;
+      late_fetch.due = cycle;
+      memory_extra_responses.push_back(late_fetch);
+      wait_idle();
+      $display("late_response: no FETCH in %0d misses after %s took entry %02x[4:0], its response sent alone", attempts,
+               resets_name, late_fetch.entry);
+    end else begin
+      $display("late_response: FETCH response for entry %02x kept over %s, sent ahead of the response to FETCH %02x after %0d misses",
+               late_fetch.entry, resets_name, late_match_entry, attempts);
+      stimulus::passing_check(line);
+      wait_idle();
+    end
+    expect_register(REG_STALE_DROPS, count_stale, $sformatf("STALE_DROPS after a FETCH response kept over %s", resets_name));
+    settle();
+  endtask
+
+  // a snoop response that a core keeps over resets and sends once a new snooped READ holds its entry
+  task automatic late_snoop_case(bit joint, int resets, int base);
+    line_t kept;
+    line_t line;
+    int attempts;
+    string resets_name;
+    resets_name = joint ? "a joint reset" : $sformatf("%0d rst_n resets", resets);
+    kept = stimulus::line_at(1, 95, base, 2);
+    snoop_keep = 1'b1;
+    stimulus::snooped_read(kept, 1, 0, 0, 0, 0, 4'hF);
+    while (!late_snoop_held) begin
+      @(negedge clk);
+    end
+    wait_cycles(40);
+    resets_in_row(joint, resets);
+
+    // each new READ owes one response, which comes 60 cycles after its line and after its fetch
+    snoop_delay = 60;
+    late_snoop_armed = 1'b1;
+    attempts = 0;
+    while (late_snoop_armed && attempts < 40) begin
+      line = stimulus::line_at(attempts % 4, 140 + attempts, base + 1 + attempts, 1);
+      stimulus::snooped_read(line, 1, 0, 0, 0, 0, 4'hF);
+      attempts++;
+      wait_idle();
+    end
+    snoop_delay = 0;
+    if (late_snoop_armed) begin
+      late_snoop_armed = 1'b0;
+      late_snoop_held = 1'b0;
+      late_snoop.not_before = cycle;
+      snoop_queue.push_front(late_snoop);
+      wait_idle();
+      $display("late_response: no snooped READ in %0d after %s took entry %02x[4:0], its snoop response sent alone", attempts,
+               resets_name, late_snoop.entry);
+    end else begin
+      $display("late_response: snoop response for entry %02x kept over %s, sent while the READ of entry %02x owed one, after %0d READs",
+               late_snoop.entry, resets_name, late_match_entry, attempts);
+    end
+    expect_register(REG_STRAY_SNOOPS, count_stray, $sformatf("STRAY_SNOOPS after a snoop response kept over %s", resets_name));
+    settle();
+  endtask
+
+  task automatic test_late_response();
+    late_fetch_case(1'b0, 4, 3600);
+    late_snoop_case(1'b0, 4, 3700);
+    late_fetch_case(1'b0, 1, 3800);
+    late_snoop_case(1'b0, 1, 3900);
+    finish_run();
+  endtask
+
+  // answers kept over the power-up reset; no state of the agent can tell them from new ones
+  task automatic test_late_response_joint();
+    late_fetch_case(1'b1, 1, 3600);
+    late_snoop_case(1'b1, 1, 3700);
+    finish_run();
+  endtask
+
 
   initial begin
     hn_tb_pkg::setup();
@@ -2783,6 +2899,8 @@ module libby_hn_tb;
       "flush_race": test_flush_race();
       "dat_starve": test_dat_starve();
       "write_at_link_up": test_write_at_link_up();
+      "late_response": test_late_response();
+      "late_response_joint": test_late_response_joint();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run_now();
