@@ -101,7 +101,8 @@
       "+test=random +seed=2",
       "+test=dat_starve",
       "+test=write_at_link_up",
-      "+test=late_response"
+      "+test=late_response",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/interface.rst",

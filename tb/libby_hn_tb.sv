@@ -2789,6 +2789,47 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // rst_n low for one clk period in mid-traffic, at phases against snoop responses, fetch responses and flits
+  task automatic wait_for_flit(int kind, int limit);
+    int waited;
+    bit seen;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      case (kind)
+        0: seen = mesh_snp_in_vld;
+        1: seen = mesh_rsp_in_vld;
+        default: seen = mesh_req_out_vld || mesh_rsp_out_vld || mesh_dat_out_vld;
+      endcase
+    end while (!seen && waited < limit);
+  endtask
+
+  task automatic test_short_reset();
+    int request_slots;
+    real fractions [3] = '{0.5, 0.15, 0.85};
+    string kinds [3] = '{"a snoop response", "a fetch response", "an output flit"};
+    request_slots = idle_request_credits;
+    memory_latency = 20;
+    for (int k = 0; k < 6; k++) begin
+      fork
+        random_traffic(160, 4'hF, 4, 6, 40, 0);
+        begin
+          wait_cycles(40 + 7 * k);
+          wait_for_flit(k % 3, 200);
+          wait_cycles(k / 3);
+          pulse_clk_reset(fractions[k % 3]);
+        end
+      join
+      wait_link_up();
+      settle();
+      check_link_credits(request_slots, $sformatf("a one-cycle reset %0d cycles after %s, pin falling %0.2f into a cycle",
+                                                   k / 3 + 1, kinds[k % 3], fractions[k % 3]));
+    end
+    memory_latency = 10;
+    random_traffic(300, 4'hF, 4, 6, 20, 5);
+    finish_run();
+  endtask
 
   initial begin
     hn_tb_pkg::setup();
@@ -2901,6 +2942,7 @@ module libby_hn_tb;
       "write_at_link_up": test_write_at_link_up();
       "late_response": test_late_response();
       "late_response_joint": test_late_response_joint();
+      "short_reset": test_short_reset();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run_now();
