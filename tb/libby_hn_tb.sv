@@ -271,7 +271,9 @@ module libby_hn_tb;
   bit     write_in_flight;
   bit     read_in_flight;
   bit     was_link_up;
-  bit     clk_reset_alone;
+  bit     epoch_predicted;
+  bit     epoch_cleared;
+  int     epoch_steps;
   int     idle_request_credits;
   bit [1:0] epoch_before;
 
@@ -349,6 +351,8 @@ module libby_hn_tb;
     foreach (write_queue[i]) begin
       activity(write_queue[i].line, 1);
     end
+    entry_holder.delete();
+    line_ready.delete();
   endfunction
 
   // dirty tags and writes still inside the agent are lost, so the tag store and the L3 hold the current state
@@ -365,7 +369,18 @@ module libby_hn_tb;
     reset_end_cycle = cycle;
     idle_request_credits = 0;
     clear_counts();
-    epoch_before = epoch_seen;
+
+    // the epoch advances once at the end of each reset, from zero after a joint one
+    if (epoch_valid) begin
+      epoch_before = epoch_seen;
+      epoch_steps = 0;
+    end
+    if (epoch_cleared) begin
+      epoch_before = '0;
+      epoch_steps = 0;
+      epoch_cleared = 1'b0;
+    end
+    epoch_steps++;
     epoch_valid = 1'b0;
   endfunction
 
@@ -392,11 +407,12 @@ module libby_hn_tb;
     if (judged && !in_reset && !mesh_link_up && was_link_up) begin
       model.error("mesh_link_up fell outside a reset");
     end
-    if (judged && epoch_valid && clk_reset_alone) begin
-      if (epoch_seen != 2'(epoch_before + 1)) begin
-        model.error($sformatf("epoch %0d after a reset of rst_n alone, expected %0d", epoch_seen, 2'(epoch_before + 1)));
+    if (judged && epoch_valid && epoch_predicted) begin
+      if (epoch_seen != 2'(epoch_before + epoch_steps)) begin
+        model.error($sformatf("epoch %0d after %0d resets, expected %0d", epoch_seen, epoch_steps,
+                              2'(epoch_before + epoch_steps)));
       end
-      clk_reset_alone = 1'b0;
+      epoch_predicted = 1'b0;
     end
     was_link_up = judged && mesh_link_up;
   end
@@ -419,6 +435,96 @@ module libby_hn_tb;
     end
   end
 
+  // credit pulses and flits of the input channels since the link rose
+  localparam int REQ_IN = 0;
+  localparam int SNP_IN = 1;
+  localparam int RSP_IN = 2;
+  localparam int DAT_IN = 3;
+  int     link_pulses [4];
+  int     link_flits [4];
+  bit     link_counting;
+  longint link_rise_edge;
+  longint first_write_edge;
+
+  always @(negedge clk) begin
+    if (!mesh_link_up) begin
+      link_counting = 1'b0;
+    end else begin
+      if (!link_counting) begin
+        link_counting = 1'b1;
+        link_rise_edge = cycle;
+        first_write_edge = 0;
+        for (int k = 0; k < 4; k++) begin
+          link_pulses[k] = 0;
+          link_flits[k] = 0;
+        end
+      end
+      link_pulses[REQ_IN] += int'(mesh_req_in_crd);
+      link_pulses[SNP_IN] += int'(mesh_snp_in_crd);
+      link_pulses[RSP_IN] += int'(mesh_rsp_in_crd);
+      link_pulses[DAT_IN] += int'(mesh_dat_in_crd);
+      link_flits[REQ_IN] += int'(mesh_req_in_vld);
+      link_flits[SNP_IN] += int'(mesh_snp_in_vld);
+      link_flits[RSP_IN] += int'(mesh_rsp_in_vld);
+      link_flits[DAT_IN] += int'(mesh_dat_in_vld);
+      if (mesh_dat_in_vld && first_write_edge == 0) begin
+        first_write_edge = cycle;
+      end
+    end
+  end
+
+  // READs whose line and tags are in, judged against starve_bound while it is set
+  int     starve_bound;
+  int     starve_longest;
+  int     starve_lines;
+  int     starve_over;
+  longint starve_waited [bit [11:0]];
+  bit     starve_flagged [bit [11:0]];
+
+  always @(negedge clk) begin
+    bit [11:0] gone [$];
+    longint ready;
+    block_t block;
+    bit fetched;
+    foreach (line_ready[id]) begin
+      if (!model.requests.exists(id)) begin
+        gone.push_back(id);
+        continue;
+      end
+      block = block_of(model.requests[id].line);
+      ready = line_ready[id];
+      fetched = 1'b0;
+      if (response_sent.exists(block)) begin
+        fetched = response_sent[block] >= model.requests[id].ingress;
+      end
+      if (fetched) begin
+        ready = response_sent[block] + 1 > ready ? response_sent[block] + 1 : ready;
+      end else if ((model.requests[id].hit_known && !model.requests[id].hit) || model.fetch_open.exists(block)) begin
+        continue;
+      end
+      if (starve_bound > 0 && cycle - ready > starve_bound && !starve_flagged.exists(id)) begin
+        starve_flagged[id] = 1'b1;
+        starve_over++;
+        if (starve_over <= 3) begin
+          model.error($sformatf("READ %03x line %011x has waited %0d cycles for mesh_dat_out since its line and tags were in, bound %0d",
+                                id, model.requests[id].line, cycle - ready, starve_bound));
+        end
+      end
+      starve_waited[id] = cycle - ready;
+    end
+    foreach (gone[i]) begin
+      if (starve_waited.exists(gone[i])) begin
+        starve_lines++;
+        if (starve_waited[gone[i]] > starve_longest) begin
+          starve_longest = int'(starve_waited[gone[i]]);
+        end
+        starve_waited.delete(gone[i]);
+      end
+      starve_flagged.delete(gone[i]);
+      line_ready.delete(gone[i]);
+    end
+  end
+
   // pin changes, made between clock edges
   task automatic assert_clk_reset(int cycles);
     @(negedge clk);
@@ -428,7 +534,21 @@ module libby_hn_tb;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
     reset_stop = cycle + 2;
-    clk_reset_alone = aresetn;
+    epoch_predicted = aresetn;
+  endtask
+
+  // rst_n low for one clk period, falling at a fraction of a cycle after an edge, so that the reset is in
+  // effect at exactly one edge
+  task automatic pulse_clk_reset(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b0;
+    reset_start = cycle + 2;
+    reset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    #(period_ns);
+    rst_n = 1'b1;
+    reset_stop = cycle + 2;
+    epoch_predicted = aresetn;
   endtask
 
   // AXI signals change at a falling edge of clk while aclk is low, half a clk cycle before aclk rises
@@ -451,6 +571,29 @@ module libby_hn_tb;
     repeat (cycles) axi_tick();
     aresetn = 1'b1;
     areset_stop = acycle + 2;
+  endtask
+
+  // both pins low together for some aclk cycles, which clears the epoch as at power-up
+  task automatic assert_joint_reset(int cycles);
+    axi_tick();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    ctl_awvalid = 1'b0;
+    ctl_wvalid = 1'b0;
+    ctl_arvalid = 1'b0;
+    ctl_bready = 1'b0;
+    ctl_rready = 1'b0;
+    reset_start = cycle + 2;
+    reset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    areset_start = acycle + 2;
+    areset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    repeat (cycles) axi_tick();
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    reset_stop = cycle + 2;
+    areset_stop = acycle + 2;
+    epoch_predicted = 1'b1;
+    epoch_cleared = 1'b1;
   endtask
 
   // AXI4-Lite master; an access cut off by aresetn returns ABANDONED
@@ -808,6 +951,45 @@ module libby_hn_tb;
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(negedge clk);
   endtask
+
+  // stimulus not yet sent when a reset of the clk domain began
+  function automatic void drop_stimulus();
+    request_queue.delete();
+    write_queue.delete();
+    line_activity.delete();
+    foreach (snoop_plans[line]) begin
+      if (!snoop_plans[line].sent) begin
+        snoop_plans.delete(line);
+      end
+    end
+  endfunction
+
+  task automatic wait_link_up();
+    longint start;
+    start = cycle;
+    while (in_reset || !mesh_link_up) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        model.error("mesh_link_up did not rise within 2000 cycles of a reset");
+        finish_run_now();
+      end
+    end
+  endtask
+
+  // credits that the router holds at rest, as pulses less flits since the link rose
+  function automatic void check_link_credits(int request_slots, string after);
+    int held [4];
+    for (int k = 0; k < 4; k++) begin
+      held[k] = link_pulses[k] - link_flits[k];
+    end
+    $display("%s: %0d/%0d/%0d/%0d credit pulses on mesh_req_in/snp_in/rsp_in/dat_in since the link rose, %0d/%0d/%0d/%0d held at rest",
+             after, link_pulses[REQ_IN], link_pulses[SNP_IN], link_pulses[RSP_IN], link_pulses[DAT_IN], held[REQ_IN],
+             held[SNP_IN], held[RSP_IN], held[DAT_IN]);
+    if (held[REQ_IN] != request_slots || held[SNP_IN] != 8 || held[RSP_IN] != 8 || held[DAT_IN] != 8) begin
+      model.error($sformatf("after %s the router holds %0d/%0d/%0d/%0d credits at rest on mesh_req_in/snp_in/rsp_in/dat_in, expected %0d/8/8/8",
+                            after, held[REQ_IN], held[SNP_IN], held[RSP_IN], held[DAT_IN], request_slots));
+    end
+  endfunction
 
   function automatic bit quiet();
     return request_queue.size() == 0 && write_queue.size() == 0 && model.requests.num() == 0 &&
@@ -1747,14 +1929,7 @@ module libby_hn_tb;
         write_register(REG_COMMAND, 32'h1, 4'hF);
       end
     join
-    request_queue.delete();
-    write_queue.delete();
-    line_activity.delete();
-    foreach (snoop_plans[line]) begin
-      if (!snoop_plans[line].sent) begin
-        snoop_plans.delete(line);
-      end
-    end
+    drop_stimulus();
 
     // the first request after the reset misses, because the state clear dropped the dirty block
     stimulus::read(dirty);
@@ -2398,6 +2573,264 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // 90% READs, 5% CHECKs and 5% WRITEs, nine in ten over 300 blocks
+  function automatic line_t scarce_line();
+    int k;
+    if (chance(90)) begin
+      k = random_range(0, 299);
+      return stimulus::line_at(k % 4, 3 * (k / 4), 3000 + k, random_range(0, 3));
+    end
+    return stimulus::line_at(random_range(0, 3), random_range(0, 255), 3400 + random_range(0, 999), random_range(0, 3));
+  endfunction
+
+  task automatic scarce_traffic(int cycles);
+    longint stop;
+    int kind;
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      while (request_queue.size() < 2) begin
+        kind = random_range(0, 99);
+        if (kind < 90) begin
+          stimulus::read(scarce_line());
+        end else if (kind < 95) begin
+          stimulus::likely_check(scarce_line(), 1'b0);
+        end else begin
+          stimulus::write(scarce_line(), 16'(random32()));
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // traffic, then its READs answered once it stops
+  task automatic scarce_phase(int cycles, string credits);
+    starve_longest = 0;
+    starve_lines = 0;
+    starve_over = 0;
+    scarce_traffic(cycles);
+    wait_idle();
+    $display("dat_starve: %s on mesh_dat_out, %0d READs, longest wait %0d cycles from line and tags in to mesh_dat_out",
+             credits, starve_lines, starve_longest);
+    if (starve_over > 0) begin
+      model.error($sformatf("with %s on mesh_dat_out, %0d READs waited over %0d cycles, longest %0d", credits, starve_over,
+                            starve_bound, starve_longest));
+    end
+  endtask
+
+  // complete READ lines while mesh_dat_out credits are scarce; the run starts with one credit
+  task automatic test_dat_starve();
+    l3_latency_low = 8;
+    l3_latency_high = 16;
+    memory_latency = 10;
+    memory_latency_high = 40;
+
+    // at most 32 complete lines wait, and with one credit a line's round trip through the router and the
+    // agent's credit registers takes up to about 8 cycles, so a fair choice sends a complete line within
+    // 32 x 8 = 256 cycles, and the bound leaves more than twice that
+    starve_bound = 600;
+    scarce_phase(2000, "1 credit returned 1 to 3 cycles after each line");
+    settle();
+
+    // 16 credits, each returned 30 cycles after its line
+    assert_clk_reset(20);
+    drop_stimulus();
+    dat_out_slots = 16;
+    dat_out_return_low = 30;
+    dat_out_return_high = 30;
+    wait_link_up();
+    settle();
+    scarce_phase(1500, "16 credits, each returned 30 cycles after its line");
+    starve_bound = 0;
+    memory_latency_high = 0;
+    finish_run();
+  endtask
+
+  // a WRITE sent with the router's first mesh_dat_in credit after the link rises
+  function automatic void check_first_write(int writes, string after);
+    $display("write_at_link_up: after %s the first WRITE was taken %0d edges after mesh_link_up rose", after,
+             first_write_edge - link_rise_edge);
+    if (link_pulses[DAT_IN] != 8 + writes) begin
+      model.error($sformatf("after %s %0d WRITEs from the first credit on got %0d credit pulses on mesh_dat_in, expected %0d",
+                            after, writes, link_pulses[DAT_IN], 8 + writes));
+    end
+    check_link_credits(idle_request_credits, after);
+  endfunction
+
+  task automatic test_write_at_link_up();
+    if (tests[0] == test) begin
+      check_first_write(1, "power-up");
+    end
+    for (int round = 1; round <= 3; round++) begin
+      assert_clk_reset(20);
+      drop_stimulus();
+      for (int n = 0; n < round; n++) begin
+        stimulus::write(stimulus::line_at(n, 77 + round, 3500 + n, 2), 16'(random32()));
+      end
+      wait_link_up();
+      settle();
+      check_first_write(round, $sformatf("rst_n reset %0d", round));
+    end
+    finish_run();
+  endtask
+
+  // resets in a row with no traffic between them, then the link comes up again
+  task automatic resets_in_row(bit joint, int resets);
+    for (int r = 0; r < resets; r++) begin
+      if (joint) begin
+        assert_joint_reset(10);
+      end else begin
+        assert_clk_reset(20);
+      end
+      wait_cycles(4);
+    end
+    drop_stimulus();
+    wait_link_up();
+    settle();
+  endtask
+
+  // a FETCH response that the memory keeps over resets and sends once a new FETCH holds its entry
+  task automatic late_fetch_case(bit joint, int resets, int base);
+    line_t kept;
+    line_t line;
+    int attempts;
+    string resets_name;
+    resets_name = joint ? "a joint reset" : $sformatf("%0d rst_n resets", resets);
+    kept = stimulus::line_at(2, 90, base, 1);
+    memory_keep = 1'b1;
+    stimulus::check(kept, 4'(random32()), 4'hF);
+    while (!late_fetch_held) begin
+      @(negedge clk);
+    end
+    wait_cycles(8);
+    resets_in_row(joint, resets);
+
+    // misses of other blocks, one at a time
+    late_fetch_armed = 1'b1;
+    attempts = 0;
+    while (late_fetch_armed && attempts < 40) begin
+      line = stimulus::line_at(attempts % 4, 100 + attempts, base + 1 + attempts, 0);
+      stimulus::check(line, 4'(random32()), 4'hF);
+      attempts++;
+      wait_idle();
+    end
+    if (late_fetch_armed) begin
+      late_fetch_armed = 1'b0;
+      late_fetch_held = 1'b0;
+      late_fetch.due = cycle;
+      memory_extra_responses.push_back(late_fetch);
+      wait_idle();
+      $display("late_response: no FETCH in %0d misses after %s took entry %02x[4:0], its response sent alone", attempts,
+               resets_name, late_fetch.entry);
+    end else begin
+      $display("late_response: FETCH response for entry %02x kept over %s, sent ahead of the response to FETCH %02x after %0d misses",
+               late_fetch.entry, resets_name, late_match_entry, attempts);
+      stimulus::passing_check(line);
+      wait_idle();
+    end
+    expect_register(REG_STALE_DROPS, count_stale, $sformatf("STALE_DROPS after a FETCH response kept over %s", resets_name));
+    settle();
+  endtask
+
+  // a snoop response that a core keeps over resets and sends once a new snooped READ holds its entry
+  task automatic late_snoop_case(bit joint, int resets, int base);
+    line_t kept;
+    line_t line;
+    int attempts;
+    string resets_name;
+    resets_name = joint ? "a joint reset" : $sformatf("%0d rst_n resets", resets);
+    kept = stimulus::line_at(1, 95, base, 2);
+    snoop_keep = 1'b1;
+    stimulus::snooped_read(kept, 1, 0, 0, 0, 0, 4'hF);
+    while (!late_snoop_held) begin
+      @(negedge clk);
+    end
+    wait_cycles(40);
+    resets_in_row(joint, resets);
+
+    // each new READ owes one response, which comes 60 cycles after its line and after its fetch
+    snoop_delay = 60;
+    late_snoop_armed = 1'b1;
+    attempts = 0;
+    while (late_snoop_armed && attempts < 40) begin
+      line = stimulus::line_at(attempts % 4, 140 + attempts, base + 1 + attempts, 1);
+      stimulus::snooped_read(line, 1, 0, 0, 0, 0, 4'hF);
+      attempts++;
+      wait_idle();
+    end
+    snoop_delay = 0;
+    if (late_snoop_armed) begin
+      late_snoop_armed = 1'b0;
+      late_snoop_held = 1'b0;
+      late_snoop.not_before = cycle;
+      snoop_queue.push_front(late_snoop);
+      wait_idle();
+      $display("late_response: no snooped READ in %0d after %s took entry %02x[4:0], its snoop response sent alone", attempts,
+               resets_name, late_snoop.entry);
+    end else begin
+      $display("late_response: snoop response for entry %02x kept over %s, sent while the READ of entry %02x owed one, after %0d READs",
+               late_snoop.entry, resets_name, late_match_entry, attempts);
+    end
+    expect_register(REG_STRAY_SNOOPS, count_stray, $sformatf("STRAY_SNOOPS after a snoop response kept over %s", resets_name));
+    settle();
+  endtask
+
+  task automatic test_late_response();
+    late_fetch_case(1'b0, 4, 3600);
+    late_snoop_case(1'b0, 4, 3700);
+    late_fetch_case(1'b0, 1, 3800);
+    late_snoop_case(1'b0, 1, 3900);
+    finish_run();
+  endtask
+
+  // answers kept over the power-up reset; no state of the agent can tell them from new ones
+  task automatic test_late_response_joint();
+    late_fetch_case(1'b1, 1, 3600);
+    late_snoop_case(1'b1, 1, 3700);
+    finish_run();
+  endtask
+
+  // rst_n low for one clk period in mid-traffic, at phases against snoop responses, fetch responses and flits
+  task automatic wait_for_flit(int kind, int limit);
+    int waited;
+    bit seen;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      case (kind)
+        0: seen = mesh_snp_in_vld;
+        1: seen = mesh_rsp_in_vld;
+        default: seen = mesh_req_out_vld || mesh_rsp_out_vld || mesh_dat_out_vld;
+      endcase
+    end while (!seen && waited < limit);
+  endtask
+
+  task automatic test_short_reset();
+    int request_slots;
+    real fractions [3] = '{0.5, 0.15, 0.85};
+    string kinds [3] = '{"a snoop response", "a fetch response", "an output flit"};
+    request_slots = idle_request_credits;
+    memory_latency = 20;
+    for (int k = 0; k < 6; k++) begin
+      fork
+        random_traffic(160, 4'hF, 4, 6, 40, 0);
+        begin
+          wait_cycles(40 + 7 * k);
+          wait_for_flit(k % 3, 200);
+          wait_cycles(k / 3);
+          pulse_clk_reset(fractions[k % 3]);
+        end
+      join
+      wait_link_up();
+      settle();
+      check_link_credits(request_slots, $sformatf("a one-cycle reset %0d cycles after %s, pin falling %0.2f into a cycle",
+                                                   k / 3 + 1, kinds[k % 3], fractions[k % 3]));
+    end
+    memory_latency = 10;
+    random_traffic(300, 4'hF, 4, 6, 20, 5);
+    finish_run();
+  endtask
+
   initial begin
     hn_tb_pkg::setup();
     model = new();
@@ -2423,7 +2856,9 @@ module libby_hn_tb;
     write_in_flight = 1'b0;
     read_in_flight = 1'b0;
     was_link_up = 1'b0;
-    clk_reset_alone = 1'b0;
+    epoch_predicted = 1'b0;
+    epoch_cleared = 1'b0;
+    epoch_steps = 0;
     idle_request_credits = 0;
     epoch_before = '0;
     scan_en = 1'b0;
@@ -2447,6 +2882,11 @@ module libby_hn_tb;
     if (test == "misses") begin
       req_out_slots = 4;
     end
+    if (test == "dat_starve") begin
+      dat_out_slots = 1;
+      dat_out_return_low = 1;
+      dat_out_return_high = 3;
+    end
     if (test == "random") begin
       rsp_out_slots = random_range(16, 24);
       dat_out_slots = random_range(16, 24);
@@ -2455,6 +2895,9 @@ module libby_hn_tb;
     end
 
     // both resets together, as at power-up
+    if (test == "write_at_link_up") begin
+      stimulus::write(stimulus::line_at(0, 77, 3500, 2), 16'(random32()));
+    end
     repeat (8) axi_tick();
     rst_n = 1'b1;
     aresetn = 1'b1;
@@ -2495,6 +2938,11 @@ module libby_hn_tb;
       "flush_reset": test_flush_reset();
       "hit_timing": test_hit_timing();
       "flush_race": test_flush_race();
+      "dat_starve": test_dat_starve();
+      "write_at_link_up": test_write_at_link_up();
+      "late_response": test_late_response();
+      "late_response_joint": test_late_response_joint();
+      "short_reset": test_short_reset();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run_now();
