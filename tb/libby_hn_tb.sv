@@ -547,7 +547,9 @@ module libby_hn_tb;
     reset_stop = 64'h7FFF_FFFF_FFFF_FFFF;
     #(period_ns);
     rst_n = 1'b1;
-    reset_stop = cycle + 2;
+
+    // a reset seen at one edge is held for a second
+    reset_stop = cycle + 3;
     epoch_predicted = aresetn;
   endtask
 
