@@ -254,3 +254,55 @@ trees has not been run.
      - Give the inputs' minimum budgets the clock plan's skew and derates, and check them in flat timing.
      - xfer_final_10 (the hold repair's buffers after the global route); ``make flat-timing``, not yet run
 
+
+Faults found at the ports of the RTL
+------------------------------------
+
+These faults were found by running cases at the ports of ``libby_hn`` against the interface specification
+and the integration notes, after the layout of both partitions. Each row's bench run fails on the RTL
+before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The router grants one ``mesh_dat_out`` credit and returns it 1 to 3 cycles after each line, under a
+       stream of READs. Staged lines in entries 8 to 31 wait over 1,000 cycles while lines of low entries
+       keep leaving, because the staged line to read is the lowest entry and is read only in a cycle in
+       which no line arrives.
+     - serious
+     - Waiting lines are read in turn from after the last one read, and after a line passes them on the
+       last credit the next credit goes to a waiting line. The sender's fills and shared-fetch deliveries
+       also take turns.
+     - bench ``dat_starve``
+   * - P2
+     - A WRITE taken at the third edge after ``mesh_link_up`` rises frees a write merge slot in a cycle of
+       the slot announcement, and the slice queue's credit register gives one pulse for the two. The router
+       keeps 7 ``mesh_dat_in`` credits for 8 slots until the next reset.
+     - serious
+     - The slice queues count the pulses owed and send them in later cycles.
+     - bench ``write_at_link_up``
+   * - P3
+     - A FETCH response or snoop response issued before a reset arrives after the epoch has come round
+       again (four ``rst_n`` resets, or any joint reset) and is taken as the answer of a new entry with the
+       same number, which then answers or fills with another block's tags.
+     - serious
+     - At a reset of ``rst_n`` alone each entry keeps a record of the responses still owed to it and is not
+       given out again until they are in. A joint reset is the power-up reset and clears the records, so
+       responses issued before it must not arrive after it. The records cannot survive it, because the
+       flops start arbitrary at power-up and after scan shift.
+     - bench ``late_response`` (``rst_n`` alone); ``make bench-joint-reset`` (joint reset) fails, open
+   * - P4
+     - ``rst_n`` is low for one ``clk`` period in mid-traffic. The partitions register the top's reset once
+       more, so the top leaves reset while they still run on their old state: flits leave with the link
+       down, 9 credits are announced for 8 slots, and an entry is used twice.
+     - serious
+     - The top holds a reset seen at one edge for a second edge, so the partitions are reset at two edges
+       as well.
+     - bench ``short_reset``
