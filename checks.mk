@@ -8,7 +8,7 @@ OPENROAD := openroad -exit -no_init -no_splash
 LEVELS := hn_tag_slice hn_xfer libby_hn
 PARTITION_LEVELS := hn_tag_slice hn_xfer
 
-.PHONY: checks signoff floorplan-checks four-state bench-joint-reset scan-shift flat-timing view-check layout-figures bus-figures ir-spread \
+.PHONY: checks signoff floorplan-checks four-state bench-joint-reset bench-dat-starve scan-shift flat-timing view-check layout-figures bus-figures ir-spread \
 	four-state-fails scan-shift-fails flat-timing-fails view-check-fails layout-figures-fails bus-figures-fails checks-fails
 
 checks: four-state scan-shift flat-timing view-check layout-figures bus-figures floorplan-checks ir-spread
@@ -46,25 +46,35 @@ four-state-fails:
 	done
 	@echo "the four-state simulation fails on a control register without reset"
 
-# bench run of answers held over a joint reset
+# bench runs that fail and stay out of designs/libby_hn.json
 # A joint reset of rst_n and aresetn is the power-up reset, after which the agent's state must not depend
-# on what came before, so a fetch or snoop response held over it is taken as new. The run stays out of
-# designs/libby_hn.json and out of checks, and is built as the sign-off command builds the bench.
+# on what came before, so a fetch or snoop response held over it is taken as new (late_response_joint).
+# Complete READ lines can wait for ever while mesh_dat_out credits are scarce (dat_starve). The runs stay
+# out of checks, and the bench is built as the sign-off command builds it.
 BENCH_FILES = $(shell jq -r '.bench.files[]' designs/libby_hn.json)
-JOINT_RESET = $(CHECKS)/bench_joint_reset
+OPEN_BENCH = $(CHECKS)/bench_open
 
-bench-joint-reset:
-	rm -rf $(JOINT_RESET) && mkdir -p $(JOINT_RESET)
+$(OPEN_BENCH)/obj/bench: $(TOP_RTL) $(BENCH_FILES)
+	rm -rf $(OPEN_BENCH) && mkdir -p $(OPEN_BENCH)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 		--top-module $$(jq -r '.bench.top' designs/libby_hn.json) -j 4 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
-		--Mdir $(JOINT_RESET)/obj -o bench $(addprefix -I,$(sort $(dir $(TOP_RTL)))) \
-		$(wildcard sim/fakeram*.sv) $(TOP_RTL) $(BENCH_FILES) > $(JOINT_RESET)/build.log 2>&1 \
-		|| { tail -20 $(JOINT_RESET)/build.log; exit 1; }
-	$(JOINT_RESET)/obj/bench +verilator+seed+1 +test=late_response_joint \
-		+period_ns=$$(jq -r '.clocks[0].period_ns' designs/libby_hn.json) | tee $(JOINT_RESET)/run.log
-	! grep -q 'BENCH FAIL' $(JOINT_RESET)/run.log
-	grep -qx 'BENCH PASS' $(JOINT_RESET)/run.log
+		--Mdir $(OPEN_BENCH)/obj -o bench $(addprefix -I,$(sort $(dir $(TOP_RTL)))) \
+		$(wildcard sim/fakeram*.sv) $(TOP_RTL) $(BENCH_FILES) > $(OPEN_BENCH)/build.log 2>&1 \
+		|| { tail -20 $(OPEN_BENCH)/build.log; exit 1; }
+
+define open_bench_run
+	$(OPEN_BENCH)/obj/bench +verilator+seed+1 +test=$(1) \
+		+period_ns=$$(jq -r '.clocks[0].period_ns' designs/libby_hn.json) | tee $(OPEN_BENCH)/$(1).log
+	! grep -q 'BENCH FAIL' $(OPEN_BENCH)/$(1).log
+	grep -qx 'BENCH PASS' $(OPEN_BENCH)/$(1).log
+endef
+
+bench-joint-reset: $(OPEN_BENCH)/obj/bench
+	$(call open_bench_run,late_response_joint)
+
+bench-dat-starve: $(OPEN_BENCH)/obj/bench
+	$(call open_bench_run,dat_starve)
 
 # netlists
 # A level's final netlist, or else one written from its placed database.

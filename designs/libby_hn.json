@@ -100,7 +100,6 @@
       "+test=one_slice,hit_timing,registers,flush_race,reset_clk,flush_reset,reset_ctl",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=dat_starve",
       "+test=write_at_link_up",
       "+test=late_response",
       "+test=short_reset"

@@ -277,10 +277,10 @@ before its fix.
        keep leaving, because the staged line to read is the lowest entry and is read only in a cycle in
        which no line arrives.
      - serious
-     - Waiting lines are read in turn from after the last one read, and after a line passes them on the
-       last credit the next credit goes to a waiting line. The sender's fills and shared-fetch deliveries
-       also take turns.
-     - bench ``dat_starve``
+     - None yet. A choice in turn, from after the last line read, with the next credit for a waiting line
+       after one passes them, mended the case but corrupted tags in the bench's random traffic (a
+       WRITE_BLOCK with tags that the block never held), and was taken out.
+     - ``make bench-dat-starve`` fails, open
    * - P2
      - A WRITE taken at the third edge after ``mesh_link_up`` rises frees a write merge slot in a cycle of
        the slot announcement, and the slice queue's credit register gives one pulse for the two. The router
