@@ -277,9 +277,11 @@ before its fix.
        keep leaving, because the staged line to read is the lowest entry and is read only in a cycle in
        which no line arrives.
      - serious
-     - None yet. A choice in turn, from after the last line read, with the next credit for a waiting line
-       after one passes them, mended the case but corrupted tags in the bench's random traffic (a
-       WRITE_BLOCK with tags that the block never held), and was taken out.
+     - None in the RTL yet. A choice in turn, from after the last line read, with the next credit for a
+       waiting line after one passes them, mended the case, but the random run with seed 1 then failed the
+       reference model's WRITE_BLOCK check. That check compares the whole block against one fixed order of
+       merges of different lines, which the specification leaves free, and fails 7 of 150 random seeds
+       without the change too. The choice waits for the model's check to be made per line.
      - ``make bench-dat-starve`` fails, open
    * - P2
      - A WRITE taken at the third edge after ``mesh_link_up`` rises frees a write merge slot in a cycle of
