@@ -102,3 +102,4 @@ xfer_final_19,hn_xfer,signoff (SIGNOFF FAIL; routed ECO of 50dcb0e routed to 0 v
 top_trial20,libby_hn,global route (trial on the partitions' tree-stage views; taps and gates locked through the tree builder; target 657.1 -> 530.3 ps; files of ce09810),433.296x288.90,-0.0288,,0.0098,0 in every whole route,,,,top_final.rst
 top20,libby_hn,detailed route (stopped in its second pass for memory beside hn_xfer's routed ECO; views of slice_final_19 and xfer_final_19; files of ce09810),433.296x288.90,,,,0 in every whole route,23892 after the first pass,,,top_final.rst
 xfer_final_20,hn_xfer,signoff (SIGNOFF PASS and PASS with --release; routed ECO at b16c6ce with the placement's estimate for new nets; route of 99e900c; clean clone),104.76x224.91,0.0092,0.000,0.0041,0 (global route); 0 router violations,DRC LVS pass,9187,54.2,xfer_route.rst
+slice_final_20,hn_tag_slice,signoff (SIGNOFF PASS, 28 groups, at cf2cfee; slice RTL with the owed credit pulses; make handoff-level in a clean clone at 7a3b4ce),70.20x224.91,0.0297,0.000,0.0051,0 router violations,DRC LVS pass,3556,,slice_final_20.rst

@@ -5,18 +5,18 @@ hn_tag_slice,bench_l3_to_mesh_gbps,54.422
 hn_tag_slice,bench_mesh_to_l3_gbps,54.422
 hn_tag_slice,bench_request_per_cycle,1
 hn_tag_slice,bench_snoop_merge_per_cycle,1
-hn_tag_slice,cell_area_um2,3506.58
+hn_tag_slice,cell_area_um2,3556.44
 hn_tag_slice,core_area_um2,15155.9
 hn_tag_slice,die_area_um2,15788.7
 hn_tag_slice,excepted_endpoints,0
 hn_tag_slice,exceptions,2
-hn_tag_slice,hold_slack_ns,0.00504
+hn_tag_slice,hold_slack_ns,0.005053
 hn_tag_slice,period_ns,1.176
-hn_tag_slice,power_mw,34.28
-hn_tag_slice,setup_slack_ns,0.010837
-hn_tag_slice,synth_cells,17711
-hn_tag_slice,timed_endpoints,21360
-hn_tag_slice,wire_length_um,175467
+hn_tag_slice,power_mw,34.3086
+hn_tag_slice,setup_slack_ns,0.029732
+hn_tag_slice,synth_cells,18201
+hn_tag_slice,timed_endpoints,21392
+hn_tag_slice,wire_length_um,179538
 hn_xfer,bench_cycles,3234
 hn_xfer,bench_hit_latency_cycles,9
 hn_xfer,bench_l3_to_mesh_gbps,54.422

@@ -1,0 +1,40 @@
+slice_final_20: the slice on the RTL with owed credit pulses
+=============================================================
+
+The slice queues now count the credit pulses owed when a slot is freed in a cycle of the slot
+announcement (design review, P2). The slice was built again from synthesis with
+``make handoff-level LEVEL=hn_tag_slice NUM_CORES=6`` in a clean clone at 7a3b4ce, whose slice RTL,
+constraints and flow equal those of cf2cfee, and signed off there with
+``signoff run signoff/hn_tag_slice.toml -j 5 --record`` at cf2cfee::
+
+   [INFO FLW-0970] 1 endpoints under the max margin of 10 ps, 5 swaps.
+   [INFO FLW-0970] 9 endpoints under the min margin of 5 ps, 18 swaps.
+   [INFO FLW-0972] 0 threshold swaps on slew, 0 pins still over their limit.
+   worst slack max 29.73
+   worst slack min 5.05
+   SIGNOFF PASS hn_tag_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice_final_19 (b16c6ce)
+     - slice_final_20 (cf2cfee)
+   * - cells after synthesis
+     - 17,711
+     - 18,201
+   * - setup at SS
+     - +10.8 ps
+     - +29.7 ps
+   * - hold at FF
+     - +5.0 ps
+     - +5.1 ps
+   * - wire length
+     - 175,470 um
+     - 179,540 um
+   * - power
+     - 34.3 mW
+     - 34.3 mW
+
+The sign-off bench ran with the whole design's current RTL, in which ``hn_xfer`` and the top carry their
+own changes; neither has been laid out on it. ``signoff run --release`` was not run on slice_final_20.

@@ -29,17 +29,37 @@ routes them incrementally, each attempt in a session of its own (flow/lib/eco_ro
 detailed route that stops on a pin without an access point (DRT-1231) is started again with that pin's
 cell's nets routed too, which on `hn_xfer` routed to 0 violations at the second attempt.
 
+The RTL changed after those sign-offs for faults found by running cases at the ports against the
+interface specification (design review, P1 to P4). The slice queues now count the credit pulses owed when a
+slot is freed during the slot announcement (P2, `+test=write_at_link_up`), the top holds an `rst_n` reset
+seen at one `clk` edge for a second edge so that the partitions are reset with it (P4, `+test=short_reset`),
+and each tracker entry keeps a record of the responses owed to it over an `rst_n` reset and is not given out
+again until they are in (P3, `+test=late_response`; `hn_xfer` synthesises to 49,358 cells from 45,257). Each
+of those runs fails on the RTL before its change. Two cases stay open as failing runs outside the sign-off
+bench: a response issued before a joint reset of both pins is taken as new (`make bench-joint-reset`),
+because the joint reset is the power-up reset and no record can survive it, and complete READ lines starve
+while `mesh_dat_out` credits are scarce (`make bench-dat-starve`). A choice in turn mended the second, but
+the random run with seed 1 then failed the reference model's WRITE_BLOCK check, which compares a whole block
+against one fixed order of merges of different lines that the specification leaves free; the same check
+fails 7 of 150 random seeds on the current RTL, so the model's check is a known weakness of the bench.
+The bench, coverage and mutants pass on the RTL of 85b59fe, which later commits leave as it is (`signoff
+run --only lock,design,bench,coverage,mutants`). The tag slice was laid out again on its new RTL (slice_final_20,
+`make handoff-level` in a clean clone at 7a3b4ce, whose slice RTL equals cf2cfee's): SIGNOFF PASS with 28 groups at cf2cfee, setup +29.7 ps at SS and hold +5.1 ps at FF, 18,201 cells after
+synthesis (runs/slice_final_20.rst, picture runs/hn_tag_slice_final.png); `--release` was not run on it.
+`hn_xfer` and the top have not been laid out on the new RTL, so neither is signed off on it, and the
+top's rows in `signoff/pending` still describe top18.
+
 The build folders did not survive a change of machine, so both partitions were built again from
 synthesis in a new clean clone of main (`make handoff-level`, build folder empty at the start; routes of
 99e900c, ECO stage, final stage, views and hand-off at b16c6ce).
 
-The tag slice is **signed off**: slice_final_19 ends in SIGNOFF PASS with 28 groups at b16c6ce (and at
+On the RTL of b16c6ce the tag slice was signed off: slice_final_19 ends in SIGNOFF PASS with 28 groups at b16c6ce (and at
 ce09810), and again with the release bars (`signoff run --release`, 29 groups, at ce09810): setup +10.8 ps
 at SS, hold +5.0 ps at FF, 19,973 placed cells, 0.25% IR drop, the same figures as slice_final_18, so
 `--record` changed nothing in runs/signoff.csv (runs/slice_final_18.rst). Its final netlist's scan chain
 flushes (`make scan-shift-hn_tag_slice`).
 
-`hn_xfer` is **signed off**: xfer_final_20 (route of 99e900c, ECO stage and sign-off at b16c6ce) ends in
+On the RTL of b16c6ce `hn_xfer` was signed off: xfer_final_20 (route of 99e900c, ECO stage and sign-off at b16c6ce) ends in
 SIGNOFF PASS with 28 groups: setup +9.2 ps at SS, hold +4.1 ps at FF, no pin over the slew or capacitance
 limits, clock slew 37.2 ps at TT, port register skew 28.2 ps, 53,826 placed cells, utilisation 54.2%,
 0.35% IR drop, DRC and LVS clean, and again with the release bars (`signoff run --release`, 29 groups)
@@ -88,20 +108,20 @@ against 595 ps and 115.5 ps of skew against 100 ps; setup at SS is -120.1 ps on 
 write queue links; shift passes at SS.
 
 The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
-or a failing test, named in its commit. Five have been made since, all at the top: in `rtl/top/hn_l3_queue.sv`
+or a failing test, named in its commit. Eight have been made since. Five are at the top: in `rtl/top/hn_l3_queue.sv`
 two output entries (914751b, top_cts_4 missed by 168 ps), the replicated read select (8426d57,
 top_route_1), a valid copy beside each select copy (5a0e5e1, top_trial10 missed the copies by 48.7 ps) and
 the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the scan chain stages of
 `rtl/top/hn_scan_stage.sv` (763c71a, top_trial10 missed `scan_out[4]` by 249 ps). The bench, coverage
 (99.8% of lines, 99.3% of branches) and mutants (29 of 30, 19 of 20 in control) pass on 278a134, and the
-top's bench, coverage and gate-level simulation pass again in top18's sign-off.
+top's bench, coverage and gate-level simulation pass again in top18's sign-off. Three more mend the faults P2, P3 and P4 of the design review, each named by the bench run that fails before it (e690698, b092ab7, 2b55263).
 
-Closed: the function targets, coverage, mutants at both levels, the whole sign-off of both partitions
+Closed: the function targets, coverage, mutants at both levels, the whole sign-off of both partitions on the RTL of b16c6ce
 (SIGNOFF PASS at b16c6ce, and with the release bars: slice_final_19, xfer_final_20), a routed
 ECO that ends in a routed database (xfer_final_20), the top's DRC, LVS, power, grid, parasitics,
 constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the
 assembly's SLVT share, the scan flush of every level's final netlist (slice_final_19, xfer_final_20,
-top13), and the bus cycles on the routed top13. Open: a top built and signed off on the signed-off
+top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL; the two failing bench runs above (P1 and the joint reset of P3) and the reference model's WRITE_BLOCK check; a top built and signed off on the signed-off
 partitions' views (top20 was stopped in its detailed route, on xfer_final_19's views); the top's hold at
 FF, port register skew, clock slews at TT and slews (top18); the routed ECO and its clock balance at the
 top; `signoff run --release` of the top; insertion
@@ -123,7 +143,7 @@ tree-stage views),
 (xfer_final_7, detailed route without violations), `hn_xfer_final13_grt.png` (xfer_final_13 after its
 global route stage, files of 85b16a3, taken back), `hn_xfer_pinface_grt.png` (xfer_pinface_2 after its
 global route stage, staging memories on opposite edges), `hn_xfer_final10_cts.png` (xfer_final_10 after
-its tree, files of 7a623de), `hn_tag_slice_final.png` (slice_final_18, final database, signed off; slice_final_19 is the same database built again), `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial
+its tree, files of 7a623de), `hn_tag_slice_final.png` (slice_final_20, final database, signed off on the current RTL), `libby_hn_trial10_cts.png` (top_trial10 after its tree, trial
 views), `hn_tag_slice_congestion.png` (global route of slice_final_1), `hn_xfer_grt.png` (global route of
 xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4, the deeper bands) and
 `hn_tag_slice_place.png` (slice_place_5).
@@ -134,8 +154,8 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +10.8 ps; hn_xfer +9.2 ps; top +15.8 ps; assembly -120.1 ps (flat: the message bus `msg_tag[22]` from `u_slice0` into `u_xfer` through a 470 um route, see Status) | slice_final_19; xfer_final_20; top18; flat timing of top18 with slice_final_16 and xfer_final_14 | b16c6ce; b16c6ce; 51c50c8 | met at every level, open in the assembly |
-| hold at FF | 0 | slice +5.0 ps; hn_xfer +4.1 ps; top -52.3 ps on 42 endpoints (the write queue's shift links); assembly -52.3 ps (flat, the same links) | slice_final_19; xfer_final_20; top18; flat timing as above | b16c6ce; b16c6ce; 51c50c8 | met in both partitions, open at the top |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +29.7 ps; hn_xfer +9.2 ps; top +15.8 ps; assembly -120.1 ps (flat: the message bus `msg_tag[22]` from `u_slice0` into `u_xfer` through a 470 um route, see Status) | slice_final_20; xfer_final_20 (RTL before P3 and P4); top18; flat timing of top18 with slice_final_16 and xfer_final_14 | cf2cfee; b16c6ce; 51c50c8 | met at every level, open in the assembly |
+| hold at FF | 0 | slice +5.1 ps; hn_xfer +4.1 ps; top -52.3 ps on 42 endpoints (the write queue's shift links); assembly -52.3 ps (flat, the same links) | slice_final_20; xfer_final_20 (RTL before P3 and P4); top18; flat timing as above | cf2cfee; b16c6ce; 51c50c8 | met in both partitions, open at the top |
 | utilisation | 52% slice, 50% hn_xfer | 51.6% and 49.6% placed; 53.7% (slice) and 53.6% (hn_xfer) final | slice_final_15, xfer_final_12 (`make layout-figures` on top16's assembly) | e911a0b, b08a911 | met placed, open final |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.500 | top16 (routed, `make layout-figures`) | b08a911 | met |
