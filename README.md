@@ -161,12 +161,12 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.500 | top16 (routed, `make layout-figures`) | b08a911 | met |
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | 115.5 ps and 604.4 ps from the corner pin at SS, each partition's own sinks spread over 54 to 77 ps (100.2 and 601.9 ps on top16, 225.0 and 645.6 ps on top13); the clock plan budgets 215 + 365 ps and 80 ps | flat timing of top18 with slice_final_16 and xfer_final_14 | 51c50c8; 39d6441 | open |
 | SLVT share | at most 28% of cells | assembly 8.7% of 174,386 cells (slice 9.7%, hn_xfer 9.7%, top 5.3%) | top16, slice_final_15, xfer_final_12 (`make layout-figures`) | b08a911; e911a0b | met |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.25% (slice_final_19), hn_xfer 0.35% (xfer_final_20); top 9.76% on VDD and 10.63% on VSS at sign-off (10.63% again with version 1.6d), whose solver takes each partition's current in at one node a pin; 0.84% and 1.03% by `make ir-spread`, which stands in | slice_final_19, xfer_final_20, top18 | b16c6ce, b16c6ce, 51c50c8 | met in the partitions; the top by the stand-in check, open as a tool item |
-| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_19); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_20); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_19; xfer_final_20; top18 | b16c6ce; b16c6ce; 51c50c8 | met |
-| line and branch coverage | 90% | top 99.8%, 99.3%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (coverage passes again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only coverage`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
-| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 19 of 20; slice 100%, 90% in control; hn_xfer 93.3%, 95% (mutants pass again in slice_final_11 and xfer_final_7, same RTL) | `signoff --only mutants`; slice_final_9; xfer_final_6 | 278a134; 0cba663; e080fca | met |
-| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists (slice_final_19, xfer_final_20; before them slice_final_18, xfer_final_18), 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; b16c6ce | met |
-| no unknown control output after reset | none | none of 16 in 588 cycles | `make four-state` | 5a0e5e1 | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.24% (slice_final_20), hn_xfer 0.35% (xfer_final_20, RTL before P3 and P4); top 9.76% on VDD and 10.63% on VSS at sign-off (10.63% again with version 1.6d), whose solver takes each partition's current in at one node a pin; 0.84% and 1.03% by `make ir-spread`, which stands in | slice_final_20, xfer_final_20, top18 | cf2cfee, b16c6ce, 51c50c8 | met in the partitions; the top by the stand-in check, open as a tool item |
+| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_20); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_20; xfer_final_20; top18 | cf2cfee; b16c6ce; 51c50c8 | met |
+| line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (on the RTL before P3 and P4) | `signoff --only coverage` (run at 85b59fe); slice_final_20; xfer_final_6 | 85b59fe; cf2cfee; e080fca | met |
+| mutants caught | 85% (26 of 30), 70% in control | top 28 of 30, 19 of 20; slice 29 of 30, 19 of 20; hn_xfer 93.3%, 95% (on the RTL before P3 and P4) | `signoff --only mutants` (run at 85b59fe); slice_final_20; xfer_final_6 | 85b59fe; cf2cfee; e080fca | met |
+| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists (slice_final_19, xfer_final_20; before them slice_final_18, xfer_final_18), 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; b16c6ce | met on those netlists; not run on slice_final_20's |
+| no unknown control output after reset | none | none of 16 in 588 cycles (5a0e5e1); passes again in CI | `make four-state` | 5a0e5e1; eefed7c | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
 | cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 174,386 in the routed assembly of top16 with slice_final_15 and xfer_final_12 (the cells that the SLVT share counts; 182,656 in top13's), 8,324 of them hold buffers by name (4 x 849, 2,081 and 2,847); the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top16 | bb7b2ef; b08a911 | estimate exceeded |
 | hold buffers (no target) | as few as the clocks allow | counted by instance name in the final databases, HB4xp67 since 223503e: slice 792 (slice_final_18; 849 in slice_final_15 and slice_final_16); hn_xfer 2,496 (xfer_final_20; 2,495 in xfer_final_18, 2,207 in xfer_final_14); top 3,801 (top18, by `scripts/cell_split.py`; 2,847 in top16); earlier with BUFx2: slice 1,303 (slice_final_14), hn_xfer 5,847 after the tree and about 1,560 more at the global route (xfer_final_10); top 6,341 at the tree as printed (top13). The repair's printed count can cover only its last pass | slice_final_16; xfer_final_14; top18, top16; slice_final_14; xfer_final_10; top13 | 39d6441; b08a911; ad6331e; 7a623de; 278a134 | recorded |
