@@ -212,12 +212,22 @@ package hn_reference_pkg;
       return arch_data[line];
     endfunction
 
+    // Tags that each line of a block has held, kept per line: the interface specification orders the
+    // merges of one line but leaves merges of different lines of a block in any order, so a block's tags
+    // are only checked line by line where the model has lost track of a set.
     function void note_version(block_t block, bit [63:0] tags);
-      versions[mix64({24'h0, block}) ^ tags] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        versions[mix64({22'h0, 2'(i), block}) ^ {48'h0, tags[16*i +: 16]}] = 1'b1;
+      end
     endfunction
 
     function bit seen_version(block_t block, bit [63:0] tags);
-      return versions.exists(mix64({24'h0, block}) ^ tags);
+      for (int i = 0; i < 4; i++) begin
+        if (!versions.exists(mix64({22'h0, 2'(i), block}) ^ {48'h0, tags[16*i +: 16]})) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
     endfunction
 
     function int find_way(int slice, int set, block_t block);
@@ -625,7 +635,7 @@ package hn_reference_pkg;
               error($sformatf("WRITE_BLOCK of block %010x, which is neither a dirty victim nor flushed", block));
             end
           end else if (!seen_version(block, tags)) begin
-            error($sformatf("WRITE_BLOCK of block %010x with tags %016x that the block never held", block, tags));
+            error($sformatf("WRITE_BLOCK of block %010x with tags %016x, a line of which that line never held", block, tags));
           end
         end
         OP_WRITE_MASKED: begin
