@@ -8,7 +8,7 @@ OPENROAD := openroad -exit -no_init -no_splash
 LEVELS := hn_tag_slice hn_xfer libby_hn
 PARTITION_LEVELS := hn_tag_slice hn_xfer
 
-.PHONY: checks signoff floorplan-checks four-state bench-joint-reset bench-dat-starve scan-shift flat-timing view-check layout-figures bus-figures ir-spread \
+.PHONY: checks signoff floorplan-checks four-state bench-joint-reset scan-shift flat-timing view-check layout-figures bus-figures ir-spread \
 	four-state-fails scan-shift-fails flat-timing-fails view-check-fails layout-figures-fails bus-figures-fails checks-fails
 
 checks: four-state scan-shift flat-timing view-check layout-figures bus-figures floorplan-checks ir-spread
@@ -49,8 +49,7 @@ four-state-fails:
 # bench runs that fail and stay out of designs/libby_hn.json
 # A joint reset of rst_n and aresetn is the power-up reset, after which the agent's state must not depend
 # on what came before, so a fetch or snoop response held over it is taken as new (late_response_joint).
-# Complete READ lines can wait for ever while mesh_dat_out credits are scarce (dat_starve). The runs stay
-# out of checks, and the bench is built as the sign-off command builds it.
+# The run stays out of checks, and the bench is built as the sign-off command builds it.
 BENCH_FILES = $(shell jq -r '.bench.files[]' designs/libby_hn.json)
 OPEN_BENCH = $(CHECKS)/bench_open
 
@@ -72,9 +71,6 @@ endef
 
 bench-joint-reset: $(OPEN_BENCH)/obj/bench
 	$(call open_bench_run,late_response_joint)
-
-bench-dat-starve: $(OPEN_BENCH)/obj/bench
-	$(call open_bench_run,dat_starve)
 
 # netlists
 # A level's final netlist, or else one written from its placed database.

@@ -43,6 +43,7 @@
       "rtl/xfer/hn_xfer_entry.sv",
       "rtl/xfer/hn_xfer_message.sv",
       "rtl/xfer/hn_xfer_pick_first.sv",
+      "rtl/xfer/hn_xfer_pick_next.sv",
       "rtl/xfer/hn_xfer_request.sv",
       "rtl/xfer/hn_xfer_response.sv",
       "rtl/xfer/hn_xfer_select.sv",

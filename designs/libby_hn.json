@@ -26,6 +26,7 @@
     "rtl/xfer/hn_xfer_entry.sv",
     "rtl/xfer/hn_xfer_message.sv",
     "rtl/xfer/hn_xfer_pick_first.sv",
+    "rtl/xfer/hn_xfer_pick_next.sv",
     "rtl/xfer/hn_xfer_request.sv",
     "rtl/xfer/hn_xfer_response.sv",
     "rtl/xfer/hn_xfer_select.sv",
@@ -102,7 +103,8 @@
       "+test=random +seed=2",
       "+test=write_at_link_up",
       "+test=late_response",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=dat_starve"
     ]
   },
   "spec": "doc/interface.rst",

@@ -277,12 +277,10 @@ before its fix.
        keep leaving, because the staged line to read is the lowest entry and is read only in a cycle in
        which no line arrives.
      - serious
-     - None in the RTL yet. A choice in turn, from after the last line read, with the next credit for a
-       waiting line after one passes them, mended the case, but the random run with seed 1 then failed the
-       reference model's WRITE_BLOCK check. That check compares the whole block against one fixed order of
-       merges of different lines, which the specification leaves free, and fails 7 of 150 random seeds
-       without the change too. The choice waits for the model's check to be made per line.
-     - ``make bench-dat-starve`` fails, open
+     - Waiting lines are read in turn, starting after the last one read, and after a line passes them on the
+       last credit the next credit goes to a waiting line; the sender's fills and shared-fetch deliveries are
+       chosen in turn too (``hn_xfer_pick_next``).
+     - bench ``dat_starve``
    * - P2
      - A WRITE taken at the third edge after ``mesh_link_up`` rises frees a write merge slot in a cycle of
        the slot announcement, and the slice queue's credit register gives one pulse for the two. The router

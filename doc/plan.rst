@@ -112,7 +112,9 @@ credits on ``mesh_rsp_out`` for one CHECK a cycle.
 The staging buffer holds 64 lines and the tracker 32 entries, so a line always finds a slot, and
 ``hn_xfer`` takes a line from ``l3_rd`` every cycle. Lines whose tags and snoop responses are complete and
 that hold a ``mesh_dat_out`` credit pass staging without a write and a read, which leaves the single SRAM
-port for lines that wait.
+port for lines that wait. Waiting lines are read in turn, starting after the last one read, and after a
+line passes them on the last credit the next credit goes to a waiting line, so none waits for ever while
+credits return.
 
 The macro area is 4,565 um2 for a slice and 3,112 um2 for ``hn_xfer``, from the kit's abstracts. The
 outlines follow from the synthesised cell area at the specification's utilisations of 52% for the slice

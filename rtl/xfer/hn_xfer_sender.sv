@@ -96,6 +96,7 @@ module hn_xfer_sender #(
   logic [ENTRIES-1:0] grant;
   logic [4:0]         grant_index;
   logic               any_request;
+  logic               progress;
   logic               send_valid;
   logic               previous_valid;
   logic [ENTRIES-1:0] send_select;
@@ -123,11 +124,16 @@ module hn_xfer_sender #(
   assign blocked = (send_select & {ENTRIES{send_valid}}) | (previous_select & {ENTRIES{previous_valid}});
   assign any_request = (request_q & ~blocked) != '0;
 
-  hn_xfer_pick_first #(
+  hn_xfer_pick_next #(
     .WIDTH(ENTRIES)
   ) u_pick (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .request(request_q & ~blocked),
-    .grant(grant)
+    .grant(grant),
+    .advance(progress),
+    .served(send_select)
   );
 
   hn_xfer_encode #(
@@ -204,6 +210,9 @@ module hn_xfer_sender #(
   assign fill_now = committing & ((send_select & fill_ok) != '0);
   assign sent = fill_now | merge_send;
 
+  // the turn passes only on a fill or a serve, so a pick that finds its slot taken keeps its place
+  assign progress = committing & ((send_select & (serve_want | fill_ok)) != '0);
+
   assign commit_take = send_select & {ENTRIES{committing}};
   assign fill_take = send_select & {ENTRIES{fill_now}};
   assign fill_pick_valid = fill_now;
@@ -213,11 +222,16 @@ module hn_xfer_sender #(
   // one request that shares the block gets its tags
   logic [ENTRIES-1:0] serve_grant;
 
-  hn_xfer_pick_first #(
+  hn_xfer_pick_next #(
     .WIDTH(ENTRIES)
   ) u_pick_serve (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .request(serve_candidate),
-    .grant(serve_grant)
+    .grant(serve_grant),
+    .advance(serve_valid),
+    .served(serve_grant)
   );
 
   assign serve_empty = serve_candidate == '0;

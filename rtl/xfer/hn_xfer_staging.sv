@@ -69,29 +69,35 @@ module hn_xfer_staging #(
   assign line_valid = arrival_valid & (arrival_entry[6:5] == epoch);
   assign line_entry = arrival_entry[4:0];
 
-  // a complete line with a credit leaves at once, unless a line read from the
-  // buffer takes the output in this cycle
+  // a complete line with a credit leaves at once, unless a line read from the buffer takes the output
+  // in this cycle. While staged lines wait, a read goes with it when a second credit is held.
   logic       accepted;
   logic       direct;
   logic       write;
+  logic       read_wait;
   logic       read_issue;
   logic       held_valid;
   logic [4:0] held_entry;
+  logic       passed;
   logic [7:0] credits;
   logic       credit_q;
-  logic       taken_q;
+  logic [1:0] taken_q;
   logic       credit_ok;
+  logic       credit_two;
   logic       gated_clk_credit;
 
-  // the credit of a line sent or read is taken from the count one cycle later
+  // the credits of lines sent or read are taken from the count one cycle later
   assign credit_ok = credits > 8'(taken_q);
+  assign credit_two = credits > 8'(taken_q) + 8'd1;
   assign accepted = line_accept != '0;
-  assign direct = (line_complete != '0) & credit_ok & ~held_valid;
+
+  // once a line has gone out past waiting staged lines, the next credit goes to a staged line
+  assign direct = (line_complete != '0) & credit_ok & ~held_valid & (~passed | credit_two);
   assign write = accepted & ~direct;
 
   hn_clock_gate u_gate_credit (
     .clk(clk),
-    .enable(reset | lo_credit | credit_q | direct | read_issue | taken_q),
+    .enable(reset | lo_credit | credit_q | direct | (read_wait & credit_ok) | (taken_q != 2'd0)),
     .scan_en(scan_en),
     .gated_clk(gated_clk_credit)
   );
@@ -99,24 +105,34 @@ module hn_xfer_staging #(
   always_ff @(posedge gated_clk_credit) begin
     if (reset) begin
       credit_q <= 1'b0;
-      taken_q <= 1'b0;
+      taken_q <= 2'd0;
       credits <= 8'd0;
     end else begin
       credit_q <= lo_credit;
-      taken_q <= direct | read_issue;
+      taken_q <= 2'(direct) + 2'(read_issue);
       credits <= credits + 8'(credit_q) - 8'(taken_q);
     end
   end
 
-  // staged line to read, only in a cycle with no line arriving
+  // staged line to read, in turn after the last one read, in a cycle with no line to write
+  logic [ENTRIES-1:0] read_request;
   logic [ENTRIES-1:0] read_grant;
   logic [4:0]         read_index;
 
-  hn_xfer_pick_first #(
+  // the entry read in the last cycle still shows ready
+  assign read_request = read_ready & ~read_take;
+  assign read_wait = read_request != '0;
+
+  hn_xfer_pick_next #(
     .WIDTH(ENTRIES)
   ) u_pick_read (
-    .request(read_ready),
-    .grant(read_grant)
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .request(read_request),
+    .grant(read_grant),
+    .advance(held_valid),
+    .served(read_take)
   );
 
   hn_xfer_encode #(
@@ -127,8 +143,7 @@ module hn_xfer_staging #(
     .index(read_index)
   );
 
-  assign read_issue = (read_ready != '0) & ~arrival_valid & credit_ok;
-  assign read_take = read_grant & {ENTRIES{read_issue}};
+  assign read_issue = read_wait & ((~accepted & credit_ok) | (direct & credit_two));
 
   // staging buffer, one line a cycle in or out
   logic         buffer_enable;
@@ -163,7 +178,7 @@ module hn_xfer_staging #(
 
   hn_clock_gate u_gate_held (
     .clk(clk),
-    .enable(reset | read_issue | held_valid | arrival_valid | staged_valid | ev_stale_line),
+    .enable(reset | (read_wait & credit_ok) | held_valid | passed | arrival_valid | staged_valid | ev_stale_line),
     .scan_en(scan_en),
     .gated_clk(gated_clk_held)
   );
@@ -171,10 +186,12 @@ module hn_xfer_staging #(
   always_ff @(posedge gated_clk_held) begin
     if (reset) begin
       held_valid <= 1'b0;
+      passed <= 1'b0;
       staged_valid <= 1'b0;
       ev_stale_line <= 1'b0;
     end else begin
       held_valid <= read_issue;
+      passed <= read_wait & ~read_issue & (passed | direct);
       staged_valid <= write;
       ev_stale_line <= arrival_valid & ~accepted;
     end
@@ -195,11 +212,12 @@ module hn_xfer_staging #(
   assign out_take = held_valid | direct;
   assign out_entry = held_valid ? held_entry : arrival_entry[4:0];
 
-  // the entry learns one cycle later that its line was written or sent
+  // the entry learns one cycle later that its line was written, read or sent
   for (genvar e = 0; e < ENTRIES; e++) begin : g_out
     assign out_select[e] = out_entry == 5'(e);
     assign entry_fields[28*e +: 28] = {entry_tags[16*e +: 16], entry_id[12*e +: 12]};
     assign staged_take[e] = staged_valid & (staged_entry == 5'(e));
+    assign read_take[e] = held_valid & (held_entry == 5'(e));
     assign sent_take[e] = lo_valid & (sent_entry == 5'(e));
   end
 
