@@ -30,20 +30,22 @@ detailed route that stops on a pin without an access point (DRT-1231) is started
 cell's nets routed too, which on `hn_xfer` routed to 0 violations at the second attempt.
 
 The RTL changed after those sign-offs for faults found by running cases at the ports against the
-interface specification (design review, P1 to P4). The slice queues now count the credit pulses owed when a
-slot is freed during the slot announcement (P2, `+test=write_at_link_up`), the top holds an `rst_n` reset
-seen at one `clk` edge for a second edge so that the partitions are reset with it (P4, `+test=short_reset`),
-and each tracker entry keeps a record of the responses owed to it over an `rst_n` reset and is not given out
-again until they are in (P3, `+test=late_response`; `hn_xfer` synthesises to 49,358 cells from 45,257). Each
-of those runs fails on the RTL before its change. Two cases stay open as failing runs outside the sign-off
-bench: a response issued before a joint reset of both pins is taken as new (`make bench-joint-reset`),
-because the joint reset is the power-up reset and no record can survive it, and complete READ lines starve
-while `mesh_dat_out` credits are scarce (`make bench-dat-starve`). A choice in turn mended the second, but
-the random run with seed 1 then failed the reference model's WRITE_BLOCK check, which compares a whole block
-against one fixed order of merges of different lines that the specification leaves free; the same check
-fails 7 of 150 random seeds on the current RTL, so the model's check is a known weakness of the bench.
-The bench, coverage and mutants pass on the RTL of 85b59fe, which later commits leave as it is (`signoff
-run --only lock,design,bench,coverage,mutants`). The tag slice was laid out again on its new RTL (slice_final_20,
+interface specification (design review, P1 to P4). Staged READ lines, the sender's fills and shared-fetch
+deliveries are now chosen in turn, and after a line passes waiting lines on the last `mesh_dat_out` credit
+the next credit goes to a waiting line (P1, `+test=dat_starve`). The slice queues count the credit pulses
+owed when a slot is freed during the slot announcement (P2, `+test=write_at_link_up`), the top holds an
+`rst_n` reset seen at one `clk` edge for a second edge so that the partitions are reset with it (P4,
+`+test=short_reset`), and each tracker entry keeps a record of the responses owed to it over an `rst_n`
+reset and is not given out again until they are in (P3, `+test=late_response`). Each of those runs fails on
+the RTL before its change. One case stays open as a failing run outside the sign-off bench: a response
+issued before a joint reset of both pins is taken as new (`make bench-joint-reset`), because the joint
+reset is the power-up reset and no record can survive it. The reference model checks a WRITE_BLOCK of a set
+whose contents it has lost track of line by line, against the tags that each line has held, since the
+specification leaves the order of merges into different lines of a block free; with the earlier whole-block
+check, 7 of 150 random seeds failed it on the RTL before P1's change, and with the per-line check the random run passes for seeds 1 to 150 on the RTL of a17f1e6.
+The bench (12 runs), coverage and mutants pass on the RTL of a17f1e6 (rtl21, `signoff run --only
+lock,design,bench,coverage,mutants`): lines 99.7%, branches 98.6%, mutants 28 of 30 and 16 of 20 in control.
+The tag slice was laid out again on its new RTL (slice_final_20,
 `make handoff-level` in a clean clone at 7a3b4ce, whose slice RTL equals cf2cfee's): SIGNOFF PASS with 28 groups at cf2cfee, setup +29.7 ps at SS and hold +5.1 ps at FF, 18,201 cells after
 synthesis (runs/slice_final_20.rst, picture runs/hn_tag_slice_final.png); `--release` was not run on it.
 `hn_xfer` and the top have not been laid out on the new RTL, so neither is signed off on it, and the
@@ -121,7 +123,7 @@ Closed: the function targets, coverage, mutants at both levels, the whole sign-o
 ECO that ends in a routed database (xfer_final_20), the top's DRC, LVS, power, grid, parasitics,
 constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the
 assembly's SLVT share, the scan flush of every level's final netlist (slice_final_19, xfer_final_20,
-top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL; the two failing bench runs above (P1 and the joint reset of P3) and the reference model's WRITE_BLOCK check; a top built and signed off on the signed-off
+top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL; the failing bench run above (the joint reset of P3); the four mutants that survive on the RTL of a17f1e6 and have no test yet; a top built and signed off on the signed-off
 partitions' views (top20 was stopped in its detailed route, on xfer_final_19's views); the top's hold at
 FF, port register skew, clock slews at TT and slews (top18); the routed ECO and its clock balance at the
 top; `signoff run --release` of the top; insertion
@@ -163,8 +165,8 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | SLVT share | at most 28% of cells | assembly 8.7% of 174,386 cells (slice 9.7%, hn_xfer 9.7%, top 5.3%) | top16, slice_final_15, xfer_final_12 (`make layout-figures`) | b08a911; e911a0b | met |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.24% (slice_final_20), hn_xfer 0.35% (xfer_final_20, RTL before P3 and P4); top 9.76% on VDD and 10.63% on VSS at sign-off (10.63% again with version 1.6d), whose solver takes each partition's current in at one node a pin; 0.84% and 1.03% by `make ir-spread`, which stands in | slice_final_20, xfer_final_20, top18 | cf2cfee, b16c6ce, 51c50c8 | met in the partitions; the top by the stand-in check, open as a tool item |
 | DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_20); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_20; xfer_final_20; top18 | cf2cfee; b16c6ce; 51c50c8 | met |
-| line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (on the RTL before P3 and P4) | `signoff --only coverage` (run at 85b59fe); slice_final_20; xfer_final_6 | 85b59fe; cf2cfee; e080fca | met |
-| mutants caught | 85% (26 of 30), 70% in control | top 28 of 30, 19 of 20; slice 29 of 30, 19 of 20; hn_xfer 93.3%, 95% (on the RTL before P3 and P4) | `signoff --only mutants` (run at 85b59fe); slice_final_20; xfer_final_6 | 85b59fe; cf2cfee; e080fca | met |
+| line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (on the RTL before P1, P3 and P4) | `signoff --only coverage` (rtl21); slice_final_20; xfer_final_6 | a17f1e6; cf2cfee; e080fca | met |
+| mutants caught | 85% (26 of 30), 70% in control | top 28 of 30, 16 of 20; slice 29 of 30, 19 of 20; hn_xfer 93.3%, 95% (on the RTL before P1, P3 and P4) | `signoff --only mutants` (rtl21); slice_final_20; xfer_final_6 | a17f1e6; cf2cfee; e080fca | met |
 | scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists (slice_final_19, xfer_final_20; before them slice_final_18, xfer_final_18), 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; b16c6ce | met on those netlists; not run on slice_final_20's |
 | no unknown control output after reset | none | none of 16 in 588 cycles (5a0e5e1); passes again in CI | `make four-state` | 5a0e5e1; eefed7c | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
