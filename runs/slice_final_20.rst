@@ -37,4 +37,17 @@ constraints and flow equal those of cf2cfee, and signed off there with
      - 34.3 mW
 
 The sign-off bench ran with the whole design's current RTL, in which ``hn_xfer`` and the top carry their
-own changes; neither has been laid out on it. ``signoff run --release`` was not run on slice_final_20.
+own changes; neither had been laid out on it then.
+
+With the release bars (``signoff run signoff/hn_tag_slice.toml --release -j 3`` in the clean clone at
+a17f1e6, whose slice files equal cf2cfee's, 2,545 s)::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hn_tag_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make scan-shift-hn_tag_slice`` on slice_final_20's final netlist (same clone)::
+
+   chain scan_in to scan_out: 5001 flops, 5001 inversions
+   FIGURE chain 0: 5001 flops, 256 of 256 pattern bits arrived intact
+   FIGURE scan_en: 0 changes too close to a rising clk edge
+   PASS

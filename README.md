@@ -47,7 +47,7 @@ The bench (12 runs), coverage and mutants pass on the RTL of a17f1e6 (rtl21, `si
 lock,design,bench,coverage,mutants`): lines 99.7%, branches 98.6%, mutants 28 of 30 and 16 of 20 in control.
 The tag slice was laid out again on its new RTL (slice_final_20,
 `make handoff-level` in a clean clone at 7a3b4ce, whose slice RTL equals cf2cfee's): SIGNOFF PASS with 28 groups at cf2cfee, setup +29.7 ps at SS and hold +5.1 ps at FF, 18,201 cells after
-synthesis (runs/slice_final_20.rst, picture runs/hn_tag_slice_final.png); `--release` was not run on it.
+synthesis (runs/slice_final_20.rst, picture runs/hn_tag_slice_final.png), and again with the release bars (`signoff run --release`, 29 groups, at a17f1e6, whose slice files equal cf2cfee's). Its final netlist's scan chain flushes (5,001 flops, `make scan-shift-hn_tag_slice`).
 `hn_xfer` and the top have not been laid out on the new RTL, so neither is signed off on it, and the
 top's rows in `signoff/pending` still describe top18.
 
@@ -167,7 +167,7 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_20); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_20; xfer_final_20; top18 | cf2cfee; b16c6ce; 51c50c8 | met |
 | line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (on the RTL before P1, P3 and P4) | `signoff --only coverage` (rtl21); slice_final_20; xfer_final_6 | a17f1e6; cf2cfee; e080fca | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 28 of 30, 16 of 20; slice 29 of 30, 19 of 20; hn_xfer 93.3%, 95% (on the RTL before P1, P3 and P4) | `signoff --only mutants` (rtl21); slice_final_20; xfer_final_6 | a17f1e6; cf2cfee; e080fca | met |
-| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 4,993 flops and hn_xfer 12,143 flops on their final netlists (slice_final_19, xfer_final_20; before them slice_final_18, xfer_final_18), 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; b16c6ce | met on those netlists; not run on slice_final_20's |
+| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 5,001 flops (slice_final_20) and hn_xfer 12,143 flops (xfer_final_20) on their final netlists, 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; a17f1e6; b16c6ce | met on those netlists |
 | no unknown control output after reset | none | none of 16 in 588 cycles (5a0e5e1); passes again in CI | `make four-state` | 5a0e5e1; eefed7c | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
 | cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 174,386 in the routed assembly of top16 with slice_final_15 and xfer_final_12 (the cells that the SLVT share counts; 182,656 in top13's), 8,324 of them hold buffers by name (4 x 849, 2,081 and 2,847); the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top16 | bb7b2ef; b08a911 | estimate exceeded |
