@@ -151,7 +151,7 @@ module hn_tag_store (
         apply(waiting.pop_front());
         owed++;
       end
-      if (owed > 0) begin
+      if (owed > 0 && !req_out_hold) begin
         owed--;
         req_out_agent_credits++;
         req_crd <= 1'b1;

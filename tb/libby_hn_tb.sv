@@ -2833,6 +2833,63 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // READs that hold every tracker entry while mesh_dat_out credits are withheld, once the router's
+  // credits have taken 16 lines
+  task automatic tracker_full(int base, string after);
+    line_t lines [$];
+    for (int k = 0; k < 48; k++) begin
+      lines.push_back(stimulus::line_at(k % 4, 200 + k / 4, base + k, 0));
+    end
+    warm(lines);
+    dat_out_hold = 1'b1;
+    foreach (lines[k]) begin
+      stimulus::read({block_of(lines[k]), 2'd1});
+    end
+    wait_cycles(150);
+    if (model.requests.num() != 32 || request_credits != 0) begin
+      model.error($sformatf("tracker full after %s: %0d READs waiting, %0d request credits, expected 32 and 0", after,
+                            model.requests.num(), request_credits));
+    end
+    dat_out_hold = 1'b0;
+    settle();
+  endtask
+
+  // rst_n falls while FETCHes leave one a cycle, so that the reset holds one back at the port in its first
+  // cycle. The memory never sees that FETCH, so no response is owed to its entry.
+  task automatic test_fetch_at_reset();
+    int start;
+    int waited;
+    for (int round = 0; round < 3; round++) begin
+      req_out_hold = 1'b1;
+      start = count_fetches;
+      for (int n = 0; n < 16; n++) begin
+        stimulus::check(stimulus::line_at(n % 4, 170 + n, 4100 + 20 * round + n, 0), 4'(random32()), 4'hF);
+      end
+      while (count_fetches < start + 8) begin
+        @(negedge clk);
+      end
+      wait_cycles(60);
+
+      // the held credits return one a cycle, and the queued FETCHes follow them
+      req_out_hold = 1'b0;
+      waited = 0;
+      while (!mesh_req_out_vld && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!mesh_req_out_vld) begin
+        model.error("no queued FETCH left within 100 cycles of the mesh_req_out credits' return");
+      end
+      wait_cycles(round);
+      assert_clk_reset(20);
+      drop_stimulus();
+      wait_link_up();
+      settle();
+      tracker_full(4200 + 48 * round, $sformatf("an rst_n reset %0d cycles into a FETCH stream", round + 3));
+    end
+    finish_run();
+  endtask
+
   initial begin
     hn_tb_pkg::setup();
     model = new();
@@ -2945,6 +3002,7 @@ module libby_hn_tb;
       "late_response": test_late_response();
       "late_response_joint": test_late_response_joint();
       "short_reset": test_short_reset();
+      "fetch_at_reset": test_fetch_at_reset();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run_now();
