@@ -2890,6 +2890,49 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // snoop merges of READ misses whose fills wait for write-back slots, which dirty victims hold while the
+  // router holds back its mesh_req_out credits
+  task automatic test_merge_fill_wait();
+    line_t targets [$];
+    int start;
+    int start_writebacks;
+    for (int k = 0; k < 4; k++) begin
+      dirty_set(1, 150 + k, 4600 + 8 * k);
+    end
+    req_out_hold = 1'b1;
+    memory_latency = 60;
+    start = count_fetches;
+    start_writebacks = count_writebacks;
+    for (int k = 0; k < 4; k++) begin
+      stimulus::check(stimulus::line_at(1, 150 + k, 4604 + 8 * k, 0), 4'(random32()), 4'hF);
+    end
+    wait_fetches(start + 4);
+    memory_latency = 150;
+    for (int k = 0; k < 4; k++) begin
+      targets.push_back(stimulus::line_at(1, 160 + k, 4640 + k, 2));
+      stimulus::snooped_read(targets[k], 1, 0, 0, 0, 0, 4'hF);
+    end
+    wait_fetches(start + 8);
+    wait_cycles(300);
+
+    // the write-backs leave, their slots take the fills, and the merges follow the fills
+    req_out_hold = 1'b0;
+    foreach (targets[k]) begin
+      wait_line(targets[k]);
+    end
+    if (count_writebacks - start_writebacks != 4) begin
+      model.error($sformatf("four misses in full dirty sets wrote back %0d blocks, expected 4",
+                            count_writebacks - start_writebacks));
+    end
+    memory_latency = 10;
+    settle();
+    foreach (targets[k]) begin
+      stimulus::passing_check(targets[k]);
+    end
+    settle();
+    finish_run();
+  endtask
+
   initial begin
     hn_tb_pkg::setup();
     model = new();
@@ -3003,6 +3046,7 @@ module libby_hn_tb;
       "late_response_joint": test_late_response_joint();
       "short_reset": test_short_reset();
       "fetch_at_reset": test_fetch_at_reset();
+      "merge_fill_wait": test_merge_fill_wait();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run_now();
