@@ -96,7 +96,7 @@
       "+test=workload +l3_latency=16",
       "+test=workload +l3_latency=8",
       "+test=snoop,queued_merges,ordering,merge_fill_wait",
-      "+test=misses",
+      "+test=misses,miss_stream",
       "+test=limits",
       "+test=one_slice,hit_timing,registers,flush_race,reset_clk,flush_reset,reset_ctl",
       "+test=random +seed=1",

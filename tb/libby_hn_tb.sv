@@ -2933,6 +2933,34 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // READs of new blocks at up to one a cycle, so that fetched blocks wait in the agent for their fills and deliveries
+  task automatic test_miss_stream();
+    longint stop;
+    int n;
+    starve_longest = 0;
+    starve_lines = 0;
+    starve_over = 0;
+    starve_bound = 600;
+    n = 0;
+    stop = cycle + 2000;
+    while (cycle < stop) begin
+      while (request_queue.size() < 2) begin
+        stimulus::read(stimulus::line_at(n % 4, 20 + (n / 4) % 200, 4400 + n / 800, random_range(0, 3)));
+        n++;
+      end
+      @(negedge clk);
+    end
+    wait_idle();
+    $display("miss_stream: %0d READs of new blocks, %0d judged, longest wait %0d cycles from line and tags in to mesh_dat_out",
+             n, starve_lines, starve_longest);
+    if (starve_over > 0) begin
+      model.error($sformatf("in a stream of misses %0d READs waited over %0d cycles, longest %0d", starve_over, starve_bound,
+                            starve_longest));
+    end
+    starve_bound = 0;
+    finish_run();
+  endtask
+
   initial begin
     hn_tb_pkg::setup();
     model = new();
@@ -3047,6 +3075,7 @@ module libby_hn_tb;
       "short_reset": test_short_reset();
       "fetch_at_reset": test_fetch_at_reset();
       "merge_fill_wait": test_merge_fill_wait();
+      "miss_stream": test_miss_stream();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run_now();
