@@ -2920,12 +2920,12 @@ module libby_hn_tb;
     foreach (targets[k]) begin
       wait_line(targets[k]);
     end
+    memory_latency = 10;
+    settle();
     if (count_writebacks - start_writebacks != 4) begin
       model.error($sformatf("four misses in full dirty sets wrote back %0d blocks, expected 4",
                             count_writebacks - start_writebacks));
     end
-    memory_latency = 10;
-    settle();
     foreach (targets[k]) begin
       stimulus::passing_check(targets[k]);
     end
