@@ -171,13 +171,22 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 174,386 in the routed assembly of top16 with slice_final_15 and xfer_final_12 (the cells that the SLVT share counts; 182,656 in top13's), 8,324 of them hold buffers by name (4 x 849, 2,081 and 2,847); the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top16 | bb7b2ef; b08a911 | estimate exceeded |
 | hold buffers (no target) | as few as the clocks allow | counted by instance name in the final databases, HB4xp67 since 223503e: slice 792 (slice_final_18; 849 in slice_final_15 and slice_final_16); hn_xfer 2,496 (xfer_final_20; 2,495 in xfer_final_18, 2,207 in xfer_final_14); top 3,801 (top18, by `scripts/cell_split.py`; 2,847 in top16); earlier with BUFx2: slice 1,303 (slice_final_14), hn_xfer 5,847 after the tree and about 1,560 more at the global route (xfer_final_10); top 6,341 at the tree as printed (top13). The repair's printed count can cover only its last pass | slice_final_16; xfer_final_14; top18, top16; slice_final_14; xfer_final_10; top13 | 39d6441; b08a911; ad6331e; 7a623de; 278a134 | recorded |
 
-The two mutants that survive at the top are the order in which `hn_xfer` takes merges that are ready in one
-cycle, which the specification leaves free, and the carry into the top byte of a 32-bit event counter, which
-needs more than 16 million events. The two control mutants that survive in the slice change only how long
-a flush takes, which the specification does not bound. No port-level test of the bench reaches any of
-them. Two of the bench's kills are narrow: the flush after a `clk` reset catches its mutant in the last
-cycle that the flush status is wrongly high, and the flush against write merges depends on when its write
-stream starts.
+The mutant draw at the top on a17f1e6 left two survivors of 30 and four of the 20 in control logic. Three of
+them are now caught by runs of the sign-off bench, each shown on a copy of the RTL with the mutation: a FETCH
+that the first cycle of an `rst_n` reset holds back at the port and that is then recorded as owed
+(`+test=fetch_at_reset`), snoop merges sent to a slice while their block's fetch is outstanding, which take
+the slice's tracker queue from the fills (`+test=merge_fill_wait`), and a pick of fills and deliveries that
+passes its turn on the wrong commits (`+test=miss_stream`). The draw has not been run again. The lost reset of
+`passed` in the staging buffer changes nothing at the ports, because every tracker entry is cleared at the
+first edge of an `rst_n` reset, which lasts at least two edges, and `passed` follows the entries to zero at
+the second. The carry into the top byte of a 32-bit event counter needs more than 16 million events, over 8
+million cycles at two a cycle. The last survivor gives entry 0 the first merge turn whenever it has a merge
+ready and starts the turn again from entry 1 after it, so a merge of a higher entry can wait behind entry 0
+and a few other low entries whose merges wait for fills. The specification leaves the order of merges free and
+sets no bound on that wait. The two control mutants that survive in the slice change only how long a flush
+takes, which the specification does not bound. No port-level test of the bench reaches any of them. Two of the
+bench's kills are narrow: the flush after a `clk` reset catches its mutant in the last cycle that the flush
+status is wrongly high, and the flush against write merges depends on when its write stream starts.
 
 The flow's own constraints give paths from `scan_en` four cycles of `clk` and two of `aclk`, so that the
 enable is not buffered across the die within one period. Sign-off never reads that branch, because it holds
