@@ -95,14 +95,14 @@
     "plusargs": [
       "+test=workload +l3_latency=16",
       "+test=workload +l3_latency=8",
-      "+test=snoop,queued_merges,ordering",
-      "+test=misses",
+      "+test=snoop,queued_merges,ordering,merge_fill_wait",
+      "+test=misses,miss_stream",
       "+test=limits",
       "+test=one_slice,hit_timing,registers,flush_race,reset_clk,flush_reset,reset_ctl",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=write_at_link_up",
-      "+test=late_response",
+      "+test=late_response,fetch_at_reset",
       "+test=short_reset",
       "+test=dat_starve"
     ]

@@ -2833,6 +2833,134 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // READs that hold every tracker entry while mesh_dat_out credits are withheld, once the router's
+  // credits have taken 16 lines
+  task automatic tracker_full(int base, string after);
+    line_t lines [$];
+    for (int k = 0; k < 48; k++) begin
+      lines.push_back(stimulus::line_at(k % 4, 200 + k / 4, base + k, 0));
+    end
+    warm(lines);
+    dat_out_hold = 1'b1;
+    foreach (lines[k]) begin
+      stimulus::read({block_of(lines[k]), 2'd1});
+    end
+    wait_cycles(150);
+    if (model.requests.num() != 32 || request_credits != 0) begin
+      model.error($sformatf("tracker full after %s: %0d READs waiting, %0d request credits, expected 32 and 0", after,
+                            model.requests.num(), request_credits));
+    end
+    dat_out_hold = 1'b0;
+    settle();
+  endtask
+
+  // rst_n falls while FETCHes leave one a cycle, so that the reset holds one back at the port in its first
+  // cycle. The memory never sees that FETCH, so no response is owed to its entry.
+  task automatic test_fetch_at_reset();
+    int start;
+    int waited;
+    for (int round = 0; round < 3; round++) begin
+      req_out_hold = 1'b1;
+      start = count_fetches;
+      for (int n = 0; n < 16; n++) begin
+        stimulus::check(stimulus::line_at(n % 4, 170 + n, 4100 + 20 * round + n, 0), 4'(random32()), 4'hF);
+      end
+      while (count_fetches < start + 8) begin
+        @(negedge clk);
+      end
+      wait_cycles(60);
+
+      // the held credits return one a cycle, and the queued FETCHes follow them
+      req_out_hold = 1'b0;
+      waited = 0;
+      while (!mesh_req_out_vld && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!mesh_req_out_vld) begin
+        model.error("no queued FETCH left within 100 cycles of the mesh_req_out credits' return");
+      end
+      wait_cycles(round);
+      assert_clk_reset(20);
+      drop_stimulus();
+      wait_link_up();
+      settle();
+      tracker_full(4200 + 48 * round, $sformatf("an rst_n reset %0d cycles into a FETCH stream", round + 3));
+    end
+    finish_run();
+  endtask
+
+  // snoop merges of READ misses whose fills wait for write-back slots, which dirty victims hold while the
+  // router holds back its mesh_req_out credits
+  task automatic test_merge_fill_wait();
+    line_t targets [$];
+    int start;
+    int start_writebacks;
+    for (int k = 0; k < 4; k++) begin
+      dirty_set(1, 150 + k, 4600 + 8 * k);
+    end
+    req_out_hold = 1'b1;
+    memory_latency = 60;
+    start = count_fetches;
+    start_writebacks = count_writebacks;
+    for (int k = 0; k < 4; k++) begin
+      stimulus::check(stimulus::line_at(1, 150 + k, 4604 + 8 * k, 0), 4'(random32()), 4'hF);
+    end
+    wait_fetches(start + 4);
+    memory_latency = 150;
+    for (int k = 0; k < 4; k++) begin
+      targets.push_back(stimulus::line_at(1, 160 + k, 4640 + k, 2));
+      stimulus::snooped_read(targets[k], 1, 0, 0, 0, 0, 4'hF);
+    end
+    wait_fetches(start + 8);
+    wait_cycles(300);
+
+    // the write-backs leave, their slots take the fills, and the merges follow the fills
+    req_out_hold = 1'b0;
+    foreach (targets[k]) begin
+      wait_line(targets[k]);
+    end
+    memory_latency = 10;
+    settle();
+    if (count_writebacks - start_writebacks != 4) begin
+      model.error($sformatf("four misses in full dirty sets wrote back %0d blocks, expected 4",
+                            count_writebacks - start_writebacks));
+    end
+    foreach (targets[k]) begin
+      stimulus::passing_check(targets[k]);
+    end
+    settle();
+    finish_run();
+  endtask
+
+  // READs of new blocks at up to one a cycle, so that fetched blocks wait in the agent for their fills and deliveries
+  task automatic test_miss_stream();
+    longint stop;
+    int n;
+    starve_longest = 0;
+    starve_lines = 0;
+    starve_over = 0;
+    starve_bound = 600;
+    n = 0;
+    stop = cycle + 2000;
+    while (cycle < stop) begin
+      while (request_queue.size() < 2) begin
+        stimulus::read(stimulus::line_at(n % 4, 20 + (n / 4) % 200, 4400 + n / 800, random_range(0, 3)));
+        n++;
+      end
+      @(negedge clk);
+    end
+    wait_idle();
+    $display("miss_stream: %0d READs of new blocks, %0d judged, longest wait %0d cycles from line and tags in to mesh_dat_out",
+             n, starve_lines, starve_longest);
+    if (starve_over > 0) begin
+      model.error($sformatf("in a stream of misses %0d READs waited over %0d cycles, longest %0d", starve_over, starve_bound,
+                            starve_longest));
+    end
+    starve_bound = 0;
+    finish_run();
+  endtask
+
   initial begin
     hn_tb_pkg::setup();
     model = new();
@@ -2945,6 +3073,9 @@ module libby_hn_tb;
       "late_response": test_late_response();
       "late_response_joint": test_late_response_joint();
       "short_reset": test_short_reset();
+      "fetch_at_reset": test_fetch_at_reset();
+      "merge_fill_wait": test_merge_fill_wait();
+      "miss_stream": test_miss_stream();
       default: begin
         model.error($sformatf("unknown test %s", test));
         finish_run_now();
