@@ -123,7 +123,7 @@ Closed: the function targets, coverage, mutants at both levels, the whole sign-o
 ECO that ends in a routed database (xfer_final_20), the top's DRC, LVS, power, grid, parasitics,
 constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the
 assembly's SLVT share, the scan flush of every level's final netlist (slice_final_19, xfer_final_20,
-top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL; the failing bench run above (the joint reset of P3); the four mutants that survive on the RTL of a17f1e6 and have no test yet; a top built and signed off on the signed-off
+top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
 partitions' views (top20 was stopped in its detailed route, on xfer_final_19's views); the top's hold at
 FF, port register skew, clock slews at TT and slews (top18); the routed ECO and its clock balance at the
 top; `signoff run --release` of the top; insertion
