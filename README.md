@@ -44,7 +44,7 @@ whose contents it has lost track of line by line, against the tags that each lin
 specification leaves the order of merges into different lines of a block free; with the earlier whole-block
 check, 7 of 150 random seeds failed it on the RTL before P1's change, and with the per-line check the random run passes for seeds 1 to 150 on the RTL of a17f1e6.
 The bench (12 runs), coverage and mutants pass on the RTL of a17f1e6 (rtl21, `signoff run --only
-lock,design,bench,coverage,mutants`): lines 99.7%, branches 98.6%, mutants 28 of 30 and 16 of 20 in control.
+lock,design,bench,coverage,mutants`): lines 99.7%, branches 98.6%, mutants 28 of 30 and 16 of 20 in control; with three more bench runs for three of the survivors, the same draw at 02aee7d catches 29 of 30 and 18 of 20 (rtl22, runs/rtl21.rst).
 The tag slice was laid out again on its new RTL (slice_final_20,
 `make handoff-level` in a clean clone at 7a3b4ce, whose slice RTL equals cf2cfee's): SIGNOFF PASS with 28 groups at cf2cfee, setup +29.7 ps at SS and hold +5.1 ps at FF, 18,201 cells after
 synthesis (runs/slice_final_20.rst, picture runs/hn_tag_slice_final.png), and again with the release bars (`signoff run --release`, 29 groups, at a17f1e6, whose slice files equal cf2cfee's). Its final netlist's scan chain flushes (5,001 flops, `make scan-shift-hn_tag_slice`).
@@ -166,7 +166,7 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.24% (slice_final_20), hn_xfer 0.35% (xfer_final_20, RTL before P3 and P4); top 9.76% on VDD and 10.63% on VSS at sign-off (10.63% again with version 1.6d), whose solver takes each partition's current in at one node a pin; 0.84% and 1.03% by `make ir-spread`, which stands in | slice_final_20, xfer_final_20, top18 | cf2cfee, b16c6ce, 51c50c8 | met in the partitions; the top by the stand-in check, open as a tool item |
 | DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_20); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_20; xfer_final_20; top18 | cf2cfee; b16c6ce; 51c50c8 | met |
 | line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (on the RTL before P1, P3 and P4) | `signoff --only coverage` (rtl21); slice_final_20; xfer_final_6 | a17f1e6; cf2cfee; e080fca | met |
-| mutants caught | 85% (26 of 30), 70% in control | top 28 of 30, 16 of 20; slice 29 of 30, 19 of 20; hn_xfer 93.3%, 95% (on the RTL before P1, P3 and P4) | `signoff --only mutants` (rtl21); slice_final_20; xfer_final_6 | a17f1e6; cf2cfee; e080fca | met |
+| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 18 of 20; slice 29 of 30, 19 of 20; hn_xfer 93.3%, 95% (on the RTL before P1, P3 and P4) | `signoff --only mutants` (rtl22); slice_final_20; xfer_final_6 | 02aee7d; cf2cfee; e080fca | met |
 | scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 5,001 flops (slice_final_20) and hn_xfer 12,143 flops (xfer_final_20) on their final netlists, 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; a17f1e6; b16c6ce | met on those netlists |
 | no unknown control output after reset | none | none of 16 in 588 cycles (5a0e5e1); passes again in CI | `make four-state` | 5a0e5e1; eefed7c | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
@@ -174,11 +174,11 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | hold buffers (no target) | as few as the clocks allow | counted by instance name in the final databases, HB4xp67 since 223503e: slice 792 (slice_final_18; 849 in slice_final_15 and slice_final_16); hn_xfer 2,496 (xfer_final_20; 2,495 in xfer_final_18, 2,207 in xfer_final_14); top 3,801 (top18, by `scripts/cell_split.py`; 2,847 in top16); earlier with BUFx2: slice 1,303 (slice_final_14), hn_xfer 5,847 after the tree and about 1,560 more at the global route (xfer_final_10); top 6,341 at the tree as printed (top13). The repair's printed count can cover only its last pass | slice_final_16; xfer_final_14; top18, top16; slice_final_14; xfer_final_10; top13 | 39d6441; b08a911; ad6331e; 7a623de; 278a134 | recorded |
 
 The mutant draw at the top on a17f1e6 left two survivors of 30 and four of the 20 in control logic. Three of
-them are now caught by runs of the sign-off bench, each shown on a copy of the RTL with the mutation: a FETCH
+them are now caught by runs of the sign-off bench (the same draw at 02aee7d, rtl22), each shown on a copy of the RTL with the mutation: a FETCH
 that the first cycle of an `rst_n` reset holds back at the port and that is then recorded as owed
 (`+test=fetch_at_reset`), snoop merges sent to a slice while their block's fetch is outstanding, which take
 the slice's tracker queue from the fills (`+test=merge_fill_wait`), and a pick of fills and deliveries that
-passes its turn on the wrong commits (`+test=miss_stream`). The draw has not been run again. The lost reset of
+passes its turn on the wrong commits (`+test=miss_stream`). The lost reset of
 `passed` in the staging buffer changes nothing at the ports, because every tracker entry is cleared at the
 first edge of an `rst_n` reset, which lasts at least two edges, and `passed` follows the entries to zero at
 the second. The carry into the top byte of a 32-bit event counter needs more than 16 million events, over 8
