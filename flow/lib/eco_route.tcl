@@ -62,6 +62,39 @@ set clock_hook [file join $::env(LEVEL_DIR) eco_clock.tcl]
 if {[file exists $clock_hook]} { source $clock_hook }
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
+
+# hold misses that the repair leaves
+# The repair can leave endpoints under the margin without a buffer: on hn_xfer (xfer_final_21) it left 63,
+# the worst -3.6 ps at FF on the paths from the ports nrq_addr, nrq_id and nrq_mask, a port buffer straight
+# to the register. Each endpoint still under the margin takes a BUFx2 in front of its pin, at its register,
+# while its setup slack at SS is over 40 ps; a hold buffer (HB4xp67) takes about 100 ps at SS there and
+# broke setup by 40 ps. The path ends go stale at the next timing query, so their names are taken first.
+set hold_cell [get_name [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set hold_serial 0
+foreach round {1 2} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 1000 \
+    -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {![$pin is_top_level_port]} { lappend misses [get_full_name $pin] }
+  }
+  set ends {}
+  foreach name $misses {
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup eq "INF" || $setup > 40.0} { lappend ends $name }
+  }
+  if {![llength $ends]} break
+  foreach name $ends {
+    incr hold_serial
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$hold_serial -net_name eco_hold_net_$hold_serial
+  }
+  utl::info FLW 998 "Round $round: [llength $ends] buffers in front of endpoints under the hold margin."
+}
 report_worst_slack -max
 report_worst_slack -min
 utl::info FLW 991 "After the repairs, on the extracted wires and estimates for the new ones:\
