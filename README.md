@@ -48,8 +48,15 @@ lock,design,bench,coverage,mutants`): lines 99.7%, branches 98.6%, mutants 28 of
 The tag slice was laid out again on its new RTL (slice_final_20,
 `make handoff-level` in a clean clone at 7a3b4ce, whose slice RTL equals cf2cfee's): SIGNOFF PASS with 28 groups at cf2cfee, setup +29.7 ps at SS and hold +5.1 ps at FF, 18,201 cells after
 synthesis (runs/slice_final_20.rst, picture runs/hn_tag_slice_final.png), and again with the release bars (`signoff run --release`, 29 groups, at a17f1e6, whose slice files equal cf2cfee's). Its final netlist's scan chain flushes (5,001 flops, `make scan-shift-hn_tag_slice`).
-`hn_xfer` and the top have not been laid out on the new RTL, so neither is signed off on it, and the
-top's rows in `signoff/pending` still describe top18.
+`hn_xfer` was laid out on the new RTL as xfer_final_21 (`make handoff-level` in a clean clone at a17f1e6,
+runs/xfer_route.rst): the detailed route ended with 0 violations, and the routed ECO's own timing on the
+extraction read setup -0.52 ps at SS on the credit clock gates' enables and hold -3.62 ps at FF on the
+tracker's registers behind the `nrq_*` ports, where the hold repair left 63 endpoints under its margin. It
+has no sign-off run. The routed ECO now puts a BUFx2 in front of each endpoint that the hold repair leaves
+(c512d78), which on xfer_final_21's swapped database took hold to +5.01 ps with setup unchanged; that ECO
+has not yet run in a build, and the setup miss of -0.52 ps has no mend yet. The top has not been laid out
+on the new RTL, so neither it nor `hn_xfer` is signed off on it, and the top's rows in `signoff/pending`
+still describe top18.
 
 The build folders did not survive a change of machine, so both partitions were built again from
 synthesis in a new clean clone of main (`make handoff-level`, build folder empty at the start; routes of
