@@ -51,8 +51,11 @@ synthesis (runs/slice_final_20.rst, picture runs/hn_tag_slice_final.png), and ag
 `hn_xfer` was laid out on the new RTL as xfer_final_21 (`make handoff-level` in a clean clone at a17f1e6,
 runs/xfer_route.rst): the detailed route ended with 0 violations, and the routed ECO's own timing on the
 extraction read setup -0.52 ps at SS on the credit clock gates' enables and hold -3.62 ps at FF on the
-tracker's registers behind the `nrq_*` ports, where the hold repair left 63 endpoints under its margin. It
-has no sign-off run. The routed ECO now puts a BUFx2 in front of each endpoint that the hold repair leaves
+tracker's registers behind the `nrq_*` ports, where the hold repair left 63 endpoints under its margin.
+Sign-off of its timing and electrical groups alone (`signoff run --only slack,electrical`) fails: setup
+-0.95 ps on 2 endpoints, hold -3.78 ps on 31, and 18 pins over the slew limit at SS (worst 574.3 ps at the
+staging registers' data pins), which the ECO, on the placement's estimate for the nets it made, read as 0.
+The other groups were not run on it (picture runs/hn_xfer_final21.png). The routed ECO now puts a BUFx2 in front of each endpoint that the hold repair leaves
 (c512d78), which on xfer_final_21's swapped database took hold to +5.01 ps with setup unchanged; that ECO
 has not yet run in a build, and the setup miss of -0.52 ps has no mend yet. The top has not been laid out
 on the new RTL, so neither it nor `hn_xfer` is signed off on it, and the top's rows in `signoff/pending`
@@ -130,7 +133,7 @@ Closed: the function targets, coverage, mutants at both levels, the whole sign-o
 ECO that ends in a routed database (xfer_final_20), the top's DRC, LVS, power, grid, parasitics,
 constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the
 assembly's SLVT share, the scan flush of every level's final netlist (slice_final_19, xfer_final_20,
-top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
+top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL (xfer_final_21 misses setup by 0.95 ps, hold by 3.78 ps and has 18 slews; the routed ECO's BUFx2 pass for hold has not run in a build, and the setup and slew misses have no mend yet); `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
 partitions' views (top20 was stopped in its detailed route, on xfer_final_19's views); the top's hold at
 FF, port register skew, clock slews at TT and slews (top18); the routed ECO and its clock balance at the
 top; `signoff run --release` of the top; insertion
@@ -282,7 +285,7 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and hand-off views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` (through `.ci/run`) passed in a clean clone of 149c5e2 on this machine with an empty HOME, the hand-off checks' bad inputs included.
+`make ci` (through `.ci/run`) passed in a clean clone of 09fb101 on this machine with an empty HOME, the hand-off checks' bad inputs included.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
