@@ -433,9 +433,10 @@ Registers
 
 RC registers are 32-bit event counters in the ``clk`` domain. They count every event, two in one cycle as two,
 and stop at 0xFFFFFFFF. A write clears one, whatever its data and strobes, and a read leaves it unchanged. A
-read returns the count as it stood up to 8 ``clk`` cycles before its address was taken, and an event up to 8
-cycles before a clearing write was taken may be counted after the clear. Counters and STATUS are reset by
-``rst_n``. ID, CONFIG, COMMAND and SCRATCH belong to the ``aclk`` domain, and SCRATCH is reset by ``aresetn``.
+read of a counter or of STATUS returns the value as it stood up to 8 ``clk`` cycles before its address was
+taken, and an event up to 8 cycles before a clearing write was taken may be counted after the clear. Counters
+and STATUS are reset by ``rst_n``. ID, CONFIG, COMMAND and SCRATCH belong to the ``aclk`` domain, and SCRATCH
+is reset by ``aresetn``.
 
 Operations
 ----------
@@ -524,8 +525,9 @@ Flush
 
 A write of 1 to COMMAND bit 0 makes every slice walk its 256 sets and write back each valid dirty block with
 WRITE_BLOCK, leaving it valid and clean. Requests continue during a flush. A block that is dirtied after the
-walk has passed its set stays dirty. STATUS bit 2 is high until every slice has finished, and STATUS bit 3 is
-high while memory writes wait in the agent. A flush that is started while one runs, or while ``rst_n`` is
+walk has passed its set stays dirty. STATUS bit 2 is high until every slice has finished, and every read whose
+address is taken after the response to the COMMAND that started the flush shows it. STATUS bit 3 is high
+while memory writes wait in the agent. A flush that is started while one runs, or while ``rst_n`` is
 asserted, is ignored. A COMMAND whose write is taken within two ``aclk`` cycles of the start or the end of an
 ``rst_n`` reset may or may not start a flush.
 
