@@ -72,7 +72,8 @@ ECO_HOLD_MARGIN ?= 5
 # routes every signal net again on its guides (ECO_REROUTE_ALL).
 ECO_ROUTE_LEVELS := libby_hn hn_xfer
 ECO_ROUTE_ATTEMPTS ?= 4
-ECO_KEY := $(call chain,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(filter $(LEVEL),$(ECO_ROUTE_LEVELS)) $(ECO_ROUTE_ATTEMPTS),$(ECO_TCL))
+# A level outside that list does not run eco_route.tcl, so its key leaves the file out.
+ECO_KEY := $(call chain,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(filter $(LEVEL),$(ECO_ROUTE_LEVELS)) $(ECO_ROUTE_ATTEMPTS),$(filter-out $(if $(filter $(LEVEL),$(ECO_ROUTE_LEVELS)),,flow/lib/eco_route.tcl),$(ECO_TCL)))
 FINAL_KEY := $(call chain,$(ECO_KEY),$(FINAL_TCL))
 VIEWS_KEY := $(call chain,$(FINAL_KEY),)
 HANDOFF_KEY := $(call chain,$(VIEWS_KEY),scripts/handoff_netlists.tcl scripts/handoff_constraints.tcl)

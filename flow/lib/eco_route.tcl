@@ -25,8 +25,12 @@ set ::eco_database 5_route.odb
 source [file join [file dirname [info script]] eco_load.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-# The repair aims 20% under the slew limits, as the placement's does.
-set slew_margin 20
+# The slew repair mends only pins over their limit on the extracted wires. With a margin of 20%, as in the
+# placement, it split 37 nets of xfer_final_21 that were within their limits; the new nets' far halves,
+# estimated on straight lines, were routed around the staging memories (wire15315, a BUFx10 98 um from its
+# register, took a 274 um route of 10.5 kOhm) and sign-off read 18 pins over the limit, 574 ps the worst,
+# where the ECO's estimate read none.
+set slew_margin 0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # What each cell and net was before: a cell's master and place, a net's pins.
@@ -95,6 +99,47 @@ foreach round {1 2} {
   }
   utl::info FLW 998 "Round $round: [llength $ends] buffers in front of endpoints under the hold margin."
 }
+
+# setup misses that the swaps leave
+# The swaps can't mend a path whose cells are already the fastest flavour: on xfer_final_21 sign-off read
+# -0.95 ps from the ports lo_credit and trk_credit[1] through two SLVT OR gates to the enables of credit
+# clock gates. Sizing, pin swaps and a few buffers aim 5 ps over setup on the extracted wires; on
+# xfer_final_21 the flow's final report read setup -1.03 ps after the ECO's route, and sign-off -0.95 ps.
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 1 -verbose
+# A clock gate's enable check is not mended by the repair, which leaves clock gates alone, nor by the swaps,
+# which leave clock-tree cells alone. A gate whose enable stays under the setup margin takes the next
+# faster flavour, which has a shorter setup time and a shorter clock-to-output, and so clocks its registers
+# a few ps earlier. The swap is undone if it takes the worst hold slack below zero or below where it stood.
+# On xfer_final_21's swapped database u_sender.u_gate_credit went from -0.09 to +6.7 ps, and hold from
+# +5.01 to +4.94 ps.
+# The paths go stale at the first swap, so the gates are taken from them first.
+set gates {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 -endpoint_path_count 1] {
+  set pin [$path pin]
+  if {[$pin is_top_level_port]} continue
+  if {[string match ICG* [get_property [$pin instance] ref_name]]} { dict set gates [get_full_name [$pin instance]] [$pin instance] }
+}
+set gate_swaps 0
+dict for {name gate} $gates {
+  set ref [get_property $gate ref_name]
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {![string match *$from $ref]} continue
+    set faster [get_lib_cells -quiet */[string range $ref 0 end-[string length $from]]$to]
+    if {![llength $faster]} break
+    set floor [expr {min([worst_slack -min], 0.0)}]
+    set master [get_lib_cells -of_objects $gate]
+    replace_cell $gate [lindex $faster 0]
+    if {[worst_slack -min] < $floor} {
+      replace_cell $gate $master
+    } else {
+      incr gate_swaps
+    }
+    break
+  }
+}
+utl::info FLW 987 "$gate_swaps clock gates under the setup margin took a faster flavour."
+
 report_worst_slack -max
 report_worst_slack -min
 utl::info FLW 991 "After the repairs, on the extracted wires and estimates for the new ones:\
