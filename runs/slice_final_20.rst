@@ -51,3 +51,11 @@ a17f1e6, whose slice files equal cf2cfee's, 2,545 s)::
    FIGURE chain 0: 5001 flops, 256 of 256 pattern bits arrived intact
    FIGURE scan_en: 0 changes too close to a rising clk edge
    PASS
+
+The ECO stage's key no longer counts flow/lib/eco_route.tcl for a level that does not run it (0066945), so
+the slice's ECO stage, final stage, views and hand-off were made again from slice_final_20's routed
+database (``make handoff-level LEVEL=hn_tag_slice NUM_CORES=4`` in a copy of its build folder, clean clone
+at 0066945). The final netlist, DEF, abstract, the three timing views and the hand-off constraints are
+byte for byte those of slice_final_20, the SPEF differs only in its date line, and KLayout's LayoutDiff
+finds the two GDS files equal (they differ in 1,158 bytes of structure dates). The sign-off above stands for
+the slice at 0066945.
