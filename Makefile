@@ -73,7 +73,7 @@ ECO_HOLD_MARGIN ?= 5
 ECO_ROUTE_LEVELS := libby_hn hn_xfer
 ECO_ROUTE_ATTEMPTS ?= 4
 # A level outside that list does not run eco_route.tcl, so its key leaves the file out.
-ECO_KEY := $(call chain,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(filter $(LEVEL),$(ECO_ROUTE_LEVELS)) $(ECO_ROUTE_ATTEMPTS),$(filter-out $(if $(filter $(LEVEL),$(ECO_ROUTE_LEVELS)),,flow/lib/eco_route.tcl),$(ECO_TCL)))
+ECO_KEY := $(call chain,$(ROUTE_KEY) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(filter $(LEVEL),$(ECO_ROUTE_LEVELS)) $(ECO_ROUTE_ATTEMPTS),$(filter-out $(if $(filter $(LEVEL),$(ECO_ROUTE_LEVELS)),,flow/lib/eco_route.tcl),$(ECO_TCL)) $(wildcard flow/$(LEVEL)/eco_reroute_pins))
 FINAL_KEY := $(call chain,$(ECO_KEY),$(FINAL_TCL))
 VIEWS_KEY := $(call chain,$(FINAL_KEY),)
 HANDOFF_KEY := $(call chain,$(VIEWS_KEY),scripts/handoff_netlists.tcl scripts/handoff_constraints.tcl)
@@ -161,10 +161,15 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 # The routed ECO's attempts. An attempt that stops on any error but DRT-1231, or the last attempt, stops
 # make; one that ends without the script's closing line (FLW-0997) does too.
 ECO_ROUTE_LOG = $(LEVEL_BUILD)/logs/5_5_eco_route_$$attempt.log
+# flow/LEVEL/eco_reroute_pins lists pins on which the level's earlier routed ECOs stopped, so that the first
+# attempt routes their cells' nets again: on hn_xfer, xfer_final_21 and xfer_final_22 (other repairs, other
+# new cells) stopped on the same two pins, in the same order, and routed at the third attempt.
+ECO_KNOWN_PINS = $(wildcard flow/$(LEVEL)/eco_reroute_pins)
 define eco_route
 cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_swapped.odb
 cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_swapped.sdc
 rm -f $(RESULTS)/5_5_eco_reroute_pins $(LEVEL_BUILD)/logs/5_5_eco_route_*.log
+$(if $(ECO_KNOWN_PINS),cp $(ECO_KNOWN_PINS) $(RESULTS)/5_5_eco_reroute_pins)
 for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	cp $(RESULTS)/5_route_swapped.odb $(RESULTS)/5_route.odb; \
 	cp $(RESULTS)/5_route_swapped.sdc $(RESULTS)/5_route.sdc; \

@@ -103,16 +103,20 @@ foreach round {1 2} {
 # setup misses that the swaps leave
 # The swaps can't mend a path whose cells are already the fastest flavour: on xfer_final_21 sign-off read
 # -0.95 ps from the ports lo_credit and trk_credit[1] through two SLVT OR gates to the enables of credit
-# clock gates. Sizing, pin swaps and a few buffers aim 5 ps over setup on the extracted wires; on
-# xfer_final_21 the flow's final report read setup -1.03 ps after the ECO's route, and sign-off -0.95 ps.
+# clock gates. Sizing alone aims 5 ps over setup on the extracted wires. A pin swap leaves the extraction
+# naming the old pin, so that the moved wire's delay is not seen: on xfer_final_22 a swap put the net from
+# mrq_credit on pin A of _58423_ (OR3x1), where the extraction names pin C; the ECO read that clock gate's
+# enable over +5.3 ps, and after the route the final report read -6.09 ps there, with 42 ps on that wire.
+# A new buffer makes a net that only the placement's estimate times (see the slew repair above).
 set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 1 -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 # A clock gate's enable check is not mended by the repair, which leaves clock gates alone, nor by the swaps,
 # which leave clock-tree cells alone. A gate whose enable stays under the setup margin takes the next
 # faster flavour, which has a shorter setup time and a shorter clock-to-output, and so clocks its registers
 # a few ps earlier. The swap is undone if it takes the worst hold slack below zero or below where it stood.
-# On xfer_final_21's swapped database u_sender.u_gate_credit went from -0.09 to +6.7 ps, and hold from
-# +5.01 to +4.94 ps.
+# On xfer_final_22's swapped database, after the sizing, two of the three credit clock gates took SLVT and
+# their enables read +6.3 to +9.4 ps, setup +5.30 ps and hold +5.01 ps in all.
 # The paths go stale at the first swap, so the gates are taken from them first.
 set gates {}
 foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 -endpoint_path_count 1] {
