@@ -41,6 +41,14 @@ proc cell_state {} {
   }
   return $state
 }
+# Two masters of one cell in different threshold flavours share a footprint.
+proc same_footprint {before now} {
+  lassign $before master_before x_before y_before orient_before
+  lassign $now master_now x_now y_now orient_now
+  set flavour {_ASAP7_75t_(R|L|SL)$}
+  expr {[regsub $flavour $master_before {}] eq [regsub $flavour $master_now {}] && $x_before == $x_now
+    && $y_before == $y_now && $orient_before eq $orient_now}
+}
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
@@ -103,21 +111,19 @@ foreach round {1 2} {
 # setup misses that the swaps leave
 # The swaps can't mend a path whose cells are already the fastest flavour: on xfer_final_21 sign-off read
 # -0.95 ps from the ports lo_credit and trk_credit[1] through two SLVT OR gates to the enables of credit
-# clock gates. Sizing alone aims 5 ps over setup on the extracted wires. A pin swap leaves the extraction
-# naming the old pin, so that the moved wire's delay is not seen: on xfer_final_22 a swap put the net from
-# mrq_credit on pin A of _58423_ (OR3x1), where the extraction names pin C; the ECO read that clock gate's
-# enable over +5.3 ps, and after the route the final report read -6.09 ps there, with 42 ps on that wire.
-# A new buffer makes a net that only the placement's estimate times (see the slew repair above).
-set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
-  -skip_buffer_removal -verbose
-# A clock gate's enable check is not mended by the repair, which leaves clock gates alone, nor by the swaps,
-# which leave clock-tree cells alone. A gate whose enable stays under the setup margin takes the next
-# faster flavour, which has a shorter setup time and a shorter clock-to-output, and so clocks its registers
+# clock gates. Sizing is no mend on the routed database: a resized cell moves, its nets are routed again,
+# and a long one can come back slower than the extraction that the ECO times. On xfer_final_23 the port
+# buffer input1304, sized from BUFx4 to BUFx4f, drove a route to _58770_ of 53.6 ps and 162 ps of slew,
+# and the final report read -20.91 ps at u_sender.u_gate_credit, where the ECO had read +5.30 ps. A pin
+# swap leaves the extraction naming the old pin (xfer_final_22: -6.09 ps after the route at
+# u_request.u_gate_credit, with 42 ps on the moved wire that the ECO did not see).
+# The swaps leave clock-tree cells alone, clock gates among them. A gate whose enable stays 5 ps under
+# setup takes the next faster flavour, which has a shorter setup time and a shorter clock-to-output, and so clocks its registers
 # a few ps earlier. The swap is undone if it takes the worst hold slack below zero or below where it stood.
-# On xfer_final_22's swapped database, after the sizing, two of the three credit clock gates took SLVT and
-# their enables read +6.3 to +9.4 ps, setup +5.30 ps and hold +5.01 ps in all.
+# A flavour has the same footprint and pins, so the gate keeps its place and its wires. On xfer_final_21's
+# swapped database the SLVT flavour took u_sender.u_gate_credit from -0.09 to +6.7 ps.
 # The paths go stale at the first swap, so the gates are taken from them first.
+set setup_margin 5
 set gates {}
 foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100 -endpoint_path_count 1] {
   set pin [$path pin]
@@ -156,7 +162,8 @@ set moved {}
 set fresh {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [same_footprint [dict get $cells_before $name] $now]} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend moved $inst }
   } else {
     dict set fresh $name 1
@@ -180,7 +187,7 @@ set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  if {[dict exists $cells_before $name] && [same_footprint [dict get $cells_before $name] $now]} continue
   incr changed_cells
   lappend changed_boxes [$inst getBBox]
   foreach iterm [$inst getITerms] {
