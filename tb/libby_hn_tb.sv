@@ -2890,6 +2890,237 @@ module libby_hn_tb;
     finish_run();
   endtask
 
+  // responses owed over an rst_n reset
+  bit owed_watch;
+  int owed [bit [6:0]];
+  int owed_by_entry [32];
+  bit owed_flagged [32];
+  bit owed_credits_flagged;
+
+  function automatic void add_owed(bit [6:0] key);
+    if (!owed.exists(key)) begin
+      owed[key] = 0;
+    end
+    owed[key]++;
+    owed_by_entry[key[4:0]]++;
+  endfunction
+
+  function automatic void take_owed(bit [6:0] key);
+    if (!owed.exists(key)) begin
+      return;
+    end
+    owed[key]--;
+    owed_by_entry[key[4:0]]--;
+    if (owed[key] == 0) begin
+      owed.delete(key);
+    end
+  endfunction
+
+  // old answers still held by the environment
+  function automatic void note_owed();
+    owed.delete();
+    for (int e = 0; e < 32; e++) begin
+      owed_by_entry[e] = 0;
+      owed_flagged[e] = 1'b0;
+    end
+    owed_credits_flagged = 1'b0;
+    foreach (u_tag_store.responses[i]) begin
+      if (!u_tag_store.responses[i].fake && u_tag_store.responses[i].generation != generation) begin
+        add_owed(u_tag_store.responses[i].entry);
+      end
+    end
+    foreach (u_l3.lines[i]) begin
+      if (!u_l3.lines[i].fake && u_l3.lines[i].generation != generation) begin
+        add_owed(u_l3.lines[i].entry);
+      end
+    end
+    foreach (snoop_queue[i]) begin
+      if (!snoop_queue[i].stray && !snoop_queue[i].after_line && snoop_queue[i].generation != generation) begin
+        add_owed(snoop_queue[i].entry);
+      end
+    end
+  endfunction
+
+  function automatic int owing_entries();
+    int entries;
+    entries = 0;
+    for (int e = 0; e < 32; e++) begin
+      entries += int'(owed_by_entry[e] > 0);
+    end
+    return entries;
+  endfunction
+
+  function automatic void check_reuse(bit [4:0] entry, string where);
+    if (owed_by_entry[entry] > 0 && !owed_flagged[entry]) begin
+      owed_flagged[entry] = 1'b1;
+      model.error($sformatf("%s carries entry %0d while %0d responses to its number from before the reset are owed",
+                            where, entry, owed_by_entry[entry]));
+    end
+  endfunction
+
+  // records and reused numbers
+  always @(posedge clk) begin
+    if (owed_watch) begin
+      if (mesh_rsp_in_vld) begin
+        take_owed(mesh_rsp_in_entry);
+      end
+      if (mesh_snp_in_vld) begin
+        take_owed(mesh_snp_in_entry);
+      end
+      if (l3_rd_valid && l3_rd_ready) begin
+        take_owed(l3_rd_entry);
+      end
+      if (mesh_req_out_vld && mesh_req_out_op == OP_FETCH) begin
+        check_reuse(mesh_req_out_entry[4:0], "a FETCH");
+      end
+      if (l3_cmd_valid) begin
+        check_reuse(l3_cmd_entry[4:0], "an l3_cmd");
+      end
+    end
+  end
+
+  // each credit that the router holds sets aside a free entry, and an entry with a record is not free
+  always @(negedge clk) begin
+    int used;
+    if (owed_watch && mesh_link_up && !owed_credits_flagged) begin
+      used = request_credits + model.requests.num();
+      if (used + owing_entries() > 32) begin
+        owed_credits_flagged = 1'b1;
+        model.error($sformatf("%0d request credits held and %0d requests in flight while %0d entries owe responses",
+                              request_credits, model.requests.num(), owing_entries()));
+      end
+    end
+  end
+
+  // a READ miss in every tracker entry at an rst_n reset, each with its FETCH sent. The L3 accepts commands
+  // for command_cycles before the reset, so that some lines are in, some are owed and the rest never asked for.
+  task automatic owed_round(int base, int command_cycles, string name);
+    int start;
+    longint limit;
+    bit [1:0] old_epoch;
+    bit [4:0] order [$];
+    memory_response_t held [$];
+    memory_response_t kept [$];
+    line_t lines [$];
+
+    // READ misses held at the L3, their fetch responses held by the memory
+    memory_latency = 5000;
+    memory_response_limit = 40;
+    snoop_delay = 5000;
+    l3_cmd_hold = 1'b1;
+    start = count_fetches;
+    for (int k = 0; k < 32; k++) begin
+      stimulus::snooped_read(stimulus::line_at(k % 4, 120 + k / 4, base + k, k % 4), 1 + k % 3, 0, 0, 0, 0);
+    end
+    limit = cycle + 3000;
+    while ((model.requests.num() < 32 || count_fetches < start + 32 || memory_requests_waiting > 0) && cycle < limit) begin
+      @(negedge clk);
+    end
+    if (model.requests.num() != 32 || count_fetches != start + 32) begin
+      model.error($sformatf("%s: %0d READ misses in flight and %0d FETCHes sent, expected 32 of each", name,
+                            model.requests.num(), count_fetches - start));
+    end
+    old_epoch = epoch_seen;
+    if (command_cycles > 0) begin
+      l3_cmd_hold = 1'b0;
+      wait_cycles(command_cycles);
+    end
+
+    // old answers held past link up
+    assert_clk_reset(20);
+    l3_cmd_hold = 1'b0;
+    drop_stimulus();
+    note_owed();
+    held = u_tag_store.responses;
+    u_tag_store.responses.delete();
+    foreach (snoop_queue[i]) begin
+      if (snoop_queue[i].generation != generation) begin
+        snoop_queue[i].not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+    end
+    memory_latency = 10;
+    memory_response_limit = 16;
+    snoop_delay = 0;
+    owed_watch = 1'b1;
+    wait_link_up();
+    $display("%s: %0d responses owed to %0d entries at link up, epoch %0d before the reset", name, owed.sum(),
+             owing_entries(), old_epoch);
+
+    // an answer under an epoch that no entry was issued with must take nothing off a record
+    for (int e = 0; e < 32; e++) begin
+      if (owed_by_entry[e] > 0) begin
+        memory_extra_responses.push_back('{{2'(old_epoch + 2'd2), 5'(e)}, 40'h0, 64'(random32()), cycle,
+                                           generation, 1'b1});
+        order.insert(random_range(0, order.size()), 5'(e));
+      end
+    end
+
+    // new READs against old answers
+    for (int k = 0; k < 64; k++) begin
+      lines.push_back(stimulus::line_at(k % 4, 140 + (k / 4) % 8, base + 40 + k, k % 4));
+    end
+    fork
+      begin
+        foreach (lines[k]) begin
+          while (request_queue.size() > 4) begin
+            @(negedge clk);
+          end
+          stimulus::read(lines[k]);
+        end
+      end
+      begin
+        wait_cycles(40);
+        foreach (order[n]) begin
+          kept.delete();
+          foreach (held[i]) begin
+            if (held[i].entry[4:0] == order[n]) begin
+              held[i].due = cycle;
+              memory_extra_responses.push_back(held[i]);
+            end else begin
+              kept.push_back(held[i]);
+            end
+          end
+          held = kept;
+          foreach (snoop_queue[i]) begin
+            if (snoop_queue[i].generation != generation && snoop_queue[i].entry[4:0] == order[n]) begin
+              snoop_queue[i].not_before = cycle;
+            end
+          end
+          wait_cycles(24);
+        end
+      end
+    join
+    wait_idle();
+    if (owed.num() != 0) begin
+      model.error($sformatf("%s: %0d responses from before the reset never arrived", name, owed.num()));
+    end
+    owed_watch = 1'b0;
+    expect_register(REG_STALE_DROPS, count_stale, $sformatf("STALE_DROPS after %s", name));
+    expect_register(REG_STRAY_SNOOPS, count_stray, $sformatf("STRAY_SNOOPS after %s", name));
+    settle();
+
+    // every entry is given out again
+    tracker_full(base + 120, name);
+  endtask
+
+  task automatic test_owed_at_reset();
+    line_t lines [$];
+    int resets;
+
+    // rounds in epochs 2 and 3
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(stimulus::line_at(k, 110, 5000 + k, 0));
+    end
+    warm(lines);
+    resets = int'(2'(2'd2 - epoch_seen));
+    if (resets > 0) begin
+      resets_in_row(1'b0, resets);
+    end
+    owed_round(5100, 0, "an rst_n reset with every entry owing its FETCH response");
+    owed_round(5400, 18, "an rst_n reset with every entry owing its FETCH response, lines and snoop responses");
+    finish_run();
+  endtask
+
   // snoop merges of READ misses whose fills wait for write-back slots, which dirty victims hold while the
   // router holds back its mesh_req_out credits
   task automatic test_merge_fill_wait();
@@ -3074,6 +3305,7 @@ module libby_hn_tb;
       "late_response_joint": test_late_response_joint();
       "short_reset": test_short_reset();
       "fetch_at_reset": test_fetch_at_reset();
+      "owed_at_reset": test_owed_at_reset();
       "merge_fill_wait": test_merge_fill_wait();
       "miss_stream": test_miss_stream();
       default: begin
