@@ -95,7 +95,7 @@
       "+test=misses",
       "+test=limits",
       "+test=one_slice",
-      "+test=reset_clk",
+      "+test=reset_clk,owed_at_reset",
       "+test=reset_ctl",
       "+test=registers",
       "+test=ordering",
