@@ -46,3 +46,44 @@ The same command at 02aee7d, whose bench adds ``+test=fetch_at_reset``, ``+test=
 
 Coverage is unchanged (99.702% of lines, 98.636% of branches). The draw is the same set of mutants, of
 which 29 of 30 are now caught, and 18 of 20 in control logic.
+
+hn_xfer's draw on the RTL with the reset mends
+----------------------------------------------
+
+The first whole sign-off of ``hn_xfer`` on this RTL (xfer_final_22, runs/xfer_route.rst) failed its
+mutants: hn_xfer's own draw of 30, run through the top-level bench with the twelve runs of
+designs/hn_xfer.json, left 5 survivors of 30 (83.3%, at least 85%) and 7 of 20 in control (65%, at least
+70%). Most of them change one tracker entry's record of the responses owed to it over an ``rst_n`` reset,
+which the runs exercised only for the few entries that ``+test=late_response`` reaches.
+
+``+test=owed_at_reset`` (871850d) puts a snooped READ miss in each of the 32 tracker entries and resets
+``rst_n`` twice, in epochs 2 and 3: once with every FETCH response owed, once after the L3 has taken
+commands for 18 cycles, so that lines and snoop responses are owed too. After the link is up it sends one
+FETCH response per entry under an epoch that no entry was issued with, then returns the old answers one
+entry every 24 cycles in a random order while 64 new READs wait. It checks at the ports that no FETCH or
+``l3_cmd`` carries an entry number while a response to it is owed, that the router's request credits never
+exceed the entries that owe nothing, that STALE_DROPS and STRAY_SNOOPS count every stale answer, and that
+all 32 entries are given out again. It joins the ``reset_clk`` run of hn_xfer's bench and the
+``late_response`` run of the top's (9f5960c)::
+
+   signoff run signoff/hn_xfer.toml --only mutants -j 4   (9f5960c, 391 s)
+   all 90% (at least 85), 27 of 30 caught (3 others proved equivalent)
+   control 90% (at least 70), 18 of 20 caught
+
+   owed_at_reset alone                               BENCH PASS, 4,928 cycles
+   reset_clk,owed_at_reset                           BENCH PASS, 6,738 cycles
+   late_response,fetch_at_reset,owed_at_reset        BENCH PASS, 26,036 cycles
+
+Each of the seven mutants that the run now catches was also applied by hand to its one entry in a copy of
+the RTL, and the run fails on each: 32 and 93 and 109 leave 31 entries in use (an entry that never leaves
+its record), 20 and 95 let the router hold a request credit while all 32 entries owe, and 105 and 107 send
+an ``l3_cmd`` with an entry number that is still owed.
+
+The five that survive, with the reason each is thought to change nothing that the specification bounds
+(argued from the RTL, not shown by a run): 4 takes slice 2's write-backs off their priority on
+``mesh_req_out``, 7 changes where the serve turn starts after a reset, and 19 sends entry 9's complete lines
+through the staging buffer instead of straight out, which change only order or latency that the
+specification leaves free; 97 resets entry 4's ``fetch_out`` to 1, which the next allocation clears before
+it is read; 99 miscounts old snoop responses that arrive before their old line, which can't happen, since
+the link stays down for at least 256 cycles after a reset and the 64-cycle line window closes first. The
+runs of 97 and 99 by hand pass the new test.
