@@ -23,11 +23,15 @@ and at the top, leaf buffers that drive registers alone stand at their registers
 40 um (flow/lib/clock_leaves.tcl; `hn_xfer` moves any leaf buffer more than 4 um from its registers'
 centre, 844ab2b). The hold repair uses the kit's hold buffer HB4xp67. The ECO stage's threshold swaps aim
 10 ps over setup and time the routed database with its extracted parasitics read before the constraints,
-as sign-off does (d405fa9); in `hn_xfer` and at the top the ECO stage then mends slew and hold with new
-and resized cells, timed on the extraction with the placement's estimate for the nets they make, and
-routes them incrementally, each attempt in a session of its own (flow/lib/eco_route.tcl, b16c6ce): a
-detailed route that stops on a pin without an access point (DRT-1231) is started again with that pin's
-cell's nets routed too, which on `hn_xfer` routed to 0 violations at the second attempt.
+as sign-off does (d405fa9); in `hn_xfer` and at the top the ECO stage then mends the pins over their slew
+limit and the hold misses with new and resized cells, puts a BUFx2 in front of each endpoint that the hold
+repair leaves under its margin, gives a clock gate whose enable stays under 5 ps of setup its next faster
+threshold flavour, and routes the changed cells' nets incrementally, each attempt in a session of its own
+(flow/lib/eco_route.tcl, bab17d0). It does not size cells or swap pins for setup, since a moved cell's
+nets come back from the router slower than the extraction it timed (xfer_final_22 and xfer_final_23,
+runs/xfer_route.rst). A detailed route that stops on a pin without an access point (DRT-1231) is started
+again with that pin's cell's nets routed too, and `hn_xfer`'s first attempt starts with the two pins on
+which its earlier ECOs stopped (flow/hn_xfer/eco_reroute_pins).
 
 The RTL changed after those sign-offs for faults found by running cases at the ports against the
 interface specification (design review, P1 to P4). Staged READ lines, the sender's fills and shared-fetch
@@ -48,18 +52,29 @@ lock,design,bench,coverage,mutants`): lines 99.7%, branches 98.6%, mutants 28 of
 The tag slice was laid out again on its new RTL (slice_final_20,
 `make handoff-level` in a clean clone at 7a3b4ce, whose slice RTL equals cf2cfee's): SIGNOFF PASS with 28 groups at cf2cfee, setup +29.7 ps at SS and hold +5.1 ps at FF, 18,201 cells after
 synthesis (runs/slice_final_20.rst, picture runs/hn_tag_slice_final.png), and again with the release bars (`signoff run --release`, 29 groups, at a17f1e6, whose slice files equal cf2cfee's). Its final netlist's scan chain flushes (5,001 flops, `make scan-shift-hn_tag_slice`).
-`hn_xfer` was laid out on the new RTL as xfer_final_21 (`make handoff-level` in a clean clone at a17f1e6,
-runs/xfer_route.rst): the detailed route ended with 0 violations, and the routed ECO's own timing on the
-extraction read setup -0.52 ps at SS on the credit clock gates' enables and hold -3.62 ps at FF on the
-tracker's registers behind the `nrq_*` ports, where the hold repair left 63 endpoints under its margin.
-Sign-off of its timing and electrical groups alone (`signoff run --only slack,electrical`) fails: setup
--0.95 ps on 2 endpoints, hold -3.78 ps on 31, and 18 pins over the slew limit at SS (worst 574.3 ps at the
-staging registers' data pins), which the ECO, on the placement's estimate for the nets it made, read as 0.
-The other groups were not run on it (picture runs/hn_xfer_final21.png). The routed ECO now puts a BUFx2 in front of each endpoint that the hold repair leaves
-(c512d78), which on xfer_final_21's swapped database took hold to +5.01 ps with setup unchanged; that ECO
-has not yet run in a build, and the setup miss of -0.52 ps has no mend yet. The top has not been laid out
-on the new RTL, so neither it nor `hn_xfer` is signed off on it, and the top's rows in `signoff/pending`
-still describe top18.
+`hn_xfer` was laid out on the new RTL from one routed database (xfer_final_21, `make handoff-level` in a
+clean clone at a17f1e6: detailed route 0 violations), whose ECO stage was made again three times
+(runs/xfer_route.rst). xfer_final_21's sign-off of slack and electrical rules read setup -0.95 ps on the
+credit clock gates' enables, hold -3.78 ps behind the `nrq_*` ports and 18 pins over the slew limit, all
+on nets that its ECO's slew repair had split and the router had laid around the staging memories.
+xfer_final_22 (ECO of 0066945) mended hold and slew, and its whole sign-off (`signoff run --record`)
+passed every group but two: setup -4.19 ps at `u_request.u_gate_credit`, where a pin swap of the ECO's
+setup repair moved a wire that the extraction it timed did not follow, and the mutants. xfer_final_23
+(sizing alone) read -20.91 ps in the flow's final report, on a sized port buffer's rerouted net. The ECO
+now mends setup with clock gate flavours alone, which keep every wire (bab17d0); xfer_final_24 is that
+ECO, and its sign-off had not ended at this commit. Neither `hn_xfer` nor the top is signed off on the
+current RTL, and the top's rows in `signoff/pending` still describe top18.
+
+The mutants failed on the RTL: hn_xfer's own draw on the RTL with the reset mends left 25 of 30 and 13
+of 20 in control caught, most survivors in one tracker entry's record of responses owed over an `rst_n`
+reset. `+test=owed_at_reset` puts a READ miss in all 32 entries, resets twice and returns the old answers
+one entry at a time; with it the draw catches 27 of 30 and 18 of 20 (`signoff run --only mutants` at
+9f5960c), and the five survivors are argued in runs/rtl21.rst, from the RTL and not by a run.
+
+A top was started on slice_final_20 and xfer_final_21's views (top22, tree built at 0066945: 476 clock
+groups within 12 ps of 534.7 ps at SS, 2,630 hold buffers) and stopped after its global route, when
+xfer_final_21 was superseded; a second start on xfer_final_23's views was stopped in its floorplan stage.
+The top has not been laid out on the current partitions.
 
 The build folders did not survive a change of machine, so both partitions were built again from
 synthesis in a new clean clone of main (`make handoff-level`, build folder empty at the start; routes of
@@ -133,7 +148,7 @@ Closed: the function targets, coverage, mutants at both levels, the whole sign-o
 ECO that ends in a routed database (xfer_final_20), the top's DRC, LVS, power, grid, parasitics,
 constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the
 assembly's SLVT share, the scan flush of every level's final netlist (slice_final_19, xfer_final_20,
-top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL (xfer_final_21 misses setup by 0.95 ps, hold by 3.78 ps and has 18 slews; the routed ECO's BUFx2 pass for hold has not run in a build, and the setup and slew misses have no mend yet); `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
+top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL (xfer_final_22 fails setup by 4.19 ps and its mutants; xfer_final_24's sign-off is running; the top is not built on the current partitions); five survivors of hn_xfer's draw, argued and not shown by a run; `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
 partitions' views (top20 was stopped in its detailed route, on xfer_final_19's views); the top's hold at
 FF, port register skew, clock slews at TT and slews (top18); the routed ECO and its clock balance at the
 top; `signoff run --release` of the top; insertion
@@ -176,7 +191,7 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.24% (slice_final_20), hn_xfer 0.35% (xfer_final_20, RTL before P3 and P4); top 9.76% on VDD and 10.63% on VSS at sign-off (10.63% again with version 1.6d), whose solver takes each partition's current in at one node a pin; 0.84% and 1.03% by `make ir-spread`, which stands in | slice_final_20, xfer_final_20, top18 | cf2cfee, b16c6ce, 51c50c8 | met in the partitions; the top by the stand-in check, open as a tool item |
 | DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_20); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_20; xfer_final_20; top18 | cf2cfee; b16c6ce; 51c50c8 | met |
 | line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (on the RTL before P1, P3 and P4) | `signoff --only coverage` (rtl21); slice_final_20; xfer_final_6 | a17f1e6; cf2cfee; e080fca | met |
-| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 18 of 20; slice 29 of 30, 19 of 20; hn_xfer 93.3%, 95% (on the RTL before P1, P3 and P4) | `signoff --only mutants` (rtl22); slice_final_20; xfer_final_6 | 02aee7d; cf2cfee; e080fca | met |
+| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 18 of 20; slice 29 of 30, 19 of 20; hn_xfer 27 of 30, 18 of 20 (25 and 13 before `+test=owed_at_reset`, xfer_final_22) | `signoff --only mutants` (rtl22); slice_final_20; `signoff --only mutants` on hn_xfer | 02aee7d; cf2cfee; 9f5960c | met |
 | scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 5,001 flops (slice_final_20) and hn_xfer 12,143 flops (xfer_final_20) on their final netlists, 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; a17f1e6; b16c6ce | met on those netlists |
 | no unknown control output after reset | none | none of 16 in 588 cycles (5a0e5e1); passes again in CI | `make four-state` | 5a0e5e1; eefed7c | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
