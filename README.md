@@ -300,7 +300,7 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and hand-off views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` (through `.ci/run`) passed in a clean clone of 09fb101 on this machine with an empty HOME (later commits change only the README and runs/), the hand-off checks' bad inputs included.
+`make ci` (through `.ci/run`) passed in a clean clone of f516bb7 on this machine with an empty HOME (later commits change only the README and runs/), the hand-off checks' bad inputs included.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
