@@ -61,9 +61,13 @@ xfer_final_22 (ECO of 0066945) mended hold and slew, and its whole sign-off (`si
 passed every group but two: setup -4.19 ps at `u_request.u_gate_credit`, where a pin swap of the ECO's
 setup repair moved a wire that the extraction it timed did not follow, and the mutants. xfer_final_23
 (sizing alone) read -20.91 ps in the flow's final report, on a sized port buffer's rerouted net. The ECO
-now mends setup with clock gate flavours alone, which keep every wire (bab17d0); xfer_final_24 is that
-ECO, and its sign-off had not ended at this commit. Neither `hn_xfer` nor the top is signed off on the
-current RTL, and the top's rows in `signoff/pending` still describe top18.
+now mends setup with clock gate flavours alone, which keep every wire (bab17d0). xfer_final_24 is that
+ECO: its first attempt routed to 0 violations, and sign-off's slack, electrical and mutant groups pass
+(`signoff run --only slack,electrical,mutants` at a93555b): setup +7.73 ps at SS, hold +4.61 ps at FF,
+no pin over the slew limit, mutants 27 of 30 and 18 of 20 (picture runs/hn_xfer_final24.png). Its
+whole sign-off had not ended at this commit, so `hn_xfer` is not yet signed off on the current RTL;
+xfer_final_22, whose layout differs from it only in the ECO's few cells, passed every other group. The
+top is not signed off on the current RTL, and its rows in `signoff/pending` still describe top18.
 
 The mutants failed on the RTL: hn_xfer's own draw on the RTL with the reset mends left 25 of 30 and 13
 of 20 in control caught, most survivors in one tracker entry's record of responses owed over an `rst_n`
@@ -148,7 +152,7 @@ Closed: the function targets, coverage, mutants at both levels, the whole sign-o
 ECO that ends in a routed database (xfer_final_20), the top's DRC, LVS, power, grid, parasitics,
 constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the
 assembly's SLVT share, the scan flush of every level's final netlist (slice_final_19, xfer_final_20,
-top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL (xfer_final_22 fails setup by 4.19 ps and its mutants; xfer_final_24's sign-off is running; the top is not built on the current partitions); five survivors of hn_xfer's draw, argued and not shown by a run; `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
+top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL (xfer_final_24 passes slack, electrical and mutants, its whole sign-off not yet run to the end; the top is not built on the current partitions); five survivors of hn_xfer's draw, argued and not shown by a run; `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
 partitions' views (top20 was stopped in its detailed route, on xfer_final_19's views); the top's hold at
 FF, port register skew, clock slews at TT and slews (top18); the routed ECO and its clock balance at the
 top; `signoff run --release` of the top; insertion
@@ -161,7 +165,7 @@ clean checkout has not run whole: the partitions were built and signed off in a 
 the top was not). The flow SDC's multicycle on `scan_en` has a bench assertion, which passed on the final
 netlists of slice_final_19 and xfer_final_20 and has not yet run on the top's.
 
-Layout pictures in `runs/`: `hn_xfer_final21.png` (xfer_final_21's final database, a17f1e6, not signed off), `libby_hn_final.png` (top18 routed, the latest routed top),
+Layout pictures in `runs/`: `hn_xfer_final24.png` (xfer_final_24's final database, ECO of bab17d0), `hn_xfer_final21.png` (xfer_final_21's final database, a17f1e6, not signed off), `libby_hn_final.png` (top18 routed, the latest routed top),
 `libby_hn_trial20_grt.png` (top_trial20 after its global route stage, files of ce09810, on the partitions'
 tree-stage views),
 `libby_hn_top17_grt.png` (top17 after its global route stage, c85b915),
