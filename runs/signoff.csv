@@ -17,24 +17,24 @@ hn_tag_slice,setup_slack_ns,0.029732
 hn_tag_slice,synth_cells,18201
 hn_tag_slice,timed_endpoints,21392
 hn_tag_slice,wire_length_um,179538
-hn_xfer,bench_cycles,3234
+hn_xfer,bench_cycles,3242
 hn_xfer,bench_hit_latency_cycles,9
 hn_xfer,bench_l3_to_mesh_gbps,54.422
 hn_xfer,bench_mesh_to_l3_gbps,54.422
 hn_xfer,bench_request_per_cycle,1
 hn_xfer,bench_snoop_merge_per_cycle,1
-hn_xfer,cell_area_um2,9186.61
+hn_xfer,cell_area_um2,9665.26
 hn_xfer,core_area_um2,22854.2
 hn_xfer,die_area_um2,23561.6
 hn_xfer,excepted_endpoints,0
 hn_xfer,exceptions,2
-hn_xfer,hold_slack_ns,0.004095
+hn_xfer,hold_slack_ns,0.004614
 hn_xfer,period_ns,1.176
-hn_xfer,power_mw,17.8764
-hn_xfer,setup_slack_ns,0.009196
-hn_xfer,synth_cells,45255
-hn_xfer,timed_endpoints,51974
-hn_xfer,wire_length_um,679282
+hn_xfer,power_mw,17.8181
+hn_xfer,setup_slack_ns,0.007731
+hn_xfer,synth_cells,49492
+hn_xfer,timed_endpoints,53682
+hn_xfer,wire_length_um,704557
 libby_hn,bench_cycles,3234
 libby_hn,bench_hit_latency_cycles,9
 libby_hn,bench_l3_to_mesh_gbps,54.422

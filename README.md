@@ -64,10 +64,11 @@ setup repair moved a wire that the extraction it timed did not follow, and the m
 now mends setup with clock gate flavours alone, which keep every wire (bab17d0). xfer_final_24 is that
 ECO: its first attempt routed to 0 violations, and sign-off's slack, electrical and mutant groups pass
 (`signoff run --only slack,electrical,mutants` at a93555b): setup +7.73 ps at SS, hold +4.61 ps at FF,
-no pin over the slew limit, mutants 27 of 30 and 18 of 20 (picture runs/hn_xfer_final24.png). Its
-whole sign-off had not ended at this commit, so `hn_xfer` is not yet signed off on the current RTL;
-xfer_final_22, whose layout differs from it only in the ECO's few cells, passed every other group. The
-top is not signed off on the current RTL, and its rows in `signoff/pending` still describe top18.
+no pin over the slew limit, mutants 27 of 30 and 18 of 20 (picture runs/hn_xfer_final24.png). Its whole
+sign-off ends in SIGNOFF PASS with 28 groups (`signoff run --record` at a93555b): 57,454 placed cells,
+56.3% utilisation, 0.21% IR drop, DRC and LVS clean. Its release run and the scan flush of its final
+netlist have not been run. The top is not signed off on the current RTL, and its rows in
+`signoff/pending` still describe top18.
 
 The mutants failed on the RTL: hn_xfer's own draw on the RTL with the reset mends left 25 of 30 and 13
 of 20 in control caught, most survivors in one tracker entry's record of responses owed over an `rst_n`
@@ -152,7 +153,7 @@ Closed: the function targets, coverage, mutants at both levels, the whole sign-o
 ECO that ends in a routed database (xfer_final_20), the top's DRC, LVS, power, grid, parasitics,
 constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the
 assembly's SLVT share, the scan flush of every level's final netlist (slice_final_19, xfer_final_20,
-top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL (xfer_final_24 passes slack, electrical and mutants, its whole sign-off not yet run to the end; the top is not built on the current partitions); five survivors of hn_xfer's draw, argued and not shown by a run; `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
+top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL (xfer_final_24 is signed off, its release run and scan flush not yet run; the top is not built on the current partitions); five survivors of hn_xfer's draw, argued and not shown by a run; `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
 partitions' views (top20 was stopped in its detailed route, on xfer_final_19's views); the top's hold at
 FF, port register skew, clock slews at TT and slews (top18); the routed ECO and its clock balance at the
 top; `signoff run --release` of the top; insertion
@@ -185,8 +186,8 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +29.7 ps; hn_xfer +9.2 ps; top +15.8 ps; assembly -120.1 ps (flat: the message bus `msg_tag[22]` from `u_slice0` into `u_xfer` through a 470 um route, see Status) | slice_final_20; xfer_final_20 (RTL before P3 and P4); top18; flat timing of top18 with slice_final_16 and xfer_final_14 | cf2cfee; b16c6ce; 51c50c8 | met at every level, open in the assembly |
-| hold at FF | 0 | slice +5.1 ps; hn_xfer +4.1 ps; top -52.3 ps on 42 endpoints (the write queue's shift links); assembly -52.3 ps (flat, the same links) | slice_final_20; xfer_final_20 (RTL before P3 and P4); top18; flat timing as above | cf2cfee; b16c6ce; 51c50c8 | met in both partitions, open at the top |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +29.7 ps; hn_xfer +7.7 ps; top +15.8 ps; assembly -120.1 ps (flat: the message bus `msg_tag[22]` from `u_slice0` into `u_xfer` through a 470 um route, see Status) | slice_final_20; xfer_final_24; top18; flat timing of top18 with slice_final_16 and xfer_final_14 | cf2cfee; a93555b; 51c50c8 | met at every level, open in the assembly |
+| hold at FF | 0 | slice +5.1 ps; hn_xfer +4.6 ps; top -52.3 ps on 42 endpoints (the write queue's shift links); assembly -52.3 ps (flat, the same links) | slice_final_20; xfer_final_24; top18; flat timing as above | cf2cfee; a93555b; 51c50c8 | met in both partitions, open at the top |
 | utilisation | 52% slice, 50% hn_xfer | 51.6% and 49.6% placed; 53.7% (slice) and 53.6% (hn_xfer) final | slice_final_15, xfer_final_12 (`make layout-figures` on top16's assembly) | e911a0b, b08a911 | met placed, open final |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.500 | top16 (routed, `make layout-figures`) | b08a911 | met |
