@@ -148,7 +148,7 @@ the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the 
 (99.8% of lines, 99.3% of branches) and mutants (29 of 30, 19 of 20 in control) pass on 278a134, and the
 top's bench, coverage and gate-level simulation pass again in top18's sign-off. Three more mend the faults P2, P3 and P4 of the design review, each named by the bench run that fails before it (e690698, b092ab7, 2b55263).
 
-Closed: the function targets, coverage, mutants at both levels, the whole sign-off of both partitions on the RTL of b16c6ce
+Closed: the function targets, coverage, mutants at every level, `hn_xfer`'s whole sign-off on the current RTL (xfer_final_24, SIGNOFF PASS at a93555b), the slice's (slice_final_20), the whole sign-off of both partitions on the RTL of b16c6ce
 (SIGNOFF PASS at b16c6ce, and with the release bars: slice_final_19, xfer_final_20), a routed
 ECO that ends in a routed database (xfer_final_20), the top's DRC, LVS, power, grid, parasitics,
 constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the
