@@ -79,7 +79,7 @@ one entry at a time; with it the draw catches 27 of 30 and 18 of 20 (`signoff ru
 A top was started on slice_final_20 and xfer_final_21's views (top22, tree built at 0066945: 476 clock
 groups within 12 ps of 534.7 ps at SS, 2,630 hold buffers) and stopped after its global route, when
 xfer_final_21 was superseded; a second start on xfer_final_23's views was stopped in its floorplan stage.
-A third start, on slice_final_20 and xfer_final_24's views, was in its tree stage at this commit. The top
+A third start, on slice_final_20 and xfer_final_24's views, had built its tree (2,572 hold buffers) and was in its global route at this commit. The top
 has not been laid out on the current partitions.
 
 The build folders did not survive a change of machine, so both partitions were built again from
