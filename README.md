@@ -194,9 +194,9 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.500 | top16 (routed, `make layout-figures`) | b08a911 | met |
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | 115.5 ps and 604.4 ps from the corner pin at SS, each partition's own sinks spread over 54 to 77 ps (100.2 and 601.9 ps on top16, 225.0 and 645.6 ps on top13); the clock plan budgets 215 + 365 ps and 80 ps | flat timing of top18 with slice_final_16 and xfer_final_14 | 51c50c8; 39d6441 | open |
 | SLVT share | at most 28% of cells | assembly 8.7% of 174,386 cells (slice 9.7%, hn_xfer 9.7%, top 5.3%) | top16, slice_final_15, xfer_final_12 (`make layout-figures`) | b08a911; e911a0b | met |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.24% (slice_final_20), hn_xfer 0.35% (xfer_final_20, RTL before P3 and P4); top 9.76% on VDD and 10.63% on VSS at sign-off (10.63% again with version 1.6d), whose solver takes each partition's current in at one node a pin; 0.84% and 1.03% by `make ir-spread`, which stands in | slice_final_20, xfer_final_20, top18 | cf2cfee, b16c6ce, 51c50c8 | met in the partitions; the top by the stand-in check, open as a tool item |
-| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_20); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_20; xfer_final_20; top18 | cf2cfee; b16c6ce; 51c50c8 | met |
-| line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 100%, 99.5% (on the RTL before P1, P3 and P4) | `signoff --only coverage` (rtl21); slice_final_20; xfer_final_6 | a17f1e6; cf2cfee; e080fca | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.24% (slice_final_20), hn_xfer 0.21% (xfer_final_24); top 9.76% on VDD and 10.63% on VSS at sign-off (10.63% again with version 1.6d), whose solver takes each partition's current in at one node a pin; 0.84% and 1.03% by `make ir-spread`, which stands in | slice_final_20, xfer_final_24, top18 | cf2cfee, a93555b, 51c50c8 | met in the partitions; the top by the stand-in check, open as a tool item |
+| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_24); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_20; xfer_final_24; top18 | cf2cfee; a93555b; 51c50c8 | met |
+| line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 99.7%, 98.3% | `signoff --only coverage` (rtl21); slice_final_20; xfer_final_24 | a17f1e6; cf2cfee; a93555b | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 18 of 20; slice 29 of 30, 19 of 20; hn_xfer 27 of 30, 18 of 20 (25 and 13 before `+test=owed_at_reset`, xfer_final_22) | `signoff --only mutants` (rtl22); slice_final_20; `signoff --only mutants` on hn_xfer | 02aee7d; cf2cfee; 9f5960c | met |
 | scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 5,001 flops (slice_final_20) and hn_xfer 12,143 flops (xfer_final_20) on their final netlists, 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; a17f1e6; b16c6ce | met on those netlists |
 | no unknown control output after reset | none | none of 16 in 588 cycles (5a0e5e1); passes again in CI | `make four-state` | 5a0e5e1; eefed7c | met |
