@@ -167,7 +167,7 @@ clean checkout has not run whole: the partitions were built and signed off in a 
 the top was not). The flow SDC's multicycle on `scan_en` has a bench assertion, which passed on the final
 netlists of slice_final_19 and xfer_final_20 and has not yet run on the top's.
 
-Layout pictures in `runs/`: `hn_xfer_final24.png` (xfer_final_24's final database, ECO of bab17d0), `hn_xfer_final21.png` (xfer_final_21's final database, a17f1e6, not signed off), `libby_hn_final.png` (top18 routed, the latest routed top),
+Layout pictures in `runs/`: `hn_xfer_final24.png` (xfer_final_24's final database, ECO of bab17d0, signed off), `hn_xfer_final22.png` (xfer_final_22's final database; xfer_final_23's was overwritten before a picture, and the top's starts of this session reached no final database), `hn_xfer_final21.png` (xfer_final_21's final database, a17f1e6, not signed off), `libby_hn_final.png` (top18 routed, the latest routed top),
 `libby_hn_trial20_grt.png` (top_trial20 after its global route stage, files of ce09810, on the partitions'
 tree-stage views),
 `libby_hn_top17_grt.png` (top17 after its global route stage, c85b915),
