@@ -66,8 +66,9 @@ ECO: its first attempt routed to 0 violations, and sign-off's slack, electrical 
 (`signoff run --only slack,electrical,mutants` at a93555b): setup +7.73 ps at SS, hold +4.61 ps at FF,
 no pin over the slew limit, mutants 27 of 30 and 18 of 20 (picture runs/hn_xfer_final24.png). Its whole
 sign-off ends in SIGNOFF PASS with 28 groups (`signoff run --record` at a93555b): 57,454 placed cells,
-56.3% utilisation, 0.21% IR drop, DRC and LVS clean. Its release run and the scan flush of its final
-netlist have not been run. The top is not signed off on the current RTL, and its rows in
+56.3% utilisation, 0.21% IR drop, DRC and LVS clean, and again with the release bars (`signoff run
+--release`, 29 groups, at c953953, whose `hn_xfer` files equal a93555b's). Its final netlist's scan chain
+flushes (12,550 flops, `make scan-shift-hn_xfer`; runs/xfer_route.rst). The top is not signed off on the current RTL, and its rows in
 `signoff/pending` still describe top18.
 
 The mutants failed on the RTL: hn_xfer's own draw on the RTL with the reset mends left 25 of 30 and 13
@@ -154,7 +155,7 @@ Closed: the function targets, coverage, mutants at every level, `hn_xfer`'s whol
 ECO that ends in a routed database (xfer_final_20), the top's DRC, LVS, power, grid, parasitics,
 constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the
 assembly's SLVT share, the scan flush of every level's final netlist (slice_final_19, xfer_final_20,
-top13), and the bus cycles on the routed top13. Open: `hn_xfer` and the top laid out and signed off on the current RTL (xfer_final_24 is signed off, its release run and scan flush not yet run; the top is not built on the current partitions); five survivors of hn_xfer's draw, argued and not shown by a run; `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
+top13), the bus cycles on the routed top13, and `hn_xfer`'s release bars and scan flush on the current RTL (xfer_final_24). Open: the top laid out and signed off on the current RTL (not yet built on the current partitions); five survivors of hn_xfer's draw, argued and not shown by a run; `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
 partitions' views (top20 was stopped in its detailed route, on xfer_final_19's views); the top's hold at
 FF, port register skew, clock slews at TT and slews (top18); the routed ECO and its clock balance at the
 top; `signoff run --release` of the top; insertion
@@ -198,7 +199,7 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_24); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_20; xfer_final_24; top18 | cf2cfee; a93555b; 51c50c8 | met |
 | line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 99.7%, 98.3% | `signoff --only coverage` (rtl21); slice_final_20; xfer_final_24 | a17f1e6; cf2cfee; a93555b | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 18 of 20; slice 29 of 30, 19 of 20; hn_xfer 27 of 30, 18 of 20 (25 and 13 before `+test=owed_at_reset`, xfer_final_22) | `signoff --only mutants` (rtl22); slice_final_20; `signoff --only mutants` on hn_xfer | 02aee7d; cf2cfee; 9f5960c | met |
-| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 5,001 flops (slice_final_20) and hn_xfer 12,143 flops (xfer_final_20) on their final netlists, 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; a17f1e6; b16c6ce | met on those netlists |
+| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 5,001 flops (slice_final_20) and hn_xfer 12,550 flops (xfer_final_24) on their final netlists, 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; a17f1e6; a93555b | met on those netlists |
 | no unknown control output after reset | none | none of 16 in 588 cycles (5a0e5e1); passes again in CI | `make four-state` | 5a0e5e1; eefed7c | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
 | cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 174,386 in the routed assembly of top16 with slice_final_15 and xfer_final_12 (the cells that the SLVT share counts; 182,656 in top13's), 8,324 of them hold buffers by name (4 x 849, 2,081 and 2,847); the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top16 | bb7b2ef; b08a911 | estimate exceeded |
