@@ -141,6 +141,7 @@ proc eco_clock::balance {} {
   set added 0
   set removed 0
   set worst_after 0.0
+  set nets {}
   dict for {name group} $groups {
     lassign [dict get $latencies $name] latency_slow latency_fast
     set off_slow [expr {$latency_slow - $target_slow}]
@@ -167,12 +168,15 @@ proc eco_clock::balance {} {
     incr changed
     if {$best < 0} {
       foreach inst [lrange $chain 0 [expr {-$best - 1}]] {
+        lappend nets [[[$inst findITerm A] getNet] getName]
         remove_buffer $inst
         incr removed
       }
     } else {
       for {set i 0} {$i < $best} {incr i} {
+        lappend nets [[[lindex $group 0] getNet] getName]
         delay_loads [list [lindex $group 0]] clk_eco_delay_$serial
+        lappend nets clk_eco_delay_${serial}_clk
         incr serial
         incr added
       }
@@ -180,6 +184,26 @@ proc eco_clock::balance {} {
   }
   utl::info FLW 954 "$changed clock groups changed: $added delay buffers added, $removed taken out; the worst\
     group is expected [format %.1f $worst_after] ps from a median."
+  if {!$changed} return
+  # The edits are made on the database directly, which leaves the timer's parasitics of the changed nets
+  # invalid while the extraction is loaded, and the repairs after this then refuse to start (EST-0104, on
+  # top25's routed database). The parasitics are set up again in the order of eco_load.tcl, the
+  # placement's estimate and then the extraction, and the changed nets, whose extraction names pins that
+  # they no longer have, take the estimate. The constraints come after, as there.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
+  }
+  set estimated 0
+  foreach name [lsort -unique $nets] {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} continue
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+  read_sdc $::env(HN_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  utl::info FLW 955 "$estimated changed clock nets take the placement's estimate."
 }
 
 eco_clock::balance
