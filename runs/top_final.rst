@@ -608,3 +608,96 @@ slice_final_19 and xfer_final_19 (the latter failed its sign-off afterwards, so 
 It was stopped in its detailed route's second pass when memory ran out beside hn_xfer's routed ECO (both
 near 22 GB). The tree stage's hold repair put in 2,722 buffers, against 9 in top18 and 2,703 in top17;
 which links took them was not read. It has no sign-off.
+
+top22 to top25: the top on slice_final_20 and xfer_final_24
+-----------------------------------------------------------
+
+top22 (tree built at 0066945 on slice_final_20 and xfer_final_21's views: 476 clock groups within 12 ps
+of 534.7 ps at SS, 2,630 hold buffers) was stopped after its global route when xfer_final_21 was
+superseded, and a second start on xfer_final_23's views was stopped in its floorplan stage. The third
+start, top24, built the stages to the tree on slice_final_20 and xfer_final_24's views (their stage keys
+match the files of c953953)::
+
+   [INFO FLW-0947] 475 clock groups within 12 ps of 533.8 ps, 1288 delay buffers of their own.
+   [INFO FLW-0948] Group latencies at SS: 521.9 to 545.6 ps.
+   [INFO FLW-0949] u_xfer: clock pin at 166.2 ps, registers at 532.8 ps.
+   [INFO RSZ-0032] Inserted 2572 hold buffers.
+
+and was stopped in its global route at the end of a session. top25 is its continuation from the
+global route on (``make handoff-level LEVEL=libby_hn NUM_CORES=12``, clean clone at c953953; the tree
+stage taken by its stamps):
+
+- global route stage (41 min): no overflow in any whole route (usage 16.59%); the repair put 158 buffers
+  on 168 nets for slew and 401 hold buffers; on the route's estimate setup +3.43 ps and hold -11.28 ps at
+  FF, on the write queue's shift link into ``u_write_queue.gen_slot[3].payload[0]``, whose capture clock
+  crosses a 56 ps wire between two tree buffers;
+- detailed route (1 h 32 min on 12 threads, 24.5 GB): 24,273, 6,175, 4,928, 432, 129, 44, 1 and 0
+  violations;
+- ECO stage on the extracted wires: setup -98.93 ps, hold -20.48 ps and 49 pins over their slew limit
+  before; 978 threshold swaps took setup to +11.92 ps and left hold at -10.17 ps on 28 endpoints.
+
+The routed ECO's first attempt stopped in the top's clock balance (flow/libby_hn/eco_clock.tcl), which
+had never run on a routed top: its database edits left the timer's parasitics invalid while the
+extraction was loaded, and the slew repair after it refused to start (EST-0104). The balance now sets the
+parasitics up again after its edits (8c43c46), and the attempts were run again by the Makefile's own
+command on the same swapped database, its first ECO steps unchanged::
+
+   [INFO FLW-0953] 475 clock groups on the routed wires: SS 486.9 to 593.6 ps, FF 279.2 to 374.7 ps;
+                   medians 531.7 and 321.7 ps.
+   [INFO FLW-0954] 173 clock groups changed: 111 delay buffers added, 105 taken out; the worst group is
+                   expected 42.0 ps from a median.
+   [INFO FLW-0955] 222 changed clock nets take the placement's estimate.
+   [INFO RSZ-0034] Found 19 slew violations.  [INFO RSZ-0038] Inserted 4 buffers in 19 nets.
+   [INFO RSZ-0032] Inserted 21 hold buffers.
+   worst slack max 16.03, min 5.28; 37 pins over their slew limit
+   136 cells new or changed; 2462 nets routed again
+   attempt 1: DRT-1231 at u_write_queue.gen_slot\[1\].payload\[380\]$_DFF_P_/SE
+   attempt 2: 7,454, 417, 208, 10, 1, 1 and 0 violations
+
+The flow's final report reads setup +16.15 ps at SS, hold -7.97 ps at FF (a command queue shift link,
+``u_command_queue.gen_slot[19].addr[0]`` to ``gen_slot[23].addr[31]``; the report reads one extraction
+for all corners) and 33 pins over the slew limit. The worst slews, read on the final database with its
+extraction: long nets whose driver is slow at the far end, ``_34273_/A`` at 543.9 ps behind the placement
+buffer place14873 (BUFx3, 231.5 ps at its output), the slice outputs ``res_valid`` and ``res_tags`` at
+345 to 380 ps into the response arbiter, and a BUFx10 with 48 loads (371.8 ps). The slew repair of the ECO
+found 19 of the 49 pins that the timer counted; why it passed over the others was not read.
+
+runs/libby_hn_top25_final.png is top25's final database.
+
+top25's whole sign-off (``signoff run signoff/libby_hn.toml -j 6 --record --out build/signoff/libby_hn``,
+clean clone at 8c43c46, with the sign-off runs of slice_final_20 and xfer_final_24 beside it under
+build/signoff), as far as it had reported at the time of this record (its DRC windows were running, and
+mutants and levels had not reported)::
+
+   PASS  size, structure, design, grid, placement, equiv, crossings, parasitics, rtl, macros, corners,
+         bench, coverage, power, routing, exceptions, constrained, sdc, gatesim, lvs
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 33 pins over; worst _34273_/A 0.5439 ns (at most 0.32), wire16855/A 0.4734 ns
+         (25 at TT, 35 at FF; the same in shift)
+   FAIL  slack        26 of 30 items passed
+         fail hold/func/FF: -0.008422 ns, u_command_queue.gen_slot[19].addr[0]$_DFF_P_/QN to
+         u_command_queue.gen_slot[23].addr[31]$_DFF_P_/SI; 4 of 22679 endpoints miss, by 0.0166 ns in all
+         fail hold/func/TT: -0.000776 ns, the same link; the same two in shift
+   FAIL  clocks       16 of 18 items passed
+         fail pending/slew/func/TT: nothing fails under the pending row libby_hn:clocks:slew/func/TT
+         fail pending/port_skew/func/*/clk: nothing fails under the pending row
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 9.765 % (at most 2), 68.4 mV at u_slice3; fail drop/VSS: 10.637 %, 74.5 mV
+
+Worst slack in its timing reports: setup +16.2 ps at SS, +171.0 ps at TT, +245.9 ps at FF; hold +5.8 ps
+at SS. The hold misses were not in the routed ECO's view: it read +5.28 ps on the extraction of the
+database before it and the placement's estimate for new nets, and its incremental route then laid 2,462
+nets again. The shift-mode hold rows were not in signoff/pending when the run started, so slack fails
+rather than stays open.
+
+Own checks on the same runs (clone at 8c43c46)::
+
+   make flat-timing    func SS: setup +17.3 ps, hold +5.8 ps; func FF and shift FF: hold -8.4 ps
+                       (TNS -16.6 ps); shift SS passes
+                       clk insertion 613.0 ps (against 595), skew 152.6 ps (against 100), 460.4 ps at
+                       u_xfer/u_staging.u_buffer_low.u_macro/clk to 613.0 ps; u_slice0 518.6 - 567.2,
+                       u_slice3 514.1 - 562.7, u_xfer 460.4 - 613.0 ps
+   make ir-spread      VDD 0.71% (5.0 mV), VSS 0.95% (6.6 mV), against 2.0%: PASS
+   make scan-shift-libby_hn
+                       7 chains (9,827, 140, 4 x 5,003 and 12,552 flops), 256 of 256 bits each;
+                       scan_en: 0 changes too close to a rising clk edge: PASS

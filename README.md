@@ -7,7 +7,7 @@ the L3, merges the tags of lines written back, and fetches and writes back tags 
 It is built in ASAP7 at 850 MHz as a top level, `libby_hn`, with four placements of the tag slice
 `hn_tag_slice` and one transfer partition `hn_xfer`, 26 SRAMs in all.
 
-![libby_hn routed, run top18](runs/libby_hn_final.png)
+![libby_hn routed, run top25](runs/libby_hn_top25_final.png)
 
 ## Status
 
@@ -68,8 +68,7 @@ no pin over the slew limit, mutants 27 of 30 and 18 of 20 (picture runs/hn_xfer_
 sign-off ends in SIGNOFF PASS with 28 groups (`signoff run --record` at a93555b): 57,454 placed cells,
 56.3% utilisation, 0.21% IR drop, DRC and LVS clean, and again with the release bars (`signoff run
 --release`, 29 groups, at c953953, whose `hn_xfer` files equal a93555b's). Its final netlist's scan chain
-flushes (12,550 flops, `make scan-shift-hn_xfer`; runs/xfer_route.rst). The top is not signed off on the current RTL, and its rows in
-`signoff/pending` still describe top18.
+flushes (12,550 flops, `make scan-shift-hn_xfer`; runs/xfer_route.rst).
 
 The mutants failed on the RTL: hn_xfer's own draw on the RTL with the reset mends left 25 of 30 and 13
 of 20 in control caught, most survivors in one tracker entry's record of responses owed over an `rst_n`
@@ -77,11 +76,28 @@ reset. `+test=owed_at_reset` puts a READ miss in all 32 entries, resets twice an
 one entry at a time; with it the draw catches 27 of 30 and 18 of 20 (`signoff run --only mutants` at
 9f5960c), and the five survivors are argued in runs/rtl21.rst, from the RTL and not by a run.
 
-A top was started on slice_final_20 and xfer_final_21's views (top22, tree built at 0066945: 476 clock
-groups within 12 ps of 534.7 ps at SS, 2,630 hold buffers) and stopped after its global route, when
-xfer_final_21 was superseded; a second start on xfer_final_23's views was stopped in its floorplan stage.
-A third start, on slice_final_20 and xfer_final_24's views, had built its tree (2,572 hold buffers) and was in its global route at this commit. The top
-has not been laid out on the current partitions.
+The top was laid out on slice_final_20 and xfer_final_24's views as top25 (runs/top_final.rst, 'top22 to
+top25'; picture runs/libby_hn_top25_final.png): the stages to the tree come from an earlier start whose
+stage keys match the files of c953953, and `make handoff-level LEVEL=libby_hn NUM_CORES=12` in a clean
+clone at c953953 ran the rest: global route without overflow, detailed route to 0 violations in 8 passes
+(1 h 32 min on 12 threads). Its routed ECO balanced the top's 475 clock groups again on the extracted wires
+(173 changed, the worst expected 42.0 ps from a median), mended 19 slew pins and 26 hold endpoints on its
+estimate, and routed 2,462 nets again to 0 violations in its second attempt (the first stopped on
+DRT-1231). The balance had first stopped the ECO: its database edits left the timer's parasitics invalid,
+and the repairs after it refused to start (EST-0104). It now sets them up again (8c43c46), and the ECO's
+attempts were then run by the Makefile's own command on the same swapped database. Its whole sign-off
+(`signoff run signoff/libby_hn.toml -j 6 --record`, clone at 8c43c46) was still in its DRC windows at
+this commit, with mutants and levels not yet reported. Of the groups reported, these pass: size, structure,
+design, grid, placement, equivalence, crossings, parasitics, RTL, macros, corners, bench, coverage, power,
+routing, exceptions, the constrained endpoints, SDC, gate-level simulation and LVS. Setup passes at every
+corner (+16.2 ps at SS), and hold at SS (+5.8 ps). Open: hold -8.4 ps at FF on 4 of the command queue's
+shift links (-0.8 ps on one at TT), in both modes; 33 pins over the slew limit at SS (25 at TT, 35 at FF),
+worst 543.9 ps on a long net behind a placement buffer, which the ECO's slew repair left (it found 19 of
+the 49 pins its timer counted); the IR drop, a tool item. The clocks group failed only because two
+`signoff/pending` rows of top18 (register clock slew at TT, port register skew) no longer had anything
+failing under them: both now pass, and the rows are gone. The final netlist's seven scan chains flush
+(`make scan-shift-libby_hn`: 9,827, 140, 4 x 5,003 and 12,552 flops with the partitions modelled by their
+traced chains, and the scan enable assertion).
 
 The build folders did not survive a change of machine, so both partitions were built again from
 synthesis in a new clean clone of main (`make handoff-level`, build folder empty at the start; routes of
@@ -105,41 +121,29 @@ violations. xfer_final_19, the same ECO before b16c6ce, failed sign-off with 20 
 setup -14.8 ps behind the ECO's own buffers: its repairs had timed the nets they made with wire load
 models, which have no wire. Its final netlist's scan chain flushes (12,143 flops, `make scan-shift-hn_xfer`).
 
-The top is built by `make` on the routed partitions' views. It has not yet been built on the signed-off
-partitions: top20, on the views of slice_final_19 and of xfer_final_19 (which then failed), reached its
-detailed route at ce09810 and was stopped there when memory ran out beside `hn_xfer`'s routed ECO
-(runs/top_final.rst). Its tree was built with the fix that top_trial20 found: the tree builder moves the
-driver of every net it builds, the top's trunk taps and clock gates among them, to the centre of its loads'
-box (clk_tap_1 97 um off its node; write queue slot gates over `u_slice0`, legalised at its edge), so the
-taps and gates are now locked through it, and every register group of a gate that lies nearer another
-trunk node gets its own clone (ce09810). The tree stage's target, the top's insertion delay at SS, went
-from 657.1 to 530.3 ps in that trial. flow/libby_hn/eco_clock.tcl balances the top's groups again at SS and
-FF in the routed ECO; it has run only on a tree database with the placement's estimate.
-Its latest sign-off is still top18 (files of
-51c50c8, on the views, GDS and netlists of slice_final_16 and xfer_final_14): SIGNOFF OPEN with 24 groups
-passed, among them DRC, LVS, power, grid, parasitics, routing, the constrained endpoints and setup at every
-corner (+15.8 ps at SS). Open: hold -52.3 ps at FF on 42 of the write queue's shift links; port register
-skew 79.2 ps against 58.8 ps; 2 register clock pins over 60 ps at TT; 63 slews at SS; and the levels item.
-Read on its databases (runs/top_final.rst): the top balances its 387 own groups once, at SS on the
-placement's estimate, which left them 57 ps apart at FF already, and the route then moved single groups by
-up to 74 ps; the capture side of the hold misses is a stage gate clone whose clock runs north from
-`clk_tap_4` and 96 um back south through the tree builder's wire buffers. The global router keeps only a
-tree's inner nets on the clock layers (a net that clocks registers is routed as a signal net): 23.1 of
-top18's 41.2 mm of clock wire lie on M2 and M3. The slews are long bus nets that a later whole global route
-laid longer than the repair had seen. The routed ECO (flow/lib/eco_route.tcl) took top18's database from
-hold -52.3 ps and 65 slews to hold +5.0 ps and 6 slews on the extracted wires and the new cells'
-estimates, but its detailed route stopped on a pin without an access point (DRT-1231) after 38 min, before the
-retry in a new session existed; the routed ECO has not yet run whole at the top. The static IR drop reads 9.76% on VDD and 10.63% on VSS at sign-off, again
-10.63% with the command's version 1.6d: its solver takes each partition's whole current in at one node on
-each supply pin. `make ir-spread`, the same solver with each partition's pins cut at the top's via rows,
-reads 0.84% and 1.03% against the top's 2.0%; the row in `signoff/pending` starts with 'tool:' and this
-check stands in.
+The top is built by `make` on the routed partitions' views. Its tree is built with the fix that
+top_trial20 found: the tree builder moves the driver of every net it builds, the top's trunk taps and
+clock gates among them, to the centre of its loads' box (clk_tap_1 97 um off its node; write queue slot
+gates over `u_slice0`, legalised at its edge), so the taps and gates are locked through it, and every
+register group of a gate that lies nearer another trunk node gets its own clone (ce09810).
+flow/libby_hn/eco_clock.tcl balances the top's groups again at SS and FF in the routed ECO. The sign-off
+before top25 was top18 (files of 51c50c8, on slice_final_16 and xfer_final_14): SIGNOFF OPEN with hold
+-52.3 ps at FF on 42 of the write queue's shift links, port register skew 79.2 ps against 58.8 ps, 2
+register clock pins over 60 ps at TT and 63 slews at SS (runs/top_final.rst). The global router keeps only
+a tree's inner nets on the clock layers (a net that clocks registers is routed as a signal net): 23.1 of
+top18's 41.2 mm of clock wire lie on M2 and M3. The static IR drop reads 9.77% on VDD and 10.64% on VSS at
+top25's sign-off (9.76% and 10.63% on top18): the command's solver (version 1.6d) takes each partition's
+whole current in at one node on each supply pin. `make ir-spread`, the same solver with each partition's
+pins cut at the top's via rows, reads 0.71% and 0.95% on top25's sign-off run against the top's 2.0%; the
+row in `signoff/pending` starts with 'tool:' and this check stands in.
 
-Flat timing of top18 with slice_final_16 and xfer_final_14 (`make flat-timing`) reads 604.4 ps of insertion
-against 595 ps and 115.5 ps of skew against 100 ps; setup at SS is -120.1 ps on the message bus from
-`u_slice0`'s `msg_tag[22]` into `u_xfer`, through the top's buffer place18074 (BUFx2) and a 470 um route
-(earlier versions of this page said a scan input: that was wrong), and hold at FF -52.3 ps on the top's
-write queue links; shift passes at SS.
+Flat timing of top25 with slice_final_20 and xfer_final_24 (`make flat-timing` on the three levels'
+sign-off netlists and parasitics) reads setup +17.3 ps and hold +5.8 ps at SS in the functional mode, hold
+-8.4 ps at FF in both modes on the top's command queue links, as the top's sign-off does, and fails on the
+clock: 613.0 ps of insertion against 595 ps, and 152.6 ps of skew against 100 ps, from `u_xfer`'s staging
+memory at 460.4 ps (the clock plan clocks the SRAMs 30 ps ahead of the registers) to a `u_xfer` tracker
+register at 613.0 ps; the slices' sinks lie at 514.1 to 578.2 ps. top18's flat timing had read setup
+-120.1 ps on the message bus into `u_xfer`, insertion 604.4 ps and skew 115.5 ps.
 
 The RTL is frozen at the RTL of commit d450fad. A later RTL change needs a reason from a report, a review
 or a failing test, named in its commit. Eight have been made since. Five are at the top: in `rtl/top/hn_l3_queue.sv`
@@ -150,25 +154,29 @@ the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the 
 (99.8% of lines, 99.3% of branches) and mutants (29 of 30, 19 of 20 in control) pass on 278a134, and the
 top's bench, coverage and gate-level simulation pass again in top18's sign-off. Three more mend the faults P2, P3 and P4 of the design review, each named by the bench run that fails before it (e690698, b092ab7, 2b55263).
 
-Closed: the function targets, coverage, mutants at every level, `hn_xfer`'s whole sign-off on the current RTL (xfer_final_24, SIGNOFF PASS at a93555b), the slice's (slice_final_20), the whole sign-off of both partitions on the RTL of b16c6ce
-(SIGNOFF PASS at b16c6ce, and with the release bars: slice_final_19, xfer_final_20), a routed
-ECO that ends in a routed database (xfer_final_20), the top's DRC, LVS, power, grid, parasitics,
-constrained endpoints and setup (top18), the channel widths, the die shape, the placed utilisations, the
-assembly's SLVT share, the scan flush of every level's final netlist (slice_final_19, xfer_final_20,
-top13), the bus cycles on the routed top13, and `hn_xfer`'s release bars and scan flush on the current RTL (xfer_final_24). Open: the top laid out and signed off on the current RTL (not yet built on the current partitions); five survivors of hn_xfer's draw, argued and not shown by a run; `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants at the top that no bench run catches, with their reasons below; a top built and signed off on the signed-off
-partitions' views (top20 was stopped in its detailed route, on xfer_final_19's views); the top's hold at
-FF, port register skew, clock slews at TT and slews (top18); the routed ECO and its clock balance at the
-top; `signoff run --release` of the top; insertion
-and skew across both levels (604.4 and 115.5 ps) and the faults of the clock plan's review (C1 to C6 in the
-design review), of which the top's single-corner balance is C5; the global router's treatment of clock
-nets that drive registers as signal nets (23.1 of top18's 41.2 mm of clock wire on M2 and M3); the top's IR
-drop, a tool item whose stand-in check passes; utilisation after the tree and hold repair; the IR sum
-check, which still reads the sign-off figure; the cell estimate; and the release (`make signoff` from a
-clean checkout has not run whole: the partitions were built and signed off in a clean clone of main,
-the top was not). The flow SDC's multicycle on `scan_en` has a bench assertion, which passed on the final
-netlists of slice_final_19 and xfer_final_20 and has not yet run on the top's.
+Closed: the function targets, coverage, mutants at every level, the whole sign-off of both partitions on
+the current RTL (SIGNOFF PASS: slice_final_20 at cf2cfee and xfer_final_24 at a93555b, and with the
+release bars: slice_final_20 at a17f1e6, xfer_final_24 at c953953) and on the RTL of b16c6ce
+(slice_final_19, xfer_final_20), a routed ECO that ends in a routed database at both the top and
+`hn_xfer` (top25, xfer_final_24), the top on the current partitions through its final stage and hand-off
+views (top25) with LVS, power, grid, parasitics, routing, constrained endpoints, gate-level simulation and
+setup at every corner passing in its sign-off, the channel widths, the die shape, the placed utilisations,
+the assembly's SLVT share, the scan flush of every level's final netlist on the current RTL (slice_final_20,
+xfer_final_24, top25), the scan enable assertion on those netlists, and the bus cycles on the routed
+top13. Open: the top's sign-off, whose DRC, mutants and levels groups had not reported at this commit, with
+hold -8.4 ps at FF on 4 of the command queue's shift links and 33 slews at SS (top25); `signoff run
+--release` of the top; five survivors of hn_xfer's draw, argued and not shown by a run;
+`hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is
+until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants
+at the top that no bench run catches, with their reasons below; insertion and skew across both levels
+(613.0 and 152.6 ps on top25) and the faults of the clock plan's review (C1 to C6 in the design review);
+the global router's treatment of clock nets that drive registers as signal nets (23.1 of top18's 41.2 mm of
+clock wire on M2 and M3, not measured on top25); the top's IR drop, a tool item whose stand-in check
+passes; utilisation after the tree and hold repair; the IR sum check, which still reads the sign-off
+figure; the cell estimate; and the release (`make signoff` from a clean checkout has not run whole: each
+level was built and signed off in a clean clone of main, the top from its global route on).
 
-Layout pictures in `runs/`: `hn_xfer_final24.png` (xfer_final_24's final database, ECO of bab17d0, signed off), `hn_xfer_final22.png` (xfer_final_22's final database; xfer_final_23's was overwritten before a picture, and the top's starts of this session reached no final database), `hn_xfer_final21.png` (xfer_final_21's final database, a17f1e6, not signed off), `libby_hn_final.png` (top18 routed, the latest routed top),
+Layout pictures in `runs/`: `hn_xfer_final24.png` (xfer_final_24's final database, ECO of bab17d0, signed off), `hn_xfer_final22.png` (xfer_final_22's final database; xfer_final_23's was overwritten before a picture), `hn_xfer_final21.png` (xfer_final_21's final database, a17f1e6, not signed off), `libby_hn_top25_final.png` (top25's final database, the top on slice_final_20 and xfer_final_24, ECO of 8c43c46, not signed off), `libby_hn_final.png` (top18 routed),
 `libby_hn_trial20_grt.png` (top_trial20 after its global route stage, files of ce09810, on the partitions'
 tree-stage views),
 `libby_hn_top17_grt.png` (top17 after its global route stage, c85b915),
@@ -188,18 +196,18 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | requests per cycle | 1.0 | 1.000 | bench workload, L3 latency 16 and 8 | a69e612 | met |
 | mesh to L3, L3 to mesh | 54.4 GB/s each | 54.42 and 54.42 | bench workload | a69e612 | met |
 | snoop merges into one entry | one per cycle | 1.000 | bench `test=snoop` | a69e612 | met |
-| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +29.7 ps; hn_xfer +7.7 ps; top +15.8 ps; assembly -120.1 ps (flat: the message bus `msg_tag[22]` from `u_slice0` into `u_xfer` through a 470 um route, see Status) | slice_final_20; xfer_final_24; top18; flat timing of top18 with slice_final_16 and xfer_final_14 | cf2cfee; a93555b; 51c50c8 | met at every level, open in the assembly |
-| hold at FF | 0 | slice +5.1 ps; hn_xfer +4.6 ps; top -52.3 ps on 42 endpoints (the write queue's shift links); assembly -52.3 ps (flat, the same links) | slice_final_20; xfer_final_24; top18; flat timing as above | cf2cfee; a93555b; 51c50c8 | met in both partitions, open at the top |
+| setup at SS, clk 850 MHz | WNS 0 at sign-off | slice +29.7 ps; hn_xfer +7.7 ps; top +16.2 ps; assembly +17.3 ps (flat) | slice_final_20; xfer_final_24; top25; flat timing of top25 with slice_final_20 and xfer_final_24 | cf2cfee; a93555b; 8c43c46 | met at every level and in the assembly |
+| hold at FF | 0 | slice +5.1 ps; hn_xfer +4.6 ps; top -8.4 ps on 4 endpoints (the command queue's shift links); assembly -8.4 ps (flat, the same links) | slice_final_20; xfer_final_24; top25; flat timing as above | cf2cfee; a93555b; 8c43c46 | met in both partitions, open at the top |
 | utilisation | 52% slice, 50% hn_xfer | 51.6% and 49.6% placed; 53.7% (slice) and 53.6% (hn_xfer) final | slice_final_15, xfer_final_12 (`make layout-figures` on top16's assembly) | e911a0b, b08a911 | met placed, open final |
 | channels between partitions | at most 12 um | 4.5 um between slices, 11.4 um beside hn_xfer | top_cts_4 | f18dce5 | met |
 | die shape | about 1.5 wide for tall | 433.3 x 288.9 um, 1.500 | top16 (routed, `make layout-figures`) | b08a911 | met |
-| clock skew, insertion delay | 100 ps, 595 ps across both levels | 115.5 ps and 604.4 ps from the corner pin at SS, each partition's own sinks spread over 54 to 77 ps (100.2 and 601.9 ps on top16, 225.0 and 645.6 ps on top13); the clock plan budgets 215 + 365 ps and 80 ps | flat timing of top18 with slice_final_16 and xfer_final_14 | 51c50c8; 39d6441 | open |
+| clock skew, insertion delay | 100 ps, 595 ps across both levels | 152.6 ps and 613.0 ps from the corner pin at SS, from `u_xfer`'s staging memory (460.4 ps, clocked 30 ps ahead by the plan) to a `u_xfer` register; the slices' sinks at 514.1 to 578.2 ps (115.5 and 604.4 ps on top18); the clock plan budgets 215 + 365 ps and 80 ps | flat timing of top25 with slice_final_20 and xfer_final_24 | 8c43c46; 39d6441 | open |
 | SLVT share | at most 28% of cells | assembly 8.7% of 174,386 cells (slice 9.7%, hn_xfer 9.7%, top 5.3%) | top16, slice_final_15, xfer_final_12 (`make layout-figures`) | b08a911; e911a0b | met |
-| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.24% (slice_final_20), hn_xfer 0.21% (xfer_final_24); top 9.76% on VDD and 10.63% on VSS at sign-off (10.63% again with version 1.6d), whose solver takes each partition's current in at one node a pin; 0.84% and 1.03% by `make ir-spread`, which stands in | slice_final_20, xfer_final_24, top18 | cf2cfee, a93555b, 51c50c8 | met in the partitions; the top by the stand-in check, open as a tool item |
-| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_24); top: DRC and LVS pass on the assembled GDS (top18, with slice_final_16's and xfer_final_14's layouts) | slice_final_20; xfer_final_24; top18 | cf2cfee; a93555b; 51c50c8 | met |
+| static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.24% (slice_final_20), hn_xfer 0.21% (xfer_final_24); top 9.77% on VDD and 10.64% on VSS at sign-off, whose solver takes each partition's current in at one node a pin; 0.71% and 0.95% by `make ir-spread`, which stands in | slice_final_20, xfer_final_24, top25 | cf2cfee, a93555b, 8c43c46 | met in the partitions; the top by the stand-in check, open as a tool item |
+| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_24); top: LVS and routing pass on top25's assembled GDS, its DRC had not reported at this commit (top18's passed) | slice_final_20; xfer_final_24; top25 | cf2cfee; a93555b; 8c43c46 | met in the partitions, DRC open at the top |
 | line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 99.7%, 98.3% | `signoff --only coverage` (rtl21); slice_final_20; xfer_final_24 | a17f1e6; cf2cfee; a93555b | met |
 | mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 18 of 20; slice 29 of 30, 19 of 20; hn_xfer 27 of 30, 18 of 20 (25 and 13 before `+test=owed_at_reset`, xfer_final_22) | `signoff --only mutants` (rtl22); slice_final_20; `signoff --only mutants` on hn_xfer | 02aee7d; cf2cfee; 9f5960c | met |
-| scan chains flushed | every chain | top: all 7 chains of top13's final netlist intact (9,825, 140, 4 x 4,995 and 12,145 flops, partitions modelled by their traced chains); slice 5,001 flops (slice_final_20) and hn_xfer 12,550 flops (xfer_final_24) on their final netlists, 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top13; scripts/scan_shift.tcl on the partitions' final netlists | 278a134; a17f1e6; a93555b | met on those netlists |
+| scan chains flushed | every chain | top: all 7 chains of top25's final netlist intact (9,827, 140, 4 x 5,003 and 12,552 flops, partitions modelled by their traced chains); slice 5,001 flops (slice_final_20) and hn_xfer 12,550 flops (xfer_final_24) on their final netlists, 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top25; scripts/scan_shift.tcl on the partitions' final netlists | 8c43c46; a17f1e6; a93555b | met |
 | no unknown control output after reset | none | none of 16 in 588 cycles (5a0e5e1); passes again in CI | `make four-state` | 5a0e5e1; eefed7c | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
 | cells | about 113,000 | 143,981 after synthesis with the 26 SRAMs (17,717 a slice, 45,257 hn_xfer, 27,856 top); 174,386 in the routed assembly of top16 with slice_final_15 and xfer_final_12 (the cells that the SLVT share counts; 182,656 in top13's), 8,324 of them hold buffers by name (4 x 849, 2,081 and 2,847); the plan's cell count gives each unit's share | `make synth`, `make netlist` at four threads; `make layout-figures` on top16 | bb7b2ef; b08a911 | estimate exceeded |
