@@ -152,7 +152,7 @@ top_route_1), a valid copy beside each select copy (5a0e5e1, top_trial10 missed 
 the port's address copy (278a134, top11 missed `l3_wr_addr` by 113 ps); and the scan chain stages of
 `rtl/top/hn_scan_stage.sv` (763c71a, top_trial10 missed `scan_out[4]` by 249 ps). The bench, coverage
 (99.8% of lines, 99.3% of branches) and mutants (29 of 30, 19 of 20 in control) pass on 278a134, and the
-top's bench, coverage and gate-level simulation pass again in top18's sign-off. Three more mend the faults P2, P3 and P4 of the design review, each named by the bench run that fails before it (e690698, b092ab7, 2b55263).
+top's bench, coverage and gate-level simulation pass again in top18's and top25's sign-offs. Three more mend the faults P2, P3 and P4 of the design review, each named by the bench run that fails before it (e690698, b092ab7, 2b55263).
 
 Closed: the function targets, coverage, mutants at every level, the whole sign-off of both partitions on
 the current RTL (SIGNOFF PASS: slice_final_20 at cf2cfee and xfer_final_24 at a93555b, and with the
@@ -315,7 +315,7 @@ jq, tclsh and patch, and for
 | `make signoff` | every level from a clean checkout to GDS and hand-off views, partitions first, `signoff run` of each level whole, then `make checks` (hours, outside CI) |
 | `make model` | the Murphi models (outside CI) |
 
-`make ci` (through `.ci/run`) passed in a clean clone of f516bb7 on this machine with an empty HOME (later commits change only the README and runs/), the hand-off checks' bad inputs included.
+`make ci` (through `.ci/run`) passed in a clean clone of 1c04b73 on this machine with an empty HOME (later commits change only the README, runs/ and `signoff/pending`), the hand-off checks' bad inputs included.
 
 `build/` may be a link to a cache folder. Each stage is keyed by the content of its inputs, so a new
 checkout rebuilds only what changed. Hook scripts take their stage from their name (`clock_*.tcl` for the
