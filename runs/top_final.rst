@@ -660,7 +660,11 @@ for all corners) and 33 pins over the slew limit. The worst slews, read on the f
 extraction: long nets whose driver is slow at the far end, ``_34273_/A`` at 543.9 ps behind the placement
 buffer place14873 (BUFx3, 231.5 ps at its output), the slice outputs ``res_valid`` and ``res_tags`` at
 345 to 380 ps into the response arbiter, and a BUFx10 with 48 loads (371.8 ps). The slew repair of the ECO
-found 19 of the 49 pins that the timer counted; why it passed over the others was not read.
+found 19 of the 49 pins that the timer counted. A probe on the final database with its extraction
+(the ECO's loading: the placement's estimate, then the extraction; nothing written) reads 43 pins over;
+``repair_design -slew_margin 0 -verbose`` then found 17 nets, put in 1 buffer and left 39 pins over,
+``_34273_/A`` unchanged at 543.9 ps behind a driver with 231.5 ps at its output. Why the repair passes
+over nets whose far end alone is slow on the routed wire was not read.
 
 runs/libby_hn_top25_final.png is top25's final database.
 
