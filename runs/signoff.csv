@@ -35,21 +35,21 @@ hn_xfer,setup_slack_ns,0.007731
 hn_xfer,synth_cells,49492
 hn_xfer,timed_endpoints,53682
 hn_xfer,wire_length_um,704557
-libby_hn,bench_cycles,3234
+libby_hn,bench_cycles,3242
 libby_hn,bench_hit_latency_cycles,9
 libby_hn,bench_l3_to_mesh_gbps,54.422
 libby_hn,bench_mesh_to_l3_gbps,54.422
 libby_hn,bench_request_per_cycle,1
 libby_hn,bench_snoop_merge_per_cycle,1
-libby_hn,cell_area_um2,7214.75
+libby_hn,cell_area_um2,7119.97
 libby_hn,core_area_um2,123624
 libby_hn,die_area_um2,125179
 libby_hn,excepted_endpoints,0
 libby_hn,exceptions,4
-libby_hn,hold_slack_ns,-0.052256
+libby_hn,hold_slack_ns,-0.008422
 libby_hn,period_ns,1.176
-libby_hn,power_mw,165.523
-libby_hn,setup_slack_ns,0.015752
-libby_hn,synth_cells,27856
-libby_hn,timed_endpoints,47930
-libby_hn,wire_length_um,883566
+libby_hn,power_mw,166.425
+libby_hn,setup_slack_ns,0.016187
+libby_hn,synth_cells,27914
+libby_hn,timed_endpoints,48106
+libby_hn,wire_length_um,875170

@@ -670,8 +670,7 @@ runs/libby_hn_top25_final.png is top25's final database.
 
 top25's whole sign-off (``signoff run signoff/libby_hn.toml -j 6 --record --out build/signoff/libby_hn``,
 clean clone at 8c43c46, with the sign-off runs of slice_final_20 and xfer_final_24 beside it under
-build/signoff), as far as it had reported at the time of this record (its DRC windows were running, and
-mutants and levels had not reported)::
+build/signoff), 7,578 s, 2 h 6 min::
 
    PASS  size, structure, design, grid, placement, equiv, crossings, parasitics, rtl, macros, corners,
          bench, coverage, power, routing, exceptions, constrained, sdc, gatesim, lvs
@@ -687,6 +686,17 @@ mutants and levels had not reported)::
          fail pending/port_skew/func/*/clk: nothing fails under the pending row
    OPEN  ir           0 of 2 items passed
          fail drop/VDD: 9.765 % (at most 2), 68.4 mV at u_slice3; fail drop/VSS: 10.637 %, 74.5 mV
+   PASS  mutants      2 of 2 items passed (survivors 7 of 30, and 97 and 102 of the 20 in control)
+   PASS  drc          3 of 3 items passed (the deck ran on 256 of the die's 1276 windows)
+   FAIL  levels       1 of 3 items passed
+         fail pending/hn_xfer: nothing fails under the pending row libby_hn:levels:hn_xfer: remove the row
+         fail hn_tag_slice: build/signoff/hn_tag_slice/report.json says PASS, but changed since:
+         rtl/xfer/hn_xfer_sender.sv, rtl/xfer/hn_xfer_staging.sv
+   SIGNOFF FAIL libby_hn (not signed off): 24 passed; failed: slack, clocks, levels; open: ir, electrical
+
+runs/signoff.csv holds its figures (setup +16.19 ps, hold -8.42 ps, 166.4 mW, 27,914 cells after
+synthesis). The clocks and levels rows of top18 that nothing failed under any more are gone from
+signoff/pending; the slice's sign-off runs again on the current files before the levels group can pass.
 
 Worst slack in its timing reports: setup +16.2 ps at SS, +171.0 ps at TT, +245.9 ps at FF; hold +5.8 ps
 at SS. The hold misses were not in the routed ECO's view: it read +5.28 ps on the extraction of the

@@ -86,16 +86,20 @@ estimate, and routed 2,462 nets again to 0 violations in its second attempt (the
 DRT-1231). The balance had first stopped the ECO: its database edits left the timer's parasitics invalid,
 and the repairs after it refused to start (EST-0104). It now sets them up again (8c43c46), and the ECO's
 attempts were then run by the Makefile's own command on the same swapped database. Its whole sign-off
-(`signoff run signoff/libby_hn.toml -j 6 --record`, clone at 8c43c46) was still in its DRC windows at
-this commit, with mutants and levels not yet reported. Of the groups reported, these pass: size, structure,
-design, grid, placement, equivalence, crossings, parasitics, RTL, macros, corners, bench, coverage, power,
-routing, exceptions, the constrained endpoints, SDC, gate-level simulation and LVS. Setup passes at every
+(`signoff run signoff/libby_hn.toml -j 6 --record`, clone at 8c43c46, 2 h 6 min) ends in SIGNOFF FAIL
+with 24 groups passed, among them DRC (256 of the die's 1,276 windows), LVS, routing, power, grid,
+parasitics, equivalence, the constrained endpoints, gate-level simulation, bench, coverage and mutants (29
+of 30, 18 of 20 in control). Setup passes at every
 corner (+16.2 ps at SS), and hold at SS (+5.8 ps). Open: hold -8.4 ps at FF on 4 of the command queue's
 shift links (-0.8 ps on one at TT), in both modes; 33 pins over the slew limit at SS (25 at TT, 35 at FF),
 worst 543.9 ps on a long net behind a placement buffer, which the ECO's slew repair left (it found 19 of
 the 49 pins its timer counted); the IR drop, a tool item. The clocks group failed only because two
 `signoff/pending` rows of top18 (register clock slew at TT, port register skew) no longer had anything
-failing under them: both now pass, and the rows are gone. The final netlist's seven scan chains flush
+failing under them: both now pass, and the rows are gone. The levels group passes `hn_xfer` (its
+release run at c953953) and fails the slice: slice_final_20's sign-off report says PASS but was made
+before `hn_xfer_sender.sv` and `hn_xfer_staging.sv` last changed, and the slice's sign-off reads the
+whole RTL through the top's bench, so it must run again on the current files; the levels row of
+`hn_xfer` in `signoff/pending`, under which nothing failed, is gone too. The final netlist's seven scan chains flush
 (`make scan-shift-libby_hn`: 9,827, 140, 4 x 5,003 and 12,552 flops with the partitions modelled by their
 traced chains, and the scan enable assertion).
 
@@ -159,12 +163,13 @@ the current RTL (SIGNOFF PASS: slice_final_20 at cf2cfee and xfer_final_24 at a9
 release bars: slice_final_20 at a17f1e6, xfer_final_24 at c953953) and on the RTL of b16c6ce
 (slice_final_19, xfer_final_20), a routed ECO that ends in a routed database at both the top and
 `hn_xfer` (top25, xfer_final_24), the top on the current partitions through its final stage and hand-off
-views (top25) with LVS, power, grid, parasitics, routing, constrained endpoints, gate-level simulation and
-setup at every corner passing in its sign-off, the channel widths, the die shape, the placed utilisations,
+views (top25) with DRC, LVS, power, grid, parasitics, routing, constrained endpoints, gate-level
+simulation, mutants and setup at every corner passing in its sign-off, the channel widths, the die shape, the placed utilisations,
 the assembly's SLVT share, the scan flush of every level's final netlist on the current RTL (slice_final_20,
 xfer_final_24, top25), the scan enable assertion on those netlists, and the bus cycles on the routed
-top13. Open: the top's sign-off, whose DRC, mutants and levels groups had not reported at this commit, with
-hold -8.4 ps at FF on 4 of the command queue's shift links and 33 slews at SS (top25); `signoff run
+top13. Open: the top's sign-off (top25: SIGNOFF FAIL with hold -8.4 ps at FF on 4 of the command queue's shift
+links, 33 slews at SS, the IR tool item and the slice's stale sign-off report under levels); the slice's
+sign-off again on the current files; `signoff run
 --release` of the top; five survivors of hn_xfer's draw, argued and not shown by a run;
 `hn_xfer_pick_next` repeats the prefix network of `hn_xfer_pick_first` for its turn mask, left as it is
 until `hn_xfer` is synthesised again; the failing bench run above (the joint reset of P3); the three mutants
@@ -204,9 +209,9 @@ xfer_final_2), `hn_xfer_place.png` (xfer_place_4), `libby_hn_cts.png` (top_cts_4
 | clock skew, insertion delay | 100 ps, 595 ps across both levels | 152.6 ps and 613.0 ps from the corner pin at SS, from `u_xfer`'s staging memory (460.4 ps, clocked 30 ps ahead by the plan) to a `u_xfer` register; the slices' sinks at 514.1 to 578.2 ps (115.5 and 604.4 ps on top18); the clock plan budgets 215 + 365 ps and 80 ps | flat timing of top25 with slice_final_20 and xfer_final_24 | 8c43c46; 39d6441 | open |
 | SLVT share | at most 28% of cells | assembly 8.7% of 174,386 cells (slice 9.7%, hn_xfer 9.7%, top 5.3%) | top16, slice_final_15, xfer_final_12 (`make layout-figures`) | b08a911; e911a0b | met |
 | static IR drop | 3% per rail (2.0% top, 1.0% partition) | slice 0.24% (slice_final_20), hn_xfer 0.21% (xfer_final_24); top 9.77% on VDD and 10.64% on VSS at sign-off, whose solver takes each partition's current in at one node a pin; 0.71% and 0.95% by `make ir-spread`, which stands in | slice_final_20, xfer_final_24, top25 | cf2cfee, a93555b, 8c43c46 | met in the partitions; the top by the stand-in check, open as a tool item |
-| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_24); top: LVS and routing pass on top25's assembled GDS, its DRC had not reported at this commit (top18's passed) | slice_final_20; xfer_final_24; top25 | cf2cfee; a93555b; 8c43c46 | met in the partitions, DRC open at the top |
+| DRC, LVS | clean | slice: DRC and LVS pass (slice_final_20); hn_xfer: DRC, LVS and routing pass, no router violation (xfer_final_24); top: DRC (256 of 1,276 windows), LVS and routing pass on top25's assembled GDS with the partitions' layouts | slice_final_20; xfer_final_24; top25 | cf2cfee; a93555b; 8c43c46 | met |
 | line and branch coverage | 90% | top 99.7%, 98.6%; slice 100%, 99.1%; hn_xfer 99.7%, 98.3% | `signoff --only coverage` (rtl21); slice_final_20; xfer_final_24 | a17f1e6; cf2cfee; a93555b | met |
-| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 18 of 20; slice 29 of 30, 19 of 20; hn_xfer 27 of 30, 18 of 20 (25 and 13 before `+test=owed_at_reset`, xfer_final_22) | `signoff --only mutants` (rtl22); slice_final_20; `signoff --only mutants` on hn_xfer | 02aee7d; cf2cfee; 9f5960c | met |
+| mutants caught | 85% (26 of 30), 70% in control | top 29 of 30, 18 of 20 (top25's sign-off); slice 29 of 30, 19 of 20; hn_xfer 27 of 30, 18 of 20 (25 and 13 before `+test=owed_at_reset`, xfer_final_22) | top25's sign-off; slice_final_20; `signoff --only mutants` on hn_xfer | 8c43c46; cf2cfee; 9f5960c | met |
 | scan chains flushed | every chain | top: all 7 chains of top25's final netlist intact (9,827, 140, 4 x 5,003 and 12,552 flops, partitions modelled by their traced chains); slice 5,001 flops (slice_final_20) and hn_xfer 12,550 flops (xfer_final_24) on their final netlists, 256 of 256 bits each, with the scan enable assertion (no change too close to a clock edge) | `make scan-shift` on top25; scripts/scan_shift.tcl on the partitions' final netlists | 8c43c46; a17f1e6; a93555b | met |
 | no unknown control output after reset | none | none of 16 in 588 cycles (5a0e5e1); passes again in CI | `make four-state` | 5a0e5e1; eefed7c | met |
 | bus cycles as planned | every bus one cycle | every bus of the plan one cycle, no station, on the routed top (lengths and layers in the bus plan) | `make bus-figures` on top13 | 278a134, aabfd57 | met |
