@@ -8,7 +8,7 @@ OPENROAD := openroad -exit -no_init -no_splash
 LEVELS := hn_tag_slice hn_xfer libby_hn
 PARTITION_LEVELS := hn_tag_slice hn_xfer
 
-.PHONY: checks signoff floorplan-checks four-state bench-joint-reset scan-shift flat-timing view-check layout-figures bus-figures ir-spread \
+.PHONY: checks signoff floorplan-checks four-state late-response-joint-fails scan-shift flat-timing view-check layout-figures bus-figures ir-spread \
 	four-state-fails scan-shift-fails flat-timing-fails view-check-fails layout-figures-fails bus-figures-fails checks-fails
 
 checks: four-state scan-shift flat-timing view-check layout-figures bus-figures floorplan-checks ir-spread
@@ -21,7 +21,7 @@ floorplan-checks:
 		LEVEL=$$level CHECK_DB=$$database $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	done; exit $$status
 
-checks-fails: four-state-fails scan-shift-fails flat-timing-fails view-check-fails layout-figures-fails bus-figures-fails check-floorplan-fails
+checks-fails: four-state-fails late-response-joint-fails scan-shift-fails flat-timing-fails view-check-fails layout-figures-fails bus-figures-fails check-floorplan-fails
 
 # four-state simulation of the top's RTL
 TOP_RTL = $(shell jq -r '.files[]' designs/libby_hn.json)
@@ -46,31 +46,29 @@ four-state-fails:
 	done
 	@echo "the four-state simulation fails on a control register without reset"
 
-# bench runs that fail and stay out of designs/libby_hn.json
-# A joint reset of rst_n and aresetn is the power-up reset, after which the agent's state must not depend
-# on what came before, so a fetch or snoop response held over it is taken as new (late_response_joint).
-# The run stays out of checks, and the bench is built as the sign-off command builds it.
+# The bench's late_response_joint run on a bad input: the epoch cleared by a joint reset of rst_n and
+# aresetn, so that a FETCH or snoop response issued before the reset is taken as the answer of a new entry
+# with the same number. The run must fail there. The bench is built as the sign-off command builds it.
 BENCH_FILES = $(shell jq -r '.bench.files[]' designs/libby_hn.json)
-OPEN_BENCH = $(CHECKS)/bench_open
+EPOCH_BAD = $(CHECKS)/epoch_bad
 
-$(OPEN_BENCH)/obj/bench: $(TOP_RTL) $(BENCH_FILES)
-	rm -rf $(OPEN_BENCH) && mkdir -p $(OPEN_BENCH)
+late-response-joint-fails:
+	rm -rf $(EPOCH_BAD) && mkdir -p $(EPOCH_BAD)
+	cp -r rtl $(EPOCH_BAD)/
+	patch -s -p1 -d $(EPOCH_BAD) < tests/cases/epoch/joint_reset_clears_epoch.patch
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 		--top-module $$(jq -r '.bench.top' designs/libby_hn.json) -j 4 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
-		--Mdir $(OPEN_BENCH)/obj -o bench $(addprefix -I,$(sort $(dir $(TOP_RTL)))) \
-		$(wildcard sim/fakeram*.sv) $(TOP_RTL) $(BENCH_FILES) > $(OPEN_BENCH)/build.log 2>&1 \
-		|| { tail -20 $(OPEN_BENCH)/build.log; exit 1; }
-
-define open_bench_run
-	$(OPEN_BENCH)/obj/bench +verilator+seed+1 +test=$(1) \
-		+period_ns=$$(jq -r '.clocks[0].period_ns' designs/libby_hn.json) | tee $(OPEN_BENCH)/$(1).log
-	! grep -q 'BENCH FAIL' $(OPEN_BENCH)/$(1).log
-	grep -qx 'BENCH PASS' $(OPEN_BENCH)/$(1).log
-endef
-
-bench-joint-reset: $(OPEN_BENCH)/obj/bench
-	$(call open_bench_run,late_response_joint)
+		--Mdir $(EPOCH_BAD)/obj -o bench $(addprefix -I$(EPOCH_BAD)/,$(sort $(dir $(TOP_RTL)))) \
+		$(wildcard sim/fakeram*.sv) $(addprefix $(EPOCH_BAD)/,$(TOP_RTL)) $(BENCH_FILES) > $(EPOCH_BAD)/build.log 2>&1 \
+		|| { tail -20 $(EPOCH_BAD)/build.log; exit 1; }
+	$(EPOCH_BAD)/obj/bench +verilator+seed+1 +test=late_response_joint \
+		+period_ns=$$(jq -r '.clocks[0].period_ns' designs/libby_hn.json) > $(EPOCH_BAD)/run.log 2>&1 || true
+	tail -3 $(EPOCH_BAD)/run.log
+	grep -qx 'BENCH FAIL' $(EPOCH_BAD)/run.log
+	grep -q 'CHECK [0-9a-f]* line [0-9a-f]*: answer pass [01] tags [0-9a-f]*, expected' $(EPOCH_BAD)/run.log
+	grep -q 'left on mesh_dat_out before 1 of its owed snoop responses came' $(EPOCH_BAD)/run.log
+	@echo "the late_response_joint run fails on an epoch that a joint reset clears"
 
 # netlists
 # A level's final netlist, or else one written from its placed database.

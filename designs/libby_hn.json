@@ -102,7 +102,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=write_at_link_up",
-      "+test=late_response,fetch_at_reset,owed_at_reset",
+      "+test=late_response,fetch_at_reset,owed_at_reset,late_response_joint",
       "+test=short_reset",
       "+test=dat_starve"
     ]

@@ -272,7 +272,7 @@ module libby_hn_tb;
   bit     read_in_flight;
   bit     was_link_up;
   bit     epoch_predicted;
-  bit     epoch_cleared;
+  bit     epoch_known;
   int     epoch_steps;
   int     idle_request_credits;
   bit [1:0] epoch_before;
@@ -370,15 +370,12 @@ module libby_hn_tb;
     idle_request_credits = 0;
     clear_counts();
 
-    // the epoch advances once at the end of each reset, from zero after a joint one
+    // the epoch advances once at the end of each rst_n reset, a joint one included; its start value at
+    // power-up is free, so it is predicted once an entry number has shown it
     if (epoch_valid) begin
       epoch_before = epoch_seen;
       epoch_steps = 0;
-    end
-    if (epoch_cleared) begin
-      epoch_before = '0;
-      epoch_steps = 0;
-      epoch_cleared = 1'b0;
+      epoch_known = 1'b1;
     end
     epoch_steps++;
     epoch_valid = 1'b0;
@@ -407,7 +404,7 @@ module libby_hn_tb;
     if (judged && !in_reset && !mesh_link_up && was_link_up) begin
       model.error("mesh_link_up fell outside a reset");
     end
-    if (judged && epoch_valid && epoch_predicted) begin
+    if (judged && epoch_valid && epoch_predicted && epoch_known) begin
       if (epoch_seen != 2'(epoch_before + epoch_steps)) begin
         model.error($sformatf("epoch %0d after %0d resets, expected %0d", epoch_seen, epoch_steps,
                               2'(epoch_before + epoch_steps)));
@@ -534,7 +531,7 @@ module libby_hn_tb;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
     reset_stop = cycle + 2;
-    epoch_predicted = aresetn;
+    epoch_predicted = 1'b1;
   endtask
 
   // rst_n low for one clk period, falling at a fraction of a cycle after an edge, so that the reset is in
@@ -550,7 +547,7 @@ module libby_hn_tb;
 
     // a reset seen at one edge is held for a second
     reset_stop = cycle + 3;
-    epoch_predicted = aresetn;
+    epoch_predicted = 1'b1;
   endtask
 
   // AXI signals change at a falling edge of clk while aclk is low, half a clk cycle before aclk rises
@@ -575,7 +572,7 @@ module libby_hn_tb;
     areset_stop = acycle + 2;
   endtask
 
-  // both pins low together for some aclk cycles, which clears the epoch as at power-up
+  // both pins low together for some aclk cycles, as at power-up
   task automatic assert_joint_reset(int cycles);
     axi_tick();
     rst_n = 1'b0;
@@ -595,7 +592,6 @@ module libby_hn_tb;
     reset_stop = cycle + 2;
     areset_stop = acycle + 2;
     epoch_predicted = 1'b1;
-    epoch_cleared = 1'b1;
   endtask
 
   // AXI4-Lite master; an access cut off by aresetn returns ABANDONED
@@ -2784,7 +2780,7 @@ module libby_hn_tb;
     finish_run();
   endtask
 
-  // answers kept over the power-up reset; no state of the agent can tell them from new ones
+  // answers kept over a joint reset of rst_n and aresetn, which the epoch tells from new ones
   task automatic test_late_response_joint();
     late_fetch_case(1'b1, 1, 3600);
     late_snoop_case(1'b1, 1, 3700);
@@ -3218,7 +3214,7 @@ module libby_hn_tb;
     read_in_flight = 1'b0;
     was_link_up = 1'b0;
     epoch_predicted = 1'b0;
-    epoch_cleared = 1'b0;
+    epoch_known = 1'b0;
     epoch_steps = 0;
     idle_request_credits = 0;
     epoch_before = '0;

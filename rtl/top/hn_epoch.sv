@@ -1,13 +1,16 @@
 module hn_epoch (
   input  logic clk,
   input  logic reset,
-  input  logic areset,
   input  logic scan_en,
   output logic [1:0] epoch
 );
 
+  // The epoch advances by one at the end of every rst_n reset, a joint reset of rst_n and aresetn
+  // included, and is never cleared: a joint reset clears the tracker's records of owed responses, so the
+  // epoch alone tells a response issued before it from one issued after. After power-up or scan shift no
+  // response is owed, so any start value serves.
+
   logic reset_previous;
-  logic clear;
   logic advance;
   logic track_clk;
   logic epoch_clk;
@@ -23,23 +26,24 @@ module hn_epoch (
     reset_previous <= reset;
   end
 
-  // areset comes from the aclk domain, which is synchronous to clk
-  assign clear = reset & areset;
   assign advance = reset_previous & ~reset;
 
   hn_clock_gate u_epoch_gate (
     .clk(clk),
-    .enable(clear | advance),
+    .enable(advance),
     .scan_en(scan_en),
     .gated_clk(epoch_clk)
   );
 
+  // The arms count up by one. In a four-state simulation the epoch starts unknown, matches no arm, and
+  // takes 0 from the default at the end of the first reset, so no output is unknown after it.
   always_ff @(posedge epoch_clk) begin
-    if (clear) begin
-      epoch <= 2'd0;
-    end else begin
-      epoch <= epoch + 2'd1;
-    end
+    case (epoch)
+      2'd0: epoch <= 2'd1;
+      2'd1: epoch <= 2'd2;
+      2'd2: epoch <= 2'd3;
+      default: epoch <= 2'd0;
+    endcase
   end
 
 endmodule

@@ -118,7 +118,6 @@ module libby_hn (
   hn_epoch u_epoch (
     .clk(clk),
     .reset(reset),
-    .areset(areset),
     .scan_en(scan_en),
     .epoch(epoch)
   );
