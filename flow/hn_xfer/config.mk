@@ -19,8 +19,8 @@ export SDC_FILE = $(PROJECT)/constraints/hn_xfer/func.sdc
 export SCAN_ENABLE_FREE = 1
 
 # floorplan
-export DIE_AREA = 0 0 104.76 224.91
-export CORE_AREA = 1.08 1.08 103.68 223.83
+export DIE_AREA = 0 0 108.864 224.91
+export CORE_AREA = 1.08 1.08 107.784 223.83
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 3
