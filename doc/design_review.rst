@@ -294,10 +294,12 @@ before its fix.
        same number, which then answers or fills with another block's tags.
      - serious
      - At a reset of ``rst_n`` alone each entry keeps a record of the responses still owed to it and is not
-       given out again until they are in. A joint reset is the power-up reset and clears the records, so
-       responses issued before it must not arrive after it. The records cannot survive it, because the
-       flops start arbitrary at power-up and after scan shift.
-     - bench ``late_response`` (``rst_n`` alone); ``make bench-joint-reset`` (joint reset) fails, open
+       given out again until they are in. A joint reset clears the records, which start arbitrary at
+       power-up and after scan shift, but not the epoch, which advances at the end of every ``rst_n`` reset,
+       so a response issued before a joint reset arrives with an old epoch and is dropped. One still out
+       when the epoch next takes its value cannot be told from a new one (Interface specification, Reset
+       behaviour).
+     - bench ``late_response`` (``rst_n`` alone) and ``late_response_joint`` (joint reset)
    * - P4
      - ``rst_n`` is low for one ``clk`` period in mid-traffic. The partitions register the top's reset once
        more, so the top leaves reset while they still run on their old state: flits leave with the link

@@ -121,10 +121,17 @@ of four sites (0.216 um), as the slice's width is, the core is 102.60 x 222.75 u
 22,854 um2), and the die with its margins of 1.08 um is 104.76 x 224.91 um. The earlier outline of
 115.56 um had been sized from a synthesis of 51,100 cells and left the placement at 45.2%.
 
-Placed in the new outline (run xfer_final_1), the partition measured 11,370.1 um2, which is 49.8%. The
+Placed in that outline (run xfer_final_1), the partition measured 11,370.1 um2, which is 49.8%. The
 narrower rows hold fewer taps (2,953), and timing repair added less than in the wider outline. The clock
 tree and its hold repair then took it to 56.6%, at which its global route did not settle (run record
 "Transfer partition, outline at 50%, clock tree and global route").
+
+The RTL's later mends (design review, P1 to P4) took the partition to 49,492 cells after synthesis and
+12,550 flops, and its placement in the outline above to 52% on the placement's estimate (xfer_final_21).
+At the same height the core is now 106.704 um wide (494 x 0.216 um, 23,768 um2), and the die with its
+margins 108.864 x 224.91 um. Placed in it (xfer_final_25), the placement's estimate reads 11,859 um2 and
+the floorplan check 49.9%. The die is 24,485 um2, over the 23,600 um2 that the limits give, which were set
+from the earlier outline.
 
 With the scan chain put in clock order after the tree and the SRAM column in the southwest corner (run
 xfer_final_2), the placement fills 49.9%, the clock tree and its repair take it to 53.9%, and the global
@@ -176,19 +183,19 @@ Pins
 
 The west and east edges take 504 and 580 pins over the 126 um above the SRAMs, which holds 1,311
 two-track slots on M4. The line input starts 3 um east of the west SRAM and is split at ``clk`` in proportion
-to the two spans, 118 pins west of it in 146 slots and 421 east of it in 523. In the outline of 104.76 um
-the north edge has 1,059 two-track slots on M5 for its 541 pins.
+to the two spans. In the outline of 108.864 um the north edge has 1,134 two-track slots on M5 for its 541
+pins and the south edge 1,134 for its 540 (floorplan check of xfer_final_25).
 
 Die area of the top
 -------------------
 
 The top holds the partitions in one row, west to east two slices, ``hn_xfer`` and two slices, between the
-north and south bands of its floorplan. With the outlines above the row is 4 x 70.20 + 104.76 = 385.56 um
-wide. The top's floorplan adds two channels of 4.536 um between slices, two of 11.448 um beside
-``hn_xfer`` (all under the 12 um limit), a west strip of 11.016 um, an east strip of 2.592 um and a core
-margin of 1.08 um on each side, which makes the die 433.30 um wide. Its height is the partition height of
-224.91 um, the north band of 37.53 um, the south band of 24.30 um and the two margins, 288.90 um. The die
-is therefore about 433.3 x 288.9 um (125,179 um2), 1.50 times as wide as tall. The top's own floorplan
+north and south bands of its floorplan. With the outlines above the row is 4 x 70.20 + 108.864 =
+389.664 um wide. The top's floorplan adds two channels of 4.536 um between slices, 11.448 and 11.232 um
+beside ``hn_xfer`` (all under the 12 um limit), a west strip of 11.016 um, an east strip of 2.592 um and a
+core margin of 1.08 um on each side, which makes the die 437.184 um wide. Its height is the partition height
+of 224.91 um, the north band of 37.53 um, the south band of 24.30 um and the two margins, 288.90 um. The die
+is therefore about 437.2 x 288.9 um (126,303 um2), 1.51 times as wide as tall. The top's own floorplan
 rounds each partition's place to its track grid, so its figures may differ by a fraction of a micron.
 
 Top level
@@ -209,10 +216,10 @@ with it.
      - Size (um)
      - Source
    * - four slices and ``hn_xfer``
-     - 385.56 x 224.91
-     - 4 x 70.20 + 104.76 wide, as tall as the slice
+     - 389.664 x 224.91
+     - 4 x 70.20 + 108.864 wide, as tall as the slice
    * - channels
-     - 2 x 4.536 + 2 x 11.448
+     - 2 x 4.536 + 11.448 + 11.232
      - at least 4.32 and 11.2, rounded up so that each partition starts on the 0.432 um grid
    * - west strip
      - 11.016
@@ -230,7 +237,7 @@ with it.
      - 1.08 on every side
      -
    * - die
-     - 433.296 x 288.90
+     - 437.184 x 288.90
      - width rounded up to 0.432 um, height to whole rows
 
 The top's own logic came out of synthesis at 28,649 cells and 4,751 um2, 9,757 of the cells flops, which

@@ -313,8 +313,8 @@ No port accepts a transfer while the logic behind it is in reset.
 At power-up the sequence is:
 
 #. Both clocks run, with ``aclk`` aligned to ``clk``, and ``scan_en`` is low.
-#. ``rst_n`` and ``aresetn`` are held low together until both resets are in effect at one ``clk`` edge,
-   which clears the epoch. The bench holds both low for eight ``aclk`` cycles.
+#. ``rst_n`` and ``aresetn`` are held low together until both resets are in effect at one ``clk`` edge.
+   The bench holds both low for eight ``aclk`` cycles.
 #. Both are released. ``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` rise in the first ``aclk`` cycle
    after the reset ends, and ``l3_rd_ready`` in the first ``clk`` cycle.
 #. Each slice clears its 256 state words, one a cycle. ``mesh_link_up`` then rises, the agent announces its
@@ -345,8 +345,8 @@ The router and the L3 need not be reset with the agent. The router stops and res
 ``mesh_link_up``. Lines and responses issued before a reset of ``rst_n`` alone are dropped and counted
 whenever they arrive, and the entries that they belong to are held back until then, so the tracker may run
 with fewer entries meanwhile. The L3 must deliver the lines that such a reset holds back within 48 cycles
-after it ends. A joint reset of both pins is the power-up reset, and responses issued before it must not
-arrive after it (Interface specification, Reset behaviour). To keep dirty tags over a reset of ``rst_n``,
+after it ends. Responses issued before a joint reset of both pins are dropped and counted in the same way,
+with the limit that the interface specification gives (Reset behaviour). To keep dirty tags over a reset of ``rst_n``,
 software flushes first, as the interface specification describes.
 
 Scan

@@ -573,8 +573,9 @@ Reset behaviour
 ---------------
 
 An epoch of two bits travels in bits 6 to 5 of every entry number that the agent sends (``l3_cmd_entry``,
-``mesh_req_out_entry``). It advances by one at the end of each ``rst_n`` reset and is cleared when both
-resets are asserted together, as at power-up. Lines on ``l3_rd`` and responses on ``mesh_rsp_in`` whose
+``mesh_req_out_entry``). It advances by one at the end of each ``rst_n`` reset, a joint reset of both pins
+included. After power-up it may hold any value, since no response is then owed; after a joint reset it is
+the epoch before the reset plus one. Lines on ``l3_rd`` and responses on ``mesh_rsp_in`` whose
 epoch is not the current one, or whose entry is not waiting for them, are dropped and counted in
 STALE_DROPS. Snoop responses are handled as in `Snoop responses`_.
 
@@ -587,9 +588,12 @@ line that arrives after the reset sets the snoop responses still owed to the cou
 already received. A READ whose line has not arrived 64 cycles after the reset ends had no command accepted
 and owes nothing. The records last over any number of ``rst_n`` resets.
 
-A reset of both ``rst_n`` and ``aresetn`` together is the power-up reset, and clears the records with the
-epoch. Responses issued before such a reset must not arrive after it, because one that does may be taken
-as the answer of a later request with the same entry number.
+A reset of both ``rst_n`` and ``aresetn`` together, as at power-up, clears the records, since after power-up
+or scan shift they hold arbitrary values. A response issued before it then arrives with an old epoch and is
+dropped and counted as above. A response issued before a joint reset that is still out when the epoch next
+takes the value it was issued with (after three further ``rst_n`` resets, or sooner for a response already
+held over earlier resets) cannot be told from a new one, and may be taken as the answer of a later request
+with the same entry number.
 
 .. list-table::
    :header-rows: 1

@@ -18,6 +18,11 @@ set box [$port getBBox]
 set core [$block getCoreArea]
 set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax])}]
 set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax])}]
+# on the site grid: the detailed placer's check stops the stage on a fixed cell off it (DPL-0006 on
+# clk_root in xfer_final_25, whose clock pin stands at the middle of a core 106.704 um wide)
+set site [[lindex [$block getRows] 0] getSite]
+set x [expr {[$core xMin] + (($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+set y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_root]
 $root setLocation $x $y
 $root setPlacementStatus FIRM

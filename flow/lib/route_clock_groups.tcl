@@ -28,6 +28,12 @@ namespace eval clock_route {
   # At 5 ps, hn_xfer's gate u_message.g_slice[1].u_gate_data ended the global route stage at -2.1 ps and
   # sign-off read -8.5 ps (xfer_final_14).
   variable enable_margin 15.0
+  # a gate's group is delayed for its enable only while its latency at SS stays within this much of the
+  # register groups' median, ps
+  # Up to three buffers on a group already late took hn_xfer's latest registers 150 ps after its earliest
+  # SRAM at the top's flat timing (top25, xfer_final_24), where the clock plan gives the partition 30 ps for
+  # its registers and the SRAM a lead of 30 ps, and the skew across both levels came to 152.6 ps.
+  variable lift_window 30.0
 }
 
 # The latest rising arrival at a pin at one corner, in ps.
@@ -172,7 +178,8 @@ proc clock_route::balance {round} {
 # run xfer_leaf_2 the credit gate u_request.u_gate_credit, 188 um from its port mrq_credit, began the
 # stage's repair at -27.3 ps on the global route. After the balance rounds, a gate whose enable has under
 # enable_margin (15 ps) at SS takes delay buffers (clk_enable_*) in front of its clock pin, one for each
-# 22 ps missing, at most three, when the paths that its registers launch keep the added delay and 10 ps
+# 22 ps missing, at most three and no more than keep its group within lift_window (30 ps) of the register
+# groups' median at SS, when the paths that its registers launch keep the added delay and 10 ps
 # more, and the hold checks at their own inputs keep the added delay at FF and 5 ps more. Its registers
 # then clock later by that much. With a margin of 15 ps and no hold condition, the message slices' data
 # gates took two buffers each and their input registers missed hold at FF by 12.4 ps on the global route,
@@ -181,17 +188,35 @@ proc clock_route::balance {round} {
 proc clock_route::late_enables {} {
   variable pad
   variable enable_margin
+  variable lift_window
   set pad_slow [dict get $pad slow]
   set pad_fast [dict get $pad fast]
   set added 0
   set gates 0
   set refused 0
+  set capped 0
   fresh_parasitics
+  set groups [clock_groups_below [[[ord::get_db_block] findBTerm clk] getNet]]
+  set latencies [latencies $groups]
+  set slow {}
+  dict for {name pair} $latencies {
+    if {[lindex [dict get $groups $name] 0] ne "memory"} { lappend slow [lindex $pair 0] }
+  }
+  set target_slow [median $slow]
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set slack [expr {[get_property [get_pins -of_objects $gate -filter "name == ENA"] slack_max] * 1.0}]
     if {$slack >= $enable_margin} continue
     set count [expr {min(3, int(ceil(($enable_margin - $slack) / $pad_slow)))}]
     set inst [sta::sta_to_db_inst $gate]
+    if {[dict exists $latencies [$inst getName]]} {
+      set room [expr {$target_slow + $lift_window - [lindex [dict get $latencies [$inst getName]] 0]}]
+      set allowed [expr {max(0, int(floor($room / $pad_slow)))}]
+      if {$allowed < $count} {
+        incr capped
+        set count $allowed
+        if {!$count} continue
+      }
+    }
     set launch inf
     foreach register [registers_below [[$inst findITerm GCLK] getNet]] {
       foreach output [[$register getInst] getITerms] {
@@ -220,7 +245,8 @@ proc clock_route::late_enables {} {
     incr gates
   }
   utl::info FLW 964 "$added delay buffers in front of $gates clock gates with late enables; $refused gates left,\
-    their registers' paths lacking the slack."
+    their registers' paths lacking the slack; $capped held to the window of [format %.0f $lift_window] ps over the\
+    median of [format %.1f $target_slow] ps."
   return $added
 }
 
