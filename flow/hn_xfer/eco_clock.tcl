@@ -1,0 +1,118 @@
+# hn_xfer's clock groups balanced again on the routed wires, in the routed ECO (flow/lib/eco_route.tcl)
+# The global route stage balances the groups on the global route's estimate (route_clock_groups.tcl), and
+# the detailed route and the ECO then lay the tree's leaf nets as signal nets. On the routed and extracted
+# database of xfer_final_24 the partition's sinks spread over 152.6 ps in the top's flat timing (top25),
+# its staging SRAM 460.4 ps from the corner pin and a tracker register 613.0 ps, where the clock plan
+# gives the registers 30 ps and the SRAMs a lead of 30 ps.
+# Here every group, as the tree stage forms it (clock_walk.tcl: a clock gate with its registers, the
+# ungated registers of one leaf net, or an SRAM with its lead), is measured at SS and FF on the extracted
+# wires. A group more than the window from the register groups' medians takes delay buffers (BUFx2) in front
+# of its clock pins, or loses its own of the earlier stages (clk_delay_*), so that the larger of its two
+# distances from the medians is least, for a gain of 6 ps or more. The delay buffers that a late enable
+# put in front of a gate (clk_enable_*) stand nearer the gate and stay. The changed nets are routed again
+# with the ECO's other changes, and the hold and slew repairs after this time the new clock.
+
+# The procedures of the global route stage's rounds serve here; their wrapper of global_route, which runs
+# the rounds after a whole global route, is kept from starting.
+namespace eval clock_route { variable done 1 }
+source $::env(FLOW_LIB)/route_clock_groups.tcl
+
+namespace eval xfer_eco_clock {
+  variable window 15.0
+  variable most_added 4
+}
+
+proc xfer_eco_clock::balance {} {
+  variable window
+  variable most_added
+  set pad_slow [dict get $clock_route::pad slow]
+  set pad_fast [dict get $clock_route::pad fast]
+  set gain $clock_route::gain
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set groups [clock_groups_below [[$block findBTerm clk] getNet]]
+  set latencies [clock_route::latencies $groups]
+  set slow {}
+  set fast {}
+  dict for {name pair} $latencies {
+    if {[lindex [dict get $groups $name] 0] eq "memory"} continue
+    lappend slow [lindex $pair 0]
+    lappend fast [lindex $pair 1]
+  }
+  set target_slow [clock_route::median $slow]
+  set target_fast [clock_route::median $fast]
+  utl::info FLW 956 "[dict size $groups] clock groups on the routed wires: SS [clock_route::spread $latencies 0],\
+    FF [clock_route::spread $latencies 1]; register medians [format %.1f $target_slow] and\
+    [format %.1f $target_fast] ps."
+  set changed 0
+  set added 0
+  set removed 0
+  set worst_after 0.0
+  set serial 0
+  set nets {}
+  dict for {name group} $groups {
+    lassign $group kind pins registers
+    lassign [dict get $latencies $name] latency_slow latency_fast
+    set off_slow [expr {$latency_slow - $target_slow}]
+    set off_fast [expr {$latency_fast - $target_fast}]
+    set now [expr {max(abs($off_slow), abs($off_fast))}]
+    set best 0
+    set best_off $now
+    set chain {}
+    if {$now > $window} {
+      set chain [clock_route::pads $pins]
+      for {set k [expr {-[llength $chain]}]} {$k <= $most_added} {incr k} {
+        set off [expr {max(abs($off_slow + $k * $pad_slow), abs($off_fast + $k * $pad_fast))}]
+        if {$off < $best_off - 0.01} {
+          set best $k
+          set best_off $off
+        }
+      }
+      if {$now - $best_off < $gain} {
+        set best 0
+        set best_off $now
+      }
+    }
+    set worst_after [expr {max($worst_after, $best_off)}]
+    if {$best == 0} continue
+    incr changed
+    if {$best < 0} {
+      foreach inst [lrange $chain 0 [expr {-$best - 1}]] {
+        lappend nets [[[$inst findITerm A] getNet] getName]
+        remove_buffer $inst
+        incr removed
+      }
+    } else {
+      for {set i 0} {$i < $best} {incr i} {
+        lappend nets [[[lindex $pins 0] getNet] getName]
+        delay_loads $pins clk_eco_delay_$serial
+        lappend nets clk_eco_delay_${serial}_clk
+        incr serial
+        incr added
+      }
+    }
+  }
+  utl::info FLW 957 "$changed clock groups changed: $added delay buffers added, $removed taken out; the worst\
+    group is expected [format %.1f $worst_after] ps from a median."
+  if {!$changed} return
+  # The edits leave the timer's parasitics of the changed nets invalid while the extraction is loaded,
+  # and the repairs after this would refuse to start (EST-0104). The parasitics are set up again in the
+  # order of eco_load.tcl, and the changed nets, whose extraction names pins that they no longer have,
+  # take the placement's estimate. The constraints come after, as there.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
+  }
+  set estimated 0
+  foreach name [lsort -unique $nets] {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} continue
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+  read_sdc $::env(HN_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  utl::info FLW 958 "$estimated changed clock nets take the placement's estimate."
+}
+
+xfer_eco_clock::balance
