@@ -7,10 +7,15 @@
 # Here every group, as the tree stage forms it (clock_walk.tcl: a clock gate with its registers, the
 # ungated registers of one leaf net, or an SRAM with its lead), is measured at SS and FF on the extracted
 # wires. A group more than the window from the register groups' medians takes delay buffers (BUFx2) in front
-# of its clock pins, or loses its own of the earlier stages (clk_delay_*), so that the larger of its two
-# distances from the medians is least, for a gain of 6 ps or more. The delay buffers that a late enable
-# put in front of a gate (clk_enable_*) stand nearer the gate and stay. The changed nets are routed again
-# with the ECO's other changes, and the hold and slew repairs after this time the new clock.
+# of its clock pins, or loses delay buffers of the earlier stages, so that the larger of its two distances
+# from the medians is least, for a gain of 6 ps or more. The buffers in front of a group are the balance's
+# (clk_delay_*) and, in front of a gate, those that a late enable put there in the tree stage (GATE_delay_*)
+# or at the global route (clk_enable_*), which stand nearer the gate and stop the global route's rounds from
+# reaching the balance's above them. On xfer_final_25's global route the latest group, the staging credit
+# gate, stood 33.5 ps over the median behind one such buffer and three of the balance's, with 99.6 ps of
+# slack at its enable. A gate loses buffers only while its enable keeps enable_margin of setup slack on
+# the extraction after the delay removed. The changed nets are routed again with the ECO's other changes,
+# and the hold and slew repairs after this time the new clock.
 
 # The procedures of the global route stage's rounds serve here; their wrapper of global_route, which runs
 # the rounds after a whole global route, is kept from starting.
@@ -20,11 +25,31 @@ source $::env(FLOW_LIB)/route_clock_groups.tcl
 namespace eval xfer_eco_clock {
   variable window 15.0
   variable most_added 4
+  variable enable_margin 15.0
+}
+
+# The delay buffers in front of a group's pins, nearest first, each driving only the next.
+proc xfer_eco_clock::chain {pins} {
+  set found {}
+  set net [[lindex $pins 0] getNet]
+  set loads [llength $pins]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^clk_delay_|^clk_enable_|_delay_[0-9]+_[0-9]+$} [$inst getName]]} break
+    if {[llength [$net getITerms]] != $loads + 1} break
+    lappend found $inst
+    set net [[$inst findITerm A] getNet]
+    set loads 1
+  }
+  return $found
 }
 
 proc xfer_eco_clock::balance {} {
   variable window
   variable most_added
+  variable enable_margin
   set pad_slow [dict get $clock_route::pad slow]
   set pad_fast [dict get $clock_route::pad fast]
   set gain $clock_route::gain
@@ -60,8 +85,13 @@ proc xfer_eco_clock::balance {} {
     set best_off $now
     set chain {}
     if {$now > $window} {
-      set chain [clock_route::pads $pins]
-      for {set k [expr {-[llength $chain]}]} {$k <= $most_added} {incr k} {
+      set chain [chain $pins]
+      set fewest [expr {-[llength $chain]}]
+      if {$kind eq "gate" && [llength $chain]} {
+        set slack [expr {[get_property [get_pins [[[lindex $pins 0] getInst] getName]/ENA] slack_max] * 1.0}]
+        set fewest [expr {-min([llength $chain], max(0, int(floor(($slack - $enable_margin) / $pad_slow))))}]
+      }
+      for {set k $fewest} {$k <= $most_added} {incr k} {
         set off [expr {max(abs($off_slow + $k * $pad_slow), abs($off_fast + $k * $pad_fast))}]
         if {$off < $best_off - 0.01} {
           set best $k
