@@ -174,7 +174,7 @@ for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	cp $(RESULTS)/5_route_swapped.odb $(RESULTS)/5_route.odb; \
 	cp $(RESULTS)/5_route_swapped.sdc $(RESULTS)/5_route.sdc; \
 	all=$$(test $$attempt -eq $(ECO_ROUTE_ATTEMPTS) && echo 1 || echo 0); \
-	if $(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/eco_route.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	if $(ORFS) RUN_SCRIPT=$(PROJECT)/flow/lib/eco_route.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_REROUTE_PINS=$(RESULTS)/5_5_eco_reroute_pins ECO_REROUTE_ALL=$$all \
 		RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt run; then \
 		grep -q 'FLW-0997' $(ECO_ROUTE_LOG) || exit 1; break; \

@@ -16,6 +16,13 @@
 # slack at its enable. A gate loses buffers only while its enable keeps enable_margin of setup slack on
 # the extraction after the delay removed. The changed nets are routed again with the ECO's other changes,
 # and the hold and slew repairs after this time the new clock.
+# Before the balance, a net of the tree whose loads see an edge slower than split_slew at SS on the
+# extraction is split: its driver keeps the nearer half of the loads along the longer side of their box and
+# moves to their centre, and a copy of it at the other half's centre drives the rest. On xfer_final_25's
+# routed database the gated root of u_tracker.g_entry[10]'s field registers, a BUFx12f driving ten tree
+# buffers over 33 x 62 um, reached them 92 ps after its output with a 276 ps edge, and its group stood
+# 57.9 ps over the median at SS with no delay buffer to take out; the same root of g_entry[5], with four
+# loads, took 9 ps.
 
 # The procedures of the global route stage's rounds serve here; their wrapper of global_route, which runs
 # the rounds after a whole global route, is kept from starting.
@@ -26,6 +33,85 @@ namespace eval xfer_eco_clock {
   variable window 15.0
   variable most_added 4
   variable enable_margin 15.0
+  variable split_slew 100.0
+}
+
+# The parasitics set up again after edits of the database: the edits leave the timer's parasitics of the
+# changed nets invalid while the extraction is loaded, and the repairs after this would refuse to start
+# (EST-0104). They are set up in the order of eco_load.tcl, and the changed nets, whose extraction names
+# pins that they no longer have, take the placement's estimate. The constraints come after, as there.
+proc xfer_eco_clock::restore {nets} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
+  }
+  set estimated 0
+  foreach name [lsort -unique $nets] {
+    set net [get_nets -quiet $name]
+    if {![llength $net]} continue
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+  read_sdc $::env(HN_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  return $estimated
+}
+
+# The centre of the pins' box and its longer side (0 across, 1 upright), in database units.
+proc xfer_eco_clock::centre {pins} {
+  set xs [lsort -integer [lmap pin $pins { [$pin getBBox] xCenter }]]
+  set ys [lsort -integer [lmap pin $pins { [$pin getBBox] yCenter }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  list [expr {([lindex $xs end] + [lindex $xs 0]) / 2}] [expr {([lindex $ys end] + [lindex $ys 0]) / 2}] \
+    [expr {$width >= $height ? 0 : 1}]
+}
+
+# Splits the tree's slow nets; returns the names of the nets it changed.
+proc xfer_eco_clock::split_slow {} {
+  variable split_slew
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set nets {}
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set original [$driver getInst]
+    if {![string match BUF* [[$original getMaster] getName]]} continue
+    set input [[$original findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lappend loads $iterm
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin]} { set worst [expr {max($worst, [get_property $pin slew_max] * 1.0)}] }
+    }
+    if {[llength $loads] < 2 || $worst <= $split_slew} continue
+    lassign [centre $loads] x y axis
+    set keyed {}
+    foreach load $loads {
+      set box [$load getBBox]
+      lappend keyed [list [expr {$axis == 0 ? [$box xCenter] : [$box yCenter]}] $load]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set near [lmap item [lrange $keyed 0 [expr {$half - 1}]] { lindex $item 1 }]
+    set far [lmap item [lrange $keyed $half end] { lindex $item 1 }]
+    set name clk_eco_split_$split
+    lappend nets [$input getName] [$net getName] ${name}_clk
+    lassign [centre $far] x y
+    drive_loads $input $far $name [$original getMaster] $x $y
+    lassign [centre $near] x y
+    $original setLocation $x $y
+    utl::info FLW 959 "[$net getName]: [llength $loads] loads seeing up to [format %.1f $worst] ps at SS, split in two."
+    incr split
+  }
+  return $nets
 }
 
 # The delay buffers in front of a group's pins, nearest first, each driving only the next.
@@ -50,6 +136,8 @@ proc xfer_eco_clock::balance {} {
   variable window
   variable most_added
   variable enable_margin
+  set split_nets [split_slow]
+  if {[llength $split_nets]} { restore $split_nets }
   set pad_slow [dict get $clock_route::pad slow]
   set pad_fast [dict get $clock_route::pad fast]
   set gain $clock_route::gain
@@ -124,25 +212,16 @@ proc xfer_eco_clock::balance {} {
   }
   utl::info FLW 957 "$changed clock groups changed: $added delay buffers added, $removed taken out; the worst\
     group is expected [format %.1f $worst_after] ps from a median."
-  if {!$changed} return
-  # The edits leave the timer's parasitics of the changed nets invalid while the extraction is loaded,
-  # and the repairs after this would refuse to start (EST-0104). The parasitics are set up again in the
-  # order of eco_load.tcl, and the changed nets, whose extraction names pins that they no longer have,
-  # take the placement's estimate. The constraints come after, as there.
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
-  }
-  set estimated 0
-  foreach name [lsort -unique $nets] {
-    set net [get_nets -quiet $name]
-    if {![llength $net]} continue
-    est::estimate_parasitic_net $net
-    incr estimated
-  }
-  read_sdc $::env(HN_SDC_FILE)
-  set_propagated_clock [all_clocks]
+  if {!$changed && ![llength $split_nets]} return
+  set estimated [restore [concat $split_nets $nets]]
   utl::info FLW 958 "$estimated changed clock nets take the placement's estimate."
 }
 
 xfer_eco_clock::balance
+
+# setup against the new clock
+# The groups that move take their paths' setup with them: on xfer_final_25's routed database the split and
+# the balance left -30.6 ps on scan enables that the flow's constraints leave free and -18.2 ps at
+# u_message.g_slice[3].valid_q, and 16 threshold swaps of the same footprint, which move no wire, took the
+# worst to +5.3 ps before the repairs below.
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
