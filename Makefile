@@ -163,7 +163,8 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
 ECO_ROUTE_LOG = $(LEVEL_BUILD)/logs/5_5_eco_route_$$attempt.log
 # flow/LEVEL/eco_reroute_pins lists pins on which the level's earlier routed ECOs stopped, so that the first
 # attempt routes their cells' nets again: on hn_xfer, xfer_final_21 and xfer_final_22 (other repairs, other
-# new cells) stopped on the same two pins, in the same order, and routed at the third attempt.
+# new cells) stopped on the same two pins, in the same order, and routed at the third attempt; the first
+# routed ECO of xfer_final_25 stopped on four more scan enable pins of tracker and request registers.
 ECO_KNOWN_PINS = $(wildcard flow/$(LEVEL)/eco_reroute_pins)
 define eco_route
 cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_swapped.odb
