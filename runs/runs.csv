@@ -106,3 +106,4 @@ slice_final_20,hn_tag_slice,signoff (SIGNOFF PASS, 28 groups, at cf2cfee; slice 
 xfer_final_21,hn_xfer,routed ECO and final stage (a17f1e6; RTL with P1 to P4; signoff --only slack and electrical FAIL: setup -0.95 ps on 2 endpoints; hold -3.78 ps on 31; 18 slews at SS; ECO extraction -0.52 and -3.62 ps),104.76x224.91,-0.0009,-0.0017,-0.0038,0 router violations,,12867,56.3,xfer_route.rst
 xfer_final_24,hn_xfer,signoff (SIGNOFF PASS with 28 groups at a93555b and with the release bars at c953953; routed ECO of bab17d0 on xfer_final_21's route),104.76x224.91,0.0077,0.000,0.0046,0 router violations,DRC LVS pass,,56.3,xfer_route.rst
 top25,libby_hn,signoff (SIGNOFF FAIL with 24 groups passed: hold -8.4 ps at FF on 4 endpoints; 33 slews at SS; IR tool item; slice report stale under levels; views of slice_final_20 and xfer_final_24; routed ECO of 8c43c46),433.296x288.90,0.0162,0.000,-0.0084,0 in every whole route; 0 router violations,DRC LVS pass,94199,76,top_final.rst
+slice_final_21,hn_tag_slice,signoff (SIGNOFF PASS with 28 groups at 7509574 and with the release bars; rebuild on the files of a8dd129 with the figures of slice_final_20; scan flush 5001 flops),70.20x224.91,0.0297,0.000,0.0051,0 router violations,DRC LVS pass,3556,54.0,slice_final_21.rst

@@ -1,5 +1,5 @@
 name,figure,value
-hn_tag_slice,bench_cycles,3234
+hn_tag_slice,bench_cycles,3242
 hn_tag_slice,bench_hit_latency_cycles,9
 hn_tag_slice,bench_l3_to_mesh_gbps,54.422
 hn_tag_slice,bench_mesh_to_l3_gbps,54.422
@@ -12,7 +12,7 @@ hn_tag_slice,excepted_endpoints,0
 hn_tag_slice,exceptions,2
 hn_tag_slice,hold_slack_ns,0.005053
 hn_tag_slice,period_ns,1.176
-hn_tag_slice,power_mw,34.3086
+hn_tag_slice,power_mw,34.2992
 hn_tag_slice,setup_slack_ns,0.029732
 hn_tag_slice,synth_cells,18201
 hn_tag_slice,timed_endpoints,21392
