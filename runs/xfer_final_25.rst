@@ -71,7 +71,8 @@ estimate found the staging credit gate ``u_staging.u_gate_credit`` 33.5 ps over 
 a delay buffer that the tree stage had put in front of it for its enable (``..._delay_0_0``) and three of
 the balance's, which the rounds do not reach through that buffer, with 99.6 ps of slack at its enable.
 
-The detailed route ended with 0 violations in 44 min 59 s (peak 25.0 GB).
+The detailed route ended with 0 violations in 44 min 59 s (peak 25.0 GB). runs/hn_xfer_route25.png is the
+routed database (scripts/layout_picture.tcl on route.odb).
 
 Clock spread on the routed wires
 --------------------------------
@@ -137,6 +138,11 @@ access point::
 
    [ERROR DRT-1231] Pin u_message.g_slice\[1\].mask_q\[12\]$_DFF_P_/SI does not have access point
 
-The second attempt, with that pin's cell's nets routed again too, was running when this record was
-written.
+The second attempt, with that pin's cell's nets routed again too, repeated the first's repairs (5,144
+nets routed again) and was still in its detailed route when this record was written, 1 h 17 min after it
+began, at 958 violations after its eighth pass (41,519, 5,961, 4,120, 2,004, 1,418, 1,206, 1,047, 958).
+Its final stage, views and sign-off, the figures of its clock spread on the routed wires, and the top on
+it had not run. The routed ECO of xfer_final_24 had rerouted 1,922 nets and routed to 0 violations in its
+first attempt; the split and the balance here change 214 cells, whose legalisation moves their neighbours,
+and so reroute 5,141 nets, most of them neighbours.
 

@@ -26,8 +26,8 @@ The figures of this section come from the files of 4312acd or earlier, as each n
   2e0a2e2, the tree and the routes at a8dd129, the routed ECO and later stages at 4312acd) in the outline of 108.864 x 224.91 um that the
   specification's 50% utilisation gives on the mended RTL. Its placement reads 49.9% (`make layout-figures`) and
   its detailed route ended with 0 violations; its routed ECO had not ended when these figures were written
-  (the first attempt stopped on DRT-1231 after an hour, and the second was running), so it is not signed
-  off. The last `hn_xfer` layout signed off is xfer_final_24 (SIGNOFF PASS with 28 groups at a93555b and
+  (the first attempt stopped on DRT-1231 after an hour; the second's detailed route, rerouting 5,144 nets,
+  stood at 958 violations after eight passes), so it has no final database, views or sign-off. The last `hn_xfer` layout signed off is xfer_final_24 (SIGNOFF PASS with 28 groups at a93555b and
   with the release bars at c953953), in the earlier outline, which top25 holds (runs/xfer_final_25.rst).
 - top: the last finished top layout is top25 (routed ECO of 8c43c46, on slice_final_20 and xfer_final_24),
   whose whole sign-off ended in SIGNOFF FAIL with 24 groups passed (runs/top_final.rst, 'top22 to top25';
@@ -140,7 +140,8 @@ flow/lib/clock_leaves.tcl), to be drawn into one library file when the ECO stage
 levels; and the release (`make signoff` from a clean checkout has not run
 whole: each level was built and signed off in clean clones of main).
 
-Layout pictures in `runs/`: `hn_xfer_final24.png` (xfer_final_24's final database), `libby_hn_top25_final.png`
+Layout pictures in `runs/`: `hn_xfer_route25.png` (xfer_final_25's routed database before its ECO, files of
+a8dd129, made by scripts/layout_picture.tcl), `hn_xfer_final24.png` (xfer_final_24's final database), `libby_hn_top25_final.png`
 (top25's final database), `hn_tag_slice_final.png` (slice_final_20, whose layout slice_final_21 repeats),
 and the pictures of earlier runs named in their records.
 
