@@ -107,4 +107,4 @@ xfer_final_21,hn_xfer,routed ECO and final stage (a17f1e6; RTL with P1 to P4; si
 xfer_final_24,hn_xfer,signoff (SIGNOFF PASS with 28 groups at a93555b and with the release bars at c953953; routed ECO of bab17d0 on xfer_final_21's route),104.76x224.91,0.0077,0.000,0.0046,0 router violations,DRC LVS pass,,56.3,xfer_route.rst
 top25,libby_hn,signoff (SIGNOFF FAIL with 24 groups passed: hold -8.4 ps at FF on 4 endpoints; 33 slews at SS; IR tool item; slice report stale under levels; views of slice_final_20 and xfer_final_24; routed ECO of 8c43c46),433.296x288.90,0.0162,0.000,-0.0084,0 in every whole route; 0 router violations,DRC LVS pass,94199,76,top_final.rst
 slice_final_21,hn_tag_slice,signoff (SIGNOFF PASS with 28 groups at 7509574 and with the release bars; rebuild on the files of a8dd129 with the figures of slice_final_20; scan flush 5001 flops),70.20x224.91,0.0297,0.000,0.0051,0 router violations,DRC LVS pass,3556,54.0,slice_final_21.rst
-xfer_final_25,hn_xfer,routed ECO unfinished (outline for 50% on the mended RTL; route stage at a8dd129: 0 overflow and 0 router violations; extraction of the routed database before the ECO read setup -32.4 ps and hold -8.2 ps; routed ECO of 4312acd: first attempt stopped on DRT-1231; second at 958 violations after 8 passes when recorded),108.864x224.91,-0.0324,,-0.0082,0,0 router violations before the ECO,11859,49.9,xfer_final_25.rst
+xfer_final_25,hn_xfer,routed ECO unfinished (outline for 50% on the mended RTL; route stage at a8dd129: 0 overflow and 0 router violations; extraction of the routed database before the ECO read setup -32.4 ps and hold -8.2 ps; routed ECO of 4312acd: first attempt stopped on DRT-1231; second at 230 violations after 15 passes when recorded),108.864x224.91,-0.0324,,-0.0082,0,0 router violations before the ECO,11859,49.9,xfer_final_25.rst

@@ -140,9 +140,16 @@ access point::
 
 The second attempt, with that pin's cell's nets routed again too, repeated the first's repairs (5,144
 nets routed again) and was still in its detailed route when this record was written, 1 h 17 min after it
-began, at 958 violations after its eighth pass (41,519, 5,961, 4,120, 2,004, 1,418, 1,206, 1,047, 958).
+began, at 958 violations after its eighth pass (41,519, 5,961, 4,120, 2,004, 1,418, 1,206, 1,047, 958),
+and 1 h 48 min after it began at 230 after its fifteenth (940, 831, 577, 332, 297, 266, 230 in the passes
+after the eighth).
 Its final stage, views and sign-off, the figures of its clock spread on the routed wires, and the top on
 it had not run. The routed ECO of xfer_final_24 had rerouted 1,922 nets and routed to 0 violations in its
 first attempt; the split and the balance here change 214 cells, whose legalisation moves their neighbours,
 and so reroute 5,141 nets, most of them neighbours.
 
+What to read next: the places of the detailed route's remaining markers against the split copies and the
+other new cells. The split moves each slow net's driver and puts its copy among placed cells, and the
+legalisation of 214 new and changed cells a site apart from their neighbours sends 4,717 nets of
+neighbouring cells back to the router; a step that leaves the original driver in place and finds free
+sites for the copies would change fewer nets.

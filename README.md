@@ -27,7 +27,7 @@ The figures of this section come from the files of 4312acd or earlier, as each n
   specification's 50% utilisation gives on the mended RTL. Its placement reads 49.9% (`make layout-figures`) and
   its detailed route ended with 0 violations; its routed ECO had not ended when these figures were written
   (the first attempt stopped on DRT-1231 after an hour; the second's detailed route, rerouting 5,144 nets,
-  stood at 958 violations after eight passes), so it has no final database, views or sign-off. The last `hn_xfer` layout signed off is xfer_final_24 (SIGNOFF PASS with 28 groups at a93555b and
+  stood at 230 violations after fifteen passes), so it has no final database, views or sign-off. The last `hn_xfer` layout signed off is xfer_final_24 (SIGNOFF PASS with 28 groups at a93555b and
   with the release bars at c953953), in the earlier outline, which top25 holds (runs/xfer_final_25.rst).
 - top: the last finished top layout is top25 (routed ECO of 8c43c46, on slice_final_20 and xfer_final_24),
   whose whole sign-off ended in SIGNOFF FAIL with 24 groups passed (runs/top_final.rst, 'top22 to top25';
