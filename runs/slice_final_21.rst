@@ -41,3 +41,5 @@ Sign-off with the release bars on the same build and clone (``signoff run signof
 --release -j 4``, 1,080 s)::
 
    SIGNOFF PASS hn_tag_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+runs/hn_tag_slice_final.png is its final database (``make final-picture LEVEL=hn_tag_slice``).

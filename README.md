@@ -19,8 +19,8 @@ The figures of this section come from the files of 4312acd or earlier, as each n
 - `hn_tag_slice`: slice_final_21, built in clean clones of main (synthesis to placement at 6824cc6, the
   tree and later stages at a8dd129, whose slice files equal those of main's head). SIGNOFF PASS with 28
   groups (`signoff run --record` at 7509574): setup +29.7 ps at SS, hold +5.1 ps at FF, clock skew 26.2 ps,
-  20,449 placed cells, 54.0% utilisation, 0.25% IR drop (runs/slice_final_21.rst; picture
-  runs/hn_tag_slice_final.png, of slice_final_20, whose figures it repeats). It passes the release bars too (`signoff run --release`, 29 groups, at
+  20,449 placed cells, 54.0% utilisation, 0.25% IR drop, the figures of slice_final_20
+  (runs/slice_final_21.rst; picture runs/hn_tag_slice_final.png, its final database). It passes the release bars too (`signoff run --release`, 29 groups, at
   7509574), and its final netlist's scan chain flushes (5,001 flops).
 - `hn_xfer`: xfer_final_25, built from synthesis in clean clones of main (synthesis and placement at
   2e0a2e2, the tree and the routes at a8dd129, the routed ECO and later stages at 4312acd) in the outline of 108.864 x 224.91 um that the
@@ -142,7 +142,7 @@ whole: each level was built and signed off in clean clones of main).
 
 Layout pictures in `runs/`: `hn_xfer_route25.png` (xfer_final_25's routed database before its ECO, files of
 a8dd129, made by scripts/layout_picture.tcl), `hn_xfer_final24.png` (xfer_final_24's final database), `libby_hn_top25_final.png`
-(top25's final database), `hn_tag_slice_final.png` (slice_final_20, whose layout slice_final_21 repeats),
+(top25's final database), `hn_tag_slice_final.png` (slice_final_21's final database, `make final-picture`),
 and the pictures of earlier runs named in their records.
 
 | Target | Specification | Measured | Run | Commit | Status |
